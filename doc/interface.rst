@@ -1,0 +1,449 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst    Ports, word formats and registers of isaba_xcs
+.. ----------------------------------------------------------------------------
+
+=====================================
+Isaba-XCS Interface Specification
+=====================================
+
+1 Design
+========
+
+Isaba-XCS assigns the middle-stage slots of a 16-port time-space-time Clos
+fabric with 252 internal slots. It keeps the Paull matrix of the fabric,
+serves add, delete and commit requests in arrival order, sends set and
+exchange commands to the port time switches, and writes the space-stage map
+that the fabric reads on its own clock. The block is one flat level,
+``isaba_xcs``. This document states what is seen at the ports and registers.
+Internal structure is in the Isaba-XCS Specification.
+
+Ports, slots and timeslots are numbered from 0. Input and output ports take
+values 0 to 15. Middle slots and timeslots take values 0 to 251. Slots 252 to
+255 are never assigned.
+
+2 Ports
+=======
+
+Every port of the block is listed in the table below. Each port belongs to
+one clock domain and is sampled or launched on the rising edge of that clock.
+
+==================== ===== ======= =========== ==================================================
+Port                 Dir   Width   Clock       Function
+==================== ===== ======= =========== ==================================================
+core_clk             in    1       .           core clock, 137.5 MHz
+core_rst_n           in    1       async       core domain reset, active low
+fab_clk              in    1       .           fabric clock, 77.76 MHz
+fab_rst_n            in    1       async       fabric domain reset, active low
+ring_clk             in    1       .           ring clock, 25 MHz
+ring_rst_n           in    1       async       ring domain reset, active low
+req_valid            in    1       core_clk    request word valid
+req_ready            out   1       core_clk    request queue can accept a word
+req_data             in    32      core_clk    request word
+req_done_valid       out   1       core_clk    completion pulse, one cycle
+req_done_tag         out   6       core_clk    tag of the completed request
+req_done_status      out   3       core_clk    completion status
+req_done_slot        out   8       core_clk    slot taken or freed, or page
+req_done_alt         out   8       core_clk    other slot of a recoloring swap
+cmd_valid            out   1       core_clk    command word valid
+cmd_ready            in    1       core_clk    time switches can accept a command
+cmd_data             out   32      core_clk    command word
+fab_slot             in    8       fab_clk     slot address from the fabric
+fab_mfp              in    1       fab_clk     first slot of a multiframe
+fab_map              out   96      fab_clk     space-stage map word
+fab_page             out   1       fab_clk     active page
+ring_in_data         in    8       ring_clk    ring symbol in
+ring_in_frame        in    1       ring_clk    ring frame marker in
+ring_out_data        out   8       ring_clk    ring symbol out
+ring_out_frame       out   1       ring_clk    ring frame marker out
+scan_en              in    1       per chain   scan shift enable
+scan_mode            in    1       static      scan test mode
+scan_in              in    8       per chain   scan chain inputs
+scan_out             out   8       per chain   scan chain outputs
+==================== ===== ======= =========== ==================================================
+
+In functional operation ``scan_en`` and ``scan_mode`` are held at 0.
+
+3 Request link
+==============
+
+3.1 Handshake
+-------------
+
+A request word is transferred on a rising edge of ``core_clk`` where both
+``req_valid`` and ``req_ready`` are high. ``req_ready`` depends only on the
+state of the queue and never on ``req_valid``. It is low while the core domain
+is in reset, during the 256-cycle memory initialization that follows the
+release of ``core_rst_n``, and while the queue holds ``REQ_QUEUE_DEPTH``
+words. ``REQ_QUEUE_DEPTH`` is 32.
+
+3.2 Request words
+-----------------
+
+The opcode is in bits 31:30. The fields of each request are given in the
+table below. Bits not named are ignored.
+
+========== ======= ======== ================================================
+Request    Opcode  Bits     Field
+========== ======= ======== ================================================
+ADD        01      29:26    input port
+.                  25:22    output port
+.                  21:14    input timeslot
+.                  13:6     output timeslot
+.                  5:0      tag
+DELETE     10      29:26    input port
+.                  25:22    output port
+.                  21:14    slot that holds the connection
+.                  5:0      tag
+COMMIT     11      5:0      tag
+reserved   00      5:0      tag
+========== ======= ======== ================================================
+
+An ADD with a timeslot above 251, a DELETE with a slot above 251, and every
+word with opcode 00 completes with BAD_REQUEST and changes nothing. The block
+does not track timeslots. The host must not add two connections on one input
+timeslot or on one output timeslot.
+
+3.3 Service order
+-----------------
+
+Requests are served one at a time in the order in which they were accepted.
+Each request ends with exactly one completion, and completions come in the
+same order. A request starts only when the command FIFO has at least 18 free
+entries, so that a recoloring never stalls once it has begun.
+
+3.4 ADD
+-------
+
+An ADD of input port i to output port o takes a middle slot as follows.
+
+1. If no slot is free in row i, or no slot is free in column o, the request
+   completes with NO_SLOT and nothing changes.
+2. If some slot is free in both row i and column o, the lowest such slot m is
+   taken. The block sends SET (input side, port i, slot m, input timeslot)
+   and then SET (output side, port o, slot m, output timeslot). The
+   completion is OK with ``req_done_slot`` = m and ``req_done_alt`` = 255.
+3. Otherwise a is the lowest slot free in row i and b the lowest slot free in
+   column o. Slot a is then used in column o and slot b is used in row i.
+   The block walks the alternating path that starts at output o and follows
+   slot a from an output to its input and slot b from an input to its
+   output. Every connection on the path changes slot between a and b. The
+   new connection then takes slot a. The completion is OK with
+   ``req_done_slot`` = a and ``req_done_alt`` = b.
+
+The walk of case 3 is one step per output on the path. Step k starts at
+output o(k), with o(0) = o.
+
+* If slot a at output o(k) belongs to input p, that connection moves to slot
+  b. The step's EXCHANGE names output o(k) and input p, both enabled. If
+  slot b at input p belongs to output q, that connection moves to slot a and
+  the next step starts at q. Otherwise the walk ends.
+* If slot a at output o(k) is free, the step's EXCHANGE names output o(k)
+  alone, and the walk ends.
+
+The path visits at most 16 outputs, so at most 16 EXCHANGE commands are sent,
+in path order. They are followed by the two SET commands of case 2, on slot
+a. An ADD never changes a connection that is not on the path.
+
+3.5 DELETE
+----------
+
+A DELETE names input port i, output port o and slot m. If the working map at
+slot m connects output o to input i, the connection is removed in every
+table, one CLEAR (input i, output o, slot m) is sent, and the completion is
+OK with ``req_done_slot`` = m and ``req_done_alt`` = 255. Otherwise nothing
+changes and the completion is NOT_FOUND. The slot must be named as it stands
+after every earlier request has completed, because an earlier ADD can move
+the connection (section 3.4, and section 10).
+
+3.6 COMMIT
+----------
+
+A COMMIT waits until every earlier request has completed and every command
+has been accepted on the command link. It then sends COMMIT naming the
+standby page, and only after that command has been accepted does it ask the
+fabric side to flip (section 7). When the flip has taken effect the block
+rewrites the new standby page from the working map and completes the COMMIT
+with OK and ``req_done_slot`` = the new active page. If the flip watchdog
+expires first, the COMMIT completes with FLIP_TIMEOUT and ``req_done_slot``
+gives the active page as it then stands, which tells the host whether the
+flip took place. ``req_done_alt`` is 255 in both cases.
+
+4 Completion
+============
+
+``req_done_valid`` is high for exactly one ``core_clk`` cycle per request.
+The other completion outputs are valid in that cycle only. The completion
+output has no backpressure. The status codes are given in the table below.
+
+======= ============== ================================================
+Code    Name           Meaning
+======= ============== ================================================
+0       OK             done as requested
+1       NO_SLOT        ADD with its row or its column full
+2       NOT_FOUND      DELETE whose slot does not hold that connection
+3       BAD_REQUEST    reserved opcode or a field out of range
+4       FLIP_TIMEOUT   COMMIT whose flip watchdog expired
+======= ============== ================================================
+
+With ``cmd_ready`` high, the queue empty and the engine idle, every ADD and
+DELETE completes within 48 ``core_clk`` cycles of its acceptance. While the
+queue is never empty, the same bound holds between consecutive completions.
+
+5 Command link
+==============
+
+5.1 Handshake
+-------------
+
+A command word is transferred on a rising edge of ``core_clk`` where both
+``cmd_valid`` and ``cmd_ready`` are high. Once ``cmd_valid`` is high it stays
+high, with ``cmd_data`` unchanged, until the word is transferred. Commands
+leave in the order in which the requests produced them. ``cmd_valid`` is low
+while the core domain is in reset.
+
+5.2 Command words
+-----------------
+
+The opcode is in bits 31:29. The fields of each command are given in the
+table below. Bits not named are sent as 0.
+
+=========== ======= ======== ================================================
+Command     Opcode  Bits     Field
+=========== ======= ======== ================================================
+SET         001     28       side (0 input time switch, 1 output)
+.                   27:24    port
+.                   23:16    slot
+.                   15:8     timeslot
+EXCHANGE    010     28       input enable
+.                   27       output enable
+.                   26:23    input port (0 when not enabled)
+.                   22:19    output port
+.                   15:8     slot a
+.                   7:0      slot b
+CLEAR       011     26:23    input port
+.                   22:19    output port
+.                   15:8     slot
+CLEAR_ALL   100     .        no fields
+COMMIT      101     0        page that becomes active at the next flip
+=========== ======= ======== ================================================
+
+5.3 Time switch tables
+----------------------
+
+Each port has an input time switch and an output time switch. Each switch
+holds two pages, each a table indexed by middle slot that gives a timeslot or
+empty. The page named by ``fab_page`` is active and the other is standby.
+
+* SET writes the timeslot into the named slot of one switch.
+* EXCHANGE swaps the entries of slots a and b in each enabled switch.
+* CLEAR empties the slot in the input switch of the input port and in the
+  output switch of the output port.
+* CLEAR_ALL empties every entry of every standby page. The block sends it
+  once after each core reset, when its memory initialization is done.
+* COMMIT changes no entry. It names the page that the next change of
+  ``fab_page`` makes active.
+
+Every command changes only the standby page. On each change of ``fab_page``
+the switches change their active page on the same fabric edge, then copy the
+new active page into the new standby page and hold ``cmd_ready`` low until
+the copy is done. The block never has a command outstanding at a flip, since
+a COMMIT raises its flip request only with the command FIFO empty, and no
+request is served until the COMMIT completes.
+
+6 Fabric interface
+==================
+
+6.1 Map word
+------------
+
+``fab_map`` holds 16 output fields. The field of output port o is
+``fab_map[6*o+5 : 6*o]`` and contains, from its top bit down, parity, valid
+and the 4-bit input select. Parity is even over the field's six bits, so
+parity equals the XOR of valid and the four select bits. A field with valid
+at 0 carries no traffic. An all-invalid word is all zeros.
+
+6.2 Latency and page
+--------------------
+
+The fabric launches ``fab_slot`` and ``fab_mfp`` on a ``fab_clk`` edge E0.
+The block samples them at E1, clocks the page macros at E2, and loads the map
+register at E3. The fabric samples the map word of that slot at E4, four
+fabric clocks after E0. A slot above 251 gives an all-invalid word.
+
+``fab_page`` is loaded on the same edge as the map word. The first map word
+read from a new page and the change of ``fab_page`` therefore appear on the
+same fabric edge, E3 of the slot that carried ``fab_mfp``. The fabric and
+time switches must use that edge as the boundary.
+
+A field whose stored parity fails is sent as all zeros, and the parity error
+flag of the STATUS register is set (section 9).
+
+7 Page flip
+===========
+
+The core owns the page numbers. The flip request carries the target page,
+which is held stable while the request is high. At the first ``fab_mfp`` that
+finds the request high, the fabric side loads the target page into its page
+select, sets its page-valid flag and raises its acknowledge. The core then
+lowers the request and the fabric side lowers the acknowledge, which
+completes a four-phase handshake. Both directions pass two-stage
+synchronizers, and the fabric side returns its synchronized view of the
+request to the core as well.
+
+A flip watchdog counts ``core_clk`` cycles from the raising of the request.
+It expires when the count reaches the FLIP_TIMEOUT register (reset value
+131,072 cycles, about 953 us). On expiry the core lowers the request and
+waits until both the returned request and the acknowledge are low, and then
+four more cycles. From that point the fabric side can no longer flip, and the
+synchronized page select tells whether the flip took place. If it did, the
+new standby page is rewritten before the COMMIT completes with FLIP_TIMEOUT.
+
+The core writes only the page that the fabric has not selected. Whenever the
+synchronized page-valid flag falls (a fabric reset), the core takes the page
+opposite the synchronized page select as standby and rewrites it from the
+working map before it serves the next request.
+
+A COMMIT takes at most one multiframe plus the handshake and the 256-cycle
+rewrite, when the watchdog does not expire.
+
+8 Resets
+========
+
+8.1 Reset of each domain
+------------------------
+
+Each reset asserts its domain asynchronously and is released through a
+two-stage synchronizer in that domain. In scan mode the reset pin drives the
+domain reset directly. The minimum length of each reset is given in the
+table below, counted in its own clock, which is the slowest clock that it
+must clear. The handshakes between domains return to idle through the domain
+that was not reset, so no reset needs to cover a cycle of another clock.
+
+=========== ================== ================================================
+Reset       Minimum length     Effect while asserted and after release
+=========== ================== ================================================
+core_rst_n  4 core_clk cycles  queue emptied, request in service abandoned
+                               without completion, flip request withdrawn;
+                               ``req_ready``, ``req_done_valid`` and
+                               ``cmd_valid`` low. After release the block
+                               waits for the flip handshake to be idle, takes
+                               the page opposite the synchronized page select
+                               as standby, clears both working macros, both
+                               bitmaps and the standby page in 256 cycles,
+                               sends CLEAR_ALL and raises ``req_ready``. The
+                               active page and the fabric keep running.
+fab_rst_n   4 fab_clk cycles   page select 0, page-valid cleared, ``fab_map``
+                               all zeros and ``fab_page`` 0 until the next
+                               flip. Page contents are kept. The core sees
+                               page-valid fall and rewrites its standby page.
+ring_rst_n  4 ring_clk cycles  registers return to their reset values,
+                               ``ring_out_frame`` low. The core's state is
+                               kept, and the core's copy of FLIP_TIMEOUT
+                               returns to the reset value within 32 ring
+                               cycles of the release.
+=========== ================== ================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+8.2 Page macros during a reset
+------------------------------
+
+The page macros' address, enable and write inputs come from flip-flops
+without asynchronous reset, so a reset assertion never changes a macro input
+between clock edges. The active page therefore survives a reset of either
+domain.
+
+9 Configuration ring
+====================
+
+9.1 Frames
+----------
+
+The ring carries 8-bit symbols with a frame marker, on ``ring_clk``. Every
+symbol passes through the node with a delay of exactly one ring cycle. A
+frame is a run of symbols with ``ring_in_frame`` high. Its symbols are given
+in the table below.
+
+======== ==================================================================
+Symbol   Content
+======== ==================================================================
+0        hop count
+1        bit 7 write (1) or read (0), bits 6:0 register index
+2 to 5   data, most significant byte first
+======== ==================================================================
+
+The node forwards every hop count decremented by one. A frame whose hop
+count is 0 on arrival is addressed to this node. A read frame addressed to
+the node leaves with symbols 2 to 5 replaced by the register value. A write
+frame addressed to the node writes the register when its sixth symbol
+arrives, and leaves unchanged but for the hop count. A frame shorter than six
+symbols writes nothing. Symbols after the sixth pass unchanged. A read of an
+unlisted index returns 0, and a write of one is ignored.
+
+9.2 Registers
+-------------
+
+The registers are listed in the table below. Counters are 32 bits, wrap, and
+are cleared by a core reset. Read-only values reach the ring through the
+status crossing and are at most 64 ring cycles old.
+
+====== ============== ==== ============ =========================================
+Index  Name           Acc  Reset        Content
+====== ============== ==== ============ =========================================
+0x00   ID             RO   0x49580100   block identifier and revision
+0x01   FLIP_TIMEOUT   RW   0x00020000   flip watchdog limit in core cycles
+0x02   STATUS         RO   0            bit 0 initialization done, bit 1 core's
+                                        active page, bit 2 page valid, bit 3
+                                        flip pending, bit 4 parity error seen
+                                        (cleared by a fabric reset), bit 5
+                                        queue empty
+0x03   REQUESTS       RO   0            requests completed
+0x04   RECOLORS       RO   0            ADDs that walked an alternating path
+0x05   TIMEOUTS       RO   0            COMMITs completed with FLIP_TIMEOUT
+====== ============== ==== ============ =========================================
+
+A write to FLIP_TIMEOUT reaches the core within 32 ring cycles and applies
+to the next flip request.
+
+10 Requests that meet
+=====================
+
+Where requests can meet on one slot or resource, the outcome is given in the
+table below.
+
+============================================ ===================================================
+Case                                         Outcome
+============================================ ===================================================
+ADD and DELETE naming one slot               served in arrival order. A DELETE behind the ADD
+                                             sees the connection the ADD made or moved.
+ADD to a full row or column                  NO_SLOT, nothing changes, no command sent.
+DELETE behind a recoloring ADD               the DELETE must name the slot after the ADD. A
+                                             connection moved from a to b is found at b. A
+                                             DELETE naming the old slot completes NOT_FOUND,
+                                             or removes another connection of the same pair
+                                             if one now sits there.
+COMMIT behind unsent commands                COMMIT is sent after all earlier commands and the
+                                             flip is requested only after COMMIT is accepted,
+                                             so ``fab_page`` never changes while a command of
+                                             the batch is unsent.
+Two COMMITs with no request between          the second flips back to the other page, whose
+                                             contents equal the first.
+core reset during a flip                     the request is withdrawn. If the fabric had
+                                             already flipped, the core finds the new page in
+                                             the synchronized select after release.
+fabric reset during a flip                   the fabric side restarts on page 0 with
+                                             page-valid cleared. If the request is still high
+                                             at the next ``fab_mfp`` it flips to the target.
+                                             The core then rewrites its standby page.
+ring reset during a flip                     no effect on the flip. FLIP_TIMEOUT returns to
+                                             its reset value.
+============================================ ===================================================
+
+11 Test
+=======
+
+The block has eight scan chains, stitched after placement. Chains 0 to 5 are
+clocked by ``core_clk``, chain 6 by ``fab_clk`` and chain 7 by ``ring_clk``.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. In functional operation
+``scan_out`` is low. The SRAM macros are outside the chains. Clock gates pass
+the clock while ``scan_en`` is high.
