@@ -1,0 +1,699 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst    Structure, floorplan and clocking of isaba_xcs
+.. ----------------------------------------------------------------------------
+
+============================
+Isaba-XCS Specification
+============================
+
+1 Design
+========
+
+Isaba-XCS is the middle-stage slot scheduler of a 16-port STM-4 VC-12
+grooming cross-connect. Its fabric is a time-space-time Clos network with 252
+internal slots, and 4,032 VC-12 connections fill it. The block keeps the
+Paull matrix of the fabric, places each new connection in a slot that is free
+at both its input and its output, and rearranges two slots along an
+alternating path when no such slot exists. Every change becomes commands for
+the port time switches and a write into the space-stage map, which the
+fabric reads on its own clock from one of two pages.
+
+The block is hardened as one flat level, ``isaba_xcs``, in IHP SG13G2 at
+137.5 MHz. It contains about 30,000 standard cells and ten SRAM macros in an
+L-shaped outline whose lower-right notch is left to the fabric's crossbar
+datapath. There is no hardened sub-level, so timing is closed on the flat
+layout and flat timing across a hierarchy does not arise.
+
+What is seen at the ports and registers is specified in the Isaba-XCS
+Interface Specification and is not repeated here. The limits that the block
+is signed off against are called the specification's limits below.
+
+2 Units
+=======
+
+The block is built from the units in the table below. Each unit is one
+module, and it reaches SRAMs, clock gates and synchronizers only through
+wrappers.
+
+================ =============== ============================================================
+Unit             Clock           Function
+================ =============== ============================================================
+req_queue        core            request FIFO of REQ_QUEUE_DEPTH words, one clock gate per entry
+sched_ctrl       core            request sequencing, memory initialization, completion, commit, flip watchdog
+slot_search      core            row and column bitmap reads, free-slot priority search
+recolor_engine   core            plane load, alternating-path walk, write-back
+cmd_gen          core            command words and the 32-entry command FIFO
+page_writer      core            standby page writes with parity, standby rewrite
+page_flip        core, fab       four-phase flip handshake, fabric-side page select
+fabric_read      fab             slot capture, page read, page mux, parity check, map register
+ring_node        ring            ring framing and the register file
+cfg_sync         ring, core, fab register and status crossing by request and acknowledge
+================ =============== ============================================================
+
+The wrappers are listed in the table below.
+
+================ ============================================================
+Wrapper          Contents
+================ ============================================================
+sram_1p_256x64   working map select macro with registered inputs and read capture
+sram_1p_256x16   working map valid macro, same scheme
+sram_1p_64x64    row or column bitmap macro, same scheme
+sram_2p_256x32   page macro, registered write port, read port straight through
+clock_gate       one sg13g2_slgcp_1, test enable from ``scan_en``
+sync_bit         two-stage synchronizer per bit
+reset_sync       reset synchronizer with scan bypass
+================ ============================================================
+
+3 Add, delete and commit
+========================
+
+3.1 Add
+-------
+
+An add follows the rules of the Isaba-XCS Interface Specification, section
+3.4. ``slot_search`` reads the four 64-bit words of row i from ``u_row_map``
+and the four words of column o from ``u_col_map``, and finds the lowest slot
+free in both. If there is one, the working map, both bitmaps and the standby
+page are written with bit masks, so no word is read back before it is
+written, and two SET commands follow.
+
+If no slot is free in both, ``slot_search`` passes on slot a, the lowest
+free in row i, and slot b, the lowest free in column o. ``recolor_engine``
+then reads planes a and b from ``u_map_sel`` and ``u_map_vld`` into
+flip-flops and builds the row-indexed form of each plane, which gives the
+output of every input. Each cycle of the walk makes one step of the path: a
+column hop in plane a from an output to its input, a row hop in plane b from
+that input to its output, and the swap of the a and b entries at both nodes
+in all four working planes. Each step writes one EXCHANGE into the command
+FIFO. After the walk, the planes, the changed bitmap bits and the two changed
+standby-page words are written back, and the new connection takes slot a
+with two SET commands.
+
+3.2 Cycle budget
+----------------
+
+The worst case is an add that recolors over a path of 16 steps. Its service
+time from dequeue to completion, with ``cmd_ready`` high, is budgeted in the
+table below.
+
+=================================================== ===========
+Phase                                               Core cycles
+=================================================== ===========
+Dequeue and decode                                  1
+Bitmap reads, capture and search                    8
+Plane reads, capture and row-indexed build          5
+Walk, 16 steps with one EXCHANGE each               16
+Two SET commands                                    2
+Write-back of planes, bitmaps and standby page      3
+Completion                                          1
+Total                                               36
+=================================================== ===========
+
+The bitmap phase covers four reads to each bitmap macro, their read latency
+of three cycles (section 4.3) and the search. The plane phase covers two
+reads to each working macro, their latency and the row-indexed build.
+Write-back takes three cycles because one bitmap macro can need three writes
+to different words. When a and b lie in different words, the row bitmap
+takes row i at slot a and both bits of the path's last row.
+
+The total of 36 cycles is within the specification's 48. The same bound of
+48 cycles holds between consecutive completions while the queue is never
+empty, so a reload of all 4,032 connections takes at most 4,032 x 48 =
+193,536 core cycles. At 7.2727 ns a cycle this is 1.41 ms, within the
+specification's 1.5 ms. With the planned 36 cycles the worst reload is
+145,152 cycles, or 1.06 ms. The commit that follows a reload waits for the
+fabric's multiframe boundary, which the block does not control, and it is
+measured on its own.
+
+3.3 Command FIFO
+----------------
+
+A request starts only when the command FIFO has 18 free entries, one for
+each EXCHANGE of the longest walk and one for each SET. Once it has begun, a
+walk therefore never stalls, and this is the only stall condition in the
+walk. With ``cmd_ready`` high the FIFO drains one word a cycle, as fast as
+the walk fills it, so the condition never delays a request.
+
+3.4 Delete and commit
+---------------------
+
+A delete reads the working map at its slot, checks that the output's field
+names the input, clears the connection in the working map, both bitmaps and
+the standby page, and sends one CLEAR. A commit waits for every earlier
+request and every command to finish, and then runs the page flip of section
+5. Requests never overlap in the memories.
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+The ten SRAM macros are listed in the table below. Sizes are the kit's
+abstracts. Together the macros take 0.80 mm2.
+
+================ ================================== ================ ===========================
+Instance         Macro                              Size (um)        Contents
+================ ================================== ================ ===========================
+u_map_sel        RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x 118.78  working map, input selects
+u_map_vld        RM_IHPSG13_1P_256x16_c2_bm_bist    236.80 x 118.78  working map, valid bits
+u_row_map        RM_IHPSG13_1P_64x64_c2_bm_bist     784.48 x 64.36   row occupancy bitmap
+u_col_map        RM_IHPSG13_1P_64x64_c2_bm_bist     784.48 x 64.36   column occupancy bitmap
+u_page0_0 to _2  RM_IHPSG13_2P_256x32_c2_bm_bist    702.83 x 136.97  page 0, 96 bits a slot
+u_page1_0 to _2  RM_IHPSG13_2P_256x32_c2_bm_bist    702.83 x 136.97  page 1, 96 bits a slot
+================ ================================== ================ ===========================
+
+4.2 Word layouts
+----------------
+
+The address and word of each memory are given in the table below. In the
+bitmaps a bit at 1 marks the slot as used.
+
+=================== ======================== =================================================
+Memory              Address                  Word
+=================== ======================== =================================================
+u_map_sel           slot                     bits 4o+3:4o, input select of output o
+u_map_vld           slot                     bit o, output o connected in this slot
+u_row_map           {input, slot[7:6]}       bit slot[5:0], slot used in this row
+u_col_map           {output, slot[7:6]}      bit slot[5:0], slot used in this column
+u_pageN_2:_1:_0     slot                     bits 6o+5:6o, field of output o
+=================== ======================== =================================================
+
+A page word is 96 bits wide and is held in three macros, with ``u_pageN_0``
+at the bottom. The field of output o is {parity, valid, select[3:0]}, the
+format of ``fab_map`` in the Isaba-XCS Interface Specification, section 6.1.
+Fields 5 and 10 span two macros, so every page write gives the three macros
+of a page one address and a mask each. The row-indexed form of a plane is
+never stored in a macro and exists only in the engine's flip-flops.
+
+Slots 252 to 255 are set as used in both bitmaps at initialization, which is
+bits 60 to 63 of the word with slot[7:6] = 3 in every row and column. The
+search therefore never offers them.
+
+4.3 Wrapper timing
+------------------
+
+Every working macro and the write port of every page macro sit behind a
+wrapper that registers the macro's inputs. A request that a unit presents in
+cycle t goes through the steps in the table below.
+
+======== ===================================================================
+Edge     Event
+======== ===================================================================
+t+1      address, enable, write, data and mask are loaded into flip-flops
+t+2      the macro is clocked and starts its access
+t+3      read data is captured in flip-flops at the macro's data pins
+======== ===================================================================
+
+Read data of a request made in cycle t is valid from cycle t+3 on and holds
+until the next read. The macro-input flip-flops have no asynchronous reset.
+Their enable and write are cleared synchronously on the clock edges that
+follow the assertion of the domain's reset. A reset assertion therefore
+never changes a macro input between clock edges and cannot corrupt a word.
+The capture flip-flops have no logic before them, because the access time
+leaves no room for any (section 8.2).
+
+The read port of a page macro is not registered in the wrapper. Its address
+comes straight from the slot register of ``fabric_read``, a flip-flop without
+reset that drives all six page macros. The macros are clocked on the next
+fabric edge, and their raw read data passes the page mux and the parity
+check into the map register on the edge after that. Capturing the data at
+the pins as on the core clock would add a fabric cycle and break the latency
+of the Isaba-XCS Interface Specification, section 6.2.
+
+The page macros are written only on port A with the core clock, and they are
+read only on port B with the fabric clock. Port B reads both pages of a slot
+every fabric cycle. A read that meets a port A write of the same word can
+return undefined data, but the core writes only the page that the fabric
+has not selected, so such data never passes the page mux.
+
+A macro's read output drives at most 64 fF. The capture flip-flop at a
+working macro's pin loads it with a few femtofarads. A page macro's read
+data runs down its arm to the page mux, so each of those pins gets a buffer
+placed at the pin. ``A_DLY`` and ``B_DLY`` are tied to 1, and the BIST pins
+are tied off.
+
+4.4 Initialization
+------------------
+
+After a core reset, ``sched_ctrl`` clears both working macros, both bitmaps
+and the standby page in 256 cycles with ``req_ready`` low, sets slots 252 to
+255 as used, and then sends CLEAR_ALL. The page that the fabric has selected
+is not touched.
+
+5 Pages and flip
+================
+
+5.1 Flip
+--------
+
+The core owns the page numbers and writes only the standby page. A commit
+sends COMMIT naming the standby page and raises the flip request only after
+that command has been accepted on the command link. The request carries the
+target page, which is held while the request is high. The steps of a flip
+are given in the table below.
+
+==== ====== ====================================================================
+Step Clock  Event
+==== ====== ====================================================================
+1    core   flip request raised with the target page
+2    fab    request seen through a two-stage synchronizer
+3    fab    at the first multiframe slot that finds the request high, page
+            select loaded with the target, page-valid set, acknowledge raised
+4    fab    first map word of the new page and the new ``fab_page`` on one edge
+5    core   acknowledge seen, request lowered, rewrite of the new standby begins
+6    fab    request seen low, acknowledge lowered
+7    core   rewrite done after 256 cycles, COMMIT completed
+==== ====== ====================================================================
+
+The fab side decides on the registered ``fab_mfp`` of the multiframe slot
+and changes its page select on the edge that clocks the page macros for that
+slot. That slot is the first one read from the new page, and ``fab_page``
+changes on the same edge as its map word. The externally visible rules are
+in the Isaba-XCS Interface Specification, sections 6.2 and 7, and the time
+switches' part is in section 5.3.
+
+The rewrite reads the working map slot by slot, regenerates the parity of
+every field and writes the new standby page, which is the page the fabric
+has just left. It starts only after the core has seen the acknowledge, which
+the fab side raised on the edge where its select changed, so the fabric no
+longer reads the page being written.
+
+5.2 Watchdog
+------------
+
+The flip watchdog counts core cycles from the raising of the request and
+expires at the value of the FLIP_TIMEOUT register. Its reset value of 2^17 =
+131,072 cycles is 953 us at 137.5 MHz. This is above one 500 us multiframe
+plus the handshake and the 256-cycle rewrite, so the watchdog expires only
+when the fabric clock has stopped or the multiframe marker does not come.
+
+On expiry the core lowers the request and waits until both the returned
+request, which is the fab side's synchronized request passed back, and the
+acknowledge are low. From then on the fab side has seen the request low and
+can no longer flip. The core waits four more cycles so that the synchronized
+page select, which passes its own synchronizer, has settled, and then learns
+from it whether the flip took place. If it did, the new standby page is
+rewritten before the COMMIT completes with FLIP_TIMEOUT.
+
+5.3 Fabric reset
+----------------
+
+A fabric reset restarts the fab side with page select 0 and page-valid
+cleared, so ``fab_map`` is all zeros and ``fab_page`` is 0 until the next
+flip. The core watches the synchronized page-valid. When it falls, the core
+takes the page opposite the synchronized select as standby and rewrites it
+from the working map before it serves the next request. The time switches
+change page on the change of ``fab_page`` to 0 as on any flip, so the core
+and the switches stay on one page. The rules are in the Isaba-XCS Interface
+Specification, sections 7, 8.1 and 10.
+
+5.4 Core and ring resets
+------------------------
+
+A core reset withdraws the flip request and abandons the request in service.
+The fabric keeps reading its active page. After release the core waits for
+the handshake to be idle, takes the page opposite the synchronized select as
+standby, and initializes as in section 4.4. A ring reset returns the
+registers to their reset values and leaves the core and the fab side as they
+are. The core's copy of FLIP_TIMEOUT follows through ``cfg_sync``.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The three clocks are asynchronous to each other. Their names are the port
+names and the clock names of the constraints. They are given in the table
+below with the specification's setup uncertainty of 3% of each period.
+
+========== =========== ========== =========== ========================================
+Clock      Frequency   Period     Setup unc.  Domain
+========== =========== ========== =========== ========================================
+core_clk   137.5 MHz   7.2727 ns  0.219 ns    queue, search, engine, commands, page writes
+fab_clk    77.76 MHz   12.860 ns  0.386 ns    page reads, map register, page select
+ring_clk   25 MHz      40.0 ns    1.2 ns      register ring
+========== =========== ========== =========== ========================================
+
+The hold uncertainty is 40 ps on every clock. There is no clock mux, no
+generated clock and no divided clock, so no port needs a divided clock or
+its phase at the boundary.
+
+6.2 Resets
+----------
+
+Each domain has its own active-low reset pin and its own synchronizer, as
+the table below shows.
+
+============ ============ ===========================================================
+Reset        Synchronizer Registers reset
+============ ============ ===========================================================
+core_rst_n   core_clk     every core register, ``cfg_sync`` core side, ``page_flip`` core side
+fab_rst_n    fab_clk      ``fabric_read``, ``page_flip`` fab side
+ring_rst_n   ring_clk     ``ring_node``, ``cfg_sync`` ring side
+============ ============ ===========================================================
+
+Each synchronizer asserts its domain reset asynchronously and releases it
+after two edges of the domain's clock. In scan mode the pin drives the domain
+reset directly, so the tester controls every register. The minimum length of
+each reset and its effect are given in the Isaba-XCS Interface
+Specification, section 8.1. The macro-input and read capture flip-flops,
+the page read address register and the launch register of the flip target
+have no asynchronous reset. The first three keep the macros' pins steady
+through a reset (section 4.3). The last keeps the target that the fab side
+may still load for two fab cycles after a core reset has withdrawn the
+request.
+
+6.3 Modes and clock gating
+--------------------------
+
+Two modes are signed off. In ``func`` the clocks run at the rates of section
+6.1 and ``scan_en`` and ``scan_mode`` are 0. In ``shift`` every clock runs at
+25 MHz from its own pin with ``scan_en`` and ``scan_mode`` at 1.
+
+Clock gates are the kit's integrated gating cell ``sg13g2_slgcp_1`` inside
+the ``clock_gate`` wrapper. The request queue has one gate per entry. The
+gate's test enable is ``scan_en``, so every gated register shifts in scan.
+
+7 Clock domain crossings
+========================
+
+Every signal that crosses between clocks, and every asynchronous input, is
+listed in the table below with its scheme.
+
+====================== ============= ========================================================
+Crossing               Direction     Scheme
+====================== ============= ========================================================
+flip request           core to fab   two-stage synchronizer
+flip target            core to fab   held while the request is high, captured with it
+flip acknowledge       fab to core   two-stage synchronizer
+request echo           fab to core   fab side's synchronized request, synchronized back
+page select            fab to core   two-stage synchronizer, read with the handshake idle
+page-valid             fab to core   two-stage synchronizer, its fall starts a rewrite
+FLIP_TIMEOUT control   ring to core  four-phase handshake, 32 bits held in a launch register
+status and counters    core to ring  four-phase handshake, 4 x 32 bits held likewise
+parity error flag      fab to ring   two-stage synchronizer on a sticky level
+page macros            core to fab   core writes only the page the fabric does not select
+core_rst_n             pin to core   asynchronous assertion, synchronized release
+fab_rst_n              pin to fab    asynchronous assertion, synchronized release
+ring_rst_n             pin to ring   asynchronous assertion, synchronized release
+====================== ============= ========================================================
+
+Each crossing and each reset input is constrained with ``set_max_delay`` of
+at most 7.2 ns with ``-ignore_clock_latency``, together with
+``set_false_path -hold``. The written reason is the same for all. The clocks
+have no phase relation, so the latency of either tree says nothing about
+when data arrives, and a hold check between them has no meaning. A bound
+below the shortest receiving period of 7.27 ns makes every bit of a value
+that a handshake holds, or of a target held with its request, arrive at the
+receiving flip-flops within one cycle of the fastest clock. The receiver
+captures such a value only after the qualifying request has passed two
+synchronizer stages, so it is settled by then. The page macros carry no
+timing path from one port to the other, and their crossing rests on the
+page selection of section 5. The specification's longest
+bound on a crossing is 7.2 ns. No clock group, blanket false path or
+multicycle path inside a clock is used.
+
+8 Timing budgets
+================
+
+8.1 Corners
+-----------
+
+Setup is met at the slow corner (1.08 V, 125 C, maximum RC) with 5% on-chip
+variation, early and late, on cells and nets. Hold is met at the slow corner
+and at the fast corner (1.32 V, -40 C, minimum RC). The kit characterizes
+its SRAM macros for the fast corner at -55 C, and those views are used as
+they are.
+
+8.2 SRAM read on the core clock
+-------------------------------
+
+The slow-corner access time of the working macros is 5.0 to 5.4 ns,
+depending on the load and the clock slew, and 5.3 to 5.7 ns with the 5%
+derate. The core period of 7.27 ns less 0.22 ns of uncertainty and up to
+5.7 ns of access leaves 1.35 ns. The capture flip-flop's setup of about
+0.3 ns at the slow corner leaves about 1.0 ns for the wire from the data pin
+to the flip-flop and for the skew between the macro's clock and the
+flip-flop's. This is why no logic is allowed between the pin and the capture
+flip-flop, and why that flip-flop is placed at the pin.
+
+8.3 Budget table
+----------------
+
+The budgets of the main paths are given in the table below. The page read
+figure is an estimate before placement.
+
+========================================================= =========================================
+Path                                                      Budget
+========================================================= =========================================
+SRAM read data to capture flip-flop (core clock)          about 1.0 ns of wire after access and setup
+Recoloring step, two dependent 16-way lookups             one core cycle, write enables included
+``req_data`` to queue, ``req_ready`` out                  3.45 ns inside the block
+``cmd_ready`` to command FIFO, ``cmd_data`` out           3.05 ns inside, outputs from flip-flops
+``fab_slot`` in, ``fab_map`` out                          7.97 ns inside
+Page read through page mux and parity to map register     about 8.2 of 12.47 ns
+Crossing between clocks                                   at most 7.2 ns, no hold check
+========================================================= =========================================
+
+8.4 Port budgets
+----------------
+
+The time left inside the block on a port path is the period less the
+specification's external delay and the setup uncertainty, as the table below
+shows. External delays count from the mean arrival of the clock at the
+block's registers.
+
+======================= ========== =========== =========== ============
+Interface               Period     External    Setup unc.  Inside
+======================= ========== =========== =========== ============
+request and completion  7.273 ns   3.6 ns      0.219 ns    3.45 ns
+command link            7.273 ns   4.0 ns      0.219 ns    3.05 ns
+fabric                  12.860 ns  4.5 ns      0.386 ns    7.97 ns
+ring                    40.0 ns    16.0 ns     1.2 ns      22.8 ns
+every port in shift     40.0 ns    16.0 ns     1.2 ns      22.8 ns
+======================= ========== =========== =========== ============
+
+In ``func`` the scan data ports carry 40% of their chain's clock period as
+external delay. Every port is driven by ``sg13g2_buf_4`` and loaded with
+15 fF. Outputs of the request, completion and command links come straight
+from flip-flops, because 3.05 ns leaves no room for logic after the
+clock-to-output delay and the wire to the edge.
+
+8.5 Transition, fanout and hold
+-------------------------------
+
+The specification's transition limit is 1.2 ns on every net of the base
+revision, and 0.8 ns after the ECO of section 12.3. The ECO cannot touch the
+clock tree, so the base tree is already built to 0.8 ns at the slow corner.
+The constraints set ``set_max_transition -clock_path 0.8`` beside the 1.2 ns
+limit on data. The project's own script reads the slew at every pin of the
+clock tree (buffers, gates and clock pins) at each corner and mode of the
+final layout, and fails ``make signoff`` where one is over 0.8 ns.
+
+Fanout is limited to 8, the kit's Liberty limit, on clock nets too. Hold
+buffers must stay under 8% of the cell area, a target that the project's
+own scripts measure on the routed netlist.
+
+9 Test
+======
+
+The block has full scan. Every register is replaced by the scan flip-flop
+``sg13g2_sdfrbpq_1`` after the floorplan, and the chains are stitched by
+location after a first global placement. Registers without reset get the
+same cell with its reset pin tied off. No chain crosses a clock, as the
+table below shows.
+
+========== =========== ======================
+Chain      Clock       Ports
+========== =========== ======================
+0 to 5     core_clk    ``scan_in[k]`` to ``scan_out[k]``
+6          fab_clk     ``scan_in[6]`` to ``scan_out[6]``
+7          ring_clk    ``scan_in[7]`` to ``scan_out[7]``
+========== =========== ======================
+
+The scan ports are declared in the RTL, with ``scan_out`` tied low until the
+chains are stitched. The SRAM macros are outside the chains. The reset
+synchronizers pass the reset pins straight through in scan mode, and the
+clock gates pass the clock while ``scan_en`` is high. The scan function seen
+at the ports is in the Isaba-XCS Interface Specification, section 11.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline is an L. Its bounding box is about 2,000 um wide, a width set by
+the macro rows, and its notch at the lower right takes a quarter of the box.
+The die is the whole bounding box. The notch carries a hard placement
+blockage, routing obstructions on every layer and no power grid, and the
+LEF abstract shows the L by an OVERLAP polygon.
+
+The height is set so that standard cells and macros fill 52% of the L's
+core area. The L's area is three quarters of the box, so with the width W
+fixed at 2,000 um the height is::
+
+    H = (cell area + 0.80 mm2) / (0.52 x 0.75 x W)
+
+The table below evaluates it for the ends of the estimated cell area.
+
+================ ================== ================ ============
+Cell area        With macros        L area at 52%    Height
+================ ================== ================ ============
+0.45 mm2         1.25 mm2           2.40 mm2         about 1,600 um
+0.65 mm2         1.45 mm2           2.79 mm2         about 1,860 um
+================ ================== ================ ============
+
+The height is held in one parameter of the floorplan, derived from the
+measured cell area, and is fixed at RTL freeze.
+
+10.2 Macro rows
+---------------
+
+The first macro plan is given in the table below, with x measured from the
+west edge. A macro's pins are on its bottom edge in R0 and on its top edge in
+MX. A facing pair is an MX macro below an R0 macro with their pin edges
+across one channel.
+
+================ ====================================================== ==============================
+Row              Macros and x range (um)                                Orientation
+================ ====================================================== ==============================
+top arm, north   ``u_row_map`` 40 to 824, ``u_col_map`` 904 to 1,688    R0, pins down to the engine
+top arm, south   ``u_map_sel`` 40 to 824, ``u_map_vld`` 884 to 1,121    MX, pins up to the engine
+top arm, east    ``u_page0_*`` near 1,250 to 1,953                      facing pair, single above it
+left arm         ``u_page1_*`` right-aligned to the notch edge          facing pair, single above it
+================ ====================================================== ==============================
+
+The engine band between the two top-arm rows holds ``slot_search``,
+``recolor_engine`` and ``sched_ctrl``. ``req_queue`` lies toward the west
+edge and ``cmd_gen`` toward the north-east corner, where the command pins
+sit east of the bitmaps. ``fabric_read`` and the fab side of ``page_flip``
+sit at the inner corner of the L, and the page write bus runs down both
+arms. The placed positions are those that the floorplan script computes from
+the macro sizes, and the floorplan check holds them to the rules below.
+
+Every macro keeps a 40 um halo. Channels between facing pin edges are at
+least 120 um, so that rows of cells remain between two halos. About 215 nets
+cross one channel mouth, and a narrower channel would leave no room for
+their buffers.
+
+10.3 Pins
+---------
+
+Pins are placed on the edges given in the table below, each interface on the
+side that faces the unit it serves.
+
+==================== ===================================================================
+Edge                 Ports
+==================== ===================================================================
+west                 request link, completion, ring, test, ``core_clk``,
+                     ``core_rst_n``, ``ring_clk``, ``ring_rst_n``
+north                command link, east of the bitmaps
+notch inner edges    ``fab_slot``, ``fab_mfp``, ``fab_map``, ``fab_page``,
+                     ``fab_clk``, ``fab_rst_n``
+==================== ===================================================================
+
+10.4 Power grid
+---------------
+
+The grid uses Metal1 rails along the rows, horizontal Metal5 straps and
+vertical TopMetal1 straps. The Metal5 straps cross the SRAMs' vertical
+Metal4 supply pins, which a vertical strap on Metal5 would never meet. The
+block's supply pins are on TopMetal1. Signals use Metal1 to Metal5 and
+TopMetal1. Nothing of the block uses TopMetal2, which is left to the chip,
+so the kit's wide-line spacing rule on TopMetal2 has no shape of the block
+to apply to.
+
+The specification's static IR drop limit is 3% per rail. This is the block's
+share of the chip's drop budget.
+
+11 Size
+=======
+
+11.1 Planned size
+-----------------
+
+``REQ_QUEUE_DEPTH`` is the sizing parameter. It is planned at 32 entries and
+accepted from 16 to 48. One entry costs about 44 cells, so the whole range
+moves the count by only about 700 cells either way. The listed storage comes
+to about 4,000 flip-flops. The two 32-word FIFOs hold about 2,050 of them,
+the wrappers' input and capture registers about 1,100, and the engine's
+planes, the register crossing and the counters most of the rest. This
+suggests 16,000 to 20,000 logic cells rather than 30,000.
+
+The cells are therefore counted unit by unit at the first synthesis of the
+full RTL, and the depth is set to come nearest 30,000. If the function is
+still well short, the planned size is corrected, and nothing is added to
+reach a size. The specification's ceiling on synthesized cells is 60,000.
+Standard cells are estimated at 0.45 to 0.65 mm2 after scan, clock tree and
+repair.
+
+11.2 Measured size
+------------------
+
+NOT YET MEASURED. This section receives the cell count of each unit at the
+first synthesis of the full RTL, and the queue depth chosen from it. The
+figures come from the run that the run table in runs/ names as that
+synthesis. Until then ``REQ_QUEUE_DEPTH`` stands at 32, as the Isaba-XCS
+Interface Specification, section 3.1, states.
+
+================ ===================
+Unit             Cells
+================ ===================
+req_queue        not yet measured
+sched_ctrl       not yet measured
+slot_search      not yet measured
+recolor_engine   not yet measured
+cmd_gen          not yet measured
+page_writer      not yet measured
+page_flip        not yet measured
+fabric_read      not yet measured
+ring_node        not yet measured
+cfg_sync         not yet measured
+wrappers         not yet measured
+total            not yet measured
+================ ===================
+
+12 Revisions and sign-off
+=========================
+
+12.1 Base revision
+------------------
+
+The base revision ships engineering samples. Its sign-off configuration in
+signoff/ includes the specification's locked limits, with the modes ``func``
+and ``shift`` and the kit's slow, typical and fast corners. ``make signoff``
+rebuilds the block from a clean checkout to GDS, runs the sign-off command
+and the project's own scripts, and then does the same for the ECO.
+
+12.2 RTL freeze
+---------------
+
+The outline's height is fixed at RTL freeze. After the freeze, an RTL change
+needs a reason from a report, a review or a failing test, and that reason is
+written in its commit.
+
+RTL freeze: NOT YET DECLARED. The freeze commit will be named here.
+
+12.3 ECO for the next stepping
+------------------------------
+
+The next stepping needs a hold uncertainty of 60 ps and a transition limit of
+0.8 ns on every net. It is reached by a timing ECO on the routed base
+database, under the conditions below.
+
+* Logic and clock tree stay frozen.
+* At most 3% of the instances are added, resized or moved, which is about
+  900 at the planned size.
+* Setup stays met.
+* The result is proved equal to the base netlist and signed off again.
+
+The base RTL and scripts stay unchanged, so that make rebuilds the base
+database before the ECO script runs on it. The ECO has its own sign-off
+configuration with the same limits, its own constraints with the tighter
+figures, and a ``[frozen]`` table that holds the logic, the clock tree, the
+pins with their order, and the outline to the base. Because the base clock
+tree already meets 0.8 ns at the slow corner (section 8.5), the ECO works on
+hold and on data-net transition only.
