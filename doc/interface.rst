@@ -292,9 +292,11 @@ request to the core as well.
 
 A flip watchdog counts ``core_clk`` cycles from the raising of the request.
 It expires when the count reaches the FLIP_TIMEOUT register (reset value
-131,072 cycles, about 953 us). On expiry the core lowers the request and
-waits until both the returned request and the acknowledge are low, and then
-four more cycles. From that point the fabric side can no longer flip, and the
+131,072 cycles, about 953 us). On expiry the core lowers the request, waits
+at least eight cycles, then waits until both the returned request and the
+acknowledge are low, and then four more cycles. The first wait covers a
+request that was high too briefly to have reached the returned request yet.
+From that point the fabric side can no longer flip, and the
 synchronized page select tells whether the flip took place. If it did, the
 new standby page is rewritten before the COMMIT completes with FLIP_TIMEOUT.
 
