@@ -93,10 +93,12 @@ module sched_ctrl (
     localparam int LAST_SLOT = 251;
 
     // Quiet cycles of the flip handshake before the select is trusted. After
+    // a withdrawal, twelve covers a request too short to have reached the
+    // returned request yet (eight) and four more with both levels low. After
     // a core reset the synchronizers start from 0 and need time to show the
-    // fab side's real levels, hence the longer wait there.
+    // fab side's real levels.
     localparam logic [3:0] RESET_QUIET    = 4'd15;
-    localparam logic [3:0] WITHDRAW_QUIET = 4'd4;
+    localparam logic [3:0] WITHDRAW_QUIET = 4'd12;
 
     localparam logic [1:0] REQUEST_RESERVED = 2'b00;
     localparam logic [1:0] REQUEST_ADD      = 2'b01;
