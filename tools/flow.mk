@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------------
+# flow.mk    Tool commands behind the flow's make targets
+# ----------------------------------------------------------------------------
+
+FLOW_THREADS ?= 8
+FLOW_BUILD   ?= $(abspath build/flow)
+FLOW_LOGS     = $(FLOW_BUILD)/logs
+
+SYNTHESIS = gatesyn
+LAYOUT    = laypnr
+EQUIVALENCE = eqcheck
+
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+
+KIT_REF   = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS     = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
+            RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+export FLOW_BUILD FLOW_THREADS
+
+LAYOUT_RUN = $(LAYOUT) -threads $(FLOW_THREADS) -exit
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/1_synth.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(FLOW_LOGS)
+	rm -rf $(FLOW_BUILD)/stages
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(FLOW_BUILD)/rtl_files.f
+	$(SYNTHESIS) tools/synth.tcl $(FLOW_BUILD) $(FLOW_BUILD)/rtl_files.f constraints/func.sdc $(FLOW_THREADS) \
+	    > $(FLOW_LOGS)/1_synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/1_synth.log; exit 1; }
+	$(SYNTHESIS) counts --top isaba_xcs $(addprefix --lib ,$(SLOW_LIBS)) -o $(FLOW_BUILD)/synth_counts.txt $@ \
+	    >> $(FLOW_LOGS)/1_synth.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+FLOOR_SCRIPTS = flow/settings.tcl flow/common.tcl
+
+$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl $(FLOOR_SCRIPTS) constraints/func.sdc
+	$(LAYOUT_RUN) flow/floorplan.tcl > $(FLOW_LOGS)/2_1_floorplan.log 2>&1 || { tail -20 $(FLOW_LOGS)/2_1_floorplan.log; exit 1; }
+
+$(FLOW_BUILD)/2_2_pdn.odb: $(FLOW_BUILD)/2_1_floorplan.odb flow/pdn.tcl $(FLOOR_SCRIPTS)
+	$(LAYOUT_RUN) flow/pdn.tcl > $(FLOW_LOGS)/2_2_pdn.log 2>&1 || { tail -20 $(FLOW_LOGS)/2_2_pdn.log; exit 1; }
+
+$(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/2_2_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOOR_SCRIPTS)
+	$(LAYOUT_RUN) flow/global_place.tcl > $(FLOW_LOGS)/3_1_global.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_1_global.log; exit 1; }
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_1_global.odb flow/place.tcl flow/checks.tcl $(FLOOR_SCRIPTS)
+	$(LAYOUT_RUN) flow/place.tcl > $(FLOW_LOGS)/3_place.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_place.log; exit 1; }
+	tools/log_check.sh $(FLOW_LOGS)/3_place.log
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the resolved build folder with its inputs one level below. Scan
+# shift is held off and the scan outputs leave both designs. With three
+# clocks the pulse guards are off, so glitches and crossings are not proved.
+EQ_DIR  = $(realpath $(FLOW_BUILD))/equivalence
+comma  := ,
+empty  :=
+space  := $(empty) $(empty)
+EQ_LIBS = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))
+
+$(FLOW_BUILD)/equivalence/passed: $(FLOW_BUILD)/3_place.odb flow/netlist_for_proof.tcl $(RTL_FILES)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs
+	$(SYNTHESIS) ref --top isaba_xcs $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	    -o $(EQ_DIR)/inputs/reference.v $(RTL_FILES) > $(FLOW_LOGS)/equivalence.log 2>&1
+	EQUIVALENCE_NETLIST=$(EQ_DIR)/inputs/netlist.v $(LAYOUT_RUN) flow/netlist_for_proof.tcl >> $(FLOW_LOGS)/equivalence.log 2>&1
+	cp -r $(FLOW_BUILD)/stages $(EQ_DIR)/inputs/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'isaba_xcs'"; \
+	  echo "verilog_design2_top: 'isaba_xcs'"; \
+	  echo "liberty_files: [$(EQ_LIBS)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'fab_clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "threads: $(FLOW_THREADS)"; \
+	  echo "budget_wall_s: 1500"; \
+	  echo "report_json: report.json"; } > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml >> $(FLOW_LOGS)/equivalence.log 2>&1 \
+	    || { tail -30 $(FLOW_LOGS)/equivalence.log; exit 1; }
+	touch $@
