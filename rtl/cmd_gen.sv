@@ -27,7 +27,7 @@ module cmd_gen (
     output logic [31:0] cmd_data
 );
 
-    // The output register is the 32nd entry
+    // The output register counts as the 32nd entry.
     localparam int ENTRIES = 31;
     localparam int REQUEST_ROOM = 18;
 
@@ -39,6 +39,7 @@ module cmd_gen (
     logic [31:0] word;
 
     logic [31:0] entry [ENTRIES];
+    logic [31:0] head_word;
     logic [ENTRIES-1:0] entry_clk;
     logic [ENTRIES-1:0] entry_load;
     logic [4:0]  head;
@@ -140,6 +141,16 @@ module cmd_gen (
         assign entry[k] = held;
     end
 
+    // Head entry
+    always_comb begin
+        head_word = '0;
+        for (int k = 0; k < ENTRIES; k++) begin
+            if (head == 5'(k)) begin
+                head_word = entry[k];
+            end
+        end
+    end
+
     // Output register
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -148,7 +159,7 @@ module cmd_gen (
         end else if (output_free) begin
             cmd_valid <= take_stored || take_push;
             if (take_stored) begin
-                cmd_data <= entry[head];
+                cmd_data <= head_word;
             end else if (take_push) begin
                 cmd_data <= word;
             end

@@ -401,7 +401,7 @@ module isaba_xcs #(
     // Memory requests
     // ------------------------------------------------------------------------
 
-    // The units take turns under sched_ctrl, so at most one asks at a time
+    // Only one unit asks at a time, because sched_ctrl runs them in turn.
     always_comb begin
         if (engine_map_enable) begin
             map_enable   = 1'b1;

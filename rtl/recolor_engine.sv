@@ -7,7 +7,7 @@ module recolor_engine (
     input  logic        rst_n,
     input  logic        scan_en,
 
-    // request
+    // request, held by sched_ctrl until done
     input  logic        start,
     input  logic        direct,
     input  logic [3:0]  input_port,
@@ -74,14 +74,6 @@ module recolor_engine (
     state_t     state;
     logic [2:0] load_cycle;
 
-    logic       request_direct;
-    logic [3:0] request_input;
-    logic [3:0] request_output;
-    logic [7:0] request_a;
-    logic [7:0] request_b;
-    logic [7:0] request_input_timeslot;
-    logic [7:0] request_output_timeslot;
-
     // Planes a and b, indexed by output (column) and by input (row)
     logic       column_a_valid  [PORTS];
     logic [3:0] column_a_input  [PORTS];
@@ -145,7 +137,7 @@ module recolor_engine (
                     state <= WRITE_B;
                 end
                 WRITE_B: begin
-                    state <= request_direct ? IDLE : WRITE_LAST;
+                    state <= direct ? IDLE : WRITE_LAST;
                 end
                 default: begin
                     state <= IDLE;
@@ -158,28 +150,7 @@ module recolor_engine (
         if (!rst_n) begin
             done <= 1'b0;
         end else begin
-            done <= (state == WRITE_B && request_direct) || state == WRITE_LAST;
-        end
-    end
-
-    // Request fields
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            request_direct          <= 1'b0;
-            request_input           <= '0;
-            request_output          <= '0;
-            request_a               <= '0;
-            request_b               <= '0;
-            request_input_timeslot  <= '0;
-            request_output_timeslot <= '0;
-        end else if (start) begin
-            request_direct          <= direct;
-            request_input           <= input_port;
-            request_output          <= output_port;
-            request_a               <= slot_a;
-            request_b               <= slot_b;
-            request_input_timeslot  <= input_timeslot;
-            request_output_timeslot <= output_timeslot;
+            done <= (state == WRITE_B && direct) || state == WRITE_LAST;
         end
     end
 
@@ -291,24 +262,24 @@ module recolor_engine (
     // ------------------------------------------------------------------------
 
     // Slot a with the new connection added at its output
-    assign new_output = 16'b1 << request_output;
+    assign new_output = 16'b1 << output_port;
 
     always_comb begin
         for (int k = 0; k < PORTS; k++) begin
             new_valid[k]        = column_a_valid[k] || new_output[k];
-            new_select[4*k +: 4] = new_output[k] ? request_input : column_a_input[k];
+            new_select[4*k +: 4] = new_output[k] ? input_port : column_a_input[k];
             b_valid[k]          = column_b_valid[k];
             b_select[4*k +: 4]  = column_b_input[k];
         end
     end
 
-    assign column_slot = request_direct ? request_a : request_b;
+    assign column_slot = direct ? slot_a : slot_b;
 
     // Working map
     always_comb begin
         map_enable   = 1'b0;
         map_write    = 1'b0;
-        map_addr     = request_a;
+        map_addr     = slot_a;
         select_wdata = new_select;
         select_wmask = '1;
         valid_wdata  = new_valid;
@@ -316,12 +287,12 @@ module recolor_engine (
         case (state)
             LOAD: begin
                 map_enable = load_cycle < 3'd2;
-                map_addr   = load_cycle[0] ? request_b : request_a;
+                map_addr   = load_cycle[0] ? slot_b : slot_a;
             end
             WRITE_A: begin
                 map_enable = 1'b1;
                 map_write  = 1'b1;
-                if (request_direct) begin
+                if (direct) begin
                     for (int k = 0; k < PORTS; k++) begin
                         select_wmask[4*k +: 4] = {4{new_output[k]}};
                     end
@@ -329,9 +300,9 @@ module recolor_engine (
                 end
             end
             WRITE_B: begin
-                map_enable   = !request_direct;
+                map_enable   = !direct;
                 map_write    = 1'b1;
-                map_addr     = request_b;
+                map_addr     = slot_b;
                 select_wdata = b_select;
                 valid_wdata  = b_valid;
             end
@@ -346,11 +317,11 @@ module recolor_engine (
     // one bit at a time because a and b can lie in different words.
     always_comb begin
         row_write = 1'b0;
-        row_addr  = {request_input, request_a[7:6]};
+        row_addr  = {input_port, slot_a[7:6]};
         row_wdata = '1;
-        row_wmask = 64'b1 << request_a[5:0];
+        row_wmask = 64'b1 << slot_a[5:0];
         col_write = 1'b0;
-        col_addr  = {request_output, column_slot[7:6]};
+        col_addr  = {output_port, column_slot[7:6]};
         col_wdata = '1;
         col_wmask = 64'b1 << column_slot[5:0];
         case (state)
@@ -359,21 +330,21 @@ module recolor_engine (
                 col_write = 1'b1;
             end
             WRITE_B: begin
-                row_write = !request_direct && last_is_input;
-                row_addr  = {last_port, request_a[7:6]};
+                row_write = !direct && last_is_input;
+                row_addr  = {last_port, slot_a[7:6]};
                 row_wdata = '0;
-                col_write = !request_direct && !last_is_input;
-                col_addr  = {last_port, request_a[7:6]};
-                col_wmask = 64'b1 << request_a[5:0];
+                col_write = !direct && !last_is_input;
+                col_addr  = {last_port, slot_a[7:6]};
+                col_wmask = 64'b1 << slot_a[5:0];
             end
             WRITE_LAST: begin
                 row_write = last_is_input;
-                row_addr  = {last_port, request_b[7:6]};
-                row_wmask = 64'b1 << request_b[5:0];
+                row_addr  = {last_port, slot_b[7:6]};
+                row_wmask = 64'b1 << slot_b[5:0];
                 col_write = !last_is_input;
-                col_addr  = {last_port, request_b[7:6]};
+                col_addr  = {last_port, slot_b[7:6]};
                 col_wdata = '0;
-                col_wmask = 64'b1 << request_b[5:0];
+                col_wmask = 64'b1 << slot_b[5:0];
             end
             default: begin
             end
@@ -383,8 +354,8 @@ module recolor_engine (
     // Standby page
     always_comb begin
         page_write      = 1'b0;
-        page_slot       = request_a;
-        page_field_mask = request_direct ? new_output : '1;
+        page_slot       = slot_a;
+        page_field_mask = direct ? new_output : '1;
         page_valid      = new_valid;
         page_select     = new_select;
         case (state)
@@ -392,8 +363,8 @@ module recolor_engine (
                 page_write = 1'b1;
             end
             WRITE_B: begin
-                page_write      = !request_direct;
-                page_slot       = request_b;
+                page_write      = !direct;
+                page_slot       = slot_b;
                 page_field_mask = '1;
                 page_valid      = b_valid;
                 page_select     = b_select;
@@ -407,16 +378,16 @@ module recolor_engine (
     // Commands
     // ------------------------------------------------------------------------
 
-    // One EXCHANGE per step, then SET on the input side and the output side
+    // EXCHANGE per step, then both SETs
     always_comb begin
         cmd_push        = 1'b0;
         cmd_opcode      = OPCODE_SET;
         cmd_high_flag   = 1'b0;
         cmd_low_flag    = 1'b0;
-        cmd_first_port  = request_input;
+        cmd_first_port  = input_port;
         cmd_second_port = '0;
-        cmd_slot        = request_a;
-        cmd_value       = request_input_timeslot;
+        cmd_slot        = slot_a;
+        cmd_value       = input_timeslot;
         case (state)
             WALK: begin
                 cmd_push        = 1'b1;
@@ -425,7 +396,7 @@ module recolor_engine (
                 cmd_low_flag    = 1'b1;
                 cmd_first_port  = step_input_valid ? step_input : 4'd0;
                 cmd_second_port = walk_output;
-                cmd_value       = request_b;
+                cmd_value       = slot_b;
             end
             WRITE_A: begin
                 cmd_push = 1'b1;
@@ -433,8 +404,8 @@ module recolor_engine (
             WRITE_B: begin
                 cmd_push       = 1'b1;
                 cmd_high_flag  = 1'b1;
-                cmd_first_port = request_output;
-                cmd_value      = request_output_timeslot;
+                cmd_first_port = output_port;
+                cmd_value      = output_timeslot;
             end
             default: begin
             end

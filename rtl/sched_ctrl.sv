@@ -268,7 +268,7 @@ module sched_ctrl (
                     end
                 end
                 COMMIT_SEND: begin
-                    // The COMMIT word went out of DRAIN, so empty means accepted
+                    // Empty here means the COMMIT pushed in DRAIN was accepted.
                     if (cmd_empty) begin
                         flip_request     <= 1'b1;
                         flip_target      <= standby;

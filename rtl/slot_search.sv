@@ -6,7 +6,7 @@ module slot_search (
     input  logic        clk,
     input  logic        rst_n,
 
-    // request
+    // request, held by sched_ctrl until done
     input  logic        start,
     input  logic [3:0]  input_port,
     input  logic [3:0]  output_port,
@@ -32,8 +32,6 @@ module slot_search (
 
     logic       issuing;
     logic [1:0] issue_word;
-    logic [3:0] row_port;
-    logic [3:0] col_port;
 
     logic [READ_LATENCY-1:0] word_valid;
     logic [1:0]              word_index [READ_LATENCY];
@@ -66,13 +64,9 @@ module slot_search (
         if (!rst_n) begin
             issuing    <= 1'b0;
             issue_word <= '0;
-            row_port   <= '0;
-            col_port   <= '0;
         end else if (start) begin
             issuing    <= 1'b1;
             issue_word <= '0;
-            row_port   <= input_port;
-            col_port   <= output_port;
         end else if (issuing) begin
             issue_word <= issue_word + 2'd1;
             if (issue_word == 2'd3) begin
@@ -82,8 +76,8 @@ module slot_search (
     end
 
     assign bitmap_read = issuing;
-    assign row_addr    = issuing ? {row_port, issue_word} : '0;
-    assign col_addr    = issuing ? {col_port, issue_word} : '0;
+    assign row_addr    = issuing ? {input_port, issue_word} : '0;
+    assign col_addr    = issuing ? {output_port, issue_word} : '0;
 
     // Read data alignment
     always_ff @(posedge clk or negedge rst_n) begin
