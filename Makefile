@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------------
+# Makefile    Build targets of the isaba_xcs block
+# ----------------------------------------------------------------------------
+
+.DEFAULT_GOAL := place
+
+include tools/flow.mk
+
+.PHONY: synth floorplan pdn place equivalence early check-floorplan picture ci clean-flow
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
+pdn: $(FLOW_BUILD)/2_2_pdn.odb
+place: $(FLOW_BUILD)/3_place.odb
+equivalence: $(FLOW_BUILD)/equivalence/passed
+
+# Constraints and placement rules on the placed DEF
+early: $(FLOW_BUILD)/3_place.odb
+	signoff run signoff/isaba_xcs.toml --early $(FLOW_BUILD)/3_place.def
+
+check-floorplan: $(FLOW_BUILD)/3_place.odb
+	python3 scripts/check_floorplan.py $(FLOW_BUILD)/3_place.def flow/settings.tcl
+
+ci: place check-floorplan equivalence early
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+PICTURE_DEF ?= $(FLOW_BUILD)/3_place.def
+
+picture: $(PICTURE_DEF)
+	mkdir -p $(FLOW_BUILD)/picture
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(FLOW_BUILD)/picture/layout.png PICTURE_WIDTH=900 \
+	    QT_QPA_PLATFORM=offscreen openroad -threads 4 -exit flow/picture.tcl > $(FLOW_BUILD)/picture/picture.log 2>&1
+	@echo "picture: $(FLOW_BUILD)/picture/layout.png"
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

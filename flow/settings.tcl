@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# settings.tcl    Kit views and floorplan figures for every stage
+# ----------------------------------------------------------------------------
+
+set design_top   isaba_xcs
+set project_root [file normalize [file join [file dirname [info script]] ..]]
+set build_dir    $::env(FLOW_BUILD)
+set threads      $::env(FLOW_THREADS)
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+set kit_dir   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef  $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef  $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set slow_lib  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set fast_lib  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set row_site  CoreSite
+
+# Wire parasitics per layer for estimates before extraction
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+set sram_masters {
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+set sram_lefs      [lmap master $sram_masters { string cat $kit_dir/sg13g2_sram/lef/$master.lef }]
+set sram_slow_libs [lmap master $sram_masters { string cat $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]
+
+# The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
+set sram_fast_libs [lmap master $sram_masters { string cat $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The width is set by the top arm's lower row. Margin and halo (45 um), the
+# working map (784.48 and 236.80 um with an 80 um gap), another 80 um and the
+# page stack (702.83 um) come to 1,935 um, which leaves 65 um to spare.
+set die_width    2000.0
+set core_margin  5.04
+set utilization  0.52
+
+# Standard cell area that the outline is sized for, in um2. It is the
+# synthesized area grown by 30% for scan, the clock tree and repair, and is
+# replaced by the routed area when the RTL is frozen.
+set cell_area    450000.0
+
+# ----------------------------------------------------------------------------
+# Macros and channels
+# ----------------------------------------------------------------------------
+
+set macro_halo   40.0
+set pin_channel  120.0
+set back_gap     40.0
+set side_gap     80.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_pitch        5.04
+set fabric_pin_pitch 4.2
+set edge_layer_h     Metal3
+set edge_layer_v     Metal4
+
+# ----------------------------------------------------------------------------
+# Routing and scan
+# ----------------------------------------------------------------------------
+
+set signal_layers    Metal2-TopMetal1
+set scan_chains      {core_clk 6 fab_clk 1 ring_clk 1}
+set scan_flop        {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set place_density    0.60
+
+# First stages of the synchronizers, which a chain never ends on.
+set sync_first_stage {\.first_stage(\[[0-9]+\])?\$}
