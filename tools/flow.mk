@@ -62,6 +62,8 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_1_global.odb flow/place.tcl flow/chec
 # it runs in the resolved build folder with its inputs one level below. Scan
 # shift is held off and the scan outputs leave both designs. With three
 # clocks the pulse guards are off, so glitches and crossings are not proved.
+# The RTL leaves some reads open (x), which the netlist may fill with any
+# value, and registers start from the three resets held for three cycles.
 EQ_DIR  = $(realpath $(FLOW_BUILD))/equivalence
 comma  := ,
 empty  :=
@@ -81,7 +83,9 @@ $(FLOW_BUILD)/equivalence/passed: $(FLOW_BUILD)/3_place.odb flow/netlist_for_pro
 	  echo "verilog_design2_top: 'isaba_xcs'"; \
 	  echo "liberty_files: [$(EQ_LIBS)]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
+	  echo "reset: {core_rst_n: 0, fab_rst_n: 0, ring_rst_n: 0}"; \
+	  echo "reset_cycles: 3"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['core_clk', 'fab_clk', 'ring_clk']"; \
 	  echo "control_rule: off"; \
