@@ -12,14 +12,16 @@ set threads      $::env(FLOW_THREADS)
 # ----------------------------------------------------------------------------
 
 set kit_dir   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef  $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# The technology LEF is the flow platform's, which sign-off reads too. It
+# names the TopMetal1 via rule differently from the kit's copy, so a layout
+# made with the kit's could not be read back there.
+set tech_lef  $platform_dir/lef/sg13g2_tech.lef
 set cell_lef  $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set slow_lib  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set fast_lib  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set row_site  CoreSite
-
-# Wire parasitics per layer for estimates before extraction
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 set sram_masters {
     RM_IHPSG13_1P_256x64_c2_bm_bist
