@@ -22,7 +22,7 @@ foreach macro $macros {
     read_liberty $srams/lib/${macro}_slow_1p08V_125C.lib
 }
 
-read_lef -tech $cells/lef/sg13g2_tech.lef
+read_lef -tech $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $cells/lef/sg13g2_stdcell.lef
 foreach macro $macros {
     read_lef $srams/lef/$macro.lef
