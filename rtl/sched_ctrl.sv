@@ -541,17 +541,19 @@ module sched_ctrl (
     // Counters and status
     // ------------------------------------------------------------------------
 
+    // Counted from the registered completion, where only a recoloring add
+    // has an alternate slot.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             requests <= '0;
             recolors <= '0;
             timeouts <= '0;
-        end else if (complete) begin
+        end else if (req_done_valid) begin
             requests <= requests + 32'd1;
-            if (state == ENGINE && !both_found) begin
+            if (req_done_alt != NO_SLOT) begin
                 recolors <= recolors + 32'd1;
             end
-            if (complete_status == STATUS_FLIP_TIMEOUT) begin
+            if (req_done_status == STATUS_FLIP_TIMEOUT) begin
                 timeouts <= timeouts + 32'd1;
             end
         end
