@@ -19,6 +19,11 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
+
+# Setup repair before the tree, with ideal clocks. Hold waits for the tree.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
 
 estimate_parasitics -placement

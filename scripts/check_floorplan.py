@@ -11,6 +11,7 @@ UTILIZATION_TOLERANCE = 3.0
 OUTPUT_PINS = {"X", "Y", "Q", "GCLK", "L_HI", "L_LO"}
 CLOCK_INPUTS = ("CLK", "A")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
+INVERTER = re.compile(r"sg13g2_inv_")
 SCAN_MASTERS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2")
 CHAIN_CLOCKS = ["core_clk"] * 6 + ["fab_clk", "ring_clk"]
 
@@ -340,25 +341,30 @@ def check_chains(components, pins, nets, settings):
     def loads(net):
         return [(inst, pin) for inst, pin in nets.get(net, []) if inst != "PIN" and pin not in OUTPUT_PINS]
 
-    # The scan data input behind a net, through buffers only
+    # The scan data input behind a net, through buffers and inverter pairs
     def next_in_chain(net, end):
-        pending = [net]
+        pending = [(net, 0)]
         visited = set()
         while pending:
-            current = pending.pop(0)
-            if current in visited:
+            current, inverted = pending.pop(0)
+            if (current, inverted) in visited:
                 continue
-            visited.add(current)
-            if any(inst == "PIN" and pin.replace("\\", "") == end for inst, pin in nets.get(current, [])):
+            visited.add((current, inverted))
+            if not inverted and any(inst == "PIN" and pin.replace("\\", "") == end for inst, pin in nets.get(current, [])):
                 return end
             for inst, pin in loads(current):
-                if pin == "SCD":
+                if pin == "SCD" and not inverted:
                     return inst
             for inst, pin in loads(current):
-                if pin == "A" and BUFFER.match(components[inst]["master"]):
+                master = components[inst]["master"]
+                if pin == "A" and BUFFER.match(master):
                     output = by_pin.get((inst, "X"))
                     if output:
-                        pending.append(output)
+                        pending.append((output, inverted))
+                elif pin == "A" and INVERTER.match(master):
+                    output = by_pin.get((inst, "Y"))
+                    if output:
+                        pending.append((output, 1 - inverted))
         return None
 
     first_stage = re.compile(settings["sync_first_stage"].strip("{}").replace("\\\\", "\\"))
