@@ -97,3 +97,13 @@ $(FLOW_BUILD)/equivalence/passed: $(FLOW_BUILD)/3_place.odb flow/netlist_for_pro
 	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml >> $(FLOW_LOGS)/equivalence.log 2>&1 \
 	    || { tail -30 $(FLOW_LOGS)/equivalence.log; exit 1; }
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Cells by unit
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/unit_cells.txt: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(FLOW_LOGS)
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(FLOW_BUILD)/rtl_files.f
+	$(SYNTHESIS) tools/synth.tcl $(FLOW_BUILD) $(FLOW_BUILD)/rtl_files.f constraints/func.sdc $(FLOW_THREADS) units \
+	    > $(FLOW_LOGS)/unit_cells.log 2>&1 || { tail -20 $(FLOW_LOGS)/unit_cells.log; exit 1; }

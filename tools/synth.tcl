@@ -2,7 +2,7 @@
 # synth.tcl    Synthesis of isaba_xcs at the slow corner
 # ----------------------------------------------------------------------------
 
-lassign $argv out_dir file_list sdc_file threads
+lassign $argv out_dir file_list sdc_file threads mode
 
 set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cells  $kit/sg13g2_stdcell
@@ -64,7 +64,18 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Count run: every module kept, for a table of cells by unit
+if {$mode eq "units"} {
+    set_keep_hierarchy -all
+}
+
 read_sdc -read_dir /opt/signoff $sdc_file
+
+if {$mode eq "units"} {
+    synthesize
+    report_cell_usage > $out_dir/unit_cells.txt
+    return
+}
 
 synthesize -stages $out_dir/stages
 
