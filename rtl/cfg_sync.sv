@@ -90,7 +90,8 @@ module cfg_sync (
     // Status and counters, core to ring
     // ------------------------------------------------------------------------
 
-    // Bit 4 of STATUS is the fab side's parity flag, added on the ring side
+    // STATUS bit 4 is the fab side's parity flag. It is added on the ring
+    // side, so the core's own bit 4 is dropped here.
     assign status_bits = {core_status[5], core_status[3:0]};
 
     // Core launch

@@ -47,7 +47,7 @@ module fabric_read (
         if (!rst_n) begin
             slot_in_range <= 1'b0;
         end else begin
-            slot_in_range <= read_addr <= 8'(LAST_SLOT);
+            slot_in_range <= (read_addr <= 8'(LAST_SLOT));
         end
     end
 

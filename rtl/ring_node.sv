@@ -26,7 +26,7 @@ module ring_node (
     localparam logic [6:0] INDEX_RECOLORS     = 7'h04;
     localparam logic [6:0] INDEX_TIMEOUTS     = 7'h05;
 
-    // Symbol positions within a frame, PAST_DATA covers the rest
+    // Symbol positions
     localparam logic [2:0] HOP_COUNT = 3'd0;
     localparam logic [2:0] COMMAND   = 3'd1;
     localparam logic [2:0] DATA_MSB  = 3'd2;
