@@ -140,8 +140,9 @@ output o(k), with o(0) = o.
 * If slot a at output o(k) is free, the step's EXCHANGE names output o(k)
   alone, and the walk ends.
 
-The path visits at most 16 outputs, so at most 16 EXCHANGE commands are sent,
-in path order. They are followed by the two SET commands of case 2, on slot
+Output q, which holds slot b in row i, can never be reached, so the path
+visits at most 15 outputs and at most 15 EXCHANGE commands are sent, in path
+order. They are followed by the two SET commands of case 2, on slot
 a. An ADD never changes a connection that is not on the path.
 
 3.5 DELETE
@@ -184,6 +185,9 @@ Code    Name           Meaning
 3       BAD_REQUEST    reserved opcode or a field out of range
 4       FLIP_TIMEOUT   COMMIT whose flip watchdog expired
 ======= ============== ================================================
+
+For NO_SLOT, NOT_FOUND and BAD_REQUEST, ``req_done_slot`` is 0 and
+``req_done_alt`` is 255.
 
 With ``cmd_ready`` high, the queue empty and the engine idle, every ADD and
 DELETE completes within 48 ``core_clk`` cycles of its acceptance. While the
@@ -260,7 +264,8 @@ request is served until the COMMIT completes.
 ``fab_map[6*o+5 : 6*o]`` and contains, from its top bit down, parity, valid
 and the 4-bit input select. Parity is even over the field's six bits, so
 parity equals the XOR of valid and the four select bits. A field with valid
-at 0 carries no traffic. An all-invalid word is all zeros.
+at 0 carries no traffic. The block writes every invalid field as all zeros,
+so an all-invalid word is all zeros.
 
 6.2 Latency and page
 --------------------
@@ -275,8 +280,9 @@ read from a new page and the change of ``fab_page`` therefore appear on the
 same fabric edge, E3 of the slot that carried ``fab_mfp``. The fabric and
 time switches must use that edge as the boundary.
 
-A field whose stored parity fails is sent as all zeros, and the parity error
-flag of the STATUS register is set (section 9).
+A field whose stored parity fails, in a word that is sent while the page is
+valid, is sent as all zeros, and the parity error flag of the STATUS register
+is set (section 9).
 
 7 Page flip
 ===========
@@ -299,14 +305,23 @@ request that was high too briefly to have reached the returned request yet.
 From that point the fabric side can no longer flip, and the
 synchronized page select tells whether the flip took place. If it did, the
 new standby page is rewritten before the COMMIT completes with FLIP_TIMEOUT.
+The watchdog is loaded from FLIP_TIMEOUT when the request rises, and the
+request is lowered after FLIP_TIMEOUT + 1 cycles without an acknowledge, so
+a value of 0 still raises the request for one cycle.
+
+If ``fab_clk`` stops after the fabric side has taken the request, the
+returned request stays high and the COMMIT completes only once ``fab_clk``
+runs again, because the fabric side could still flip on its next edges. If
+``fab_clk`` stops before the fabric side takes the request, the COMMIT
+completes with FLIP_TIMEOUT and later requests are served.
 
 The core writes only the page that the fabric has not selected. Whenever the
 synchronized page-valid flag falls (a fabric reset), the core takes the page
 opposite the synchronized page select as standby and rewrites it from the
 working map before it serves the next request.
 
-A COMMIT takes at most one multiframe plus the handshake and the 256-cycle
-rewrite, when the watchdog does not expire.
+A COMMIT takes at most one multiframe plus the handshake and the rewrite of
+256 slots (about 260 cycles), when the watchdog does not expire.
 
 8 Resets
 ========
@@ -332,7 +347,8 @@ core_rst_n  4 core_clk cycles  queue emptied, request in service abandoned
                                the page opposite the synchronized page select
                                as standby, clears both working macros, both
                                bitmaps and the standby page in 256 cycles,
-                               sends CLEAR_ALL and raises ``req_ready``. The
+                               sends CLEAR_ALL and raises ``req_ready``,
+                               about 275 cycles after the release. The
                                active page and the fabric keep running.
 fab_rst_n   4 fab_clk cycles   page select 0, page-valid cleared, ``fab_map``
                                all zeros and ``fab_page`` 0 until the next
@@ -342,7 +358,10 @@ ring_rst_n  4 ring_clk cycles  registers return to their reset values,
                                ``ring_out_frame`` low. The core's state is
                                kept, and the core's copy of FLIP_TIMEOUT
                                returns to the reset value within 32 ring
-                               cycles of the release.
+                               cycles of the release. The read-only
+                               registers read their reset values until the
+                               first status transfer, at most 8 ring cycles
+                               after the release.
 =========== ================== ================================================
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -378,9 +397,13 @@ The node forwards every hop count decremented by one. A frame whose hop
 count is 0 on arrival is addressed to this node. A read frame addressed to
 the node leaves with symbols 2 to 5 replaced by the register value. A write
 frame addressed to the node writes the register when its sixth symbol
-arrives, and leaves unchanged but for the hop count. A frame shorter than six
-symbols writes nothing. Symbols after the sixth pass unchanged. A read of an
-unlisted index returns 0, and a write of one is ignored.
+arrives, and leaves unchanged but for the hop count. A read takes the
+register value whole when symbol 1 arrives, so a counter is never torn. A
+frame shorter than six symbols writes nothing. Symbols after the sixth pass
+unchanged. A read of an unlisted index returns 0, and a write to a read-only
+register or to an unlisted index is ignored. After a ring reset the node
+forwards unchanged, and does not act on, the rest of a frame that was under
+way when the reset ended.
 
 9.2 Registers
 -------------
