@@ -6,9 +6,10 @@
 
 include tools/flow.mk
 
-.PHONY: synth floorplan pdn place equivalence early check-floorplan picture ci clean-flow
+.PHONY: synth units floorplan pdn place equivalence early check-floorplan picture ci clean-flow
 
 synth: $(FLOW_BUILD)/1_synth.v
+units: $(FLOW_BUILD)/unit_cells.txt
 floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_2_pdn.odb
 place: $(FLOW_BUILD)/3_place.odb
@@ -31,7 +32,7 @@ PICTURE_DEF ?= $(FLOW_BUILD)/3_place.def
 
 picture: $(PICTURE_DEF)
 	mkdir -p $(FLOW_BUILD)/picture
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(FLOW_BUILD)/picture/layout.png PICTURE_WIDTH=900 \
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(FLOW_BUILD)/picture/layout.png PICTURE_WIDTH=800 \
 	    QT_QPA_PLATFORM=offscreen openroad -threads 4 -exit flow/picture.tcl > $(FLOW_BUILD)/picture/picture.log 2>&1
 	@echo "picture: $(FLOW_BUILD)/picture/layout.png"
 

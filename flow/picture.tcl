@@ -11,13 +11,11 @@ foreach lef $sram_lefs {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {Metal1 Metal5 TopMetal1} {
-    gui::set_display_controls "Layers/$layer" visible true
+# Cells and macros alone, without the grid and the pins
+set options {}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 Via1 Via2 Via3 Via4 TopVia1} {
+    lappend options -display_option [list Layers/$layer false]
 }
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Misc/Instances/names" visible false
-gui::set_display_controls "Blockages/*" visible true
+lappend options -display_option {Misc/Instances/names false}
 
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+save_image {*}$options -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
