@@ -90,3 +90,8 @@ The fab_clk and ring_clk paths met with 2.8 ns and 19 ns to spare. No global
 route was run, so routing overflow and the channel mouths are not known yet.
 The early sign-off ran with a configuration of the flow's own, because the
 project's sign-off configuration did not exist yet.
+
+The flow's own checks were seen to fail on bad input. With an added bound
+from ring_clk to fab_clk, which the RTL never crosses, the placement stage
+stopped with "exception matches no path". The placed DEF with ``req_valid``
+moved 500 um into the die failed the floorplan check.
