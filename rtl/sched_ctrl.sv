@@ -145,6 +145,8 @@ module sched_ctrl (
     logic        rewrite_pending;
     logic [31:0] watchdog;
     logic        commit_timed_out;
+    logic        idle_seen;
+    logic        flip_taken;
 
     logic        complete;
     logic [2:0]  complete_status;
@@ -193,6 +195,7 @@ module sched_ctrl (
             flip_target      <= 1'b0;
             watchdog         <= '0;
             commit_timed_out <= 1'b0;
+            idle_seen        <= 1'b0;
         end else begin
             case (state)
                 RESET_WAIT: begin
@@ -274,12 +277,14 @@ module sched_ctrl (
                         flip_target      <= standby;
                         watchdog         <= flip_timeout;
                         commit_timed_out <= 1'b0;
+                        idle_seen        <= 1'b0;
                         state            <= COMMIT_FLIP;
                     end
                 end
                 COMMIT_FLIP: begin
-                    quiet <= '0;
-                    if (flip_ack) begin
+                    quiet     <= '0;
+                    idle_seen <= idle_seen || handshake_idle;
+                    if (flip_taken) begin
                         flip_request <= 1'b0;
                         standby      <= !flip_target;
                         state        <= COMMIT_REWRITE;
@@ -314,6 +319,11 @@ module sched_ctrl (
         end
     end
 
+    // An acknowledge counts only after the handshake was seen idle, since
+    // the last flip's acknowledge can still be high if fab_clk is slow or
+    // stopped.
+    assign flip_taken = state == COMMIT_FLIP && idle_seen && flip_ack;
+
     assign pop = state == IDLE && !rewrite_pending && head_valid && cmd_room;
 
     assign search_start = state == DECODE && request_kind == REQUEST_ADD && !add_out_of_range;
@@ -324,7 +334,7 @@ module sched_ctrl (
     assign engine_slot_b = col_slot;
 
     assign rewrite_start = (state == IDLE && rewrite_pending)
-                        || (state == COMMIT_FLIP && flip_ack)
+                        || flip_taken
                         || (state == COMMIT_WITHDRAW && handshake_idle && quiet == WITHDRAW_QUIET
                             && fab_select == flip_target);
 
