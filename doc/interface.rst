@@ -74,7 +74,7 @@ A request word is transferred on a rising edge of ``core_clk`` where both
 state of the queue and never on ``req_valid``. It is low while the core domain
 is in reset, during the 256-cycle memory initialization that follows the
 release of ``core_rst_n``, and while the queue holds ``REQ_QUEUE_DEPTH``
-words. ``REQ_QUEUE_DEPTH`` is 32.
+words. ``REQ_QUEUE_DEPTH`` is 48.
 
 3.2 Request words
 -----------------
@@ -189,8 +189,9 @@ Code    Name           Meaning
 For NO_SLOT, NOT_FOUND and BAD_REQUEST, ``req_done_slot`` is 0 and
 ``req_done_alt`` is 255.
 
-With ``cmd_ready`` high, the queue empty and the engine idle, every ADD and
-DELETE completes within 48 ``core_clk`` cycles of its acceptance. While the
+With ``cmd_ready`` high, the queue empty, the engine idle and no standby
+rewrite pending (section 7), every ADD and DELETE completes within 48
+``core_clk`` cycles of its acceptance. While the
 queue is never empty, the same bound holds between consecutive completions.
 
 5 Command link
@@ -313,7 +314,12 @@ If ``fab_clk`` stops after the fabric side has taken the request, the
 returned request stays high and the COMMIT completes only once ``fab_clk``
 runs again, because the fabric side could still flip on its next edges. If
 ``fab_clk`` stops before the fabric side takes the request, the COMMIT
-completes with FLIP_TIMEOUT and later requests are served.
+completes with FLIP_TIMEOUT and later requests are served. An acknowledge
+counts for a COMMIT only once the handshake has been idle since its request
+was raised, so an acknowledge left high by a stopped ``fab_clk`` after the
+previous flip is never taken for a new one. For the same reason the memory
+initialization after a core reset starts only once the handshake has been
+idle for 16 cycles.
 
 The core writes only the page that the fabric has not selected. Whenever the
 synchronized page-valid flag falls (a fabric reset), the core takes the page
