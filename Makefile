@@ -6,13 +6,14 @@
 
 include tools/flow.mk
 
-.PHONY: synth units floorplan pdn place equivalence early check-floorplan picture ci clean-flow
+.PHONY: synth units floorplan pdn place cts equivalence early check-floorplan picture ci clean-flow
 
 synth: $(FLOW_BUILD)/1_synth.v
 units: $(FLOW_BUILD)/unit_cells.txt
 floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_2_pdn.odb
 place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
 equivalence: $(FLOW_BUILD)/equivalence/passed
 
 # Constraints and placement rules on the placed DEF
@@ -22,7 +23,24 @@ early: $(FLOW_BUILD)/3_place.odb
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py $(FLOW_BUILD)/3_place.def flow/settings.tcl
 
-ci: place check-floorplan equivalence early
+# Bench, mutants and the lock on the sources alone
+function:
+	signoff run signoff/isaba_xcs.toml --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+FUNCTION_CHECKS ?= lock,design,bench
+
+# Each step runs even when an earlier one fails, so that one landing shows
+# every failure.
+CI_STEPS = function place check-floorplan equivalence early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Layout picture
