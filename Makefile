@@ -6,7 +6,7 @@
 
 include tools/flow.mk
 
-.PHONY: synth units floorplan pdn place cts equivalence early check-floorplan picture ci clean-flow
+.PHONY: synth units floorplan pdn place cts equivalence early check-floorplan picture function ci clean-flow
 
 synth: $(FLOW_BUILD)/1_synth.v
 units: $(FLOW_BUILD)/unit_cells.txt
