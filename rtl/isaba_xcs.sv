@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module isaba_xcs #(
-    parameter int REQ_QUEUE_DEPTH = 32
+    parameter int REQ_QUEUE_DEPTH = 48
 ) (
     // clocks and resets
     input  logic        core_clk,
