@@ -27,8 +27,8 @@ module cmd_gen (
     output logic [31:0] cmd_data
 );
 
-    // The output register counts as the 32nd entry.
-    localparam int ENTRIES = 31;
+    // The output and next registers count as the last two of 32 entries.
+    localparam int ENTRIES = 30;
     localparam int REQUEST_ROOM = 18;
 
     localparam logic [2:0] OPCODE_SET       = 3'b001;
@@ -45,12 +45,26 @@ module cmd_gen (
     logic [4:0]  head;
     logic [4:0]  tail;
     logic [4:0]  stored;
-    logic        stored_empty;
-    logic        output_free;
-    logic        take_stored;
-    logic        take_push;
+    logic        stored_any;
     logic        store_push;
+    logic        next_valid;
+    logic [31:0] next_word;
     logic [5:0]  occupancy;
+
+    // Kept, so that synthesis leaves cmd_ready one multiplexer ahead of
+    // the registers and does not fold it into the logic behind them.
+    (* keep *) logic        hold_cmd_valid;
+    (* keep *) logic [31:0] hold_cmd_data;
+    (* keep *) logic        hold_next_valid;
+    (* keep *) logic [4:0]  hold_stored;
+
+    logic                   move_pop;
+    (* keep *) logic        move_cmd_valid;
+    (* keep *) logic [31:0] next_or_push;
+    (* keep *) logic        move_next_valid;
+    (* keep *) logic [31:0] move_next_word;
+    (* keep *) logic [4:0]  move_head;
+    (* keep *) logic [4:0]  move_stored;
 
     // ------------------------------------------------------------------------
     // Command word
@@ -88,14 +102,15 @@ module cmd_gen (
     end
 
     // ------------------------------------------------------------------------
-    // FIFO
+    // Entry store
     // ------------------------------------------------------------------------
 
-    assign stored_empty = stored == '0;
-    assign output_free  = !cmd_valid || cmd_ready;
-    assign take_stored  = output_free && !stored_empty;
-    assign take_push    = output_free && stored_empty && push;
-    assign store_push   = push && !take_push;
+    // A pushed word is stored whenever the next register is full or the
+    // store holds words, so the store write never waits for cmd_ready. When
+    // the next register takes that word in the same cycle, it is stored and
+    // popped at once.
+    assign stored_any = stored != '0;
+    assign store_push = push && (next_valid || stored_any);
 
     function automatic logic [4:0] next_index(input logic [4:0] index);
         return (index == 5'(ENTRIES - 1)) ? 5'd0 : index + 5'd1;
@@ -103,17 +118,9 @@ module cmd_gen (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            head   <= '0;
-            tail   <= '0;
-            stored <= '0;
-        end else begin
-            if (take_stored) begin
-                head <= next_index(head);
-            end
-            if (store_push) begin
-                tail <= next_index(tail);
-            end
-            stored <= stored + 5'(store_push) - 5'(take_stored);
+            tail <= '0;
+        end else if (store_push) begin
+            tail <= next_index(tail);
         end
     end
 
@@ -151,22 +158,50 @@ module cmd_gen (
         end
     end
 
-    // Output register
+    // ------------------------------------------------------------------------
+    // Output and next registers
+    // ------------------------------------------------------------------------
+
+    // cmd_ready arrives 4.0 ns into the period, so both outcomes of the
+    // cycle are built from registers and push alone and cmd_ready only
+    // chooses between them. Without cmd_valid the two outcomes are equal.
+
+    // cmd_ready low
+    assign hold_cmd_valid  = cmd_valid || push;
+    assign hold_cmd_data   = cmd_valid ? cmd_data : word;
+    assign hold_next_valid = next_valid || (cmd_valid && push);
+    assign hold_stored     = stored + 5'(store_push);
+
+    // Next word, or the pushed word where there is none
+    assign next_or_push = next_valid ? next_word : word;
+
+    // cmd_ready high
+    assign move_pop        = next_valid && (stored_any || push);
+    assign move_cmd_valid  = next_valid || push;
+    assign move_next_valid = move_pop;
+    assign move_next_word  = stored_any ? head_word : word;
+    assign move_head       = move_pop ? next_index(head) : head;
+    assign move_stored     = stored + 5'(store_push) - 5'(move_pop);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cmd_valid <= 1'b0;
-            cmd_data  <= '0;
-        end else if (output_free) begin
-            cmd_valid <= take_stored || take_push;
-            if (take_stored) begin
-                cmd_data <= head_word;
-            end else if (take_push) begin
-                cmd_data <= word;
-            end
+            cmd_valid  <= 1'b0;
+            cmd_data   <= '0;
+            next_valid <= 1'b0;
+            next_word  <= '0;
+            head       <= '0;
+            stored     <= '0;
+        end else begin
+            cmd_valid  <= cmd_ready ? move_cmd_valid : hold_cmd_valid;
+            cmd_data   <= cmd_ready ? next_or_push : hold_cmd_data;
+            next_valid <= cmd_ready ? move_next_valid : hold_next_valid;
+            next_word  <= cmd_ready ? move_next_word : next_or_push;
+            head       <= cmd_ready ? move_head : head;
+            stored     <= cmd_ready ? move_stored : hold_stored;
         end
     end
 
-    assign occupancy = 6'(stored) + 6'(cmd_valid);
+    assign occupancy = 6'(stored) + 6'(next_valid) + 6'(cmd_valid);
     assign room      = occupancy <= 6'(32 - REQUEST_ROOM);
     assign empty     = occupancy == '0;
 
