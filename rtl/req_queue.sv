@@ -86,6 +86,17 @@ module req_queue #(
     end
 
     assign head_valid = count != '0;
-    assign head_word  = entry[head];
+
+    // Head entry
+    // The index is compared with each entry, because a depth that is not a
+    // power of two would leave an indexed read past the last entry open.
+    always_comb begin
+        head_word = '0;
+        for (int k = 0; k < REQ_QUEUE_DEPTH; k++) begin
+            if (head == INDEX_BITS'(k)) begin
+                head_word = entry[k];
+            end
+        end
+    end
 
 endmodule
