@@ -33,11 +33,11 @@ chain or a crash fails the check.
 2. Results
 ==========
 
-The check was run on the placed netlist of the flow with the request queue
-at 32 entries, and on a netlist written after a clock-tree stage with setup
-and hold repair, run from the same placed database in a separate build
-folder. The routed netlist did not exist yet. Both netlists gave the chains
-below, and every chain passed.
+The check was run on three netlists of the request queue at 32 entries: the
+placed netlist, a netlist written after a clock-tree stage with setup and
+hold repair run from the same placed database in a separate build folder,
+and the routed netlist ``6_final.v`` with its fill and antenna cells. All
+three gave the chains below, and every chain passed.
 
 =====  ========  ===========  ===============  =============  =========
 Chain  Clock     Flip-flops   Bits compared    Wrong bits     Unknown
@@ -55,8 +55,8 @@ Chain  Clock     Flip-flops   Bits compared    Wrong bits     Unknown
 The chains hold all 4,312 scan flip-flops, none is inverting, and each
 output left the unknown state after exactly its chain's length of shifts.
 The whole check took 6.3 s on the placed netlist (trace 2.1 s, simulation
-about 4 s, comparison 0.3 s) and 5.3 s on the netlist with clock trees,
-with two threads.
+about 4 s, comparison 0.3 s), 5.3 s on the netlist with clock trees and
+5.5 s on the routed netlist, with two threads.
 
 3. Deliberate bugs
 ==================
@@ -67,7 +67,8 @@ scan input of the flip-flop after position 300 of chain 3 takes the Q of
 the flip-flop before it, so one flip-flop drops out of the chain. In the
 second, the scan enable of the flip-flop at position 300 is tied low, so it
 loads functional data while the chain shifts. The trace cannot see the
-second bug. The failing lines on the placed netlist are given below.
+second bug. The placed and the routed netlist gave the same failing lines,
+which are given below.
 
 ::
 
@@ -106,5 +107,5 @@ path in scan mode beyond holding the resets released. The SRAM macros are
 outside the chains and are not tested. The tracer follows only buffers,
 delay cells, inverters and assignments, so a chain that passes through any
 other cell is reported as broken even if it shifts correctly. The results
-above predate the request queue of 48 entries and the routed netlist, on
-which the check must be run again.
+above predate the request queue of 48 entries, so the check must be run
+again on the next routed netlist.
