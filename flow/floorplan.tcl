@@ -179,8 +179,8 @@ set page0_boxes [list \
 set sel_box [put_macro $map_sel [expr {$core_lx + $macro_halo}] [expr {$engine_bottom - $map_height}] MX]
 set vld_box [put_macro $map_vld [expr {[lindex $sel_box 2] + $side_gap}] [expr {$engine_bottom - $map_height}] MX]
 
-# Left arm: the page-1 stack against the notch edge, from the bottom up
-set page1_x [expr {$notch_x - $macro_halo - $page_width}]
+# Left arm: the page-1 stack beside the notch edge, from the bottom up
+set page1_x [expr {$notch_x - $notch_gap - $page_width}]
 set page1_boxes [list \
     [put_macro [lindex $page1 0] $page1_x $core_ly MX] \
     [put_macro [lindex $page1 1] $page1_x [expr {$core_ly + $page_height + $pin_channel}] R0] \

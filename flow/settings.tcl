@@ -63,6 +63,11 @@ set pin_channel  120.0
 set back_gap     40.0
 set side_gap     80.0
 
+# The page-1 stack stands this far from the notch edge. The map bus runs down
+# the strip to its pins while the page-1 read data runs up it to the inner
+# corner, and a halo's width of 40 um overflowed there at global routing.
+set notch_gap    80.0
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

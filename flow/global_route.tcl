@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl    Global routing with the channel capacities
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scenes.tcl]
+
+read_scenes 4_cts
+read_modes_propagated
+
+set_routing_layers -signal $signal_layers
+
+# Capacity held back by layer. The lower layers carry the cells' pins and the
+# SRAM pin escapes, and crowding them there slowed detailed routing to a
+# crawl on blocks of this size, so most of their room is kept for it.
+set_global_routing_layer_adjustment Metal2    0.65
+set_global_routing_layer_adjustment Metal3    0.50
+set_global_routing_layer_adjustment Metal4    0.10
+set_global_routing_layer_adjustment Metal5    0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+
+set reports $build_dir/reports
+file mkdir $reports
+global_route \
+    -congestion_report_file $reports/5_1_congestion.rpt \
+    -verbose
+
+estimate_parasitics -global_routing
+report_scenes 5_1_routed
+
+# ----------------------------------------------------------------------------
+# Repair on routed estimates
+# ----------------------------------------------------------------------------
+
+# The routes lengthen the page write nets down the arms, which moves hold
+# into the page macros. The SRAM margin is kept as after the tree.
+set hold_margin 0.1
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# A whole new route rather than an incremental one, because only the whole
+# route runs the rounds that clear the last overflow. It takes seconds here.
+global_route \
+    -congestion_report_file $reports/5_1_congestion.rpt \
+    -congestion_iterations 100 \
+    -verbose
+
+write_guides $build_dir/5_1_grt.guide
+estimate_parasitics -global_routing
+report_scenes 5_1_grt
+report_clock_skew -digits 3 > $reports/5_1_grt_skew.txt
+
+write_stage 5_1_grt

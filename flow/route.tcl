@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------------
+# route.tcl    Detailed routing, antennas, fill and the final database
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scenes.tcl]
+
+read_scenes 5_1_grt
+read_modes_propagated
+
+set_routing_layers -signal $signal_layers
+read_guides $build_dir/5_1_grt.guide
+
+set reports $build_dir/reports
+file mkdir $reports
+
+detailed_route \
+    -output_drc $reports/5_2_route_drc.rpt \
+    -bottom_routing_layer Metal1 \
+    -top_routing_layer TopMetal1 \
+    -verbose 1
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Diodes where the router's own cure left a long net, then the touched nets
+# are routed again.
+set antenna_nets [check_antennas -report_file $reports/5_2_antenna_before.rpt]
+puts "antenna violations after the first route: $antenna_nets"
+if {$antenna_nets > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_placement
+    detailed_route \
+        -output_drc $reports/5_2_route_drc.rpt \
+        -bottom_routing_layer Metal1 \
+        -top_routing_layer TopMetal1 \
+        -verbose 1
+}
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# Extraction moved hold into the page macros and at the scan inputs by up to
+# 80 ps against the routed estimates. Each round routes its changes again.
+set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
+set hold_margin 0.1
+repair_routed_timing \
+    -setup_margin 0.0 \
+    -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $platform_dir/IHP_rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer Metal1 -top_routing_layer TopMetal1]
+
+set antenna_nets [check_antennas -report_file $reports/5_2_antenna.rpt]
+puts "antenna violations at the end: $antenna_nets"
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+
+# Filler cells only, because the decap cells break the kit's Metal1 rule
+# beside routed wires.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+connect_supplies
+check_placement
+
+# The database and DEF are written before any extraction, which drops the
+# router's patches.
+write_stage 6_final
+write_verilog $build_dir/6_final.v
+write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_*} $build_dir/6_final_pg.v
+
+detailed_route -check_only -output_drc $reports/6_final_drc.rpt -verbose 1
