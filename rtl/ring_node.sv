@@ -34,6 +34,9 @@ module ring_node (
     localparam logic [2:0] PAST_DATA = 3'd6;
 
     logic [2:0]  position;
+    logic [2:0]  position_state;
+    logic        released;
+    logic        marker_previous;
     logic        addressed;
     logic        write_frame;
     logic [6:0]  index;
@@ -43,16 +46,32 @@ module ring_node (
     logic        data_symbol;
     logic        read_symbol;
 
+    // Marker of the previous edge
+    // This flop has no reset, so that it still samples the marker on the
+    // last edge on which the node is held.
+    always_ff @(posedge clk) begin
+        marker_previous <= in_frame;
+    end
+
     // Symbol position
-    // After reset the node waits for a gap, so a frame already under way
-    // when the reset ends is passed on unchanged.
+    // On the first edge after the release the position comes from the
+    // marker of the last held edge. A frame that starts on that first edge
+    // is served, and one already under way is passed on unchanged.
+    assign position = released ? position_state : (marker_previous ? PAST_DATA : HOP_COUNT);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            position <= PAST_DATA;
-        end else if (!in_frame) begin
-            position <= HOP_COUNT;
-        end else if (position != PAST_DATA) begin
-            position <= position + 3'd1;
+            released       <= 1'b0;
+            position_state <= PAST_DATA;
+        end else begin
+            released <= 1'b1;
+            if (!in_frame) begin
+                position_state <= HOP_COUNT;
+            end else if (position != PAST_DATA) begin
+                position_state <= position + 3'd1;
+            end else begin
+                position_state <= PAST_DATA;
+            end
         end
     end
 
