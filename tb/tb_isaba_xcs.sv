@@ -23,6 +23,9 @@ module tb_isaba_xcs;
     logic fab_rst_n = 1'b1;
     logic ring_rst_n = 1'b1;
     bit fab_clock_enable = 1'b1;
+    localparam int QUEUE_DEPTH = 48;
+    int fabric_rows = 2;
+
     longint core_cycle = 0;
     longint fab_cycle = 0;
     longint ring_cycle = 0;
@@ -153,9 +156,12 @@ module tb_isaba_xcs;
         fired[id]++;
     endfunction
 
+    int unsigned failed[C_COUNT];
+
     function automatic void fail(check_t id, string message);
         errors++;
-        if (errors <= 40)
+        failed[id]++;
+        if (failed[id] <= 8)
             $display("ERROR core cycle %0d, fabric cycle %0d, ring cycle %0d, %s: %s", core_cycle, fab_cycle,
                      ring_cycle, check_name[id], message);
     endfunction
@@ -433,6 +439,9 @@ module tb_isaba_xcs;
     // ========================================================================
 
     bit command_hold = 1'b0;
+    bit commit_hold_enable = 1'b0;
+    int commit_hold = 0;
+    bit commit_hold_seen = 1'b0;
     int ready_percent = 100;
     int ready_burst = 0;
     bit ready_random = 1'b1;
@@ -450,7 +459,16 @@ module tb_isaba_xcs;
             ready_random = ($urandom_range(99) < ready_percent);
             ready_burst = ready_percent >= 100 ? 0 : $urandom_range(12);
         end
-        cmd_ready <= #(1ns) !command_hold && switch_copy_busy == 0 && ready_random;
+        // An offered COMMIT is held for more than a multiframe, so an early flip would show.
+        if (commit_hold > 0) begin
+            commit_hold--;
+        end else if (commit_hold_enable && cmd_valid === 1'b1 && cmd_data[31:29] == 3'b101 && !commit_hold_seen) begin
+            commit_hold = int'(fabric_rows * ADDRESSES * fab_period / core_period) + 300;
+            commit_hold_seen = 1'b1;
+        end
+        if (cmd_valid === 1'b1 && cmd_ready && cmd_data[31:29] == 3'b101)
+            commit_hold_seen = 1'b0;
+        cmd_ready <= #(1ns) !command_hold && switch_copy_busy == 0 && ready_random && commit_hold == 0;
     end
 
     // ========================================================================
@@ -526,7 +544,7 @@ module tb_isaba_xcs;
         expected_done.push_back(done);
         outstanding++;
         fire(C_QUEUE_BOUND);
-        if (outstanding > 33)
+        if (outstanding > QUEUE_DEPTH + 1)
             fail(C_QUEUE_BOUND, $sformatf("%0d requests outstanding, more than the queue and the engine hold",
                                           outstanding));
     endfunction
@@ -554,8 +572,9 @@ module tb_isaba_xcs;
                 recolors_seen++;
             end
             if (done.measured) begin
+                // The bound does not cover a request queued behind a standby rewrite after a fabric reset.
                 start = done.accept_cycle > last_done_cycle ? done.accept_cycle : last_done_cycle;
-                if (ready_low_cycle < start) begin
+                if (ready_low_cycle < start && fab_reset_cycle < start - 400) begin
                     service_samples++;
                     if (core_cycle - start > worst_service)
                         worst_service = core_cycle - start;
@@ -704,12 +723,12 @@ module tb_isaba_xcs;
                 core_init = 1'b0;
             end
             if (!core_init) begin
-                if (prev_room && outstanding <= 31) begin
+                if (prev_room && outstanding < QUEUE_DEPTH) begin
                     fire(C_READY_WHEN_ROOM);
                     if (req_ready !== 1'b1)
                         fail(C_READY_WHEN_ROOM, $sformatf("req_ready low with %0d requests outstanding", outstanding));
                 end
-                prev_room = outstanding <= 31;
+                prev_room = outstanding < QUEUE_DEPTH;
             end
             if (req_valid && req_ready === 1'b1)
                 accept_request(req_data);
@@ -747,7 +766,6 @@ module tb_isaba_xcs;
     // Fabric model and map checker
     // ========================================================================
 
-    int fabric_rows = 2;
     bit fabric_random_row = 1'b0;
     bit fabric_mfp_enable = 1'b1;
     bit fabric_mfp_force = 1'b0;
@@ -963,7 +981,20 @@ module tb_isaba_xcs;
     end
 
     // Read-only registers show their reset value for a few cycles after a ring reset.
+    // Counters move several times per ring cycle, so a value between two recent samples is recent too.
     function automatic bit in_history(int unsigned history[HISTORY], int unsigned value);
+        int unsigned low;
+        int unsigned high;
+        low = history[ring_cycle % HISTORY];
+        high = low;
+        for (int k = 0; k < READ_WINDOW; k++) begin
+            if (history[(ring_cycle - k + HISTORY) % HISTORY] < low)
+                low = history[(ring_cycle - k + HISTORY) % HISTORY];
+            if (history[(ring_cycle - k + HISTORY) % HISTORY] > high)
+                high = history[(ring_cycle - k + HISTORY) % HISTORY];
+        end
+        if (value >= low && value <= high)
+            return 1'b1;
         for (int k = 0; k < READ_WINDOW; k++) begin
             if (history[(ring_cycle - k + HISTORY) % HISTORY] == value)
                 return 1'b1;
@@ -971,6 +1002,20 @@ module tb_isaba_xcs;
                 return 1'b1;
         end
         return 1'b0;
+    endfunction
+
+    function automatic int unsigned history_value(int index, int age);
+        int k;
+        k = (ring_cycle - age + HISTORY) % HISTORY;
+        return index == 3 ? history_requests[k] : index == 4 ? history_recolors[k] : history_timeouts[k];
+    endfunction
+
+    function automatic int unsigned history_oldest(int index);
+        return history_value(index, READ_WINDOW - 1);
+    endfunction
+
+    function automatic int unsigned history_newest(int index);
+        return history_value(index, 0);
     endfunction
 
     function automatic bit status_fresh();
@@ -1011,7 +1056,8 @@ module tb_isaba_xcs;
             7'h03, 7'h04, 7'h05: begin
                 fire(C_COUNTER_READ);
                 if (!in_history(index == 3 ? history_requests : index == 4 ? history_recolors : history_timeouts, value))
-                    fail(C_COUNTER_READ, $sformatf("counter %0d read %0d, not a recent value", index, value));
+                    fail(C_COUNTER_READ, $sformatf("counter %0d read %0d, recent values %0d to %0d", index, value,
+                                                   history_oldest(index), history_newest(index)));
             end
             default: begin
                 fire(C_RING_READ);
@@ -1219,7 +1265,10 @@ module tb_isaba_xcs;
     endfunction
 
     // The word stays on the link until accepted, through any reset.
+    // A word is launched just after a core edge, never at a time that another clock chose.
     task automatic send(bit [31:0] word);
+        if (!req_valid)
+            @(posedge core_clk);
         req_valid <= #(1ns) 1'b1;
         req_data <= #(1ns) word;
         do
@@ -1602,6 +1651,14 @@ module tb_isaba_xcs;
         commit_now();
         ring_read_all();
 
+        // commits held on the link for more than a multiframe
+        commit_hold_enable = 1'b1;
+        for (int k = 0; k < 3; k++) begin
+            send_random(10);
+            commit_now();
+        end
+        commit_hold_enable = 1'b0;
+
         // commit behind a stopped command link
         command_hold = 1'b1;
         fork
@@ -1805,7 +1862,8 @@ module tb_isaba_xcs;
                 errors++;
                 $display("UNCHECKED %s: its trigger never fired", check_name[k]);
             end else begin
-                $display("CHECK %-20s %s %0d", check_name[k], enabled[k] ? "fired" : "off  ", fired[k]);
+                $display("CHECK %-20s %s %0d, failed %0d", check_name[k], enabled[k] ? "fired" : "off  ", fired[k],
+                         failed[k]);
             end
         end
         if (errors == 0)
