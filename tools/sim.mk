@@ -1,0 +1,132 @@
+# ----------------------------------------------------------------------------
+# sim.mk    Simulator commands for the testbench and reset check
+# ----------------------------------------------------------------------------
+
+SIM_BUILD   ?= $(abspath build/sim)
+SIM_THREADS ?= 3
+SIM_PERIOD  ?= 7.2727
+SIM_SEED    ?= 1
+
+POPPY     = poppy
+VERILATOR = verilator
+
+KIT_REF  ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
+            RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+            RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal
+SIM_MODELS = $(foreach sram,$(SIM_SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(sram).v) \
+             $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+             $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# design.json keys
+DESIGN_KEY = python3 -c 'import json, sys; [print(v) for v in json.load(open("design.json"))[sys.argv[1]][sys.argv[2]]]'
+DESIGN_LIST = python3 -c 'import json, sys; [print(v) for v in json.load(open("design.json"))[sys.argv[1]]]'
+
+SIM_RTL   = $(shell $(DESIGN_LIST) files)
+SIM_BENCH = $(shell $(DESIGN_KEY) bench files)
+SIM_RTL_FILES = $(abspath $(SIM_RTL)) $(SIM_MODELS)
+
+.PHONY: bench-poppy bench-verilator reset-x reset-x-fault
+
+# ----------------------------------------------------------------------------
+# File lists
+# ----------------------------------------------------------------------------
+
+$(SIM_BUILD)/bench.f: design.json $(SIM_RTL) $(SIM_BENCH)
+	mkdir -p $(SIM_BUILD)
+	printf '%s\n' $(SIM_RTL_FILES) $(abspath $(SIM_BENCH)) > $@
+
+$(SIM_BUILD)/reset_x.f: design.json $(SIM_RTL) tb/tb_reset_x.sv
+	mkdir -p $(SIM_BUILD)
+	printf '%s\n' $(SIM_RTL_FILES) $(abspath tb/tb_reset_x.sv) > $@
+
+# ----------------------------------------------------------------------------
+# Testbench runs, four-state
+# ----------------------------------------------------------------------------
+
+# A run asking for a random start in the other simulator gets one here too.
+# Timing checks of the kit's models are off: the RTL has no delays.
+bench-poppy: $(SIM_BUILD)/bench.f
+	@mkdir -p $(SIM_BUILD)/poppy
+	@$(DESIGN_KEY) bench plusargs > $(SIM_BUILD)/poppy/runs.txt
+	@passed=0; failed=0; number=0; \
+	while read -r arguments; do \
+	    number=$$((number + 1)); \
+	    log=$(SIM_BUILD)/poppy/run$$number.log; \
+	    start=""; \
+	    case "$$arguments" in *rand+reset*) start="--two-state=random:$(SIM_SEED) --two-state-module isaba_xcs";; esac; \
+	    begin=$$(date +%s.%N); \
+	    timeout 900 $(POPPY) sim -f $(SIM_BUILD)/bench.f --top tb_isaba_xcs --seed $(SIM_SEED) --threads 1 \
+	        -notimingchecks $$start $$arguments +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	    status=$$?; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
+	    last=$$(grep -v '^- ' $$log | tail -1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        passed=$$((passed + 1)); echo "bench-poppy: PASS  $$arguments ($$seconds s)"; \
+	    else \
+	        failed=$$((failed + 1)); echo "bench-poppy: FAIL  $$arguments ($$seconds s, exit $$status, $$log)"; \
+	    fi; \
+	done < $(SIM_BUILD)/poppy/runs.txt; \
+	echo "bench-poppy: $$passed passed, $$failed failed"; \
+	test $$passed -gt 0 && test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Testbench runs, two-state, as the sign-off command builds them
+# ----------------------------------------------------------------------------
+
+$(SIM_BUILD)/verilator/Vtb_isaba_xcs: $(SIM_BUILD)/bench.f
+	mkdir -p $(SIM_BUILD)/verilator
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_isaba_xcs \
+	    --timescale 1ns/1ps -j $(SIM_THREADS) -Mdir $(SIM_BUILD)/verilator -f $(SIM_BUILD)/bench.f \
+	    > $(SIM_BUILD)/verilator/build.log 2>&1 || { grep -m 20 '%Error' $(SIM_BUILD)/verilator/build.log; exit 1; }
+
+bench-verilator: $(SIM_BUILD)/verilator/Vtb_isaba_xcs
+	@$(DESIGN_KEY) bench plusargs > $(SIM_BUILD)/verilator/runs.txt
+	@passed=0; failed=0; number=0; \
+	while read -r arguments; do \
+	    number=$$((number + 1)); \
+	    log=$(SIM_BUILD)/verilator/run$$number.log; \
+	    begin=$$(date +%s.%N); \
+	    timeout 300 $< $$arguments +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	    status=$$?; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
+	    last=$$(grep -v '^- ' $$log | tail -1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        passed=$$((passed + 1)); echo "bench-verilator: PASS  $$arguments ($$seconds s)"; \
+	    else \
+	        failed=$$((failed + 1)); echo "bench-verilator: FAIL  $$arguments ($$seconds s, exit $$status, $$log)"; \
+	    fi; \
+	done < $(SIM_BUILD)/verilator/runs.txt; \
+	echo "bench-verilator: $$passed passed, $$failed failed"; \
+	test $$passed -gt 0 && test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+
+# Passes only on the RESET-X PASS line with a zero exit.
+reset-x: $(SIM_BUILD)/reset_x.f
+	@mkdir -p $(SIM_BUILD)/reset_x
+	@timeout 300 $(POPPY) sim -f $(SIM_BUILD)/reset_x.f --top tb_reset_x --seed $(SIM_SEED) --threads 1 \
+	    -notimingchecks > $(SIM_BUILD)/reset_x/reset_x.log 2>&1; \
+	status=$$?; \
+	grep 'RESET-X' $(SIM_BUILD)/reset_x/reset_x.log; \
+	test $$status -eq 0 && grep -q '^RESET-X PASS' $(SIM_BUILD)/reset_x/reset_x.log
+
+# The check run on a copy with the deliberate bug of tests/faults must fail.
+reset-x-fault: $(SIM_BUILD)/reset_x.f
+	@rm -rf $(SIM_BUILD)/reset_x_fault
+	@mkdir -p $(SIM_BUILD)/reset_x_fault/tb
+	@cp tb/tb_reset_x.sv $(SIM_BUILD)/reset_x_fault/tb/
+	@patch -s -d $(SIM_BUILD)/reset_x_fault -p1 < tests/faults/reset_x_judged_early.patch
+	@sed 's|$(abspath tb/tb_reset_x.sv)|$(SIM_BUILD)/reset_x_fault/tb/tb_reset_x.sv|' $(SIM_BUILD)/reset_x.f \
+	    > $(SIM_BUILD)/reset_x_fault/reset_x.f
+	@timeout 300 $(POPPY) sim -f $(SIM_BUILD)/reset_x_fault/reset_x.f --top tb_reset_x --seed $(SIM_SEED) \
+	    --threads 1 -notimingchecks > $(SIM_BUILD)/reset_x_fault/reset_x.log 2>&1; \
+	status=$$?; \
+	grep 'RESET-X' $(SIM_BUILD)/reset_x_fault/reset_x.log; \
+	if [ $$status -ne 0 ] && grep -q '^RESET-X FAIL: [0-9]* unknown' $(SIM_BUILD)/reset_x_fault/reset_x.log; then \
+	    echo "reset-x-fault: the deliberate bug was caught"; \
+	else \
+	    echo "reset-x-fault: the deliberate bug was not caught"; exit 1; \
+	fi
