@@ -26,7 +26,7 @@ SIM_RTL   = $(shell $(DESIGN_LIST) files)
 SIM_BENCH = $(shell $(DESIGN_KEY) bench files)
 SIM_RTL_FILES = $(abspath $(SIM_RTL)) $(SIM_MODELS)
 
-.PHONY: bench-poppy bench-verilator reset-x reset-x-fault
+.PHONY: bench-four-state bench-verilator reset-x reset-x-fault
 
 # ----------------------------------------------------------------------------
 # File lists
@@ -46,7 +46,7 @@ $(SIM_BUILD)/reset_x.f: design.json $(SIM_RTL) tb/tb_reset_x.sv
 
 # A run asking for a random start in the other simulator gets one here too.
 # Timing checks of the kit's models are off: the RTL has no delays.
-bench-poppy: $(SIM_BUILD)/bench.f
+bench-four-state: $(SIM_BUILD)/bench.f
 	@mkdir -p $(SIM_BUILD)/poppy
 	@$(DESIGN_KEY) bench plusargs > $(SIM_BUILD)/poppy/runs.txt
 	@passed=0; failed=0; number=0; \
@@ -62,12 +62,12 @@ bench-poppy: $(SIM_BUILD)/bench.f
 	    seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
 	    last=$$(grep -v '^- ' $$log | tail -1); \
 	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	        passed=$$((passed + 1)); echo "bench-poppy: PASS  $$arguments ($$seconds s)"; \
+	        passed=$$((passed + 1)); echo "bench-four-state: PASS  $$arguments ($$seconds s)"; \
 	    else \
-	        failed=$$((failed + 1)); echo "bench-poppy: FAIL  $$arguments ($$seconds s, exit $$status, $$log)"; \
+	        failed=$$((failed + 1)); echo "bench-four-state: FAIL  $$arguments ($$seconds s, exit $$status, $$log)"; \
 	    fi; \
 	done < $(SIM_BUILD)/poppy/runs.txt; \
-	echo "bench-poppy: $$passed passed, $$failed failed"; \
+	echo "bench-four-state: $$passed passed, $$failed failed"; \
 	test $$passed -gt 0 && test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
