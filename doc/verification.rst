@@ -1,0 +1,284 @@
+.. ----------------------------------------------------------------------------
+.. verification.rst    Test plan and results of the isaba_xcs testbench
+.. ----------------------------------------------------------------------------
+
+===================================
+Isaba-XCS Verification Plan
+===================================
+
+1 Design
+========
+
+The block is verified end to end at its ports by one self-checking
+testbench, ``tb_isaba_xcs``, written from the Isaba-XCS Interface
+Specification without reference to the RTL. The bench plays every partner
+of the block. It sends requests, accepts commands as the port time switches
+would, runs a fabric that presents slot addresses and reads the map, and
+drives the configuration ring. Every output is compared, in every cycle in
+which it is defined, against a reference of the specified algorithm that
+runs inside the bench.
+
+The bench holds the state that the specification makes visible. The
+reference keeps the working map with both timeslots of each connection and
+the row and column bitmaps. The time switch model keeps, for the input and
+the output switch of every port, two pages indexed by middle slot. Commands
+change only the standby page, and on each change of ``fab_page`` the model
+changes its active page on that fabric edge, copies the active page into the
+standby page and holds ``cmd_ready`` low for 16 core cycles.
+
+After each commit the map that the fabric reads and the time switch tables
+must realise exactly the connections of the reference, each as input port,
+input timeslot, output port and output timeslot.
+
+2 Reference model and vectors
+=============================
+
+``model/xcs_model.py`` is the reference model of the specification in
+Python. It serves ADD, DELETE and COMMIT requests with the lowest common
+slot and the alternating-path walk of section 3.4 of the interface
+specification, emits the exact command stream, and models both map pages and
+both pages of every time switch. ``model/generate_cases.py`` runs the
+directed cases and the reload through the model, asserts the intended
+outcome of each construction, and writes the vectors in ``tests/cases``.
+Each vector file says in its first line that it is generated and by what.
+
+The vector files are read by the bench with ``$readmemh``. Each line holds
+an 8-bit kind and a 96-bit payload. The kinds are given in the table below.
+
+===== ================================================================
+Kind  Payload
+===== ================================================================
+01    request word, sent in order
+02    completion of the request, with the count and a hash of its commands
+03    command word, in order (directed file only)
+04    committed map word, 256 after each COMMIT
+10    bench action (wait until idle, core reset, stop or start the
+      command link)
+FF    end of file
+===== ================================================================
+
+The bench's own reference is an SV implementation of the same algorithm
+(``tb/xcs_reference.sv``). In the workload and directed runs every result
+of that reference is compared with the vectors, so that a coding slip in
+either implementation fails the run. Both were written from one reading of
+the specification, so a misreading common to both is not caught this way.
+
+Regenerate the vectors with ``python3 model/generate_cases.py``.
+
+3 Checks
+========
+
+Every check counts how often its trigger fired. A run enables the checks
+that apply to it, prints every count at its end, and fails when an enabled
+check never fired, because a property whose trigger never fires is
+unchecked. The checks are listed in the table below.
+
+===================== ================================================== =============================
+Check                 Property                                           Trigger
+===================== ================================================== =============================
+core_reset_outputs    ``req_ready``, ``req_done_valid``, ``cmd_valid``   core cycle in core reset
+                      low in core reset
+init_length           ``req_ready`` stays low for 256 cycles after the   first ``req_ready`` after
+                      release of ``core_rst_n``                          a core reset
+ready_when_room       ``req_ready`` high whenever fewer than 48 requests cycle after initialization,
+                      are outstanding (one cycle of grace)               two cycles with room
+queue_bound           never more than 49 requests outstanding            each accepted request
+completion            tag, status, slot and alt of every completion,     each completion
+                      in order, none without a request
+command               every command word, in order, none unexpected      each command transfer
+command_stable        ``cmd_valid`` held and ``cmd_data`` unchanged      cycle with valid and not ready
+                      until the transfer
+commit_page           COMMIT names the page opposite ``fab_page``        each COMMIT transfer
+commit_outcome        COMMIT completes OK on the target page only after  each COMMIT completion
+                      the fabric showed it, FLIP_TIMEOUT only where the
+                      bench withheld the boundary, with the page that
+                      then stands
+switches_realised     the active time switch pages hold exactly the      each COMMIT completion after
+                      committed connections                              a flip
+service_bound         an ADD or DELETE completes within 48 cycles        each measured request
+                      (section 4 of the interface specification)
+map_word              every ``fab_map`` word equals the committed word   each fabric cycle
+                      of the slot launched four fabric clocks earlier,
+                      zero above slot 251 and while no page is valid
+flip_boundary         ``fab_page`` changes only on the sample of a slot  each page change
+                      that carried ``fab_mfp``, and only to the page of
+                      an accepted COMMIT
+flip_no_command       no command outstanding and the COMMIT accepted     each flip
+                      when the page changes
+fab_reset_outputs     ``fab_map`` and ``fab_page`` zero in fabric reset  fabric cycle in fabric reset
+ring_symbol           every ring output symbol one cycle after its input each ring cycle after reset
+                      symbol, hop count decremented, reads replaced
+ring_reset_outputs    ``ring_out_frame`` low in ring reset and until the ring cycle in ring reset
+                      first symbol the node acts on
+ring_read             ID, FLIP_TIMEOUT and unlisted registers read back  each such read
+status_read           each STATUS bit took that value at the ports       each STATUS read
+                      within the last 72 ring cycles
+counter_read          REQUESTS, RECOLORS and TIMEOUTS within the values  each counter read
+                      of the last 72 ring cycles
+timeout_applied       the watchdog limit written on the ring (and its    each watchdog case
+                      reset value after a ring reset) is the one used
+progress_requests     a completion within 6,000 cycles while requests    cycle with requests outstanding
+                      are outstanding
+progress_commands     a command within 6,000 ready cycles while the      ready cycle with commands due
+                      reference expects commands
+progress_flip         a COMMIT completes within its bound after the      cycle with a COMMIT in flight
+                      COMMIT command was accepted
+scan_out              ``scan_out`` low in functional operation           core cycle out of reset
+vectors               the bench's reference agrees with the model's      each vector entry
+                      vectors
+===================== ================================================== =============================
+
+Every check was seen to fail during bring-up, on a behavioural stand-in of
+the block kept outside the repository. Ten faults were then put into the
+stand-in one at a time (map one fabric clock late, ``fab_page`` one clock
+late, flip requested before the COMMIT was accepted, ``cmd_data`` changing
+under backpressure, a queue of 40, a counter read one high, the alternate
+slot lost, an output-only EXCHANGE naming an input, no CLEAR_ALL after a
+core reset, and no standby rewrite after a flip), and each failed at least
+one run.
+
+4 Progress windows
+==================
+
+The progress monitors follow the reference documents on progress watchdogs
+("A Bus That Can Hang Forever: The Three-Way Deadlock", section "What catches
+it", and the progress watchdog evidence, section "Build the checker"). Each
+compares outstanding work with completed work over a window, and the windows
+are longer than every legitimate wait so that reset, initialization and a
+commit cannot raise a false failure.
+
+The bench's multiframe is two rows of 256 slot addresses, 512 fabric cycles
+or about 905 core cycles, instead of the 38,880 fabric cycles of a real
+500 us multiframe. A COMMIT then takes at most about 905 + 40 (handshake) +
+260 (rewrite) core cycles. A request can also wait behind a COMMIT, behind
+the longest ``cmd_ready`` stop of a run (600 cycles in the directed run,
+1,200 cycles for a held COMMIT), or behind the 2,000-cycle watchdog limit
+that the flip run writes. The request and command windows of 6,000 cycles
+are above all of these. The flip window is the run's multiframe plus 656
+cycles, and the watchdog limit plus 600 where the bench withholds the
+boundary.
+
+5 Runs
+======
+
+The runs are the ``bench.plusargs`` entries of ``design.json``. Each is
+described in the table below with the review cases of the Isaba-XCS Design
+Review that it covers. Times are from one build on this machine, with the
+RTL of the first integration.
+
+=================== ============================================================== ============= ========== ==========
+Run                 What it does                                                   Review cases  Verilator  Four-state
+                                                                                                 (s)        (s)
+=================== ============================================================== ============= ========== ==========
+workload            reload of all 4,032 connections from the model's vectors,      R1            1.4        3.2
+                    every input and output port full, then a commit; prints the
+                    three figures and gives the activity for power
+directed            two back-to-back 15-step recoloring adds, full row and full    R1, R5, R8,   0.6        2.2
+                    column (NO_SLOT), malformed words (BAD_REQUEST), NOT_FOUND,    R11
+                    two commits with no request between; after a core reset the
+                    case a = 5, b = 70 ending at row 3; after another the
+                    stale-delete case; after another the two 15-step adds with
+                    ``cmd_ready`` low across both
+random +seed=1      eight ports filled to 1,900 connections, then 1,500 random     R4            1.9        4.2
+                    adds, deletes, commits and malformed words, ``cmd_ready``
+                    random, random slot order in the fabric's second row
+random +seed=2      four ports with heavy recoloring and full rows, then a         R4            2.7        4.5
+                    stretch with ``cmd_ready`` mostly low so the queue fills
+resets              three rounds of core, fabric and ring reset alone in           R2            1.2        3.2
+                    mid-traffic, each followed by an access on the first cycle
+                    it is allowed (request held on the link, boundary on the
+                    first fabric edge, ring frame on the first ring edge)
+reset_sweep         resets of 4 cycles alone and together from the start, then a   R2            3.2        4.8
+                    core and a fabric reset at each of 36 core-cycle offsets
+                    over one flip handshake
+flip                standby refresh across two commits, fabric reset with page 1   R2, R3, R4,   2.4        3.8
+                    active and between a page write and the next commit, commits   R7
+                    held on the link, a commit behind a stopped link, withheld
+                    boundary and stopped ``fab_clk`` (FLIP_TIMEOUT), a boundary
+                    swept over 36 cycles around the withdrawal, watchdog limits
+                    of 1 to 8 cycles, ring reset restoring the limit
+ring                reads and writes of every register, frames for other nodes,    .             2.3        3.1
+                    short and long frames, unlisted and read-only writes,
+                    counters and STATUS under traffic, ring reset
+=================== ============================================================== ============= ========== ==========
+
+The eight runs take 15.6 s together in Verilator, within the 40 s allowed.
+R7 is covered in every run by map_word and flip_boundary. For reset_sweep a
+random start state is asked for by the Verilator options
+``+verilator+rand+reset+2 +verilator+seed+N`` in its plusargs, and the
+four-state runs give it one through ``tools/sim.mk``. The run was also
+passed from a random start in both simulators.
+
+``make -f tools/sim.mk bench-verilator`` and ``bench-four-state`` (see tools/)
+repeat the runs, and the four-state simulator ran all eight on the first
+integration with every run passing.
+
+6 Figures
+=========
+
+The figures printed on the first integration are given in the table below.
+
+================ ============== ============================= =========================================
+Figure           Value          Limit                         Measured
+================ ============== ============================= =========================================
+request_cycles   35             48, the specification's       worst ADD or DELETE, from acceptance or
+                                                              the previous completion, with ``cmd_ready``
+                                                              high throughout and no standby rewrite
+reload_us        383.8          1,500, the specification's    first ADD accepted to last ADD completed
+commit_cycles    608            about 1,205 in this bench     final COMMIT, accepted to completed
+================ ============== ============================= =========================================
+
+The workload run gives 33 cycles and the directed run 35, on a 15-step add.
+
+7 Four-state reset check
+========================
+
+``tb/tb_reset_x.sv`` starts every domain unknown in the four-state
+simulator, pulses each reset at its minimum length, together and then each
+alone, and samples ``req_ready``, ``req_done_valid``, ``cmd_valid``,
+``ring_out_frame``, ``fab_page`` and the 16 valid bits of ``fab_map`` on
+every edge of their clock from the moment the reset has acted. It fails on
+any unknown or floating value and when a domain was never sampled. Timing
+checks of the kit's models are off, because the RTL has no delays.
+
+It is run by ``make -f tools/sim.mk reset-x``. On the first integration it
+sampled 962 core, 544 fabric and 174 ring edges with no unknown value. The
+deliberate bug in ``tests/faults/reset_x_judged_early.patch`` judges the
+core domain twenty cycles before its reset, and ``reset-x-fault`` applies
+it to a copy and requires the check to fail. It did, with 41 unknown
+control outputs.
+
+8 Misses and weaknesses
+=======================
+
+No run fails on the first integration. One RTL fault was found and fixed:
+a ring frame starting on the first edge after a ring reset was passed
+without action.
+
+The following weaknesses are known.
+
+* The parity error path cannot be reached. The bench has no way to corrupt
+  a page word without reaching inside the design, so the all-zero field on
+  a parity failure and STATUS bit 4 are checked only in their idle state.
+* The multiframe is 512 fabric cycles, and the watchdog is never run to its
+  reset value of 131,072 cycles. After a ring reset the bench only checks
+  that a withheld boundary does not end the COMMIT within 3,000 cycles.
+* ``fab_clk`` is stopped only before the fabric side takes the flip
+  request. The case in which it stops after, where the COMMIT waits for the
+  clock, is not run.
+* STATUS is checked bit by bit against what the ports showed in the last
+  72 ring cycles, which cannot catch a bit that is late by less than that.
+  Counters are checked against the range of their recent values.
+* ``ready_when_room`` allows ``req_ready`` one cycle to rise after room
+  appears, and the bench knows the queue only from outstanding requests.
+* Resets are asserted 1 ns after an edge of their own clock, never at
+  another phase, and the handshake sweep moves in whole core cycles.
+* The longest path reached by random traffic is 7 steps. The 14- and
+  15-step paths come from the workload and the directed constructions.
+* scan mode and scan shift are not simulated by this bench; ``scan_en`` and
+  ``scan_mode`` stay low, and ``scan_out`` is required low as section 11 of
+  the interface specification states.
+* In the rare case where a fabric reset clears a flip that was acknowledged
+  but never shown on ``fab_page``, the specification does not say which page
+  the COMMIT reports. The bench accepts either page there and relies on the
+  next COMMIT and flip to show a wrong choice.
