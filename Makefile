@@ -6,7 +6,8 @@
 
 include tools/flow.mk
 
-.PHONY: synth units floorplan pdn place cts equivalence early check-floorplan picture function ci clean-flow
+.PHONY: synth units floorplan pdn place cts grt route final gds handoff checks equivalence early check-floorplan \
+        picture layout-picture function ci signoff quick clean-flow
 
 synth: $(FLOW_BUILD)/1_synth.v
 units: $(FLOW_BUILD)/unit_cells.txt
@@ -14,6 +15,12 @@ floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_2_pdn.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
+grt: $(FLOW_BUILD)/5_1_grt.odb
+route: $(FLOW_BUILD)/6_final.odb
+final: $(FLOW_BUILD)/6_final.spef
+gds: $(FLOW_BUILD)/6_final.gds
+handoff: $(HANDOFF)/isaba_xcs.lef
+checks: $(CLOCK_CHECKS) $(CHECKS)/overflow.txt $(CHECKS)/hold_area.txt $(CHECKS)/floorplan.txt
 equivalence: $(FLOW_BUILD)/equivalence/passed
 
 # Constraints and placement rules on the placed DEF
@@ -53,6 +60,30 @@ picture: $(PICTURE_DEF)
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(FLOW_BUILD)/picture/layout.png PICTURE_WIDTH=800 \
 	    QT_QPA_PLATFORM=offscreen openroad -threads 4 -exit flow/picture.tcl > $(FLOW_BUILD)/picture/picture.log 2>&1
 	@echo "picture: $(FLOW_BUILD)/picture/layout.png"
+
+layout-picture:
+	$(MAKE) picture PICTURE_DEF=$(FLOW_BUILD)/6_final.def
+	cp $(FLOW_BUILD)/picture/layout.png doc/layout.png
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG = signoff/isaba_xcs.toml
+
+# Every result from the RTL to the GDS and the hand-off views, then the
+# sign-off command and the block's own checks. All of them run, and the
+# target fails if any failed.
+signoff: gds handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	cat $(CHECKS)/*.txt; \
+	exit $$status
+
+# Timing and electrical rules only, between layouts
+quick: gds
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/quick
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

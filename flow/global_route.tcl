@@ -9,14 +9,16 @@ read_modes_propagated
 
 set_routing_layers -signal $signal_layers
 
-# Capacity held back by layer. The lower layers carry the cells' pins and the
-# SRAM pin escapes, and crowding them there slowed detailed routing to a
-# crawl on blocks of this size, so most of their room is kept for it.
+# Capacity held back by layer. Metal2 and Metal3 carry the cells' pins and
+# the SRAM pin escapes, and crowding them slows detailed routing, so most of
+# their room is kept for it. Metal5 keeps none back, so that the horizontal
+# buses between the bitmaps and the engine logic rise off Metal3 where the
+# two bitmaps meet, which overflowed at lower shares on Metal3.
 set_global_routing_layer_adjustment Metal2    0.65
-set_global_routing_layer_adjustment Metal3    0.50
+set_global_routing_layer_adjustment Metal3    0.55
 set_global_routing_layer_adjustment Metal4    0.10
-set_global_routing_layer_adjustment Metal5    0.15
-set_global_routing_layer_adjustment TopMetal1 0.15
+set_global_routing_layer_adjustment Metal5    0.00
+set_global_routing_layer_adjustment TopMetal1 0.10
 
 set reports $build_dir/reports
 file mkdir $reports
@@ -43,7 +45,6 @@ detailed_placement
 # route runs the rounds that clear the last overflow. It takes seconds here.
 global_route \
     -congestion_report_file $reports/5_1_congestion.rpt \
-    -congestion_iterations 100 \
     -verbose
 
 write_guides $build_dir/5_1_grt.guide

@@ -12,6 +12,7 @@ OUTPUT_PINS = {"X", "Y", "Q", "GCLK", "L_HI", "L_LO"}
 CLOCK_INPUTS = ("CLK", "A")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv_")
+FILLER = re.compile(r"sg13g2_fill_")
 SCAN_MASTERS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2")
 CHAIN_CLOCKS = ["core_clk"] * 6 + ["fab_clk", "ring_clk"]
 
@@ -145,6 +146,9 @@ def read_nets(lines):
     for words in statements(lines):
         name = words[0]
         members = []
+        # Connections come before the first option, and routed wires after it
+        if "+" in words:
+            words = words[:words.index("+")]
         for i, word in enumerate(words):
             if word == "(" and i + 3 < len(words) and words[i + 3] == ")":
                 members.append((words[i + 1], words[i + 2]))
@@ -207,7 +211,7 @@ def check(def_path, settings_path):
     core = (core_lx, core_ly, core_ux, core_uy)
     notch_in_core = (max(notch[0], core_lx), max(notch[1], core_ly), min(notch[2], core_ux), min(notch[3], core_uy))
     l_area = area(core) - area(notch_in_core)
-    used = sum(area(item["box"]) for item in components.values())
+    used = sum(area(item["box"]) for item in components.values() if not FILLER.match(item["master"]))
     utilization = 100.0 * used / l_area
     target = 100.0 * float(settings["utilization"])
     print(f"utilization: {utilization:.1f}% of the L core ({l_area / 1e6:.3f} mm2), target {target:.0f}% "
