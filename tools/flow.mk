@@ -107,3 +107,76 @@ $(FLOW_BUILD)/unit_cells.txt: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
 	printf '%s\n' $(abspath $(RTL_FILES)) > $(FLOW_BUILD)/rtl_files.f
 	$(SYNTHESIS) tools/synth.tcl $(FLOW_BUILD) $(FLOW_BUILD)/rtl_files.f constraints/func.sdc $(FLOW_THREADS) units \
 	    > $(FLOW_LOGS)/unit_cells.log 2>&1 || { tail -20 $(FLOW_LOGS)/unit_cells.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and the final database
+# ----------------------------------------------------------------------------
+
+LATE_SCRIPTS = flow/scenes.tcl $(FLOOR_SCRIPTS) constraints/func.sdc constraints/shift.sdc
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow/clock_tree.tcl $(LATE_SCRIPTS)
+	$(LAYOUT_RUN) flow/clock_tree.tcl > $(FLOW_LOGS)/4_cts.log 2>&1 || { tail -20 $(FLOW_LOGS)/4_cts.log; exit 1; }
+	tools/log_check.sh $(FLOW_LOGS)/4_cts.log
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl $(LATE_SCRIPTS)
+	$(LAYOUT_RUN) flow/global_route.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_1_grt.log; exit 1; }
+	tools/log_check.sh $(FLOW_LOGS)/5_1_grt.log
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl $(LATE_SCRIPTS)
+	$(LAYOUT_RUN) flow/route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_2_route.log; exit 1; }
+	tools/log_check.sh $(FLOW_LOGS)/5_2_route.log
+
+$(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb flow/final_report.tcl $(LATE_SCRIPTS)
+	$(LAYOUT_RUN) flow/final_report.tcl > $(FLOW_LOGS)/6_report.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_report.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# GDS and hand-off views
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/6_final.def $@ > $(FLOW_LOGS)/6_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_gds.log; exit 1; }
+
+HANDOFF ?= $(abspath build/handoff)
+
+$(HANDOFF)/isaba_xcs.lef: $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/6_final.gds flow/handoff.tcl flow/abstract.py
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/func_model.sdc
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=fast $(LAYOUT_RUN) flow/handoff.tcl > $(FLOW_LOGS)/handoff_fast.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/handoff_fast.log; exit 1; }
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=slow $(LAYOUT_RUN) flow/handoff.tcl > $(FLOW_LOGS)/handoff_slow.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/handoff_slow.log; exit 1; }
+	python3 flow/abstract.py $(HANDOFF)/isaba_xcs_raw.lef $(FLOW_BUILD)/6_final.def $@
+	rm $(HANDOFF)/isaba_xcs_raw.lef $(HANDOFF)/func_model.sdc
+	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF)/isaba_xcs.gds
+
+# ----------------------------------------------------------------------------
+# Own checks on the routed block
+# ----------------------------------------------------------------------------
+
+CHECKS = $(FLOW_BUILD)/checks
+
+$(CHECKS)/clock_%.txt: $(FLOW_BUILD)/6_final.spef scripts/clock_checks.tcl
+	mkdir -p $(CHECKS)
+	CHECK_DB=$(FLOW_BUILD)/6_final.odb CHECK_SPEF=$(FLOW_BUILD)/6_final.spef \
+	CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) CHECK_OUT=$@.part \
+	    $(LAYOUT_RUN) scripts/clock_checks.tcl > $(CHECKS)/clock_$*.log 2>&1 || { tail -20 $(CHECKS)/clock_$*.log; exit 1; }
+	mv $@.part $@
+
+CLOCK_CHECKS = $(foreach case,slow_func slow_shift fast_func fast_shift,$(CHECKS)/clock_$(case).txt)
+
+# Overflow is judged with the other checks, so that a layout with a few
+# gcell edges over their share still reaches the router and the sign-off.
+$(CHECKS)/overflow.txt: $(FLOW_BUILD)/5_1_grt.odb tools/overflow_check.sh
+	mkdir -p $(CHECKS)
+	tools/overflow_check.sh $(FLOW_LOGS)/5_1_grt.log > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+
+$(CHECKS)/hold_area.txt: $(FLOW_BUILD)/6_final.odb scripts/hold_area.py
+	mkdir -p $(CHECKS)
+	python3 scripts/hold_area.py $(FLOW_BUILD)/6_final.def > $@.part
+	mv $@.part $@
+
+$(CHECKS)/floorplan.txt: $(FLOW_BUILD)/6_final.odb scripts/check_floorplan.py
+	mkdir -p $(CHECKS)
+	python3 scripts/check_floorplan.py $(FLOW_BUILD)/6_final.def flow/settings.tcl > $@.part
+	mv $@.part $@
