@@ -164,6 +164,8 @@ module tb_isaba_xcs;
         if (failed[id] <= 8)
             $display("ERROR core cycle %0d, fabric cycle %0d, ring cycle %0d, %s: %s", core_cycle, fab_cycle,
                      ring_cycle, check_name[id], message);
+        if (errors >= 200 || id == C_PROGRESS_REQUESTS || id == C_PROGRESS_COMMANDS || id == C_PROGRESS_FLIP)
+            finish_run();
     endfunction
 
     function automatic void enable(check_t id);
@@ -186,6 +188,20 @@ module tb_isaba_xcs;
         bit [7:0] vector_slot;
         longint command_cycle;
         longint accept_cycle;
+
+        function new();
+            image = null;
+            command_sent = 1'b0;
+            target = 1'b0;
+            flipped = 1'b0;
+            completed = 1'b0;
+            vector_valid = 1'b0;
+            fab_reset_seen = 1'b0;
+            vector_command = '0;
+            vector_slot = '0;
+            command_cycle = 0;
+            accept_cycle = 0;
+        endfunction
     endclass
 
     typedef struct {
@@ -715,6 +731,11 @@ module tb_isaba_xcs;
             prev_cmd_data = cmd_data;
 
             // request link
+            if (core_init && core_cycle - core_release_cycle == 1000) begin
+                fire(C_INIT_LENGTH);
+                fail(C_INIT_LENGTH, "req_ready still low 1,000 cycles after core reset");
+                finish_run();
+            end
             if (req_ready === 1'b1 && core_init) begin
                 fire(C_INIT_LENGTH);
                 if (core_cycle - core_release_cycle < 256)
@@ -1595,8 +1616,8 @@ module tb_isaba_xcs;
         fabric_rows = 2;
         fabric_mfp_enable = 1'b1;
         set_flip_bound();
-        for (int kind = 0; kind < 2; kind++) begin
-            for (offset = 0; offset < 36; offset += 1) begin
+        for (int kind = 0; kind < 3; kind++) begin
+            for (offset = 0; offset < 36; offset += kind == 2 ? 4 : 1) begin
                 send_random(6);
                 wait_idle();
                 fabric_mfp_enable = 1'b0;
@@ -1613,8 +1634,10 @@ module tb_isaba_xcs;
                         repeat (offset) @(posedge core_clk);
                         if (kind == 0)
                             core_reset(4);
-                        else
+                        else if (kind == 1)
                             fab_reset(4);
+                        else
+                            ring_reset(4);
                     end
                 join
                 fabric_mfp_enable = 1'b1;
@@ -1705,6 +1728,29 @@ module tb_isaba_xcs;
         send_random(20);
         wait_idle();
         fab_clock_enable = 1'b1;
+        fabric_mfp_enable = 1'b1;
+        set_flip_bound();
+        flip_bound = flip_bound + 2600;
+        commit_now();
+
+        // fabric clock stopped after the fabric side took the request: no completion until it runs
+        fabric_mfp_enable = 1'b0;
+        flip_bound = 9000;
+        send(commit_word(new_tag()));
+        idle_link();
+        while (!flip_busy())
+            @(posedge core_clk);
+        repeat (24) @(posedge core_clk);
+        fab_clock_enable = 1'b0;
+        repeat (4000) @(posedge core_clk);
+        fire(C_TIMEOUT_APPLIED);
+        if (outstanding == 0)
+            fail(C_TIMEOUT_APPLIED, "COMMIT completed while the fabric side held its request with fab_clk stopped");
+        fab_clock_enable = 1'b1;
+        wait_idle();
+        fire(C_TIMEOUT_APPLIED);
+        if (timeouts_seen != 3)
+            fail(C_TIMEOUT_APPLIED, "restarted fabric clock gave no FLIP_TIMEOUT");
         fabric_mfp_enable = 1'b1;
         set_flip_bound();
         flip_bound = flip_bound + 2600;
@@ -1806,13 +1852,40 @@ module tb_isaba_xcs;
     // Run control
     // ========================================================================
 
+    // A stalled or failing run ends at once, so that a broken design costs seconds.
+    function automatic void finish_run();
+        $display("RUN %s: %0d core cycles, %0d flips, %0d timeouts, %0d recolors, longest path %0d steps, %0d ring reads",
+                 test_name, core_cycle, flips_seen, timeouts_seen, recolors_seen, longest_path, reads_done);
+        for (int k = 0; k < C_COUNT; k++) begin
+            if (enabled[k] && fired[k] == 0) begin
+                errors++;
+                $display("UNCHECKED %s: its trigger never fired", check_name[k]);
+            end else begin
+                $display("CHECK %-20s %s %0d, failed %0d", check_name[k], enabled[k] ? "fired" : "off  ", fired[k],
+                         failed[k]);
+            end
+        end
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL: %0d errors", errors);
+        $finish(0);
+    endfunction
+
+
     initial begin
         string trace;
         switches_clear();
         expect_image = new();
         foreach (launch_live[k])
             launch_live[k] = 1'b0;
+        // a start from all ones must not leave counts behind
+        foreach (fired[k]) begin
+            fired[k] = 0;
+            failed[k] = 0;
+        end
         foreach (history_requests[k]) begin
+            history_fresh[k] = 1'b0;
             history_requests[k] = 0;
             history_recolors[k] = 0;
             history_timeouts[k] = 0;
@@ -1855,30 +1928,15 @@ module tb_isaba_xcs;
 
         wait_idle();
         repeat (20) @(posedge ring_clk);
-        $display("RUN %s: %0d core cycles, %0d flips, %0d timeouts, %0d recolors, longest path %0d steps, %0d ring reads",
-                 test_name, core_cycle, flips_seen, timeouts_seen, recolors_seen, longest_path, reads_done);
-        for (int k = 0; k < C_COUNT; k++) begin
-            if (enabled[k] && fired[k] == 0) begin
-                errors++;
-                $display("UNCHECKED %s: its trigger never fired", check_name[k]);
-            end else begin
-                $display("CHECK %-20s %s %0d, failed %0d", check_name[k], enabled[k] ? "fired" : "off  ", fired[k],
-                         failed[k]);
-            end
-        end
-        if (errors == 0)
-            $display("BENCH PASS");
-        else
-            $display("BENCH FAIL: %0d errors", errors);
-        $finish(0);
+        finish_run();
     end
 
-    // watchdog of the whole run
+    // whole-run limit: the longest run takes about 1 ms of simulated time
     initial begin
-        #(40ms);
-        $display("ERROR run did not finish in 40 ms of simulated time");
-        $display("BENCH FAIL");
-        $finish;
+        #(6ms);
+        errors++;
+        $display("ERROR run did not finish in 6 ms of simulated time");
+        finish_run();
     end
 
 endmodule

@@ -102,6 +102,19 @@ package xcs_reference;
         int select[ADDRESSES][PORTS];
         int connections;
         bit page;
+
+        function new();
+            for (int m = 0; m < ADDRESSES; m++) begin
+                words[m] = '0;
+                for (int o = 0; o < PORTS; o++) begin
+                    input_timeslot[m][o] = 0;
+                    output_timeslot[m][o] = 0;
+                    select[m][o] = -1;
+                end
+            end
+            connections = 0;
+            page = 1'b0;
+        endfunction
     endclass
 
     // ========================================================================
