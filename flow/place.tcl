@@ -10,6 +10,11 @@ set_routing_layers -signal $signal_layers
 
 global_placement -skip_io -timing_driven -incremental -density $place_density
 
+# Each port that switches gets a buffer of its own, so that the chip's wire
+# meets a known cell rather than the block's logic. Outputs such as
+# fab_map and req_done came straight from their flip-flops.
+buffer_ports
+
 estimate_parasitics -placement
 
 # scan_en is held at 0 for timing, which would leave its thousands of loads

@@ -46,13 +46,13 @@ set die_width    2000.0
 set core_margin  5.04
 set utilization  0.52
 
-# Standard cell area that the outline is sized for, in um2. It is the
-# synthesized area grown by about 50% for scan, setup repair, the clock tree
-# and hold repair, and is replaced by the routed area when the RTL is frozen.
+# Standard cell area that the outline is sized for, in um2: the routed area
+# of run R3 (493,883 um2 with scan, the tree, repair and hold buffers, and
+# without fill), rounded up. It is the one figure that sets the die height.
 # Below about 365,000 um2 the die gets shorter than 1,527 um, and the top
 # arm can no longer hold the bitmaps, a 120 um engine band and the 571 um
 # page stack, so the floorplan stops.
-set cell_area    450000.0
+set cell_area    494000.0
 
 # ----------------------------------------------------------------------------
 # Macros and channels
