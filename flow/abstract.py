@@ -83,6 +83,11 @@ def main():
             continue
         result.append(line)
 
+    # A layer whose shapes all lay in the notch is left without geometry
+    result = [line for i, line in enumerate(result)
+              if not (line.split()[:1] == ["LAYER"] and i + 1 < len(result)
+                      and result[i + 1].split()[:1] in (["LAYER"], ["END"]))]
+
     if not seen_obs:
         raise AbstractError(f"no obstructions in {raw_path}")
     with open(out_path, "w") as handle:

@@ -36,9 +36,11 @@ report_clock_skew -digits 3 > $build_dir/reports/4_1_tree_skew.txt
 # Repair
 # ----------------------------------------------------------------------------
 
-# The SRAM read outputs allow only 60 fF, and some were over it once the
-# tree was legalized.
-repair_design
+# The SRAM read outputs allow only 64 fF, and some were over it once the
+# tree was legalized. Sign-off extracts with the maximum RC, about 11% over
+# the layout tool's nominal wires, so limits keep 15% in hand.
+set load_margin 15
+repair_design -cap_margin $load_margin -slew_margin $load_margin
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05

@@ -36,7 +36,8 @@ report_scenes 5_1_routed
 # The routes lengthen the page write nets down the arms, which moves hold
 # into the page macros. The SRAM margin is kept as after the tree.
 set hold_margin 0.1
-repair_design
+set load_margin 15
+repair_design -cap_margin $load_margin -slew_margin $load_margin
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -26,7 +26,9 @@ read_spef $build_dir/6_final.spef
 
 write_timing_model -library_name isaba_xcs_$corner -cell_name isaba_xcs $handoff/isaba_xcs_$corner.lib
 
-if {$corner ne "slow"} return
+if {$corner ne "slow"} {
+    exit
+}
 
 # ----------------------------------------------------------------------------
 # Views written once

@@ -44,9 +44,14 @@ if {$antenna_nets > 0} {
 # 80 ps against the routed estimates. Each round routes its changes again.
 set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
 set hold_margin 0.1
+
+# Sign-off's maximum RC put one SRAM read output at 67 fF against its 64 fF
+# limit where the nominal wires met it, so limits keep 15% in hand.
+set load_margin 15
 repair_routed_timing \
     -setup_margin 0.0 \
     -hold_margin $hold_margin \
+    -design_args [list -cap_margin $load_margin -slew_margin $load_margin] \
     -extract_args [list -ext_model_file $platform_dir/IHP_rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer Metal1 -top_routing_layer TopMetal1]
 
