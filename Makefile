@@ -54,15 +54,16 @@ ci:
 # ----------------------------------------------------------------------------
 
 PICTURE_DEF ?= $(FLOW_BUILD)/3_place.def
+PICTURE_WIDTH ?= 800
 
 picture: $(PICTURE_DEF)
 	mkdir -p $(FLOW_BUILD)/picture
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(FLOW_BUILD)/picture/layout.png PICTURE_WIDTH=800 \
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(FLOW_BUILD)/picture/layout.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	    QT_QPA_PLATFORM=offscreen openroad -threads 4 -exit flow/picture.tcl > $(FLOW_BUILD)/picture/picture.log 2>&1
 	@echo "picture: $(FLOW_BUILD)/picture/layout.png"
 
 layout-picture:
-	$(MAKE) picture PICTURE_DEF=$(FLOW_BUILD)/6_final.def
+	$(MAKE) picture PICTURE_DEF=$(FLOW_BUILD)/6_final.def PICTURE_WIDTH=640
 	cp $(FLOW_BUILD)/picture/layout.png doc/layout.png
 
 # ----------------------------------------------------------------------------
