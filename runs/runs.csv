@@ -1,3 +1,9 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 P0,8f4336a,place,-3.283,-96.334,-0.643,,,395305,no setup repair; cmd_ready to cmd_gen
 P1,8f4336a,place,0.005,0.000,-0.643,,,406521,setup repair after legalization; hold before tree
+R1,54c7002,route,0.048,0.000,-0.077,12,0,449547,first pass of the new stages; strip beside the notch overflowed; extracted hold miss before post-route repair
+R2,b0f9f15,grt,0.634,0.000,0.082,1-95,,,global routing shares tried with the page-1 stack 80 um from the notch
+R3,b0f9f15,route,0.446,0.000,0.100,1,0,493883,first routed block of the RTL with depth 48; 53.6% of the L
+R4,54f7d84,route,0.474,0.000,0.101,3,0,496391,outline sized from R3; sign-off electrical failed port_buffers on 28 ports
+R5,54f7d84,route,0.509,0.000,0.100,3,0,496108,ports buffered; sign-off electrical failed one SRAM output at 67 fF of 64
+R6,54f7d84,route,0.417,0.000,0.100,4,0,496284,15% load margin; slack electrical clocks pass; whole sign-off run
