@@ -1,0 +1,165 @@
+# ----------------------------------------------------------------------------
+# eco.tcl    Hold and transition ECO on the routed base
+# ----------------------------------------------------------------------------
+
+# Arguments by environment: ECO_BASE (the routed base database),
+# ECO_SPEF_SLOW and ECO_SPEF_FAST (its parasitics at each corner) and
+# ECO_BUILD, the output folder.
+source [file join [file dirname [info script]] scenes.tcl]
+
+set eco_build $::env(ECO_BUILD)
+set reports   $eco_build/reports
+file mkdir $reports
+
+read_timing_scenes $::env(ECO_BASE)
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Base placement
+# ----------------------------------------------------------------------------
+
+remove_fillers
+
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] \
+        {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+puts "base cells without fill: [dict size $base_cells]"
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Same layers and capacities as the base's global route, so that the
+# incremental route sees the channels as the base did.
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment Metal2    0.65
+set_global_routing_layer_adjustment Metal3    0.55
+set_global_routing_layer_adjustment Metal4    0.10
+set_global_routing_layer_adjustment Metal5    0.00
+set_global_routing_layer_adjustment TopMetal1 0.10
+
+global_route -start_incremental
+
+# Nets that the repairs make or change are estimated from their routes, and
+# every other net keeps the extracted values read last.
+estimate_parasitics -global_routing
+read_corner_parasitics $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST)
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Ends under this slack at 60 ps of uncertainty get padded, which leaves
+# room for the difference between the estimate and sign-off's extraction.
+# Ends above it are left alone, or the repair pads hundreds of ends that
+# already meet hold and spends the change budget on them.
+set hold_margin 0.03
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only \
+    -skip_cell_moves -skip_remap -skip_placing_again
+
+# A tenth of the limit is kept in hand for the new wires, which are
+# estimated here and extracted only at sign-off. The slew repair comes last
+# because it lifts the case analysis for the rest of the session, and
+# reading the constraints again would time the port loads wrongly.
+set slew_margin 10
+lift_case_analysis
+repair_design -slew_margin $slew_margin
+
+# ----------------------------------------------------------------------------
+# Placement of the new and resized cells
+# ----------------------------------------------------------------------------
+
+proc is_base_cell {inst} {
+    set name [$inst getName]
+    if {![dict exists $::base_cells $name]} { return 0 }
+    lassign [dict get $::base_cells $name] master x y orient status
+    expr {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq [list $x $y]
+          && [$inst getOrient] eq $orient}
+}
+
+# Every base cell that kept its size and place is locked while the new ones
+# are legalized, then takes its own status back.
+proc place_changed_cells {} {
+    set unchanged {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_base_cell $inst] && ![$inst isFixed]} {
+            $inst setPlacementStatus LOCKED
+            lappend unchanged $inst
+        }
+    }
+    detailed_placement
+    foreach inst $unchanged {
+        $inst setPlacementStatus [lindex [dict get $::base_cells [$inst getName]] 4]
+    }
+    check_placement
+}
+
+place_changed_cells
+
+# ----------------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------------
+
+# Every signal net on a new, resized or moved cell loses its wires, so the
+# router rebuilds it whole from the new pins.
+set touched_nets [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+    if {[is_base_cell $inst]} continue
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched_nets [$net getName] $net
+    }
+}
+foreach net [dict values $touched_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "cells added, resized or moved: $changed_cells"
+puts "nets routed again: [dict size $touched_nets]"
+
+global_route -end_incremental
+
+file delete -force $reports/route_drc.rpt
+detailed_route \
+    -output_drc $reports/route_drc.rpt \
+    -bottom_routing_layer Metal1 \
+    -top_routing_layer TopMetal1 \
+    -verbose 1
+
+# Diodes where the new wires break the antenna rule, as in the base
+set antenna_nets [check_antennas -report_file $reports/antenna_before.rpt]
+puts "antenna violations after the route: $antenna_nets"
+if {$antenna_nets > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    place_changed_cells
+    file delete -force $reports/route_drc.rpt
+    detailed_route \
+        -output_drc $reports/route_drc.rpt \
+        -bottom_routing_layer Metal1 \
+        -top_routing_layer TopMetal1 \
+        -verbose 1
+}
+set antenna_nets [check_antennas -report_file $reports/antenna.rpt]
+puts "antenna violations at the end: $antenna_nets"
+
+# ----------------------------------------------------------------------------
+# Fill, supplies and the database
+# ----------------------------------------------------------------------------
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+connect_supplies
+check_placement
+
+# Written before extraction, which drops the router's patches
+write_db      $eco_build/7_eco.odb
+write_def     $eco_build/7_eco.def
+write_verilog $eco_build/7_eco.v
+
+set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $eco_build/7_eco.spef
