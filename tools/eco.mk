@@ -41,7 +41,8 @@ $(ECO_BUILD)/reports/before_summary.txt: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/
 # ----------------------------------------------------------------------------
 
 # The base is read from the flow's folder, and a new base routes the ECO
-# again.
+# again. The base's netlist and DEF are written with its database, so the
+# targets below name the database for both.
 $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.v $(ECO_BUILD)/7_eco.spef &: \
         $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/base_slow.spef $(ECO_BUILD)/base_fast.spef $(ECO_SCRIPTS)
 	mkdir -p $(ECO_LOGS)
@@ -71,7 +72,7 @@ $(ECO_BUILD)/reports/after_summary.txt: $(ECO_BUILD)/eco_slow.spef $(ECO_BUILD)/
 # level below.
 ECO_EQ_LIBS = $(addprefix --lib ,$(SLOW_LIBS))
 
-$(ECO_BUILD)/equivalence/passed: $(ECO_BUILD)/7_eco.v $(FLOW_BUILD)/6_final.v
+$(ECO_BUILD)/equivalence/passed: $(ECO_BUILD)/7_eco.v $(FLOW_BUILD)/6_final.odb
 	folder=$$(realpath -m $(ECO_BUILD))/equivalence; \
 	rm -rf $$folder && mkdir -p $$folder/inputs && \
 	cp $(FLOW_BUILD)/6_final.v $$folder/inputs/base.v && \
@@ -86,7 +87,7 @@ $(ECO_BUILD)/equivalence/passed: $(ECO_BUILD)/7_eco.v $(FLOW_BUILD)/6_final.v
 # Own checks on the ECO
 # ----------------------------------------------------------------------------
 
-$(ECO_CHECKS)/changes.txt: $(ECO_BUILD)/7_eco.def $(FLOW_BUILD)/6_final.def scripts/eco_changes.py
+$(ECO_CHECKS)/changes.txt: $(ECO_BUILD)/7_eco.def $(FLOW_BUILD)/6_final.odb scripts/eco_changes.py
 	mkdir -p $(ECO_CHECKS)
 	python3 scripts/eco_changes.py $(FLOW_BUILD)/6_final.def $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/reports/route_drc.rpt > $@.part || { head -12 $@.part; exit 1; }
 	mv $@.part $@
