@@ -7,3 +7,5 @@ R3,b0f9f15,route,0.446,0.000,0.100,1,0,493883,first routed block of the RTL with
 R4,54f7d84,route,0.474,0.000,0.101,3,0,496391,outline sized from R3; sign-off electrical failed port_buffers on 28 ports
 R5,54f7d84,route,0.509,0.000,0.100,3,0,496108,ports buffered; sign-off electrical failed one SRAM output at 67 fF of 64
 R6,54f7d84,route,0.417,0.000,0.100,4,0,496284,15% load margin; slack electrical clocks pass; whole sign-off run
+E0,5310934,eco-base,0.350,0.000,0.068,,0,496284,R6 under the second stepping's constraints; 55 slew pins over 0.8 ns on 24 nets
+E1,2d0dc73,eco,0.413,0.000,0.078,,0,496518,ECO on R6; 44 cells changed (0.18%); no slew over 0.8 ns; quick sign-off passed
