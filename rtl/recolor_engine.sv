@@ -74,13 +74,14 @@ module recolor_engine (
     state_t     state;
     logic [2:0] load_cycle;
 
-    // Planes a and b, indexed by output (column) and by input (row)
+    // Planes a and b indexed by output (column), plane b also by input (row)
+    // The walk visits every input at most once and reads plane b there
+    // before the swap, and the write-back takes the column planes. So the
+    // row-indexed plane b needs no swap and plane a no row-indexed form.
     logic       column_a_valid  [PORTS];
     logic [3:0] column_a_input  [PORTS];
     logic       column_b_valid  [PORTS];
     logic [3:0] column_b_input  [PORTS];
-    logic       row_a_valid     [PORTS];
-    logic [3:0] row_a_output    [PORTS];
     logic       row_b_valid     [PORTS];
     logic [3:0] row_b_output    [PORTS];
 
@@ -203,8 +204,6 @@ module recolor_engine (
                 column_a_input[k] <= '0;
                 column_b_valid[k] <= 1'b0;
                 column_b_input[k] <= '0;
-                row_a_valid[k]    <= 1'b0;
-                row_a_output[k]   <= '0;
                 row_b_valid[k]    <= 1'b0;
                 row_b_output[k]   <= '0;
             end
@@ -213,8 +212,6 @@ module recolor_engine (
                 if (load_a) begin
                     column_a_valid[k] <= valid_rdata[k];
                     column_a_input[k] <= select_rdata[4*k +: 4];
-                    row_a_valid[k]    <= read_row_valid[k];
-                    row_a_output[k]   <= read_row_output[k];
                 end
                 if (load_b) begin
                     column_b_valid[k] <= valid_rdata[k];
@@ -223,18 +220,12 @@ module recolor_engine (
                     row_b_output[k]   <= read_row_output[k];
                 end
 
-                // Swap a and b at both nodes of the step
+                // Swap a and b at the step's output
                 if (state == WALK && walk_output == 4'(k)) begin
                     column_a_valid[k] <= column_b_valid[k];
                     column_a_input[k] <= column_b_input[k];
                     column_b_valid[k] <= column_a_valid[k];
                     column_b_input[k] <= column_a_input[k];
-                end
-                if (state == WALK && step_input_valid && step_input == 4'(k)) begin
-                    row_a_valid[k]  <= row_b_valid[k];
-                    row_a_output[k] <= row_b_output[k];
-                    row_b_valid[k]  <= row_a_valid[k];
-                    row_b_output[k] <= row_a_output[k];
                 end
             end
         end
