@@ -55,6 +55,39 @@ repair_routed_timing \
     -extract_args [list -ext_model_file $platform_dir/IHP_rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer Metal1 -top_routing_layer TopMetal1]
 
+# ----------------------------------------------------------------------------
+# Last markers
+# ----------------------------------------------------------------------------
+
+# A marker that the router's rounds could not open (a TopMetal1 jog beside a
+# supply strap, say) goes when its nets lose their wires and are routed anew
+# among the finished ones.
+detailed_route -check_only -output_drc $reports/5_2_markers.rpt -verbose 0
+set marked {}
+set report [open $reports/5_2_markers.rpt]
+foreach line [split [read $report] "\n"] {
+    if {[regexp {srcs:(.*)} $line -> sources]} {
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name]} { lappend marked $name }
+        }
+    }
+}
+close $report
+set block [ord::get_db_block]
+foreach name [lsort -unique $marked] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    puts "routed again: $name"
+}
+if {[llength $marked]} {
+    detailed_route \
+        -output_drc $reports/5_2_route_drc.rpt \
+        -bottom_routing_layer Metal1 \
+        -top_routing_layer TopMetal1 \
+        -verbose 1
+}
+
 set antenna_nets [check_antennas -report_file $reports/5_2_antenna.rpt]
 puts "antenna violations at the end: $antenna_nets"
 

@@ -118,6 +118,10 @@ proc serpentine {units} {
 # Stitching
 # ----------------------------------------------------------------------------
 
+set out_gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$out_gate_master eq "NULL" || $scan_enable eq "NULL"} { error "no AND cell or no scan_en net for the scan outputs" }
+
 set chain 0
 dict for {clock count} $scan_chains {
     if {![dict exists $flops $clock]} { error "no scan flip-flop on $clock" }
@@ -147,13 +151,26 @@ dict for {clock count} $scan_chains {
             error "chain $chain ends on a synchronizer's first stage"
         }
 
-        # The port leaves its tie cell for the chain's last output
+        # The port leaves its tie cell for the chain's last output, gated by
+        # scan_en. The RTL ties scan_out low, and the bench holds it low in
+        # functional operation, where the last flip-flop would toggle it.
         set old [$scan_out getNet]
         $scan_out disconnect
-        $scan_out connect $previous
+        set gate [odb::dbInst_create $block $out_gate_master "scan_out_gate_$chain"]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect $scan_enable
+        set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+        [$gate findITerm X] connect $gated
+        $scan_out connect $gated
+        set last_box [[lindex $members end] getBBox]
+        $gate setLocation [$last_box xMin] [$last_box yMin]
+        $gate setPlacementStatus PLACED
         if {$old ne "NULL"} { prune_net $old }
 
         puts [format "scan: chain %d on %s, %d flip-flops" $chain $clock [llength $members]]
         incr chain
     }
 }
+
+# Supplies of the scan output gates
+connect_supplies

@@ -13,6 +13,7 @@ CLOCK_INPUTS = ("CLK", "A")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv_")
 FILLER = re.compile(r"sg13g2_fill_")
+OUTPUT_GATE = re.compile(r"sg13g2_and2_")
 SCAN_MASTERS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2")
 CHAIN_CLOCKS = ["core_clk"] * 6 + ["fab_clk", "ring_clk"]
 
@@ -342,6 +343,26 @@ def check_chains(components, pins, nets, settings):
             net = next((by_pin[(driver, pin)] for pin in CLOCK_INPUTS if (driver, pin) in by_pin), None)
         return None
 
+    # Each chain leaves through an AND gate that scan_en opens, from its
+    # tree of buffers and inverter pairs
+    enable_nets = set()
+    reached = set()
+    pending = [(port_net.get("scan_en"), 0)]
+    while pending:
+        net, inverted = pending.pop()
+        if net is None or (net, inverted) in reached:
+            continue
+        reached.add((net, inverted))
+        if not inverted:
+            enable_nets.add(net)
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN" or pin != "A":
+                continue
+            if BUFFER.match(components[inst]["master"]):
+                pending.append((by_pin.get((inst, "X")), inverted))
+            elif INVERTER.match(components[inst]["master"]):
+                pending.append((by_pin.get((inst, "Y")), 1 - inverted))
+
     def loads(net):
         return [(inst, pin) for inst, pin in nets.get(net, []) if inst != "PIN" and pin not in OUTPUT_PINS]
 
@@ -369,6 +390,10 @@ def check_chains(components, pins, nets, settings):
                     output = by_pin.get((inst, "Y"))
                     if output:
                         pending.append((output, 1 - inverted))
+                elif pin == "A" and OUTPUT_GATE.match(master) and by_pin.get((inst, "B")) in enable_nets:
+                    output = by_pin.get((inst, "X"))
+                    if output:
+                        pending.append((output, inverted))
         return None
 
     first_stage = re.compile(settings["sync_first_stage"].strip("{}").replace("\\\\", "\\"))
