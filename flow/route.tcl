@@ -10,13 +10,18 @@ read_modes_propagated
 set_routing_layers -signal $signal_layers
 read_guides $build_dir/5_1_grt.guide
 
+# No signal wire on Metal1, only the vias down to the cells' pins. The LEF
+# lacks the kit's wider spacing to wide Metal1 (M1.e), and router wires along
+# the SRAMs' top edges broke it at sign-off.
+lassign [split $signal_layers -] bottom_layer top_layer
+
 set reports $build_dir/reports
 file mkdir $reports
 
 detailed_route \
     -output_drc $reports/5_2_route_drc.rpt \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer TopMetal1 \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
     -verbose 1
 
 # ----------------------------------------------------------------------------
@@ -32,8 +37,8 @@ if {$antenna_nets > 0} {
     detailed_placement
     detailed_route \
         -output_drc $reports/5_2_route_drc.rpt \
-        -bottom_routing_layer Metal1 \
-        -top_routing_layer TopMetal1 \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer \
         -verbose 1
 }
 # ----------------------------------------------------------------------------
@@ -53,7 +58,7 @@ repair_routed_timing \
     -hold_margin $hold_margin \
     -design_args [list -cap_margin $load_margin -slew_margin $load_margin] \
     -extract_args [list -ext_model_file $platform_dir/IHP_rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer Metal1 -top_routing_layer TopMetal1]
+    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 
 # ----------------------------------------------------------------------------
 # Last markers
@@ -83,8 +88,8 @@ foreach name [lsort -unique $marked] {
 if {[llength $marked]} {
     detailed_route \
         -output_drc $reports/5_2_route_drc.rpt \
-        -bottom_routing_layer Metal1 \
-        -top_routing_layer TopMetal1 \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer \
         -verbose 1
 }
 
