@@ -47,8 +47,10 @@ if {$antenna_nets > 0} {
 
 # Extraction moved hold into the page macros and at the scan inputs by up to
 # 80 ps against the routed estimates. Each round routes its changes again.
+# Half the earlier margin is kept here: at 0.1 ns the repair padded 59 SRAM
+# inputs that already met hold by 68 ps with 1,060 delay cells.
 set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
-set hold_margin 0.1
+set hold_margin 0.05
 
 # Sign-off's maximum RC put one SRAM read output at 67 fF against its 64 fF
 # limit where the nominal wires met it, so limits keep 15% in hand.

@@ -118,9 +118,12 @@ proc serpentine {units} {
 # Stitching
 # ----------------------------------------------------------------------------
 
-set out_gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set out_gate_master   [[ord::get_db] findMaster sg13g2_and2_1]
+set out_buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
 set scan_enable [[$block findBTerm scan_en] getNet]
-if {$out_gate_master eq "NULL" || $scan_enable eq "NULL"} { error "no AND cell or no scan_en net for the scan outputs" }
+if {$out_gate_master eq "NULL" || $out_buffer_master eq "NULL" || $scan_enable eq "NULL"} {
+    error "no AND cell, buffer or scan_en net for the scan outputs"
+}
 
 set chain 0
 dict for {clock count} $scan_chains {
@@ -161,10 +164,19 @@ dict for {clock count} $scan_chains {
         [$gate findITerm B] connect $scan_enable
         set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
         [$gate findITerm X] connect $gated
-        $scan_out connect $gated
         set last_box [[lindex $members end] getBBox]
         $gate setLocation [$last_box xMin] [$last_box yMin]
         $gate setPlacementStatus PLACED
+
+        # The port buffer is placed here, because port buffering leaves out
+        # outputs that are constant in functional mode, as these are.
+        set buffer [odb::dbInst_create $block $out_buffer_master "scan_out_buffer_$chain"]
+        [$buffer findITerm A] connect $gated
+        set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+        [$buffer findITerm X] connect $port_net
+        $scan_out connect $port_net
+        $buffer setLocation [$last_box xMin] [$last_box yMin]
+        $buffer setPlacementStatus PLACED
         if {$old ne "NULL"} { prune_net $old }
 
         puts [format "scan: chain %d on %s, %d flip-flops" $chain $clock [llength $members]]
