@@ -9,3 +9,6 @@ R5,54f7d84,route,0.509,0.000,0.100,3,0,496108,ports buffered; sign-off electrica
 R6,54f7d84,route,0.417,0.000,0.100,4,0,496284,15% load margin; slack electrical clocks pass; whole sign-off run
 E0,5310934,eco-base,0.350,0.000,0.068,,0,496284,R6 under the second stepping's constraints; 55 slew pins over 0.8 ns on 24 nets
 E1,2d0dc73,eco,0.413,0.000,0.078,,0,496518,ECO on R6; 44 cells changed (0.18%); no slew over 0.8 ns; quick sign-off passed
+R7,54f7d84,route,0.234,0.000,0.100,4,1,,scan outputs gated by scan_en; one TopMetal1 marker left, routed again
+R8,54f7d84,route,0.237,0.000,0.115,4,0,515727,no signal wire on Metal1; hold buffers 8.55% of cell area
+R9,54f7d84,route,0.292,0.000,0.091,2,0,499777,scan outputs buffered; post-route hold margin 0.05 ns; hold buffers 7.39%
