@@ -2,9 +2,11 @@
 # eco.tcl    Hold and transition ECO on the routed base
 # ----------------------------------------------------------------------------
 
-# Arguments by environment: ECO_BASE (the routed base database),
+# Arguments by environment: ECO_BASE (the routed database to start from),
 # ECO_SPEF_SLOW and ECO_SPEF_FAST (its parasitics at each corner) and
-# ECO_BUILD, the output folder.
+# ECO_BUILD, the output folder. The script runs twice, the second time on
+# the first one's result and extraction, and changes nothing there unless
+# the new routes broke a limit.
 source [file join [file dirname [info script]] scenes.tcl]
 
 set eco_build $::env(ECO_BUILD)
@@ -59,13 +61,16 @@ set hold_margin 0.03
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only \
     -skip_cell_moves -skip_remap -skip_placing_again
 
-# A tenth of the limit is kept in hand for the new wires, which are
-# estimated here and extracted only at sign-off. The slew repair comes last
-# because it lifts the case analysis for the rest of the session, and
-# reading the constraints again would time the port loads wrongly.
+# A tenth of the slew limit is kept in hand for the new wires, which are
+# estimated here and extracted only at sign-off, and the base's 15% of the
+# load limits, which sign-off's maximum RC needed at an SRAM read output.
+# The slew repair comes last because it lifts the case analysis for the
+# rest of the session, and reading the constraints again would time the
+# port loads wrongly.
 set slew_margin 10
+set load_margin 15
 lift_case_analysis
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -cap_margin $load_margin
 
 # ----------------------------------------------------------------------------
 # Placement of the new and resized cells
@@ -124,11 +129,15 @@ puts "nets routed again: [dict size $touched_nets]"
 
 global_route -end_incremental
 
+# Signal wires keep off Metal1, as in the base, because the SRAMs' wide
+# Metal1 along their edges needs more space than the technology LEF gives.
+lassign [split $signal_layers -] bottom_layer top_layer
+
 file delete -force $reports/route_drc.rpt
 detailed_route \
     -output_drc $reports/route_drc.rpt \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer TopMetal1 \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
     -verbose 1
 
 # Diodes where the new wires break the antenna rule, as in the base
@@ -140,8 +149,8 @@ if {$antenna_nets > 0} {
     file delete -force $reports/route_drc.rpt
     detailed_route \
         -output_drc $reports/route_drc.rpt \
-        -bottom_routing_layer Metal1 \
-        -top_routing_layer TopMetal1 \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer \
         -verbose 1
 }
 set antenna_nets [check_antennas -report_file $reports/antenna.rpt]
