@@ -43,11 +43,25 @@ $(ECO_BUILD)/reports/before_summary.txt: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/
 # The base is read from the flow's folder, and a new base routes the ECO
 # again. The base's netlist and DEF are written with its database, so the
 # targets below name the database for both.
-$(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.v $(ECO_BUILD)/7_eco.spef &: \
+ECO_ROUND = $(ECO_BUILD)/round1
+
+$(ECO_ROUND)/7_eco.odb $(ECO_ROUND)/7_eco.def $(ECO_ROUND)/7_eco.v $(ECO_ROUND)/7_eco.spef &: \
         $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/base_slow.spef $(ECO_BUILD)/base_fast.spef $(ECO_SCRIPTS)
-	mkdir -p $(ECO_LOGS)
-	ECO_BASE=$(FLOW_BUILD)/6_final.odb ECO_BUILD=$(ECO_BUILD) \
+	mkdir -p $(ECO_LOGS) $(ECO_ROUND)
+	ECO_BASE=$(FLOW_BUILD)/6_final.odb ECO_BUILD=$(ECO_ROUND) \
 	ECO_SPEF_SLOW=$(ECO_BUILD)/base_slow.spef ECO_SPEF_FAST=$(ECO_BUILD)/base_fast.spef \
+	    $(ECO_LAYOUT) eco/eco.tcl > $(ECO_LOGS)/7_eco_round1.log 2>&1 || { tail -20 $(ECO_LOGS)/7_eco_round1.log; exit 1; }
+	tools/log_check.sh $(ECO_LOGS)/7_eco_round1.log
+
+$(ECO_ROUND)/eco_slow.spef $(ECO_ROUND)/eco_fast.spef &: $(ECO_ROUND)/7_eco.spef eco/spef_corners.py
+	python3 eco/spef_corners.py $< $(ECO_ROUND)/eco_slow.spef $(ECO_ROUND)/eco_fast.spef
+
+# Second round on the first round's extraction, for nets that the router
+# lengthened past the limits
+$(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.v $(ECO_BUILD)/7_eco.spef &: \
+        $(ECO_ROUND)/7_eco.odb $(ECO_ROUND)/eco_slow.spef $(ECO_ROUND)/eco_fast.spef $(ECO_SCRIPTS)
+	ECO_BASE=$(ECO_ROUND)/7_eco.odb ECO_BUILD=$(ECO_BUILD) \
+	ECO_SPEF_SLOW=$(ECO_ROUND)/eco_slow.spef ECO_SPEF_FAST=$(ECO_ROUND)/eco_fast.spef \
 	    $(ECO_LAYOUT) eco/eco.tcl > $(ECO_LOGS)/7_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/7_eco.log; exit 1; }
 	tools/log_check.sh $(ECO_LOGS)/7_eco.log
 
