@@ -399,8 +399,9 @@ Symbol   Content
 2 to 5   data, most significant byte first
 ======== ==================================================================
 
-The node forwards every hop count decremented by one. A frame whose hop
-count is 0 on arrival is addressed to this node. A read frame addressed to
+The node forwards every hop count decremented by one, modulo 256, so a frame
+addressed to this node leaves with hop count 255. A frame whose hop count is
+0 on arrival is addressed to this node. A read frame addressed to
 the node leaves with symbols 2 to 5 replaced by the register value. A write
 frame addressed to the node writes the register when its sixth symbol
 arrives, and leaves unchanged but for the hop count. A read takes the
@@ -464,8 +465,14 @@ core reset during a flip                     the request is withdrawn. If the fa
                                              the synchronized select after release.
 fabric reset during a flip                   the fabric side restarts on page 0 with
                                              page-valid cleared. If the request is still high
-                                             at the next ``fab_mfp`` it flips to the target.
-                                             The core then rewrites its standby page.
+                                             at a ``fab_mfp`` after the two-cycle release of
+                                             the fabric side's synchronizer, it flips to the
+                                             target. The core then rewrites its standby page.
+                                             If the reset lands after the acknowledge but
+                                             before ``fab_page`` shows the new page, the
+                                             COMMIT completes OK naming either page, and the
+                                             next COMMIT names the page opposite
+                                             ``fab_page``.
 ring reset during a flip                     no effect on the flip. FLIP_TIMEOUT returns to
                                              its reset value.
 ============================================ ===================================================

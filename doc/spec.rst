@@ -80,11 +80,13 @@ written, and two SET commands follow.
 If no slot is free in both, ``slot_search`` passes on slot a, the lowest
 free in row i, and slot b, the lowest free in column o. ``recolor_engine``
 then reads planes a and b from ``u_map_sel`` and ``u_map_vld`` into
-flip-flops and builds the row-indexed form of each plane, which gives the
+flip-flops and builds the row-indexed form of plane b, which gives the
 output of every input. Each cycle of the walk makes one step of the path: a
 column hop in plane a from an output to its input, a row hop in plane b from
-that input to its output, and the swap of the a and b entries at both nodes
-in all four working planes. Each step writes one EXCHANGE into the command
+that input to its output, and the swap of the a and b entries at that
+output. Every input is visited at most once and its row entry is read before
+the step changes it, so the row-indexed plane needs no swap and plane a
+needs no row-indexed form. Each step writes one EXCHANGE into the command
 FIFO. After the walk, the planes, the changed bitmap bits and the two changed
 standby-page words are written back, and the new connection takes slot a
 with two SET commands.
@@ -183,7 +185,7 @@ A page word is 96 bits wide and is held in three macros, with ``u_pageN_0``
 at the bottom. The field of output o is {parity, valid, select[3:0]}, the
 format of ``fab_map`` in the Isaba-XCS Interface Specification, section 6.1.
 Fields 5 and 10 span two macros, so every page write gives the three macros
-of a page one address and a mask each. The row-indexed form of a plane is
+of a page one address and a mask each. The row-indexed form of plane b is
 never stored in a macro and exists only in the engine's flip-flops.
 
 Slots 252 to 255 are set as used in both bitmaps at initialization, which is
