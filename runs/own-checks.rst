@@ -55,23 +55,28 @@ a utilization of 79.4%. Both were mended, and the figure on that DEF is
 The overflow check failed on the log of run R3, which ended with one track
 of overflow, and on a log with no overflow line.
 
-3. Results on run R6
+3. Results on run R9
 ====================
 
-The results on the layout of run R6 are given below.
+The results on the layout of run R9, which the whole sign-off judged, are
+given below.
 
 =============================  ==============================  ========
 Check                          Figure                          Result
 =============================  ==============================  ========
-Clock pin slew, slow           0.313 ns worst (core_clk)       pass
-Clock pin slew, fast           0.138 ns worst (core_clk)       pass
-core_clk latency, slow         3.261 to 3.594 ns, SRAMs -43 ps pass
-fab_clk latency, slow          1.667 to 1.716 ns, SRAMs +43 ps pass
-ring_clk latency, slow         0.857 to 0.871 ns               pass
-Hold buffer area               33,637 um2, 6.78%               pass
-Utilization of the L           52.0%                           pass
-Global route overflow          4 edges, one track each         fail
+Clock pin slew, slow           0.265 ns worst (core_clk)       pass
+Clock pin slew, fast           0.122 ns worst (core_clk)       pass
+core_clk latency, slow         4.68 to 4.88 ns, SRAMs -47 ps   pass
+fab_clk latency, slow          1.52 to 1.53 ns, SRAMs -66 ps   pass
+ring_clk latency, slow         0.83 to 0.84 ns                 pass
+Hold buffer area               7.39% of 499,777 um2            pass
+Utilization of the L           52.1%                           pass
+Scan chains through the gates  eight chains, every scan flop   pass
+Global route overflow          3 tracks on 2 gcell edges       fail
 =============================  ==============================  ========
 
 The slew and latency are the same in the shift mode, because the shift
-mode opens the clock gates but the tree is the same.
+mode opens the clock gates but the tree is the same. From run R7 the chain
+check follows each chain's last flip-flop through the AND gate that
+scan_en opens, and through the tree of buffers and inverter pairs behind
+scan_en.
