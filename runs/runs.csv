@@ -11,6 +11,6 @@ E0,5310934,eco-base,0.350,0.000,0.068,,0,496284,R6 under the second stepping's c
 E1,2d0dc73,eco,0.413,0.000,0.078,,0,496518,ECO on R6; 44 cells changed (0.18%); no slew over 0.8 ns; quick sign-off passed
 R7,54f7d84,route,0.234,0.000,0.100,4,1,,scan outputs gated by scan_en; one TopMetal1 marker left, routed again
 R8,54f7d84,route,0.237,0.000,0.115,4,0,515727,no signal wire on Metal1; hold buffers 8.55% of cell area
-R9,54f7d84,route,0.292,0.000,0.091,2,0,499777,scan outputs buffered; post-route hold margin 0.05 ns; hold buffers 7.39%
+R9,54f7d84,route,0.292,0.000,0.091,2,0,499777,scan outputs buffered; post-route hold margin 0.05 ns; hold buffers 7.39%; whole sign-off 28 passed, rtl failed (setup +0.437, hold +0.090)
 E2,a37c145,eco-base,0.199,0.000,0.067,,0,499777,R9 under the second stepping's constraints; 101 slew pins over 0.8 ns on 60 nets
 E3,a906102,eco,0.388,0.000,0.070,,0,500219,ECO on R9 in two rounds; 72 cells changed (0.29%); no slew over 0.8 ns; quick sign-off passed

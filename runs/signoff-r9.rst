@@ -34,8 +34,8 @@ below against their targets.
 ==============================  ==============  =======================
 Figure                          Measured        Target
 ==============================  ==============  =======================
-Setup slack, worst mode, corner +0.437 ns       at least 0
-Hold slack, worst mode, corner  +0.090 ns       at least 0
+Setup slack, worst case         +0.437 ns       at least 0
+Hold slack, worst case          +0.090 ns       at least 0
 Clock period                    7.2727 ns       137.5 MHz
 Die (bounding box)              3.372 mm2       2,000 by 1,685.88 um
 Cell area                       499,913 um2
