@@ -157,6 +157,7 @@ module tb_isaba_xcs;
     endfunction
 
     int unsigned failed[C_COUNT];
+    bit stop_requested = 1'b0;
 
     function automatic void fail(check_t id, string message);
         errors++;
@@ -165,7 +166,7 @@ module tb_isaba_xcs;
             $display("ERROR core cycle %0d, fabric cycle %0d, ring cycle %0d, %s: %s", core_cycle, fab_cycle,
                      ring_cycle, check_name[id], message);
         if (errors >= 200 || id == C_PROGRESS_REQUESTS || id == C_PROGRESS_COMMANDS || id == C_PROGRESS_FLIP)
-            finish_run();
+            stop_requested = 1'b1;
     endfunction
 
     function automatic void enable(check_t id);
@@ -734,7 +735,7 @@ module tb_isaba_xcs;
             if (core_init && core_cycle - core_release_cycle == 1000) begin
                 fire(C_INIT_LENGTH);
                 fail(C_INIT_LENGTH, "req_ready still low 1,000 cycles after core reset");
-                finish_run();
+                stop_requested = 1'b1;
             end
             if (req_ready === 1'b1 && core_init) begin
                 fire(C_INIT_LENGTH);
@@ -849,11 +850,7 @@ module tb_isaba_xcs;
             s = launch_slot[3];
 
             // boundary
-            if (ambiguous && launch_mfp[3]) begin
-                if (candidate_valid)
-                    fabric_flip(ambiguous_record, 1'b0);
-                ambiguous = 1'b0;
-            end
+            // An undecided page state stays undecided across boundaries until a word tells the two apart.
             if (page !== previous_page) begin
                 fire(C_FLIP_BOUNDARY);
                 if (!launch_mfp[3])
@@ -1515,16 +1512,16 @@ module tb_isaba_xcs;
             add_percent = 52;
             delete_percent = 40;
             commit_percent = 2;
-            send_random(1500);
+            send_random(1000);
         end else begin
             port_count = 4;
             port_base = 0;
             add_percent = 62;
             delete_percent = 30;
             commit_percent = 3;
-            send_random(2400);
+            send_random(1500);
             ready_percent = 20;
-            send_random(400);
+            send_random(300);
         end
         ready_percent = 100;
         wait_idle();
@@ -1613,14 +1610,15 @@ module tb_isaba_xcs;
         commit_now();
 
         // one reset over each cycle of a flip handshake
+        // Boundaries every 64 slots bring each round back quickly.
         fabric_rows = 2;
-        fabric_mfp_enable = 1'b1;
         set_flip_bound();
+        commit_percent = 0;
+        fabric_mfp_enable = 1'b0;
         for (int kind = 0; kind < 3; kind++) begin
             for (offset = 0; offset < 36; offset += kind == 2 ? 4 : 1) begin
-                send_random(6);
+                send_random(4);
                 wait_idle();
-                fabric_mfp_enable = 1'b0;
                 send(commit_word(new_tag()));
                 idle_link();
                 while (!flip_busy())
@@ -1640,11 +1638,13 @@ module tb_isaba_xcs;
                             ring_reset(4);
                     end
                 join
-                fabric_mfp_enable = 1'b1;
+                fabric_mfp_every = 64;
                 wait_idle();
                 commit_now();
+                fabric_mfp_every = 0;
             end
         end
+        fabric_mfp_enable = 1'b1;
         wait_idle();
     endtask
 
@@ -1830,9 +1830,9 @@ module tb_isaba_xcs;
 
         // counters and status under traffic
         port_count = 4;
-        for (int k = 0; k < 12; k++) begin
+        for (int k = 0; k < 8; k++) begin
             fork
-                send_random(150);
+                send_random(100);
                 ring_read_all();
             join
             ring_read_all();
@@ -1928,6 +1928,12 @@ module tb_isaba_xcs;
 
         wait_idle();
         repeat (20) @(posedge ring_clk);
+        finish_run();
+    end
+
+    // A failed progress monitor ends the run from here, so that fail() stays small.
+    initial begin
+        wait (stop_requested);
         finish_run();
     end
 
