@@ -137,6 +137,11 @@ slot lost, an output-only EXCHANGE naming an input, no CLEAR_ALL after a
 core reset, and no standby rewrite after a flip), and each failed at least
 one run.
 
+A failed progress monitor, 200 errors, a core still initializing 1,000
+cycles after its reset, or 6 ms of simulated time end a run at once with
+its counts and ``BENCH FAIL``, so that a design that stalls fails in
+seconds.
+
 4 Progress windows
 ==================
 
@@ -163,46 +168,50 @@ boundary.
 
 The runs are the ``bench.plusargs`` entries of ``design.json``. Each is
 described in the table below with the review cases of the Isaba-XCS Design
-Review that it covers. Times are from one build on this machine, with the
-RTL of the first integration.
+Review that it covers. Times are processor seconds from one build on this machine, with
+the RTL as integrated when the plan was written.
 
 =================== ============================================================== ============= ========== ==========
 Run                 What it does                                                   Review cases  Verilator  Four-state
                                                                                                  (s)        (s)
 =================== ============================================================== ============= ========== ==========
-workload            reload of all 4,032 connections from the model's vectors,      R1            1.4        3.2
+workload            reload of all 4,032 connections from the model's vectors,      R1            1.8        4.4
                     every input and output port full, then a commit; prints the
                     three figures and gives the activity for power
-directed            two back-to-back 15-step recoloring adds, full row and full    R1, R5, R8,   0.6        2.2
+directed            two back-to-back 15-step recoloring adds, full row and full    R1, R5, R8,   0.9        1.8
                     column (NO_SLOT), malformed words (BAD_REQUEST), NOT_FOUND,    R11
                     two commits with no request between; after a core reset the
                     case a = 5, b = 70 ending at row 3; after another the
                     stale-delete case; after another the two 15-step adds with
                     ``cmd_ready`` low across both
-random +seed=1      eight ports filled to 1,900 connections, then 1,500 random     R4            1.9        4.2
+random +seed=1      eight ports filled to 1,900 connections, then 1,000 random     R4            1.7        3.7
                     adds, deletes, commits and malformed words, ``cmd_ready``
                     random, random slot order in the fabric's second row
-random +seed=2      four ports with heavy recoloring and full rows, then a         R4            2.7        4.5
+random +seed=2      1,500 requests on four ports with full rows, then a            R4            3.0        5.6
                     stretch with ``cmd_ready`` mostly low so the queue fills
-resets              three rounds of core, fabric and ring reset alone in           R2            1.2        3.2
+resets              three rounds of core, fabric and ring reset alone in           R2            1.7        3.8
                     mid-traffic, each followed by an access on the first cycle
                     it is allowed (request held on the link, boundary on the
                     first fabric edge, ring frame on the first ring edge)
-reset_sweep         resets of 4 cycles alone and together from the start, then a   R2            3.2        4.8
+reset_sweep         resets of 4 cycles alone and together from the start, then a   R2            2.4        5.0
                     core and a fabric reset at each of 36 core-cycle offsets
-                    over one flip handshake
-flip                standby refresh across two commits, fabric reset with page 1   R2, R3, R4,   2.4        3.8
+                    over one flip handshake, and a ring reset at every fourth
+flip                standby refresh across two commits, fabric reset with page 1   R2, R3, R4,   2.3        4.8
                     active and between a page write and the next commit, commits   R7
                     held on the link, a commit behind a stopped link, withheld
-                    boundary and stopped ``fab_clk`` (FLIP_TIMEOUT), a boundary
+                    boundary and ``fab_clk`` stopped before the fabric side takes
+                    the request (FLIP_TIMEOUT), ``fab_clk`` stopped after it
+                    (no completion until the clock runs again), a boundary
                     swept over 36 cycles around the withdrawal, watchdog limits
                     of 1 to 8 cycles, ring reset restoring the limit
-ring                reads and writes of every register, frames for other nodes,    .             2.3        3.1
+ring                reads and writes of every register, frames for other nodes,    .             1.8        3.4
                     short and long frames, unlisted and read-only writes,
                     counters and STATUS under traffic, ring reset
 =================== ============================================================== ============= ========== ==========
 
-The eight runs take 15.6 s together in Verilator, within the 40 s allowed.
+The eight runs take 15.6 s of processor time together in Verilator, within
+the 40 s allowed.
+
 R7 is covered in every run by map_word and flip_boundary. For reset_sweep a
 random start state is asked for by the Verilator options
 ``+verilator+rand+reset+2 +verilator+seed+N`` in its plusargs, and the
@@ -248,7 +257,28 @@ core domain twenty cycles before its reset, and ``reset-x-fault`` applies
 it to a copy and requires the check to fail. It did, with 41 unknown
 control outputs.
 
-8 Misses and weaknesses
+8 Mutants
+=========
+
+The sign-off command's mutant check was run on the bench at its third
+revision, with the RTL before the unused plane was removed. It caught 27 of the 30
+mutants drawn over all modules (2 more were proved equivalent) and all 20
+drawn in control logic. The three survivors are given in the table below.
+
+================================================ ==========================================================
+Survivor                                         Reason
+================================================ ==========================================================
+bit 30 of the ring copy of REQUESTS stuck at 0   no run completes 2^30 requests
+constant of the field sent on a parity failure   the bench cannot corrupt a page word (section 9)
+load of the row-indexed plane a in the engine    the plane reaches no output and is listed for removal
+                                                 from the RTL
+================================================ ==========================================================
+
+The first mutant run, before the stopped-clock case of the flip run was
+added, let a returned flip request stuck low survive. That case now
+catches it.
+
+9 Misses and weaknesses
 =======================
 
 No run fails on the first integration. One RTL fault was found and fixed:
@@ -263,9 +293,6 @@ The following weaknesses are known.
 * The multiframe is 512 fabric cycles, and the watchdog is never run to its
   reset value of 131,072 cycles. After a ring reset the bench only checks
   that a withheld boundary does not end the COMMIT within 3,000 cycles.
-* ``fab_clk`` is stopped only before the fabric side takes the flip
-  request. The case in which it stops after, where the COMMIT waits for the
-  clock, is not run.
 * STATUS is checked bit by bit against what the ports showed in the last
   72 ring cycles, which cannot catch a bit that is late by less than that.
   Counters are checked against the range of their recent values.
