@@ -73,7 +73,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=resets",
-      "+test=reset_sweep",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
       "+test=flip",
       "+test=ring"
     ]
