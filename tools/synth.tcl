@@ -74,14 +74,13 @@ read_sdc -read_dir /opt/signoff $sdc_file
 if {$mode eq "units"} {
     synthesize
     report_cell_usage > $out_dir/unit_cells.txt
-    return
+} else {
+    synthesize -stages $out_dir/stages
+
+    # results
+    write_netlist $out_dir/1_synth.v
+    write_register_record $out_dir/registers.txt
+    report_results                > $out_dir/synth_results.txt
+    report_cell_usage             > $out_dir/synth_cells.txt
+    report_checks -path_count 20  > $out_dir/synth_paths.txt
 }
-
-synthesize -stages $out_dir/stages
-
-# results
-write_netlist $out_dir/1_synth.v
-write_register_record $out_dir/registers.txt
-report_results                > $out_dir/synth_results.txt
-report_cell_usage             > $out_dir/synth_cells.txt
-report_checks -path_count 20  > $out_dir/synth_paths.txt
