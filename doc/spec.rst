@@ -549,7 +549,13 @@ Cell area        With macros        L area at 52%    Height
 ================ ================== ================ ============
 
 The height is held in one parameter of the floorplan, derived from the
-measured cell area, and is fixed at RTL freeze.
+measured cell area, and is fixed at RTL freeze. The routed cell area of run
+R3, 0.494 mm2 with scan, clock tree, repair and hold buffers, gives a
+bounding box of 2,000 x 1,685.88 um (3,371,760 um2), with the notch from
+(999.84, 842.94) um to the lower-right corner. Run R9 fills 52.1% of the
+L's core area of 2.493 mm2 with cells and macros. Sign-off measures
+utilization over the rectangular core, notch included, and reads about 39%
+for the same layout.
 
 10.2 Macro rows
 ---------------
@@ -635,28 +641,43 @@ repair.
 11.2 Measured size
 ------------------
 
-NOT YET MEASURED. This section receives the cell count of each unit at the
-first synthesis of the full RTL, and the queue depth chosen from it. The
-figures come from the run that the run table in runs/ names as that
-synthesis. Until then ``REQ_QUEUE_DEPTH`` stands at 32, as the Isaba-XCS
-Interface Specification, section 3.1, states.
+The first synthesis of the full RTL (run S1 in runs/, depth 32) gave 13,167
+cells and 4,311 registers. The whole range of the depth moves that by about
+1,100 cells, so the depth was set to 48, the top of the accepted range, and
+the planned size is corrected to about 14,000 cells. Nothing was added to
+reach a size.
 
-================ ===================
-Unit             Cells
-================ ===================
-req_queue        not yet measured
-sched_ctrl       not yet measured
-slot_search      not yet measured
-recolor_engine   not yet measured
-cmd_gen          not yet measured
-page_writer      not yet measured
-page_flip        not yet measured
-fabric_read      not yet measured
-ring_node        not yet measured
-cfg_sync         not yet measured
-wrappers         not yet measured
-total            not yet measured
-================ ===================
+The table below counts the cells of each unit at the frozen RTL with depth
+48, from the synthesis run with every module kept (``make units``), which
+does not share logic across module borders. The flat synthesis of the same
+RTL gives 14,035 cells and 4,749 registers.
+
+================ =========== ============= =============
+Unit             Instances   Cells each    Cells
+================ =========== ============= =============
+req_queue        1           3,279         3,279
+recolor_engine   1           2,905         2,905
+cmd_gen          1           2,505         2,505
+sched_ctrl       1           1,232         1,232
+top glue         1           1,234         1,234
+cfg_sync         1           899           899
+sram_2p_256x32   6           108           648
+slot_search      1           608           608
+ring_node        1           539           539
+sram_1p_64x64    2           226           452
+fabric_read      1           442           442
+page_writer      1           362           362
+sram_1p_256x64   1           229           229
+clock_gate       79          1             79
+sram_1p_256x16   1           71            71
+page_flip        1           20            20
+sync_bit         10          2             20
+reset_sync       3           3             9
+total                                      15,533
+================ =========== ============= =============
+
+A wrapper's cells are its macro-input registers, its capture flip-flops and
+their ties. The macros themselves are not counted.
 
 12 Revisions and sign-off
 =========================
@@ -677,7 +698,8 @@ The outline's height is fixed at RTL freeze. After the freeze, an RTL change
 needs a reason from a report, a review or a failing test, and that reason is
 written in its commit.
 
-RTL freeze: NOT YET DECLARED. The freeze commit will be named here.
+RTL freeze is declared at commit d61dfac. The outline was sized from the
+routed area of that RTL and is fixed in the floorplan settings.
 
 12.3 ECO for the next stepping
 ------------------------------
