@@ -710,7 +710,7 @@ database, under the conditions below.
 
 * Logic and clock tree stay frozen.
 * At most 3% of the instances are added, resized or moved, which is about
-  900 at the planned size.
+  730 of the 24,291 cells of the routed base, fill aside.
 * Setup stays met.
 * The result is proved equal to the base netlist and signed off again.
 
