@@ -5,9 +5,14 @@
 .DEFAULT_GOAL := place
 
 include tools/flow.mk
+include tools/scan.mk
+include tools/sim.mk
+include tools/eco.mk
 
 .PHONY: synth units floorplan pdn place cts grt route final gds handoff checks equivalence early check-floorplan \
-        picture layout-picture function ci signoff quick clean-flow
+        picture layout-picture function ci signoff quick clean-flow \
+        scan-flush scan-flush-placed scan-flush-fault bench-four-state bench-verilator reset-x reset-x-fault \
+        eco eco-equivalence eco-checks eco-signoff eco-quick
 
 synth: $(FLOW_BUILD)/1_synth.v
 units: $(FLOW_BUILD)/unit_cells.txt
@@ -23,6 +28,10 @@ handoff: $(HANDOFF)/isaba_xcs.lef
 checks: $(CLOCK_CHECKS) $(CHECKS)/overflow.txt $(CHECKS)/hold_area.txt $(CHECKS)/floorplan.txt
 equivalence: $(FLOW_BUILD)/equivalence/passed
 
+# Netlists and DEFs are written with each database
+$(FLOW_BUILD)/3_place.v $(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/3_place.odb ;
+$(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.def: $(FLOW_BUILD)/6_final.odb ;
+
 # Constraints and placement rules on the placed DEF
 early: $(FLOW_BUILD)/3_place.odb
 	signoff run signoff/isaba_xcs.toml --early $(FLOW_BUILD)/3_place.def
@@ -36,9 +45,13 @@ function:
 
 FUNCTION_CHECKS ?= lock,design,bench
 
+# Scan shift on the placed netlist, since the chains are stitched at placement
+scan-flush-placed: $(FLOW_BUILD)/3_place.v
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FLOW_BUILD)/3_place.v SCAN_BUILD=$(abspath build/scan_placed)
+
 # Each step runs even when an earlier one fails, so that one landing shows
 # every failure.
-CI_STEPS = function place check-floorplan equivalence early
+CI_STEPS = function place check-floorplan equivalence early scan-flush-placed
 
 ci:
 	@passed=0; failed=0; \
@@ -73,18 +86,35 @@ layout-picture:
 SIGNOFF_CONFIG = signoff/isaba_xcs.toml
 
 # Every result from the RTL to the GDS and the hand-off views, then the
-# sign-off command and the block's own checks. All of them run, and the
-# target fails if any failed.
+# sign-off command, the block's own checks, the scan shift on the routed
+# netlist, the reset check and the second stepping's ECO. All of them run,
+# and the target fails if any failed.
 signoff: gds handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	cat $(CHECKS)/*.txt; \
+	$(MAKE) scan-flush SCAN_NETLIST=$(FLOW_BUILD)/6_final.v || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # Timing and electrical rules only, between layouts
 quick: gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/quick
+
+# Second stepping: sign-off of the ECO, whole and quick
+ECO_SIGNOFF_CONFIG = signoff/isaba_xcs_eco.toml
+
+eco-signoff: eco
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/isaba_xcs_eco || status=1; \
+	$(MAKE) -k eco-checks eco-equivalence || status=1; \
+	cat $(ECO_CHECKS)/*.txt; \
+	exit $$status
+
+eco-quick: eco
+	signoff run $(ECO_SIGNOFF_CONFIG) --only slack,electrical,frozen,equiv --out build/signoff/eco_quick
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
