@@ -99,7 +99,29 @@ Clock pin slew, fast            0.116 ns              0.8 ns
 Equivalence with the base       proved, strict        proved
 ==============================  ====================  ==================
 
-5. Weaknesses and open items
+5. Whole sign-off
+=================
+
+The whole sign-off of the ECO ran once on run E3, after the base's own
+whole sign-off had ended, and took 40 minutes. It passed 29 checks,
+DRC, LVS, routing, antenna, grid, IR drop, the bench and the frozen check
+among them, and failed two. The figures that sign-off recorded equal those
+of the quick run in section 4. The failures are given below.
+
+::
+
+   FAIL  rtl     426 of 4685 registers' next states differ from the RTL
+                 64 registers of the RTL have no partner: u_recolor_engine.row_b_output[0] ...
+   ERROR record  runs/signoff.csv has no row for isaba_xcs-eco
+
+The check rtl fails in the same way on the base of run R9. The base
+netlist was routed before the RTL dropped the row-indexed copy of plane a
+in the recoloring engine, so the two no longer match. The ECO netlist is
+proved equal to the base netlist, so it follows once the base is routed
+again from the current RTL. The record check needs one run with
+``--record`` to write the ECO's row into the recorded figures.
+
+6. Weaknesses and open items
 ============================
 
 The base keeps less hold margin than run R6, and the ECO's hold slack at
@@ -115,3 +137,6 @@ The remaining items of the record of runs E0 and E1 still hold. The
 corners scale capacitance alone, the router moves wires of neighbouring
 nets, the sign-off's proof holds ``scan_en`` at 0, and the hand-off views
 of the second stepping other than its GDS are not built.
+
+The second stepping is not signed off. It waits for a base routed from
+the current RTL and for a recorded run of its own.
