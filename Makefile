@@ -39,11 +39,11 @@ early: $(FLOW_BUILD)/3_place.odb
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py $(FLOW_BUILD)/3_place.def flow/settings.tcl
 
-# Bench, mutants and the lock on the sources alone
+# Bench, coverage, mutants and the lock on the sources alone
 function:
 	signoff run signoff/isaba_xcs.toml --only $(FUNCTION_CHECKS) --out build/signoff/function
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Scan shift on the placed netlist, since the chains are stitched at placement
 scan-flush-placed: $(FLOW_BUILD)/3_place.v
