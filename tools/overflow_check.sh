@@ -9,19 +9,24 @@ if [ ! -s "$log" ]; then
     exit 1
 fi
 
-# The last overflow line of the router is the state it ended in
-last=$(grep -E '\[INFO GRT-9038\] Overflow' "$log" | tail -1)
-if [ -z "$last" ]; then
-    echo "overflow_check: no overflow line in $log"
+# The router prints no overflow line for a round that clears the last
+# overflow, so the state it ended in is read from the Total row of its last
+# final congestion report.
+total=$(awk '/\[INFO GRT-0096\] Final congestion report/ { table = 1; next }
+             table && /^Total / { row = $0; table = 0 }
+             END { print row }' "$log")
+if [ -z "$total" ]; then
+    echo "overflow_check: no final congestion report in $log"
     exit 1
 fi
-tracks=$(echo "$last" | sed -n 's/.*Overflow: \([0-9]*\) tracks.*/\1/p')
+tracks=$(echo "$total" | sed -n 's|^Total .* \([0-9][0-9]*\) */ *\([0-9][0-9]*\) */ *\([0-9][0-9]*\) *$|\3|p')
 if [ -z "$tracks" ]; then
-    echo "overflow_check: cannot read $last"
+    echo "overflow_check: cannot read $total"
     exit 1
 fi
 if [ "$tracks" -ne 0 ]; then
     echo "overflow_check: $tracks tracks of overflow in $log"
+    grep -E '\[INFO GRT-9010\]' "$log" | tail -1
     exit 1
 fi
 echo "overflow_check: $log has no overflow"
