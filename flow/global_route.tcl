@@ -13,9 +13,10 @@ set_routing_layers -signal $signal_layers
 # the SRAM pin escapes, and crowding them slows detailed routing, so most of
 # their room is kept for it. Metal5 keeps none back, so that the horizontal
 # buses between the bitmaps and the engine logic rise off Metal3 where the
-# two bitmaps meet, which overflowed at lower shares on Metal3.
+# two bitmaps meet. Metal3 still ran one track over there at a share of
+# 0.55, while detailed routing left no marker, so it keeps 0.50 back.
 set_global_routing_layer_adjustment Metal2    0.65
-set_global_routing_layer_adjustment Metal3    0.55
+set_global_routing_layer_adjustment Metal3    0.50
 set_global_routing_layer_adjustment Metal4    0.10
 set_global_routing_layer_adjustment Metal5    0.00
 set_global_routing_layer_adjustment TopMetal1 0.10

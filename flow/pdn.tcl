@@ -19,7 +19,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Each rail meets a strap through a stack of via arrays whose Metal2 and
+# Metal4 landings block the upright tracks under the strap. Four columns of
+# cuts keep those landings 1.5 um wide instead of 4 um, which had left the
+# gcells under the straps short of upright tracks at global routing.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # ----------------------------------------------------------------------------
 # SRAM grid
