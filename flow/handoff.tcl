@@ -7,6 +7,19 @@ source [file join [file dirname [info script]] common.tcl]
 set corner  $::env(HANDOFF_CORNER)
 set handoff $::env(HANDOFF_DIR)
 
+# Inputs of the base revision unless the environment names others
+proc handoff_input {name default} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return $default
+}
+set database   [handoff_input HANDOFF_DB $build_dir/6_final.odb]
+set netlist    [handoff_input HANDOFF_NETLIST $build_dir/6_final.v]
+set slow_spef  [handoff_input HANDOFF_SPEF_SLOW $build_dir/6_final.spef]
+set fast_spef  [handoff_input HANDOFF_SPEF_FAST $build_dir/6_final.spef]
+set sdc_dir    [handoff_input HANDOFF_SDC_DIR $project_root/constraints]
+
 # One corner a session: with both loaded, the fast view took the slow
 # corner's clock-to-output and hid hold misses at the chip level.
 if {$corner eq "slow"} {
@@ -15,14 +28,14 @@ if {$corner eq "slow"} {
     set views [list $fast_lib {*}$sram_fast_libs]
 }
 foreach lib $views { read_liberty $lib }
-read_db $build_dir/6_final.odb
+read_db $database
 
 # The model is written from constraints without the driving cell, which
 # would otherwise be counted into every arc from an input.
 set clock_tree_built 1
 read_sdc $handoff/func_model.sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/6_final.spef
+read_spef [set ${corner}_spef]
 
 write_timing_model -library_name isaba_xcs_$corner -cell_name isaba_xcs $handoff/isaba_xcs_$corner.lib
 
@@ -35,12 +48,12 @@ if {$corner ne "slow"} {
 # ----------------------------------------------------------------------------
 
 write_abstract_lef $handoff/isaba_xcs_raw.lef
-file copy -force $build_dir/6_final.v $handoff/isaba_xcs.v
-file copy -force $build_dir/6_final.spef $handoff/isaba_xcs_slow.spef
-file copy -force $build_dir/6_final.spef $handoff/isaba_xcs_fast.spef
+file copy -force $netlist $handoff/isaba_xcs.v
+file copy -force $slow_spef $handoff/isaba_xcs_slow.spef
+file copy -force $fast_spef $handoff/isaba_xcs_fast.spef
 
 foreach mode {func shift} {
-    read_sdc -mode $mode $project_root/constraints/$mode.sdc
+    read_sdc -mode $mode $sdc_dir/$mode.sdc
     write_sdc -mode $mode $handoff/isaba_xcs_$mode.sdc
 }
 
