@@ -46,6 +46,15 @@ The corners are the kit's slow (1.08 V, 125 C, maximum RC), typical
 its SRAM macros for the fast corner at -55 C, and the fast views use them as
 they are.
 
+The ECO revision's views are built by ``make handoff-eco`` into
+``build/handoff_eco``, with the same files and names as the base's. Its pins,
+pin order file and outline are the base's. Its LEF abstract differs from the
+base's in the obstructions, which follow the ECO's wiring, and in the antenna
+figures of pins whose nets the ECO rerouted, so the chip must read each
+revision's own abstract. Its SPEF and Liberty view of each corner carry the
+extraction with the capacitance 12% above it at the slow corner and 12% below
+it at the fast corner, as the ECO was timed.
+
 3 Outline and notch
 ===================
 
