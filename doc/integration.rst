@@ -25,9 +25,8 @@ section 8 describes.
 ================
 
 Each revision is handed over with the views in the table below. ``make
-handoff`` builds them from the routed layout, each revision into a folder of
-its own in the build tree. No view has been built yet, because the layout is
-not yet routed.
+handoff`` builds the base revision's from its routed layout into
+``build/handoff``.
 
 ================ ===================== =================================================
 View             Per                   Contents
@@ -41,10 +40,13 @@ SDC              mode                  the block's own constraints for func and 
 pin order        revision              every pin with its edge, layer and position
 ================ ===================== =================================================
 
-The corners are the kit's slow (1.08 V, 125 C, maximum RC), typical
-(1.20 V, 25 C) and fast (1.32 V, -40 C, minimum RC). The kit characterizes
-its SRAM macros for the fast corner at -55 C, and the fast views use them as
-they are.
+Views are written for the kit's slow (1.08 V, 125 C) and fast (1.32 V,
+-40 C) corners, each in a session of its own. The kit characterizes its SRAM
+macros for the fast corner at -55 C, and the fast views use them as they
+are. The base revision's two SPEF files hold one extraction, since the
+layout tool's extraction rules have one process model. Sign-off extracts
+maximum and minimum RC afresh, and the chip's own extraction of the block
+should be preferred for timing at the chip level.
 
 The ECO revision's views are built by ``make handoff-eco`` into
 ``build/handoff_eco``, with the same files and names as the base's. Its pins,
