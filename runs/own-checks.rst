@@ -53,7 +53,11 @@ a utilization of 79.4%. Both were mended, and the figure on that DEF is
 53.6%.
 
 The overflow check failed on the log of run R3, which ended with one track
-of overflow, and on a log with no overflow line.
+of overflow, and on a log with no overflow line. It then failed the clean
+route of run O3, because the router prints no overflow line for the round
+that clears the last overflow. It now reads the Total row of the router's
+final congestion report, fails the log of run R9 at three tracks, and
+fails a log without that report or with a Total row it cannot read.
 
 3. Results on run R9
 ====================
@@ -80,3 +84,26 @@ mode opens the clock gates but the tree is the same. From run R7 the chain
 check follows each chain's last flip-flop through the AND gate that
 scan_en opens, and through the tree of buffers and inverter pairs behind
 scan_en.
+
+4. Results on run R10
+=====================
+
+The results on the layout of run R10, which the whole sign-off passed, are
+given below.
+
+=============================  ==============================  ========
+Check                          Figure                          Result
+=============================  ==============================  ========
+Clock pin slew, slow           0.423 ns worst (core_clk)       pass
+Clock pin slew, fast           0.180 ns worst (core_clk)       pass
+core_clk latency, slow         5.22 to 5.53 ns, SRAMs -36 ps   pass
+fab_clk latency, slow          1.17 to 1.20 ns, SRAMs +7 ps    pass
+ring_clk latency, slow         0.86 to 0.88 ns                 pass
+Hold buffer area               7.39% of 488,585 um2            pass
+Utilization of the L           51.7%                           pass
+Scan chains through the gates  eight chains, every scan flop   pass
+Global route overflow          none                            pass
+=============================  ==============================  ========
+
+The core_clk latency grew by 0.6 ns against run R9. The record of run R10
+gives the path of the tree and why it is long.

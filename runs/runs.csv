@@ -14,3 +14,8 @@ R8,54f7d84,route,0.237,0.000,0.115,4,0,515727,no signal wire on Metal1; hold buf
 R9,54f7d84,route,0.292,0.000,0.091,2,0,499777,scan outputs buffered; post-route hold margin 0.05 ns; hold buffers 7.39%; whole sign-off 28 passed, rtl failed (setup +0.437, hold +0.090)
 E2,a37c145,eco-base,0.199,0.000,0.067,,0,499777,R9 under the second stepping's constraints; 101 slew pins over 0.8 ns on 60 nets
 E3,a906102,eco,0.388,0.000,0.070,,0,500219,ECO on R9 in two rounds; 72 cells changed (0.29%); no slew over 0.8 ns; quick sign-off passed
+O1,6b53fa2,route,0.354,0.000,0.080,2,0,485824,trial on the committed RTL; four columns of cuts in the supply via stacks; upright overflow gone; 2 Metal3 edges over in the engine band
+O2,6b53fa2,route,0.102,0.000,0.094,2,0,488066,trial; two columns of cuts; same 2 Metal3 edges
+O3,6b53fa2,route,0.326,0.000,0.094,0,0,488585,trial; four columns and a Metal3 share of 0.50; no overflow
+O4,6b53fa2,route,0.404,0.000,0.091,19,0,495750,trial; four columns and 100 um between the bitmaps; hold buffers 8.12%
+R10,66876ea,route,0.326,0.000,0.094,0,0,488585,O3 built at 8 threads; hold buffers 7.39%; 51.7% of the L; whole sign-off passed 29 (setup +0.407, hold +0.091); scan shift trace fails at the scan_en gates
