@@ -13,6 +13,7 @@ SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d+$")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d+$")
+OUTPUT_GATE = re.compile(r"sg13g2_and2_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "GCLK", "L_HI", "L_LO"}
 
 # Shift this many cycles past the longest chain, so that every chain shows
@@ -73,6 +74,7 @@ class Netlist:
         self.loads = {}
         self.drivers = {}
         self.assigns = {}
+        self.enables = None
         self.modules = 0
         for statement in statements(tokens(text)):
             self.statement(statement)
@@ -203,9 +205,34 @@ class Netlist:
 # Chain tracing
 # ----------------------------------------------------------------------------
 
+def enable_nets(netlist):
+    # Nets that carry scan_en itself, through buffers and inverter pairs
+    found = set()
+    pending = [("scan_en", 0)]
+    visited = set()
+    while pending:
+        net, inverted = pending.pop()
+        if net is None or (net, inverted) in visited:
+            continue
+        visited.add((net, inverted))
+        if not inverted:
+            found.add(net)
+        for cell, pin in netlist.loads.get(net, []):
+            master = netlist.master(cell)
+            if pin == "A" and (master == "assign" or BUFFER.match(master)):
+                pending.append((netlist.pin(cell, "X"), inverted))
+            elif pin == "A" and INVERTER.match(master):
+                pending.append((netlist.pin(cell, "Y"), 1 - inverted))
+    return found
+
+
 def reach(netlist, start):
     # Scan data inputs and scan outputs behind a net, through buffers and
-    # inverters, each with the number of inversions on its way.
+    # inverters, each with the number of inversions on its way. Each chain
+    # leaves through an AND gate that scan_en opens, which passes the data
+    # unchanged while the chain shifts.
+    if netlist.enables is None:
+        netlist.enables = enable_nets(netlist)
     found = []
     pending = [(start, 0)]
     visited = set()
@@ -224,6 +251,8 @@ def reach(netlist, start):
                 pending.append((netlist.pin(cell, "X"), inverted))
             elif pin == "A" and INVERTER.match(master):
                 pending.append((netlist.pin(cell, "Y"), inverted + 1))
+            elif pin == "A" and OUTPUT_GATE.match(master) and netlist.pin(cell, "B") in netlist.enables:
+                pending.append((netlist.pin(cell, "X"), inverted))
     return found
 
 
