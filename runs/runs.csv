@@ -18,4 +18,4 @@ O1,6b53fa2,route,0.354,0.000,0.080,2,0,485824,trial on the committed RTL; four c
 O2,6b53fa2,route,0.102,0.000,0.094,2,0,488066,trial; two columns of cuts; same 2 Metal3 edges
 O3,6b53fa2,route,0.326,0.000,0.094,0,0,488585,trial; four columns and a Metal3 share of 0.50; no overflow
 O4,6b53fa2,route,0.404,0.000,0.091,19,0,495750,trial; four columns and 100 um between the bitmaps; hold buffers 8.12%
-R10,66876ea,route,0.326,0.000,0.094,0,0,488585,O3 built at 8 threads; hold buffers 7.39%; 51.7% of the L; whole sign-off passed 29 (setup +0.407, hold +0.091); scan shift trace fails at the scan_en gates
+R10,66876ea,route,0.326,0.000,0.094,0,0,488585,O3 built at 8 threads; hold buffers 7.39%; 51.7% of the L; whole sign-off passed 29 (setup +0.407, hold +0.091); scan shift passes once the trace follows the scan_en gates

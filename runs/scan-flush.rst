@@ -105,7 +105,9 @@ only the trace's clock check finds it. Capture (scan enable low) and the
 functional input of the scan multiplexer are not exercised, nor is the reset
 path in scan mode beyond holding the resets released. The SRAM macros are
 outside the chains and are not tested. The tracer follows only buffers,
-delay cells, inverters and assignments, so a chain that passes through any
-other cell is reported as broken even if it shifts correctly. The results
-above predate the request queue of 48 entries, so the check must be run
-again on the next routed netlist.
+delay cells, inverters, assignments and the AND gate that scan_en opens
+at the end of each chain, so a chain that passes through any other cell
+is reported as broken even if it shifts correctly. The results above
+predate the request queue of 48 entries. The record of the whole sign-off
+of run R10 gives the results on that layout, with 730 flip-flops in each
+core_clk chain.

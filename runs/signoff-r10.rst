@@ -64,8 +64,8 @@ matters.
 
 The own checks of ``make signoff`` were run on the same layout. The clock,
 hold buffer, floorplan and overflow checks passed. The four-state reset
-check passed with no unknown control output. The scan shift check failed
-before simulation, on all eight chains.
+check passed with no unknown control output. The scan shift check first
+failed before simulation, on all eight chains.
 
 ::
 
@@ -74,14 +74,26 @@ before simulation, on all eight chains.
    FAIL: chain 7: breaks after 254 flip-flops at net \u_ring_reset.second_stage
 
 Since run R7 each chain leaves its last flip-flop through an AND gate that
-scan_en opens, and the trace follows only buffers and inverters, so it
-stops there. The check stays failed and is listed in ``signoff/pending``
-until the trace follows that gate. It fails on the placed netlist too, so
-the CI step that runs it fails as well.
+scan_en opens, and the trace followed only buffers and inverters. It now
+also follows an AND gate whose other input carries scan_en through
+buffers and inverter pairs, as the floorplan check does. The check then
+passed on the routed and the placed netlist of run R10.
+
+=====  ========  ===========  ===============  =============  =========
+Chain  Clock     Flip-flops   Bits compared    Wrong bits     Unknown
+=====  ========  ===========  ===============  =============  =========
+0-5    core_clk  730 each     129 each         0              0
+6      fab_clk   115          744              0              0
+7      ring_clk  254          605              0              0
+=====  ========  ===========  ===============  =============  =========
+
+The routed netlist was then given with the second input of chain 3's
+gate moved to another net, and the trace failed at that chain's last
+flip-flop. ``make scan-flush-fault`` still caught 3 of 3 deliberate bugs.
 
 4. Open items
 =============
 
-The block signs off with the sign-off command, but ``make signoff`` is
-not clean until the scan shift check passes. The ECO was built again on
-run R10 and its own sign-off has not yet been run on it.
+Every check of ``make signoff`` on the base passed on run R10. The ECO
+was built again on run R10, and its own sign-off has not yet been run on
+it. The long core_clk tree is described in the record of run R10.
