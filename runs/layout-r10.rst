@@ -103,8 +103,8 @@ core_clk latency after the tree     4.41 to      5.12 to
 The core_clk tree grew from 3.06 to 3.16 ns in run R4 to 4.41 to
 4.56 ns in run R9 and 5.12 to 5.23 ns in run R10, and from 20 to 23
 levels to 23 to 28. Run O4, whose placement differs, got 4.34 to 4.53 ns
-from the same script, so the latency follows the placement more than any
-setting.
+from the same script, so with this script the latency moves with the
+placement from run to run.
 
 The tree starts at the core_clk pin on the west edge at (0, 1271) um
 and runs a trunk of single-strength buffers east to (926, 801) um, then
@@ -112,13 +112,33 @@ to its first branch at (874, 1187) um. From there the branches go back
 west. The registers of the page-1 stack at about (223, 620) um, 700 um
 from the pin, are reached after 24 levels and 2,917 um of wire, and
 branches nearer the middle are padded with five to seven buffers at one
-spot to match them. A tree rooted nearer the pin, or a stronger trunk,
-would cut this, but both change the base, and no fix was tried here.
-The skew and the clock pin slew stay within their limits.
+spot to match them. The skew and the clock pin slew stay within their
+limits.
+
+The tree script asks for a tree cell at least every 160 um, and the
+tree builder warns that it cannot keep that distance. The clock tree
+stage of run R10 was run once more in a separate folder from the same
+placed database, without that distance. The results are given below.
+
+==================================  ==============  ==============
+Figure after the tree stage         R10             Without the
+                                                    160 um distance
+==================================  ==============  ==============
+core_clk latency                    5.12 to 5.23    1.30 to 1.43
+                                    ns              ns
+core_clk levels                     23 to 28        5 to 6
+fab_clk latency                     1.16 to 1.17    0.62 to 0.67
+                                    ns              ns
+Setup WNS, func, slow (ns)          +0.023          +0.631
+Hold WNS, func, fast (ns)           +0.100          +0.100
+Hold buffers inserted               2,134           1,687
+==================================  ==============  ==============
 
 6. Open items
 =============
 
-The long core_clk tree stays open. Setup slack is positive at every
-corner and mode, so it costs no failing path today, but it moves the
-port timing of the request and command links by the same amount.
+The long core_clk tree stays in run R10. The fix is to drop the distance
+between tree cells, but it changes the base after its whole sign-off and
+after the ECO was built on it, so it waits for the next base. That base
+must then be routed, and the clock pin slew of the long runs from the
+west pin checked, before it replaces run R10.
