@@ -4,8 +4,8 @@
 
 # Arguments by environment: ECO_BASE (the routed database to start from),
 # ECO_SPEF_SLOW and ECO_SPEF_FAST (its parasitics at each corner) and
-# ECO_BUILD, the output folder. The script runs twice, the second time on
-# the first one's result and extraction, and changes nothing there unless
+# ECO_BUILD, the output folder. The script runs three times, each time on
+# the last one's result and extraction, and changes nothing there unless
 # the new routes broke a limit.
 source [file join [file dirname [info script]] scenes.tcl]
 
@@ -53,24 +53,30 @@ read_corner_parasitics $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST)
 # Repair
 # ----------------------------------------------------------------------------
 
-# Ends under this slack at 60 ps of uncertainty get padded, which leaves
-# room for the difference between the estimate and sign-off's extraction.
+# The base leaves 69 ps of hold slack at 60 ps of uncertainty, so only ends
+# that an earlier edit has sped up fall under this margin and get padded.
 # Ends above it are left alone, or the repair pads hundreds of ends that
 # already meet hold and spends the change budget on them.
-set hold_margin 0.03
+set hold_margin 0.065
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only \
     -skip_cell_moves -skip_remap -skip_placing_again
 
 # A tenth of the slew limit is kept in hand for the new wires, which are
 # estimated here and extracted only at sign-off, and the base's 15% of the
 # load limits, which sign-off's maximum RC needed at an SRAM read output.
-# The slew repair comes last because it lifts the case analysis for the
-# rest of the session, and reading the constraints again would time the
-# port loads wrongly.
+# The slew repair lifts the case analysis, which is then set again by hand,
+# because reading the constraints again would time the port loads wrongly.
 set slew_margin 10
 set load_margin 15
 lift_case_analysis
 repair_design -slew_margin $slew_margin -cap_margin $load_margin
+
+# The slew repair can turn a hold delay cell into a buffer or split a slow
+# wire, which speeds up short paths such as the write data of a page macro,
+# so hold is repaired again behind it.
+hold_case_analysis
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only \
+    -skip_cell_moves -skip_remap -skip_placing_again
 
 # ----------------------------------------------------------------------------
 # Placement of the new and resized cells

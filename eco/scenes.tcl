@@ -47,6 +47,15 @@ proc lift_case_analysis {} {
     set_mode func
 }
 
+# Case analysis of the modes' constraints, set again without reading them
+proc hold_case_analysis {} {
+    foreach {mode value} {func 0 shift 1} {
+        set_mode $mode
+        set_case_analysis $value [get_ports {scan_en scan_mode}]
+    }
+    set_mode func
+}
+
 # Maximum RC on the slow scenes, minimum RC on the fast ones
 proc read_corner_parasitics {slow_spef fast_spef} {
     foreach path [list $slow_spef $fast_spef] {
