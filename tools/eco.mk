@@ -62,10 +62,24 @@ $(ECO_ROUND)/eco_slow.spef $(ECO_ROUND)/eco_fast.spef &: $(ECO_ROUND)/7_eco.spef
 
 # Second round on the first round's extraction, for nets that the router
 # lengthened past the limits
-$(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.v $(ECO_BUILD)/7_eco.spef &: \
+ECO_ROUND2 = $(ECO_BUILD)/round2
+
+$(ECO_ROUND2)/7_eco.odb $(ECO_ROUND2)/7_eco.def $(ECO_ROUND2)/7_eco.v $(ECO_ROUND2)/7_eco.spef &: \
         $(ECO_ROUND)/7_eco.odb $(ECO_ROUND)/eco_slow.spef $(ECO_ROUND)/eco_fast.spef $(ECO_SCRIPTS)
-	ECO_BASE=$(ECO_ROUND)/7_eco.odb ECO_BUILD=$(ECO_BUILD) \
+	mkdir -p $(ECO_ROUND2)
+	ECO_BASE=$(ECO_ROUND)/7_eco.odb ECO_BUILD=$(ECO_ROUND2) \
 	ECO_SPEF_SLOW=$(ECO_ROUND)/eco_slow.spef ECO_SPEF_FAST=$(ECO_ROUND)/eco_fast.spef \
+	    $(ECO_LAYOUT) eco/eco.tcl > $(ECO_LOGS)/7_eco_round2.log 2>&1 || { tail -20 $(ECO_LOGS)/7_eco_round2.log; exit 1; }
+	tools/log_check.sh $(ECO_LOGS)/7_eco_round2.log
+
+$(ECO_ROUND2)/eco_slow.spef $(ECO_ROUND2)/eco_fast.spef &: $(ECO_ROUND2)/7_eco.spef eco/spef_corners.py
+	python3 eco/spef_corners.py $< $(ECO_ROUND2)/eco_slow.spef $(ECO_ROUND2)/eco_fast.spef
+
+# Third round, for a net that the second round's resizing sent on a detour
+$(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.v $(ECO_BUILD)/7_eco.spef &: \
+        $(ECO_ROUND2)/7_eco.odb $(ECO_ROUND2)/eco_slow.spef $(ECO_ROUND2)/eco_fast.spef $(ECO_SCRIPTS)
+	ECO_BASE=$(ECO_ROUND2)/7_eco.odb ECO_BUILD=$(ECO_BUILD) \
+	ECO_SPEF_SLOW=$(ECO_ROUND2)/eco_slow.spef ECO_SPEF_FAST=$(ECO_ROUND2)/eco_fast.spef \
 	    $(ECO_LAYOUT) eco/eco.tcl > $(ECO_LOGS)/7_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/7_eco.log; exit 1; }
 	tools/log_check.sh $(ECO_LOGS)/7_eco.log
 
