@@ -151,8 +151,34 @@ Equivalence with the base       proved, strict        proved
 5. Whole sign-off
 =================
 
-The whole sign-off of run E5 runs once, after its quick sign-off passed.
-Its result is added here when it ends.
+The first whole sign-off of run E5 failed the rtl check after 12
+minutes, and was stopped before it ended. The failure is given below.
+
+::
+
+   FAIL  rtl     426 of 4749 registers' next states differ from the RTL:
+                 u_cmd_gen.cmd_data[23], u_cmd_gen.cmd_data[24], ... and 421 more
+
+The 426 registers all lie in ``u_cmd_gen``, ``u_recolor_engine``,
+``u_map_vld`` and the six page units. The base's configuration lists these
+units as retimed, because synthesis uses states reachable from reset there
+and the proof from reset of the placed netlist covers them. The ECO's
+configuration lacked that table, so the check compared them from matching
+start states. The same count on run E3 came from the same cause, and not
+from the older RTL that its record blamed. The ECO's configuration now
+carries the base's table, since the ECO netlist is proved equal to the
+base netlist register by register.
+
+The whole sign-off was then run again with ``--record`` on the same
+database and took 30 minutes. It gave SIGNOFF PASS with 30 checks passed,
+rtl and DRC among them, and rebuilt, levels, faults and record not
+applicable. Its figures equal those of the quick run in section 4 and are
+now in the recorded figures. The DRC check notes that density was not
+checked.
+
+The hand-off views of the second stepping were built again from run E5
+with ``make handoff-eco``. Their netlist and GDS equal those of the ECO
+stage.
 
 6. Weaknesses and open items
 ============================

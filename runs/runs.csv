@@ -20,4 +20,4 @@ O3,6b53fa2,route,0.326,0.000,0.094,0,0,488585,trial; four columns and a Metal3 s
 O4,6b53fa2,route,0.404,0.000,0.091,19,0,495750,trial; four columns and 100 um between the bitmaps; hold buffers 8.12%
 R10,66876ea,route,0.326,0.000,0.094,0,0,488585,O3 built at 8 threads; hold buffers 7.39%; 51.7% of the L; whole sign-off passed 29 (setup +0.407, hold +0.091); scan shift passes once the trace follows the scan_en gates
 E4,b9d832f,eco,0.236,0.000,0.039,,0,,ECO on R10 in two rounds; ECO stage timing; 5 pins of one rerouted net at 1.112 ns; a slew repair sped up a hold end
-E5,665040e,eco,0.405,0.000,0.071,,0,488868,ECO on R10 in three rounds with hold repaired after the slew repair; 54 cells changed (0.23%); no slew over 0.8 ns; quick sign-off passed
+E5,665040e,eco,0.405,0.000,0.071,,0,488868,ECO on R10 in three rounds with hold repaired after the slew repair; 54 cells changed (0.23%); no slew over 0.8 ns; quick sign-off passed; whole sign-off passed 30 (setup +0.405, hold +0.071)

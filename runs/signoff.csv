@@ -15,3 +15,19 @@ isaba_xcs,setup_slack_ns,0.407322
 isaba_xcs,synth_cells,14025
 isaba_xcs,timed_endpoints,28657
 isaba_xcs,wire_length_um,1.99399e+06
+isaba_xcs-eco,bench_commit_cycles,608
+isaba_xcs-eco,bench_reload_us,383.8
+isaba_xcs-eco,bench_request_cycles,33
+isaba_xcs-eco,cell_area_um2,488939
+isaba_xcs-eco,core_area_um2,3.32334e+06
+isaba_xcs-eco,die_area_um2,3.37176e+06
+isaba_xcs-eco,excepted_endpoints,7868
+isaba_xcs-eco,exceptions,28
+isaba_xcs-eco,hold_slack_ns,0.071201
+isaba_xcs-eco,max_delays_ns,7.2
+isaba_xcs-eco,period_ns,7.2727
+isaba_xcs-eco,power_mw,33.7089
+isaba_xcs-eco,setup_slack_ns,0.404698
+isaba_xcs-eco,synth_cells,23966
+isaba_xcs-eco,timed_endpoints,28657
+isaba_xcs-eco,wire_length_um,1.99333e+06
