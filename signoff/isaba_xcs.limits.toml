@@ -108,3 +108,10 @@ max    = 48
 [[goal]]
 figure = "bench_reload_us"
 max    = 1500
+
+# Outline frozen at RTL freeze: the L's bounding box of 2,000 by 1,685.88 um,
+# which gives 52% utilization of the L core (the Isaba-XCS Specification,
+# section 10.1). The die may not grow past it.
+[[goal]]
+figure = "die_area_um2"
+max    = 3372000
