@@ -8,6 +8,7 @@ include tools/flow.mk
 include tools/scan.mk
 include tools/sim.mk
 include tools/eco.mk
+include tools/parity.mk
 
 .PHONY: synth units floorplan pdn place cts grt route final gds handoff checks equivalence early check-floorplan \
         picture layout-picture function ci signoff quick clean-flow \
