@@ -53,10 +53,23 @@ def main():
 
     result = []
     in_obs = False
+    pin = None
     cut = 0
     seen_obs = False
+    pins_in_notch = []
     for line in lines:
         words = line.split()
+
+        # Pins are never cut, so a pin shape in the notch stops the abstract
+        if words[:1] == ["PIN"] and not in_obs:
+            pin = words[1]
+        elif pin is not None and words == ["END", pin]:
+            pin = None
+        elif pin is not None and RECT.match(line):
+            rect = tuple(float(value) for value in RECT.match(line).groups()[1:])
+            if outside(rect, notch) != [rect]:
+                pins_in_notch.append(pin)
+
         if words[:1] == ["OBS"]:
             in_obs = True
             seen_obs = True
@@ -90,6 +103,8 @@ def main():
 
     if not seen_obs:
         raise AbstractError(f"no obstructions in {raw_path}")
+    if pins_in_notch:
+        raise AbstractError("pin shapes in the notch: " + " ".join(sorted(set(pins_in_notch))))
     with open(out_path, "w") as handle:
         handle.write("\n".join(result))
     print(f"abstract: notch ({notch[0]:.2f}, {notch[1]:.2f}) to ({notch[2]:.2f}, {notch[3]:.2f}) cleared, {cut} obstructions cut")

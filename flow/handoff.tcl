@@ -1,59 +1,199 @@
 # ----------------------------------------------------------------------------
-# handoff.tcl    Timing view of one corner, abstract, SDC and pins
+# handoff.tcl    Hand-off views of one revision, a step a session
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
 
-set corner  $::env(HANDOFF_CORNER)
-set handoff $::env(HANDOFF_DIR)
+set step     $::env(HANDOFF_STEP)
+set handoff  $::env(HANDOFF_DIR)
+set work     $::env(HANDOFF_WORK)
+set database $::env(HANDOFF_DB)
+set sdc_dir  [file normalize $::env(HANDOFF_SDC_DIR)]
 
-# Inputs of the base revision unless the environment names others
-proc handoff_input {name default} {
-    if {[info exists ::env($name)]} {
-        return $::env($name)
+# Copies of the constraints keep the folder names below the project's root,
+# so that one file may source another by a relative path.
+proc model_sdc {mode} {
+    set relative [string range $::sdc_dir [string length $::project_root/] end]
+    file join $::work model $relative $mode.sdc
+}
+
+proc corner_views {corner} {
+    if {$corner eq "slow"} {
+        return [list $::slow_lib {*}$::sram_slow_libs]
     }
-    return $default
+    list $::fast_lib {*}$::sram_fast_libs
 }
-set database   [handoff_input HANDOFF_DB $build_dir/6_final.odb]
-set netlist    [handoff_input HANDOFF_NETLIST $build_dir/6_final.v]
-set slow_spef  [handoff_input HANDOFF_SPEF_SLOW $build_dir/6_final.spef]
-set fast_spef  [handoff_input HANDOFF_SPEF_FAST $build_dir/6_final.spef]
-set sdc_dir    [handoff_input HANDOFF_SDC_DIR $project_root/constraints]
 
-# One corner a session: with both loaded, the fast view took the slow
-# corner's clock-to-output and hid hold misses at the chip level.
-if {$corner eq "slow"} {
-    set views [list $slow_lib {*}$sram_slow_libs]
-} else {
-    set views [list $fast_lib {*}$sram_fast_libs]
+# ----------------------------------------------------------------------------
+# Parasitics and model constraints
+# ----------------------------------------------------------------------------
+
+# Resistance of each cut layer in the technology LEF
+proc lef_cut_resistances {lef} {
+    set values {}
+    set layer ""
+    set handle [open $lef]
+    while {[gets $handle line] >= 0} {
+        set words [regexp -inline -all {[^\s;]+} [lindex [split $line #] 0]]
+        switch -- [lindex $words 0] {
+            LAYER {
+                if {$layer eq "" && ![string match *\;* $line]} {
+                    set layer [lindex $words 1]
+                    set type ""
+                }
+            }
+            TYPE {
+                if {$layer ne ""} { set type [lindex $words 1] }
+            }
+            RESISTANCE {
+                if {$layer ne "" && $type eq "CUT"} { dict set values $layer [lindex $words 1] }
+            }
+            END {
+                if {[lindex $words 1] eq $layer} { set layer "" }
+            }
+        }
+    }
+    close $handle
+    return $values
 }
-foreach lib $views { read_liberty $lib }
-read_db $database
 
-# The model is written from constraints without the driving cell, which
-# would otherwise be counted into every arc from an input.
-set clock_tree_built 1
-read_sdc $handoff/func_model.sdc
-set_propagated_clock [all_clocks]
-read_spef [set ${corner}_spef]
+# A set_driving_cell command spread over several lines is dropped whole.
+proc copy_without_driving_cell {source target} {
+    file mkdir [file dirname $target]
+    set in  [open $source]
+    set out [open $target w]
+    set command ""
+    set dropped 0
+    while {[gets $in line] >= 0} {
+        append command $line \n
+        if {![info complete $command] || [string index $line end] eq "\\"} continue
+        if {[regexp {^\s*set_driving_cell\M} $command]} {
+            incr dropped
+        } else {
+            puts -nonewline $out $command
+        }
+        set command ""
+    }
+    puts -nonewline $out $command
+    close $in
+    close $out
+    return $dropped
+}
 
-write_timing_model -library_name isaba_xcs_$corner -cell_name isaba_xcs $handoff/isaba_xcs_$corner.lib
+if {$step eq "parasitics"} {
+    read_db $database
 
-if {$corner ne "slow"} {
+    # The database carries the platform's via estimates (2 ohms a cut for
+    # Via1 to Via4), a tenth of the technology LEF's figures, and the
+    # extraction takes cut resistance from the database, because the rules
+    # hold none. The LEF's figures are set first.
+    set cuts [lef_cut_resistances $tech_lef]
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "CUT"} continue
+        if {![dict exists $cuts [$layer getName]]} {
+            error "no resistance for cut layer [$layer getName] in $tech_lef"
+        }
+        $layer setResistance [dict get $cuts [$layer getName]]
+        puts [format "cut %-8s %6.2f ohm" [$layer getName] [dict get $cuts [$layer getName]]]
+    }
+
+    # The flow's rules hold one nominal model, the only one that
+    # define_process_corner can choose.
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    write_spef $work/nominal.spef
+
+    # RC corners: maximum at slow, minimum at fast. On this layout the kit's
+    # maximum and minimum rule sets give 11.5% more and 11.4% less
+    # capacitance than its nominal set, and sign-off times the corners at 12%
+    # either way. Capacitance is scaled by the unit line, so that ground and
+    # coupling values move alike, and resistance stays nominal.
+    set handle [open $work/nominal.spef]
+    set nominal [read $handle]
+    close $handle
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" text]} {
+            error "no line *C_UNIT 1 PF in $work/nominal.spef"
+        }
+        set handle [open $handoff/isaba_xcs_$corner.spef w]
+        puts -nonewline $handle $text
+        close $handle
+        puts "parasitics: $corner corner, capacitance times $scale"
+    }
+
+    # The model is written from constraints without the driving cell, which
+    # would otherwise be counted into every arc from an input.
+    foreach folder [lsort -unique [list $project_root/constraints $sdc_dir]] {
+        foreach source [glob -directory $folder *.sdc] {
+            set relative [string range $source [string length $project_root/] end]
+            set dropped [copy_without_driving_cell $source [file join $work model $relative]]
+            puts "model constraints: $relative, $dropped set_driving_cell dropped"
+        }
+    }
     exit
 }
 
 # ----------------------------------------------------------------------------
-# Views written once
+# Timing model of one corner
 # ----------------------------------------------------------------------------
 
-write_abstract_lef $handoff/isaba_xcs_raw.lef
-file copy -force $netlist $handoff/isaba_xcs.v
-file copy -force $slow_spef $handoff/isaba_xcs_slow.spef
-file copy -force $fast_spef $handoff/isaba_xcs_fast.spef
+# One corner a session: with both loaded, the fast view takes the slow
+# corner's clock-to-output and hides hold misses at the chip level.
+if {$step in {slow fast}} {
+    foreach lib [corner_views $step] { read_liberty $lib }
+    read_db $database
 
+    # The port budgets count from the mean clock arrival, which the
+    # constraints take from the extracted tree. The SPEF is read again after
+    # them, because the loads that they set reach no net read before.
+    set spef $handoff/isaba_xcs_$step.spef
+    read_spef $spef
+    set clock_tree_built 1
+    read_sdc [model_sdc func]
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+
+    report_clock_latency -digits 3
+    write_timing_model -library_name isaba_xcs_$step -cell_name isaba_xcs $handoff/isaba_xcs_$step.lib
+
+    # Paths that the block's own timing has at each port, for the check of
+    # the model's arcs
+    set out [open $work/ports_$step.txt w]
+    foreach port [get_ports *] {
+        set direction [get_property $port direction]
+        if {$direction ni {input output}} continue
+        set side [expr {$direction eq "input" ? "-from" : "-to"}]
+        set counts {}
+        foreach delay {max min} {
+            lappend counts [llength [find_timing_paths $side $port -path_delay $delay]]
+        }
+        puts $out [join [list [get_full_name $port] $direction {*}$counts]]
+    }
+    close $out
+    exit
+}
+
+if {$step ne "views"} {
+    error "unknown hand-off step $step"
+}
+
+# ----------------------------------------------------------------------------
+# Abstract, netlist, constraints and pins
+# ----------------------------------------------------------------------------
+
+# Reference pins of the port budgets are chosen at the slow corner.
+foreach lib [corner_views slow] { read_liberty $lib }
+read_db $database
+read_spef $handoff/isaba_xcs_slow.spef
+
+write_abstract_lef $work/isaba_xcs_raw.lef
+file copy -force $::env(HANDOFF_NETLIST) $handoff/isaba_xcs.v
+
+set clock_tree_built 1
 foreach mode {func shift} {
     read_sdc -mode $mode $sdc_dir/$mode.sdc
+    set_mode $mode
+    set_propagated_clock [all_clocks]
     write_sdc -mode $mode $handoff/isaba_xcs_$mode.sdc
 }
 
@@ -80,7 +220,7 @@ foreach bterm [$block getBTerms] {
             } elseif {$y < 1.0} {
                 set edge south
                 set along $x
-            } elseif {[$box getTechLayer] ne "" && [[$box getTechLayer] getDirection] eq "HORIZONTAL"} {
+            } elseif {[[$box getTechLayer] getDirection] eq "HORIZONTAL"} {
                 set edge notch_side
                 set along $y
             } else {
