@@ -14,7 +14,7 @@ ECO_SCRIPTS = eco/eco.tcl eco/scenes.tcl eco/func.sdc eco/shift.sdc \
 
 ECO_LAYOUT = FLOW_THREADS=$(ECO_THREADS) $(LAYOUT) -threads $(ECO_THREADS) -exit
 
-.PHONY: eco eco-equivalence eco-checks handoff-eco
+.PHONY: eco eco-equivalence eco-checks handoff-eco handoff-eco-check
 
 eco: $(ECO_BUILD)/7_eco.gds $(ECO_BUILD)/reports/before_summary.txt $(ECO_BUILD)/reports/after_summary.txt
 
@@ -140,28 +140,15 @@ $(ECO_CHECKS)/clock_%.txt: $(ECO_BUILD)/eco_slow.spef $(ECO_BUILD)/eco_fast.spef
 # Hand-off views of the ECO
 # ----------------------------------------------------------------------------
 
-# The ECO's functional constraints source the base's, so the driving cell is
-# taken out of the base's file and the ECO's own lines follow it. The recipe
-# stops if that source line is not found exactly once, because the model
-# would then be missing the base or carry the driving cell. Each corner gets
-# its own extraction, as the ECO was timed.
-ECO_BASE_SOURCE = ^source .* constraints func.sdc\]$$
+# The same recipe as the base's, on the ECO's layout and constraints. The
+# ECO's functional constraints source the base's, and the model's copies keep
+# that link.
+HANDOFF_ECO_WORK ?= $(HANDOFF_ECO)_work
+
 ECO_SDC = eco/func.sdc eco/shift.sdc constraints/func.sdc constraints/shift.sdc
 
-ECO_HANDOFF_INPUTS = HANDOFF_DIR=$(HANDOFF_ECO) HANDOFF_DB=$(ECO_BUILD)/7_eco.odb HANDOFF_NETLIST=$(ECO_BUILD)/7_eco.v \
-                     HANDOFF_SPEF_SLOW=$(ECO_BUILD)/eco_slow.spef HANDOFF_SPEF_FAST=$(ECO_BUILD)/eco_fast.spef \
-                     HANDOFF_SDC_DIR=$(abspath eco)
+$(HANDOFF_ECO)/isaba_xcs.lef: $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.gds $(HANDOFF_INPUTS) $(ECO_SDC)
+	$(call handoff_views,$(HANDOFF_ECO),$(HANDOFF_ECO_WORK),$(ECO_BUILD)/7_eco.odb,$(ECO_BUILD)/7_eco.def,$(ECO_BUILD)/7_eco.v,$(ECO_BUILD)/7_eco.gds,eco)
 
-$(HANDOFF_ECO)/isaba_xcs.lef: $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/eco_slow.spef $(ECO_BUILD)/eco_fast.spef $(ECO_BUILD)/7_eco.gds \
-        flow/handoff.tcl flow/abstract.py $(ECO_SDC)
-	rm -rf $(HANDOFF_ECO) && mkdir -p $(HANDOFF_ECO) $(ECO_LOGS)
-	test "$$(grep -c '$(ECO_BASE_SOURCE)' eco/func.sdc)" = 1 \
-	    || { echo "handoff-eco: eco/func.sdc does not source the base's func.sdc in exactly one line"; exit 1; }
-	{ grep -v '^set_driving_cell' constraints/func.sdc; grep -v '$(ECO_BASE_SOURCE)' eco/func.sdc; } > $(HANDOFF_ECO)/func_model.sdc
-	$(ECO_HANDOFF_INPUTS) HANDOFF_CORNER=fast $(ECO_LAYOUT) flow/handoff.tcl > $(ECO_LOGS)/handoff_fast.log 2>&1 \
-	    || { tail -20 $(ECO_LOGS)/handoff_fast.log; exit 1; }
-	$(ECO_HANDOFF_INPUTS) HANDOFF_CORNER=slow $(ECO_LAYOUT) flow/handoff.tcl > $(ECO_LOGS)/handoff_slow.log 2>&1 \
-	    || { tail -20 $(ECO_LOGS)/handoff_slow.log; exit 1; }
-	python3 flow/abstract.py $(HANDOFF_ECO)/isaba_xcs_raw.lef $(ECO_BUILD)/7_eco.def $@
-	rm $(HANDOFF_ECO)/isaba_xcs_raw.lef $(HANDOFF_ECO)/func_model.sdc
-	cp $(ECO_BUILD)/7_eco.gds $(HANDOFF_ECO)/isaba_xcs.gds
+handoff-eco-check:
+	python3 scripts/check_handoff.py $(HANDOFF_ECO) $(ECO_BUILD)/7_eco.def $(HANDOFF_ECO_WORK)

@@ -136,18 +136,44 @@ $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb flow/final_report.tcl $(LA
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/6_final.def $@ > $(FLOW_LOGS)/6_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_gds.log; exit 1; }
 
-HANDOFF ?= $(abspath build/handoff)
+# Both revisions go through one recipe, called with the output and work
+# folders, the routed database, DEF, netlist and GDS, and the folder of the
+# revision's constraints. Each step is a session of its own, so that each
+# corner's timing model is written with that corner alone loaded. The views
+# are checked last, and a failed check removes the abstract, so that the
+# next make writes them again.
+HANDOFF         ?= $(abspath build/handoff)
+HANDOFF_WORK    ?= $(HANDOFF)_work
+HANDOFF_THREADS ?= 4
+HANDOFF_STEPS    = parasitics slow fast views
 
-$(HANDOFF)/isaba_xcs.lef: $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/6_final.gds flow/handoff.tcl flow/abstract.py
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/func_model.sdc
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=fast $(LAYOUT_RUN) flow/handoff.tcl > $(FLOW_LOGS)/handoff_fast.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/handoff_fast.log; exit 1; }
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=slow $(LAYOUT_RUN) flow/handoff.tcl > $(FLOW_LOGS)/handoff_slow.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/handoff_slow.log; exit 1; }
-	python3 flow/abstract.py $(HANDOFF)/isaba_xcs_raw.lef $(FLOW_BUILD)/6_final.def $@
-	rm $(HANDOFF)/isaba_xcs_raw.lef $(HANDOFF)/func_model.sdc
-	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF)/isaba_xcs.gds
+define handoff_views
+	rm -rf $(1) $(2) && mkdir -p $(1) $(2)
+	for step in $(HANDOFF_STEPS); do \
+	    HANDOFF_STEP=$$step HANDOFF_DIR=$(1) HANDOFF_WORK=$(2) HANDOFF_DB=$(3) HANDOFF_NETLIST=$(5) \
+	    HANDOFF_SDC_DIR=$(abspath $(7)) FLOW_THREADS=$(HANDOFF_THREADS) \
+	        $(LAYOUT) -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(2)/handoff_$$step.log 2>&1 \
+	        || { tail -20 $(2)/handoff_$$step.log; exit 1; }; \
+	done
+	python3 flow/abstract.py $(2)/isaba_xcs_raw.lef $(4) $(1)/isaba_xcs.lef > $(2)/abstract.log 2>&1 \
+	    || { cat $(2)/abstract.log; rm -f $(1)/isaba_xcs.lef; exit 1; }
+	cp $(6) $(1)/isaba_xcs.gds
+	python3 scripts/check_handoff.py $(1) $(4) $(2) > $(2)/check.txt 2>&1 \
+	    || { cat $(2)/check.txt; rm -f $(1)/isaba_xcs.lef; exit 1; }
+	cat $(2)/check.txt
+endef
+
+HANDOFF_INPUTS = flow/handoff.tcl flow/abstract.py scripts/check_handoff.py $(FLOOR_SCRIPTS)
+
+$(HANDOFF)/isaba_xcs.lef: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(HANDOFF_INPUTS) \
+        constraints/func.sdc constraints/shift.sdc
+	$(call handoff_views,$(HANDOFF),$(HANDOFF_WORK),$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/6_final.def,$(FLOW_BUILD)/6_final.v,$(FLOW_BUILD)/6_final.gds,constraints)
+
+# Check alone, on views already written
+.PHONY: handoff-check
+
+handoff-check:
+	python3 scripts/check_handoff.py $(HANDOFF) $(FLOW_BUILD)/6_final.def $(HANDOFF_WORK)
 
 # ----------------------------------------------------------------------------
 # Own checks on the routed block
