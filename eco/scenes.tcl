@@ -23,6 +23,7 @@ proc read_timing_scenes {database} {
     define_scene shift_fast -mode shift -liberty $::fast_views
     read_modes
     source $::platform_dir/setRC.tcl
+    set_cut_resistances
 }
 
 # Both modes with the tree's latency

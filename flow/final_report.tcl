@@ -15,5 +15,7 @@ write_spef $build_dir/6_final.spef
 read_spef $build_dir/6_final.spef
 
 report_scenes 6_final
-report_clock_skew -digits 3 > $build_dir/reports/6_final_skew.txt
+report_clock_tree 6_final
+source [file join [file dirname [info script]] hold_classes.tcl]
+report_hold_classes $build_dir/reports/6_final_hold_classes.txt
 report_checks -path_delay max -group_path_count 20 -format end > $build_dir/reports/6_final_ends.txt

@@ -34,13 +34,16 @@ report_scenes 5_1_routed
 # Repair on routed estimates
 # ----------------------------------------------------------------------------
 
-# The routes lengthen the page write nets down the arms, which moves hold
-# into the page macros. The SRAM margin is kept as after the tree.
-set hold_margin 0.1
+# Hold margins by class as after the tree, since extraction moved the SRAM
+# and scan inputs by up to 80 ps against these estimates (run R10).
+source [file join [file dirname [info script]] hold_classes.tcl]
 set load_margin 15
 repair_design -cap_margin $load_margin -slew_margin $load_margin
 repair_timing -setup -setup_margin 0.0
+report_hold_classes $reports/5_1_hold_classes.txt
+set hold_margin [set_hold_margins {register 0.03 port 0.03 sram_input 0.08 scan_shift 0.08}]
 repair_timing -hold -hold_margin $hold_margin
+clear_hold_margins
 detailed_placement
 
 # A whole new route rather than an incremental one, because only the whole

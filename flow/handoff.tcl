@@ -28,35 +28,6 @@ proc corner_views {corner} {
 # Parasitics and model constraints
 # ----------------------------------------------------------------------------
 
-# Resistance of each cut layer in the technology LEF
-proc lef_cut_resistances {lef} {
-    set values {}
-    set layer ""
-    set handle [open $lef]
-    while {[gets $handle line] >= 0} {
-        set words [regexp -inline -all {[^\s;]+} [lindex [split $line #] 0]]
-        switch -- [lindex $words 0] {
-            LAYER {
-                if {$layer eq "" && ![string match *\;* $line]} {
-                    set layer [lindex $words 1]
-                    set type ""
-                }
-            }
-            TYPE {
-                if {$layer ne ""} { set type [lindex $words 1] }
-            }
-            RESISTANCE {
-                if {$layer ne "" && $type eq "CUT"} { dict set values $layer [lindex $words 1] }
-            }
-            END {
-                if {[lindex $words 1] eq $layer} { set layer "" }
-            }
-        }
-    }
-    close $handle
-    return $values
-}
-
 # A set_driving_cell command spread over several lines is dropped whole.
 proc copy_without_driving_cell {source target} {
     file mkdir [file dirname $target]
@@ -83,19 +54,7 @@ proc copy_without_driving_cell {source target} {
 if {$step eq "parasitics"} {
     read_db $database
 
-    # The database carries the platform's via estimates (2 ohms a cut for
-    # Via1 to Via4), a tenth of the technology LEF's figures, and the
-    # extraction takes cut resistance from the database, because the rules
-    # hold none. The LEF's figures are set first.
-    set cuts [lef_cut_resistances $tech_lef]
-    foreach layer [[ord::get_db_tech] getLayers] {
-        if {[$layer getType] ne "CUT"} continue
-        if {![dict exists $cuts [$layer getName]]} {
-            error "no resistance for cut layer [$layer getName] in $tech_lef"
-        }
-        $layer setResistance [dict get $cuts [$layer getName]]
-        puts [format "cut %-8s %6.2f ohm" [$layer getName] [dict get $cuts [$layer getName]]]
-    }
+    set_cut_resistances
 
     # The flow's rules hold one nominal model, the only one that
     # define_process_corner can choose.

@@ -45,12 +45,11 @@ if {$antenna_nets > 0} {
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-# Extraction moved hold into the page macros and at the scan inputs by up to
-# 80 ps against the routed estimates. Each round routes its changes again.
-# Half the earlier margin is kept here: at 0.1 ns the repair padded 59 SRAM
-# inputs that already met hold by 68 ps with 1,060 delay cells.
+# On extracted wires every class keeps the same small margin. The layout
+# tool's extraction put run R10's worst hold within 3 ps of sign-off's.
+# Each round routes its changes again.
 set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
-set hold_margin 0.05
+set hold_margin 0.03
 
 # Sign-off's maximum RC put one SRAM read output at 67 fF against its 64 fF
 # limit where the nominal wires met it, so limits keep 15% in hand.

@@ -26,6 +26,7 @@ proc read_modes {} {
     define_scene shift_fast -mode shift -liberty $::fast_views
     set_mode func
     source $::platform_dir/setRC.tcl
+    set_cut_resistances
 }
 
 # Both modes again, once the tree gives the clocks their latency
@@ -63,4 +64,13 @@ proc report_scenes {stage} {
     report_tns -min -digits 3 >> $reports/${stage}_tns.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_drv.txt
     report_design_area > $reports/${stage}_area.txt
+}
+
+# Latency and skew of each clock at each corner
+proc report_clock_tree {stage} {
+    set reports $::build_dir/reports
+    foreach scene {slow fast} {
+        report_clock_latency -scenes $scene -digits 3 > $reports/${stage}_${scene}_latency.txt
+        report_clock_skew -scenes $scene -digits 3 > $reports/${stage}_${scene}_skew.txt
+    }
 }
