@@ -10,6 +10,15 @@ set corner $::env(CHECK_CORNER)
 set mode   $::env(CHECK_MODE)
 set slew_limit 0.8
 
+# Targets of the Isaba-XCS Specification, section 10.4: insertion delay at
+# every flip-flop, clock gate and SRAM clock pin, and skew among the
+# flip-flops, both at the slow corner, and the SRAM clock pins' lead on the
+# flip-flops' mean as the tree builds it, within 0.2 ns.
+set insertion_limit {core_clk 1.8 fab_clk 1.2 ring_clk 1.2}
+set skew_limit 0.2
+set sram_lead {core_clk 0.6 fab_clk 0.5}
+set sram_lead_window 0.2
+
 if {$corner eq "slow"} {
     set views [list $slow_lib {*}$sram_slow_libs]
 } elseif {$corner eq "fast"} {
@@ -101,6 +110,12 @@ set failures 0
 foreach {clock port} {core_clk core_clk fab_clk fab_clk ring_clk ring_clk} {
     lassign [tree_pins $port] pins sinks
     if {[llength $sinks] < 10} { error "clock $clock reaches only [llength $sinks] sinks" }
+    set gate_pins {}
+    foreach name $pins {
+        if {[string match */CLK $name] && [string match *slgcp* [[[$block findInst [file dirname $name]] getMaster] getName]]} {
+            lappend gate_pins $name
+        }
+    }
 
     set worst_pin ""
     set worst 0.0
@@ -132,20 +147,43 @@ foreach {clock port} {core_clk core_clk fab_clk fab_clk ring_clk ring_clk} {
     }
     set low  [tcl::mathfunc::min {*}$register_latency]
     set high [tcl::mathfunc::max {*}$register_latency]
+    set mean [expr {[tcl::mathop::+ {*}$register_latency] / [llength $register_latency]}]
     puts $out [format "slew     %-8s %-6s %-5s pins %5d  worst %.3f ns at %s  over %d" \
         $clock $corner $mode [llength $pins] $worst $worst_pin $over]
     puts $out [format "latency  %-8s %-6s %-5s registers %5d  %.3f to %.3f ns  skew %.3f ns" \
         $clock $corner $mode [llength $register_latency] $low $high [expr {$high - $low}]]
+
+    # Insertion delay at flip-flops, gates and macros, and skew at the slow corner
+    set latest $high
+    set gate_latency [lmap name $gate_pins { latency $name }]
+    if {[llength $gate_latency]} {
+        puts $out [format "latency  %-8s %-6s %-5s gates     %5d  %.3f to %.3f ns" $clock $corner $mode \
+            [llength $gate_latency] [tcl::mathfunc::min {*}$gate_latency] [tcl::mathfunc::max {*}$gate_latency]]
+        set latest [expr {max($latest, [tcl::mathfunc::max {*}$gate_latency])}]
+    }
     if {[llength $macro_latency]} {
         set macro_low  [tcl::mathfunc::min {*}$macro_latency]
         set macro_high [tcl::mathfunc::max {*}$macro_latency]
-        puts $out [format "latency  %-8s %-6s %-5s macros    %5d  %.3f to %.3f ns  from the register mean %+.3f ns" \
-            $clock $corner $mode [llength $macro_latency] $macro_low $macro_high \
-            [expr {($macro_low + $macro_high) / 2 - ([tcl::mathop::+ {*}$register_latency] / [llength $register_latency])}]]
+        set lead [expr {$mean - ($macro_low + $macro_high) / 2}]
+        puts $out [format "latency  %-8s %-6s %-5s macros    %5d  %.3f to %.3f ns  lead on the register mean %.3f ns" \
+            $clock $corner $mode [llength $macro_latency] $macro_low $macro_high $lead]
+        set latest [expr {max($latest, $macro_high)}]
+        if {$corner eq "slow" && abs($lead - [dict get $sram_lead $clock]) > $sram_lead_window} {
+            puts $out [format "over  %-8s %-6s %-5s SRAM lead %.3f ns, built for %.2f ns" $clock $corner $mode $lead [dict get $sram_lead $clock]]
+            incr failures
+        }
+    }
+    if {$latest > [dict get $insertion_limit $clock]} {
+        puts $out [format "over  %-8s %-6s %-5s insertion delay %.3f ns, limit %.1f ns" $clock $corner $mode $latest [dict get $insertion_limit $clock]]
+        incr failures
+    }
+    if {$corner eq "slow" && $high - $low > $skew_limit} {
+        puts $out [format "over  %-8s %-6s %-5s skew %.3f ns, limit %.1f ns" $clock $corner $mode [expr {$high - $low}] $skew_limit]
+        incr failures
     }
 }
-puts $out "clock pins over $slew_limit ns: $failures"
+puts $out "clock failures: $failures"
 close $out
 if {$failures} {
-    error "$failures clock pins over the $slew_limit ns slew limit at $corner $mode"
+    error "$failures clock failures at $corner $mode"
 }
