@@ -9,6 +9,7 @@ include tools/scan.mk
 include tools/sim.mk
 include tools/eco.mk
 include tools/parity.mk
+include tools/mutant_proof.mk
 
 .PHONY: synth units floorplan pdn place cts grt route final gds handoff checks equivalence early check-floorplan \
         picture layout-picture function ci signoff quick clean-flow \
@@ -52,7 +53,8 @@ scan-flush-placed: $(FLOW_BUILD)/3_place.v
 
 # Each step runs even when an earlier one fails, so that one landing shows
 # every failure.
-CI_STEPS = function place check-floorplan equivalence early scan-flush-placed
+CI_STEPS = function parity parity-fault engine-mutant-proof engine-mutant-proof-fault \
+           place check-floorplan equivalence early scan-flush-placed
 
 ci:
 	@passed=0; failed=0; \
