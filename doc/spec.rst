@@ -617,6 +617,59 @@ to apply to.
 The specification's static IR drop limit is 3% per rail. This is the block's
 share of the chip's drop budget.
 
+10.5 Clock trees
+----------------
+
+Each clock enters through an ``sg13g2_buf_16`` at its pin. The pins stand
+by the units that hold most of their sinks. ``core_clk`` enters on the
+west edge beside the request queue, which holds about a third of its 4,400
+sinks, and a second ``sg13g2_buf_16`` stands at the centre of all its sinks,
+about 600 um east. The trunk between the two runs on Metal4 and Metal5 at
+twice the width and spacing. ``ring_clk`` has the same structure, and
+``fab_clk`` enters at the inner corner of the notch beside the fabric read
+unit, so it needs no trunk. The tree builder builds the leaves, with at
+most eight sinks per leaf buffer. Clock gates are placed at the centre of
+the registers that they clock before the trees are built.
+
+The SRAMs require about 0.88 ns of hold on their inputs at the slow corner,
+and their input registers sit beside them. Their clock pins are therefore
+built ahead of the flip-flops by the lead given in the table below, and
+the timing uses the built trees as they are. Writes into the SRAMs keep
+over 4 ns of setup slack, and reads from them gain the same time. The
+targets below hold at the slow corner and are checked on the routed block
+at both corners and in both modes by the project's own clock script, which
+fails ``make signoff`` where one is missed.
+
+======================================= ============ ============ ============
+Target                                  core_clk     fab_clk      ring_clk
+======================================= ============ ============ ============
+Insertion delay at any flip-flop,       1.8 ns       1.2 ns       1.2 ns
+clock gate or SRAM clock pin
+Skew among the flip-flops               0.2 ns       0.2 ns       0.2 ns
+SRAM clock pin lead on the flip-flops'  0.6 ns       0.5 ns       none
+mean, within 0.2 ns
+Slew at any clock pin                   0.8 ns       0.8 ns       0.8 ns
+======================================= ============ ============ ============
+
+10.6 Hold margins
+-----------------
+
+Hold repair adds its margin by class of endpoint, as the table below shows.
+Before routing the margins cover the difference between the placement and
+global-route estimates and the extracted wires, which moved hold at the
+SRAM and scan inputs by up to 80 ps in run R10. After routing the layout
+tool's extraction came within 3 ps of sign-off's, and a single small
+margin stays.
+
+=============================== ================= =================
+Class                           Before routing    After routing
+=============================== ================= =================
+SRAM data, address and enable   0.08 ns           0.03 ns
+Scan data inputs (shift mode)   0.08 ns           0.03 ns
+Input and output port paths     0.03 ns           0.03 ns
+Other register paths            0.03 ns           0.03 ns
+=============================== ================= =================
+
 11 Size
 =======
 

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Classes of hold endpoints, each with the margin that hold repair adds to
-# it (the Isaba-XCS Specification, section 10.5)
+# it (the Isaba-XCS Specification, section 10.6)
 #   sram_input  data, address and enable pins of the SRAM macros
 #   scan_shift  scan data inputs of the scan flip-flops, timed in shift
 #   port        paths from an input port or to an output port

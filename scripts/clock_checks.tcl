@@ -10,7 +10,7 @@ set corner $::env(CHECK_CORNER)
 set mode   $::env(CHECK_MODE)
 set slew_limit 0.8
 
-# Targets of the Isaba-XCS Specification, section 10.4: insertion delay at
+# Targets of the Isaba-XCS Specification, section 10.5: insertion delay at
 # every flip-flop, clock gate and SRAM clock pin, and skew among the
 # flip-flops, both at the slow corner, and the SRAM clock pins' lead on the
 # flip-flops' mean as the tree builds it, within 0.2 ns.
