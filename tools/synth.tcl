@@ -56,7 +56,10 @@ foreach line [split [string trim [read [set list [open $file_list]]]] "\n"] {
     if {[string trim $line] ne ""} { lappend sources [string trim $line] }
 }
 close $list
-read_rtl -top isaba_xcs {*}$sources
+# Bits of unpacked arrays are named as slang names them, because sign-off's
+# register comparison pairs registers by those names. Under the default,
+# element k of a one-bit array declared [16] took the name of bit 15-k.
+read_rtl -top isaba_xcs -arrays bits {*}$sources
 
 # Registers stay one for one with the RTL, in true polarity, so that the
 # equivalence proof and the scan chains see every one of them.
