@@ -143,14 +143,3 @@ scheme = "qualified"
 from   = ["u_cfg_sync.status_launch", "u_cfg_sync.requests_launch", "u_cfg_sync.recolors_launch", "u_cfg_sync.timeouts_launch"]
 to     = ["u_cfg_sync.status_copy", "u_cfg_sync.ring_requests", "u_cfg_sync.ring_recolors", "u_cfg_sync.ring_timeouts"]
 reason = "status and counters held in launch registers while the request is high, captured on the synchronized request"
-
-# ----------------------------------------------------------------------------
-# Equivalence
-# ----------------------------------------------------------------------------
-
-# The same units as the base's configuration, for the same reason: synthesis
-# uses reset-reachable states and unassigned reads there, which the
-# register-by-register comparison cannot follow. The ECO changes no register.
-[[retimed]]
-registers = ["u_cmd_gen.*", "u_recolor_engine.*", "u_map_vld.*", "u_page0_*", "u_page1_*"]
-reason    = "synthesis uses reset-reachable states and unassigned reads here; the base netlist is proved equal to the RTL from reset"
