@@ -33,7 +33,8 @@ is signed off against are called the specification's limits below.
 
 The block is built from the units in the table below. Each unit is one
 module, and it reaches SRAMs, clock gates and synchronizers only through
-wrappers.
+wrappers. A code of a state register that names no state, in ``sched_ctrl``
+or ``recolor_engine``, leads to IDLE on the next clock edge.
 
 ================ =============== ============================================================
 Unit             Clock           Function
@@ -136,6 +137,13 @@ walk therefore never stalls, and this is the only stall condition in the
 walk. With ``cmd_ready`` high the FIFO drains one word a cycle, as fast as
 the walk fills it, so the condition never delays a request.
 
+The FIFO keeps 30 words in flip-flops, and the output and next registers
+are its last two of 32 entries. The head and tail indexes wrap from 29 to 0,
+and the head word is selected by comparing the index with each entry, so
+every read names a stored word. An index without an entry would read as 0.
+The request queue reads its head in the same way, and its indexes wrap
+from ``REQ_QUEUE_DEPTH`` - 1 to 0.
+
 3.4 Delete and commit
 ---------------------
 
@@ -208,10 +216,13 @@ t+3      read data is captured in flip-flops at the macro's data pins
 ======== ===================================================================
 
 Read data of a request made in cycle t is valid from cycle t+3 on and holds
-until the next read. The macro-input flip-flops have no asynchronous reset.
-Their enable and write are cleared synchronously on the clock edges that
-follow the assertion of the domain's reset. A reset assertion therefore
-never changes a macro input between clock edges and cannot corrupt a word.
+until the next read. Each unit takes read data only in the cycle in which
+its own read returns it, so the value that the capture flip-flops hold
+before the first read after power-up is never used. The macro-input
+flip-flops have no asynchronous reset. Their enable and write are cleared
+synchronously on the clock edges that follow the assertion of the domain's
+reset. A reset assertion therefore never changes a macro input between
+clock edges and cannot corrupt a word.
 The capture flip-flops have no logic before them, because the access time
 leaves no room for any (section 8.2).
 
