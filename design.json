@@ -75,7 +75,9 @@
       "+test=resets",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
       "+test=flip",
-      "+test=ring"
+      "+test=ring",
+      "+test=watchdog",
+      "+test=multiframe"
     ]
   },
   "spec": "doc/spec.rst",

@@ -25,6 +25,13 @@ module tb_isaba_xcs;
     bit fab_clock_enable = 1'b1;
     localparam int QUEUE_DEPTH = 48;
     int fabric_rows = 2;
+    int fabric_multiframe = 0;
+    int fabric_position = 0;
+
+    // Fabric cycles from one fab_mfp to the next
+    function automatic int multiframe_length();
+        return fabric_multiframe > 0 ? fabric_multiframe : fabric_rows * 256;
+    endfunction
 
     longint core_cycle = 0;
     longint fab_cycle = 0;
@@ -131,6 +138,7 @@ module tb_isaba_xcs;
         C_STATUS_READ,
         C_COUNTER_READ,
         C_TIMEOUT_APPLIED,
+        C_TIMEOUT_CYCLE,
         C_PROGRESS_REQUESTS,
         C_PROGRESS_COMMANDS,
         C_PROGRESS_FLIP,
@@ -145,7 +153,7 @@ module tb_isaba_xcs;
         "switches_realised", "service_bound", "map_word", "flip_boundary",
         "flip_no_command", "fab_reset_outputs", "ring_symbol", "ring_reset_outputs",
         "ring_read", "status_read", "counter_read", "timeout_applied",
-        "progress_requests", "progress_commands", "progress_flip", "scan_out", "vectors"
+        "timeout_cycle", "progress_requests", "progress_commands", "progress_flip", "scan_out", "vectors"
     };
 
     int unsigned fired[C_COUNT];
@@ -189,6 +197,9 @@ module tb_isaba_xcs;
         bit [7:0] vector_slot;
         longint command_cycle;
         longint accept_cycle;
+        longint done_cycle;
+        bit [2:0] done_status;
+        bit [7:0] done_slot;
 
         function new();
             image = null;
@@ -202,6 +213,9 @@ module tb_isaba_xcs;
             vector_slot = '0;
             command_cycle = 0;
             accept_cycle = 0;
+            done_cycle = 0;
+            done_status = '0;
+            done_slot = '0;
         endfunction
     endclass
 
@@ -480,7 +494,7 @@ module tb_isaba_xcs;
         if (commit_hold > 0) begin
             commit_hold--;
         end else if (commit_hold_enable && cmd_valid === 1'b1 && cmd_data[31:29] == 3'b101 && !commit_hold_seen) begin
-            commit_hold = int'(fabric_rows * ADDRESSES * fab_period / core_period) + 300;
+            commit_hold = int'(multiframe_length() * fab_period / core_period) + 300;
             commit_hold_seen = 1'b1;
         end
         if (cmd_valid === 1'b1 && cmd_ready && cmd_data[31:29] == 3'b101)
@@ -606,6 +620,9 @@ module tb_isaba_xcs;
         end else begin
             record = commit_records[done.commit_id];
             record.completed = 1'b1;
+            record.done_cycle = core_cycle;
+            record.done_status = req_done_status;
+            record.done_slot = req_done_slot;
             fire(C_COMMIT_OUTCOME);
             last_commit_cycles = core_cycle - record.accept_cycle;
             if (!record.command_sent) begin
@@ -905,6 +922,7 @@ module tb_isaba_xcs;
         if (fabric_mfp_force) begin
             fabric_address = 0;
             fabric_row = 0;
+            fabric_position = 0;
         end
         launch_mfp[0] = fabric_mfp_force ||
                         (fabric_mfp_enable && fabric_address == 0 && fabric_row == 0) ||
@@ -922,6 +940,13 @@ module tb_isaba_xcs;
         if (fabric_address == ADDRESSES) begin
             fabric_address = 0;
             fabric_row = fabric_row + 1 >= fabric_rows ? 0 : fabric_row + 1;
+        end
+
+        // A multiframe that is no whole number of rows restarts the addresses at its marker.
+        if (fabric_multiframe > 0) begin
+            fabric_position = (fabric_position + 1) % fabric_multiframe;
+            fabric_address = fabric_position % ADDRESSES;
+            fabric_row = fabric_position < ADDRESSES ? 0 : 1;
         end
     end
 
@@ -1442,7 +1467,7 @@ module tb_isaba_xcs;
     int seed = 1;
 
     function automatic void set_flip_bound();
-        flip_bound = int'(fabric_rows * ADDRESSES * fab_period / core_period) + 256 + 400;
+        flip_bound = int'(multiframe_length() * fab_period / core_period) + 256 + 400;
     endfunction
 
     task automatic test_workload();
@@ -1804,6 +1829,158 @@ module tb_isaba_xcs;
         ring_read_all();
     endtask
 
+    // A FLIP_TIMEOUT completes no earlier than FLIP_TIMEOUT + 14 cycles after the COMMIT's transfer:
+    // one to raise the request, FLIP_TIMEOUT + 1 without an acknowledge, eight, and four more with
+    // the handshake idle. The interface specification gives no latest cycle. Ten more are allowed,
+    // the time that the returned request can take to fall through both synchronizers.
+    localparam int TIMEOUT_LEAST = 14;
+    localparam int TIMEOUT_SLACK = 10;
+
+    task automatic timeout_commit(bit stop_clock, longint limit, output longint overshoot);
+        CommitRecord record;
+        logic page;
+        page = fab_page;
+        send(commit_word(new_tag()));
+        idle_link();
+        while (!flip_busy())
+            @(posedge core_clk);
+        record = pending_flip;
+        if (stop_clock)
+            fab_clock_enable = 1'b0;
+        while (!record.completed)
+            @(posedge core_clk);
+        overshoot = record.done_cycle - record.command_cycle - limit;
+        $display("NOTE FLIP_TIMEOUT %0d cycles after the COMMIT, limit %0d, fab_clk %s", record.done_cycle -
+                 record.command_cycle, limit, stop_clock ? "stopped" : "running without fab_mfp");
+        fire(C_TIMEOUT_CYCLE);
+        if (record.done_status != STATUS_FLIP_TIMEOUT)
+            fail(C_TIMEOUT_CYCLE, $sformatf("COMMIT completed with status %0d, not FLIP_TIMEOUT", record.done_status));
+        else if (overshoot < TIMEOUT_LEAST || overshoot > TIMEOUT_LEAST + TIMEOUT_SLACK)
+            fail(C_TIMEOUT_CYCLE, $sformatf("FLIP_TIMEOUT %0d cycles after the COMMIT, expected %0d to %0d",
+                                            record.done_cycle - record.command_cycle, limit + TIMEOUT_LEAST,
+                                            limit + TIMEOUT_LEAST + TIMEOUT_SLACK));
+        if (fab_page !== page || record.done_slot !== {7'd0, page})
+            fail(C_TIMEOUT_CYCLE, $sformatf("fab_page %b and the completion's page %0d after FLIP_TIMEOUT, %b before",
+                                            fab_page, record.done_slot, page));
+    endtask
+
+    task automatic test_watchdog();
+        longint stopped;
+        longint withheld;
+        longint written;
+        bit target;
+        enable(C_COMMAND_STABLE);
+        enable(C_STATUS_READ);
+        enable(C_TIMEOUT_APPLIED);
+        enable(C_TIMEOUT_CYCLE);
+        ready_percent = 90;
+        power_on(8);
+        port_count = 16;
+        commit_percent = 0;
+        timeouts_allowed = 1'b1;
+        fill(200);
+        commit_now();
+
+        // The COMMIT and the requests behind it wait for the whole watchdog.
+        request_window = int'(FLIP_TIMEOUT_RESET) + 1000;
+        command_window = request_window;
+        flip_bound = int'(FLIP_TIMEOUT_RESET) + 600;
+
+        // fab_clk stopped before the fabric side takes the request
+        send_random(30);
+        wait_idle();
+        target = !fab_page;
+        fork
+            timeout_commit(1'b1, FLIP_TIMEOUT_RESET, stopped);
+            begin
+                repeat (1000) @(posedge core_clk);
+                send_random(10);
+            end
+        join
+        wait_idle();
+        ring_read_all();
+        fab_clock_enable = 1'b1;
+        repeat (100) @(posedge fab_clk);
+
+        // add, commit and flip onto the page that the timed-out COMMIT named
+        send_random(20);
+        wait_idle();
+        set_flip_bound();
+        commit_now();
+        fire(C_TIMEOUT_CYCLE);
+        if (fab_page !== target || commit_records[$].done_status != STATUS_OK)
+            fail(C_TIMEOUT_CYCLE, "no flip onto the standby page after fab_clk returned");
+
+        // fab_mfp withheld with fab_clk running
+        flip_bound = int'(FLIP_TIMEOUT_RESET) + 600;
+        fabric_mfp_enable = 1'b0;
+        send_random(30);
+        wait_idle();
+        target = !fab_page;
+        timeout_commit(1'b0, FLIP_TIMEOUT_RESET, withheld);
+        ring_read_all();
+        fabric_mfp_enable = 1'b1;
+        send_random(20);
+        wait_idle();
+        set_flip_bound();
+        commit_now();
+        fire(C_TIMEOUT_CYCLE);
+        if (fab_page !== target || commit_records[$].done_status != STATUS_OK)
+            fail(C_TIMEOUT_CYCLE, "no flip onto the standby page after fab_mfp returned");
+
+        // A written limit with the clock stopped again leaves the same overshoot, so the reset value
+        // used above was exactly FLIP_TIMEOUT_RESET.
+        ring_write_timeout(32'd1000);
+        flip_bound = 1000 + 600;
+        send_random(10);
+        wait_idle();
+        timeout_commit(1'b1, 1000, written);
+        fire(C_TIMEOUT_APPLIED);
+        if (written != stopped)
+            fail(C_TIMEOUT_APPLIED, $sformatf("overshoot %0d cycles at a limit of 1000, %0d at the reset value",
+                                            written, stopped));
+        fab_clock_enable = 1'b1;
+        set_flip_bound();
+        commit_now();
+        ring_read_all();
+        $display("NOTE FLIP_TIMEOUT overshoot %0d cycles with fab_clk stopped, %0d with fab_mfp withheld",
+                 stopped, withheld);
+    endtask
+
+    // A real multiframe of 500 us. Its phase puts the first boundary soon after the first COMMIT, and
+    // the second COMMIT, sent just after a boundary, waits nearly a whole multiframe.
+    localparam int MULTIFRAME = 38880;
+
+    task automatic test_multiframe();
+        enable(C_COMMAND_STABLE);
+        enable(C_STATUS_READ);
+        fabric_multiframe = MULTIFRAME;
+        fabric_position = MULTIFRAME - 2500;
+        set_flip_bound();
+        request_window = flip_bound + 1000;
+        command_window = request_window;
+        ready_percent = 90;
+        power_on(8);
+        port_count = 16;
+        commit_percent = 0;
+        fill(150);
+        commit_now();
+        send_random(60);
+        wait_idle();
+        fork
+            commit_now();
+            begin
+                repeat (2000) @(posedge core_clk);
+                send_random(30);
+            end
+        join
+        $display("FIGURE commit_cycles %0d", last_commit_cycles);
+        ring_read_all();
+        fire(C_PROGRESS_FLIP);
+        if (flips_seen < 2)
+            fail(C_PROGRESS_FLIP, $sformatf("%0d flips on the real multiframe, two expected", flips_seen));
+    endtask
+
     task automatic test_ring();
         enable(C_COMMAND_STABLE);
         enable(C_STATUS_READ);
@@ -1910,6 +2087,7 @@ module tb_isaba_xcs;
         enabled[C_COMMAND_STABLE] = 1'b0;
         enabled[C_STATUS_READ] = 1'b0;
         enabled[C_TIMEOUT_APPLIED] = 1'b0;
+        enabled[C_TIMEOUT_CYCLE] = 1'b0;
         enabled[C_VECTORS] = 1'b0;
 
         case (test_name)
@@ -1920,6 +2098,8 @@ module tb_isaba_xcs;
             "reset_sweep": test_reset_sweep();
             "flip": test_flip();
             "ring": test_ring();
+            "watchdog": test_watchdog();
+            "multiframe": test_multiframe();
             default: begin
                 errors++;
                 $display("ERROR unknown test %s", test_name);
@@ -1937,7 +2117,7 @@ module tb_isaba_xcs;
         finish_run();
     end
 
-    // whole-run limit: the longest run takes about 1 ms of simulated time
+    // whole-run limit: the longest run takes about 2 ms of simulated time
     initial begin
         #(6ms);
         errors++;
