@@ -257,7 +257,46 @@ core domain twenty cycles before its reset, and ``reset-x-fault`` applies
 it to a copy and requires the check to fail. It did, with 41 unknown
 control outputs.
 
-8 Mutants
+8 Parity test
+=============
+
+The parity path is checked by an own test, ``tb/tb_parity.sv``, beside the
+bench. It runs the RTL with the kit's SRAM models in the four-state
+simulator and, unlike the bench, reaches inside the design: it reads the
+fabric side's parity flag and writes into a page macro's memory array as a
+soft error would. It programs four connections through the request link
+(slots 0 and 1) and commits them to page 1. Every ``fab_map`` word is
+checked against the slot launched four fabric clocks earlier, and the flag
+on every fabric cycle. STATUS is read on the ring 80 ring cycles after
+each event. The steps are given in the table below.
+
+==================================================== ==================================================
+Step                                                 Expected at the ports
+==================================================== ==================================================
+bit 10 of slot 253 of the active page inverted       no change: the word is never sent, the flag and
+                                                     STATUS bit 4 stay 0
+bit 32 of slot 0 of the active page inverted         field 5 sent as all zeros, the other fields
+(field 5, which spans two macros)                    unchanged, the flag set on the edge that loads
+                                                     the word, STATUS bit 4 reads 1
+two COMMITs, so page 1 is rewritten as standby       the stored word and ``fab_map`` are correct
+and then shown again                                 again, the flag and STATUS bit 4 stay 1
+fabric reset of 4 cycles, then a COMMIT              ``fab_map`` and ``fab_page`` zero until the flip,
+                                                     the flag and STATUS bit 4 cleared, then the map
+                                                     is correct
+==================================================== ==================================================
+
+The test fails if any check never fired. It is run by ``make parity`` and
+passes only on a zero exit with ``PARITY PASS`` as its last line, so a
+missing simulator, a crash or a time-out fails. Its first run checked
+3,931 map words (3 of them corrupted), the flag 5,374 times and STATUS
+6 times, in 69 us of simulated time and 2.8 s of run time.
+``make parity-fault`` applies a deliberate bug from ``tests/faults`` to a
+copy of the RTL and requires the test to fail. The parity-failure constant
+mutant (``parity_field_constant.patch``) failed with 3 map errors, and a
+flag that never sets (``parity_flag_never_set.patch``) with 2,070 errors,
+both STATUS reads included. CI runs both.
+
+9 Mutants
 =========
 
 The sign-off command's mutant check was run on the bench at its third
@@ -266,20 +305,34 @@ mutants drawn over all modules (2 more were proved equivalent) and all 20
 drawn in control logic. The three survivors are given in the table below.
 
 ================================================ ==========================================================
-Survivor                                         Reason
+Survivor                                         Result
 ================================================ ==========================================================
-bit 30 of the ring copy of REQUESTS stuck at 0   no run completes 2^30 requests
-constant of the field sent on a parity failure   the bench cannot corrupt a page word (section 9)
-load of the row-indexed plane a in the engine    the plane reaches no output and is listed for removal
-                                                 from the RTL
+bit 30 of the ring copy of REQUESTS stuck at 0   no run completes 2^30 requests, out of reach of
+                                                 simulation
+constant of the field sent on a parity failure   survives the bench, which cannot corrupt a page word;
+                                                 the parity test of section 8 fails on it with 3 map
+                                                 errors
+state bit 1 stuck at 0 in the LOAD compare of    equivalent: outside LOAD the load counter is 0 or 5,
+the plane a load in the engine                   never 3, so the load never changes. The equivalence
+                                                 checker proves the mutated engine equal to the RTL
+                                                 at the engine's ports from reset, with every input
+                                                 free (make engine-mutant-proof, 8.6 s)
 ================================================ ==========================================================
+
+The engine proof covers the engine alone, and nothing else in the block
+changes with the mutant, so it holds at the block's ports. The engine's
+reset lasts at least six core cycles, more than the three that the proof
+assumes. A proof of the whole block ended undecided after 745 s. The
+deliberate bug ``tests/faults/engine_load_a_early.patch`` loads plane a one
+cycle early, and ``make engine-mutant-proof-fault`` requires the checker to
+find it unequal, which it did. CI runs both.
 
 The first mutant run, before the stopped-clock case of the flip run was
 added, let a returned flip request stuck low survive. That case now
 catches it.
 
-9 Misses and weaknesses
-=======================
+10 Misses and weaknesses
+========================
 
 No run fails on the first integration. One RTL fault was found and fixed:
 a ring frame starting on the first edge after a ring reset was passed
@@ -287,9 +340,10 @@ without action.
 
 The following weaknesses are known.
 
-* The parity error path cannot be reached. The bench has no way to corrupt
-  a page word without reaching inside the design, so the all-zero field on
-  a parity failure and STATUS bit 4 are checked only in their idle state.
+* The parity test corrupts one bit at one position (slot 0, field 5,
+  page 1) with ``cmd_ready`` held high and a multiframe of 256 fabric
+  cycles, and it reads the parity flag inside the design. A corruption of
+  the standby page is not tested.
 * The multiframe is 512 fabric cycles, and the watchdog is never run to its
   reset value of 131,072 cycles. After a ring reset the bench only checks
   that a withheld boundary does not end the COMMIT within 3,000 cycles.
