@@ -643,10 +643,14 @@ most eight sinks per leaf buffer. Clock gates are placed at the centre of
 the registers that they clock before the trees are built.
 
 The SRAMs require about 0.88 ns of hold on their inputs at the slow corner,
-and their input registers sit beside them. Their clock pins are therefore
-built ahead of the flip-flops by the lead given in the table below, and
-the timing uses the built trees as they are. Writes into the SRAMs keep
-over 4 ns of setup slack, and reads from them gain the same time. The
+and their input registers sit beside them. Their clock pins therefore lead
+the flip-flops by the amount given in the table below, and the timing uses
+the built trees as they are. The ``core_clk`` pins of all ten SRAMs hang on
+a branch of their own, driven by a buffer beside the hub, so they lead
+without delaying the flip-flops. The ``fab_clk`` SRAM pins lie up to
+800 um from the pin, beyond the fabric read unit, and there the tree
+builder delays the flip-flops to give the lead. Writes into the SRAMs keep
+over 4 ns of setup slack, and reads from them gain the lead. The
 targets below hold at the slow corner and are checked on the routed block
 at both corners and in both modes by the project's own clock script, which
 fails ``make signoff`` where one is missed.

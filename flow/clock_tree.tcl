@@ -172,12 +172,46 @@ foreach clock {core_clk fab_clk ring_clk} {
         puts $group_report "$clock: root $root at the pin, tree from $trunk_net"
     }
 }
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The SRAMs need 0.88 ns of hold at their inputs at the slow corner, and
+# their input registers sit beside them, so a balanced tree left about 850
+# SRAM pins short of hold, by up to 0.71 ns. Their clock pins lead the
+# flip-flops instead. Writes into the SRAMs have over 4 ns of setup to
+# spare, and reads from them gain the lead. The core_clk pins of all ten
+# SRAMs hang on a branch of their own from a buffer beside the hub, which
+# gives them a lead of about 0.6 ns without delaying the flip-flops. The
+# fab_clk flip-flops sit by their pin and its SRAMs up to 800 um away, so
+# there the tree builder delays the flip-flops by a 0.5 ns lead instead.
+set sram_branch_cell sg13g2_buf_16
+set sram_net [odb::dbNet_create $block core_clk_sram]
+set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster $sram_branch_cell] core_clk_sram_root]
+lassign $centre(core_clk) centre_x centre_y
+$sram_root setLocation [expr {round($centre_x * 1000)}] [expr {round($centre_y * 1000)}]
+$sram_root setPlacementStatus PLACED
+[$sram_root findITerm A] connect [$block findNet [lindex $trunk_nets 0]]
+[$sram_root findITerm X] connect $sram_net
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm A_CLK]
+    $clock_pin disconnect
+    $clock_pin connect $sram_net
+    puts $group_report "core_clk: [$inst getName]/A_CLK on the SRAM branch"
+}
 close $group_report
+
+set sram_lead(core_clk) 0.6
+set sram_lead(fab_clk)  0.5
+set_clock_latency -$sram_lead(fab_clk) [get_pins {*.u_macro/B_CLK}]
 
 detailed_placement
 
-# The tree builder keeps the roots, hubs and trunks and builds the rest
-set_dont_touch [get_cells -quiet {*_clk_root* *_clk_hub*}]
+# The tree builder keeps the roots, hubs, trunks and the SRAM branch's
+# buffer, and builds the rest
+set_dont_touch [get_cells -quiet {*_clk_root* *_clk_hub* core_clk_sram_root}]
 foreach net $trunk_nets {
     set_dont_touch [get_nets $net]
     assign_ndr -ndr $trunk_rule -net $net
@@ -191,34 +225,31 @@ estimate_parasitics -placement
 # Trees
 # ----------------------------------------------------------------------------
 
-# The SRAMs need 0.88 ns of hold at their inputs at the slow corner, and
-# their registered inputs come straight from flip-flops beside them, so a
-# balanced tree left about 850 SRAM pins short of hold, by up to 0.71 ns.
-# Their clock pins are built earlier than the flip-flops instead. Writes
-# into the SRAMs have over 5 ns of setup to spare, and reads from them gain
-# the same time. The lead is a little under the worst miss, because every
-# tenth of a nanosecond of it delays the flip-flops by about as much, and
-# hold repair pads the few pins left. The fab_clk flip-flops sit by their
-# pin, so its lead is smaller, to keep that tree within its target.
-set sram_offset(core_clk) 0.6
-set sram_offset(fab_clk)  0.5
-set_clock_latency -[expr {$sram_offset(core_clk)}] [get_pins {*.u_macro/A_CLK}]
-set_clock_latency -[expr {$sram_offset(fab_clk)}]  [get_pins {*.u_macro/B_CLK}]
-
 # The cells' fanout limit of 8 binds the tree too, so leaf clusters hold at
 # most eight sinks. The slew aim comes from set_max_transition -clock_path
 # in the constraints. The tree builder builds the latencies set on pins as
 # skew and then removes them. Only the root level of each tree gets the
 # wide rule, since wide upper levels took the last tracks in the engine
-# band below the row bitmap, and the trunks have their own.
+# band below the row bitmap, and the trunks have their own. Trees of the
+# weakest buffers were 0.24 ns deeper at the core_clk flip-flops.
 set leaf_size 8
 set tree_skew 0.10
+set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 clock_tree_synthesis \
     -sink_clustering_size $leaf_size \
     -max_skew $tree_skew \
     -apply_ndr root_only \
+    -buf_list $tree_cells \
     -latency_as_skew
+
+# The SRAM branch is built on its own
+clock_tree_synthesis \
+    -clk_nets core_clk_sram \
+    -sink_clustering_size $leaf_size \
+    -max_skew $tree_skew \
+    -apply_ndr root_only \
+    -buf_list $tree_cells
 
 read_modes_propagated
 estimate_parasitics -placement

@@ -84,7 +84,11 @@ set edge_layer_v     Metal4
 set signal_layers    Metal2-TopMetal1
 set scan_chains      {core_clk 6 fab_clk 1 ring_clk 1}
 set scan_flop        {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
-set place_density    0.60
+# Target density of global placement. At 0.60 the engine band, the densest
+# logic, took the last vertical tracks west of the valid macro and below the
+# row bitmap (one track over at global routing); at 0.55 it spreads enough
+# that global routing ends with no overflow.
+set place_density    0.55
 
 # First stages of the synchronizers, which a chain never ends on.
 set sync_first_stage {\.first_stage(\[[0-9]+\])?\$}
