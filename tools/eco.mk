@@ -29,9 +29,9 @@ eco-checks: $(ECO_CHECKS)/changes.txt $(ECO_CHECKS)/hold_area.txt \
 # Parasitics of the base at each corner
 # ----------------------------------------------------------------------------
 
-$(ECO_BUILD)/base_slow.spef $(ECO_BUILD)/base_fast.spef &: $(FLOW_BUILD)/6_final.spef eco/spef_corners.py
+$(ECO_BUILD)/base_slow.spef $(ECO_BUILD)/base_fast.spef &: $(FLOW_BUILD)/6_final.spef scripts/spef_corners.py
 	mkdir -p $(ECO_LOGS)
-	python3 eco/spef_corners.py $< $(ECO_BUILD)/base_slow.spef $(ECO_BUILD)/base_fast.spef
+	python3 scripts/spef_corners.py $< $(ECO_BUILD)/base_slow.spef $(ECO_BUILD)/base_fast.spef
 
 # Work list of the ECO: the base timed to the second stepping's constraints
 $(ECO_BUILD)/reports/before_summary.txt: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/base_slow.spef $(ECO_BUILD)/base_fast.spef \
@@ -57,8 +57,8 @@ $(ECO_ROUND)/7_eco.odb $(ECO_ROUND)/7_eco.def $(ECO_ROUND)/7_eco.v $(ECO_ROUND)/
 	    $(ECO_LAYOUT) eco/eco.tcl > $(ECO_LOGS)/7_eco_round1.log 2>&1 || { tail -20 $(ECO_LOGS)/7_eco_round1.log; exit 1; }
 	tools/log_check.sh $(ECO_LOGS)/7_eco_round1.log
 
-$(ECO_ROUND)/eco_slow.spef $(ECO_ROUND)/eco_fast.spef &: $(ECO_ROUND)/7_eco.spef eco/spef_corners.py
-	python3 eco/spef_corners.py $< $(ECO_ROUND)/eco_slow.spef $(ECO_ROUND)/eco_fast.spef
+$(ECO_ROUND)/eco_slow.spef $(ECO_ROUND)/eco_fast.spef &: $(ECO_ROUND)/7_eco.spef scripts/spef_corners.py
+	python3 scripts/spef_corners.py $< $(ECO_ROUND)/eco_slow.spef $(ECO_ROUND)/eco_fast.spef
 
 # Second round on the first round's extraction, for nets that the router
 # lengthened past the limits
@@ -72,8 +72,8 @@ $(ECO_ROUND2)/7_eco.odb $(ECO_ROUND2)/7_eco.def $(ECO_ROUND2)/7_eco.v $(ECO_ROUN
 	    $(ECO_LAYOUT) eco/eco.tcl > $(ECO_LOGS)/7_eco_round2.log 2>&1 || { tail -20 $(ECO_LOGS)/7_eco_round2.log; exit 1; }
 	tools/log_check.sh $(ECO_LOGS)/7_eco_round2.log
 
-$(ECO_ROUND2)/eco_slow.spef $(ECO_ROUND2)/eco_fast.spef &: $(ECO_ROUND2)/7_eco.spef eco/spef_corners.py
-	python3 eco/spef_corners.py $< $(ECO_ROUND2)/eco_slow.spef $(ECO_ROUND2)/eco_fast.spef
+$(ECO_ROUND2)/eco_slow.spef $(ECO_ROUND2)/eco_fast.spef &: $(ECO_ROUND2)/7_eco.spef scripts/spef_corners.py
+	python3 scripts/spef_corners.py $< $(ECO_ROUND2)/eco_slow.spef $(ECO_ROUND2)/eco_fast.spef
 
 # Third round, for a net that the second round's resizing sent on a detour
 $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.v $(ECO_BUILD)/7_eco.spef &: \
@@ -86,8 +86,8 @@ $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.v $(ECO_BUILD)/
 $(ECO_BUILD)/7_eco.gds: $(ECO_BUILD)/7_eco.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(ECO_BUILD)/7_eco.def $@ > $(ECO_LOGS)/7_eco_gds.log 2>&1 || { tail -20 $(ECO_LOGS)/7_eco_gds.log; exit 1; }
 
-$(ECO_BUILD)/eco_slow.spef $(ECO_BUILD)/eco_fast.spef &: $(ECO_BUILD)/7_eco.spef eco/spef_corners.py
-	python3 eco/spef_corners.py $< $(ECO_BUILD)/eco_slow.spef $(ECO_BUILD)/eco_fast.spef
+$(ECO_BUILD)/eco_slow.spef $(ECO_BUILD)/eco_fast.spef &: $(ECO_BUILD)/7_eco.spef scripts/spef_corners.py
+	python3 scripts/spef_corners.py $< $(ECO_BUILD)/eco_slow.spef $(ECO_BUILD)/eco_fast.spef
 
 $(ECO_BUILD)/reports/after_summary.txt: $(ECO_BUILD)/eco_slow.spef $(ECO_BUILD)/eco_fast.spef eco/timing.tcl $(ECO_SCRIPTS)
 	ECO_DB=$(ECO_BUILD)/7_eco.odb ECO_REPORTS=$(ECO_BUILD)/reports ECO_STAGE=after \

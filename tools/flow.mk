@@ -181,9 +181,14 @@ handoff-check:
 
 CHECKS = $(FLOW_BUILD)/checks
 
-$(CHECKS)/clock_%.txt: $(FLOW_BUILD)/6_final.spef scripts/clock_checks.tcl
+# Each corner's checks read the extraction at that corner's RC, as sign-off
+# times it: maximum at slow, minimum at fast.
+$(FLOW_BUILD)/6_final_slow.spef $(FLOW_BUILD)/6_final_fast.spef &: $(FLOW_BUILD)/6_final.spef scripts/spef_corners.py
+	python3 scripts/spef_corners.py $< $(FLOW_BUILD)/6_final_slow.spef $(FLOW_BUILD)/6_final_fast.spef
+
+$(CHECKS)/clock_%.txt: $(FLOW_BUILD)/6_final_slow.spef $(FLOW_BUILD)/6_final_fast.spef scripts/clock_checks.tcl
 	mkdir -p $(CHECKS)
-	CHECK_DB=$(FLOW_BUILD)/6_final.odb CHECK_SPEF=$(FLOW_BUILD)/6_final.spef \
+	CHECK_DB=$(FLOW_BUILD)/6_final.odb CHECK_SPEF=$(FLOW_BUILD)/6_final_$(word 1,$(subst _, ,$*)).spef \
 	CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) CHECK_OUT=$@.part \
 	    $(LAYOUT_RUN) scripts/clock_checks.tcl > $(CHECKS)/clock_$*.log 2>&1 || { tail -20 $(CHECKS)/clock_$*.log; exit 1; }
 	mv $@.part $@
