@@ -18,4 +18,5 @@ report_scenes 6_final
 report_clock_tree 6_final
 source [file join [file dirname [info script]] hold_classes.tcl]
 report_hold_classes $build_dir/reports/6_final_hold_classes.txt
+report_hold_repairs $build_dir/reports/6_final_hold_repairs.txt
 report_checks -path_delay max -group_path_count 20 -format end > $build_dir/reports/6_final_ends.txt

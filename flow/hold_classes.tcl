@@ -96,3 +96,86 @@ proc clear_hold_margins {} {
     }
     set_mode func
 }
+
+# Endpoints that hold repair padded, found by walking from each hold cell
+# (named hold<N>) through further hold cells to the pins that they feed,
+# counted by class and by the scene with the least hold slack there
+proc report_hold_repairs {file} {
+    set block [ord::get_db_block]
+    set hold_cells {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^hold[0-9]+$} [$inst getName]]} { dict set hold_cells [$inst getName] $inst }
+    }
+    set endpoints {}
+    dict for {name inst} $hold_cells {
+        set driver [[$inst findITerm A] getNet]
+        set source [lindex [lmap iterm [$driver getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set iterm
+        }] 0]
+        if {$source ne "" && [dict exists $hold_cells [[$source getInst] getName]]} continue
+        set from_port [expr {$source eq "" && [llength [$driver getBTerms]] > 0}]
+        set nets [list [[$inst findITerm X] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach bterm [$net getBTerms] {
+                dict set endpoints [$bterm getName] port
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                if {[dict exists $hold_cells [$load getName]]} {
+                    lappend nets [[$load findITerm X] getNet]
+                    continue
+                }
+                set pin "[$load getName]/[[$iterm getMTerm] getName]"
+                if {$from_port} {
+                    set class port
+                } elseif {[[$load getMaster] isBlock]} {
+                    set class sram_input
+                } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+                    set class scan_shift
+                } else {
+                    set class register
+                }
+                dict set endpoints $pin $class
+            }
+        }
+    }
+
+    set counts {}
+    dict for {pin class} $endpoints {
+        set worst_scene ""
+        set worst 1e30
+        if {[string first / $pin] < 0} {
+            set object [get_ports -quiet $pin]
+        } else {
+            set object [get_pins -quiet $pin]
+        }
+        if {$object eq ""} { error "hold repair ends at $pin, which the timer does not know" }
+        foreach scene $::scene_names {
+            set paths [find_timing_paths -scenes $scene -path_delay min -to $object -group_path_count 1]
+            foreach path $paths {
+                set slack [get_property $path slack]
+                if {$slack < $worst} {
+                    set worst $slack
+                    set worst_scene $scene
+                }
+            }
+        }
+        # A chain that ends on a buffer's input has no check of its own there
+        if {$worst_scene eq ""} { set worst_scene buffer }
+        dict incr counts "$class $worst_scene"
+    }
+
+    set out [open $file w]
+    puts $out "hold cells: [dict size $hold_cells]"
+    puts $out "padded endpoints: [dict size $endpoints]"
+    puts $out [format "%-11s %-11s %7s" class scene endpoints]
+    foreach key [lsort [dict keys $counts]] {
+        lassign $key class scene
+        puts $out [format "%-11s %-11s %7d" $class $scene [dict get $counts $key]]
+    }
+    close $out
+}
