@@ -468,11 +468,20 @@ fabric reset during a flip                   the fabric side restarts on page 0 
                                              at a ``fab_mfp`` after the two-cycle release of
                                              the fabric side's synchronizer, it flips to the
                                              target. The core then rewrites its standby page.
-                                             If the reset lands after the acknowledge but
-                                             before ``fab_page`` shows the new page, the
-                                             COMMIT completes OK naming either page, and the
-                                             next COMMIT names the page opposite
-                                             ``fab_page``.
+                                             The COMMIT completes OK naming its target page,
+                                             unless its watchdog expires first.
+                                             If the reset is asserted after the acknowledge
+                                             but before ``fab_page`` shows the new page, the
+                                             COMMIT still completes OK naming its target. A
+                                             reset asserted more than one ``core_clk`` period
+                                             after E2 of the ``fab_mfp`` slot (section 6.2)
+                                             finds the acknowledge taken, so the flip is
+                                             lost: ``fab_page`` stays 0 and ``fab_map`` all
+                                             zeros until the next flip. An earlier reset can
+                                             clear the acknowledge unseen, and the fabric side
+                                             then flips to the target at the first
+                                             ``fab_mfp`` after release. In both cases the next
+                                             COMMIT names the page opposite ``fab_page``.
 ring reset during a flip                     no effect on the flip. FLIP_TIMEOUT returns to
                                              its reset value.
 ============================================ ===================================================

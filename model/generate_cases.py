@@ -25,6 +25,11 @@ ACTION_WAIT_IDLE = 1
 ACTION_CORE_RESET = 2
 ACTION_COMMAND_HOLD = 3
 ACTION_COMMAND_RELEASE = 4
+ACTION_LOSE_FLIP = 5
+
+# The fabric reset that loses a flip is asserted this long after the edge that
+# takes it (ps), more than one core_clk period, so the core has seen the acknowledge.
+LOST_FLIP_PHASE_PS = 10000
 
 
 def command_hash(commands):
@@ -113,6 +118,19 @@ class CaseWriter:
         assert realised == expected, "committed map and time switches differ from the model"
         assert occupied == 2 * len(expected), "stray time switch entries"
         for word in words:
+            self.entry(KIND_MAP, word)
+        return completion
+
+    def commit_lost(self):
+        """A COMMIT whose flip a fabric reset clears after the acknowledge."""
+        self.action(ACTION_LOSE_FLIP, LOST_FLIP_PHASE_PS)
+        completion, commands = self.send(xm.commit_word(self.next_tag()))
+        assert completion[1] == xm.OK
+        self.fabric.reset()
+        self.scheduler.fabric_reset()
+        realised, _ = self.fabric.realised()
+        assert not realised, "a page carries traffic after the fabric reset"
+        for word in self.scheduler.map_words():
             self.entry(KIND_MAP, word)
         return completion
 
@@ -255,6 +273,26 @@ def directed():
     longest_add(case, 0, 15, 2, 0)
     case.commit()
     case.action(ACTION_COMMAND_RELEASE, 600)
+    case.action(ACTION_WAIT_IDLE)
+
+    # Flips lost to a fabric reset after the acknowledge: from page 1 to 0,
+    # from page 0 with no valid page to 1, and from page 0 to 1.
+    if case.scheduler.active_page == 0:
+        case.commit()
+    case.action(ACTION_WAIT_IDLE)
+    assert case.commit_lost()[2] == 0
+    case.action(ACTION_WAIT_IDLE)
+    case.add(4, 9)
+    assert case.commit_lost()[2] == 1
+    case.action(ACTION_WAIT_IDLE)
+    assert case.commit()[2] == 1
+    case.action(ACTION_WAIT_IDLE)
+    case.add(9, 4)
+    assert case.commit()[2] == 0
+    case.action(ACTION_WAIT_IDLE)
+    assert case.commit_lost()[2] == 1
+    case.action(ACTION_WAIT_IDLE)
+    assert case.commit()[2] == 1
     case.action(ACTION_WAIT_IDLE)
     return case
 

@@ -236,6 +236,14 @@ class Scheduler:
         self.active_page = target
         return OK, target, NO_SLOT_VALUE
 
+    def fabric_reset(self):
+        """The fabric side restarts on page 0, so page 1 becomes the standby page.
+
+        A COMMIT whose acknowledged flip a fabric reset clears before fab_page
+        shows it has still completed OK naming its target.
+        """
+        self.active_page = 0
+
     # views
 
     def map_words(self):
@@ -294,6 +302,15 @@ class Fabric:
             self.next_page = word & 1
         else:
             raise ValueError("unknown command %08x" % word)
+
+    def reset(self):
+        """A fabric reset: page 0 with no valid page, and the switches follow fab_page to 0."""
+        if self.active != 0:
+            self.active = 0
+            for side in (INPUT_SIDE, OUTPUT_SIDE):
+                for port in range(PORTS):
+                    self.switch[side][port][1] = list(self.switch[side][port][0])
+        self.valid = False
 
     def flip(self, page, words):
         """The page flip at a multiframe boundary; the switches follow fab_page."""

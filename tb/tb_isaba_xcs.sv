@@ -264,6 +264,7 @@ module tb_isaba_xcs;
     bit core_active_page = 1'b0;
     longint page_unsure_until = 0;
     longint fab_reset_cycle = -100000;
+    bit rewrite_after_commit = 1'b0;
 
     // counters mirrored from completions
     int unsigned count_requests = 0;
@@ -603,9 +604,10 @@ module tb_isaba_xcs;
                 recolors_seen++;
             end
             if (done.measured) begin
-                // The bound does not cover a request queued behind a standby rewrite after a fabric reset.
+                // The bound does not cover a request queued behind a standby rewrite after a fabric reset,
+                // which waits behind a COMMIT that the reset met.
                 start = done.accept_cycle > last_done_cycle ? done.accept_cycle : last_done_cycle;
-                if (ready_low_cycle < start && fab_reset_cycle < start - 400) begin
+                if (ready_low_cycle < start && fab_reset_cycle < start - 400 && !rewrite_after_commit) begin
                     service_samples++;
                     if (core_cycle - start > worst_service)
                         worst_service = core_cycle - start;
@@ -617,9 +619,11 @@ module tb_isaba_xcs;
             end
             if (req_data[31:30] != 2'b11 && done.status != STATUS_BAD_REQUEST)
                 last_add_done_cycle = core_cycle;
+            rewrite_after_commit = 1'b0;
         end else begin
             record = commit_records[done.commit_id];
             record.completed = 1'b1;
+            rewrite_after_commit = record.fab_reset_seen;
             record.done_cycle = core_cycle;
             record.done_status = req_done_status;
             record.done_slot = req_done_slot;
@@ -631,9 +635,10 @@ module tb_isaba_xcs;
                 fail(C_COMMIT_OUTCOME, $sformatf("commit completion tag %0d alt %0d, expected tag %0d",
                                                  req_done_tag, req_done_alt, done.tag));
             end else if (req_done_status === STATUS_OK && record.fab_reset_seen) begin
-                // A fabric reset can clear a flip that was acknowledged but never shown on fab_page.
-                if (req_done_slot[7:1] !== 7'd0)
-                    fail(C_COMMIT_OUTCOME, $sformatf("commit OK reports page %0d", req_done_slot));
+                // A flip that a fabric reset cleared after its acknowledge still completes on its target.
+                if (req_done_slot !== {7'd0, record.target})
+                    fail(C_COMMIT_OUTCOME, $sformatf("commit OK across a fabric reset reports page %0d, target %0d",
+                                                     req_done_slot, record.target));
             end else if (req_done_status === STATUS_OK) begin
                 if (!record.flipped && fabric_resolve_on_completion(record) == 0)
                     fail(C_COMMIT_OUTCOME, "commit completed OK but the fabric never changed page");
@@ -1399,6 +1404,45 @@ module tb_isaba_xcs;
         repeat (3) @(posedge ring_clk);
     endtask
 
+    // Fabric reset between the edge that takes the next flip (E2 of its fab_mfp slot) and the edge
+    // that would show it on fab_page. The boundary is given only well after the COMMIT's transfer,
+    // so the fabric side surely holds the request. An acknowledge high for longer than one core_clk
+    // period has been taken, and the COMMIT must then complete with no further boundary.
+    int flips_lost = 0;
+    int flips_retaken = 0;
+
+    task automatic lose_flip(int phase_ps);
+        CommitRecord record;
+        bit boundaries;
+        boundaries = fabric_mfp_enable;
+        fabric_mfp_enable = 1'b0;
+        while (!flip_busy())
+            @(posedge core_clk);
+        record = pending_flip;
+        repeat (12) @(posedge core_clk);
+        fabric_mfp_force = 1'b1;
+        wait (!fabric_mfp_force);
+        repeat (2) @(posedge fab_clk);
+        #(phase_ps / 1000.0);
+        fab_rst_n = 1'b0;
+        #(4 * fab_period);
+        fab_rst_n = 1'b1;
+        repeat (1000) begin
+            if (record.completed)
+                break;
+            @(posedge core_clk);
+        end
+        fire(C_COMMIT_OUTCOME);
+        if (record.completed)
+            flips_lost++;
+        else
+            flips_retaken++;
+        if (!record.completed && phase_ps > int'(core_period * 1000.0))
+            fail(C_COMMIT_OUTCOME, $sformatf("fabric reset %0d ps after the flip edge: the COMMIT waits for a boundary",
+                                             phase_ps));
+        fabric_mfp_enable = boundaries;
+    endtask
+
     // ========================================================================
     // Directed and workload vectors
     // ========================================================================
@@ -1444,6 +1488,11 @@ module tb_isaba_xcs;
                         idle_link();
                         repeat (argument) @(posedge core_clk);
                         command_hold = 1'b0;
+                    end
+                    8'd5: begin
+                        fork
+                            lose_flip(argument);
+                        join_none
                     end
                     default: fail(C_VECTORS, $sformatf("unknown action %0d", action));
                 endcase
@@ -1826,6 +1875,32 @@ module tb_isaba_xcs;
         wait_idle();
         set_flip_bound();
         commit_now();
+        ring_read_all();
+
+        // fabric reset after the acknowledge, swept over the fabric cycle, from page 0 valid, page 1
+        // valid and page 0 with no valid page
+        flip_bound = flip_bound + 1200;
+        for (int phase = 500; phase < 12860; phase += 2000) begin
+            for (int start = 0; start < 3; start++) begin
+                if (start == 2) begin
+                    fab_reset(4);
+                    repeat (600) @(posedge core_clk);
+                end else begin
+                    for (int k = 0; k < 3 && (fab_page !== start[0] || !expect_valid); k++)
+                        commit_now();
+                end
+                send_random(4);
+                wait_idle();
+                fork
+                    lose_flip(phase);
+                join_none
+                send(commit_word(new_tag()));
+                wait_idle();
+            end
+        end
+        commit_now();
+        $display("NOTE %0d flips lost to a fabric reset after the acknowledge, %0d taken again after it",
+                 flips_lost, flips_retaken);
         ring_read_all();
     endtask
 
