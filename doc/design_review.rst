@@ -155,7 +155,48 @@ that cover them, are given in the table below.
 |      |                                          |          | make signoff where a pin is over.        |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 
-4 State of coverage
+4 Changes at closure
+====================
+
+The base was rebuilt as run R11 after its first sign-off. The plan changed
+where the table below shows, each with its cause and the run that shows
+the result.
+
++------+------------------------------------------+------------------------------------------+--------------------------------+
+| ID   | Cause                                    | Change                                   | Shown by                       |
++======+==========================================+==========================================+================================+
+| C1   | The core_clk tree of run R10 was 5.1 to  | Each clock enters through a strong       | own clock check on R11:        |
+|      | 5.5 ns deep at slow, 70% of the period,  | buffer at its pin; core_clk and ring_clk | core_clk 1.35 to 1.49 ns, skew |
+|      | because the tree builder was asked for a | have a second one at the centre of their | 0.13 ns; fab_clk 1.01 to 1.03  |
+|      | cell every 160 um from a pin 600 um from | sinks, joined by a wide Metal4 and       | ns; ring_clk 0.81 to 0.83 ns   |
+|      | the middle of the sinks.                 | Metal5 trunk. Targets of 1.8 ns and      |                                |
+|      |                                          | 1.2 ns and 0.2 ns of skew are checked.   |                                |
++------+------------------------------------------+------------------------------------------+--------------------------------+
+| C2   | About 850 SRAM inputs missed hold by up  | The SRAMs' core_clk pins hang on a       | own clock check on R11: lead   |
+|      | to 0.71 ns on a balanced tree, because   | branch of their own that leads the       | 0.62 ns (core_clk) and 0.48 ns |
+|      | the SRAMs need 0.88 ns of hold at slow,  | flip-flops by about 0.6 ns, and the      | (fab_clk); hold buffers 4.5%   |
+|      | and run R10 padded them with 1,663 delay | fab_clk tree delays its flip-flops to    | of cell area against 7.4%      |
+|      | cells.                                   | give its SRAM pins a 0.5 ns lead.        |                                |
++------+------------------------------------------+------------------------------------------+--------------------------------+
+| C3   | Hold repair kept 0.1 ns on every         | Margins by class of endpoint: 0.08 ns at | hold classes in the run        |
+|      | endpoint, a margin whose reason held     | SRAM and scan inputs and 0.03 ns         | record of R11                  |
+|      | only at the SRAM inputs.                 | elsewhere before routing, 0.03 ns on     |                                |
+|      |                                          | extracted wires.                         |                                |
++------+------------------------------------------+------------------------------------------+--------------------------------+
+| C4   | Sign-off's register comparison exempted  | Synthesis names the bits of unpacked     | rtl check with no retimed      |
+|      | five units, because synthesis and the    | arrays as the comparison does; the       | entry: 0 of 4,749 registers    |
+|      | comparison numbered the bits of the      | exemption is gone.                       | differ                         |
+|      | engine's one-bit plane arrays in         |                                          |                                |
+|      | opposite orders.                         |                                          |                                |
++------+------------------------------------------+------------------------------------------+--------------------------------+
+| C5   | The layout's timing and the hand-off     | Cut resistances come from the technology | hand-off SPEF within 0.3% of   |
+|      | SPEF took 2 ohms a cut from the          | LEF, and both revisions' SPEF are one    | sign-off's resistance and 3%   |
+|      | platform's wire values, a tenth of the   | extraction with the capacitance scaled   | of its capacitance             |
+|      | technology LEF's, and the base's two     | to the maximum and minimum RC.           |                                |
+|      | SPEF files were one extraction.          |                                          |                                |
++------+------------------------------------------+------------------------------------------+--------------------------------+
+
+5 State of coverage
 ===================
 
 Every bench run named above passes on the frozen RTL in the sign-off

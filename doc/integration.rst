@@ -26,36 +26,70 @@ section 8 describes.
 
 Each revision is handed over with the views in the table below. ``make
 handoff`` builds the base revision's from its routed layout into
-``build/handoff``.
+``build/handoff``, and ``make handoff-eco`` the ECO revision's into
+``build/handoff_eco``, with the same files and names. Both run the same
+script and end with a check of the views, which fails on a missing or
+empty view, a LEF without the L or with a shape in the notch, a Liberty
+without a port's arcs or a clock's insertion delay, and a fast Liberty
+whose clock-to-output equals the slow one's.
 
 ================ ===================== =================================================
 View             Per                   Contents
 ================ ===================== =================================================
 GDS              revision              merged layout with cells, macros and fill
-LEF abstract     revision              outline as an OVERLAP polygon, pins, obstructions
-Liberty          corner                timing model of the block, from the func constraints
+LEF abstract     revision              outline as an OVERLAP polygon, pins with layers
+                                       and antenna figures, obstructions
+Liberty          corner                timing model of the block from the func
+                                       constraints, with each clock's insertion delay
 netlist          revision              routed gate-level Verilog with the SRAM instances
-SPEF             corner                parasitics extracted from the routed layout
+SPEF             corner                parasitics at the corner's RC
 SDC              mode                  the block's own constraints for func and shift
 pin order        revision              every pin with its edge, layer and position
 ================ ===================== =================================================
 
 Views are written for the kit's slow (1.08 V, 125 C) and fast (1.32 V,
--40 C) corners, each in a session of its own. The kit characterizes its SRAM
-macros for the fast corner at -55 C, and the fast views use them as they
-are. The base revision's two SPEF files hold one extraction, since the
-layout tool's extraction rules have one process model. Sign-off extracts
-maximum and minimum RC afresh, and the chip's own extraction of the block
-should be preferred for timing at the chip level.
+-40 C) corners. The kit characterizes its SRAM macros for the fast corner at
+-55 C, and the fast views use them as they are.
 
-The ECO revision's views are built by ``make handoff-eco`` into
-``build/handoff_eco``, with the same files and names as the base's. Its pins,
-pin order file and outline are the base's. Its LEF abstract differs from the
-base's in the obstructions, which follow the ECO's wiring, and in the antenna
-figures of pins whose nets the ECO rerouted, so the chip must read each
-revision's own abstract. Its SPEF and Liberty view of each corner carry the
-extraction with the capacitance 12% above it at the slow corner and 12% below
-it at the fast corner, as the ECO was timed.
+2.1 Parasitics
+--------------
+
+Each revision is extracted once, with the flow's nominal extraction rules
+for IHP SG13G2 and the cut resistances of the technology LEF. The rules hold
+a single process model, so the two RC corners are derived from that
+extraction as sign-off derives them, as the table below shows.
+
+========== ========= ====================== ==============
+Corner     RC        Capacitance            Resistance
+========== ========= ====================== ==============
+slow       maximum   nominal x 1.12         nominal
+fast       minimum   nominal x 0.88         nominal
+========== ========= ====================== ==============
+
+The scale is carried by the SPEF's capacitance unit, so ground and coupling
+capacitance move alike. The kit's maximum and minimum rule sets lie 11.5%
+above and 11.4% below its nominal set in capacitance, and about 3% either
+way in resistance, which is not applied. On run R10 the block's SPEF held
+3.0% more total capacitance and 0.3% less resistance than sign-off's own
+extraction, at both corners. The chip's own extraction of the block should
+be preferred for timing at the chip level.
+
+2.2 Timing models
+-----------------
+
+Each corner's Liberty model is written in a session that loads only that
+corner's libraries and reads only that corner's SPEF. With both corners
+loaded, the fast model could take the slow corner's clock-to-output and
+hide hold misses at the chip level. The model is written from the func
+constraints without the driving cell, which would otherwise be counted into
+every arc from an input. Each model holds setup and hold checks at the
+inputs, clock-to-output arcs at the outputs, and each clock's insertion
+delay as minimum and maximum clock tree paths. ``scan_en`` and
+``scan_mode`` are held by case analysis and ``scan_out`` is held low in
+functional operation, so these ports have no arcs. Scan shift is described
+by the shift SDC alone. Path exceptions that name a destination or a
+through point are not carried into the models, which can make them tighter
+than the block.
 
 3 Outline and notch
 ===================
@@ -72,9 +106,13 @@ obstructions on every layer and no power grid. Nothing of the block is drawn
 there.
 
 The block uses Metal1 to Metal5 and TopMetal1. TopMetal2 is left to the
-chip, which can route it over the whole block. The kit's spacing rule for
-wide TopMetal2 lines that run side by side then concerns only the chip's own
-lines.
+chip, which can route it over the whole block. The block draws no
+TopMetal2, so the kit's TopMetal2 rules apply to the chip's own lines
+alone: at least 2.0 um of width and of space, and 5.0 um of space between
+lines wider than 5.0 um that run side by side for over 50 um. The block's
+area counts toward the chip's TopMetal2 density of 25% to 70%, which the
+chip's straps and fill must meet over it. Chip straps on TopMetal2 can
+reach the block's supply straps through TopVia2 anywhere along them.
 
 4 Pins
 ======
@@ -100,14 +138,16 @@ its layer and its order, so the two revisions fit one chip floorplan.
 5 Power
 =======
 
-The block's supply pins, ``VDD`` and ``VSS``, are straps on TopMetal1. The
-grid below them uses vertical TopMetal1 straps, horizontal Metal5 straps
+The block's supply pins, ``VDD`` and ``VSS``, are vertical straps on
+TopMetal1, 4.0 um wide at a pitch of 60 um for each supply, starting 20 um
+from the core's edge. The grid below them uses horizontal Metal5 straps
 that also feed the SRAM macros, and Metal1 rails. The notch has no grid.
 
 The block is signed off to a static IR drop of 3% per rail, measured from
-its TopMetal1 supply pins. This is the block's share only. The drop of the
-chip's grid up to those pins adds to it, so the chip must keep its own drop
-within the chip's budget less the block's 3%.
+its TopMetal1 supply pins. Sign-off measured IR_DROP_FIGURE on run R11.
+This is the block's share only. The drop of the chip's grid up to those
+pins adds to it, so the chip must keep its own drop within the chip's
+budget less the block's 3%.
 
 6 Clocks and timing
 ===================
@@ -126,10 +166,39 @@ ring_clk   25 MHz      40.0 ns    west
 
 In scan shift every clock runs at 25 MHz from its own pin.
 
+Each clock enters through a strong buffer at its pin, and the trees of
+``core_clk`` and ``ring_clk`` start at a second one in the middle of their
+registers (the Isaba-XCS Specification, section 10.5). The clock pins of
+the SRAM macros lead the flip-flops on purpose, because the macros need
+about 0.88 ns of hold on their inputs at the slow corner. The insertion
+delay from each clock pin to the flip-flops, the skew among them and the
+SRAM pins' lead on the flip-flops' mean are given in the table below, for
+run R11 at each corner's RC. The ECO revision keeps the tree, and its
+figures lie within 3 ps of these.
+
+========== ======== ==================== ========= ==================== ==========
+Clock      Corner   Flip-flops (ns)      Skew (ns) SRAM pins (ns)       Lead (ns)
+========== ======== ==================== ========= ==================== ==========
+core_clk   slow     1.351 to 1.485       0.134     0.761 to 0.815       0.622
+core_clk   fast     0.584 to 0.654       0.069     0.364 to 0.389       0.234
+fab_clk    slow     1.007 to 1.030       0.023     0.502 to 0.571       0.484
+fab_clk    fast     0.436 to 0.450       0.015     0.236 to 0.285       0.181
+ring_clk   slow     0.811 to 0.825       0.014     none                 none
+ring_clk   fast     0.356 to 0.367       0.012     none                 none
+========== ======== ==================== ========= ==================== ==========
+
+The clock gates of ``core_clk`` are reached 0.67 to 0.90 ns after the pin
+at the slow corner. The Liberty views carry the insertion delays as their
+minimum and maximum clock tree paths, counted from a sharp edge at the
+pin.
+
 The block was timed to the external delays in the table below, at the slow
 corner for setup and at the slow and fast corners for hold. The delays count
-from the mean arrival of each clock at the block's registers, so the chip
-must add the block's clock insertion delay, which the Liberty views carry.
+from the mean arrival of each clock at the block's registers, not from the
+clock pin. In the constraints each port delay names as reference the
+register whose clock arrives nearest that mean at each corner, so the chip
+must add the block's clock insertion delay to its own budgets, which the
+Liberty views do.
 
 ========================= ============ ===========================
 Ports                     Clock        Input and output delay
@@ -152,10 +221,29 @@ section 6.2, states, and the crossbar datapath in the notch must meet that.
 =================
 
 Each clock domain has its own active-low reset, ``core_rst_n``,
-``fab_rst_n`` and ``ring_rst_n``. Each can be asserted at any time and alone,
-and its release is synchronized inside the block, so the chip need not align
-it to a clock. The minimum length of each reset and what it does are given
-in the Isaba-XCS Interface Specification, section 8.1.
+``fab_rst_n`` and ``ring_rst_n``. Each can be asserted at any time and
+alone, at any phase of any clock, and its release is synchronized inside
+the block, so the chip need not align it to a clock. The minimum length of
+each reset and what a reset of that domain alone does at the ports are
+given in the table below. The Isaba-XCS Interface Specification, section
+8.1, states them in full.
+
+=========== ================== ==============================================
+Reset       Minimum length     At the ports
+=========== ================== ==============================================
+core_rst_n  4 core_clk cycles  ``req_ready``, ``req_done_valid`` and
+                               ``cmd_valid`` low; a request in service is
+                               dropped without completion. ``req_ready``
+                               rises about 275 core cycles after release,
+                               after a CLEAR_ALL command. ``fab_map`` and
+                               ``fab_page`` keep running on the active page.
+fab_rst_n   4 fab_clk cycles   ``fab_map`` all zeros and ``fab_page`` 0 until
+                               the next flip. The core rewrites its standby
+                               page, and the request link keeps running.
+ring_rst_n  4 ring_clk cycles  ``ring_out_frame`` low; the configuration
+                               returns to its reset values. The core and
+                               fabric sides keep running.
+=========== ================== ==============================================
 
 In functional operation ``scan_en`` and ``scan_mode`` must be held at 0. In
 scan mode the reset pins drive the domain resets directly, so the tester must
@@ -177,12 +265,37 @@ transition limit, data      1.2 ns                0.8 ns
 transition limit, clock     0.8 ns                0.8 ns
 logic and clock tree        as built              unchanged
 pins, pin order, outline    as built              unchanged
-instances changed           none                  at most 3%, added, resized or moved
+instances changed           none                  51 of 22,872 (0.22%): 25
+                                                  added, 26 resized, 12 of
+                                                  them moved
+LEF obstructions, antenna   as built              follow the ECO's wiring
 =========================== ===================== =========================
 
-The ECO is a timing ECO on the routed base. It adds, resizes or moves cells
+The ECO is a timing ECO on the routed base (run E6 on run R11). It adds, resizes or moves cells
 for hold and transition, keeps setup met, and is proved equal to the base
 netlist. Because the logic is unchanged, both revisions read the same value
 in the ID register (Isaba-XCS Interface Specification, section 9.2), and
 software cannot tell them apart. Each revision has its own views and is
-signed off on its own.
+signed off on its own, and the chip must read each revision's own
+abstract.
+
+9 Rebuilding a revision
+=======================
+
+Every view rebuilds from the release commit on a machine with the tools
+that the README lists. The commands and their times on 15 cores, with the
+layout at eight threads, are given in the table below.
+
+=========================== ==================================== ==========
+Result                      Command                              Time
+=========================== ==================================== ==========
+base layout and GDS         ``make gds``                         3 min
+base views                  ``make handoff``                     1 min
+ECO layout, GDS and views   ``make eco handoff-eco``             4 min
+both revisions signed off   ``make signoff``                     REBUILD_TIME
+=========================== ==================================== ==========
+
+The layout is repeatable at a fixed thread count. ``make signoff`` runs
+from synthesis to the GDS of both revisions, their views, the sign-off
+command on each and the project's own checks, and fails if any of them
+fails.
