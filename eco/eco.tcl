@@ -53,8 +53,9 @@ read_corner_parasitics $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST)
 # Repair
 # ----------------------------------------------------------------------------
 
-# The base leaves 69 ps of hold slack at 60 ps of uncertainty, so only ends
-# that an earlier edit has sped up fall under this margin and get padded.
+# The base leaves about 70 ps of hold slack at 60 ps of uncertainty (72 ps
+# on run R11), so only ends that an earlier edit has sped up fall under this
+# margin and get padded.
 # Ends above it are left alone, or the repair pads hundreds of ends that
 # already meet hold and spends the change budget on them.
 set hold_margin 0.065
