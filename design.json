@@ -77,7 +77,8 @@
       "+test=flip",
       "+test=ring",
       "+test=watchdog",
-      "+test=multiframe"
+      "+test=multiframe",
+      "+test=reset_phase +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/spec.rst",

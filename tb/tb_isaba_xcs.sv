@@ -38,9 +38,14 @@ module tb_isaba_xcs;
     longint ring_cycle = 0;
 
     // Stimulus changes 1 ns after the edge that launches it, so no input moves on a sampling edge.
+    // last rising edge of each clock, for the reset phase sweep
+    realtime clock_rise[3] = '{0.0, 0.0, 0.0};
+
     always begin
         #(core_period / 2.0);
         core_clk = ~core_clk;
+        if (core_clk)
+            clock_rise[0] = $realtime;
     end
 
     // A stopped fabric clock rests low.
@@ -48,11 +53,15 @@ module tb_isaba_xcs;
         #(fab_period / 2.0);
         if (fab_clock_enable || fab_clk)
             fab_clk = ~fab_clk;
+        if (fab_clk)
+            clock_rise[1] = $realtime;
     end
 
     always begin
         #(ring_period / 2.0);
         ring_clk = ~ring_clk;
+        if (ring_clk)
+            clock_rise[2] = $realtime;
     end
 
     // ========================================================================
@@ -139,6 +148,7 @@ module tb_isaba_xcs;
         C_COUNTER_READ,
         C_TIMEOUT_APPLIED,
         C_TIMEOUT_CYCLE,
+        C_RESET_PHASE,
         C_PROGRESS_REQUESTS,
         C_PROGRESS_COMMANDS,
         C_PROGRESS_FLIP,
@@ -153,7 +163,7 @@ module tb_isaba_xcs;
         "switches_realised", "service_bound", "map_word", "flip_boundary",
         "flip_no_command", "fab_reset_outputs", "ring_symbol", "ring_reset_outputs",
         "ring_read", "status_read", "counter_read", "timeout_applied",
-        "timeout_cycle", "progress_requests", "progress_commands", "progress_flip", "scan_out", "vectors"
+        "timeout_cycle", "reset_phase", "progress_requests", "progress_commands", "progress_flip", "scan_out", "vectors"
     };
 
     int unsigned fired[C_COUNT];
@@ -196,6 +206,7 @@ module tb_isaba_xcs;
         bit [31:0] vector_command;
         bit [7:0] vector_slot;
         longint command_cycle;
+        realtime command_time;
         longint accept_cycle;
         longint done_cycle;
         bit [2:0] done_status;
@@ -212,6 +223,7 @@ module tb_isaba_xcs;
             vector_command = '0;
             vector_slot = '0;
             command_cycle = 0;
+            command_time = 0.0;
             accept_cycle = 0;
             done_cycle = 0;
             done_status = '0;
@@ -240,6 +252,7 @@ module tb_isaba_xcs;
     Scheduler reference = new();
     CommitRecord commit_records[$];
     CommitRecord pending_flip = null;
+    int commits_sent = 0;
     expected_done_t expected_done[$];
     expected_command_t expected_commands[$];
 
@@ -699,7 +712,9 @@ module tb_isaba_xcs;
             record.target = cmd_data[0];
             record.command_sent = 1'b1;
             record.command_cycle = core_cycle;
+            record.command_time = $realtime;
             pending_flip = record;
+            commits_sent++;
         end else if (cmd_data !== expected.word) begin
             fail(C_COMMAND, $sformatf("command %08h, expected %08h", cmd_data, expected.word));
         end
@@ -718,8 +733,10 @@ module tb_isaba_xcs;
         if (!cmd_ready)
             ready_low_cycle = core_cycle;
         if (core_rst_n !== 1'b1) begin
+            // From a random start a domain reset that is already low has no falling edge, so the
+            // outputs are judged from the second edge of the run.
             fire(C_CORE_RESET_OUTPUTS);
-            if (req_ready !== 1'b0 || req_done_valid !== 1'b0 || cmd_valid !== 1'b0)
+            if (core_cycle > 1 && (req_ready !== 1'b0 || req_done_valid !== 1'b0 || cmd_valid !== 1'b0))
                 fail(C_CORE_RESET_OUTPUTS, $sformatf("req_ready %b, req_done_valid %b, cmd_valid %b in core reset",
                                                      req_ready, req_done_valid, cmd_valid));
             core_release_cycle = core_cycle;
@@ -860,7 +877,7 @@ module tb_isaba_xcs;
 
         if (fab_rst_n !== 1'b1) begin
             fire(C_FAB_RESET_OUTPUTS);
-            if (word !== '0 || page !== 1'b0)
+            if (fab_cycle > 1 && (word !== '0 || page !== 1'b0))
                 fail(C_FAB_RESET_OUTPUTS, "fab_map or fab_page not cleared in fabric reset");
             expect_valid = 1'b0;
             ambiguous = 1'b0;
@@ -973,6 +990,7 @@ module tb_isaba_xcs;
     int ring_since_release = 0;
     bit [31:0] flip_timeout_value = FLIP_TIMEOUT_RESET;
     longint flip_timeout_written = 0;
+    realtime flip_timeout_time = 0.0;
     int reads_done = 0;
     int ring_frames_out = 0;
 
@@ -1016,6 +1034,11 @@ module tb_isaba_xcs;
         end
         status_allow0[2] |= !expect_valid || ambiguous;
         status_allow1[2] |= expect_valid || ambiguous;
+        // The core's copies of page-valid and of the flip request restart at 0 with a core reset.
+        if (core_init || core_rst_n !== 1'b1) begin
+            status_allow0[2] |= 1'b1;
+            status_allow0[3] |= 1'b1;
+        end
         status_allow1[3] |= commit_busy;
         if (commit_busy) begin
             if (pending_flip.flipped || core_cycle - pending_flip.command_cycle <= 16)
@@ -1138,7 +1161,7 @@ module tb_isaba_xcs;
             node_in_frame = 1'b0;
             flip_timeout_value = FLIP_TIMEOUT_RESET;
             fire(C_RING_RESET_OUTPUTS);
-            if (ring_out_frame !== 1'b0)
+            if (ring_cycle > 1 && ring_out_frame !== 1'b0)
                 fail(C_RING_RESET_OUTPUTS, "ring_out_frame high in ring reset");
         end else begin
             ring_since_release++;
@@ -1197,6 +1220,7 @@ module tb_isaba_xcs;
                             if (node_position == 5 && node_addressed && node_write && node_index == 7'h01) begin
                                 flip_timeout_value = node_bytes;
                                 flip_timeout_written = core_cycle;
+                                flip_timeout_time = $realtime;
                             end
                         end
                         default: ;
@@ -2056,6 +2080,198 @@ module tb_isaba_xcs;
             fail(C_PROGRESS_FLIP, $sformatf("%0d flips on the real multiframe, two expected", flips_seen));
     endtask
 
+    // ========================================================================
+    // Reset phase sweep
+    // ========================================================================
+
+    // Each assertion is binned by its phase in the periods of the two other clocks and by the cycle
+    // of the transfer that it lands in. Every bin must be hit.
+    localparam int PHASE_BINS = 8;
+    localparam int HANDSHAKE_CYCLES = 36;
+    localparam int CONFIG_CYCLES = 16;
+    localparam bit [2:0] RESET_CORE = 3'b001;
+    localparam bit [2:0] RESET_FABRIC = 3'b010;
+    localparam bit [2:0] RESET_RING = 3'b100;
+
+    bit phase_seen[3][3][PHASE_BINS];
+    bit handshake_seen[3][HANDSHAKE_CYCLES];
+    bit config_seen[3][CONFIG_CYCLES];
+    string reset_label[3] = '{"core", "fabric", "ring"};
+    string clock_label[3] = '{"core_clk", "fab_clk", "ring_clk"};
+
+    function automatic real period_of(int clock);
+        return clock == 0 ? core_period : clock == 1 ? fab_period : ring_period;
+    endfunction
+
+    task automatic reset_at(realtime moment);
+        if (moment < $realtime) begin
+            fail(C_RESET_PHASE, $sformatf("sweep point %0.3f ns lies %0.3f ns in the past", moment, $realtime - moment));
+            return;
+        end
+        #(moment - $realtime);
+    endtask
+
+    // Asserts the resets of mask at once, each for four periods of its own clock.
+    task automatic reset_now(bit [2:0] mask);
+        int bin;
+        for (int r = 0; r < 3; r++) begin
+            for (int c = 0; c < 3; c++) begin
+                if (mask[r] && c != r) begin
+                    bin = int'($floor(($realtime - clock_rise[c]) / period_of(c) * PHASE_BINS));
+                    phase_seen[r][c][bin < 0 ? 0 : bin >= PHASE_BINS ? PHASE_BINS - 1 : bin] = 1'b1;
+                end
+            end
+        end
+        fire(C_RESET_PHASE);
+        if (mask[0])
+            core_rst_n = 1'b0;
+        if (mask[1])
+            fab_rst_n = 1'b0;
+        if (mask[2])
+            ring_rst_n = 1'b0;
+        fork
+            if (mask[0]) begin
+                #(4 * core_period);
+                core_rst_n = 1'b1;
+            end
+            if (mask[1]) begin
+                #(4 * fab_period);
+                fab_rst_n = 1'b1;
+            end
+            if (mask[2]) begin
+                #(4 * ring_period);
+                ring_rst_n = 1'b1;
+            end
+        join
+    endtask
+
+    // One reset per cycle of the flip handshake, counted from the COMMIT's transfer, at a phase
+    // that steps through the core_clk period.
+    task automatic sweep_handshake(bit [2:0] mask);
+        realtime offset;
+        int sent;
+        for (int cycle = 0; cycle < HANDSHAKE_CYCLES; cycle++) begin
+            send_random(3);
+            wait_idle();
+            sent = commits_sent;
+            send(commit_word(new_tag()));
+            idle_link();
+            wait (commits_sent != sent);
+            offset = (cycle + ((cycle * 5) % 8) / 8.0 + 1.0 / 16.0) * core_period;
+            fork
+                begin
+                    repeat (6) @(posedge core_clk);
+                    fabric_mfp_force = 1'b1;
+                end
+                begin
+                    reset_at(pending_flip.command_time + offset);
+                    for (int r = 0; r < 3; r++)
+                        if (mask[r])
+                            handshake_seen[r][cycle] = 1'b1;
+                    reset_now(mask);
+                end
+            join
+            fabric_mfp_every = 64;
+            wait_idle();
+            fabric_mfp_every = 0;
+        end
+    endtask
+
+    // One reset per ring cycle after a FLIP_TIMEOUT write, while the new limit crosses to the core.
+    // A core reset alone must leave the written limit in use, and a ring reset the reset value.
+    task automatic sweep_config(bit [2:0] mask);
+        realtime offset;
+        longint overshoot;
+        int limit;
+        for (int cycle = 0; cycle < CONFIG_CYCLES; cycle++) begin
+            limit = 600 + 8 * cycle;
+            send_random(3);
+            wait_idle();
+            ring_frame(8'd0, 1'b1, 7'h01, limit);
+            wait (flip_timeout_value == limit);
+            offset = (cycle + ((cycle * 5) % 16) / 16.0 + 1.0 / 32.0) * ring_period;
+            reset_at(flip_timeout_time + offset);
+            for (int r = 0; r < 3; r++)
+                if (mask[r])
+                    config_seen[r][cycle] = 1'b1;
+            reset_now(mask);
+            ring_drain();
+            wait_ready();
+            repeat (40) @(posedge ring_clk);
+            fabric_mfp_enable = 1'b0;
+            if (mask[2]) begin
+                flip_bound = int'(FLIP_TIMEOUT_RESET) + 600;
+                send(commit_word(new_tag()));
+                idle_link();
+                repeat (limit + 200) @(posedge core_clk);
+                fire(C_TIMEOUT_APPLIED);
+                if (outstanding == 0)
+                    fail(C_TIMEOUT_APPLIED, $sformatf("limit %0d still used after a ring reset", limit));
+                fabric_mfp_enable = 1'b1;
+                wait_idle();
+            end else begin
+                flip_bound = limit + 600;
+                timeout_commit(1'b0, limit, overshoot);
+                fabric_mfp_enable = 1'b1;
+            end
+            set_flip_bound();
+        end
+    endtask
+
+    task automatic test_reset_phase();
+        enable(C_COMMAND_STABLE);
+        enable(C_STATUS_READ);
+        enable(C_TIMEOUT_APPLIED);
+        enable(C_TIMEOUT_CYCLE);
+        enable(C_RESET_PHASE);
+        ready_percent = 85;
+        timeouts_allowed = 1'b1;
+        // random start: every domain's state is whatever the simulator made of it
+        power_on(4);
+        port_count = 16;
+        fill(200);
+        commit_now();
+        fork
+            begin
+                for (int k = 0; k < 60; k++) begin
+                    repeat ($urandom_range(400, 100)) @(posedge ring_clk);
+                    ring_read_all();
+                end
+            end
+        join_none
+
+        // across the flip handshake: each reset alone, then all three together
+        commit_percent = 0;
+        fabric_mfp_enable = 1'b0;
+        sweep_handshake(RESET_CORE);
+        sweep_handshake(RESET_FABRIC);
+        sweep_handshake(RESET_RING);
+        sweep_handshake(RESET_CORE | RESET_FABRIC | RESET_RING);
+        fabric_mfp_enable = 1'b1;
+
+        // across the FLIP_TIMEOUT crossing: core and ring alone, then together
+        sweep_config(RESET_CORE);
+        sweep_config(RESET_RING);
+        sweep_config(RESET_CORE | RESET_RING);
+        wait_idle();
+        commit_now();
+
+        for (int r = 0; r < 3; r++) begin
+            for (int c = 0; c < 3; c++)
+                for (int b = 0; b < PHASE_BINS; b++)
+                    if (c != r && !phase_seen[r][c][b])
+                        fail(C_RESET_PHASE, $sformatf("no %s reset asserted in phase %0d of %0d of the %s period",
+                                                      reset_label[r], b, PHASE_BINS, clock_label[c]));
+            for (int k = 0; k < HANDSHAKE_CYCLES; k++)
+                if (!handshake_seen[r][k])
+                    fail(C_RESET_PHASE, $sformatf("no %s reset in cycle %0d of the flip handshake", reset_label[r], k));
+            for (int k = 0; k < CONFIG_CYCLES; k++)
+                if (r != 1 && !config_seen[r][k])
+                    fail(C_RESET_PHASE, $sformatf("no %s reset in ring cycle %0d of the FLIP_TIMEOUT crossing",
+                                                  reset_label[r], k));
+        end
+    endtask
+
     task automatic test_ring();
         enable(C_COMMAND_STABLE);
         enable(C_STATUS_READ);
@@ -2163,6 +2379,7 @@ module tb_isaba_xcs;
         enabled[C_STATUS_READ] = 1'b0;
         enabled[C_TIMEOUT_APPLIED] = 1'b0;
         enabled[C_TIMEOUT_CYCLE] = 1'b0;
+        enabled[C_RESET_PHASE] = 1'b0;
         enabled[C_VECTORS] = 1'b0;
 
         case (test_name)
@@ -2175,6 +2392,7 @@ module tb_isaba_xcs;
             "ring": test_ring();
             "watchdog": test_watchdog();
             "multiframe": test_multiframe();
+            "reset_phase": test_reset_phase();
             default: begin
                 errors++;
                 $display("ERROR unknown test %s", test_name);
