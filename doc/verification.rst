@@ -92,7 +92,10 @@ commit_page           COMMIT names the page opposite ``fab_page``        each CO
 commit_outcome        COMMIT completes OK on the target page only after  each COMMIT completion
                       the fabric showed it, FLIP_TIMEOUT only where the
                       bench withheld the boundary, with the page that
-                      then stands
+                      then stands; a COMMIT met by a fabric reset
+                      completes OK naming its target, with no further
+                      boundary where the reset came over one core_clk
+                      period after the flip edge
 switches_realised     the active time switch pages hold exactly the      each COMMIT completion after
                       committed connections                              a flip
 service_bound         an ADD or DELETE completes within 48 cycles        each measured request
@@ -116,7 +119,17 @@ status_read           each STATUS bit took that value at the ports       each ST
 counter_read          REQUESTS, RECOLORS and TIMEOUTS within the values  each counter read
                       of the last 72 ring cycles
 timeout_applied       the watchdog limit written on the ring (and its    each watchdog case
-                      reset value after a ring reset) is the one used
+                      reset value after a ring reset) is the one used;
+                      the overshoot at a written limit of 1,000 equals
+                      that at the reset value
+timeout_cycle         FLIP_TIMEOUT 14 to 24 cycles after the COMMIT's    each watchdog expiry
+                      transfer plus the limit, ``fab_page`` and the
+                      completion's page unchanged, the next COMMIT
+                      flips onto the page the timed-out one named
+reset_phase           every eighth of both other clocks' periods, each   each swept assertion
+                      of the 36 handshake cycles and each of the 16
+                      ring cycles of the FLIP_TIMEOUT crossing received
+                      a reset assertion
 progress_requests     a completion within 6,000 cycles while requests    cycle with requests outstanding
                       are outstanding
 progress_commands     a command within 6,000 ready cycles while the      ready cycle with commands due
@@ -163,6 +176,13 @@ are above all of these. The flip window is the run's multiframe plus 656
 cycles, and the watchdog limit plus 600 where the bench withholds the
 boundary.
 
+Two runs set their own windows. The watchdog run lets the watchdog reach
+its reset value of 131,072 cycles, so its request and command windows are
+132,072 cycles and its flip window 131,672. The multiframe run uses the
+real multiframe of 38,880 fabric cycles, about 68,800 core cycles, and its
+request and command windows are the multiframe plus 1,656 cycles, about
+70,400. The default window of 6,000 cycles was seen to fail both runs.
+
 5 Runs
 ======
 
@@ -196,21 +216,42 @@ resets              three rounds of core, fabric and ring reset alone in        
 reset_sweep         resets of 4 cycles alone and together from the start, then a   R2            2.4        5.0
                     core and a fabric reset at each of 36 core-cycle offsets
                     over one flip handshake, and a ring reset at every fourth
-flip                standby refresh across two commits, fabric reset with page 1   R2, R3, R4,   2.3        4.8
+flip                standby refresh across two commits, fabric reset with page 1   R2, R3, R4,   1.7        3.3
                     active and between a page write and the next commit, commits   R7
                     held on the link, a commit behind a stopped link, withheld
                     boundary and ``fab_clk`` stopped before the fabric side takes
                     the request (FLIP_TIMEOUT), ``fab_clk`` stopped after it
                     (no completion until the clock runs again), a boundary
                     swept over 36 cycles around the withdrawal, watchdog limits
-                    of 1 to 8 cycles, ring reset restoring the limit
+                    of 1 to 8 cycles, ring reset restoring the limit, a fabric
+                    reset after the acknowledge swept over the fabric cycle at 7
+                    phases from page 0 valid, page 1 valid and page 0 with no
+                    valid page (14 flips lost, 7 taken again)
 ring                reads and writes of every register, frames for other nodes,    .             1.8        3.4
                     short and long frames, unlisted and read-only writes,
                     counters and STATUS under traffic, ring reset
+watchdog            the flip watchdog runs to its reset value twice, once with     S3            3.7        5.0
+                    ``fab_clk`` stopped before the fabric side takes the request
+                    and once with ``fab_mfp`` withheld and ``fab_clk`` running;
+                    each FLIP_TIMEOUT is checked at its cycle with both pages,
+                    then an add, a commit and a flip follow; a third timeout at
+                    a written limit of 1,000 pins the reset value (272,676 core
+                    cycles)
+multiframe          the 500 us multiframe of 38,880 fabric cycles with two flips;  R1            1.5        1.9
+                    the second COMMIT is sent just after a boundary and prints
+                    commit_cycles (74,167 core cycles)
+reset_phase         from a random start, each reset for 4 of its own cycles, one   R2, S5        2.4        17.2
+                    assertion per core cycle of the flip handshake (core,
+                    fabric, ring and all three) and per ring cycle of the
+                    FLIP_TIMEOUT crossing (core, ring and both), at phases
+                    stepped through the other clocks' periods; every bin must
+                    be hit (146,081 core cycles)
 =================== ============================================================== ============= ========== ==========
 
-The eight runs take 15.6 s of processor time together in Verilator, within
-the 40 s allowed.
+The eleven runs take 16.4 s of simulation in the sign-off command's bench
+(run R11), within the 40 s allowed. The directed run also loses three
+flips to a fabric reset and checks the pages of the following COMMITs
+against the model.
 
 R7 is covered in every run by map_word and flip_boundary. For reset_sweep a
 random start state is asked for by the Verilator options
@@ -235,6 +276,8 @@ request_cycles   35             48, the specification's       worst ADD or DELET
                                                               high throughout and no standby rewrite
 reload_us        383.8          1,500, the specification's    first ADD accepted to last ADD completed
 commit_cycles    608            about 1,205 in this bench     final COMMIT, accepted to completed
+max commit       68,186         multiframe plus 1,656         second COMMIT of the multiframe run, sent
+cycles                                                        just after a boundary
 ================ ============== ============================= =========================================
 
 The workload run gives 33 cycles and the directed run 35, on a 15-step add.
@@ -334,7 +377,7 @@ catches it.
 10 Misses and weaknesses
 ========================
 
-No run fails on the first integration. One RTL fault was found and fixed:
+No run fails on the first integration or on the RTL of run R11. One RTL fault was found and fixed:
 a ring frame starting on the first edge after a ring reset was passed
 without action.
 
@@ -344,22 +387,42 @@ The following weaknesses are known.
   page 1) with ``cmd_ready`` held high and a multiframe of 256 fabric
   cycles, and it reads the parity flag inside the design. A corruption of
   the standby page is not tested.
-* The multiframe is 512 fabric cycles, and the watchdog is never run to its
-  reset value of 131,072 cycles. After a ring reset the bench only checks
-  that a withheld boundary does not end the COMMIT within 3,000 cycles.
+* Only the earliest FLIP_TIMEOUT cycle (limit plus 14) is specified. The
+  bench allows 10 cycles more, and 22 is the most seen (``fab_mfp``
+  withheld). The reset value is pinned exactly by comparison with a
+  written limit of 1,000. The watchdog runs use the bench's 512-cycle
+  multiframe, and the multiframe run restarts slot addresses at 0 on each
+  marker.
 * STATUS is checked bit by bit against what the ports showed in the last
   72 ring cycles, which cannot catch a bit that is late by less than that.
   Counters are checked against the range of their recent values.
 * ``ready_when_room`` allows ``req_ready`` one cycle to rise after room
   appears, and the bench knows the queue only from outstanding requests.
-* Resets are asserted 1 ns after an edge of their own clock, never at
-  another phase, and the handshake sweep moves in whole core cycles.
+* The reset_phase run bins phases in eighths of each period, about 2.8
+  hits per bin. The status and counter crossing to the ring and the parity
+  flag loop continuously and cannot be anchored at the ports, so resets
+  fall at spread times over them but not on each of their cycles.
+* The checks of outputs in reset start at the second edge of a run, since
+  a reset that starts low shows no falling edge in the two-state
+  simulator.
+* STATUS bits 2 and 3 may read 0 while the core is in reset or
+  initializing. The interface specification does not say what STATUS
+  shows then, and the bench accepts it.
+* A request that starts right after a COMMIT met by a fabric reset is not
+  held to 48 cycles, because it waits behind the standby rewrite that the
+  interface specification, section 7, allows.
+* When page-valid was 0 before a flip, a fabric reset between E2 and E3
+  leaves a page-valid pulse as short as the acknowledge. The core relies on
+  its acknowledge and page-valid synchronizers both catching it. They
+  always agree in zero-delay simulation, but in silicon one could catch it
+  and the other miss it, and the next COMMIT would then name the page that
+  ``fab_page`` already shows. This is found by reasoning, not seen in a
+  run, and the RTL is unchanged.
 * The longest path reached by random traffic is 7 steps. The 14- and
   15-step paths come from the workload and the directed constructions.
 * scan mode and scan shift are not simulated by this bench; ``scan_en`` and
   ``scan_mode`` stay low, and ``scan_out`` is required low as section 11 of
   the interface specification states.
-* In the rare case where a fabric reset clears a flip that was acknowledged
-  but never shown on ``fab_page``, the specification does not say which page
-  the COMMIT reports. The bench accepts either page there and relies on the
-  next COMMIT and flip to show a wrong choice.
+* The COMMIT outcome when a fabric reset clears an acknowledged flip is
+  settled in the interface specification, section 10, and checked exactly
+  in the flip and directed runs.
