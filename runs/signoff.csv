@@ -2,19 +2,19 @@ name,figure,value
 isaba_xcs,bench_commit_cycles,608
 isaba_xcs,bench_reload_us,383.8
 isaba_xcs,bench_request_cycles,33
-isaba_xcs,cell_area_um2,488656
+isaba_xcs,cell_area_um2,477864
 isaba_xcs,core_area_um2,3.32334e+06
 isaba_xcs,die_area_um2,3.37176e+06
 isaba_xcs,excepted_endpoints,7868
 isaba_xcs,exceptions,28
-isaba_xcs,hold_slack_ns,0.091067
+isaba_xcs,hold_slack_ns,0.101514
 isaba_xcs,max_delays_ns,7.2
 isaba_xcs,period_ns,7.2727
-isaba_xcs,power_mw,33.7025
-isaba_xcs,setup_slack_ns,0.407322
-isaba_xcs,synth_cells,14025
+isaba_xcs,power_mw,34.3849
+isaba_xcs,setup_slack_ns,0.92907
+isaba_xcs,synth_cells,14002
 isaba_xcs,timed_endpoints,28657
-isaba_xcs,wire_length_um,1.99399e+06
+isaba_xcs,wire_length_um,2.0215e+06
 isaba_xcs-eco,bench_commit_cycles,608
 isaba_xcs-eco,bench_reload_us,383.8
 isaba_xcs-eco,bench_request_cycles,33
