@@ -21,3 +21,10 @@ O4,6b53fa2,route,0.404,0.000,0.091,19,0,495750,trial; four columns and 100 um be
 R10,66876ea,route,0.326,0.000,0.094,0,0,488585,O3 built at 8 threads; hold buffers 7.39%; 51.7% of the L; whole sign-off passed 29 (setup +0.407, hold +0.091); scan shift passes once the trace follows the scan_en gates
 E4,b9d832f,eco,0.236,0.000,0.039,,0,,ECO on R10 in two rounds; ECO stage timing; 5 pins of one rerouted net at 1.112 ns; a slew repair sped up a hold end
 E5,665040e,eco,0.405,0.000,0.071,,0,488868,ECO on R10 in three rounds with hold repaired after the slew repair; 54 cells changed (0.23%); no slew over 0.8 ns; quick sign-off passed; whole sign-off passed 30 (setup +0.405, hold +0.071)
+T1,92159d4,route,,,,,,,trial on R10's placement; root and hub buffers and trunk; SRAM inputs short of hold by up to 0.71 ns before repair
+T2,92159d4,route,0.788,0.000,0.089,0,,,trial on R10's placement; SRAM pins built 0.75 ns early as skew; core_clk 1.49 to 1.68 ns; hold buffers 2.9%
+T3,92159d4,route,0.783,0.000,0.067,0,,,trial on R10's placement; 0.6 ns lead; wide rule on the root level only; core_clk 1.52 to 1.66 ns; hold buffers 3.2%
+T4,d3e4a3e,route,0.664,0.000,0.068,18,,474756,new synthesis; core_clk 1.59 to 1.80 ns; skew 0.209 ns over its limit; 18 tracks over in the engine band
+T5,0a6efc0,route,0.883,0.000,0.092,1,,,SRAM core_clk pins on their own branch at the hub; buf_4 to buf_16 trees; core_clk skew 0.202 ns; 1 track over
+R11,0a6efc0,route,0.899,0.000,0.097,0,0,477788,T5 at a placement density of 0.55; core_clk 1.35 to 1.49 ns at slow and max RC; hold buffers 4.50%; sign-off setup +0.929 hold +0.102
+E6,6077e52,eco,0.761,0.000,0.072,,0,478011,ECO on R11 in three rounds; 51 cells changed (0.22%); no slew over 0.8 ns; sign-off without function setup +0.959 hold +0.082
