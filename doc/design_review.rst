@@ -200,8 +200,7 @@ the result.
 ===================
 
 Every bench run named above passes on the frozen RTL in the sign-off
-command's bench and in the four-state simulator. The layout rows rest on
-the routed run R9 and its whole sign-off. The one open item is that of R9:
-global routing of run R9 ends with two gcell edges over capacity under the
-TopMetal1 straps, although detailed routing is clean, and it stays listed
-in signoff/pending while it lasts.
+command's bench and in the four-state simulator, together with the runs
+added at closure (watchdog, multiframe and reset_phase). The layout rows
+rest on the routed run R11 and its whole sign-off, and the ECO on run E6.
+Nothing is listed in signoff/pending.
