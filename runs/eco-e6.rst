@@ -79,3 +79,28 @@ The 51 changed instances are 25 buffers added and 26 cells resized, 12 of
 which moved. The change check lists each. The equivalence checker proved
 the ECO netlist equal to the base netlist, and the sign-off command's
 frozen check passed on logic, clock tree, pins, pin order and outline.
+
+5. Worst paths
+==============
+
+The worst path of each clock from the sign-off command's timing of run E6
+is given in the table below. Setup is unchanged against run R11 but for
+the core_clk read path, which a resized buffer sped up by 30 ps. The
+worst hold end moved to a page macro's write data, 20 ps less than the
+base's because of the 20 ps more of hold uncertainty.
+
+=====  ======  =========  =======  =====================================================
+Mode   Check   Clock      Slack    Path
+=====  ======  =========  =======  =====================================================
+func   setup   core_clk   +0.959   ``u_map_sel.u_macro`` to ``u_map_sel.rdata[29]``
+func   setup   fab_clk    +4.043   ``u_page0_2.u_macro`` to ``u_fabric_read.parity_error``
+func   setup   ring_clk   +18.579  ``ring_in_frame`` to ``u_ring_node.read_word[9]``
+func   hold    core_clk   +0.082   ``u_page1_1.macro_wdata[25]`` to ``u_page1_1.u_macro``
+func   hold    fab_clk    +0.107   ``fab_slot[3]`` to ``u_fabric_read.read_addr[3]``
+func   hold    ring_clk   +0.122   ``ring_in_frame`` to ``u_ring_node.out_frame``
+=====  ======  =========  =======  =====================================================
+
+What limits each path is as in the record of run R11. The clock trees are
+the base's, as the frozen check requires, and their figures are in that
+record. Global routing was not run again: the ECO routes its nets
+incrementally on the base's routes, and the router left no marker.

@@ -159,3 +159,50 @@ Cell area, no fill (um2)            488,585      477,788
 Hold cell area (share)              7.39%        4.50%
 Utilization of the L core           51.7%        51.3%
 ==================================  ===========  ===========
+
+6. Worst paths
+==============
+
+The worst path of each clock, from the sign-off command's timing of run
+R11 (setup at slow with maximum RC, hold at fast with minimum RC), is given
+in the table below. The shift mode has the same hold paths as func, and
+its setup paths have over 18 ns to spare.
+
+=====  ======  =========  =======  =====================================================
+Mode   Check   Clock      Slack    Path
+=====  ======  =========  =======  =====================================================
+func   setup   core_clk   +0.929   ``u_map_sel.u_macro`` to ``u_map_sel.rdata[34]``
+func   setup   fab_clk    +4.043   ``u_page0_2.u_macro`` to ``u_fabric_read.parity_error``
+func   setup   ring_clk   +18.579  ``ring_in_frame`` to ``u_ring_node.read_word[9]``
+func   hold    core_clk   +0.102   ``u_map_sel.macro_wdata[30]`` to ``u_map_sel.u_macro``
+func   hold    fab_clk    +0.127   ``fab_slot[3]`` to ``u_fabric_read.read_addr[3]``
+func   hold    ring_clk   +0.142   ``ring_in_frame`` to ``u_ring_node.out_frame``
+shift  setup   core_clk   +20.362  ``req_valid`` to ``u_req_queue.req_ready``
+=====  ======  =========  =======  =====================================================
+
+The core_clk setup path is an SRAM read, as the Isaba-XCS Specification,
+section 8.2, foresees. The lines below are from it.
+
+::
+
+   0.1331    0.1616 ^ core_clk_root8479/X (sg13g2_buf_16)
+   0.2404    0.4020 ^ core_clk_sram_root/X (sg13g2_buf_16)
+   0.4041    0.8061 ^ clkbuf_leaf_2_core_clk_sram/X (sg13g2_buf_4)
+   0.0024    0.8086 ^ u_map_sel.u_macro/A_CLK (RM_IHPSG13_1P_256x64_c2_bm_bist)
+   5.4707    6.2793 ^ u_map_sel.u_macro/A_DOUT[34] (RM_IHPSG13_1P_256x64_c2_bm_bist)
+   0.6057    6.8850 ^ max_cap10271/X (sg13g2_buf_1)
+   0.0336    6.9186 ^ u_map_sel.rdata[34]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+   ...
+   8.5665 ^ u_map_sel.rdata[34]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+  -0.5152    7.8477   library setup time
+   0.9291   slack (MET)
+
+The SRAM's lead gives the read 0.6 ns more than on a balanced tree. What
+limits it now is the 5.47 ns access and the capture flip-flop standing
+away from the data pin, behind a ``sg13g2_buf_1`` that drives 115 fF with a
+0.73 ns edge, which also raises the flip-flop's setup time to 0.52 ns. The
+next step would be to place the capture flip-flops at the SRAMs' data
+pins. The hold paths are limited by the hold margins of section 3 and by
+the port budgets' minimum delays of 0 ns, which the fabric and ring inputs
+meet with 0.13 and 0.14 ns. The fab_clk and ring_clk paths have slack to
+spare, and nothing would be tried on them.
