@@ -18,16 +18,16 @@ isaba_xcs,wire_length_um,2.0215e+06
 isaba_xcs-eco,bench_commit_cycles,608
 isaba_xcs-eco,bench_reload_us,383.8
 isaba_xcs-eco,bench_request_cycles,33
-isaba_xcs-eco,cell_area_um2,488939
+isaba_xcs-eco,cell_area_um2,478087
 isaba_xcs-eco,core_area_um2,3.32334e+06
 isaba_xcs-eco,die_area_um2,3.37176e+06
 isaba_xcs-eco,excepted_endpoints,7868
 isaba_xcs-eco,exceptions,28
-isaba_xcs-eco,hold_slack_ns,0.071201
+isaba_xcs-eco,hold_slack_ns,0.081515
 isaba_xcs-eco,max_delays_ns,7.2
 isaba_xcs-eco,period_ns,7.2727
-isaba_xcs-eco,power_mw,33.7089
-isaba_xcs-eco,setup_slack_ns,0.404698
-isaba_xcs-eco,synth_cells,23966
+isaba_xcs-eco,power_mw,34.3929
+isaba_xcs-eco,setup_slack_ns,0.95923
+isaba_xcs-eco,synth_cells,22848
 isaba_xcs-eco,timed_endpoints,28657
-isaba_xcs-eco,wire_length_um,1.99333e+06
+isaba_xcs-eco,wire_length_um,2.02239e+06
