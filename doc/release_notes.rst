@@ -56,7 +56,7 @@ Setup slack at slow, func               >= 0 at 137.5 MHz    +0.929 ns        +0
 Hold slack, worst corner and mode       >= 0                 +0.102 ns        +0.082 ns
 Hold uncertainty                        40 ps, 60 ps ECO     40 ps            60 ps
 Transition limit on data nets           1.2 ns, 0.8 ns ECO   met              met
-Clock pin slew, any corner and mode     0.8 ns               under 0.25 ns    under 0.25 ns
+Clock pin slew, any corner and mode     0.8 ns               0.326 ns         0.326 ns
 core_clk insertion delay at slow        1.8 ns               1.485 ns         1.484 ns
 fab_clk, ring_clk insertion at slow     1.2 ns               1.030, 0.825 ns  1.030, 0.825 ns
 Skew among flip-flops at slow           0.2 ns               0.134 ns         0.133 ns

@@ -86,7 +86,7 @@ Insertion at slow, SRAM pins      0.761 to 0.815   0.502 to 0.571   none
 Skew at slow, flip-flops          0.134            0.023            0.014
 SRAM lead at slow                 0.622            0.484            none
 Insertion at fast, flip-flops     0.584 to 0.654   0.436 to 0.450   0.356 to 0.367
-Worst clock pin slew, slow        under 0.25       under 0.25       under 0.10
+Worst clock pin slew, slow        0.326            0.313            0.118
 ================================  ===============  ===============  ===============
 
 Run R10 had 5.22 to 5.53 ns at the core_clk flip-flops in the same check.
