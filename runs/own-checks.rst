@@ -14,18 +14,18 @@ The checks below run in ``make checks`` and ``make signoff`` on the routed
 block, and none of them repeats a check of the sign-off command. Each reads
 its inputs afresh, and an input that is missing or cannot be read fails it.
 
-=============================  ================================================
-Script                         Target
-=============================  ================================================
-``scripts/clock_checks.tcl``   slew at every pin of each clock tree at most
-                               0.8 ns, at both corners in both modes, with
-                               skew and insertion delay at the registers and
-                               the SRAM clock pins
-``scripts/hold_area.py``       hold buffers at most 8% of the cell area
-``scripts/check_floorplan.py`` 52% utilization of the L within 3 points,
-                               channels, pin sides, chains and layers
-overflow check of the flow     no overflow at the end of global routing
-=============================  ================================================
+===============================  ================================================
+Script                           Target
+===============================  ================================================
+``scripts/clock_checks.tcl``     slew at every pin of each clock tree at most
+                                 0.8 ns, at both corners in both modes;
+                                 insertion delay, skew and SRAM lead within
+                                 their targets
+``scripts/hold_area.py``         hold buffers at most 8% of the cell area
+``scripts/check_floorplan.py``   52% utilization of the L within 3 points,
+                                 channels, pin sides, chains and layers
+overflow check of the flow       no overflow at the end of global routing
+===============================  ================================================
 
 2. Seen to fail
 ===============
