@@ -144,7 +144,8 @@ from the core's edge. The grid below them uses horizontal Metal5 straps
 that also feed the SRAM macros, and Metal1 rails. The notch has no grid.
 
 The block is signed off to a static IR drop of 3% per rail, measured from
-its TopMetal1 supply pins. Sign-off measured 0.070% on VDD and 0.077% on VSS on run R11.
+its TopMetal1 supply pins. Sign-off measured 0.070% on VDD and 0.077% on VSS
+on run R11.
 This is the block's share only. The drop of the chip's grid up to those
 pins adds to it, so the chip must keep its own drop within the chip's
 budget less the block's 3%.
@@ -292,7 +293,7 @@ Result                      Command                              Time
 base layout and GDS         ``make gds``                         3 min
 base views                  ``make handoff``                     1 min
 ECO layout, GDS and views   ``make eco handoff-eco``             4 min
-both revisions signed off   ``make signoff``                     REBUILD_TIME
+both revisions signed off   ``make signoff``                     66 min
 =========================== ==================================== ==========
 
 The layout is repeatable at a fixed thread count. ``make signoff`` runs
