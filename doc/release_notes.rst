@@ -31,8 +31,9 @@ in the Isaba-XCS Integration Notes.
 Each revision was signed off by the sign-off command with its own
 configuration, and each ended with SIGNOFF PASS, as the table below shows.
 Each was also run with the release bars (``--release``), which require that
-nothing is open. The project's own checks of ``make signoff`` passed on
-both.
+nothing is open. ``make signoff`` on a clean clone of commit 5947d08
+rebuilt both revisions from synthesis, and both sign-offs and the
+project's own checks passed there in 66 minutes with the same figures.
 
 ============ ============================== ============================ ==============
 Revision     Configuration                  Whole run                    Release bars
