@@ -422,7 +422,11 @@ status crossing and are at most 64 ring cycles old.
 ====== ============== ==== ============ =========================================
 Index  Name           Acc  Reset        Content
 ====== ============== ==== ============ =========================================
-0x00   ID             RO   0x49580100   block identifier and revision
+0x00   ID             RO   0x49580100   bits 31:16 block identifier 0x4958,
+                            or           bits 15:8 design version 1, bits 7:0
+                            0x49580101   stepping: 0 in the base and the
+                                         second stepping of release 1.0, 1 in
+                                         the second stepping of release 1.1
 0x01   FLIP_TIMEOUT   RW   0x00020000   flip watchdog limit in core cycles
 0x02   STATUS         RO   0            bit 0 initialization done, bit 1 core's
                                         active page, bit 2 page valid, bit 3
@@ -494,3 +498,126 @@ clocked by ``core_clk``, chain 6 by ``fab_clk`` and chain 7 by ``ring_clk``.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. In functional operation
 ``scan_out`` is low. The SRAM macros are outside the chains. Clock gates pass
 the clock while ``scan_en`` is high.
+
+12 Second stepping of release 1.1
+=================================
+
+12.1 Page state after a flip
+----------------------------
+
+The second stepping of release 1.1 differs from the base in three ways: how
+the core learns the outcome of a flip, a check for a fabric reset before the
+flip request is raised, and the stepping field of the ID register (0x01).
+Everything else in sections 1 to 11 holds, except the fabric-reset row of
+section 10, which applies to the base only.
+
+The acknowledge ends the request and nothing more. The core then waits as
+after a watchdog expiry (section 7) until it has seen the returned request
+and the acknowledge both low for 13 consecutive cycles, which takes 19 to 27
+``core_clk`` cycles after the acknowledge reaches it, and reads the
+synchronized page select and page-valid once. From then on the fabric side
+can change them only by a fabric reset, which makes page-valid fall if it was
+set, so the four synchronizers never have to agree on a short pulse.
+
+The outcome of the read is given in the table below, for a COMMIT whose
+request the acknowledge ended. A COMMIT whose watchdog expired completes as
+in section 7, with FLIP_TIMEOUT in every case. An acknowledge seen on the
+same cycle as the watchdog's expiry counts as an acknowledge.
+
+================================== ==============================================
+Read                               Outcome
+================================== ==============================================
+select = target, page-valid set    the flip took place. The other page becomes
+                                   standby and is rewritten, and the COMMIT
+                                   completes with OK naming the target.
+select = target, page-valid clear  a fabric reset cleared the flip. The other
+                                   page becomes standby and is rewritten, and
+                                   the COMMIT completes with FLIP_TIMEOUT naming
+                                   the target.
+select differs from the target     a fabric reset cleared the flip. The target
+                                   stays standby, since it already holds the
+                                   working map, and the COMMIT completes at once
+                                   with FLIP_TIMEOUT naming the select.
+================================== ==============================================
+
+FLIP_TIMEOUT therefore also reports a flip lost to a fabric reset in this
+stepping, and TIMEOUTS counts it. A COMMIT takes the multiframe wait, the
+handshake, the settling wait and the rewrite, about 300 ``core_clk`` cycles
+beyond the multiframe wait, against about 260 in the base. If ``fab_clk``
+stops after the acknowledge, the COMMIT completes only once ``fab_clk`` runs
+again or a fabric reset is applied, where the base completed with OK.
+
+12.2 Fabric reset before the flip
+---------------------------------
+
+A fabric reset that moves ``fab_page`` while commands of a COMMIT's batch are
+still being sent leaves the time switches with part of the batch on the page
+that becomes active. In this stepping the core waits until four cycles after
+the batch's last command has been accepted, so that such a reset has shown
+as a page-valid fall, before it sends the COMMIT command. If page-valid has
+fallen, it first takes the page opposite the synchronized select as standby
+and rewrites it, so that COMMIT names that page and the flip changes
+``fab_page``. The switches then take the whole batch at the flip. The base
+sends COMMIT at once and can flip to the page that ``fab_page`` already
+shows.
+
+12.3 Resets during a flip
+-------------------------
+
+The table below gives the second stepping's outcome when one domain is reset
+alone while a COMMIT is in progress. Once the COMMIT has completed and any
+rewrite that a page-valid fall started has finished, the core's standby page
+is the one opposite ``fab_page``, so every later flip changes ``fab_page``.
+
+============================================ ===================================================
+Reset                                        Outcome
+============================================ ===================================================
+core reset                                   as in the base (section 10). The request is
+                                             withdrawn without completion, and after release
+                                             the core takes the page opposite the synchronized
+                                             select as standby once the handshake has been idle
+                                             for 16 cycles.
+fabric reset before the request is raised    section 12.2. The COMMIT flips to the page
+                                             opposite ``fab_page`` and completes with OK.
+fabric reset after the request is raised,    the fabric side restarts on page 0 with
+before the fabric side takes it              page-valid cleared and flips to the target at the
+                                             first ``fab_mfp`` after release. The COMMIT
+                                             completes with OK naming its target, unless the
+                                             watchdog expires first. If page-valid was set
+                                             before the reset, the core also rewrites its
+                                             standby page after the COMMIT.
+fabric reset after the acknowledge,          the flip is lost, or taken again at the first
+before the core's read                       ``fab_mfp`` after release if the reset cleared the
+                                             acknowledge before the core saw it. A lost flip
+                                             leaves page 0 with page-valid cleared, and the
+                                             COMMIT completes with FLIP_TIMEOUT naming page 0
+                                             with page 1 as standby. If page 1 was the old
+                                             active page it is rewritten before the completion
+                                             and again after it. A flip taken again completes
+                                             with OK.
+fabric reset within about two cycles of      the select and page-valid synchronizers may show
+the core's read                              either side of the reset, so the COMMIT may
+                                             complete with OK or FLIP_TIMEOUT naming either
+                                             page. Page-valid falls in every case, and the
+                                             rewrite that follows restores the standby page.
+fabric reset after the core's read           the COMMIT completes as read. Page-valid falls,
+                                             and the core then takes the page opposite the
+                                             synchronized select as standby and rewrites it
+                                             before the next request.
+ring reset                                   no effect on the flip. FLIP_TIMEOUT returns to its
+                                             reset value.
+============================================ ===================================================
+
+12.4 Limits of both steppings
+-----------------------------
+
+A flip request that has reached only the first stage of the fabric side's
+synchronizer when ``fab_clk`` stops is invisible to the core. If the
+watchdog then expires, or a core reset withdraws the request, the COMMIT
+completes with FLIP_TIMEOUT, and a ``fab_mfp`` on the first edges after
+``fab_clk`` restarts can still flip to the page that the core now writes.
+``fab_clk`` must therefore be restarted only with ``fab_rst_n`` asserted, which
+clears that stage, whenever it was stopped during a COMMIT. The time switches
+must also accept a second ``fab_page`` change while they still copy their
+active page after the first, which a fabric reset shortly after a flip can
+cause.
