@@ -10,6 +10,7 @@ include tools/sim.mk
 include tools/eco.mk
 include tools/parity.mk
 include tools/mutant_proof.mk
+include tools/fix.mk
 
 .PHONY: synth units floorplan pdn place cts grt route final gds handoff checks equivalence early check-floorplan \
         picture layout-picture function ci signoff quick clean-flow \
