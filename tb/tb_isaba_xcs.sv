@@ -48,13 +48,19 @@ module tb_isaba_xcs;
             clock_rise[0] = $realtime;
     end
 
-    // A stopped fabric clock rests low.
+    // A stopped fabric clock rests low. A phase step lengthens one low phase.
+    real fab_delay = 0.0;
+
     always begin
         #(fab_period / 2.0);
         if (fab_clock_enable || fab_clk)
             fab_clk = ~fab_clk;
-        if (fab_clk)
+        if (fab_clk) begin
             clock_rise[1] = $realtime;
+        end else if (fab_delay > 0.0) begin
+            #(fab_delay);
+            fab_delay = 0.0;
+        end
     end
 
     always begin
@@ -154,6 +160,11 @@ module tb_isaba_xcs;
         C_PROGRESS_FLIP,
         C_SCAN_OUT,
         C_VECTORS,
+        C_RESET_FLIP_OUTCOME,
+        C_RESET_FLIP_STANDBY,
+        C_RESET_FLIP_BOUNDARY,
+        C_RESET_FLIP_MAP,
+        C_RESET_FLIP_SWEEP,
         C_COUNT
     } check_t;
 
@@ -163,7 +174,8 @@ module tb_isaba_xcs;
         "switches_realised", "service_bound", "map_word", "flip_boundary",
         "flip_no_command", "fab_reset_outputs", "ring_symbol", "ring_reset_outputs",
         "ring_read", "status_read", "counter_read", "timeout_applied",
-        "timeout_cycle", "reset_phase", "progress_requests", "progress_commands", "progress_flip", "scan_out", "vectors"
+        "timeout_cycle", "reset_phase", "progress_requests", "progress_commands", "progress_flip", "scan_out", "vectors",
+        "reset_flip_outcome", "reset_flip_standby", "reset_flip_boundary", "reset_flip_map", "reset_flip_sweep"
     };
 
     int unsigned fired[C_COUNT];
@@ -176,6 +188,7 @@ module tb_isaba_xcs;
 
     int unsigned failed[C_COUNT];
     bit stop_requested = 1'b0;
+    int error_limit = 200;
 
     function automatic void fail(check_t id, string message);
         errors++;
@@ -183,7 +196,7 @@ module tb_isaba_xcs;
         if (failed[id] <= 8)
             $display("ERROR core cycle %0d, fabric cycle %0d, ring cycle %0d, %s: %s", core_cycle, fab_cycle,
                      ring_cycle, check_name[id], message);
-        if (errors >= 200 || id == C_PROGRESS_REQUESTS || id == C_PROGRESS_COMMANDS || id == C_PROGRESS_FLIP)
+        if (errors >= error_limit || id == C_PROGRESS_REQUESTS || id == C_PROGRESS_COMMANDS || id == C_PROGRESS_FLIP)
             stop_requested = 1'b1;
     endfunction
 
@@ -268,6 +281,13 @@ module tb_isaba_xcs;
             return 1'b0;
         return pending_flip.command_sent && pending_flip.target === page;
     endfunction
+
+    // fabric reset in a first flip
+    bit reset_flip_watch = 1'b0;
+    int reset_flip_case = -1;
+    int page_changes = 0;
+    CommitRecord map_watch = null;
+    int map_watch_words = 0;
 
     int outstanding = 0;
     int outstanding_before = 0;
@@ -704,6 +724,12 @@ module tb_isaba_xcs;
                 fail(C_COMMIT_PAGE, $sformatf("COMMIT names page %0d while page %0d is active",
                                               cmd_data[0], fab_page));
             end
+            if (reset_flip_watch) begin
+                fire(C_RESET_FLIP_STANDBY);
+                if (cmd_data[0] !== !fab_page)
+                    fail(C_RESET_FLIP_STANDBY, $sformatf("COMMIT names page %0d, which fab_page shows, after fabric reset case %0d",
+                                                         cmd_data[0], reset_flip_case));
+            end
             if (record.vector_valid) begin
                 fire(C_VECTORS);
                 if (cmd_data !== record.vector_command)
@@ -891,6 +917,7 @@ module tb_isaba_xcs;
             // boundary
             // An undecided page state stays undecided across boundaries until a word tells the two apart.
             if (page !== previous_page) begin
+                page_changes++;
                 fire(C_FLIP_BOUNDARY);
                 if (!launch_mfp[3])
                     fail(C_FLIP_BOUNDARY, $sformatf("fab_page changed on slot %0d, which carried no fab_mfp", s));
@@ -932,6 +959,16 @@ module tb_isaba_xcs;
                 if (word !== expected)
                     fail(C_MAP_WORD, $sformatf("slot %0d word %024h, expected %024h (page %0d%s)", s, word,
                                                expected, page, expect_valid ? "" : ", no valid page"));
+            end
+
+            // words after the flip that follows a fabric reset case
+            if (map_watch != null && map_watch_words > 0) begin
+                map_watch_words--;
+                fire(C_RESET_FLIP_MAP);
+                candidate = s < SLOTS ? map_watch.image.words[s] : '0;
+                if (word !== candidate)
+                    fail(C_RESET_FLIP_MAP, $sformatf("slot %0d word %024h after fabric reset case %0d, committed %024h",
+                                                     s, word, reset_flip_case, candidate));
             end
         end
 
@@ -2317,6 +2354,235 @@ module tb_isaba_xcs;
     endtask
 
     // ========================================================================
+    // Fabric reset in a first flip
+    // ========================================================================
+
+    // The first flip from page-valid 0 is met by a fabric reset between E2 and E3 of its fab_mfp slot, so
+    // the acknowledge and page-valid are pulses that end with the reset. One fabric cycle before the
+    // flip edge is lengthened to put the first core edge at each eighth of the core_clk period after
+    // it, and the reset steps across the fabric cycle in steps that divide neither period. A pulse
+    // across two core edges is always seen, one across none never, one across a single edge either way.
+    localparam int EDGE_STEPS = 8;
+    localparam int RESET_STEPS = 20;
+    localparam real RESET_FIRST_NS = 0.25;
+    localparam real RESET_STEP_NS = 0.63;
+
+    real core_rise_period = 0.0;
+    int reset_flip_count[2][3];
+    int reset_flip_lost[2][3];
+    int reset_flip_failing[2][3];
+    string start_label[2] = '{"after a fabric reset", "after power-on"};
+
+    task automatic reset_in_first_flip(bit after_power_on, real edge_offset, real reset_offset, output int edges,
+                                       output bit unsure);
+        CommitRecord record;
+        realtime flip_edge;
+        realtime first_edge;
+        real stretch;
+        real edge_at;
+        int changes_before;
+        bit lost;
+        string at_reset;
+        string outcome;
+        longint flip_core_cycle;
+        longint flip_fab_cycle;
+
+        while (!flip_busy())
+            @(posedge core_clk);
+        record = pending_flip;
+        repeat (12) @(posedge core_clk);
+        fabric_mfp_force = 1'b1;
+        wait (!fabric_mfp_force);
+
+        // at E0: place E2 edge_offset before a core edge
+        stretch = clock_rise[0] - ($realtime + 2.0 * fab_period) - edge_offset;
+        stretch = stretch - $floor(stretch / core_rise_period) * core_rise_period;
+        fab_delay = stretch;
+        repeat (2) @(posedge fab_clk);
+        flip_edge = $realtime;
+        flip_core_cycle = core_cycle;
+        flip_fab_cycle = fab_cycle;
+        changes_before = page_changes;
+        fork
+            begin
+                #(reset_offset);
+                fab_rst_n = 1'b0;
+                #(4.0 * fab_period);
+                fab_rst_n = 1'b1;
+            end
+            begin
+                @(posedge core_clk);
+                first_edge = $realtime - flip_edge;
+            end
+        join
+        fabric_mfp_every = 64;
+        while (!record.completed)
+            @(posedge core_clk);
+
+        // core edges inside the pulse, unsure where one meets the reset
+        edges = 0;
+        unsure = 1'b0;
+        for (int k = 0; k < 3; k++) begin
+            edge_at = first_edge + k * core_rise_period;
+            if (edge_at < reset_offset - 0.002)
+                edges++;
+            else if (edge_at < reset_offset + 0.002)
+                unsure = 1'b1;
+        end
+        lost = page_changes == changes_before;
+
+        fire(C_RESET_FLIP_SWEEP);
+        if (first_edge < edge_offset - 0.005 || first_edge > edge_offset + 0.005)
+            fail(C_RESET_FLIP_SWEEP, $sformatf("first core edge %0.3f ns after the flip edge, %0.3f ns asked for",
+                                               first_edge, edge_offset));
+        if (!unsure) begin
+            reset_flip_count[after_power_on][edges > 2 ? 2 : edges]++;
+            if (lost)
+                reset_flip_lost[after_power_on][edges > 2 ? 2 : edges]++;
+        end
+        at_reset = unsure ? " and one at the reset" : "";
+        outcome = lost ? "lost" : "taken again";
+        $display("NOTE fabric reset case %0d %s: flip edge at %0.3f ns, core cycle %0d, fabric cycle %0d, %s",
+                 reset_flip_case, start_label[after_power_on], flip_edge, flip_core_cycle, flip_fab_cycle,
+                 $sformatf("core edge %0.3f ns and reset %0.3f ns after it, %0d core edges in the pulse%s, flip %s, %s",
+                           first_edge, reset_offset, edges, at_reset, outcome,
+                           $sformatf("COMMIT status %0d page %0d, fab_page %0d", record.done_status, record.done_slot,
+                                     fab_page)));
+
+        fire(C_RESET_FLIP_OUTCOME);
+        if (record.done_status != STATUS_OK || record.done_slot != {7'd0, record.target})
+            fail(C_RESET_FLIP_OUTCOME, $sformatf("case %0d: COMMIT completed with status %0d page %0d, target %0d",
+                                                 reset_flip_case, record.done_status, record.done_slot, record.target));
+        else if (lost ? fab_page !== 1'b0 : (page_changes - changes_before != 1 || fab_page !== record.target))
+            fail(C_RESET_FLIP_OUTCOME, $sformatf("case %0d: %0d page changes after the reset, fab_page %0d, target %0d",
+                                                 reset_flip_case, page_changes - changes_before, fab_page,
+                                                 record.target));
+        else if (!unsure && edges >= 2 && !lost)
+            fail(C_RESET_FLIP_OUTCOME, $sformatf("case %0d: acknowledge across %0d core edges not taken", reset_flip_case,
+                                                 edges));
+        else if (!unsure && edges == 0 && lost)
+            fail(C_RESET_FLIP_OUTCOME, $sformatf("case %0d: acknowledge between two core edges taken", reset_flip_case));
+    endtask
+
+    // The next COMMIT must name the page opposite fab_page, change fab_page onto it at its flip, and
+    // show its image in every slot.
+    task automatic flip_after_case();
+        CommitRecord record;
+        int sent;
+        int changes_before;
+        send_random(2);
+        wait_idle();
+        sent = commits_sent;
+        send(commit_word(new_tag()));
+        idle_link();
+        wait (commits_sent != sent);
+        record = pending_flip;
+        changes_before = page_changes;
+        while (!record.completed)
+            @(posedge core_clk);
+        $display("NOTE fabric reset case %0d: the next COMMIT named page %0d, %0d page changes at its flip, fab_page %0d",
+                 reset_flip_case, record.target, page_changes - changes_before, fab_page);
+        fire(C_RESET_FLIP_BOUNDARY);
+        if (page_changes - changes_before != 1 || fab_page !== record.target)
+            fail(C_RESET_FLIP_BOUNDARY, $sformatf("case %0d: the next flip to page %0d gave %0d page changes, fab_page %0d",
+                                                  reset_flip_case, record.target, page_changes - changes_before,
+                                                  fab_page));
+        map_watch = record;
+        map_watch_words = ADDRESSES;
+        wait (map_watch_words == 0);
+        map_watch = null;
+    endtask
+
+    function automatic int reset_flip_failures();
+        return failed[C_RESET_FLIP_OUTCOME] + failed[C_RESET_FLIP_STANDBY] + failed[C_RESET_FLIP_BOUNDARY] +
+               failed[C_RESET_FLIP_MAP];
+    endfunction
+
+    task automatic test_flip_fab_reset();
+        realtime rise;
+        real edge_offset;
+        real reset_offset;
+        int edges;
+        bit unsure;
+        int failures_before;
+        enable(C_COMMAND_STABLE);
+        enable(C_RESET_FLIP_OUTCOME);
+        enable(C_RESET_FLIP_STANDBY);
+        enable(C_RESET_FLIP_BOUNDARY);
+        enable(C_RESET_FLIP_MAP);
+        enable(C_RESET_FLIP_SWEEP);
+        foreach (reset_flip_count[start, edges]) begin
+            reset_flip_count[start][edges] = 0;
+            reset_flip_lost[start][edges] = 0;
+            reset_flip_failing[start][edges] = 0;
+        end
+        ready_percent = 90;
+        power_on(8);
+        port_count = 16;
+        fill(100);
+        commit_now();
+        commit_percent = 0;
+
+        @(posedge core_clk);
+        rise = $realtime;
+        @(posedge core_clk);
+        core_rise_period = $realtime - rise;
+
+        set_flip_bound();
+        fabric_mfp_enable = 1'b0;
+        reset_flip_watch = 1'b1;
+        for (int start = 0; start < 2; start++) begin
+            for (int step = 0; step < EDGE_STEPS * RESET_STEPS; step++) begin
+                edge_offset = (step % EDGE_STEPS + 0.37) * core_rise_period / EDGE_STEPS;
+                reset_offset = RESET_FIRST_NS + (step / EDGE_STEPS) * RESET_STEP_NS;
+                reset_flip_case++;
+                failures_before = reset_flip_failures();
+
+                // page-valid 0
+                fabric_mfp_every = 0;
+                if (start == 1) begin
+                    power_on(4);
+                end else begin
+                    fab_reset(4);
+                    repeat (50) @(posedge core_clk);
+                end
+                send_random(4);
+                wait_idle();
+
+                fork
+                    reset_in_first_flip(start[0], edge_offset, reset_offset, edges, unsure);
+                    begin
+                        send(commit_word(new_tag()));
+                        idle_link();
+                    end
+                join
+                flip_after_case();
+                if (!unsure && reset_flip_failures() != failures_before)
+                    reset_flip_failing[start][edges > 2 ? 2 : edges]++;
+            end
+        end
+        fabric_mfp_every = 0;
+        fabric_mfp_enable = 1'b1;
+        commit_now();
+
+        for (int start = 0; start < 2; start++) begin
+            $display("NOTE %s: %0d, %0d and %0d cases with 0, 1 and 2 core edges in the pulse, %s",
+                     start_label[start], reset_flip_count[start][0], reset_flip_count[start][1],
+                     reset_flip_count[start][2],
+                     $sformatf("%0d, %0d and %0d lost, %0d, %0d and %0d failing", reset_flip_lost[start][0],
+                               reset_flip_lost[start][1], reset_flip_lost[start][2], reset_flip_failing[start][0],
+                               reset_flip_failing[start][1], reset_flip_failing[start][2]));
+            for (int edges = 0; edges < 3; edges++) begin
+                fire(C_RESET_FLIP_SWEEP);
+                if (reset_flip_count[start][edges] == 0)
+                    fail(C_RESET_FLIP_SWEEP, $sformatf("no case %s with %0d core edges in the pulse", start_label[start],
+                                                       edges));
+            end
+        end
+        ring_read_all();
+    endtask
+
+    // ========================================================================
     // Run control
     // ========================================================================
 
@@ -2363,6 +2629,7 @@ module tb_isaba_xcs;
         void'($value$plusargs("period_ns=%f", core_period));
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("error_limit=%d", error_limit));
         void'($urandom(seed));
         set_flip_bound();
         core_reset_flush();
@@ -2381,6 +2648,11 @@ module tb_isaba_xcs;
         enabled[C_TIMEOUT_CYCLE] = 1'b0;
         enabled[C_RESET_PHASE] = 1'b0;
         enabled[C_VECTORS] = 1'b0;
+        enabled[C_RESET_FLIP_OUTCOME] = 1'b0;
+        enabled[C_RESET_FLIP_STANDBY] = 1'b0;
+        enabled[C_RESET_FLIP_BOUNDARY] = 1'b0;
+        enabled[C_RESET_FLIP_MAP] = 1'b0;
+        enabled[C_RESET_FLIP_SWEEP] = 1'b0;
 
         case (test_name)
             "workload": test_workload();
@@ -2393,6 +2665,7 @@ module tb_isaba_xcs;
             "watchdog": test_watchdog();
             "multiframe": test_multiframe();
             "reset_phase": test_reset_phase();
+            "flip_fab_reset": test_flip_fab_reset();
             default: begin
                 errors++;
                 $display("ERROR unknown test %s", test_name);
