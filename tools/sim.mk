@@ -26,7 +26,7 @@ SIM_RTL   = $(shell $(DESIGN_LIST) files)
 SIM_BENCH = $(shell $(DESIGN_KEY) bench files)
 SIM_RTL_FILES = $(abspath $(SIM_RTL)) $(SIM_MODELS)
 
-.PHONY: bench-four-state bench-verilator reset-x reset-x-fault
+.PHONY: bench-four-state bench-verilator reset-x reset-x-fault sync-model
 
 # ----------------------------------------------------------------------------
 # File lists
@@ -130,3 +130,71 @@ reset-x-fault: $(SIM_BUILD)/reset_x.f
 	else \
 	    echo "reset-x-fault: the deliberate bug was not caught"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Synchronizer model runs
+# ----------------------------------------------------------------------------
+
+# The model's synchronizers replace the RTL's. SYNC_MODEL_RTL and
+# SYNC_MODEL_BENCH can name a patched copy and its bench in another folder.
+SYNC_MODEL_BUILD ?= $(abspath build/sim_model)
+SYNC_MODEL_RTL   ?= $(SIM_RTL)
+SYNC_MODEL_BENCH ?= $(SIM_BENCH)
+SYNC_MODEL_FILES ?= tb/sync_model.sv tb/sync_trace.sv
+SYNC_MODEL_RUNS  ?= tests/sync_model_runs.txt
+SYNC_MODEL_TOP   ?= tb_isaba_xcs
+SYNC_MODEL_JOBS  ?= 4
+SYNC_MODEL_COUNT ?= 13
+
+SYNC_MODEL_KEPT = $(foreach file,$(SYNC_MODEL_RTL),$(if $(filter sync_bit.sv reset_sync.sv,$(notdir $(file))),,$(file)))
+SYNC_MODEL_BINARY = $(SYNC_MODEL_BUILD)/verilator/V$(SYNC_MODEL_TOP)
+
+# Rewritten only when the list changes, so that another RTL folder rebuilds.
+$(SYNC_MODEL_BUILD)/bench.f: FORCE
+	@mkdir -p $(SYNC_MODEL_BUILD)
+	@printf '%s\n' $(abspath $(SYNC_MODEL_FILES)) $(abspath $(SYNC_MODEL_KEPT)) $(SIM_MODELS) \
+	    $(abspath $(SYNC_MODEL_BENCH)) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(SYNC_MODEL_BINARY): $(SYNC_MODEL_BUILD)/bench.f $(SYNC_MODEL_FILES) $(SYNC_MODEL_KEPT) $(SYNC_MODEL_BENCH)
+	mkdir -p $(SYNC_MODEL_BUILD)/verilator
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(SYNC_MODEL_TOP) \
+	    --timescale 1ns/1ps -j 4 -Mdir $(SYNC_MODEL_BUILD)/verilator -f $(SYNC_MODEL_BUILD)/bench.f \
+	    > $(SYNC_MODEL_BUILD)/verilator/build.log 2>&1 || { grep -m 20 '%Error' $(SYNC_MODEL_BUILD)/verilator/build.log; exit 1; }
+
+# Each line of the run list holds a sync seed and the run's plusargs. A run
+# passes on a zero exit with BENCH PASS, no BENCH FAIL, a summary line from
+# each of the SYNC_MODEL_COUNT synchronizers and, with the model on, at least
+# one delay.
+sync-model: $(SYNC_MODEL_BINARY)
+	@rm -f $(SYNC_MODEL_BUILD)/run*.log $(SYNC_MODEL_BUILD)/run*.result
+	@grep -v '^[[:space:]]*\(#\|$$\)' $(SYNC_MODEL_RUNS) | nl -ba -w1 -s' ' > $(SYNC_MODEL_BUILD)/runs.txt
+	@test -s $(SYNC_MODEL_BUILD)/runs.txt || { echo "sync-model: FAIL, no runs in $(SYNC_MODEL_RUNS)"; exit 1; }
+	@xargs -P $(SYNC_MODEL_JOBS) -L 1 sh -c ' \
+	    number=$$0; seed=$$1; shift; \
+	    log=$(SYNC_MODEL_BUILD)/run$$number.log; \
+	    begin=$$(date +%s.%N); \
+	    timeout 600 $(SYNC_MODEL_BINARY) "$$@" +sync_seed=$$seed +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	    status=$$?; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
+	    model=on; case " $$* " in *" +sync_model=0 "*) model=off;; esac; \
+	    synchronizers=$$(grep -c "^SYNC .* changes " $$log); \
+	    delays=$$(awk "/^SYNC .* changes /{n += \$$6} END {print n + 0}" $$log); \
+	    verdict=FAIL; \
+	    if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log && \
+	       [ $$synchronizers -eq $(SYNC_MODEL_COUNT) ] && { [ $$model = off ] || [ $$delays -gt 0 ]; }; then verdict=PASS; fi; \
+	    printf "%s  seed %s  %s  (%.1f s, exit %s, %s synchronizers, %s delays, %s)\n" $$verdict $$seed "$$*" \
+	        $$seconds $$status $$synchronizers $$delays $$log > $(SYNC_MODEL_BUILD)/run$$number.result' \
+	    < $(SYNC_MODEL_BUILD)/runs.txt
+	@passed=0; failed=0; \
+	while read -r number rest; do \
+	    if [ -f $(SYNC_MODEL_BUILD)/run$$number.result ]; then line=$$(cat $(SYNC_MODEL_BUILD)/run$$number.result); \
+	    else line="FAIL  $$rest  (no result)"; fi; \
+	    echo "sync-model: $$line"; \
+	    case "$$line" in PASS*) passed=$$((passed + 1));; *) failed=$$((failed + 1));; esac; \
+	done < $(SYNC_MODEL_BUILD)/runs.txt; \
+	echo "sync-model: $$passed passed, $$failed failed"; \
+	test $$passed -gt 0 && test $$failed -eq 0
+
+.PHONY: FORCE
+FORCE:
