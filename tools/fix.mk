@@ -32,7 +32,7 @@ $(FIX_SRC)/applied: $(FIX_PATCH) $(RTL_FILES) $(wildcard tb/*.sv) design.json
 
 # Stages behind the patched RTL are redone when its content changes, not
 # when a bench edit remakes the copy.
-$(FIX_SRC)/rtl.sha: $(FIX_SRC)/applied
+$(FIX_BUILD)/rtl.sha: $(FIX_SRC)/applied
 	cat $(FIX_SRC)/rtl/*.sv | sha256sum > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -41,7 +41,7 @@ $(FIX_SRC)/rtl.sha: $(FIX_SRC)/applied
 # ----------------------------------------------------------------------------
 
 # The base's synthesis script and constraints, on the patched copy
-$(FIX_BUILD)/synth/1_synth.v: $(FIX_SRC)/rtl.sha constraints/func.sdc tools/synth.tcl
+$(FIX_BUILD)/synth/1_synth.v: $(FIX_BUILD)/rtl.sha constraints/func.sdc tools/synth.tcl
 	mkdir -p $(FIX_LOGS) $(FIX_BUILD)/synth
 	rm -rf $(FIX_BUILD)/synth/stages
 	printf '%s\n' $(addprefix $(FIX_SRC)/rtl/,$(notdir $(RTL_FILES))) > $(FIX_BUILD)/synth/rtl_files.f
@@ -247,3 +247,35 @@ $(HANDOFF_FIX)/isaba_xcs.lef: $(FIX_BUILD)/8_fix.odb $(FIX_BUILD)/8_fix.gds $(HA
 
 handoff-fix-check:
 	python3 scripts/check_handoff.py $(HANDOFF_FIX) $(FIX_BUILD)/8_fix.def $(HANDOFF_FIX_WORK)
+
+# ----------------------------------------------------------------------------
+# Synchronizer model runs on the patched copy
+# ----------------------------------------------------------------------------
+
+FIX_BENCH_FILES = $(FIX_SRC)/tb/xcs_reference.sv $(FIX_SRC)/tb/tb_isaba_xcs.sv
+FIX_SYNC_RUNS  ?= tests/sync_model_fix_runs.txt
+FIX_SYNC_SHORT ?= tests/sync_model_fix_short.txt
+
+.PHONY: fix-sync-model fix-sync-short flip-erratum
+
+fix-sync-model: $(FIX_SRC)/applied
+	$(MAKE) --no-print-directory sync-model SYNC_MODEL_RTL="$(FIX_RTL_PATHS)" SYNC_MODEL_BENCH="$(FIX_BENCH_FILES)" \
+	    SYNC_MODEL_BUILD=$(FIX_BUILD)/sim_model SYNC_MODEL_RUNS=$(FIX_SYNC_RUNS)
+
+fix-sync-short: $(FIX_SRC)/applied
+	$(MAKE) --no-print-directory sync-model SYNC_MODEL_RTL="$(FIX_RTL_PATHS)" SYNC_MODEL_BENCH="$(FIX_BENCH_FILES)" \
+	    SYNC_MODEL_BUILD=$(FIX_BUILD)/sim_model SYNC_MODEL_RUNS=$(FIX_SYNC_SHORT)
+
+# The base's erratum: the fabric-reset flip case with the model must fail on
+# the released RTL, on the check of the COMMIT's page.
+flip-erratum:
+	@mkdir -p build
+	@$(MAKE) --no-print-directory sync-model SYNC_MODEL_RUNS=tests/sync_model_erratum.txt \
+	    SYNC_MODEL_BUILD=$(abspath build/sim_model) > build/flip_erratum.log 2>&1; \
+	status=$$?; \
+	grep '^sync-model:' build/flip_erratum.log; \
+	if [ $$status -ne 0 ] && grep -q 'commit_page' build/sim_model/run*.log; then \
+	    echo "flip-erratum: the released RTL shows the erratum"; \
+	else \
+	    echo "flip-erratum: the erratum was not shown (exit $$status)"; exit 1; \
+	fi
