@@ -15,7 +15,7 @@ include tools/fix.mk
 .PHONY: synth units floorplan pdn place cts grt route final gds handoff checks equivalence early check-floorplan \
         picture layout-picture function ci signoff quick clean-flow \
         scan-flush scan-flush-placed scan-flush-fault bench-four-state bench-verilator reset-x reset-x-fault \
-        eco eco-equivalence eco-checks eco-signoff eco-quick
+        eco eco-equivalence eco-checks eco-signoff eco-quick fix-signoff fix-quick
 
 synth: $(FLOW_BUILD)/1_synth.v
 units: $(FLOW_BUILD)/unit_cells.txt
@@ -91,8 +91,9 @@ SIGNOFF_CONFIG = signoff/isaba_xcs.toml
 
 # Every result from the RTL to the GDS and the hand-off views, then the
 # sign-off command, the block's own checks, the scan shift on the routed
-# netlist, the reset check and the second stepping's ECO. All of them run,
-# and the target fails if any failed.
+# netlist, the reset check, the base's flip erratum and the second stepping
+# with the flip fix. All of them run, and the target fails if any failed.
+# The second stepping of release 1.0 has its own target, eco-signoff.
 signoff: gds handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
@@ -100,7 +101,8 @@ signoff: gds handoff
 	cat $(CHECKS)/*.txt; \
 	$(MAKE) scan-flush SCAN_NETLIST=$(FLOW_BUILD)/6_final.v || status=1; \
 	$(MAKE) reset-x || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) flip-erratum || status=1; \
+	$(MAKE) fix-signoff || status=1; \
 	exit $$status
 
 # Timing and electrical rules only, between layouts
@@ -116,6 +118,23 @@ eco-signoff: eco
 	$(MAKE) -k eco-checks eco-equivalence || status=1; \
 	cat $(ECO_CHECKS)/*.txt; \
 	exit $$status
+
+# Second stepping with the flip fix: sign-off, own checks, the patch's
+# proofs, scan shift, reset check and the synchronizer model runs
+FIX_SIGNOFF_CONFIG = signoff/isaba_xcs_fix.toml
+
+fix-signoff: fix handoff-fix
+	status=0; \
+	signoff run $(FIX_SIGNOFF_CONFIG) --out build/signoff/isaba_xcs_fix || status=1; \
+	$(MAKE) -k fix-checks fix-equivalence fix-patch || status=1; \
+	cat $(FIX_CHECKS)/*.txt; \
+	$(MAKE) fix-scan-flush || status=1; \
+	$(MAKE) fix-reset-x || status=1; \
+	$(MAKE) fix-sync-model || status=1; \
+	exit $$status
+
+fix-quick: fix
+	signoff run $(FIX_SIGNOFF_CONFIG) --only slack,electrical,frozen,equiv --out build/signoff/fix_quick
 
 eco-quick: eco
 	signoff run $(ECO_SIGNOFF_CONFIG) --only slack,electrical,frozen,equiv --out build/signoff/eco_quick

@@ -292,6 +292,16 @@ has just left. It starts only after the core has seen the acknowledge, which
 the fab side raised on the edge where its select changed, so the fabric no
 longer reads the page being written.
 
+In the second stepping of release 1.1, step 5 only lowers the request. The
+four synchronizers back from the fab side can resolve a pulse that a fabric
+reset cuts short differently, so the core learns the page state only once
+the handshake has been idle for 13 cycles, from one read of the
+synchronized select and page-valid, and the rewrite begins after that read.
+Before COMMIT is sent, that stepping also waits four cycles after the
+batch's last command and rewrites the standby page first if page-valid has
+fallen. The outcomes are in the Isaba-XCS Interface Specification, section
+12.
+
 5.2 Watchdog
 ------------
 

@@ -154,9 +154,12 @@ proc place_changed_cells {} {
 estimate_parasitics -placement
 read_corner_parasitics $::env(FIX_SPEF_SLOW) $::env(FIX_SPEF_FAST)
 
+# The margins of the second stepping's repair rounds, which its base
+# already meets, so that only nets of the new logic are repaired here
+set slew_margin 10
 set load_margin 15
 lift_case_analysis
-repair_design -slew_margin $load_margin -cap_margin $load_margin
+repair_design -slew_margin $slew_margin -cap_margin $load_margin
 hold_case_analysis
 repair_timing -setup -setup_margin 0.15 -skip_pin_swap
 
@@ -218,6 +221,46 @@ detailed_route \
     -top_routing_layer $top_layer \
     -verbose 1
 
+# The router also rips up and rebuilds neighbours of the changed nets, and
+# can leave a spacing fault on one of them. Such a net loses its wires and
+# is routed again first, with other random choices, up to twice.
+proc violation_nets {report} {
+    set names {}
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {srcs:(.*)$} $line -> sources]} {
+            foreach source [regexp -all -inline {net:(\S+)} $sources] {
+                if {[string match net:* $source]} { continue }
+                lappend names $source
+            }
+        }
+    }
+    close $handle
+    lsort -unique $names
+}
+
+for {set attempt 0} {$attempt < 2} {incr attempt} {
+    set names [violation_nets $reports/route_drc.rpt]
+    if {![llength $names]} break
+    puts "route violations on [llength $names] nets, routed again: $names"
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "violation on unknown net $name" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    file delete -force $reports/route_drc.rpt
+    detailed_route \
+        -output_drc $reports/route_drc.rpt \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer \
+        -first_nets $names \
+        -or_seed [expr {$attempt + 1}] \
+        -verbose 1
+}
+
 set antenna_nets [check_antennas -report_file $reports/antenna_before.rpt]
 puts "antenna violations after the route: $antenna_nets"
 if {$antenna_nets > 0} {
@@ -228,6 +271,8 @@ if {$antenna_nets > 0} {
         -output_drc $reports/route_drc.rpt \
         -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer \
+        -first_nets $names \
+        -or_seed [expr {$attempt + 1}] \
         -verbose 1
 }
 set antenna_nets [check_antennas -report_file $reports/antenna.rpt]
