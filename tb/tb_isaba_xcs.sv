@@ -841,10 +841,14 @@ module tb_isaba_xcs;
             end else if (expected_commands.size() == 0) begin
                 command_idle = 0;
             end
+            // A fabric reset restarts the wait for the flip. Its release can come one cycle late through
+            // the reset synchronizer and miss a fab_mfp right after it (section 8.1).
             if (flip_busy()) begin
                 fire(C_PROGRESS_FLIP);
-                if (core_cycle - pending_flip.command_cycle == flip_bound)
-                    fail(C_PROGRESS_FLIP, $sformatf("commit not complete %0d cycles after its COMMIT", flip_bound));
+                if (core_cycle - (pending_flip.command_cycle > fab_reset_cycle ? pending_flip.command_cycle :
+                                  fab_reset_cycle) == flip_bound)
+                    fail(C_PROGRESS_FLIP, $sformatf("commit not complete %0d cycles after its COMMIT or the last fabric reset",
+                                                    flip_bound));
             end
         end
     end
@@ -1009,6 +1013,11 @@ module tb_isaba_xcs;
         end
     end
 
+    // A fabric reset moves fab_page at once, before a fabric edge can see it.
+    always @(negedge fab_rst_n) begin
+        fab_reset_cycle = core_cycle;
+    end
+
     // ========================================================================
     // Configuration ring
     // ========================================================================
@@ -1040,21 +1049,43 @@ module tb_isaba_xcs;
     bit history_fresh[HISTORY];
     bit ring_frame_at_release = 1'b0;
     bit ring_frame_last = 1'b0;
-    bit node_passing = 1'b0;
     bit [5:0] status_allow0 = '0;
     bit [5:0] status_allow1 = '0;
 
-    // node model: state after the symbol sampled on the previous edge
-    bit node_live = 1'b0;
-    bit node_frame = 1'b0;
-    bit [7:0] node_data = '0;
-    bit node_in_frame = 1'b0;
-    int node_position = 0;
-    bit node_addressed = 1'b0;
-    bit node_write = 1'b0;
-    bit [6:0] node_index = '0;
-    bit [31:0] node_bytes = '0;
-    bit [31:0] read_bytes = '0;
+    // node models: state after the symbol sampled on the previous edge
+    // The pin's release reaches the node through a two-stage reset synchronizer, which can take it
+    // one ring cycle late (Isaba-XCS Interface Specification, section 8.1). One model releases the
+    // node on the third ring edge after the pin and one on the fourth. A model that the ports
+    // contradict is dropped while the other still agrees, so both timings pass and no other.
+    localparam int RELEASES = 2;
+
+    typedef struct {
+        bit alive;
+        bit live;
+        bit frame;
+        bit [7:0] data;
+        bit in_frame;
+        int position;
+        bit addressed;
+        bit write;
+        bit [6:0] index;
+        bit [31:0] bytes;
+        bit [31:0] read_bytes;
+        bit passing;
+        bit [31:0] timeout;
+    } node_t;
+
+    typedef struct {
+        int model;
+        check_t id;
+        string text;
+    } finding_t;
+
+    node_t node[RELEASES];
+    bit node_fired[RELEASES][C_COUNT];
+    bit node_read[RELEASES];
+    bit node_wrote[RELEASES];
+    finding_t ring_findings[$];
 
     // status allowances, gathered every core cycle
     always @(posedge core_clk) begin
@@ -1134,50 +1165,163 @@ module tb_isaba_xcs;
         return 1'b0;
     endfunction
 
-    function automatic void check_read(bit [6:0] index, bit [31:0] value);
+    function automatic void note(int model, check_t id, bit failing, string message);
+        node_fired[model][id] = 1'b1;
+        if (failing)
+            ring_findings.push_back('{model: model, id: id, text: message});
+    endfunction
+
+    function automatic void check_read(int model, bit [6:0] index, bit [31:0] value);
         bit [5:0] allow0;
         bit [5:0] allow1;
-        reads_done++;
+        node_read[model] = 1'b1;
         case (index)
             7'h00, 7'h01: begin
-                fire(C_RING_READ);
-                if (value !== (index == 0 ? ID_VALUE : flip_timeout_value))
-                    fail(C_RING_READ, $sformatf("register %0d read %08h", index, value));
+                note(model, C_RING_READ, value !== (index == 0 ? ID_VALUE : node[model].timeout),
+                     $sformatf("register %0d read %08h", index, value));
             end
             7'h02: begin
-                fire(C_STATUS_READ);
                 allow0 = '0;
                 allow1 = '0;
                 for (int k = 0; k < READ_WINDOW; k++) begin
                     allow0 |= history_allow0[(ring_cycle - k + HISTORY) % HISTORY];
                     allow1 |= history_allow1[(ring_cycle - k + HISTORY) % HISTORY];
                 end
-                if (value[31:6] != '0)
-                    fail(C_STATUS_READ, $sformatf("STATUS %08h has unused bits set", value));
+                note(model, C_STATUS_READ, value[31:6] != '0, $sformatf("STATUS %08h has unused bits set", value));
                 if (value == '0 && status_fresh())
                     allow0 = '1;
                 for (int b = 0; b < 6; b++) begin
-                    if ((value[b] && !allow1[b]) || (!value[b] && !allow0[b]))
-                        fail(C_STATUS_READ, $sformatf("STATUS %08h bit %0d not seen at the ports lately", value, b));
+                    note(model, C_STATUS_READ, (value[b] && !allow1[b]) || (!value[b] && !allow0[b]),
+                         $sformatf("STATUS %08h bit %0d not seen at the ports lately", value, b));
                 end
             end
             7'h03, 7'h04, 7'h05: begin
-                fire(C_COUNTER_READ);
-                if (!in_history(index == 3 ? history_requests : index == 4 ? history_recolors : history_timeouts, value))
-                    fail(C_COUNTER_READ, $sformatf("counter %0d read %0d, recent values %0d to %0d", index, value,
-                                                   history_oldest(index), history_newest(index)));
+                note(model, C_COUNTER_READ,
+                     !in_history(index == 3 ? history_requests : index == 4 ? history_recolors : history_timeouts, value),
+                     $sformatf("counter %0d read %0d, recent values %0d to %0d", index, value,
+                               history_oldest(index), history_newest(index)));
             end
             default: begin
-                fire(C_RING_READ);
-                if (value != '0)
-                    fail(C_RING_READ, $sformatf("unlisted register %0d read %08h", index, value));
+                note(model, C_RING_READ, value != '0, $sformatf("unlisted register %0d read %08h", index, value));
             end
         endcase
     endfunction
 
-    always @(posedge ring_clk) begin
+    function automatic void node_reset();
+        foreach (node[r]) begin
+            node[r] = '{default: 0};
+            node[r].alive = 1'b1;
+            node[r].timeout = FLIP_TIMEOUT_RESET;
+        end
+    endfunction
+
+    // Checks the output of one model on this edge and takes the symbol on the input.
+    function automatic void node_edge(int model);
+        int first;
         bit [7:0] expected;
-        bit expected_frame;
+        first = 3 + model;
+        if (ring_since_release <= first)
+            note(model, C_RING_RESET_OUTPUTS, ring_out_frame !== 1'b0,
+                 "ring_out_frame high before the first symbol after reset");
+
+        // output for the symbol taken on the previous edge
+        if (node[model].live) begin
+            expected = node[model].data;
+            note(model, C_RING_SYMBOL, ring_out_frame !== node[model].frame,
+                 $sformatf("ring_out_frame %b, expected %b", ring_out_frame, node[model].frame));
+            if (node[model].frame && node[model].addressed && !node[model].write &&
+                node[model].position >= 2 && node[model].position <= 5) begin
+                node[model].read_bytes = {node[model].read_bytes[23:0], ring_out_data};
+                note(model, C_RING_SYMBOL, ring_out_data === 8'bx, "read data unknown");
+                if (node[model].position == 5)
+                    check_read(model, node[model].index, node[model].read_bytes);
+            end else begin
+                note(model, C_RING_SYMBOL, ring_out_data !== expected,
+                     $sformatf("ring_out_data %02h, expected %02h (frame %b, symbol %0d)", ring_out_data, expected,
+                               node[model].frame, node[model].position));
+            end
+        end
+
+        // symbol taken on this edge
+        if (ring_since_release == first)
+            node[model].passing = ring_frame_at_release;
+        if (ring_since_release >= first) begin
+            node[model].live = 1'b1;
+            node[model].frame = ring_in_frame;
+            node[model].data = ring_in_data;
+            if (!ring_in_frame)
+                node[model].passing = 1'b0;
+            if (ring_in_frame && node[model].passing) begin
+                node[model].addressed = 1'b0;
+                node[model].write = 1'b1;
+                node[model].position = 7;
+            end else if (ring_in_frame) begin
+                node[model].position = node[model].in_frame ?
+                                         (node[model].position < 7 ? node[model].position + 1 : 7) : 0;
+                node[model].in_frame = 1'b1;
+                case (node[model].position)
+                    0: begin
+                        node[model].addressed = ring_in_data == 8'd0;
+                        node[model].data = ring_in_data - 8'd1;
+                    end
+                    1: begin
+                        node[model].write = ring_in_data[7];
+                        node[model].index = ring_in_data[6:0];
+                    end
+                    2, 3, 4, 5: begin
+                        node[model].bytes = {node[model].bytes[23:0], ring_in_data};
+                        if (node[model].position == 5 && node[model].addressed && node[model].write &&
+                            node[model].index == 7'h01) begin
+                            node[model].timeout = node[model].bytes;
+                            node_wrote[model] = 1'b1;
+                        end
+                    end
+                    default: ;
+                endcase
+            end else begin
+                node[model].in_frame = 1'b0;
+                node[model].position = 0;
+            end
+        end
+    endfunction
+
+    // The checks count and fail once, for the first model still alive.
+    function automatic void node_resolve();
+        bit agrees[RELEASES];
+        bit any;
+        int chosen;
+        foreach (node[r])
+            agrees[r] = node[r].alive;
+        foreach (ring_findings[k])
+            agrees[ring_findings[k].model] = 1'b0;
+        any = 1'b0;
+        foreach (node[r])
+            any |= agrees[r];
+        if (any) begin
+            foreach (node[r])
+                if (!agrees[r])
+                    node[r].alive = 1'b0;
+        end
+        chosen = -1;
+        foreach (node[r])
+            if (node[r].alive && chosen < 0)
+                chosen = r;
+        for (int k = 0; k < C_COUNT; k++)
+            if (node_fired[chosen][k])
+                fire(check_t'(k));
+        foreach (ring_findings[k])
+            if (ring_findings[k].model == chosen)
+                fail(ring_findings[k].id, ring_findings[k].text);
+        if (node_read[chosen])
+            reads_done++;
+        if (node_wrote[chosen]) begin
+            flip_timeout_written = core_cycle;
+            flip_timeout_time = $realtime;
+        end
+        flip_timeout_value = node[chosen].timeout;
+    endfunction
+
+    always @(posedge ring_clk) begin
         int slot;
         ring_cycle++;
         slot = ring_cycle % HISTORY;
@@ -1186,7 +1330,7 @@ module tb_isaba_xcs;
         history_timeouts[slot] = count_timeouts;
         history_allow0[slot] = status_allow0;
         history_allow1[slot] = status_allow1;
-        history_fresh[slot] = ring_rst_n !== 1'b1 || ring_since_release < 12;
+        history_fresh[slot] = ring_rst_n !== 1'b1 || ring_since_release < 12 + (node[0].alive ? 0 : 1);
         status_allow0 = '0;
         status_allow1 = '0;
 
@@ -1194,79 +1338,23 @@ module tb_isaba_xcs;
         ring_frame_last = ring_in_frame;
         if (ring_rst_n !== 1'b1) begin
             ring_since_release = 0;
-            node_live = 1'b0;
-            node_in_frame = 1'b0;
+            node_reset();
             flip_timeout_value = FLIP_TIMEOUT_RESET;
             fire(C_RING_RESET_OUTPUTS);
             if (ring_cycle > 1 && ring_out_frame !== 1'b0)
                 fail(C_RING_RESET_OUTPUTS, "ring_out_frame high in ring reset");
         end else begin
             ring_since_release++;
-            if (ring_since_release <= 3) begin
-                fire(C_RING_RESET_OUTPUTS);
-                if (ring_out_frame !== 1'b0)
-                    fail(C_RING_RESET_OUTPUTS, "ring_out_frame high before the first symbol after reset");
+            ring_findings.delete();
+            foreach (node[r]) begin
+                for (int k = 0; k < C_COUNT; k++)
+                    node_fired[r][k] = 1'b0;
+                node_read[r] = 1'b0;
+                node_wrote[r] = 1'b0;
+                if (node[r].alive)
+                    node_edge(r);
             end
-
-            // output for the symbol taken on the previous edge
-            if (node_live) begin
-                expected = node_data;
-                expected_frame = node_frame;
-                fire(C_RING_SYMBOL);
-                if (ring_out_frame !== expected_frame)
-                    fail(C_RING_SYMBOL, $sformatf("ring_out_frame %b, expected %b", ring_out_frame, expected_frame));
-                if (node_frame && node_addressed && !node_write && node_position >= 2 && node_position <= 5) begin
-                    read_bytes = {read_bytes[23:0], ring_out_data};
-                    if (ring_out_data === 8'bx)
-                        fail(C_RING_SYMBOL, "read data unknown");
-                    if (node_position == 5)
-                        check_read(node_index, read_bytes);
-                end else if (ring_out_data !== expected) begin
-                    fail(C_RING_SYMBOL, $sformatf("ring_out_data %02h, expected %02h (frame %b, symbol %0d)",
-                                                  ring_out_data, expected, node_frame, node_position));
-                end
-            end
-
-            // symbol taken on this edge
-            if (ring_since_release == 3)
-                node_passing = ring_frame_at_release;
-            if (ring_since_release >= 3) begin
-                node_live = 1'b1;
-                node_frame = ring_in_frame;
-                node_data = ring_in_data;
-                if (!ring_in_frame)
-                    node_passing = 1'b0;
-                if (ring_in_frame && node_passing) begin
-                    node_addressed = 1'b0;
-                    node_write = 1'b1;
-                    node_position = 7;
-                end else if (ring_in_frame) begin
-                    node_position = node_in_frame ? (node_position < 7 ? node_position + 1 : 7) : 0;
-                    node_in_frame = 1'b1;
-                    case (node_position)
-                        0: begin
-                            node_addressed = ring_in_data == 8'd0;
-                            node_data = ring_in_data - 8'd1;
-                        end
-                        1: begin
-                            node_write = ring_in_data[7];
-                            node_index = ring_in_data[6:0];
-                        end
-                        2, 3, 4, 5: begin
-                            node_bytes = {node_bytes[23:0], ring_in_data};
-                            if (node_position == 5 && node_addressed && node_write && node_index == 7'h01) begin
-                                flip_timeout_value = node_bytes;
-                                flip_timeout_written = core_cycle;
-                                flip_timeout_time = $realtime;
-                            end
-                        end
-                        default: ;
-                    endcase
-                end else begin
-                    node_in_frame = 1'b0;
-                    node_position = 0;
-                end
-            end
+            node_resolve();
         end
     end
 
@@ -1967,10 +2055,16 @@ module tb_isaba_xcs;
 
     // A FLIP_TIMEOUT completes no earlier than FLIP_TIMEOUT + 14 cycles after the COMMIT's transfer:
     // one to raise the request, FLIP_TIMEOUT + 1 without an acknowledge, eight, and four more with
-    // the handshake idle. The interface specification gives no latest cycle. Ten more are allowed,
-    // the time that the returned request can take to fall through both synchronizers.
+    // the handshake idle. Section 7 of the interface specification gives no latest cycle, and section
+    // 12.1 puts that wait at 13 consecutive idle cycles. The latest therefore adds, to the raise and
+    // the expiry, one cycle to launch the lowered request, three fabric and three core periods for it
+    // to return low through the two two-stage synchronizers (one late resolution in each), the 13
+    // idle cycles and the completion's register.
     localparam int TIMEOUT_LEAST = 14;
-    localparam int TIMEOUT_SLACK = 10;
+
+    function automatic int timeout_latest();
+        return 2 + 1 + int'($floor(3.0 * fab_period / core_period + 3.0)) + 13 + 1;
+    endfunction
 
     task automatic timeout_commit(bit stop_clock, longint limit, output longint overshoot);
         CommitRecord record;
@@ -1991,10 +2085,10 @@ module tb_isaba_xcs;
         fire(C_TIMEOUT_CYCLE);
         if (record.done_status != STATUS_FLIP_TIMEOUT)
             fail(C_TIMEOUT_CYCLE, $sformatf("COMMIT completed with status %0d, not FLIP_TIMEOUT", record.done_status));
-        else if (overshoot < TIMEOUT_LEAST || overshoot > TIMEOUT_LEAST + TIMEOUT_SLACK)
+        else if (overshoot < TIMEOUT_LEAST || overshoot > timeout_latest())
             fail(C_TIMEOUT_CYCLE, $sformatf("FLIP_TIMEOUT %0d cycles after the COMMIT, expected %0d to %0d",
                                             record.done_cycle - record.command_cycle, limit + TIMEOUT_LEAST,
-                                            limit + TIMEOUT_LEAST + TIMEOUT_SLACK));
+                                            limit + timeout_latest()));
         if (fab_page !== page || record.done_slot !== {7'd0, page})
             fail(C_TIMEOUT_CYCLE, $sformatf("fab_page %b and the completion's page %0d after FLIP_TIMEOUT, %b before",
                                             fab_page, record.done_slot, page));
@@ -2610,6 +2704,7 @@ module tb_isaba_xcs;
     initial begin
         string trace;
         switches_clear();
+        node_reset();
         expect_image = new();
         foreach (launch_live[k])
             launch_live[k] = 1'b0;
