@@ -196,5 +196,26 @@ sync-model: $(SYNC_MODEL_BINARY)
 	echo "sync-model: $$passed passed, $$failed failed"; \
 	test $$passed -gt 0 && test $$failed -eq 0
 
-.PHONY: FORCE
+# Each deliberate bug of tests/faults, named with the check that must fail on
+# it, is applied to a copy of rtl/ and tb/ and run with the model off.
+SYNC_MODEL_FAULTS ?= flip_map_valid_late:reset_flip_map flip_sweep_no_stretch:reset_flip_sweep
+
+sync-model-fault:
+	@for entry in $(SYNC_MODEL_FAULTS); do \
+	    fault=$${entry%%:*}; check=$${entry#*:}; copy=$(SYNC_MODEL_BUILD)_$$fault; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r rtl tb $$copy/ && \
+	    patch -s -d $$copy -p1 < tests/faults/$$fault.patch && \
+	    echo "1 +test=flip_fab_reset +error_limit=5000 +sync_model=0" > $$copy/runs.txt || exit 1; \
+	    $(MAKE) --no-print-directory sync-model SYNC_MODEL_BUILD=$$copy/sim SYNC_MODEL_RUNS=$$copy/runs.txt \
+	        SYNC_MODEL_RTL="$(addprefix $$copy/,$(SYNC_MODEL_RTL))" \
+	        SYNC_MODEL_BENCH="$(addprefix $$copy/,$(SYNC_MODEL_BENCH))" > $$copy/sync-model.out 2>&1; \
+	    grep -h "^CHECK $$check " $$copy/sim/run1.log; \
+	    if grep -q "^CHECK $$check .* failed [1-9]" $$copy/sim/run1.log; then \
+	        echo "sync-model-fault: $$fault was caught by $$check"; \
+	    else \
+	        echo "sync-model-fault: $$fault was not caught by $$check"; exit 1; \
+	    fi; \
+	done
+
+.PHONY: FORCE sync-model-fault
 FORCE:
