@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------------------
-   sync-model.rst    Synchronizer model runs on the released RTL
+   sync-model.rst    Synchronizer model runs on both steppings
    ----------------------------------------------------------------------------
 
 =================================================
@@ -269,3 +269,270 @@ reset_flip_map fired 32,768 times without failing.
 * The rate of the fault in silicon was not estimated.
 * ``flip_fab_reset`` is not among the runs of the sign-off bench, and the
   check table of the verification plan does not list its checks yet.
+
+==================================================
+Run SM2: synchronizer model on the second stepping
+==================================================
+
+1. Bench corrections
+====================
+
+The failures of run SM1 that were not RTL faults came from a testbench
+stricter than the Isaba-XCS Interface Specification. They were corrected in
+``tb/tb_isaba_xcs.sv``, which serves both revisions, so that the bench accepts
+what the specification allows and nothing more. The corrections are given in
+the table below.
+
+============================ ====================================== ===========================================
+Failure in run SM1           Rule of the specification              Correction
+============================ ====================================== ===========================================
+ring node released one ring  every reset is released through a      two models of the node, released on the
+cycle late (ring_symbol,     two-stage synchronizer (section 8.1),  third and on the fourth ring edge after the
+ring_read, status_read)      which can take the release one cycle   pin. A model that the ports contradict is
+                             late                                   dropped while the other agrees, and each
+                                                                    check counts and fails once
+FLIP_TIMEOUT 25 cycles after section 7 gives only the earliest      latest cycle derived as limit + 25: raise
+the limit (timeout_cycle)    cycle, limit + 14, and section 12.1    and expiry (2), launch of the lowered
+                             puts the wait at 13 idle cycles        request (1), three fabric and three core
+                                                                    periods through the two synchronizers (8),
+                                                                    13 idle cycles and the completion's
+                                                                    register. It was limit + 24
+fabric side released one     section 8.1, and the fabric side flips progress_flip counts from the later of the
+cycle late, flip one         at the first ``fab_mfp`` after its     COMMIT's transfer and the end of the last
+multiframe later             release (section 10)                   fabric reset
+(progress_flip)
+COMMIT transferred within    a fabric reset moves ``fab_page`` at   the time of a fabric reset is taken at its
+one fabric cycle of a reset  once                                   assertion as well as on each fabric edge
+(commit_page, first seen                                            in reset
+in this run)
+============================ ====================================== ===========================================
+
+The last row showed in the first runs of the new batch case below. A
+COMMIT transferred less than one fabric cycle after a fabric reset was
+asserted named the page that the reset had just made active, and the
+200-cycle grace of commit_page did not apply, because the bench learnt of the
+reset only at the next fabric edge. Without delays, the check counts of the
+resets, reset_phase and ring runs are the same as before the corrections.
+
+2. Released RTL after the corrections
+=====================================
+
+``make sync-model`` was run again on the released RTL with the corrected bench
+and the run list of run SM1, in a private build folder. The results are given
+in the table below, by sync seed.
+
+===================== ======= ==== ==== ==== ==== ==== ================================================
+Run                   Delays  1    2    3    4    5    Failing checks
+===================== ======= ==== ==== ==== ==== ==== ================================================
+flip_fab_reset        any     FAIL FAIL FAIL FAIL FAIL reset_flip_standby, reset_flip_boundary,
+                                                       commit_page, switches_realised
+flip                  any     FAIL FAIL FAIL FAIL FAIL commit_page, switches_realised, commit_outcome
+                                                       (1, 2, 3, 5)
+resets                any     PASS PASS PASS PASS PASS none
+reset_phase           any     PASS PASS PASS PASS PASS none
+watchdog              any     PASS PASS PASS .    .    none
+random +seed=1        any     PASS PASS PASS .    .    none
+random +seed=2        any     PASS PASS PASS .    .    none
+all seven above       off     PASS .    .    .    .    none
+flip_fab_reset        500 ps  FAIL FAIL FAIL FAIL FAIL reset_flip_standby, reset_flip_boundary,
+                                                       commit_page, switches_realised
+flip                  500 ps  PASS PASS PASS .    .    none
+resets                500 ps  PASS PASS PASS .    .    none
+reset_phase           500 ps  PASS PASS PASS .    .    none
+===================== ======= ==== ==== ==== ==== ==== ================================================
+
+Every failure is now the flip fault of section 4 of run SM1, apart from
+commit_outcome in ``flip`` with any delay, where the model loses an
+acknowledge that spans a core edge far from both of its ends (section 5 of
+run SM1). The failing cases of ``flip_fab_reset`` are those of run SM1. The
+eleven sign-off runs pass with ``make bench-verilator`` in a private build
+folder.
+
+3. Bench of the second stepping
+===============================
+
+The second stepping's expectations are a patch of ``tb/tb_isaba_xcs.sv`` in
+``eco/fix/flip_settle.patch``, behind its RTL hunks, so that the committed
+bench keeps the base's. With the patch the bench expects ID 0x49580101, the
+outcomes of the tables of sections 12.1 and 12.3 for a COMMIT met by a fabric
+reset, and a lost flip completing with FLIP_TIMEOUT naming page 0 and counted
+in TIMEOUTS. The base's rule that a reset more than one core period after E2
+loses the flip is dropped, as section 12.3 does not state it. The model's
+vectors give the base's page for a COMMIT met by a fabric reset, so that page
+is not compared there.
+
+The bench cannot see when the core reads the page state, so it bounds the
+read from E2. The acknowledge reaches the core 1 to 3 core periods after E2
+and the read comes 19 to 27 cycles later, through synchronizers that lag 1
+to 3 periods. A reset less than 17 core periods after E2 must therefore lose
+the flip, one more than 30 periods after it must leave it, and one between
+may do either. A flip onto the page that ``fab_page`` already shows is known
+only from the map words, so its E2 is bounded by the fab_mfp slots around it.
+The new checks are given in the table below.
+
+===================== ===================================================== ================================
+Check                 Property                                              Trigger
+===================== ===================================================== ================================
+standby_opposite      COMMIT names the page opposite ``fab_page`` and its   each COMMIT, and each flip with
+                      flip changes ``fab_page``, unless a fabric reset came no reset in it, with no fabric
+                      less than four cycles before COMMIT went onto the     reset that late
+                      link (sections 12.2 and 12.3)
+commit_settle         OK no earlier than 277 cycles after the core edge     each OK COMMIT whose flip
+                      before E2: 2 to reach the core, 19 to settle, 256 for changed ``fab_page``, with no
+                      the rewrite                                           reset
+commit_wait           COMMIT offered no earlier than the fifth cycle after  each COMMIT offered
+                      the last command's transfer
+batch_reset_switches  after the flip, the switches' active page is          each batch case
+                      ``fab_page``, which is the target, and holds exactly
+                      the COMMIT's connections
+batch_reset_flip      OK naming the target. With the reset four cycles or   each batch case
+                      more before COMMIT went onto the link, COMMIT names
+                      the page opposite ``fab_page``, and the flip
+                      changes ``fab_page``
+batch_reset_sweep     each start page has resets before the batch's last    each start page and position
+                      command (one with a command outstanding), within four
+                      cycles after it, later before the COMMIT's transfer,
+                      and after it
+ack_expiry_before     FLIP_TIMEOUT naming the target, E2 within 5 ps        each case
+ack_expiry_on         OK naming the target, or FLIP_TIMEOUT naming it where each case, and the run
+                      the acknowledge resolved one cycle late, and at
+                      least one OK in the run
+ack_expiry_after      OK naming the target                                  each case
+===================== ===================================================== ================================
+
+The run ``+test=batch_fab_reset`` puts four ADDs and a COMMIT behind a held
+command link, then lets the commands leave with ``cmd_ready`` low every other
+cycle. From three commands before the end of the batch, a fabric reset of
+four fabric cycles is asserted one core cycle later in each of 24 cases, with
+page 1 and with page 0 active, 48 cases in all. No ``fab_mfp`` comes before
+the reset has ended. The run ``+test=watchdog_ack`` writes a FLIP_TIMEOUT of
+40 and places E2 so that the watchdog expires one cycle before, on, or one
+cycle after the cycle in which the acknowledge is seen. The request rises on
+the edge after the COMMIT's transfer, and the acknowledge reaches the core on
+the second core edge after E2. E2 is placed at 12 phases of the core period,
+at least 0.6 ns from both edges, 36 cases in all.
+
+4. Runs on the second stepping
+==============================
+
+The patched RTL was ``build/fix/src/rtl`` of ``make fix-rtl``, copied, and the
+bench was the committed one with the bench part of the patch applied. The
+patch applies to ``rtl/`` and ``tb/`` and gives exactly these files.
+``make sync-model`` ran ``tests/sync_model_fix_runs.txt``, 87 runs, with the
+model's build of these copies (``make fix-sync-model`` does the same on the
+copy of ``make fix-rtl``). The runs took 377 s of run time, 1 minute 41 s
+four at a time after a build of about 4 minutes. Every model run inserted
+between 1,829 and 54,335 delays, and between 61 and 2,235 with the 500 ps
+window. The results are given in the table below, by sync seed.
+
+===================== ======= ==== ==== ==== ==== ==== ================
+Run                   Delays  1    2    3    4    5    Failing checks
+===================== ======= ==== ==== ==== ==== ==== ================
+batch_fab_reset       any     PASS PASS PASS PASS PASS none
+watchdog_ack          any     PASS PASS PASS PASS PASS none
+flip_fab_reset        any     PASS PASS PASS PASS PASS none
+flip                  any     PASS PASS PASS PASS PASS none
+resets                any     PASS PASS PASS PASS PASS none
+reset_phase           any     PASS PASS PASS PASS PASS none
+watchdog              any     PASS PASS PASS .    .    none
+random +seed=1        any     PASS PASS PASS .    .    none
+random +seed=2        any     PASS PASS PASS .    .    none
+all nine above        500 ps  PASS PASS PASS PASS PASS none
+all nine above        off     PASS .    .    .    .    none
+===================== ======= ==== ==== ==== ==== ==== ================
+
+Every run passed. The eleven sign-off runs of ``design.json`` also pass on the
+patched copies with ``make bench-verilator`` (``SIM_RTL`` and ``SIM_BENCH``
+pointing at them, a private build folder), and so do the two new runs and
+``flip_fab_reset`` on that build with the RTL's own synchronizers. Some
+figures of the runs are given in the table below.
+
+=========================================== ================== ================ ================
+Figure                                      Delays off         500 ps window    Any delay
+=========================================== ================== ================ ================
+flips lost in ``flip_fab_reset``, each      228 of 320         212 to 217       133 to 139
+with FLIP_TIMEOUT on page 0 and counted in
+TIMEOUTS
+batch cases with the reset four cycles or   32 of 48           32 of 48         30 to 32 of 48
+more before COMMIT, flip changing
+``fab_page``
+batch cases whose flip left ``fab_page``    8                  8                8 to 9
+unchanged
+expiry cases on the acknowledge taken       12 of 12           12 of 12         5 to 10 of 12
+least cycles from the core edge before E2   283                283              283
+to an OK completion
+least cycles from a command to COMMIT       6                  6                6
+=========================================== ================== ================ ================
+
+``tests/sync_model_fix_short.txt`` holds 11 of these runs for CI. They take
+23 s four at a time after the build.
+
+5. Deliberate bugs
+==================
+
+Each check added by runs SM1 and SM2 was run on a bad input, a copy of the
+RTL or bench with a deliberate bug under ``build/``, with the model off. The
+results are given in the table below.
+
+=============================================== =============== =================== ======================================
+Bug                                             Bench           Run                 Failing checks
+=============================================== =============== =================== ======================================
+page-valid reaches the map read only when the   committed       flip_fab_reset      reset_flip_map 2,185 of 32,262 words,
+page select changes, with its value before the                                      map_word. Stopped at 5,000 errors
+flip (``flip_map_valid_late.patch``)
+fabric cycle before the flip edge not           committed       flip_fab_reset      reset_flip_sweep 320 of 326
+lengthened (``flip_sweep_no_stretch.patch``)
+released RTL                                    second stepping batch_fab_reset     standby_opposite, commit_settle,
+                                                                                    commit_wait, batch_reset_switches,
+                                                                                    batch_reset_flip, batch_reset_sweep,
+                                                                                    switches_realised, ring_read
+released RTL                                    second stepping flip_fab_reset      reset_flip_outcome 228,
+                                                                                    commit_outcome 228, commit_settle,
+                                                                                    ring_read
+acknowledge on the expiry cycle not counted     second stepping watchdog_ack        ack_expiry_on, no OK of 12
+watchdog loaded with FLIP_TIMEOUT + 1           second stepping watchdog_ack        ack_expiry_before 12 of 12
+watchdog loaded with FLIP_TIMEOUT - 1, and the  second stepping watchdog_ack        ack_expiry_after 12 of 12,
+acknowledge on the expiry cycle not counted                                         ack_expiry_on
+6 batch cases instead of 24                     second stepping batch_fab_reset     batch_reset_sweep 6
+=============================================== =============== =================== ======================================
+
+The two patches named are in ``tests/faults``. ``make sync-model-fault``
+applies them to copies of ``rtl/`` and ``tb/`` and requires each named check
+to fail. It builds the model twice and takes about 8 minutes. The copies for
+the other bugs were made by hand.
+
+6. Sections 12.2 and 12.3
+=========================
+
+With page 1 active, a fabric reset asserted three or more cycles after the
+batch's last command was accepted was not seen before COMMIT, in 8 of the 48
+batch cases of every run and in one more in two runs with any delay. COMMIT
+named page 0, which the reset had just made active, and the flip left
+``fab_page`` at 0. The switches had taken every command of the batch before the reset and
+changed to page 0 with it, so batch_reset_switches and the map agreed, and
+the COMMIT completed OK. Resets up to one cycle after the acceptance were
+always seen, and one two cycles after it in 18 of 22 cases, every miss in a
+run with any delay. Section 12.2 gives this boundary as a reset less than four
+cycles before COMMIT is sent, and section 12.3 the flip that leaves
+``fab_page`` unchanged, so the bench checks the page change only for a reset
+four cycles or more before COMMIT went onto the link. No RTL fault was found
+in the second stepping.
+
+7. Not checked in run SM2
+=========================
+
+* An acknowledge on the expiry cycle can resolve one cycle late, so with any
+  delay a case on the expiry cycle may end in FLIP_TIMEOUT. The check then
+  rests on at least one of 12 cases being taken, and is exact only without
+  delays and with the 500 ps window.
+* A ``fab_clk`` stopped after the acknowledge, which the second stepping
+  completes only when the clock runs again (section 12.1), is not simulated.
+* The rewrite of page 1 before and again after a lost flip's completion
+  (section 12.3) is not observed at the ports and is not checked.
+* Where a fabric reset falls 17 to 30 core periods after E2, either outcome
+  is accepted. The window comes from the specification's figures and was not
+  narrowed by measurement.
+* The four-state simulator did not run the second stepping's bench.
+* The bugs of the second stepping's checks have no make target.
+* The check table of the verification plan does not list the checks of runs
+  SM1 and SM2 yet.
