@@ -196,7 +196,86 @@ the result.
 |      | SPEF files were one extraction.          |                                          |                                |
 +------+------------------------------------------+------------------------------------------+--------------------------------+
 
-5 State of coverage
+5 Review of the flip fix
+========================
+
+The flip fix of the second stepping of release 1.1 was reviewed before its
+ECO, from the Isaba-XCS Interface Specification and the change alone, by
+cases worked cycle by cycle across both clocks, with each synchronizer
+resolving each change on time or one cycle late. The findings are given in
+the table below, with the run that covers each. Runs named flip_fab_reset,
+batch_fab_reset and watchdog_ack are the synchronizer model runs of the
+Isaba-XCS Verification Plan, section 11.
+
++------+------------------------------------------+------------------------------------------+--------------------------------+
+| ID   | Failing case                             | Disposition                              | Covered by                     |
++======+==========================================+==========================================+================================+
+| F1   | ``fab_clk`` stops with the request only  | Not fixed in either stepping. The core   | stated as a limit in section   |
+|      | in the first stage of the fabric side's  | cannot see that stage. A restart of      | 12.4 of the interface          |
+|      | synchronizer. The watchdog expires, the  | ``fab_clk`` after a stop during a COMMIT | specification, listed open;    |
+|      | COMMIT completes with FLIP_TIMEOUT, and  | must come with ``fab_rst_n`` asserted,   | no run                         |
+|      | a ``fab_mfp`` on the first edges after   | which clears that stage.                 |                                |
+|      | the restart flips to the page being      |                                          |                                |
+|      | written.                                 |                                          |                                |
++------+------------------------------------------+------------------------------------------+--------------------------------+
+| F2   | A fabric reset moves ``fab_page`` while  | Fixed: the core waits four cycles after  | batch_fab_reset, reset swept   |
+|      | commands of the batch are unsent. The    | the batch's last command and, if         | over the batch's last commands |
+|      | core sends COMMIT naming the page that   | page-valid fell, rewrites the page       | with ``cmd_ready`` stalls,     |
+|      | is now active, and the flip leaves the   | opposite the select before COMMIT        | against the time-switch model  |
+|      | switches with part of the batch.         | (section 12.2). Also in the base.        |                                |
++------+------------------------------------------+------------------------------------------+--------------------------------+
+| F3   | The second stepping changes the logic    | Kept. Release 1.1 holds the fix as a     | equivalence of the fixed       |
+|      | and the ID, so it is not equal to the    | functional ECO on the release 1.0        | layout with the patched RTL;   |
+|      | base netlist, as the timing ECO of       | stepping, proved equal to the patched    | ID read in every ring run      |
+|      | release 1.0 was.                         | RTL, and the ID's stepping field tells   |                                |
+|      |                                          | software which stepping it runs on.      |                                |
++------+------------------------------------------+------------------------------------------+--------------------------------+
+| G1   | Section 12.1 said the standby page is    | Specification corrected: the standby     | flip_fab_reset                 |
+|      | rewritten when it was the target, which  | page is rewritten when the select equals |                                |
+|      | is inverted.                             | the target.                              |                                |
++------+------------------------------------------+------------------------------------------+--------------------------------+
+| G2   | An acknowledge after the watchdog's      | Specification states that OK needs the   | watchdog_ack, acknowledge one  |
+|      | expiry, or on the same cycle, had two    | acknowledge to end the request, and that | cycle before, on and after the |
+|      | outcomes in the specification.           | an acknowledge on the expiry cycle       | expiry                         |
+|      |                                          | counts.                                  |                                |
++------+------------------------------------------+------------------------------------------+--------------------------------+
+| G3   | FLIP_TIMEOUT was defined only as a       | Section 12.1 adds the lost flip, counted | flip_fab_reset                 |
+|      | watchdog expiry.                         | in TIMEOUTS.                             |                                |
++------+------------------------------------------+------------------------------------------+--------------------------------+
+| G4   | ``fab_clk`` stopping after the           | Stated in section 12.1: the COMMIT waits | flip run, ``fab_clk`` stopped  |
+|      | acknowledge now holds the COMMIT until   | for ``fab_clk`` or a fabric reset.       | after the request is taken     |
+|      | the clock runs again.                    |                                          |                                |
++------+------------------------------------------+------------------------------------------+--------------------------------+
+| G5   | A fabric reset at the core's read can    | Section 12.3 lists every outcome and the | reset_phase and flip with the  |
+|      | give OK or FLIP_TIMEOUT naming either    | rewrite that restores the standby page.  | model                          |
+|      | page.                                    |                                          |                                |
++------+------------------------------------------+------------------------------------------+--------------------------------+
+| G6   | ``fab_page`` can change twice while the  | Stated as a requirement on the switches  | no run; the bench's switch     |
+|      | switches still copy a page.              | in section 12.4.                         | model copies at once           |
++------+------------------------------------------+------------------------------------------+--------------------------------+
+| R1   | The settling wait was given as about 20  | 13 idle cycles, 19 to 27 cycles after    | flip and multiframe runs       |
+|      | cycles.                                  | the acknowledge, about 300 cycles for a  |                                |
+|      |                                          | COMMIT beyond the multiframe wait.       |                                |
++------+------------------------------------------+------------------------------------------+--------------------------------+
+| R2   | The ID register's fields were not        | Defined in section 9.2: identifier,      | ring run                       |
+|      | defined.                                 | design version, stepping.                |                                |
++------+------------------------------------------+------------------------------------------+--------------------------------+
+| R3   | STATUS bit 1 now follows the read, not   | Noted. The bench reads STATUS only       | ring run                       |
+|      | the acknowledge.                         | against a 72-cycle window.               |                                |
++------+------------------------------------------+------------------------------------------+--------------------------------+
+| R4   | The fabric-reset row of section 10 does  | Section 12.1 states that the row holds   | .                              |
+|      | not hold for the new stepping.           | for the base only.                       |                                |
++------+------------------------------------------+------------------------------------------+--------------------------------+
+| R5   | The Isaba-XCS Specification, section     | Section 5.1 describes the stepping's     | .                              |
+|      | 5.1, described only the base.            | read.                                    |                                |
++------+------------------------------------------+------------------------------------------+--------------------------------+
+
+Eighteen further cases worked in the review raised no finding, among them
+normal flips from both pages, ``fab_mfp`` on consecutive cycles, core and
+ring resets at each phase of the flip, the watchdog with FLIP_TIMEOUT at 0,
+two COMMITs with no request between and back-to-back fabric resets.
+
+6 State of coverage
 ===================
 
 Every bench run named above passes on the frozen RTL in the sign-off

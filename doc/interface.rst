@@ -561,6 +561,13 @@ and rewrites it, so that COMMIT names that page and the flip changes
 sends COMMIT at once and can flip to the page that ``fab_page`` already
 shows.
 
+A fabric reset that falls less than four cycles before COMMIT is sent, or
+after it, is not seen in time. COMMIT can then name the page that the reset
+has just made active, and the flip leaves ``fab_page`` unchanged. Every
+command of the batch was accepted before the reset, so the page that the
+switches made active at the reset holds the whole batch, as does the page
+that the fabric then shows.
+
 12.3 Resets during a flip
 -------------------------
 
@@ -578,14 +585,19 @@ core reset                                   as in the base (section 10). The re
                                              select as standby once the handshake has been idle
                                              for 16 cycles.
 fabric reset before the request is raised    section 12.2. The COMMIT flips to the page
-                                             opposite ``fab_page`` and completes with OK.
+                                             opposite ``fab_page`` and completes with OK, or,
+                                             for a reset in the last four cycles before
+                                             COMMIT is sent, flips to the page that the reset
+                                             made active.
 fabric reset after the request is raised,    the fabric side restarts on page 0 with
 before the fabric side takes it              page-valid cleared and flips to the target at the
                                              first ``fab_mfp`` after release. The COMMIT
                                              completes with OK naming its target, unless the
                                              watchdog expires first. If page-valid was set
                                              before the reset, the core also rewrites its
-                                             standby page after the COMMIT.
+                                             standby page after the COMMIT. A target of page
+                                             0 leaves ``fab_page`` at 0, where the switches
+                                             already show the whole batch.
 fabric reset after the acknowledge,          the flip is lost, or taken again at the first
 before the core's read                       ``fab_mfp`` after release if the reset cleared the
                                              acknowledge before the core saw it. A lost flip

@@ -1,0 +1,1 @@
++test=batch_fab_reset
