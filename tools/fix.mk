@@ -19,7 +19,7 @@ fix-synth: $(FIX_BUILD)/synth/1_synth.v
 
 # The released RTL and bench stay as they are. The patch is applied to a
 # copy, and the copy is made again whenever the patch or a source changes.
-$(FIX_SRC)/applied: $(FIX_PATCH) $(RTL_FILES) $(wildcard tb/*.sv) design.json
+$(FIX_SRC)/applied: $(FIX_PATCH) $(RTL_FILES) $(wildcard tb/*.sv) design.json eco/fix/bench_runs.txt
 	rm -rf $(FIX_SRC)
 	mkdir -p $(FIX_SRC)
 	cp -r rtl tb $(FIX_SRC)/
@@ -27,7 +27,8 @@ $(FIX_SRC)/applied: $(FIX_PATCH) $(RTL_FILES) $(wildcard tb/*.sv) design.json
 	python3 -c 'import json, sys; d = json.load(open("design.json")); \
 	    d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
 	    d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
-	    json.dump(d, open(sys.argv[2], "w"), indent=2)' build/fix/src $(FIX_BUILD)/design.json
+	    d["bench"]["plusargs"] += [l.strip() for l in open(sys.argv[3]) if l.strip()]; \
+	    json.dump(d, open(sys.argv[2], "w"), indent=2)' build/fix/src $(FIX_BUILD)/design.json eco/fix/bench_runs.txt
 	touch $@
 
 # Stages behind the patched RTL are redone when its content changes, not
