@@ -16,18 +16,21 @@ the fabric's crossbar datapath. Its function is specified in the Isaba-XCS
 Interface Specification, and its structure, floorplan and clocking in the
 Isaba-XCS Specification.
 
-Two revisions are delivered. The base revision is signed off with the hold
-and transition figures of the engineering samples. The ECO revision meets
-the tighter figures of the next stepping and differs from the base only as
-section 8 describes.
+Release 1.1 delivers three revisions. The base revision is signed off with
+the hold and transition figures of the engineering samples. The ECO
+revision of release 1.0 meets the tighter figures of the next stepping. The
+fixed revision of release 1.1 is that ECO revision with a functional fix of
+the page flip, for the next stepping in its place. They differ as section 8
+describes, and the base's errata are given in section 9.
 
 2 Hand-off views
 ================
 
 Each revision is handed over with the views in the table below. ``make
 handoff`` builds the base revision's from its routed layout into
-``build/handoff``, and ``make handoff-eco`` the ECO revision's into
-``build/handoff_eco``, with the same files and names. Both run the same
+``build/handoff``, ``make handoff-eco`` the ECO revision's into
+``build/handoff_eco`` and ``make handoff-fix`` the fixed revision's into
+``build/handoff_fix``, with the same files and names. Both run the same
 script and end with a check of the views, which fails on a missing or
 empty view, a LEF without the L or with a shape in the notch, a Liberty
 without a port's arcs or a clock's insertion delay, and a fast Liberty
@@ -256,32 +259,80 @@ Specification, section 11.
 8 Revisions
 ===========
 
-The base and ECO revisions differ as the table below shows.
+The three revisions differ as the table below shows.
 
-=========================== ===================== =========================
-Item                        Base                  ECO
-=========================== ===================== =========================
-hold uncertainty            40 ps                 60 ps
-transition limit, data      1.2 ns                0.8 ns
-transition limit, clock     0.8 ns                0.8 ns
-logic and clock tree        as built              unchanged
-pins, pin order, outline    as built              unchanged
-instances changed           none                  51 of 22,872 (0.22%): 25
-                                                  added, 26 resized, 12 of
-                                                  them moved
-LEF obstructions, antenna   as built              follow the ECO's wiring
-=========================== ===================== =========================
+=========================== ================= ======================= =========================
+Item                        Base              ECO, release 1.0        Fixed, release 1.1
+=========================== ================= ======================= =========================
+hold uncertainty            40 ps             60 ps                   60 ps
+transition limit, data      1.2 ns            0.8 ns                  0.8 ns
+transition limit, clock     0.8 ns            0.8 ns                  0.8 ns
+logic                       as built          unchanged               flip fix, ID stepping 1
+clock tree                  as built          unchanged               unchanged
+pins, pin order, outline    as built          unchanged               unchanged
+instances changed           none              51 of 22,872 (0.22%)    203 of 22,897 against the
+                                                                      ECO (0.89%): 122 added,
+                                                                      80 removed, 1 resized
+LEF obstructions, antenna   as built          follow the wiring       follow the wiring
+=========================== ================= ======================= =========================
 
-The ECO is a timing ECO on the routed base (run E6 on run R11). It adds, resizes or moves cells
-for hold and transition, keeps setup met, and is proved equal to the base
-netlist. Because the logic is unchanged, both revisions read the same value
-in the ID register (Isaba-XCS Interface Specification, section 9.2), and
-software cannot tell them apart. Each revision has its own views and is
-signed off on its own, and the chip must read each revision's own
-abstract.
+The ECO of release 1.0 is a timing ECO on the routed base (run E6 on run
+R11). It adds, resizes or moves cells for hold and transition, keeps setup
+met, and is proved equal to the base netlist, so it reads the base's ID.
 
-9 Rebuilding a revision
-=======================
+The fixed revision (run F1 on run E6) is a functional ECO. The core reads
+the page state only once the flip handshake has settled, and waits four
+cycles after a COMMIT's batch before it sends COMMIT, as the Isaba-XCS
+Interface Specification, section 12, describes. Its pins, pin order,
+outline and clock tree are those of the ECO revision. At the ports it
+differs from the ECO revision only in behaviour: the ID register reads
+0x49580101, a COMMIT takes about 30 more ``core_clk`` cycles, a flip lost
+to a fabric reset completes with FLIP_TIMEOUT, and STATUS bit 1 changes at
+the core's read rather than at the acknowledge. Its timing views differ
+from the ECO revision's only where the new cells lie, and the chip must
+read them.
+
+Each revision has its own views and is signed off on its own, and the chip
+must read each revision's own abstract.
+
+9 Errata of the base
+====================
+
+The base revision and the ECO revision of release 1.0 share the errata
+below, which the fixed revision corrects. Software can tell the steppings
+apart by the stepping field of the ID register (0 or 1).
+
+================================ ========================================== ======================================
+Erratum                          Effect                                     Shown by
+================================ ========================================== ======================================
+1, flip met by a fabric reset    with page-valid 0 before a flip, a         ``make flip-erratum``, run SM1 in
+                                 fabric reset between E2 and E3 can be      runs/sync-model.rst
+                                 seen by the acknowledge's synchronizer
+                                 and missed by page-valid's. The next
+                                 COMMIT names the page that ``fab_page``
+                                 shows, its flip changes no page, and the
+                                 time switches stay on their old page
+2, batch met by a fabric reset   a fabric reset while commands of a         the Isaba-XCS Design Review,
+                                 COMMIT's batch are unsent leaves part of   section 5, finding F2; no run on the
+                                 the batch off the switches' active page,   base
+                                 and the flip changes no page
+================================ ========================================== ======================================
+
+Both errata need a fabric reset while a COMMIT is in progress. System
+software on the base avoids them by not asserting ``fab_rst_n`` from the
+sending of a COMMIT until its completion, and by sending no COMMIT within
+1 us after a fabric reset. Where a fabric reset cannot be held off, the
+software waits for the COMMIT's completion and an empty queue (STATUS bit
+5) and reads STATUS. Bit 2 (page valid) at 0 with bit 1 (core's active
+page) at 1 is the state of erratum 1: a core reset of at least four cycles
+then makes the core take page 1 as standby again, and the connections are
+loaded anew. Otherwise one more COMMIT, with no request before it, flips to
+the page opposite ``fab_page`` and gives the switches the whole batch,
+which clears erratum 2. The fabric shows no traffic from the fabric reset
+until that COMMIT's flip in either case.
+
+10 Rebuilding a revision
+========================
 
 Every view rebuilds from the release commit on a machine with the tools
 that the README lists. The commands and their times on 15 cores, with the

@@ -388,8 +388,9 @@ The following weaknesses are known.
   cycles, and it reads the parity flag inside the design. A corruption of
   the standby page is not tested.
 * Only the earliest FLIP_TIMEOUT cycle (limit plus 14) is specified. The
-  bench allows 10 cycles more, and 22 is the most seen (``fab_mfp``
-  withheld). The reset value is pinned exactly by comparison with a
+  bench allows 11 cycles more, worked out from the synchronizers' lag and
+  the settling wait of the second stepping, and 25 is the most seen, with
+  the synchronizer model on (``fab_mfp`` withheld). The reset value is pinned exactly by comparison with a
   written limit of 1,000. The watchdog runs use the bench's 512-cycle
   multiframe, and the multiframe run restarts slot addresses at 0 on each
   marker.
@@ -412,12 +413,27 @@ The following weaknesses are known.
   held to 48 cycles, because it waits behind the standby rewrite that the
   interface specification, section 7, allows.
 * When page-valid was 0 before a flip, a fabric reset between E2 and E3
-  leaves a page-valid pulse as short as the acknowledge. The core relies on
-  its acknowledge and page-valid synchronizers both catching it. They
-  always agree in zero-delay simulation, but in silicon one could catch it
-  and the other miss it, and the next COMMIT would then name the page that
-  ``fab_page`` already shows. This is found by reasoning, not seen in a
-  run, and the RTL is unchanged.
+  leaves a page-valid pulse as short as the acknowledge. The released RTL
+  relies on its acknowledge and page-valid synchronizers both catching it.
+  They always agree in zero-delay simulation. The synchronizer model of
+  section 11 shows them disagreeing, and the next COMMIT then names the
+  page that ``fab_page`` already shows. This is the base's erratum, fixed
+  in the second stepping of release 1.1.
+* A fabric reset that moves ``fab_page`` while commands of a COMMIT's batch
+  are unsent makes the released RTL flip to the page already shown, with
+  part of the batch on the switches' active page. It was found in the
+  review of the fix (the Isaba-XCS Design Review, section 5) and is fixed
+  in the second stepping of release 1.1. The base's bench has no run of
+  it.
+* The synchronizer model delays any change at random, more often than
+  silicon, whose first stage can only go metastable near the edge. With
+  any delay, the model loses an acknowledge that spans a core edge far
+  from both its ends, and the flip run's commit_outcome check fails on the
+  released RTL for that reason as well as for the erratum.
+* ``fab_clk`` stopped with the flip request only in the first stage of the
+  fabric side's synchronizer, and a second ``fab_page`` change during the
+  switches' copy, are stated as limits (the Isaba-XCS Interface
+  Specification, section 12.4) and have no run.
 * The longest path reached by random traffic is 7 steps. The 14- and
   15-step paths come from the workload and the directed constructions.
 * scan mode and scan shift are not simulated by this bench; ``scan_en`` and
@@ -426,3 +442,53 @@ The following weaknesses are known.
 * The COMMIT outcome when a fabric reset clears an acknowledged flip is
   settled in the interface specification, section 10, and checked exactly
   in the flip and directed runs.
+
+11 Synchronizer model
+=====================
+
+Zero-delay simulation resolves every synchronizer on the first destination
+edge, so two of them never disagree about one event. ``tb/sync_model.sv``
+replaces the two-stage and reset synchronizers in model runs only. At each
+edge where a first stage would take a new value it takes it or, at random,
+keeps the old one for exactly one more cycle. A level therefore arrives at
+most one cycle late, and a pulse sampled by a single edge can be lost by
+one synchronizer and caught by another. Each instance draws from its own
+stream, seeded from the plusarg ``+sync_seed`` and its instance path, and
+reports its delays at the end of the run. ``+sync_window_ps=500`` delays
+only changes less than 500 ps old at the edge, which is nearer silicon.
+
+The runs and their results are recorded in runs/sync-model.rst. They are
+listed in ``tests/sync_model_runs.txt`` for the released RTL and in
+``tests/sync_model_fix_runs.txt`` for the second stepping of release 1.1,
+and the new directed runs are given in the table below.
+
+=================== ============================================================== ===================
+Run                 What it does                                                   Review cases
+=================== ============================================================== ===================
+flip_fab_reset      a fabric reset between E2 and E3 of a first flip from          erratum, G1, G3
+                    page-valid 0, after a fabric reset and after power-on, swept
+                    over the phases of both clocks (89 cases in which the pulse
+                    spans one core edge); checks the COMMIT's outcome, the
+                    standby page, the next boundary and the map words
+batch_fab_reset     four ADDs and a COMMIT behind a held link, sent with           F2
+                    ``cmd_ready`` low every other cycle; a fabric reset swept
+                    from three commands before the batch's end to after the
+                    COMMIT's transfer, with page 1 and page 0 active (48
+                    cases); checks the switches' active page against
+                    ``fab_map`` after the flip
+watchdog_ack        FLIP_TIMEOUT of 40 with E2 placed so that the watchdog         G2
+                    expires one cycle before, on, or one cycle after the
+                    acknowledge reaches the core, at 12 phases (36 cases)
+=================== ============================================================== ===================
+
+``make flip-erratum`` runs flip_fab_reset on the released RTL with the
+500 ps window and passes only if it fails on the COMMIT's page, which it
+does in every seed. ``make fix-sync-model`` runs the 87 runs of the second
+stepping (five sync seeds, three for watchdog and random, with any delay,
+with the 500 ps window and with the model off), and every one passes.
+``make fix-sync-short`` runs 11 of them in CI. ``make sync-model-fault``
+applies the deliberate bugs of ``tests/faults/flip_map_valid_late.patch``
+and ``flip_sweep_no_stretch.patch``, and the reset_flip_map and
+reset_flip_sweep checks fail on them. On the second stepping, batch_fab_reset
+is also the twelfth run of the sign-off command's bench.
+
