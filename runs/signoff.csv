@@ -31,3 +31,19 @@ isaba_xcs-eco,setup_slack_ns,0.95923
 isaba_xcs-eco,synth_cells,22848
 isaba_xcs-eco,timed_endpoints,28657
 isaba_xcs-eco,wire_length_um,2.02239e+06
+isaba_xcs-fix,bench_commit_cycles,627
+isaba_xcs-fix,bench_reload_us,383.8
+isaba_xcs-fix,bench_request_cycles,33
+isaba_xcs-fix,cell_area_um2,478459
+isaba_xcs-fix,core_area_um2,3.32334e+06
+isaba_xcs-fix,die_area_um2,3.37176e+06
+isaba_xcs-fix,excepted_endpoints,7868
+isaba_xcs-fix,exceptions,28
+isaba_xcs-fix,hold_slack_ns,0.081338
+isaba_xcs-fix,max_delays_ns,7.2
+isaba_xcs-fix,period_ns,7.2727
+isaba_xcs-fix,power_mw,34.4067
+isaba_xcs-fix,setup_slack_ns,0.95901
+isaba_xcs-fix,synth_cells,13996
+isaba_xcs-fix,timed_endpoints,28657
+isaba_xcs-fix,wire_length_um,2.03166e+06
