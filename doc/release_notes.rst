@@ -1,13 +1,134 @@
 .. ----------------------------------------------------------------------------
-.. release_notes.rst    Release 1.0 of the isaba_xcs block
+.. release_notes.rst    Releases 1.1 and 1.0 of the isaba_xcs block
 .. ----------------------------------------------------------------------------
 
 ==============================
-Isaba-XCS Release Notes, 1.0
+Isaba-XCS Release Notes
 ==============================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+Release 1.1 delivers the ``isaba_xcs`` block, the middle-stage slot
+scheduler of a 16-port STM-4 VC-12 grooming cross-connect, hardened in IHP
+SG13G2 at 137.5 MHz with ten SRAM macros on an L-shaped outline. It adds a
+fixed revision of the next stepping to the two revisions of release 1.0. The
+base revision (run R11) for the engineering samples is unchanged. The fixed
+revision (run F1) is the second stepping of release 1.0 (run E6) with a
+functional fix of the page flip, made as an ECO on E6's routed database,
+and it replaces E6 for the next stepping. E6 stays buildable by its own
+target and configuration.
+
+Every figure below comes from runs R11 and F1 and the run records in runs/.
+The fixed revision's whole sign-off ran on commit COMMIT-OF-WHOLE-RUN.
+
+2 What changed and why
+======================
+
+The core of the released RTL returns the page-flip acknowledge, the echo
+of the request, the page select and page-valid through four independent
+two-stage synchronizers. When page-valid was 0 before a flip, a fabric reset
+between E2 and E3 leaves an acknowledge and a page-valid pulse of equal,
+short length. A simulation model in which each synchronizer may resolve
+each change one cycle late (run SM1) shows the core taking the acknowledge
+while missing page-valid, so that the next COMMIT names the page that
+``fab_page`` already shows, its flip changes no page, and the time switches
+stay on their old page. ``make flip-erratum`` repeats the case on the
+released RTL. A review of the fix found a second case, in which a fabric
+reset while a COMMIT's batch is being sent also makes the flip change no
+page.
+
+In the fixed revision the acknowledge only ends the request. The core reads
+the page state once, after the handshake has settled, and before it sends
+COMMIT it waits four cycles after the batch's last command and rewrites the
+standby page first if page-valid fell. A flip lost to a fabric reset now
+completes with FLIP_TIMEOUT. The ID register reads 0x49580101. The
+Isaba-XCS Interface Specification, section 12, gives the outcome for a flip
+and for a reset of each domain alone, and the Isaba-XCS Integration Notes,
+section 9, give the base's errata and the software workaround.
+
+The RTL and bench changes are the patch ``eco/fix/flip_settle.patch``, which
+make applies to a copy. The released RTL and the base's scripts are
+unchanged, and ``make`` still rebuilds R11 and E6 with their figures.
+
+3 Sign-off
+==========
+
+Each revision was signed off by the sign-off command with its own
+configuration, with the release bars (``--release``), which require that
+nothing is open, as the table below shows.
+
+============ ============================== ============================ ==============
+Revision     Configuration                  Whole run                    Release bars
+============ ============================== ============================ ==============
+base, R11    ``signoff/isaba_xcs.toml``     SIGNOFF PASS, 30 passed      PASS, nothing open
+fixed, F1    ``signoff/isaba_xcs_fix.toml`` RESULT-F1                    PASS, nothing open
+============ ============================== ============================ ==============
+
+CLEAN-CLONE-SENTENCE
+
+4 Figures against the specification
+===================================
+
+The specification's targets and the figures of the base and the fixed
+revision are given in the table below. Sign-off figures are from the whole
+runs of section 3, and the others from the project's own checks on the same
+layouts.
+
+======================================= ==================== ================ ================
+Target                                  Specification        Base, R11        Fixed, F1
+======================================= ==================== ================ ================
+Setup slack at slow, func               >= 0 at 137.5 MHz    +0.929 ns        +0.959 ns
+Hold slack, worst corner and mode       >= 0                 +0.102 ns        +0.081 ns
+Hold uncertainty                        40 ps, 60 ps ECO     40 ps            60 ps
+Transition limit on data nets           1.2 ns, 0.8 ns ECO   met              met
+Clock pin slew, any corner and mode     0.8 ns               0.326 ns         0.327 ns
+core_clk insertion delay at slow        1.8 ns               1.485 ns         1.484 ns
+fab_clk, ring_clk insertion at slow     1.2 ns               1.030, 0.825 ns  1.030, 0.825 ns
+Skew among flip-flops at slow           0.2 ns               0.134 ns         0.133 ns
+Hold cells, share of cell area          below 8%             4.50%            4.50%
+Instances changed by the ECO            at most 3%           none             203 of E6's,
+                                                                              0.89%
+Utilization of the L core               52%                  51.3%            51.3%
+Die area                                3,372,000 um2        3,371,760 um2    3,371,760 um2
+Static IR drop, worst rail              3%                   0.077%           IR-F1
+Worst request service                   48 cycles            35 cycles        35 cycles
+Reload of 4,032 connections             1,500 us             383.8 us         383.8 us
+DRC, LVS, antenna, router markers       none                 none             none
+Mutants caught, all and control         85%, 70%             90%, 100%        MUT-F1
+Lines and branches covered              90%, 90%             99.6%, 98.9%     COV-F1
+Synchronizer model runs                 every run passes     erratum shown    87 of 87 pass
+======================================= ==================== ================ ================
+
+5 Open items
+============
+
+The items below are known and not closed. None of them is a check that
+failed.
+
+* The base and the ECO revision of release 1.0 keep both flip errata, with
+  the workaround of the Isaba-XCS Integration Notes, section 9.
+* A flip request caught only in the first stage of the fabric side's
+  synchronizer when ``fab_clk`` stops is invisible to the core in every
+  revision, so ``fab_clk`` must restart under ``fab_rst_n`` after a stop
+  during a COMMIT (the Isaba-XCS Interface Specification, section 12.4).
+* The time switches must accept a second ``fab_page`` change while they
+  still copy their active page after the first (section 12.4 of the same).
+* The synchronizer model delays any change at random, more often than
+  silicon, and the 500 ps window that stands for a real aperture is an
+  assumption, not a library figure.
+* The patch's proof holds ``scan_en`` at 0, and the fixed revision's scan
+  shift rests on the scan flush run.
+* The items of release 1.0 below stand, except the flip case found by
+  reasoning, which is now shown and fixed.
+
+6 Release 1.0
+=============
+
+The notes of release 1.0 follow unchanged, apart from their numbering.
+
+6.1 Release
+-----------
 
 Release 1.0 delivers the ``isaba_xcs`` block, the middle-stage slot
 scheduler of a 16-port STM-4 VC-12 grooming cross-connect, hardened in IHP
@@ -25,8 +146,8 @@ records in runs/ give each figure.
 The hand-off views of both revisions and how to rebuild them are described
 in the Isaba-XCS Integration Notes.
 
-2 Sign-off
-==========
+6.2 Sign-off
+------------
 
 Each revision was signed off by the sign-off command with its own
 configuration, and each ended with SIGNOFF PASS, as the table below shows.
@@ -42,8 +163,8 @@ base, R11    ``signoff/isaba_xcs.toml``     SIGNOFF PASS, 30 passed      PASS, n
 ECO, E6      ``signoff/isaba_xcs_eco.toml`` SIGNOFF PASS, 31 passed      PASS, nothing open
 ============ ============================== ============================ ==============
 
-3 Figures against the specification
-===================================
+6.3 Figures against the specification
+-------------------------------------
 
 The specification's targets and the measured figures of both revisions
 are given in the table below. Sign-off figures are from the whole runs of
@@ -77,8 +198,8 @@ The block has about 14,000 cells after synthesis and about 22,900 placed
 cells with scan, clock trees and repair, against the 30,000 first planned,
 which the specification's sizing allowed for.
 
-4 Changes since the first signed-off base
-=========================================
+6.4 Changes since the first signed-off base
+-------------------------------------------
 
 The first signed-off base, run R10, and its ECO, run E5, are replaced by
 runs R11 and E6. The changes are given in the table below, and the
@@ -100,8 +221,8 @@ reset phase; own parity test, proof of the
 engine's surviving mutant
 ============================================= ==============================================
 
-5 Open items
-============
+6.5 Open items
+--------------
 
 The items below are known and not closed. None of them is a check that
 failed.
