@@ -210,7 +210,7 @@ Isaba-XCS Verification Plan, section 11.
 +------+------------------------------------------+------------------------------------------+--------------------------------+
 | ID   | Failing case                             | Disposition                              | Covered by                     |
 +======+==========================================+==========================================+================================+
-| F1   | ``fab_clk`` stops with the request only  | Not fixed in either stepping. The core   | stated as a limit in section   |
+| T1   | ``fab_clk`` stops with the request only  | Not fixed in either stepping. The core   | stated as a limit in section   |
 |      | in the first stage of the fabric side's  | cannot see that stage. A restart of      | 12.4 of the interface          |
 |      | synchronizer. The watchdog expires, the  | ``fab_clk`` after a stop during a COMMIT | specification, listed open;    |
 |      | COMMIT completes with FLIP_TIMEOUT, and  | must come with ``fab_rst_n`` asserted,   | no run                         |
@@ -218,13 +218,13 @@ Isaba-XCS Verification Plan, section 11.
 |      | the restart flips to the page being      |                                          |                                |
 |      | written.                                 |                                          |                                |
 +------+------------------------------------------+------------------------------------------+--------------------------------+
-| F2   | A fabric reset moves ``fab_page`` while  | Fixed: the core waits four cycles after  | batch_fab_reset, reset swept   |
+| T2   | A fabric reset moves ``fab_page`` while  | Fixed: the core waits four cycles after  | batch_fab_reset, reset swept   |
 |      | commands of the batch are unsent. The    | the batch's last command and, if         | over the batch's last commands |
 |      | core sends COMMIT naming the page that   | page-valid fell, rewrites the page       | with ``cmd_ready`` stalls,     |
 |      | is now active, and the flip leaves the   | opposite the select before COMMIT        | against the time-switch model  |
 |      | switches with part of the batch.         | (section 12.2). Also in the base.        |                                |
 +------+------------------------------------------+------------------------------------------+--------------------------------+
-| F3   | The second stepping changes the logic    | Kept. Release 1.1 holds the fix as a     | equivalence of the fixed       |
+| T3   | The second stepping changes the logic    | Kept. Release 1.1 holds the fix as a     | equivalence of the fixed       |
 |      | and the ID, so it is not equal to the    | functional ECO on the release 1.0        | layout with the patched RTL;   |
 |      | base netlist, as the timing ECO of       | stepping, proved equal to the patched    | ID read in every ring run      |
 |      | release 1.0 was.                         | RTL, and the ID's stepping field tells   |                                |
@@ -282,4 +282,7 @@ Every bench run named above passes on the frozen RTL in the sign-off
 command's bench and in the four-state simulator, together with the runs
 added at closure (watchdog, multiframe and reset_phase). The layout rows
 rest on the routed run R11 and its whole sign-off, and the ECO on run E6.
-Nothing is listed in signoff/pending.
+The rows of section 5 rest on the patched RTL of release 1.1, whose
+synchronizer model runs all pass (run SM2), and on its layout, run F1.
+Finding T1 and the switches' part of G6 are limits stated in the
+specification, with no run. Nothing is listed in signoff/pending.

@@ -313,7 +313,7 @@ Erratum                          Effect                                     Show
                                  shows, its flip changes no page, and the
                                  time switches stay on their old page
 2, batch met by a fabric reset   a fabric reset while commands of a         the Isaba-XCS Design Review,
-                                 COMMIT's batch are unsent leaves part of   section 5, finding F2; no run on the
+                                 COMMIT's batch are unsent leaves part of   section 5, finding T2; no run on the
                                  the batch off the switches' active page,   base
                                  and the flip changes no page
 ================================ ========================================== ======================================

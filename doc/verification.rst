@@ -470,7 +470,7 @@ flip_fab_reset      a fabric reset between E2 and E3 of a first flip from       
                     over the phases of both clocks (89 cases in which the pulse
                     spans one core edge); checks the COMMIT's outcome, the
                     standby page, the next boundary and the map words
-batch_fab_reset     four ADDs and a COMMIT behind a held link, sent with           F2
+batch_fab_reset     four ADDs and a COMMIT behind a held link, sent with           T2
                     ``cmd_ready`` low every other cycle; a fabric reset swept
                     from three commands before the batch's end to after the
                     COMMIT's transfer, with page 1 and page 0 active (48
