@@ -28,3 +28,4 @@ T4,d3e4a3e,route,0.664,0.000,0.068,18,,474756,new synthesis; core_clk 1.59 to 1.
 T5,0a6efc0,route,0.883,0.000,0.092,1,,,SRAM core_clk pins on their own branch at the hub; buf_4 to buf_16 trees; core_clk skew 0.202 ns; 1 track over
 R11,0a6efc0,route,0.899,0.000,0.097,0,0,477788,T5 at a placement density of 0.55; core_clk 1.35 to 1.49 ns at slow and max RC; hold buffers 4.50%; sign-off setup +0.929 hold +0.102
 E6,6077e52,eco,0.761,0.000,0.072,,0,478011,ECO on R11 in three rounds; 51 cells changed (0.22%); no slew over 0.8 ns; sign-off without function setup +0.959 hold +0.082
+F1,e357579,eco,0.761,0.000,0.071,0,0,478383,flip fix on E6: 115 patch cells added and 80 swept; edit and two repair rounds; 203 cells changed against E6 (0.89%); sign-off setup +0.959 hold +0.081
