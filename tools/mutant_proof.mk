@@ -9,6 +9,7 @@ MUTANT_FAULT   ?= tests/faults/engine_load_a_early.patch
 MUTANT_UNIT    ?= recolor_engine
 MUTANT_FILES   ?= rtl/recolor_engine.sv rtl/clock_gate.sv
 MUTANT_THREADS ?= 4
+MUTANT_CONSTANTS ?=
 
 MUTANT_GATESYN = gatesyn
 MUTANT_EQCHECK = eqcheck
@@ -67,6 +68,7 @@ engine-mutant-proof:
 	  echo "fine_cells: both"; \
 	  echo "golden_x: dont_care"; \
 	  echo "clock: ['clk']"; \
+	  $(if $(MUTANT_CONSTANTS),echo "constants: {$(MUTANT_CONSTANTS)}";) \
 	  echo "threads: $(MUTANT_THREADS)"; \
 	  echo "budget_wall_s: 600"; \
 	  echo "report_json: report.json"; } > $(MUTANT_BUILD)/job.yaml
@@ -90,3 +92,17 @@ engine-mutant-proof-fault:
 	else \
 	    echo "engine-mutant-proof-fault: $(MUTANT_FAULT) was not found unequal"; exit 1; \
 	fi
+
+# The engine's write-mask survivor of release 1.1's draw differs only while
+# the direct input changes during a recoloring, which the slot search's
+# registered result never does. It is proved with direct held at each value.
+.PHONY: engine-mask-proof
+
+engine-mask-proof:
+	$(MAKE) --no-print-directory -f tools/mutant_proof.mk engine-mutant-proof \
+	    MUTANT_PATCH=tests/mutants/engine_write_last_mask.patch MUTANT_BUILD=$(MUTANT_BUILD)_mask0 \
+	    MUTANT_CONSTANTS="direct: 0"
+	$(MAKE) --no-print-directory -f tools/mutant_proof.mk engine-mutant-proof \
+	    MUTANT_PATCH=tests/mutants/engine_write_last_mask.patch MUTANT_BUILD=$(MUTANT_BUILD)_mask1 \
+	    MUTANT_CONSTANTS="direct: 1"
+
