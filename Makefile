@@ -55,7 +55,7 @@ scan-flush-placed: $(FLOW_BUILD)/3_place.v
 # Each step runs even when an earlier one fails, so that one landing shows
 # every failure.
 CI_STEPS = function parity parity-fault engine-mutant-proof engine-mutant-proof-fault \
-           place check-floorplan equivalence early scan-flush-placed flip-erratum fix-sync-short
+           engine-mask-proof place check-floorplan equivalence early scan-flush-placed flip-erratum fix-sync-short
 
 ci:
 	@passed=0; failed=0; \
