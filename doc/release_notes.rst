@@ -20,7 +20,7 @@ and it replaces E6 for the next stepping. E6 stays buildable by its own
 target and configuration.
 
 Every figure below comes from runs R11 and F1 and the run records in runs/.
-The fixed revision's whole sign-off ran on commit COMMIT-OF-WHOLE-RUN.
+The fixed revision's whole sign-off ran on commit c50d434.
 
 2 What changed and why
 ======================
@@ -62,7 +62,7 @@ nothing is open, as the table below shows.
 Revision     Configuration                  Whole run                    Release bars
 ============ ============================== ============================ ==============
 base, R11    ``signoff/isaba_xcs.toml``     SIGNOFF PASS, 30 passed      PASS, nothing open
-fixed, F1    ``signoff/isaba_xcs_fix.toml`` RESULT-F1                    PASS, nothing open
+fixed, F1    ``signoff/isaba_xcs_fix.toml`` SIGNOFF PASS, 31 passed      PASS, nothing open
 ============ ============================== ============================ ==============
 
 CLEAN-CLONE-SENTENCE
@@ -91,12 +91,12 @@ Instances changed by the ECO            at most 3%           none             20
                                                                               0.89%
 Utilization of the L core               52%                  51.3%            51.3%
 Die area                                3,372,000 um2        3,371,760 um2    3,371,760 um2
-Static IR drop, worst rail              3%                   0.077%           IR-F1
+Static IR drop, worst rail              3%                   0.077%           0.077%
 Worst request service                   48 cycles            35 cycles        35 cycles
 Reload of 4,032 connections             1,500 us             383.8 us         383.8 us
 DRC, LVS, antenna, router markers       none                 none             none
-Mutants caught, all and control         85%, 70%             90%, 100%        MUT-F1
-Lines and branches covered              90%, 90%             99.6%, 98.9%     COV-F1
+Mutants caught, all and control         85%, 70%             90%, 100%        86.7%, 100%
+Lines and branches covered              90%, 90%             99.6%, 98.9%     99.8%, 99.2%
 Synchronizer model runs                 every run passes     erratum shown    87 of 87 pass
 ======================================= ==================== ================ ================
 

@@ -374,6 +374,20 @@ The first mutant run, before the stopped-clock case of the flip run was
 added, let a returned flip request stuck low survive. That case now
 catches it.
 
+On the patched RTL of release 1.1 the mutant check draws again. It caught
+26 of 30 (86.7%, one more proved equivalent) and all 20 in control logic,
+among them a pending rewrite stuck at 0 in the COMMIT's new wait, caught by
+batch_fab_reset. Three survivors are those above. The fourth makes the
+label WRITE_LAST of the engine's bitmap logic never match for
+``col_wmask``, which then keeps its default. In WRITE_LAST the default and
+the label's mask are the same while the engine's direct input is 0, and the
+engine reaches WRITE_LAST only with it at 0. The checker proves the mutated
+engine equal at its ports with direct held at 0 and with it held at 1
+(``make engine-mask-proof``, 6 s), and finds it unequal with direct free,
+because at the engine's own ports direct could change within WRITE_LAST. In
+the block, direct is the slot search's registered result, which changes only
+when a search starts, so the mutant is equivalent there. CI runs the proof.
+
 10 Misses and weaknesses
 ========================
 

@@ -138,7 +138,29 @@ utilization of the L core       51.3%          51.3%
 bench commit cycles             608            627
 =============================== ============== ==============
 
-RESULT-OF-WHOLE-RUN
+The whole run with ``--release`` ran on commit c50d434 in 12 minutes 47
+seconds and ended with SIGNOFF PASS, 31 checks passed and three not
+applicable (no rebuilt view, no hardened macro, no listed fault). The
+lines below are from its report. The static IR drop was 0.077% on VSS, the
+DRC deck's 590 rules found nothing, LVS and the frozen check passed, the
+bench ran 12 runs, and the gate-level runs passed on the synthesized and
+the final netlist from three random starts and from all ones.
+
+::
+
+   PASS  frozen       4 of 4 items passed, 170 s
+   PASS  equiv        6 of 6 items passed, 291 s
+   PASS  rtl          6 of 6 items passed, 297 s
+   PASS  mutants      86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   PASS  coverage     lines 99.781 %, branches 99.183 %
+   SIGNOFF PASS isaba_xcs-fix: 31 passed; not applicable: rebuilt, levels, faults
+
+The mutants were drawn on the patched RTL. Of the four survivors, three are
+those of the base (bit 30 of REQUESTS, the parity-failure constant, the
+engine's plane-a load state). The fourth, the engine's write mask in
+WRITE_LAST, is proved equal at the engine's ports with its direct input
+held at either value (``make engine-mask-proof``), as the Isaba-XCS
+Verification Plan, section 9, explains.
 
 6. Own checks
 =============
