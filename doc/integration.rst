@@ -288,9 +288,12 @@ outline and clock tree are those of the ECO revision. At the ports it
 differs from the ECO revision only in behaviour: the ID register reads
 0x49580101, a COMMIT takes about 30 more ``core_clk`` cycles, a flip lost
 to a fabric reset completes with FLIP_TIMEOUT, and STATUS bit 1 changes at
-the core's read rather than at the acknowledge. Its timing views differ
-from the ECO revision's only where the new cells lie, and the chip must
-read them.
+the core's read rather than at the acknowledge. Its pins and their
+shapes are the ECO revision's. Its Liberty views differ from the ECO
+revision's at 38 of 242 pins at the slow corner and 16 at the fast corner,
+by at most 6 ps and 8 ps in any table entry, both at ``cmd_ready``, whose
+load now includes the COMMIT's wait. The port budgets are unchanged, and
+the chip must read the fixed revision's own views.
 
 Each revision has its own views and is signed off on its own, and the chip
 must read each revision's own abstract.
