@@ -25,7 +25,8 @@ it.
 ========
 
 Synthesis of the patched RTL gave the same 4,749 registers by name as the
-released RTL's. The patch compared 17,434 observation points (each
+released RTL's, so the fix adds no register, the scan chains keep their
+flip-flops and the clock tree needs no new leaf. The patch compared 17,434 observation points (each
 register's functional D input, every macro input, clock-gate enable and
 output) between E6's routed netlist and the patched synthesis, by 4,224
 random patterns and then a proof over each point's cone. 27 points differed
