@@ -341,16 +341,21 @@ Every view rebuilds from the release commit on a machine with the tools
 that the README lists. The commands and their times on 15 cores, with the
 layout at eight threads, are given in the table below.
 
-=========================== ==================================== ==========
-Result                      Command                              Time
-=========================== ==================================== ==========
-base layout and GDS         ``make gds``                         3 min
-base views                  ``make handoff``                     1 min
-ECO layout, GDS and views   ``make eco handoff-eco``             4 min
-both revisions signed off   ``make signoff``                     66 min
-=========================== ==================================== ==========
+============================== ==================================== ==========
+Result                         Command                              Time
+============================== ==================================== ==========
+base layout and GDS            ``make gds``                         2 min
+base views                     ``make handoff``                     1 min
+release 1.0 stepping and views ``make eco handoff-eco``             4 min
+fixed revision and views       ``make fix handoff-fix``             4 min
+base and fixed revision        ``make signoff``                     76 min
+signed off
+release 1.0 stepping signed    ``make eco-signoff``                 35 min
+off
+============================== ==================================== ==========
 
-The layout is repeatable at a fixed thread count. ``make signoff`` runs
-from synthesis to the GDS of both revisions, their views, the sign-off
-command on each and the project's own checks, and fails if any of them
-fails.
+The layout is repeatable at a fixed thread count, the fix's patch
+included. ``make signoff`` runs from synthesis to the GDS of the base and
+the fixed revision, their views, the sign-off command on each, the flip
+erratum case on the released RTL, the fix's proofs and synchronizer model
+runs and the project's own checks, and fails if any of them fails.

@@ -65,7 +65,12 @@ base, R11    ``signoff/isaba_xcs.toml``     SIGNOFF PASS, 30 passed      PASS, n
 fixed, F1    ``signoff/isaba_xcs_fix.toml`` SIGNOFF PASS, 31 passed      PASS, nothing open
 ============ ============================== ============================ ==============
 
-CLEAN-CLONE-SENTENCE
+``make signoff`` on a clean clone of commit 80b75fb rebuilt the base, the
+release 1.0 stepping and the fixed revision from synthesis, and both
+sign-offs, the erratum case on the released RTL, the fix's proofs, the
+synchronizer model runs and the project's own checks passed there in 76
+minutes, with the same figures and byte-identical layouts
+(runs/release-1.1.rst).
 
 4 Figures against the specification
 ===================================
