@@ -223,7 +223,7 @@ detailed_route \
 
 # The router also rips up and rebuilds neighbours of the changed nets, and
 # can leave a spacing fault on one of them. Such a net loses its wires and
-# is routed again first, with other random choices, up to twice.
+# is routed again, with other random choices, up to twice.
 proc violation_nets {report} {
     set names {}
     set handle [open $report]
@@ -256,7 +256,6 @@ for {set attempt 0} {$attempt < 2} {incr attempt} {
         -output_drc $reports/route_drc.rpt \
         -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer \
-        -first_nets $names \
         -or_seed [expr {$attempt + 1}] \
         -verbose 1
 }
@@ -271,7 +270,6 @@ if {$antenna_nets > 0} {
         -output_drc $reports/route_drc.rpt \
         -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer \
-        -first_nets $names \
         -or_seed [expr {$attempt + 1}] \
         -verbose 1
 }
