@@ -270,7 +270,6 @@ if {$antenna_nets > 0} {
         -output_drc $reports/route_drc.rpt \
         -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer \
-        -or_seed [expr {$attempt + 1}] \
         -verbose 1
 }
 set antenna_nets [check_antennas -report_file $reports/antenna.rpt]
