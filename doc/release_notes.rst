@@ -48,8 +48,11 @@ and for a reset of each domain alone, and the Isaba-XCS Integration Notes,
 section 9, give the base's errata and the software workaround.
 
 The RTL and bench changes are the patch ``eco/fix/flip_settle.patch``, which
-make applies to a copy. The released RTL and the base's scripts are
-unchanged, and ``make`` still rebuilds R11 and E6 with their figures.
+make applies to a copy. The released RTL and the base's layout scripts are
+unchanged, and ``make`` still rebuilds R11 and E6 with their figures. The
+committed bench was corrected where the model runs showed it stricter than
+the specification (runs/sync-model.rst, run SM2), and the base's sign-off
+bench passes with it.
 
 3 Sign-off
 ==========
