@@ -2,9 +2,25 @@
 # func.sdc    Functional mode constraints of isaba_xcs
 # ----------------------------------------------------------------------------
 
-set core_period 7.2727
+# The core clock's period comes from CORE_PERIOD where a run sets it: the
+# base and both second steppings run at 137.5 MHz (7.2727 ns), the speed
+# grade at 155.52 MHz (6.430 ns). The fabric and ring clocks are the same in
+# every revision.
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 7.2727
+}
 set fab_period  12.860
 set ring_period 40.0
+
+# Setup uncertainty of core_clk: 3% of its period, rounded up to the
+# picosecond (0.219 ns at 7.2727 ns, 0.193 ns at 6.430 ns).
+set core_setup_uncertainty [expr {ceil(30.0 * $core_period) / 1000.0}]
+
+# Bound on every crossing and asynchronous input: one core period, rounded
+# down to 0.1 ns (7.2 ns at 137.5 MHz, 6.4 ns at 155.52 MHz).
+set crossing_bound [expr {floor(10.0 * $core_period) / 10.0}]
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -14,7 +30,7 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fab_clk  -period $fab_period  [get_ports fab_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 
-set_clock_uncertainty -setup 0.219 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup 0.386 [get_clocks fab_clk]
 set_clock_uncertainty -setup 1.2   [get_clocks ring_clk]
 set_clock_uncertainty -hold  0.040 [all_clocks]
@@ -119,31 +135,31 @@ set_output_delay {*}$outside -min 0.0          [get_ports {scan_out[7]}]
 # The page flip handshake and the page select cross from core_clk into
 # two-stage synchronizers on fab_clk. The clocks are asynchronous, so only the
 # wire and cell delay is bounded, to less than one core period.
-set_max_delay 7.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # Synchronized crossing from core_clk to fab_clk has no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 
 # The flip acknowledge and page select return from fab_clk through
 # two-stage synchronizers on core_clk. Delay bounded to one core period.
-set_max_delay 7.2 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # Synchronized crossing from fab_clk to core_clk has no hold relation.
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # Status and counters pass from core_clk to the ring under a request and
 # acknowledge handshake with stable data. Delay bounded to one core period.
-set_max_delay 7.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Handshake crossing from core_clk to ring_clk has no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Register values pass from the ring to core_clk under the same handshake.
 # Delay bounded to one core period.
-set_max_delay 7.2 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Handshake crossing from ring_clk to core_clk has no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # The parity error flag is held until read and passes from fab_clk to the
 # ring through a two-stage synchronizer. Delay bounded to one core period.
-set_max_delay 7.2 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks ring_clk]
 # Synchronized crossing from fab_clk to ring_clk has no hold relation.
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks ring_clk]
 
@@ -158,6 +174,6 @@ set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
 # Resets assert asynchronously and are released through a two-stage
 # synchronizer in their own domain, so the pin has no clock. Its delay to the
 # synchronizer is bounded to one core period.
-set_max_delay 7.2 -ignore_clock_latency -from $reset_ports
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 # Asynchronous reset pins have no hold relation to any clock.
 set_false_path -hold -from $reset_ports

@@ -5,6 +5,16 @@
 set shift_period 40.0
 set port_budget  16.0
 
+# Crossings keep the functional bound of one core period, rounded down to
+# 0.1 ns, at the core clock's period of the run (CORE_PERIOD where it is
+# set, 137.5 MHz otherwise): 7.2 ns at 137.5 MHz, 6.4 ns at 155.52 MHz.
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 7.2727
+}
+set crossing_bound [expr {floor(10.0 * $core_period) / 10.0}]
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -99,27 +109,27 @@ set_output_delay {*}$outside -min 0.0          $ring_out
 # The functional crossings stay in place while scan shifts. Every chain keeps
 # to one clock, so only these paths join the clocks, and they are bounded as
 # in functional mode.
-set_max_delay 7.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # Synchronized crossing from core_clk to fab_clk has no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 
 # Crossing from fab_clk to core_clk bounded as in functional mode.
-set_max_delay 7.2 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # Synchronized crossing from fab_clk to core_clk has no hold relation.
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # Crossing from core_clk to ring_clk bounded as in functional mode.
-set_max_delay 7.2 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Handshake crossing from core_clk to ring_clk has no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Crossing from ring_clk to core_clk bounded as in functional mode.
-set_max_delay 7.2 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Handshake crossing from ring_clk to core_clk has no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Crossing from fab_clk to ring_clk bounded as in functional mode.
-set_max_delay 7.2 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks ring_clk]
 # Synchronized crossing from fab_clk to ring_clk has no hold relation.
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks ring_clk]
 
@@ -134,6 +144,6 @@ set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
 # In test mode each reset pin clears its whole domain directly and is held
 # inactive while scan shifts. Its delay to every register is bounded to one
 # core period.
-set_max_delay 7.2 -ignore_clock_latency -from $reset_ports
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 # Asynchronous reset pins have no hold relation to any clock.
 set_false_path -hold -from $reset_ports

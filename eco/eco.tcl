@@ -1,10 +1,11 @@
 # ----------------------------------------------------------------------------
-# eco.tcl    Hold and transition ECO on the routed base
+# eco.tcl    Hold and transition ECO on the routed base (setup too, if asked)
 # ----------------------------------------------------------------------------
 
 # Arguments by environment: ECO_BASE (the routed database to start from),
 # ECO_SPEF_SLOW and ECO_SPEF_FAST (its parasitics at each corner) and
-# ECO_BUILD, the output folder. The script runs three times, each time on
+# ECO_BUILD, the output folder, and ECO_SETUP_MARGIN where setup is to be
+# repaired too. The script runs three times, each time on
 # the last one's result and extraction, and changes nothing there unless
 # the new routes broke a limit.
 source [file join [file dirname [info script]] scenes.tcl]
@@ -52,6 +53,14 @@ read_corner_parasitics $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST)
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+
+# A layout that is to meet a new period names a setup margin in
+# ECO_SETUP_MARGIN (the speed grade does), and its setup ends are repaired
+# first, by sizing and buffering in place: the cells of the routed layout
+# are not moved. The steppings at 137.5 MHz name none and skip this.
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
+}
 
 # The base leaves about 70 ps of hold slack at 60 ps of uncertainty (72 ps
 # on run R11), so only ends that an earlier edit has sped up fall under this

@@ -19,7 +19,7 @@ proc read_stage {name} {
 }
 
 proc read_constraints {} {
-    read_sdc $::project_root/constraints/func.sdc
+    read_sdc $::sdc_dir/func.sdc
     source $::platform_dir/setRC.tcl
     set_cut_resistances
 }

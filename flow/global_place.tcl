@@ -12,6 +12,10 @@ set_routing_layers -signal $signal_layers
 # placement then sees the chains' wires.
 global_placement -skip_io -timing_driven -density $place_density
 
+if {[llength $sram_capture_units]} {
+    source $project_root/flow/sram_capture.tcl
+}
+
 source $project_root/flow/scan_stitch.tcl
 
 write_stage 3_1_global

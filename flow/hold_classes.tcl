@@ -53,9 +53,9 @@ proc report_hold_classes {file {threshold 0.1}} {
 
 # Margins by class: repair aims at the register margin everywhere, and
 # each other class gets the rest as hold uncertainty at its capturing clock
-# pins, for this session only. The constraints' own hold uncertainty is
-# 0.040 ns, and a pin's uncertainty takes its place.
-set sdc_hold_uncertainty 0.040
+# pins, for this session only. The constraints' own hold uncertainty
+# (hold_uncertainty in settings.tcl) is replaced by a pin's own.
+set sdc_hold_uncertainty $::hold_uncertainty
 
 proc set_hold_margins {margins} {
     set base [dict get $margins register]

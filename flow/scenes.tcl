@@ -20,8 +20,8 @@ proc read_scenes {name} {
 }
 
 proc read_modes {} {
-    read_sdc -mode func  $::project_root/constraints/func.sdc
-    read_sdc -mode shift $::project_root/constraints/shift.sdc
+    read_sdc -mode func  $::sdc_dir/func.sdc
+    read_sdc -mode shift $::sdc_dir/shift.sdc
     define_scene shift_slow -mode shift -liberty $::slow_views
     define_scene shift_fast -mode shift -liberty $::fast_views
     set_mode func
@@ -34,7 +34,7 @@ proc read_modes_propagated {} {
     set ::clock_tree_built 1
     foreach mode {func shift} {
         set_mode $mode
-        read_sdc $::project_root/constraints/$mode.sdc
+        read_sdc $::sdc_dir/$mode.sdc
         set_propagated_clock [all_clocks]
     }
     set_mode func

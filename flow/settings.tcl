@@ -92,3 +92,34 @@ set place_density    0.55
 
 # First stages of the synchronizers, which a chain never ends on.
 set sync_first_stage {\.first_stage(\[[0-9]+\])?\$}
+
+# ----------------------------------------------------------------------------
+# Constraints and variants
+# ----------------------------------------------------------------------------
+
+# Folder of the modes' constraints, func.sdc and shift.sdc, below the
+# project's root. The base reads constraints/. The speed grade reads eco/,
+# the second stepping's constraints, with CORE_PERIOD set to its period.
+if {[info exists ::env(FLOW_SDC_DIR)]} {
+    set sdc_dir $project_root/$::env(FLOW_SDC_DIR)
+} else {
+    set sdc_dir $project_root/constraints
+}
+
+# Hold uncertainty that those constraints set on every clock
+set hold_uncertainty 0.040
+
+# Units whose SRAM read capture flip-flops are held at the macro's data
+# pins (sram_capture.tcl). The base leaves every one to the placer.
+set sram_capture_units {}
+
+# Window under the median core_clk arrival past which a leaf buffer of the
+# tree is delayed by one more cell (clock_tree.tcl). The base sets none.
+set tree_balance_window 0.0
+set tree_delay_cell     sg13g2_buf_2
+
+# A variant of the layout, such as the speed grade, names a file of its own
+# settings in FLOW_SETTINGS, read last so that it can change any figure above.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $project_root/$::env(FLOW_SETTINGS)
+}

@@ -29,7 +29,7 @@ if {$corner eq "slow"} {
 foreach lib $views { read_liberty $lib }
 read_db $::env(CHECK_DB)
 set clock_tree_built 1
-read_sdc $project_root/constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 if {![file exists $::env(CHECK_SPEF)]} { error "no parasitics at $::env(CHECK_SPEF)" }
 read_spef $::env(CHECK_SPEF)
