@@ -11,11 +11,12 @@ include tools/eco.mk
 include tools/parity.mk
 include tools/mutant_proof.mk
 include tools/fix.mk
+include tools/grade.mk
 
 .PHONY: synth units floorplan pdn place cts grt route final gds handoff checks equivalence early check-floorplan \
         picture layout-picture function ci signoff quick clean-flow \
         scan-flush scan-flush-placed scan-flush-fault bench-four-state bench-verilator reset-x reset-x-fault \
-        eco eco-equivalence eco-checks eco-signoff eco-quick fix-signoff fix-quick
+        eco eco-equivalence eco-checks eco-signoff eco-quick fix-signoff fix-quick grade-signoff grade-quick
 
 synth: $(FLOW_BUILD)/1_synth.v
 units: $(FLOW_BUILD)/unit_cells.txt
@@ -103,6 +104,7 @@ signoff: gds handoff
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) flip-erratum || status=1; \
 	$(MAKE) fix-signoff || status=1; \
+	$(MAKE) grade-signoff GRADE_RTL_RUNS= || status=1; \
 	exit $$status
 
 # Timing and electrical rules only, between layouts
@@ -118,6 +120,26 @@ eco-signoff: eco
 	$(MAKE) -k eco-checks eco-equivalence || status=1; \
 	cat $(ECO_CHECKS)/*.txt; \
 	exit $$status
+
+# Speed grade: sign-off, own checks, the proof against the fixed RTL, the
+# views against the fixed stepping's, and the scan shift. Its RTL is the
+# fixed stepping's patched copy, so the reset check and the synchronizer
+# model runs are that stepping's. make signoff has just run them in
+# fix-signoff and leaves them out here.
+GRADE_SIGNOFF_CONFIG = signoff/isaba_xcs_155.toml
+GRADE_RTL_RUNS ?= fix-reset-x fix-sync-model
+
+grade-signoff: grade handoff-grade
+	status=0; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) --out build/signoff/isaba_xcs_155 || status=1; \
+	$(MAKE) -k grade-checks grade-equivalence grade-views || status=1; \
+	cat $(GRADE_CHECKS)/*.txt; \
+	$(MAKE) grade-scan-flush || status=1; \
+	for run in $(GRADE_RTL_RUNS); do $(MAKE) $$run || status=1; done; \
+	exit $$status
+
+grade-quick: grade
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only slack,electrical,frozen,equiv --out build/signoff/grade_quick
 
 # Second stepping with the flip fix: sign-off, own checks, the patch's
 # proofs, scan shift, reset check and the synchronizer model runs
