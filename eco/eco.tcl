@@ -4,8 +4,9 @@
 
 # Arguments by environment: ECO_BASE (the routed database to start from),
 # ECO_SPEF_SLOW and ECO_SPEF_FAST (its parasitics at each corner) and
-# ECO_BUILD, the output folder, and ECO_SETUP_MARGIN where setup is to be
-# repaired too. The script runs three times, each time on
+# ECO_BUILD, the output folder, ECO_SETUP_MARGIN where setup is to be
+# repaired too, and ECO_SKEW_TARGET where early core_clk leaves are to be
+# delayed. The script runs three times, each time on
 # the last one's result and extraction, and changes nothing there unless
 # the new routes broke a limit.
 source [file join [file dirname [info script]] scenes.tcl]
@@ -53,6 +54,39 @@ read_corner_parasitics $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST)
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+
+# Where ECO_SKEW_TARGET is set (the speed grade sets it), each leaf buffer
+# of the core_clk tree whose earliest flip-flop the extraction puts more
+# than that target before the latest flip-flop gets a buffer in front of
+# it, which delays its whole cluster. The grade's routed tree had two such
+# leaves, whose 15 flip-flops alone took the spread over the Isaba-XCS
+# Specification's 0.2 ns (run G3).
+if {[info exists ::env(ECO_SKEW_TARGET)]} {
+    set leaf_arrivals [dict create]
+    foreach clock_pin [all_registers -clock core_clk -clock_pins] {
+        set master [get_property [get_cells -of_objects $clock_pin] ref_name]
+        if {[string match RM_* $master] || [string match *slgcp* $master]} continue
+        set net [[$block findITerm [get_full_name $clock_pin]] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict lappend leaf_arrivals [[$iterm getInst] getName] [get_property $clock_pin arrival_max_rise]
+            }
+        }
+    }
+    set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaf_arrivals]]]
+    set delayed 0
+    dict for {leaf times} $leaf_arrivals {
+        set earliest [tcl::mathfunc::min {*}$times]
+        if {$earliest >= $latest - $::env(ECO_SKEW_TARGET)} continue
+        set box [[$block findInst $leaf] getBBox]
+        insert_buffer -load_pins [get_pins $leaf/A] -buffer_cell sg13g2_buf_2 \
+            -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+            -buffer_name ${leaf}_delay -net_name ${leaf}_delayed
+        puts [format "leaf %s: %d flip-flops from %.3f ns, latest %.3f ns, delayed" $leaf [llength $times] $earliest $latest]
+        incr delayed
+    }
+    puts "core_clk leaves delayed: $delayed"
+}
 
 # A layout that is to meet a new period names a setup margin in
 # ECO_SETUP_MARGIN (the speed grade does), and its setup ends are repaired

@@ -257,45 +257,6 @@ report_scenes 4_1_tree
 report_clock_tree 4_1_tree
 
 # ----------------------------------------------------------------------------
-# Early leaves
-# ----------------------------------------------------------------------------
-
-# A leaf buffer whose flip-flops the core_clk tree reaches more than the
-# window before the flip-flops' median gets a buffer in front of it, which
-# delays its whole cluster. The base sets no window. The speed grade's tree
-# had two such leaves, 0.15 ns before the median at the slow corner, and
-# they alone took its skew over the specification's 0.2 ns (run G3).
-if {$tree_balance_window > 0} {
-    set leaf_arrivals [dict create]
-    foreach clock_pin [all_registers -clock core_clk -clock_pins] {
-        set master [get_property [get_cells -of_objects $clock_pin] ref_name]
-        if {[string match RM_* $master] || [string match *slgcp* $master]} continue
-        set net [[$block findITerm [get_full_name $clock_pin]] getNet]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                dict lappend leaf_arrivals [[$iterm getInst] getName] [get_property $clock_pin arrival_max_rise]
-            }
-        }
-    }
-    set arrivals [lsort -real [concat {*}[dict values $leaf_arrivals]]]
-    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-    set balance_report [open $reports/4_1_early_leaves.txt w]
-    puts $balance_report [format "core_clk flip-flops %d, median arrival %.3f ns, window %.3f ns" \
-        [llength $arrivals] $median $tree_balance_window]
-    dict for {leaf leaf_times} $leaf_arrivals {
-        set earliest [tcl::mathfunc::min {*}$leaf_times]
-        if {$earliest >= $median - $tree_balance_window} continue
-        set leaf_inst [$block findInst $leaf]
-        insert_buffer -load_pins [get_pins $leaf/A] -buffer_cell $tree_delay_cell \
-            -location [inst_centre $leaf_inst] -buffer_name ${leaf}_delay -net_name ${leaf}_delayed
-        puts $balance_report [format "%-40s %2d flip-flops from %.3f ns, delayed by %s" \
-            $leaf [llength $leaf_times] $earliest $tree_delay_cell]
-    }
-    close $balance_report
-    estimate_parasitics -placement
-}
-
-# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

@@ -14,7 +14,3 @@ set hold_uncertainty 0.060
 # bitmaps' are left to the placer, because their read words feed the slot
 # search's long priority chain, which needs the room more.
 set sram_capture_units {u_map_sel u_map_vld}
-
-
-# Leaves of the core_clk tree more than 60 ps before the median are delayed
-set tree_balance_window 0.06

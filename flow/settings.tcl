@@ -113,11 +113,6 @@ set hold_uncertainty 0.040
 # pins (sram_capture.tcl). The base leaves every one to the placer.
 set sram_capture_units {}
 
-# Window under the median core_clk arrival past which a leaf buffer of the
-# tree is delayed by one more cell (clock_tree.tcl). The base sets none.
-set tree_balance_window 0.0
-set tree_delay_cell     sg13g2_buf_2
-
 # A variant of the layout, such as the speed grade, names a file of its own
 # settings in FLOW_SETTINGS, read last so that it can change any figure above.
 if {[info exists ::env(FLOW_SETTINGS)]} {
