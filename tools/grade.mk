@@ -95,12 +95,15 @@ $(GRADE_BUILD)/6_final_slow.spef $(GRADE_BUILD)/6_final_fast.spef &: $(GRADE_BUI
 # Timing ECO on the routed database
 # ----------------------------------------------------------------------------
 
-# Two rounds of the second stepping's ECO script with setup repair asked
-# for: setup, hold and transitions on the routed layout's extraction, the new
-# and resized cells legalized around the locked others, and only their nets
-# routed again. The second round mends what the first round's routes broke.
+# Two rounds of the second stepping's ECO script on the routed layout's
+# extraction, with setup repair and the delay of early core_clk leaves asked
+# for (leaves more than 0.18 ns before the latest flip-flop, 20 ps inside the
+# 0.2 ns skew target), then hold and transitions. The new and resized cells
+# are legalized around the locked others, and only their nets are routed
+# again. The second round mends what the first round's routes broke.
 GRADE_SETUP_MARGIN ?= 0.02
-GRADE_ECO_RUN = ECO_SETUP_MARGIN=$(GRADE_SETUP_MARGIN) $(GRADE_RUN)
+GRADE_SKEW_TARGET ?= 0.18
+GRADE_ECO_RUN = ECO_SETUP_MARGIN=$(GRADE_SETUP_MARGIN) ECO_SKEW_TARGET=$(GRADE_SKEW_TARGET) $(GRADE_RUN)
 
 $(GRADE_BUILD)/eco1/7_eco.odb $(GRADE_BUILD)/eco1/7_eco.spef &: \
         $(GRADE_BUILD)/6_final.odb $(GRADE_BUILD)/6_final_slow.spef $(GRADE_BUILD)/6_final_fast.spef \
