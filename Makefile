@@ -56,7 +56,8 @@ scan-flush-placed: $(FLOW_BUILD)/3_place.v
 # Each step runs even when an earlier one fails, so that one landing shows
 # every failure.
 CI_STEPS = function parity parity-fault engine-mutant-proof engine-mutant-proof-fault \
-           engine-mask-proof place check-floorplan equivalence early scan-flush-placed flip-erratum fix-sync-short
+           engine-mask-proof place check-floorplan equivalence early scan-flush-placed flip-erratum fix-sync-short \
+           grade-place grade-early
 
 ci:
 	@passed=0; failed=0; \
@@ -92,8 +93,9 @@ SIGNOFF_CONFIG = signoff/isaba_xcs.toml
 
 # Every result from the RTL to the GDS and the hand-off views, then the
 # sign-off command, the block's own checks, the scan shift on the routed
-# netlist, the reset check, the base's flip erratum and the second stepping
-# with the flip fix. All of them run, and the target fails if any failed.
+# netlist, the reset check, the base's flip erratum, the second stepping
+# with the flip fix and the 155.52 MHz speed grade. All of them run, and the
+# target fails if any failed.
 # The second stepping of release 1.0 has its own target, eco-signoff.
 signoff: gds handoff
 	status=0; \

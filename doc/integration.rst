@@ -359,3 +359,62 @@ included. ``make signoff`` runs from synthesis to the GDS of the base and
 the fixed revision, their views, the sign-off command on each, the flip
 erratum case on the released RTL, the fix's proofs and synchronizer model
 runs and the project's own checks, and fails if any of them fails.
+
+11 Speed grade at 155.52 MHz
+============================
+
+The speed grade of release 1.2 runs ``core_clk`` at 155.52 MHz (6.430 ns)
+and takes the fixed revision's place in the chip's floorplan. Its logic is
+the fixed revision's, so its ports behave exactly as that revision's and
+its ID register reads the same 0x49580101. The fabric and ring clocks, the
+port budgets in nanoseconds, 60 ps of hold uncertainty and the 0.8 ns
+transition limit are unchanged. Unlike the fixed revision, it is a new
+layout (run G6 in runs/grade-g1.rst), synthesized and placed for the
+shorter period, with its own clock trees.
+
+Its outline, pin names, pin shapes and layers, and pin order are those of
+the fixed revision. ``make grade-views`` compares the abstract and the pin
+order file with the fixed revision's and fails on any difference. The
+obstructions and the antenna figures of 60 pins follow the new wiring.
+
+The clock figures of run G6 at each corner's RC are given in the table
+below. The port delays still count from the mean arrival of each clock at
+the registers.
+
+========== ======== ==================== ========= ==================== ==========
+Clock      Corner   Flip-flops (ns)      Skew (ns) SRAM pins (ns)       Lead (ns)
+========== ======== ==================== ========= ==================== ==========
+core_clk   slow     1.362 to 1.512       0.149     0.786 to 0.824       0.654
+core_clk   fast     0.596 to 0.670       0.074     0.372 to 0.400       0.247
+fab_clk    slow     1.126 to 1.157       0.031     0.607 to 0.636       0.519
+fab_clk    fast     0.488 to 0.501       0.013     0.274 to 0.303       0.206
+ring_clk   slow     0.738 to 0.752       0.014     none                 none
+ring_clk   fast     0.327 to 0.335       0.008     none                 none
+========== ======== ==================== ========= ==================== ==========
+
+The grade's views are written by ``make handoff-grade`` into
+``build/handoff_155``, with the same files as the other revisions. Its
+constraints and Liberty views are timed at 6.430 ns, so the chip must read
+them, not the fixed revision's, when it runs the block at 155.52 MHz. The
+worst arc of each interface's pins in the slow view is given in the table
+below against the fixed revision's, from ``make grade-views``. Inputs give
+the largest setup or hold requirement and outputs the largest
+clock-to-output delay. Every value lies within the port budgets.
+
+============== ========== ================== ================
+Ports          Direction  Fixed revision     Speed grade
+============== ========== ================== ================
+``req_*``      inputs     1.495 ns           1.104 ns
+``req_*``      outputs    4.279 ns           4.112 ns
+``cmd_ready``  input      0.853 ns           0.970 ns
+``cmd_*``      outputs    4.208 ns           4.129 ns
+``fab_*``      inputs     0.727 ns           0.599 ns
+``fab_*``      outputs    2.993 ns           3.157 ns
+``ring_*``     inputs     3.904 ns           3.431 ns
+``ring_*``     outputs    3.045 ns           2.906 ns
+``scan_in*``   inputs     0.979 ns           0.958 ns
+============== ========== ================== ================
+
+A chip that runs the grade at 137.5 MHz can read the grade's views with
+its own clock definition, since every path that meets 6.430 ns meets
+7.273 ns. The fixed revision's views must not be used at 155.52 MHz.

@@ -799,3 +799,116 @@ figures, and a ``[frozen]`` table that holds the logic, the clock tree, the
 pins with their order, and the outline to the base. Because the base clock
 tree already meets 0.8 ns at the slow corner (section 8.5), the ECO works on
 hold and on data-net transition only.
+
+13 Speed grade at 155.52 MHz
+============================
+
+13.1 Clocking
+-------------
+
+The speed grade runs the core clock at 155.52 MHz, the SDH reference rate,
+with the logic of the fixed second stepping (the released RTL with the flip
+fix). The fabric and ring clocks are unchanged. The second stepping's
+figures hold on every clock: 60 ps of hold uncertainty and a transition
+limit of 0.8 ns on every net. The clocks are given in the table below.
+
+========== =========== ========== =========== ===========
+Clock      Frequency   Period     Setup unc.  Hold unc.
+========== =========== ========== =========== ===========
+core_clk   155.52 MHz  6.430 ns   0.193 ns    0.060 ns
+fab_clk    77.76 MHz   12.860 ns  0.386 ns    0.060 ns
+ring_clk   25 MHz      40.0 ns    1.2 ns      0.060 ns
+========== =========== ========== =========== ===========
+
+The constraints are the second stepping's files. They take the core period
+from ``CORE_PERIOD`` and derive from it the setup uncertainty (3% of the
+period, rounded up to the picosecond), the scan ports' budget and the bound
+on every crossing and asynchronous input (one core period, rounded down to
+0.1 ns, so 6.4 ns). No exception is added for the grade.
+
+Every request is still served within 48 core cycles, so the bound on the
+service time shrinks with the period to 309 ns. The reload of 4,032
+connections is counted in core cycles by the testbench, which converts it to
+microseconds at 137.5 MHz. The same count is 12% shorter at 155.52 MHz.
+
+13.2 Budgets
+------------
+
+The budgets of section 8 are derived again for the shorter period in the
+table below. The core period less its setup uncertainty leaves 6.237 ns.
+
+========================================================= =========================================
+Path                                                      Budget at 6.430 ns
+========================================================= =========================================
+Register to register, one core cycle                      about 5.6 ns of logic and wire after
+                                                          clock-to-output and setup
+SRAM read data to capture flip-flop (core clock)          about 0.2 ns after 5.7 ns of access and
+                                                          0.3 ns of setup, plus the SRAM clock's
+                                                          lead of about 0.6 ns
+Recoloring step, two dependent 16-way lookups             one core cycle, write enables included
+Slot search, read word to free slot                       one core cycle from the capture
+                                                          flip-flops of the bitmaps
+``req_data`` to queue, ``req_ready`` out                  2.64 ns inside the block
+``cmd_ready`` to command FIFO, ``cmd_data`` out           2.24 ns inside, outputs from flip-flops
+``fab_slot`` in, ``fab_map`` out                          7.97 ns inside, as in section 8.4
+Crossing between clocks                                   at most 6.4 ns, no hold check
+========================================================= =========================================
+
+The port budgets keep the nanosecond figures of the 137.5 MHz grade, as the
+table below shows. The time left inside the block on the request and command
+links therefore falls by the whole change of period.
+
+======================= ========== =========== =========== ============
+Interface               Period     External    Setup unc.  Inside
+======================= ========== =========== =========== ============
+request and completion  6.430 ns   3.6 ns      0.193 ns    2.64 ns
+command link            6.430 ns   4.0 ns      0.193 ns    2.24 ns
+fabric                  12.860 ns  4.5 ns      0.386 ns    7.97 ns
+ring                    40.0 ns    16.0 ns     1.2 ns      22.8 ns
+every port in shift     40.0 ns    16.0 ns     1.2 ns      22.8 ns
+======================= ========== =========== =========== ============
+
+The SRAM read is the tightest budget. Its wire from the data pin to the
+capture flip-flop has about 0.8 ns with the clock lead, and a flip-flop that
+the placer moves away from its pin loses most of it. The working map's
+capture flip-flops (``u_map_sel``, ``u_map_vld``) are therefore placed at
+their macros' data pins and held there. Their read words have over 2 ns to
+spare behind the flip-flops. The bitmaps' read words feed the slot search,
+whose search for the first free slot takes most of a cycle, so their
+capture flip-flops are left to the placer, which sets them between the pins
+and the slot search.
+
+13.3 Clock trees
+----------------
+
+The trees are built as in section 10.5, to the targets of the table below,
+which hold at the slow corner and are checked on the routed block at both
+corners and in both modes by the project's own clock script. The skew
+target of 0.2 ns is 3.1% of the grade's core period.
+
+======================================= ============ ============ ============
+Target                                  core_clk     fab_clk      ring_clk
+======================================= ============ ============ ============
+Insertion delay at any flip-flop,       1.8 ns       1.2 ns       1.2 ns
+clock gate or SRAM clock pin
+Skew among the flip-flops               0.2 ns       0.2 ns       0.2 ns
+SRAM clock pin lead on the flip-flops'  0.6 ns       0.5 ns       none
+mean, within 0.2 ns
+Slew at any clock pin                   0.8 ns       0.8 ns       0.8 ns
+======================================= ============ ============ ============
+
+13.4 What stays fixed
+---------------------
+
+The grade takes the fixed stepping's place in the chip's floorplan. Its
+pins, their order and layers, and the outline (the L of 2,000 by
+1,685.88 um with its notch) are those of the fixed stepping, and its
+sign-off configuration holds them to that stepping's layout. The ten SRAM
+macros keep their kinds, count, rows and orientations. The RTL is the fixed
+stepping's, and the testbench is the released one with the fix's bench
+changes, unchanged.
+
+The layout is made anew from the RTL: synthesis at the new period, the
+floorplan, placement, clock trees, routing and repair of section 10, and a
+timing ECO on the routed database for the last violations. Its own sign-off
+configuration includes the grade's locked limits.

@@ -379,14 +379,40 @@ On the patched RTL of release 1.1 the mutant check draws again. It caught
 among them a pending rewrite stuck at 0 in the COMMIT's new wait, caught by
 batch_fab_reset. Three survivors are those above. The fourth makes the
 label WRITE_LAST of the engine's bitmap logic never match for
-``col_wmask``, which then keeps its default. In WRITE_LAST the default and
-the label's mask are the same while the engine's direct input is 0, and the
-engine reaches WRITE_LAST only with it at 0. The checker proves the mutated
-engine equal at its ports with direct held at 0 and with it held at 1
-(``make engine-mask-proof``, 6 s), and finds it unequal with direct free,
-because at the engine's own ports direct could change within WRITE_LAST. In
-the block, direct is the slot search's registered result, which changes only
-when a search starts, so the mutant is equivalent there. CI runs the proof.
+``col_wmask``, which then keeps its default. The default is the one-hot
+mask of bits 5:0 of slot a while the engine's ``direct`` input is 1 and of
+slot b while it is 0, and the label's mask is always that of slot b. The
+two therefore differ only in a WRITE_LAST cycle with ``direct`` at 1 and the
+two slots in different bit positions. With every input free, the
+equivalence checker finds such a cycle 12 cycles from reset: a direct run
+starts (IDLE to WRITE_A), ``direct`` falls to 0 in WRITE_B so that the
+engine goes on to WRITE_LAST, and it is 1 again in WRITE_LAST, where the
+column bitmap is written with the mask of slot a.
+
+This sequence cannot reach the engine from the block's ports. The engine
+enters WRITE_LAST only from WRITE_B with ``direct`` at 0, so the mutant is
+equivalent if ``direct`` holds over each run. In the block, ``direct`` is
+the slot search's register ``both_found``. It is cleared when a search
+starts, which sched_ctrl asks for only in DECODE, and it is set on a hit
+while that search's four read words arrive. The last word arrives the cycle
+before ``search_done`` rises, and that is the cycle in which sched_ctrl, in
+SEARCH, starts the engine. sched_ctrl then stays in ENGINE until the
+engine's registered ``done``, which is high once the engine is back in
+IDLE, and it passes through IDLE before the next DECODE. ``both_found``,
+``both_slot``, ``row_slot`` and ``col_slot`` therefore hold from the
+engine's start cycle until it has returned to IDLE. The core reset clears
+sched_ctrl, the slot search and the engine together, and the fix's patch
+changes none of these paths. No bench case can therefore catch the
+mutant, and none was added.
+
+The checker proves the mutated engine equal at its ports with ``direct``
+held at 0 and with it held at 1 (``make engine-mask-proof``, 5 s), and CI
+runs the proof. That ``direct`` holds over every run rests on the reading
+above. A proof of the engine inside sched_ctrl and the slot search, with
+their other inputs free, ended without a verdict after 936 s. A model check
+of the same three units by SymbiYosys (PDR) proved the property once in
+19 s, but ran past 15 minutes on the same inputs when it was repeated, so
+it is not part of the project (section 10).
 
 10 Misses and weaknesses
 ========================
@@ -456,6 +482,16 @@ The following weaknesses are known.
 * The COMMIT outcome when a fabric reset clears an acknowledged flip is
   settled in the interface specification, section 10, and checked exactly
   in the flip and directed runs.
+* The fourth mutant survivor of release 1.1, the engine's WRITE_LAST write
+  mask, is equivalent only because ``direct`` holds over every engine run,
+  which section 9 reads from the RTL. No run of the project checks that
+  property, since the engine's own proof holds ``direct`` constant and the
+  model check of the engine inside its drivers did not repeat its verdict.
+* The speed grade of release 1.2 is checked by the same bench and mutants
+  as the fixed stepping, on the same RTL. The bench runs at 137.5 MHz
+  except the workload run that gives power, which runs at 155.52 MHz
+  (``+period_ns=6.430``). Its ``reload_us`` figure is converted from
+  cycles at 137.5 MHz in either case.
 
 11 Synchronizer model
 =====================

@@ -29,3 +29,10 @@ T5,0a6efc0,route,0.883,0.000,0.092,1,,,SRAM core_clk pins on their own branch at
 R11,0a6efc0,route,0.899,0.000,0.097,0,0,477788,T5 at a placement density of 0.55; core_clk 1.35 to 1.49 ns at slow and max RC; hold buffers 4.50%; sign-off setup +0.929 hold +0.102
 E6,6077e52,eco,0.761,0.000,0.072,,0,478011,ECO on R11 in three rounds; 51 cells changed (0.22%); no slew over 0.8 ns; sign-off without function setup +0.959 hold +0.082
 F1,e357579,eco,0.761,0.000,0.071,0,0,478383,flip fix on E6: 115 patch cells added and 80 swept; edit and two repair rounds; 203 cells changed against E6 (0.89%); sign-off setup +0.959 hold +0.081
+G0,0f7a28e,route,-0.056,-0.059,0.071,0,0,478383,F1 timed at 6.430 ns before any rework; two slot search ends fail; sign-off slack check +0.142 hold +0.081
+G1,a1612da,route,0.209,0.000,0.073,0,0,491425,trial; grade synthesized at 6.430 ns with the base flow; SRAM read of the working map -0.080 at global route; sign-off setup +0.237; power failed until the workload ran at 6.430 ns
+G2,a1612da,route,0.050,0.000,0.081,0,0,,trial; capture flip-flops of all four core SRAMs held at their pins; slot search +0.050 behind the bitmaps' flip-flops
+G3,a1612da,route,0.230,0.000,0.076,0,0,487041,working map's capture flip-flops at their pins; whole sign-off passed 31 (setup +0.441 hold +0.089); own clock check failed with core_clk skew 0.207 ns
+G4,a1612da,route,0.242,0.000,0.073,17,0,490155,trial; early leaves delayed after the tree; skew 0.143 ns; global route 17 TopMetal1 edges one track over
+G5,a1612da,grt,,,,17,,,trial; no TopMetal1 held back; 17 Metal2 edges one track over; stopped at global route
+G6,13b4bee,route,0.230,0.000,0.076,0,0,487059,G3 with two early leaves delayed in the ECO stage; skew 0.149 ns; hold cells 5.13%; whole sign-off passed 31 (setup +0.441 hold +0.089; 36.72 mW)

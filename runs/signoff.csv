@@ -15,6 +15,22 @@ isaba_xcs,setup_slack_ns,0.92907
 isaba_xcs,synth_cells,14002
 isaba_xcs,timed_endpoints,28657
 isaba_xcs,wire_length_um,2.0215e+06
+isaba_xcs-155,bench_commit_cycles,627
+isaba_xcs-155,bench_reload_us,383.8
+isaba_xcs-155,bench_request_cycles,33
+isaba_xcs-155,cell_area_um2,487059
+isaba_xcs-155,core_area_um2,3.32334e+06
+isaba_xcs-155,die_area_um2,3.37176e+06
+isaba_xcs-155,excepted_endpoints,7868
+isaba_xcs-155,exceptions,28
+isaba_xcs-155,hold_slack_ns,0.088821
+isaba_xcs-155,max_delays_ns,6.4
+isaba_xcs-155,period_ns,6.43
+isaba_xcs-155,power_mw,36.7183
+isaba_xcs-155,setup_slack_ns,0.441315
+isaba_xcs-155,synth_cells,13979
+isaba_xcs-155,timed_endpoints,28657
+isaba_xcs-155,wire_length_um,1.99824e+06
 isaba_xcs-eco,bench_commit_cycles,608
 isaba_xcs-eco,bench_reload_us,383.8
 isaba_xcs-eco,bench_request_cycles,33
