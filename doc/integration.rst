@@ -16,12 +16,15 @@ the fabric's crossbar datapath. Its function is specified in the Isaba-XCS
 Interface Specification, and its structure, floorplan and clocking in the
 Isaba-XCS Specification.
 
-Release 1.1 delivers three revisions. The base revision is signed off with
+Release 1.2 delivers four revisions. The base revision is signed off with
 the hold and transition figures of the engineering samples. The ECO
 revision of release 1.0 meets the tighter figures of the next stepping. The
 fixed revision of release 1.1 is that ECO revision with a functional fix of
-the page flip, for the next stepping in its place. They differ as section 8
-describes, and the base's errata are given in section 9.
+the page flip, for the next stepping in its place. The speed grade of
+release 1.2 is the fixed revision's logic laid out anew for a core clock of
+155.52 MHz, and it can take the fixed revision's place. The first three
+differ as section 8 describes, the base's errata are given in section 9,
+and the speed grade is described in section 11.
 
 2 Hand-off views
 ================

@@ -884,7 +884,10 @@ and the slot search.
 The trees are built as in section 10.5, to the targets of the table below,
 which hold at the slow corner and are checked on the routed block at both
 corners and in both modes by the project's own clock script. The skew
-target of 0.2 ns is 3.1% of the grade's core period.
+target of 0.2 ns is 3.1% of the grade's core period. The tree builder does
+not hold its own skew aim on the grade's trees, so the timing ECO on the
+routed database gives one more buffer to each core_clk leaf whose earliest
+flip-flop lies more than 0.18 ns before the latest one.
 
 ======================================= ============ ============ ============
 Target                                  core_clk     fab_clk      ring_clk

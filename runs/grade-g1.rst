@@ -130,3 +130,46 @@ slew buffers that G3's first round also added, it changed six cells and
 routed ten nets again with no marker. The second round changed
 nothing. The flip-flops now spread from 1.362 to 1.512 ns (0.149 ns), and
 the setup and hold slack are G3's. G6 is the grade's layout.
+
+6. G6 against the fixed stepping
+================================
+
+The table below compares G6 with F1. Sign-off figures are from the whole
+runs (G6 on commit 13b4bee, F1 on commit c50d434), the others from the
+project's own checks. F1's setup slack is given at its own clock and, from
+run G0, at 155.52 MHz. Power is the workload's at 155.52 MHz for both, from
+the sign-off command's power check (F1's with ``-D layout=build/fix/8_fix``).
+
+======================================= ================ ================
+Figure                                  F1               G6
+======================================= ================ ================
+Setup slack at slow, sign-off           +0.959 ns        +0.441 ns
+                                        (+0.142 ns at
+                                        6.430 ns)
+Setup slack at slow, own timing         +0.761 ns        +0.230 ns
+Setup TNS                               0                0
+Hold slack, sign-off                    +0.081 ns        +0.089 ns
+Cell area, without fill                 478,459 um2      487,059 um2
+Utilization of the L core               51.3%            51.6%
+Hold cells, share of cell area          4.50%            5.13%
+Power, workload at 155.52 MHz           37.13 mW         36.72 mW
+core_clk insertion at slow              1.351 to         1.362 to
+                                        1.484 ns         1.512 ns
+core_clk skew at slow                   0.133 ns         0.149 ns
+Wire length, routed                     2.032 m          1.998 m
+Router and DRC markers                  0                0
+======================================= ================ ================
+
+G6 gives up 0.5 ns of F1's setup slack to the shorter period and keeps
+0.44 ns in sign-off. Its cell area is 1.8% larger, from synthesis at the
+shorter period, and its hold cells rise from 4.50 to 5.13% of the area.
+Its layout picture is ``doc/layout_155.png``.
+
+7. Not run
+==========
+
+G2, G4 and G5 were trials and had no sign-off run. The sign-off command ran
+whole on G1 (power failed, as section 2 describes), G3 and G6, and the
+project's own checks ran on G1, G3, G4 and G6. The worst core_clk paths of
+G6 by class, from ``make grade-classes``, are one slot search end at
++0.230 ns and none other under 0.3 ns.
