@@ -351,15 +351,17 @@ base layout and GDS            ``make gds``                         2 min
 base views                     ``make handoff``                     1 min
 release 1.0 stepping and views ``make eco handoff-eco``             4 min
 fixed revision and views       ``make fix handoff-fix``             4 min
-base and fixed revision        ``make signoff``                     76 min
-signed off
+speed grade and views          ``make grade handoff-grade``         2 min
+base, fixed revision and       ``make signoff``                     94 min
+speed grade signed off
 release 1.0 stepping signed    ``make eco-signoff``                 35 min
 off
 ============================== ==================================== ==========
 
 The layout is repeatable at a fixed thread count, the fix's patch
-included. ``make signoff`` runs from synthesis to the GDS of the base and
-the fixed revision, their views, the sign-off command on each, the flip
+included, and the speed grade runs at four threads. ``make signoff`` runs
+from synthesis to the GDS of the base, the fixed revision and the speed
+grade, their views, the sign-off command on each, the flip
 erratum case on the released RTL, the fix's proofs and synchronizer model
 runs and the project's own checks, and fails if any of them fails.
 

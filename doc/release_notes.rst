@@ -1,12 +1,132 @@
 .. ----------------------------------------------------------------------------
-.. release_notes.rst    Releases 1.1 and 1.0 of the isaba_xcs block
+.. release_notes.rst    Releases 1.2, 1.1 and 1.0 of the isaba_xcs block
 .. ----------------------------------------------------------------------------
 
 ==============================
 Isaba-XCS Release Notes
 ==============================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 adds a speed grade of the fixed revision at 155.52 MHz, the SDH
+reference rate, to the revisions of release 1.1. The speed grade (run G6)
+has the fixed revision's logic, pins, pin order and outline, so it drops
+into the chip's floorplan in that revision's place, and it is laid out anew
+from the RTL for the shorter period. The base (run R11), the release 1.0
+stepping (run E6) and the fixed revision (run F1) are unchanged and still
+rebuild byte for byte.
+
+Every figure below comes from run G6 and the run records in runs/. The speed
+grade's whole sign-off ran on commit 13b4bee.
+
+2 What changed and why
+======================
+
+The fixed revision's routed layout, timed at 6.430 ns, misses setup by
+56 ps in the project's own timing at two ends of the slot search, with 75
+request-link ends within 0.3 ns (run G0). The sign-off command would pass it
+with 0.14 ns to spare, but its logic was synthesized for 7.273 ns. The
+speed grade is therefore synthesized at 6.430 ns and laid out with the
+base's scripts and three changes, each from a path report:
+
+* The working map's 80 SRAM read capture flip-flops are placed at their
+  macros' data pins and held there, as the Isaba-XCS Specification,
+  section 8.2, intends. Left to the placer, they stood up to 270 um from
+  their pins, some on the far side of the macro, and the read words were
+  the worst paths at global routing (runs G1 to G3).
+* Two leaf buffers of the core_clk tree that reached their 15 flip-flops
+  0.15 ns before the rest get one buffer in front of them, in the ECO stage
+  on the routed database. They alone took the skew to 0.207 ns against the
+  specification's 0.2 ns (runs G3 to G6).
+* Two rounds of the second stepping's ECO script finish the layout, with
+  setup repair at a 20 ps margin added to the hold and transition repair.
+
+The constraints are the second stepping's files with the core period taken
+from ``CORE_PERIOD``. No timing exception was added, and the crossing bound
+follows the period down to 6.4 ns. The RTL and the testbench are unchanged.
+The sign-off configuration ``signoff/isaba_xcs_155.toml`` includes the
+grade's locked limits and holds pins, pin order and outline to the fixed
+revision's layout.
+
+3 Sign-off
+==========
+
+The speed grade was signed off by the sign-off command with its own
+configuration and the release bars, as the table below shows. The other
+revisions keep their release 1.1 sign-off (section 6.2).
+
+============ ============================== ============================ ==============
+Revision     Configuration                  Whole run                    Release bars
+============ ============================== ============================ ==============
+grade, G6    ``signoff/isaba_xcs_155.toml`` SIGNOFF PASS, 31 passed      PASS, nothing open
+============ ============================== ============================ ==============
+
+``make signoff`` on a clean clone of commit 7977dd0 rebuilt the base, the
+release 1.0 stepping, the fixed revision and the speed grade from
+synthesis. All three sign-offs, the erratum case on the released RTL, the
+fix's proofs, the synchronizer model runs, the grade's proof and view
+comparison and the project's own checks passed there in 94 minutes, with
+the same figures and byte-identical layouts (runs/release-1.2.rst).
+
+4 Figures against the specification
+===================================
+
+The speed grade's figures are given in the table below against the fixed
+revision's, at each one's own clock. Sign-off figures are from the whole
+runs, and the others from the project's own checks on the same layouts.
+Power is the workload's, at 155.52 MHz for both.
+
+======================================= ==================== ================ ================
+Target                                  Specification        Fixed, F1        Grade, G6
+======================================= ==================== ================ ================
+Core clock                              as stated            137.5 MHz        155.52 MHz
+Setup slack at slow, func               >= 0                 +0.959 ns        +0.441 ns
+F1 timed at 6.430 ns (run G0)           >= 0                 +0.142 ns        .
+Hold slack, worst corner and mode       >= 0                 +0.081 ns        +0.089 ns
+Hold uncertainty                        60 ps                60 ps            60 ps
+Transition limit, every net             0.8 ns               met              met
+Clock pin slew, any corner and mode     0.8 ns               0.327 ns         0.335 ns
+core_clk insertion delay at slow        1.8 ns               1.484 ns         1.512 ns
+Skew among flip-flops at slow           0.2 ns               0.133 ns         0.149 ns
+Hold cells, share of cell area          below 8%             4.50%            5.13%
+Utilization of the L core               52%                  51.3%            51.6%
+Cell area                               .                    478,459 um2      487,060 um2
+Wire length                             .                    2.032 m          1.998 m
+Die area                                3,372,000 um2        3,371,760 um2    3,371,760 um2
+Power, workload at 155.52 MHz           .                    37.13 mW         36.72 mW
+Static IR drop, worst rail              3%                   0.077%           0.124%
+Worst request service                   48 cycles            35 cycles        35 cycles
+Reload of 4,032 connections             1,500 us             383.8 us         383.8 us, 339.3 us
+                                                                              at 155.52 MHz
+DRC, LVS, antenna, router markers       none                 none             none
+Mutants caught, all and control         85%, 70%             86.7%, 100%      86.7%, 100%
+Lines and branches covered              90%, 90%             99.8%, 99.2%     99.8%, 99.2%
+======================================= ==================== ================ ================
+
+The bench's ``reload_us`` converts the reload's core cycles at 137.5 MHz.
+The same count takes 339.3 us at 155.52 MHz.
+
+5 Open items
+============
+
+The open items of release 1.1 (section 6.4) stand for the speed grade too,
+since it has the fixed revision's logic. The items below are added.
+
+* The fourth mutant survivor, the engine's write mask in WRITE_LAST, is
+  listed with the other three. It is equivalent in the block because the
+  engine's ``direct`` input holds over each run, which the Isaba-XCS
+  Verification Plan, section 9, reads from the RTL. No run of the project
+  checks that property.
+* The grade's worst paths are the slot search's search for the first free
+  slot, a chain of about thirty AND-OR stages (+0.230 ns in the project's
+  timing, +0.456 ns in sign-off's), and the row bitmap's read into its
+  capture flip-flops (+0.441 ns in sign-off's). A faster clock needs that
+  search rebuilt in the RTL.
+* The bench runs at 137.5 MHz except the workload run that gives the
+  grade's power.
+
+6 Release 1.1
 =============
 
 Release 1.1 delivers the ``isaba_xcs`` block, the middle-stage slot
@@ -22,8 +142,8 @@ target and configuration.
 Every figure below comes from runs R11 and F1 and the run records in runs/.
 The fixed revision's whole sign-off ran on commit c50d434.
 
-2 What changed and why
-======================
+6.1 What changed and why
+------------------------
 
 The core of the released RTL returns the page-flip acknowledge, the echo
 of the request, the page select and page-valid through four independent
@@ -54,8 +174,8 @@ committed bench was corrected where the model runs showed it stricter than
 the specification (runs/sync-model.rst, run SM2), and the base's sign-off
 bench passes with it.
 
-3 Sign-off
-==========
+6.2 Sign-off
+------------
 
 Each revision was signed off by the sign-off command with its own
 configuration, with the release bars (``--release``), which require that
@@ -75,12 +195,12 @@ synchronizer model runs and the project's own checks passed there in 76
 minutes, with the same figures and byte-identical layouts
 (runs/release-1.1.rst).
 
-4 Figures against the specification
-===================================
+6.3 Figures against the specification
+-------------------------------------
 
 The specification's targets and the figures of the base and the fixed
 revision are given in the table below. Sign-off figures are from the whole
-runs of section 3, and the others from the project's own checks on the same
+runs of section 6.2, and the others from the project's own checks on the same
 layouts.
 
 ======================================= ==================== ================ ================
@@ -108,8 +228,8 @@ Lines and branches covered              90%, 90%             99.6%, 98.9%     99
 Synchronizer model runs                 every run passes     erratum shown    87 of 87 pass
 ======================================= ==================== ================ ================
 
-5 Open items
-============
+6.4 Open items
+--------------
 
 The items below are known and not closed. None of them is a check that
 failed.
@@ -130,12 +250,12 @@ failed.
 * The items of release 1.0 below stand, except the flip case found by
   reasoning, which is now shown and fixed.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 The notes of release 1.0 follow unchanged, apart from their numbering.
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 delivers the ``isaba_xcs`` block, the middle-stage slot
@@ -154,7 +274,7 @@ records in runs/ give each figure.
 The hand-off views of both revisions and how to rebuild them are described
 in the Isaba-XCS Integration Notes.
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 Each revision was signed off by the sign-off command with its own
@@ -171,12 +291,12 @@ base, R11    ``signoff/isaba_xcs.toml``     SIGNOFF PASS, 30 passed      PASS, n
 ECO, E6      ``signoff/isaba_xcs_eco.toml`` SIGNOFF PASS, 31 passed      PASS, nothing open
 ============ ============================== ============================ ==============
 
-6.3 Figures against the specification
+7.3 Figures against the specification
 -------------------------------------
 
 The specification's targets and the measured figures of both revisions
 are given in the table below. Sign-off figures are from the whole runs of
-section 2, and the others from the project's own checks on the same
+section 7.2, and the others from the project's own checks on the same
 layouts.
 
 ======================================= ==================== ================ ================
@@ -206,7 +326,7 @@ The block has about 14,000 cells after synthesis and about 22,900 placed
 cells with scan, clock trees and repair, against the 30,000 first planned,
 which the specification's sizing allowed for.
 
-6.4 Changes since the first signed-off base
+7.4 Changes since the first signed-off base
 -------------------------------------------
 
 The first signed-off base, run R10, and its ECO, run E5, are replaced by
@@ -229,7 +349,7 @@ reset phase; own parity test, proof of the
 engine's surviving mutant
 ============================================= ==============================================
 
-6.5 Open items
+7.5 Open items
 --------------
 
 The items below are known and not closed. None of them is a check that

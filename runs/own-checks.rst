@@ -144,22 +144,22 @@ second stepping's constraints at 6.430 ns. The clock check failed on run
 G3 with core_clk skew 0.207 ns at the slow corner, which led to run G6
 (runs/grade-g1.rst). The results on G6 are given below.
 
-=============================  ==============================  ========
-Check                          G6                              Result
-=============================  ==============================  ========
-Clock pin slew, any corner     0.335 ns worst (core_clk, slow) pass
-core_clk insertion, slow       1.362 to 1.512 ns, skew 0.149   pass
-core_clk SRAM lead, slow       0.654 ns (built for 0.6)        pass
-fab_clk insertion, slow        1.126 to 1.157 ns, lead 0.519   pass
-ring_clk insertion, slow       0.738 to 0.752 ns               pass
-Hold buffer area               5.13% of 487,059 um2            pass
-Utilization of the L           51.6%                           pass
-Global route overflow          none                            pass
-Scan chains through the gates  eight chains, every scan flop   pass
-Proof against the fixed RTL    equivalent, scan_en at 0        pass
-Hand-off views                 every item of the view check    pass
-Abstract and pin order         equal to F1's                   pass
-=============================  ==============================  ========
+=============================  ===================================  ========
+Check                          G6                                   Result
+=============================  ===================================  ========
+Clock pin slew, any corner     0.335 ns worst (core_clk, slow)      pass
+core_clk insertion, slow       1.362 to 1.512 ns, skew 0.149        pass
+core_clk SRAM lead, slow       0.654 ns (built for 0.6)             pass
+fab_clk insertion, slow        1.126 to 1.157 ns, lead 0.519        pass
+ring_clk insertion, slow       0.738 to 0.752 ns                    pass
+Hold buffer area               5.13% of 487,059 um2                 pass
+Utilization of the L           51.6%                                pass
+Global route overflow          none                                 pass
+Scan chains through the gates  eight chains, every scan flop        pass
+Proof against the fixed RTL    equivalent, scan_en at 0             pass
+Hand-off views                 every item of the view check         pass
+Abstract and pin order         equal to F1's                        pass
+=============================  ===================================  ========
 
 Two scripts are new. ``scripts/compare_views.py`` compares the grade's
 abstract and pin order file with the fixed revision's, and was seen to fail
