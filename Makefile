@@ -12,11 +12,14 @@ include tools/parity.mk
 include tools/mutant_proof.mk
 include tools/fix.mk
 include tools/grade.mk
+include tools/lp.mk
+include tools/direct_hold.mk
 
 .PHONY: synth units floorplan pdn place cts grt route final gds handoff checks equivalence early check-floorplan \
         picture layout-picture function ci signoff quick clean-flow \
         scan-flush scan-flush-placed scan-flush-fault bench-four-state bench-verilator reset-x reset-x-fault \
-        eco eco-equivalence eco-checks eco-signoff eco-quick fix-signoff fix-quick grade-signoff grade-quick
+        eco eco-equivalence eco-checks eco-signoff eco-quick fix-signoff fix-quick grade-signoff grade-quick \
+        lp-signoff lp-quick
 
 synth: $(FLOW_BUILD)/1_synth.v
 units: $(FLOW_BUILD)/unit_cells.txt
@@ -94,8 +97,8 @@ SIGNOFF_CONFIG = signoff/isaba_xcs.toml
 # Every result from the RTL to the GDS and the hand-off views, then the
 # sign-off command, the block's own checks, the scan shift on the routed
 # netlist, the reset check, the base's flip erratum, the second stepping
-# with the flip fix and the 155.52 MHz speed grade. All of them run, and the
-# target fails if any failed.
+# with the flip fix, the 155.52 MHz speed grade and the low-power stepping.
+# All of them run, and the target fails if any failed.
 # The second stepping of release 1.0 has its own target, eco-signoff.
 signoff: gds handoff
 	status=0; \
@@ -107,6 +110,7 @@ signoff: gds handoff
 	$(MAKE) flip-erratum || status=1; \
 	$(MAKE) fix-signoff || status=1; \
 	$(MAKE) grade-signoff GRADE_RTL_RUNS= || status=1; \
+	$(MAKE) lp-signoff || status=1; \
 	exit $$status
 
 # Timing and electrical rules only, between layouts
@@ -142,6 +146,23 @@ grade-signoff: grade handoff-grade
 
 grade-quick: grade
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only slack,electrical,frozen,equiv --out build/signoff/grade_quick
+
+# Low-power stepping: sign-off, own checks, the proof against its RTL, the
+# views against the fixed stepping's, the scan shift, the reset check, the
+# synchronizer model runs and the gating check with its fault runs
+LP_SIGNOFF_CONFIG = signoff/isaba_xcs_lp.toml
+
+lp-signoff: lp handoff-lp
+	status=0; \
+	signoff run $(LP_SIGNOFF_CONFIG) --out build/signoff/isaba_xcs_lp || status=1; \
+	$(MAKE) -k lp-checks lp-equivalence lp-views || status=1; \
+	cat $(LP_CHECKS)/*.txt; \
+	$(MAKE) lp-scan-flush || status=1; \
+	for run in lp-reset-x lp-sync-model lp-gating lp-gating-fault; do $(MAKE) $$run || status=1; done; \
+	exit $$status
+
+lp-quick: lp
+	signoff run $(LP_SIGNOFF_CONFIG) --only slack,electrical,frozen,equiv --out build/signoff/lp_quick
 
 # Second stepping with the flip fix: sign-off, own checks, the patch's
 # proofs, scan shift, reset check and the synchronizer model runs
