@@ -123,12 +123,15 @@ $(LP_BUILD)/6_final_slow.spef $(LP_BUILD)/6_final_fast.spef &: $(LP_BUILD)/6_fin
 # ----------------------------------------------------------------------------
 
 # Two rounds of the second stepping's ECO script on the routed layout's
-# extraction: hold and transitions, with setup repair only where
+# extraction, with the delay of early core_clk leaves asked for (leaves more
+# than 0.18 ns before the latest flip-flop, 20 ps inside the 0.2 ns skew
+# target), then hold and transitions. Setup is repaired only where
 # LP_SETUP_MARGIN is given. The new and resized cells are legalized around
 # the locked others, and only their nets are routed again. The second round
 # mends what the first round's routes broke.
 LP_SETUP_MARGIN ?=
-LP_ECO_RUN = $(if $(LP_SETUP_MARGIN),ECO_SETUP_MARGIN=$(LP_SETUP_MARGIN)) $(LP_RUN)
+LP_SKEW_TARGET  ?= 0.18
+LP_ECO_RUN = $(if $(LP_SETUP_MARGIN),ECO_SETUP_MARGIN=$(LP_SETUP_MARGIN)) ECO_SKEW_TARGET=$(LP_SKEW_TARGET) $(LP_RUN)
 
 $(LP_BUILD)/eco1/7_eco.odb $(LP_BUILD)/eco1/7_eco.spef &: \
         $(LP_BUILD)/6_final.odb $(LP_BUILD)/6_final_slow.spef $(LP_BUILD)/6_final_fast.spef \
