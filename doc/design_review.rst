@@ -286,3 +286,212 @@ The rows of section 5 rest on the patched RTL of release 1.1, whose
 synchronizer model runs all pass (run SM2), and on its layout, run F1.
 Finding T1 and the switches' part of G6 are limits stated in the
 specification, with no run. Nothing is listed in signoff/pending.
+
+7 Review of the low-power stepping
+==================================
+
+The low-power stepping of the Isaba-XCS Specification, section 14, adds
+clock gates to the SRAM wrappers and to ``sched_ctrl`` and a read enable to
+port B of the page macros. It was reviewed from its patch, the patched RTL
+and the kit's macro model, by cases worked edge by edge: a flip at each
+fabric edge around the read enable, each reset alone with the gates closed,
+scan shift, the first write after a reset, and the timing of the gates. The
+cases are given in the table below. In it page_read is written with page
+1's bit first, so 10 means that only page 1 reads.
+
+Bench runs are named by their plusargs name, as in section 1 (flip,
+resets, reset_phase and so on), and run on the low-power RTL in the
+sign-off command's bench check. The other checks are
+named by their make targets: make lp-gating counts inactive page reads and
+gated clock pulses in the workload, make lp-reset-x is the four-state reset
+check, make lp-sync-model the synchronizer model runs, make lp-scan-flush
+the scan flush of the routed netlist's chains, and make lp-equivalence the
+proof of the layout against the low-power RTL.
+
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| ID   | Case worked                              | Severity | Finding and disposition                  | Covered by                     |
++======+==========================================+==========+==========================================+================================+
+| L1   | Flip condition one fabric cycle before   | none     | No finding. Every E3 selects a page that | every bench run with a flip    |
+|      | E2 of slot S: ``fab_mfp`` on slot S-1,   |          | was read at the E2 before it.            | (map_word, flip_boundary),     |
+|      | page 0 valid, target 1. Before E2 of     |          |                                          | make lp-gating (page reads     |
+|      | S-1, multiframe and request_sync at 1    |          |                                          | counted)                       |
+|      | and ack at 0 give flip_now 1, so both    |          |                                          |                                |
+|      | pages read slot S-1. After that edge the |          |                                          |                                |
+|      | select is 1, page-valid 1 and ack 1.     |          |                                          |                                |
+|      | Before E2 of S, flip_now is 0 and        |          |                                          |                                |
+|      | page_read is 10, so page 1 alone reads   |          |                                          |                                |
+|      | slot S, and E3 of S selects page 1.      |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| L2   | Flip condition at E2 of slot S:          | none     | No finding.                              | flip, multiframe and resets    |
+|      | ``fab_mfp`` on S and the request         |          |                                          | (map_word on the first slot of |
+|      | synchronized by E1 of S. Before E2,      |          |                                          | each new page), make lp-gating |
+|      | flip_now is 1 and page_read 11. After E2 |          |                                          |                                |
+|      | the select is 1 and flip_now 0. E3 takes |          |                                          |                                |
+|      | page 1's word of slot S, and             |          |                                          |                                |
+|      | ``fab_page`` becomes 1 on the same edge. |          |                                          |                                |
+|      | From a fabric reset (page-valid 0),      |          |                                          |                                |
+|      | page_read is 00 before the flip, 11 at   |          |                                          |                                |
+|      | E2 and 10 after it.                      |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| L3   | Flip condition only after E2 of slot S:  | none     | No finding.                              | flip (boundary swept over 36   |
+|      | the synchronized request rises at E2 of  |          |                                          | cycles around the withdrawal), |
+|      | S. Before that edge flip_now is 0 and    |          |                                          | make lp-sync-model (flip and   |
+|      | page_read 01, the select stays 0, and E3 |          |                                          | resets with synchronizers one  |
+|      | takes page 0's word. The flip waits for  |          |                                          | cycle late)                    |
+|      | the next ``fab_mfp``. With ``fab_mfp``   |          |                                          |                                |
+|      | on S and S+1, ack is 1 before E2 of S+1, |          |                                          |                                |
+|      | so flip_now stays low there.             |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| L4   | Fabric reset between E2 and E3 of a      | none     | No finding. The enable adds nothing to   | make lp-sync-model             |
+|      | first flip from page-valid 0. At E2 both |          | this case of the flip fix.               | (flip_fab_reset)               |
+|      | pages read, and the select and           |          |                                          |                                |
+|      | page-valid are set. The reset clears     |          |                                          |                                |
+|      | page-valid, ack and the map register     |          |                                          |                                |
+|      | before E3, page_read falls to 00 and the |          |                                          |                                |
+|      | word is discarded. The pulse of          |          |                                          |                                |
+|      | page-valid and ack reaches the core as   |          |                                          |                                |
+|      | in the fixed stepping.                   |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| L5   | Fabric reset alone, page 1 valid,        | low      | Finding in the first draft of the patch, | resets, reset_sweep,           |
+|      | asserted between E1 and E2. page_valid,  |          | where page_read was read_wanted alone    | reset_phase and flip check the |
+|      | ack, multiframe and request_sync clear   |          | and fell between edges on a reset, which | active page through fab_map    |
+|      | at once, so read_wanted falls from 10 to |          | the Isaba-XCS Specification, section     | after each fabric reset. The   |
+|      | 00 between edges. read_held still holds  |          | 4.3, and the interface specification,    | left case inside the macro's   |
+|      | 10 from E1, so page_read stays 10 until  |          | section 8.2, exclude. Fixed by the held  | setup and hold window is       |
+|      | E2, at which page 1 reads once more and  |          | copy. Left: in a cycle where flip_now    | covered by no run, since the   |
+|      | read_held loads 00. The map register and |          | rose at the last edge, the page not yet  | RTL has no delays and the      |
+|      | page-valid reset with it, so that read   |          | selected reads through flip_now alone,   | kit's model does not act on    |
+|      | is discarded. The core sees page-valid   |          | and a reset then drops its enable        | its timing checks.             |
+|      | fall and rewrites its standby page       |          | between edges. Kept, because port B only |                                |
+|      | through its write gates.                 |          | reads and the read is discarded. Stated  |                                |
+|      |                                          |          | in the specification, section 14.5.      |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| L6   | Core reset alone with all 22 gates       | none     | No finding.                              | resets, reset_sweep,           |
+|      | closed (IDLE, no traffic), asserted      |          |                                          | reset_phase, make lp-reset-x   |
+|      | between edges. The gated registers of    |          |                                          | (no control output unknown     |
+|      | sched_ctrl clear through their           |          |                                          | after each reset)              |
+|      | asynchronous reset, with no edge.        |          |                                          |                                |
+|      | core_hold rises at once, so every strobe |          |                                          |                                |
+|      | and read_issued clear at the next free   |          |                                          |                                |
+|      | edge. The wrappers' gated and capture    |          |                                          |                                |
+|      | registers keep their contents, so no     |          |                                          |                                |
+|      | macro pin changes between edges. The     |          |                                          |                                |
+|      | gates' enables fall with the reset       |          |                                          |                                |
+|      | state, read_issued within two edges, and |          |                                          |                                |
+|      | stay low until INIT. The fabric reads    |          |                                          |                                |
+|      | on.                                      |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| L7   | Ring reset alone in COMMIT_FLIP, with    | none     | No finding.                              | resets, reset_sweep,           |
+|      | the watchdog's gate open. The ring       |          |                                          | reset_phase, ring, flip (ring  |
+|      | domain has no gate. The core's copy of   |          |                                          | reset restoring the limit)     |
+|      | FLIP_TIMEOUT returns to its reset value  |          |                                          |                                |
+|      | through the register crossing, but the   |          |                                          |                                |
+|      | watchdog loaded its limit in COMMIT_SEND |          |                                          |                                |
+|      | and counts on, as in the fixed stepping. |          |                                          |                                |
+|      | The counters keep their values and are   |          |                                          |                                |
+|      | read again after the release.            |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| L8   | A write in the first cycle after a       | none     | No finding.                              | resets (access in the first    |
+|      | reset. After a core reset, INIT presents |          |                                          | allowed cycle after each       |
+|      | enable, write, slot 0 and an all-ones    |          |                                          | reset), reset_sweep (random    |
+|      | mask in cycle t. At t+1 the address      |          |                                          | start state), directed (core   |
+|      | gate, the data gate and the strobe take  |          |                                          | resets between cases), make    |
+|      | the same edge, and the macro writes at   |          |                                          | lp-reset-x                     |
+|      | t+2 with the new address. After power-up |          |                                          |                                |
+|      | the gated registers are unknown until    |          |                                          |                                |
+|      | that edge and are sampled only with the  |          |                                          |                                |
+|      | strobe. The first page write behaves     |          |                                          |                                |
+|      | alike. After a fabric reset the first    |          |                                          |                                |
+|      | flip reads both pages.                   |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| L9   | Scan shift through gated registers.      | low      | No logic finding. Shift hold is repaired | make lp-scan-flush (every      |
+|      | scan_en at 1 opens every gate, so each   |          | in the scan class of hold repair.        | chain of the routed netlist),  |
+|      | chain shifts through gated and free      |          | Capture through the gates is not         | shift-mode hold in the         |
+|      | flip-flops alike. A gated flip-flop and  |          | simulated.                               | sign-off command's timing      |
+|      | its free neighbour on a chain differ in  |          |                                          | check; capture is covered by   |
+|      | clock depth by the gate and its subtree, |          |                                          | no run                         |
+|      | which shift-mode hold must cover. In     |          |                                          |                                |
+|      | capture, with scan_en at 0, a gated      |          |                                          |                                |
+|      | register captures only where its enable  |          |                                          |                                |
+|      | is high.                                 |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| L10  | Gate enable settling after the gate's    | high if  | Timing only. The kit's gating cell       | the sign-off command's timing  |
+|      | clock edge. A single-port wrapper's      | unmet    | carries setup and hold checks on its     | check of the low-power layout; |
+|      | address gate and its strobe take one     |          | enable, and sign-off timing checks every | no simulation can show it      |
+|      | enable, but the gate samples it at its   |          | gate in both modes at both corners.      |                                |
+|      | own clock pin, earlier than its          |          |                                          |                                |
+|      | registers' edge by the gated subtree. An |          |                                          |                                |
+|      | enable that settles between the two      |          |                                          |                                |
+|      | strobes the macro with the last address, |          |                                          |                                |
+|      | or writes the last data.                 |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| L11  | B_MEN and B_REN of the six page macros,  | low      | New endpoints in the SRAM class of hold  | the sign-off command's timing  |
+|      | tied high before, are now driven from    |          | repair, timed in sign-off.               | check (hold at slow and fast), |
+|      | the registers of page_flip at the inner  |          |                                          | the fab_clk lead in make       |
+|      | corner, down both arms. The SRAMs need   |          |                                          | lp-checks                      |
+|      | about 0.88 ns of hold at slow, and their |          |                                          |                                |
+|      | fab_clk pins lead by 0.5 ns.             |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| L12  | Gated SRAM input registers later than    | low      | The targets of the specification,        | make lp-checks (insertion,     |
+|      | the free flip-flops. Unless the tree     |          | section 10.5, apply with the gated       | skew and lead at both corners  |
+|      | balances them, the address, data and     |          | registers among the flip-flops: skew 0.2 | and in both modes), the        |
+|      | mask registers lag by the gate and its   |          | ns, lead 0.6 ns and 0.5 ns within 0.2    | sign-off command's timing      |
+|      | subtree. The hold lead at those macro    |          | ns.                                      | check                          |
+|      | pins grows, and their setup, over 4 ns,  |          |                                          |                                |
+|      | shrinks. A lagging capture register      |          |                                          |                                |
+|      | gains on the SRAM read and loses on the  |          |                                          |                                |
+|      | paths that leave it.                     |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| L13  | Capture register loaded only after a     | none     | No finding. make lp-equivalence proves   | workload, directed, random     |
+|      | read. A read presented in cycle t, a     |          | the layout against the low-power RTL,    | (every search and delete       |
+|      | write in t+1 and a read in t+2 to one    |          | not against the fixed one, so only the   | reads), make lp-gating         |
+|      | macro. read_issued is high before the    |          | bench shows that the RTL keeps the fixed | (capture pulses counted)       |
+|      | edges t+3 and t+5 only. The write clocks |          | stepping's function.                     |                                |
+|      | the macro at t+3 with REN low, which     |          |                                          |                                |
+|      | leaves its output, so the capture        |          |                                          |                                |
+|      | register holds the first word until t+5. |          |                                          |                                |
+|      | The units take data at t+3 and t+5. A    |          |                                          |                                |
+|      | read that hold cancels never loads.      |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| L14  | A gate held open (scan_en high in        | medium   | No logic finding. A gate that never      | make lp-gating (gated pulses   |
+|      | function, or an enable stuck at 1). The  |          | closes is a power fault that only a      | and inactive page reads in the |
+|      | registers of sched_ctrl keep their load  |          | count of clock pulses shows.             | workload), with make           |
+|      | enables and values. The wrappers'        |          |                                          | lp-gating-fault                |
+|      | registers load on every edge, as in the  |          |                                          |                                |
+|      | fixed stepping, which the macro ignores  |          |                                          |                                |
+|      | without a strobe. The capture register   |          |                                          |                                |
+|      | follows the macro's output, which holds  |          |                                          |                                |
+|      | between reads. Only the power changes,   |          |                                          |                                |
+|      | which the bench cannot see.              |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| L15  | Watchdog at its limits. A FLIP_TIMEOUT   | none     | No finding. The gated register takes the | flip (limits of 1 to 8         |
+|      | of 0 loads 0 in COMMIT_SEND. In          |          | fixed stepping's value on every cycle.   | cycles), watchdog, make        |
+|      | COMMIT_FLIP the count term needs a       |          |                                          | lp-sync-model (watchdog_ack);  |
+|      | nonzero watchdog, so the gate stays      |          |                                          | a limit of 0 is covered by no  |
+|      | closed and the watchdog expires on the   |          |                                          | run                            |
+|      | first COMMIT_FLIP cycle. An acknowledge  |          |                                          |                                |
+|      | on a counting cycle removes the count    |          |                                          |                                |
+|      | term through flip_taken, as the fixed    |          |                                          |                                |
+|      | RTL held the count then.                 |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| L16  | Port A write meeting a port B read. The  | none     | No finding. The two ports no longer meet | flip, random (commits under    |
+|      | fixed stepping read the standby page on  |          | on one page.                             | traffic), make lp-gating       |
+|      | every fabric clock, also while the core  |          |                                          | (inactive page reads)          |
+|      | wrote it, and the page mux dropped that  |          |                                          |                                |
+|      | data. Port B now reads the standby page  |          |                                          |                                |
+|      | only in a flip cycle and the one after   |          |                                          |                                |
+|      | it, through the held enable, when the    |          |                                          |                                |
+|      | COMMIT has finished every write. The     |          |                                          |                                |
+|      | rewrite begins only after the            |          |                                          |                                |
+|      | acknowledge has crossed to the core,     |          |                                          |                                |
+|      | several fabric clocks later.             |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+
+One case is a finding. L5 was fixed in the patch by a held copy of each
+read enable, and the case that is left is kept with its reason and stated
+in the specification. The part of it that depends on the macro's behaviour
+inside its timing window is covered by no run. L10 to L12 are met by timing
+and the project's clock check rather than by simulation. Capture through
+the gates in scan (L9) and a watchdog limit of 0 (L15) have no run. The
+rows were worked from the patch and the RTL, and this section records no
+result of the runs that it names.

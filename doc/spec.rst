@@ -915,3 +915,233 @@ The layout is made anew from the RTL: synthesis at the new period, the
 floorplan, placement, clock trees, routing and repair of section 10, and a
 timing ECO on the routed database for the last violations. Its own sign-off
 configuration includes the grade's locked limits.
+
+14 Low-power stepping
+=====================
+
+14.1 Purpose and what stays fixed
+---------------------------------
+
+The low-power stepping brings the block's power in the workload run from
+the fixed stepping's 34.41 mW (run F1) down to the specification's goal of
+26.0 mW. It is the fixed stepping's logic (the released RTL with the flip
+fix) with two changes. Registers of the SRAM wrappers and of ``sched_ctrl``
+that load only on some cycles run behind clock gates, and port B of each page
+macro is enabled only for the page that the map register will use. The
+change is a second patch on the fixed stepping's RTL, which make applies to
+a copy (``make lp-rtl``), and the layout is made anew from the patched RTL
+through the layout scripts of section 10.
+
+Everything seen at the block's boundary stays as in the fixed stepping: the
+ports and their protocol, the timing budgets of section 8, the pins, their
+order and the outline, the testbench and its vectors, the core clock of
+137.5 MHz, and the second stepping's constraints with 60 ps of hold
+uncertainty and a transition limit of 0.8 ns on every net. The stepping's
+own sign-off configuration holds the pins, their order and the outline to
+the fixed stepping's layout, and its locked limits add the power goal of
+section 14.7.
+
+14.2 Gated registers
+--------------------
+
+Each new gate is a ``clock_gate`` wrapper around ``sg13g2_slgcp_1`` with
+``scan_en`` as test enable. The 22 gates and the registers behind them are
+listed in the table below, with the count of registers over all instances
+named in the row.
+
+==================== ================================ ======= =================================== ============
+Unit                 Registers                        Count   Gate enable                         Reset
+==================== ================================ ======= =================================== ============
+u_map_sel            address                          8       ``enable``                          none
+u_map_sel            write data and mask              128     ``enable`` and ``write``            none
+u_map_sel            read capture                     64      ``read_issued``                     none
+u_map_vld            address                          8       ``enable``                          none
+u_map_vld            write data and mask              32      ``enable`` and ``write``            none
+u_map_vld            read capture                     16      ``read_issued``                     none
+u_row_map, u_col_map address                          12      ``enable``                          none
+u_row_map, u_col_map write data and mask              256     ``enable`` and ``write``            none
+u_row_map, u_col_map read capture                     128     ``read_issued``                     none
+u_page0_*, u_page1_* write address, data and mask     432     ``write_enable``                    none
+sched_ctrl           request                          32      ``pop``                             asynchronous
+sched_ctrl           watchdog                         32      load in COMMIT_SEND with            asynchronous
+                                                              ``cmd_empty``, or count in
+                                                              COMMIT_FLIP
+sched_ctrl           completion tag, status, slot     25      ``complete``                        asynchronous
+                     and alternate slot
+sched_ctrl           REQUESTS, RECOLORS, TIMEOUTS     96      ``req_done_valid``                  asynchronous
+total                                                 1,269
+==================== ================================ ======= =================================== ============
+
+The block then has 101 gates, the 79 of section 11.2 and these 22. The
+strobes stay on the free clock: ``macro_enable``, ``macro_write``,
+``macro_read`` and the new ``read_issued`` of each single-port wrapper, the
+write strobe of each page wrapper, and ``req_done_valid``. They therefore
+always clear, whatever the gates do.
+
+A single-port wrapper loads its address on every cycle in which its unit
+asks for an access, and its data and mask on every write, on the same edge
+that loads the strobes. The macro samples address, data and mask only with
+its strobe high, so what these registers hold between accesses is never
+used. ``read_issued`` is ``macro_read`` one cycle later, so the capture
+register loads only on the edge after the macro was clocked for a read. A
+write leaves the macro's output as it was, so the capture register holds
+the last read's word, as the macro does. The steps of section 4.3 keep
+their edges, and every unit still takes read data only in the cycle in
+which its own read returns it.
+
+Every gated register of ``sched_ctrl`` keeps its load enable in its own
+logic, so a gate held open changes no value and costs only power.
+
+14.3 Page read enable
+---------------------
+
+``page_flip`` drives one read enable per page to ``B_MEN`` and ``B_REN`` of
+that page's three macros, where the fixed stepping tied both high and read
+both pages on every fabric clock. The enable of page p is::
+
+    read_wanted[p] = (page_valid and page_select = p) or flip_now
+    flip_now       = multiframe and request_sync and not ack
+    page_read[p]   = read_wanted[p] or read_held[p]
+
+``read_held`` is ``read_wanted`` as it stood at the last fabric clock edge,
+in a register without reset (section 14.5).
+
+``flip_now`` is the condition on which the fab side loads its page select
+(section 5.1). For each slot, edge E1 loads ``read_addr`` from ``fab_slot``,
+the macros read at E2, and at E3 the map register takes the word through
+the page mux with the page select set at E2. The enable at E2 must
+therefore name the page that is selected after E2. Without a flip this is
+the present page while page-valid is set, and no page before the first flip
+after a fabric reset, when no word is used. In the one cycle in which a
+flip can take E2, both pages are read, because the target comes from the
+core side. The target is not part of the enable, so the enable carries no
+crossing.
+
+The edges of the multiframe slot S are given in the table below for a flip
+from page 0 to page 1.
+
+==== ====================================== ================== ==================================================
+Edge Before the edge                        Pages read         After the edge
+==== ====================================== ================== ==================================================
+E1   ``fab_slot`` = S, ``fab_mfp`` = 1,     page 0, slot S-1   ``read_addr`` = S, ``multiframe`` = 1, so
+     request synchronized, ``ack`` = 0                         ``flip_now`` = 1
+E2   ``flip_now`` = 1, page select 0        pages 0 and 1,     page select 1, page-valid 1, ``ack`` = 1, so
+                                            slot S             ``flip_now`` = 0
+E3   page select 1, both outputs hold       pages 0 and 1,     map register holds page 1's word of slot S,
+     slot S                                 slot S+1           ``fab_page`` = 1
+==== ====================================== ================== ==================================================
+
+If the synchronized request rises only at E2 of slot S, ``flip_now`` is low
+at that edge, only page 0 is read and used, and the flip waits for the next
+multiframe slot. From a fabric reset the column of pages read starts with
+none, both are read at the flip, and the target page after it. Each map
+word still leaves the map register at E3, three fabric clocks after its
+slot address, and the fabric samples it at E4, within the four clocks of
+the Isaba-XCS Interface Specification, section 6.2. Parity is checked on the
+selected page's word as before.
+
+Page 0 is read once more at E3 through its held enable, and from E4 only
+page 1 is read. The standby page is now read only in the flip cycle and the
+cycle after it. At that time the COMMIT
+has finished every write and the rewrite of the new standby page has not
+begun, so a port B read no longer meets a port A write.
+
+14.4 Scan and test enable
+-------------------------
+
+While ``scan_en`` is high every gate passes the clock, so each chain shifts
+through the gated registers as through the free ones. The chains, their
+clocks and their ports are those of section 9. In capture, with
+``scan_en`` low, each gate follows its enable, and a gated register captures
+only where its functional enable is high. In shift the page read enables
+follow the shifted contents of ``page_flip``, which can read a page but
+never write one.
+
+A gated register and a free neighbour on one chain are clocked through
+different depths of the tree in shift. Their hold is repaired in the scan
+class of section 10.6.
+
+14.5 Resets
+-----------
+
+Each reset alone acts on the gates as the table below shows.
+
+============ ======================================= ======================================= =====================================
+Reset        Gated registers                         Strobes and enables                     First access after release
+============ ======================================= ======================================= =====================================
+core_rst_n   ``sched_ctrl``'s gated registers clear  ``core_hold`` rises with the reset, so  INIT's write of slot 0 loads the
+             through their asynchronous reset, with  every wrapper's strobes and             address, data and mask of each
+             no clock edge. The wrappers' gated      ``read_issued`` clear at the next       macro on the edge that loads its
+             registers keep their contents.          ``core_clk`` edge.                      strobe.
+                                                     ``req_done_valid`` clears at once.
+fab_rst_n    none in the domain                      an enable that was high at the last     the first flip reads both pages
+                                                     edge stays high through its held copy
+                                                     until the next ``fab_clk`` edge, then
+                                                     both stay low until the next flip
+ring_rst_n   none in the domain, and the core's      none                                    as in the fixed stepping
+             gated registers keep their values
+============ ======================================= ======================================= =====================================
+
+While a gate is closed, nothing behind it needs to clear. The wrappers'
+gated registers are sampled only with a strobe, and the strobes and
+``core_hold`` run on the free clock, so hold clears them at the next edge.
+A gate that the reset closes between edges cannot pulse, because its
+latch holds while the clock is high. An address gate and its strobe take
+the same enable, so the first access after any reset, and after power-up,
+loads the address, the data and the strobe together. The minimum reset
+lengths of the Isaba-XCS Interface Specification, section 8.1, are
+unchanged.
+
+The page read enables come from ``page_flip``'s registers, which the
+fabric reset clears asynchronously. To keep the rule of section 4.3 and of
+the Isaba-XCS Interface Specification, section 8.2, that a reset moves no
+macro pin between edges, each enable is ORed with its value at the last
+edge, held in a register without reset. An enable that was high at an edge
+therefore stays high until the next edge, whatever the reset does. One case
+is left. If ``flip_now`` rose at the last edge, the enable of the page that
+is not yet selected is high through ``flip_now`` alone, and a fabric reset
+in that cycle drops it between edges. Port B is never written, and the read
+that the fall can spoil is of a word that the reset discards, since
+page-valid and the map register are reset with it. The kit states no
+outcome for an enable that falls within the macro's setup and hold window,
+and its simulation model does not act on its timing checks. The case is
+listed in the Isaba-XCS Design Review, section 7.
+
+14.6 Clock trees and SRAM hold lead
+-----------------------------------
+
+The trees are built as in section 10.5. Each gate is placed at the centre
+of the registers that it clocks before the trees are built, and the tree
+builder builds the leaves below it. The targets of the table in section
+10.5 apply unchanged, with the gated registers counted among the
+flip-flops. The SRAM clock pins lead the flip-flops' mean by 0.6 ns on
+``core_clk`` and by 0.5 ns on ``fab_clk``, within 0.2 ns.
+
+A gated input register of an SRAM receives its clock later than the free
+flip-flops by the gate's delay and its subtree, unless the tree balances
+it. Its macro's clock pin then leads it by more than the target, which
+moves the SRAM input class of section 10.6. The hold margin at the macro's
+address, data and mask pins grows by that lag, and their setup, which has
+over 4 ns to spare, shrinks by it. The strobes stay on the free clock and
+keep the lead of the table. A capture register that lags gains the lag on
+the SRAM read of section 8.2 and loses it on the paths that leave it, which
+the skew target bounds. ``B_MEN`` and ``B_REN`` of the page macros are new
+``fab_clk`` endpoints in the same SRAM class.
+
+Each gate's enable must settle before the clock edge at the gate, which
+comes earlier than the edge at its registers. The kit's gating cell carries
+setup and hold checks on its enable, and sign-off timing includes them. The
+measured insertion delay, skew and lead of the stepping's layout are in its
+run records.
+
+14.7 Power budget
+-----------------
+
+The specification's goal is 26.0 mW in the workload run at the typical
+corner, in functional mode at 137.5 MHz, as the released steppings are
+measured. Against the fixed stepping's 34.41 mW (run F1) this is a cut of
+8.4 mW, or 24%. The change removes the clock pins of 1,269 registers on
+every cycle in which they do not load, and half of the page reads, since
+port B reads three page macros in each fabric cycle where it read six.
+It reads six only in a flip cycle and none while no page is valid. The
+measured power of the stepping's layout is in its run records.

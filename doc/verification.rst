@@ -414,6 +414,14 @@ of the same three units by SymbiYosys (PDR) proved the property once in
 19 s, but ran past 15 minutes on the same inputs when it was repeated, so
 it is not part of the project (section 10).
 
+The sign-off command's mutant check tries to prove each survivor
+equivalent, so the class of this mutant depends on whether that proof
+decides it. In the run of ``make signoff`` on a clean clone of commit
+6c8b0cb, the fixed stepping's mutant check left it a survivor (86.7%, one
+proved equivalent). The speed grade's check in the same run, on the same
+RTL and the same draw, proved it equivalent (90.0%, 27 of 30, two proved
+equivalent).
+
 10 Misses and weaknesses
 ========================
 

@@ -78,8 +78,11 @@ if {[info exists ::env(ECO_SKEW_TARGET)]} {
     dict for {leaf times} $leaf_arrivals {
         set earliest [tcl::mathfunc::min {*}$times]
         if {$earliest >= $latest - $::env(ECO_SKEW_TARGET)} continue
-        set box [[$block findInst $leaf] getBBox]
-        insert_buffer -load_pins [get_pins $leaf/A] -buffer_cell sg13g2_buf_2 \
+        set leaf_inst [$block findInst $leaf]
+        set box [$leaf_inst getBBox]
+        set leaf_input A
+        if {[string match *slgcp* [[$leaf_inst getMaster] getName]]} { set leaf_input CLK }
+        insert_buffer -load_pins [get_pins $leaf/$leaf_input] -buffer_cell sg13g2_buf_2 \
             -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
             -buffer_name ${leaf}_delay -net_name ${leaf}_delayed
         puts [format "leaf %s: %d flip-flops from %.3f ns, latest %.3f ns, delayed" $leaf [llength $times] $earliest $latest]

@@ -236,12 +236,20 @@ set leaf_size 8
 set tree_skew 0.10
 set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# A layout whose settings name clock_leaf_cells has its leaf buffers drawn
+# from those cells alone.
+set leaf_options {}
+if {[llength $clock_leaf_cells]} {
+    set leaf_options [list -sink_clustering_buffer $clock_leaf_cells]
+}
+
 clock_tree_synthesis \
     -sink_clustering_size $leaf_size \
     -max_skew $tree_skew \
     -apply_ndr root_only \
     -buf_list $tree_cells \
-    -latency_as_skew
+    -latency_as_skew \
+    {*}$leaf_options
 
 # The SRAM branch is built on its own
 clock_tree_synthesis \

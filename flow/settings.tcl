@@ -113,6 +113,10 @@ set hold_uncertainty 0.040
 # pins (sram_capture.tcl). The base leaves every one to the placer.
 set sram_capture_units {}
 
+# Cells of the clock trees' leaf buffers. The base lets the tree builder
+# pick them from the tree's cells.
+set clock_leaf_cells {}
+
 # A variant of the layout, such as the speed grade, names a file of its own
 # settings in FLOW_SETTINGS, read last so that it can change any figure above.
 if {[info exists ::env(FLOW_SETTINGS)]} {

@@ -130,15 +130,17 @@
  );
  
      logic request_launch;
-@@ -23,6 +24,7 @@
+@@ -23,6 +24,9 @@
      logic handshake_idle;
      logic request_sync;
      logic ack;
 +    logic flip_now;
++    logic [1:0] read_wanted;
++    logic [1:0] read_held;
  
      // ------------------------------------------------------------------------
      // Core side
-@@ -64,12 +66,14 @@
+@@ -64,12 +68,14 @@
      );
  
      // Flip at the multiframe slot
@@ -154,7 +156,7 @@
              page_select <= target_launch;
              page_valid  <= 1'b1;
              ack         <= 1'b1;
-@@ -78,6 +82,20 @@
+@@ -78,6 +84,28 @@
          end
      end
  
@@ -166,11 +168,19 @@
 +    // flip has made it valid, and both pages in the one cycle in which a
 +    // flip can take the edge, since the target comes from the core side.
 +    // Before the first flip after a fab reset no word is used, and
-+    // neither page reads. Port B is never written, so an enable dropped by
-+    // a fab reset between edges can at most spoil a read that the reset
-+    // has already discarded.
-+    assign page_read[0] = (page_valid & ~page_select) | flip_now;
-+    assign page_read[1] = (page_valid &  page_select) | flip_now;
++    // neither page reads.
++    assign read_wanted[0] = (page_valid & ~page_select) | flip_now;
++    assign read_wanted[1] = (page_valid &  page_select) | flip_now;
++
++    // A fab reset clears the registers above between edges. The enable
++    // that was high at the last edge is held without reset until the next
++    // one, so that the reset does not move a macro pin between edges.
++    // This costs one more read after each fall.
++    always_ff @(posedge fab_clk) begin
++        read_held <= read_wanted;
++    end
++
++    assign page_read = read_wanted | read_held;
 +
      // ------------------------------------------------------------------------
      // Back to the core
