@@ -414,6 +414,32 @@ of the same three units by SymbiYosys (PDR) proved the property once in
 19 s, but ran past 15 minutes on the same inputs when it was repeated, so
 it is not part of the project (section 10).
 
+The reading is checked in simulation by ``make direct-hold``. An assertion
+bound into the engine (``tests/direct/direct_hold.sv``), outside the
+bench's files, requires ``direct`` to keep in every cycle of an engine run
+the value that it had at the run's start. A run begins at the edge where
+the engine, in IDLE, takes ``start``, and it ends with the first cycle in
+which the registered ``done`` is high. The target runs every bench run of
+the fixed and of the low-power RTL in two states at 137.5 MHz, and a run
+passes only with BENCH PASS, at least one engine run seen and the
+assertion's PASS line. Each list must also reach WRITE_LAST at least once.
+Both lists gave the counts in the table below.
+
+=============  ==========  ===========  ===========  ========  =============
+RTL            Runs        Engine runs  Recoloring   Cycles    In WRITE_LAST
+=============  ==========  ===========  ===========  ========  =============
+fixed          12 of 12    13,424       173          41,945    173
+low-power      12 of 12    13,424       173          41,945    173
+=============  ==========  ===========  ===========  ========  =============
+
+Recoloring runs, and so WRITE_LAST, come only from the workload, directed
+and random seed 1 runs, and no core reset fell within an engine run.
+``make direct-hold-fault`` registers ``engine_direct`` in a copy of the
+fixed RTL, so that it follows ``both_found`` one cycle late, and requires
+the assertion to fail. On the directed run it reported 540 changes in 297
+runs. The run checks the reading on the bench's stimulus only and is not a
+proof.
+
 The sign-off command's mutant check tries to prove each survivor
 equivalent, so the class of this mutant depends on whether that proof
 decides it. In the run of ``make signoff`` on a clean clone of commit
@@ -492,8 +518,10 @@ The following weaknesses are known.
   in the flip and directed runs.
 * The fourth mutant survivor of release 1.1, the engine's WRITE_LAST write
   mask, is equivalent only because ``direct`` holds over every engine run,
-  which section 9 reads from the RTL. No run of the project checks that
-  property, since the engine's own proof holds ``direct`` constant and the
+  which section 9 reads from the RTL. ``make direct-hold`` checks that
+  property over every bench run of the fixed and low-power RTL, but only on
+  the bench's stimulus, where 173 of 13,424 engine runs reach WRITE_LAST
+  and no core reset falls inside a run. No proof of it stands, since the
   model check of the engine inside its drivers did not repeat its verdict.
 * The speed grade of release 1.2 is checked by the same bench and mutants
   as the fixed stepping, on the same RTL. The bench runs at 137.5 MHz

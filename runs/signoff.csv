@@ -63,3 +63,19 @@ isaba_xcs-fix,setup_slack_ns,0.95901
 isaba_xcs-fix,synth_cells,13996
 isaba_xcs-fix,timed_endpoints,28657
 isaba_xcs-fix,wire_length_um,2.03166e+06
+isaba_xcs-lp,bench_commit_cycles,627
+isaba_xcs-lp,bench_reload_us,383.8
+isaba_xcs-lp,bench_request_cycles,33
+isaba_xcs-lp,cell_area_um2,485405
+isaba_xcs-lp,core_area_um2,3.32334e+06
+isaba_xcs-lp,die_area_um2,3.37176e+06
+isaba_xcs-lp,excepted_endpoints,7868
+isaba_xcs-lp,exceptions,28
+isaba_xcs-lp,hold_slack_ns,0.081448
+isaba_xcs-lp,max_delays_ns,7.2
+isaba_xcs-lp,period_ns,7.2727
+isaba_xcs-lp,power_mw,11.3224
+isaba_xcs-lp,setup_slack_ns,0.846481
+isaba_xcs-lp,synth_cells,14461
+isaba_xcs-lp,timed_endpoints,28749
+isaba_xcs-lp,wire_length_um,1.99443e+06
