@@ -13,6 +13,7 @@ include tools/mutant_proof.mk
 include tools/fix.mk
 include tools/grade.mk
 include tools/lp.mk
+include tools/lp_gating.mk
 include tools/direct_hold.mk
 
 .PHONY: synth units floorplan pdn place cts grt route final gds handoff checks equivalence early check-floorplan \
@@ -97,8 +98,9 @@ SIGNOFF_CONFIG = signoff/isaba_xcs.toml
 # Every result from the RTL to the GDS and the hand-off views, then the
 # sign-off command, the block's own checks, the scan shift on the routed
 # netlist, the reset check, the base's flip erratum, the second stepping
-# with the flip fix, the 155.52 MHz speed grade and the low-power stepping.
-# All of them run, and the target fails if any failed.
+# with the flip fix, the 155.52 MHz speed grade and the low-power stepping,
+# and the engine's direct-hold assertion over the bench on both steppings'
+# RTL. All of them run, and the target fails if any failed.
 # The second stepping of release 1.0 has its own target, eco-signoff.
 signoff: gds handoff
 	status=0; \
@@ -111,6 +113,7 @@ signoff: gds handoff
 	$(MAKE) fix-signoff || status=1; \
 	$(MAKE) grade-signoff GRADE_RTL_RUNS= || status=1; \
 	$(MAKE) lp-signoff || status=1; \
+	$(MAKE) direct-hold || status=1; \
 	exit $$status
 
 # Timing and electrical rules only, between layouts
@@ -149,7 +152,9 @@ grade-quick: grade
 
 # Low-power stepping: sign-off, own checks, the proof against its RTL, the
 # views against the fixed stepping's, the scan shift, the reset check, the
-# synchronizer model runs and the gating check with its fault runs
+# synchronizer model runs and the gating check. The gating check's fault
+# runs take a quarter of an hour and have their own target,
+# lp-gating-fault.
 LP_SIGNOFF_CONFIG = signoff/isaba_xcs_lp.toml
 
 lp-signoff: lp handoff-lp
@@ -158,7 +163,7 @@ lp-signoff: lp handoff-lp
 	$(MAKE) -k lp-checks lp-equivalence lp-views || status=1; \
 	cat $(LP_CHECKS)/*.txt; \
 	$(MAKE) lp-scan-flush || status=1; \
-	for run in lp-reset-x lp-sync-model lp-gating lp-gating-fault; do $(MAKE) $$run || status=1; done; \
+	for run in lp-reset-x lp-sync-model lp-gating; do $(MAKE) $$run || status=1; done; \
 	exit $$status
 
 lp-quick: lp

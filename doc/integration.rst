@@ -16,15 +16,18 @@ the fabric's crossbar datapath. Its function is specified in the Isaba-XCS
 Interface Specification, and its structure, floorplan and clocking in the
 Isaba-XCS Specification.
 
-Release 1.2 delivers four revisions. The base revision is signed off with
+Release 1.3 delivers five revisions. The base revision is signed off with
 the hold and transition figures of the engineering samples. The ECO
 revision of release 1.0 meets the tighter figures of the next stepping. The
 fixed revision of release 1.1 is that ECO revision with a functional fix of
 the page flip, for the next stepping in its place. The speed grade of
 release 1.2 is the fixed revision's logic laid out anew for a core clock of
-155.52 MHz, and it can take the fixed revision's place. The first three
-differ as section 8 describes, the base's errata are given in section 9,
-and the speed grade is described in section 11.
+155.52 MHz, and it can take the fixed revision's place. The low-power
+stepping of release 1.3 has the fixed revision's function at 137.5 MHz with
+clock gates and a page read enable added, and it can also take the fixed
+revision's place. The first three differ as section 8 describes, the base's
+errata are given in section 9, the speed grade is described in section 11
+and the low-power stepping in section 12.
 
 2 Hand-off views
 ================
@@ -423,3 +426,71 @@ Ports          Direction  Fixed revision     Speed grade
 A chip that runs the grade at 137.5 MHz can read the grade's views with
 its own clock definition, since every path that meets 6.430 ns meets
 7.273 ns. The fixed revision's views must not be used at 155.52 MHz.
+
+12 Low-power stepping
+=====================
+
+The low-power stepping of release 1.3 runs at the fixed revision's clocks
+and takes its place in the chip's floorplan. Its ports, protocol, port
+budgets, reset and test behaviour are those of the fixed revision, and its
+ID register reads the same 0x49580101. It differs inside: clock gates on
+the SRAM wrappers' and the scheduler's registers, and a read enable on
+port B of the page macros, so that only the page that the fabric uses is
+read (the Isaba-XCS Specification, section 14). It is a new layout (run
+LP2 in runs/lp-layouts.rst) with its own clock trees, at 60 ps of hold
+uncertainty and the 0.8 ns transition limit.
+
+Its power in the bench's workload is 11.32 mW at the typical corner,
+against 34.41 mW for the fixed revision (runs LP0 and LP2). In that
+workload the fabric sees no valid page until the reload's flip, near the
+end, so the fixed revision read both pages for nothing most of the time.
+With a valid page the stepping reads one page of three macros on every
+fabric clock, which the fixed revision's report puts at about 2.03 mW a
+macro, 6.1 mW in all.
+
+Its outline, pin names, pin shapes and layers, and pin order are those of
+the fixed revision. ``make lp-views`` compares the abstract and the pin
+order file with the fixed revision's and fails on any difference. The
+obstructions and the antenna figures of 60 pins follow the new wiring.
+
+The clock figures of run LP2 at each corner's RC are given in the table
+below. The port delays still count from the mean arrival of each clock at
+the registers.
+
+========== ======== ==================== ========= ==================== ==========
+Clock      Corner   Flip-flops (ns)      Skew (ns) SRAM pins (ns)       Lead (ns)
+========== ======== ==================== ========= ==================== ==========
+core_clk   slow     1.393 to 1.560       0.167     0.797 to 0.840       0.646
+core_clk   fast     0.593 to 0.689       0.096     0.389 to 0.421       0.237
+fab_clk    slow     1.022 to 1.032       0.010     0.448 to 0.494       0.554
+fab_clk    fast     0.446 to 0.451       0.005     0.204 to 0.246       0.223
+ring_clk   slow     0.784 to 0.800       0.017     none                 none
+ring_clk   fast     0.348 to 0.361       0.013     none                 none
+========== ======== ==================== ========= ==================== ==========
+
+The stepping's views are written by ``make handoff-lp`` into
+``build/handoff_lp``, with the same files as the other revisions. Their
+timing differs from the fixed revision's, so the chip must read the
+stepping's own views. The worst arc of each interface's pins in the slow
+view is given in the table below against the fixed revision's, from
+``make lp-views``. Inputs give the largest setup or hold requirement and
+outputs the largest clock-to-output delay. Every value lies within the port
+budgets.
+
+============== ========== ================== ==================
+Ports          Direction  Fixed revision     Low-power stepping
+============== ========== ================== ==================
+``req_*``      inputs     1.495 ns           1.267 ns
+``req_*``      outputs    4.279 ns           3.972 ns
+``cmd_ready``  input      0.853 ns           0.922 ns
+``cmd_*``      outputs    4.208 ns           3.986 ns
+``fab_*``      inputs     0.727 ns           0.728 ns
+``fab_*``      outputs    2.993 ns           3.009 ns
+``ring_*``     inputs     3.904 ns           3.267 ns
+``ring_*``     outputs    3.045 ns           3.197 ns
+``scan_in*``   inputs     0.979 ns           0.979 ns
+============== ========== ================== ==================
+
+The power grid, its pins and the IR drop target are the fixed revision's.
+The stepping's static drop is 0.097% of the supply in its workload.
+

@@ -1,12 +1,127 @@
 .. ----------------------------------------------------------------------------
-.. release_notes.rst    Releases 1.2, 1.1 and 1.0 of the isaba_xcs block
+.. release_notes.rst    Releases 1.3 to 1.0 of the isaba_xcs block
 .. ----------------------------------------------------------------------------
 
 ==============================
 Isaba-XCS Release Notes
 ==============================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 adds a low-power stepping of the fixed revision at 137.5 MHz to
+the revisions of release 1.2. The low-power stepping (run LP2) has the
+fixed revision's function, pins, pin order and outline, so it drops into
+the chip's floorplan in that revision's place, and it is laid out anew from
+its RTL. Its power in the workload is 11.32 mW against the fixed
+revision's 34.41 mW, under the specification's 26.0 mW. The base (run R11),
+the release 1.0 stepping (run E6), the fixed revision (run F1) and the
+speed grade (run G6) are unchanged and still rebuild byte for byte.
+
+Every figure below comes from runs LP0 to LP2 and the run records in runs/.
+
+1.1 What changed and why
+------------------------
+
+The fixed revision's instance report (run LP0) put 15.1 mW in the SRAM
+macros, 12.2 mW of it in the six page macros, whose read port was enabled
+on every fabric clock, so the page that the fabric does not use was read as
+often as the other. About 1,300 flip-flops of the SRAM wrappers and the
+scheduler ran on the free core clock at about 6 uW each, and the free
+core_clk tree took 5.5 mW. The low-power stepping changes the RTL by a
+second patch, ``eco/lp/low_power.patch``, applied after the fix's:
+
+* Port B of each page macro reads only for the page that the fabric will
+  select, both pages in the one cycle in which a flip can take place, and
+  neither before the first flip after a fabric reset. Each enable is held
+  over one edge in a register without reset, so that a fabric reset moves
+  no macro pin between edges.
+* The SRAM wrappers' address, data and mask registers load only with an
+  access, and the read capture registers only in the cycle after a read,
+  behind 18 clock gates. The scheduler's request, watchdog, completion and
+  counter registers run behind four more, on their load enables. Strobes
+  stay on the free clock, so that they always clear.
+
+Every clock gate goes through the clock-gate wrapper and passes the clock
+while ``scan_en`` is high. The layout adds one measure, from LP1's report:
+the tree builder takes the leaf buffers from sg13g2_buf_4 and sg13g2_buf_8
+alone, since a leaf of sg13g2_buf_16 took 24 uW for at most eight sinks.
+That took the core_clk skew from 0.390 to 0.167 ns and the clock buffers'
+power from 3.49 to 3.27 mW. The constraints are the second stepping's, and
+no timing exception was added. The bench and its vectors are unchanged.
+
+1.2 Sign-off
+------------
+
+The low-power stepping was signed off by the sign-off command with its own
+configuration, ``signoff/isaba_xcs_lp.toml``, which includes the locked
+limits of the stepping and holds pins, pin order and outline to the fixed
+revision's layout. The whole run with the release bars ended with SIGNOFF
+PASS, 31 passed (commit 3d6bccb). The project's own checks passed: clock
+slew, insertion, skew and SRAM lead at both corners in both modes, hold
+cells, utilization, global route overflow, the scan flush of all eight
+chains, the four-state reset check, the 87 synchronizer model runs, the
+gating check with its fault runs, and the comparison of the abstract and
+pin order with the fixed revision's.
+
+1.3 Figures against the fixed revision
+--------------------------------------
+
+The table below gives the stepping's figures against the fixed revision's.
+Sign-off figures are from the whole runs, and the others from the project's
+own checks on the same layouts.
+
+======================================= ==================== ================ ================
+Figure                                  Specification        Fixed, F1        Low-power, LP2
+======================================= ==================== ================ ================
+Power in the workload, typical          26.0 mW              34.41 mW         11.32 mW
+SRAM macros                             .                    15.10 mW         1.87 mW
+Flip-flops                              .                    11.33 mW         4.77 mW
+Clock buffers and gates                 .                    6.37 mW          3.51 mW
+Combinational and hold cells            .                    1.61 mW          1.18 mW
+Setup slack at slow, func               >= 0                 +0.959 ns        +0.846 ns
+Setup TNS                               0                    0                0
+Hold slack, worst corner and mode       >= 0                 +0.081 ns        +0.081 ns
+Clock pin slew, any corner and mode     0.8 ns               0.327 ns         0.377 ns
+core_clk insertion delay at slow        1.8 ns               1.484 ns         1.560 ns
+Skew among flip-flops at slow           0.2 ns               0.133 ns         0.167 ns
+Hold cells, share of cell area          below 8%             4.50%            4.98%
+Utilization of the L core               52%                  51.3%            51.6%
+Cell area                               .                    478,459 um2      485,405 um2
+Wire length                             .                    2.032 m          1.994 m
+Static IR drop, worst rail              3%                   0.077%           0.097%
+DRC, LVS, antenna, router markers       none                 none             none
+Mutants caught, all and control         85%, 70%             86.7%, 100%      86.7%, 95%
+Lines and branches covered              90%, 90%             99.8%, 99.2%     99.8%, 98.1%
+======================================= ==================== ================ ================
+
+The power classes are the sign-off command's. The split by unit and clock
+branch is in runs/power-lp0.rst and runs/lp-layouts.rst.
+
+1.4 Open items
+--------------
+
+The open items of release 1.2 stand, since the stepping has the fixed
+revision's function. The items below are added or changed.
+
+* The mutant ``u_map_sel.read_issued`` stuck at 1 survives the bench in the
+  control draw. It keeps the working map's capture gate open, which
+  changes only power, so no bench can see it. ``make lp-gating`` counts the
+  gated clock pulses in the workload and fails on such a fault
+  (``make lp-gating-fault``).
+* A fabric reset in the one cycle after ``flip_now`` rose can still drop
+  the read enable of the page not yet selected between edges (the
+  Isaba-XCS Specification, section 14.5). Port B is never written, and the
+  read is discarded.
+* The workload has no valid page until the reload's flip, so its power
+  leaves out the active page's reads, about 6.1 mW by the fixed revision's
+  figures.
+* The engine's ``direct`` input is now checked to hold over every engine
+  run of every bench run on the fixed and low-power RTL
+  (``make direct-hold``), which closes the missing check of release 1.2 on
+  the bench's stimulus, though not as a proof.
+
+2 Release 1.2
 =============
 
 Release 1.2 adds a speed grade of the fixed revision at 155.52 MHz, the SDH
@@ -20,8 +135,8 @@ rebuild byte for byte.
 Every figure below comes from run G6 and the run records in runs/. The speed
 grade's whole sign-off ran on commit 13b4bee.
 
-2 What changed and why
-======================
+2.1 What changed and why
+------------------------
 
 The fixed revision's routed layout, timed at 6.430 ns, misses setup by
 56 ps in the project's own timing at two ends of the slot search, with 75
@@ -49,12 +164,12 @@ The sign-off configuration ``signoff/isaba_xcs_155.toml`` includes the
 grade's locked limits and holds pins, pin order and outline to the fixed
 revision's layout.
 
-3 Sign-off
-==========
+2.2 Sign-off
+------------
 
 The speed grade was signed off by the sign-off command with its own
 configuration and the release bars, as the table below shows. The other
-revisions keep their release 1.1 sign-off (section 6.2).
+revisions keep their release 1.1 sign-off (section 3.2).
 
 ============ ============================== ============================ ==============
 Revision     Configuration                  Whole run                    Release bars
@@ -69,8 +184,8 @@ fix's proofs, the synchronizer model runs, the grade's proof and view
 comparison and the project's own checks passed there in 94 minutes, with
 the same figures and byte-identical layouts (runs/release-1.2.rst).
 
-4 Figures against the specification
-===================================
+2.3 Figures against the specification
+-------------------------------------
 
 The speed grade's figures are given in the table below against the fixed
 revision's, at each one's own clock. Sign-off figures are from the whole
@@ -107,10 +222,10 @@ Lines and branches covered              90%, 90%             99.8%, 99.2%     99
 The bench's ``reload_us`` converts the reload's core cycles at 137.5 MHz.
 The same count takes 339.3 us at 155.52 MHz.
 
-5 Open items
-============
+2.4 Open items
+--------------
 
-The open items of release 1.1 (section 6.4) stand for the speed grade too,
+The open items of release 1.1 (section 3.4) stand for the speed grade too,
 since it has the fixed revision's logic. The items below are added.
 
 * The fourth mutant survivor, the engine's write mask in WRITE_LAST, is
@@ -126,7 +241,7 @@ since it has the fixed revision's logic. The items below are added.
 * The bench runs at 137.5 MHz except the workload run that gives the
   grade's power.
 
-6 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 delivers the ``isaba_xcs`` block, the middle-stage slot
@@ -142,7 +257,7 @@ target and configuration.
 Every figure below comes from runs R11 and F1 and the run records in runs/.
 The fixed revision's whole sign-off ran on commit c50d434.
 
-6.1 What changed and why
+3.1 What changed and why
 ------------------------
 
 The core of the released RTL returns the page-flip acknowledge, the echo
@@ -174,7 +289,7 @@ committed bench was corrected where the model runs showed it stricter than
 the specification (runs/sync-model.rst, run SM2), and the base's sign-off
 bench passes with it.
 
-6.2 Sign-off
+3.2 Sign-off
 ------------
 
 Each revision was signed off by the sign-off command with its own
@@ -195,12 +310,12 @@ synchronizer model runs and the project's own checks passed there in 76
 minutes, with the same figures and byte-identical layouts
 (runs/release-1.1.rst).
 
-6.3 Figures against the specification
+3.3 Figures against the specification
 -------------------------------------
 
 The specification's targets and the figures of the base and the fixed
 revision are given in the table below. Sign-off figures are from the whole
-runs of section 6.2, and the others from the project's own checks on the same
+runs of section 3.2, and the others from the project's own checks on the same
 layouts.
 
 ======================================= ==================== ================ ================
@@ -228,7 +343,7 @@ Lines and branches covered              90%, 90%             99.6%, 98.9%     99
 Synchronizer model runs                 every run passes     erratum shown    87 of 87 pass
 ======================================= ==================== ================ ================
 
-6.4 Open items
+3.4 Open items
 --------------
 
 The items below are known and not closed. None of them is a check that
@@ -250,12 +365,12 @@ failed.
 * The items of release 1.0 below stand, except the flip case found by
   reasoning, which is now shown and fixed.
 
-7 Release 1.0
+4 Release 1.0
 =============
 
 The notes of release 1.0 follow unchanged, apart from their numbering.
 
-7.1 Release
+4.1 Release
 -----------
 
 Release 1.0 delivers the ``isaba_xcs`` block, the middle-stage slot
@@ -274,7 +389,7 @@ records in runs/ give each figure.
 The hand-off views of both revisions and how to rebuild them are described
 in the Isaba-XCS Integration Notes.
 
-7.2 Sign-off
+4.2 Sign-off
 ------------
 
 Each revision was signed off by the sign-off command with its own
@@ -291,12 +406,12 @@ base, R11    ``signoff/isaba_xcs.toml``     SIGNOFF PASS, 30 passed      PASS, n
 ECO, E6      ``signoff/isaba_xcs_eco.toml`` SIGNOFF PASS, 31 passed      PASS, nothing open
 ============ ============================== ============================ ==============
 
-7.3 Figures against the specification
+4.3 Figures against the specification
 -------------------------------------
 
 The specification's targets and the measured figures of both revisions
 are given in the table below. Sign-off figures are from the whole runs of
-section 7.2, and the others from the project's own checks on the same
+section 4.2, and the others from the project's own checks on the same
 layouts.
 
 ======================================= ==================== ================ ================
@@ -326,7 +441,7 @@ The block has about 14,000 cells after synthesis and about 22,900 placed
 cells with scan, clock trees and repair, against the 30,000 first planned,
 which the specification's sizing allowed for.
 
-7.4 Changes since the first signed-off base
+4.4 Changes since the first signed-off base
 -------------------------------------------
 
 The first signed-off base, run R10, and its ECO, run E5, are replaced by
@@ -349,7 +464,7 @@ reset phase; own parity test, proof of the
 engine's surviving mutant
 ============================================= ==============================================
 
-7.5 Open items
+4.5 Open items
 --------------
 
 The items below are known and not closed. None of them is a check that

@@ -578,3 +578,79 @@ and ``flip_sweep_no_stretch.patch``, and the reset_flip_map and
 reset_flip_sweep checks fail on them. On the second stepping, batch_fab_reset
 is also the twelfth run of the sign-off command's bench.
 
+
+12 Low-power stepping
+=====================
+
+The low-power stepping's RTL is the fixed stepping's with the low-power
+patch, and it is checked by the same locked bench, vectors and runs. The
+sign-off command's bench, coverage and mutant checks run on that RTL, and
+``make lp-reset-x`` and ``make lp-sync-model`` repeat the four-state reset
+check and the 87 synchronizer model runs on it. The results of run LP2 are
+given in the table below.
+
+=================================  =========================================
+Check                              Result on the low-power RTL
+=================================  =========================================
+bench, 17 runs                     every run passes, 33 cycles worst service
+                                   in the workload, 383.8 us reload
+lines and branches                 99.8%, 98.1%
+mutants, all and control draws     26 of 30 (86.7%), 19 of 20 (95%), two set
+                                   aside by the command
+four-state reset check             passes, no unknown output
+synchronizer model runs            87 of 87 pass
+engine direct-hold assertion       every run passes (section 9)
+=================================  =========================================
+
+The survivors of the all draw are the four of the fixed stepping (section
+9). The control draw's survivor holds ``u_map_sel.read_issued`` at 1, which
+keeps the working map's capture gate open. The capture register then loads
+on every edge, as in the fixed stepping, and the macro's output holds
+between reads, so only the power changes and no bench can see it. The
+mutants that the command set aside invert ``read_held[1]`` in
+``page_flip``, which only adds page reads, and a bit of the column
+bitmap's address register, which moves every access of the macro alike.
+
+12.1 Gating check
+-----------------
+
+A mutant of that kind is caught by the stepping's own gating check,
+``make lp-gating``. A monitor bound to the block top
+(``tests/lp/gating_monitor.sv``) runs with the unchanged bench. For each of
+the 22 gates that the patch adds it counts the free core edges, the gated
+pulses and the edges on which the unit needed its registers loaded, judged
+outside the gate: from the macro strobe at the next edge for the address,
+data and page write registers, from a macro read at the edge before for the
+capture registers, and from the scheduler's state and completion strobe.
+For each page macro it counts the reads and whether the map register uses
+them. The check fails on a bench failure, on a pulse that the unit did not
+need, on a needed edge or read that was held back, on a read enable that
+moves between fabric edges, and on a count that never incremented. Both
+pages read in a flip cycle and a falling enable is held for one edge, so a
+page macro may read its inactive page at most twice for each flip or
+fabric reset.
+
+The check runs the power workload and the random run with seed 1, since
+the workload flips once and never selects page 0. In the workload, 125,730
+gated pulses passed out of 1,191,300 free edges (10.6%), with no unneeded
+pulse and no missed edge. Page 1's macros read 411 times, page 0's twice,
+against 30,621 reads of each macro in the fixed stepping, because no page
+is valid before the reload's flip. In the random run, with 24 flips, page 0
+read 7,930 times and page 1 7,704 times, each with 24 inactive reads
+against a bound of 50.
+
+``make lp-gating-fault`` applies four deliberate faults to copies of the
+low-power RTL and requires the check to fail on each: an address gate held
+open in ``map_vld``, the completion gate held open in the scheduler, both
+read enables tied high, and the flip cycle left out of the read enable. All
+four were caught (915 s). ``make signoff`` runs the check but not its fault
+runs.
+
+The check judges each gate against the strobe that the same wrapper
+derives, not against an independent model of the scheduler's accesses, and
+it names the scheduler's states by their codes. It runs in two states
+without cell delays, so gate timing and scan mode are not checked. Outside
+the check, the same monitor on the reset_sweep and reset_phase runs saw a
+page read enable fall between edges seven times, each in the cycle in which
+a flip could take place and a fabric reset came (the Isaba-XCS
+Specification, section 14.5).
