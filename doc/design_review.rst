@@ -305,8 +305,8 @@ sign-off command's bench check. The other checks are
 named by their make targets: make lp-gating counts inactive page reads and
 gated clock pulses in the workload, make lp-reset-x is the four-state reset
 check, make lp-sync-model the synchronizer model runs, make lp-scan-flush
-the scan flush of the routed netlist's chains, and make lp-equivalence the
-proof of the layout against the low-power RTL.
+the scan flush of the routed netlist's chains. The layout is proved
+against the low-power RTL by the sign-off command's rtl check.
 
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | ID   | Case worked                              | Severity | Finding and disposition                  | Covered by                     |
@@ -442,11 +442,11 @@ proof of the layout against the low-power RTL.
 |      | gains on the SRAM read and loses on the  |          |                                          |                                |
 |      | paths that leave it.                     |          |                                          |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| L13  | Capture register loaded only after a     | none     | No finding. make lp-equivalence proves   | workload, directed, random     |
-|      | read. A read presented in cycle t, a     |          | the layout against the low-power RTL,    | (every search and delete       |
-|      | write in t+1 and a read in t+2 to one    |          | not against the fixed one, so only the   | reads), make lp-gating         |
-|      | macro. read_issued is high before the    |          | bench shows that the RTL keeps the fixed | (capture pulses counted)       |
-|      | edges t+3 and t+5 only. The write clocks |          | stepping's function.                     |                                |
+| L13  | Capture register loaded only after a     | none     | No finding. The sign-off command's rtl   | workload, directed, random     |
+|      | read. A read presented in cycle t, a     |          | check proves the layout against the      | (every search and delete       |
+|      | write in t+1 and a read in t+2 to one    |          | low-power RTL, not against the fixed     | reads), make lp-gating         |
+|      | macro. read_issued is high before the    |          | one, so only the bench shows that the    | (capture pulses counted)       |
+|      | edges t+3 and t+5 only. The write clocks |          | RTL keeps the fixed stepping's function. |                                |
 |      | the macro at t+3 with REN low, which     |          |                                          |                                |
 |      | leaves its output, so the capture        |          |                                          |                                |
 |      | register holds the first word until t+5. |          |                                          |                                |

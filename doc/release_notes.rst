@@ -62,7 +62,10 @@ slew, insertion, skew and SRAM lead at both corners in both modes, hold
 cells, utilization, global route overflow, the scan flush of all eight
 chains, the four-state reset check, the 87 synchronizer model runs, the
 gating check with its fault runs, and the comparison of the abstract and
-pin order with the fixed revision's.
+pin order with the fixed revision's. The project's own proof of the layout
+against the low-power RTL ended without a verdict and is left out (section
+1.4). The sign-off command's rtl check proves the layout's 4,755 registers,
+166 outputs and 2,776 macro inputs equal to that RTL.
 
 1.3 Figures against the fixed revision
 --------------------------------------
@@ -116,6 +119,9 @@ revision's function. The items below are added or changed.
 * The workload has no valid page until the reload's flip, so its power
   leaves out the active page's reads, about 6.1 mW by the fixed revision's
   figures.
+* The project's own proof of the stepping's layout against its RTL
+  (``make lp-equivalence``) ends without a verdict within 1,500 s and is
+  not part of ``make signoff``.
 * The engine's ``direct`` input is now checked to hold over every engine
   run of every bench run on the fixed and low-power RTL
   (``make direct-hold``), which closes the missing check of release 1.2 on

@@ -523,6 +523,9 @@ The following weaknesses are known.
   the bench's stimulus, where 173 of 13,424 engine runs reach WRITE_LAST
   and no core reset falls inside a run. No proof of it stands, since the
   model check of the engine inside its drivers did not repeat its verdict.
+* The project's own proof of the low-power stepping's layout against its
+  RTL ends without a verdict (section 12). Only the sign-off command's
+  register-by-register proof covers that pair.
 * The speed grade of release 1.2 is checked by the same bench and mutants
   as the fixed stepping, on the same RTL. The bench runs at 137.5 MHz
   except the workload run that gives power, which runs at 155.52 MHz
@@ -610,6 +613,14 @@ between reads, so only the power changes and no bench can see it. The
 mutants that the command set aside invert ``read_held[1]`` in
 ``page_flip``, which only adds page reads, and a bit of the column
 bitmap's address register, which moves every access of the macro alike.
+
+The layout is proved against the low-power RTL by the sign-off command's
+rtl check, register by register. The project's own sequential proof of the
+same pair (``make lp-equivalence``) ended without a verdict after 1,500 s,
+and again within 1,200 s with unreset registers chosen after the reset.
+With the clock gates read as enables it had no verdict after 840 s, when it
+was stopped. The same job on the fixed RTL ends in about a minute, and a
+wrapper alone (``sram_1p_64x64`` with its three gates) is proved in seconds. It is listed in section 10 and left out of ``make signoff``.
 
 12.1 Gating check
 -----------------

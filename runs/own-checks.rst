@@ -168,3 +168,39 @@ by 2 um (one item), and with the pin order's line for ``cmd_ready`` naming
 ``cmd_valid`` as well (two items). ``scripts/path_classes.tcl`` only reports core_clk endpoints by
 class and judges nothing. The four-state reset check and the synchronizer
 model runs are those of the fixed RTL, which the grade shares.
+
+7. Low-power stepping, run LP2
+==============================
+
+The low-power stepping's layout is checked by the same scripts, read with
+the second stepping's constraints at 137.5 MHz. The clock check failed on
+run LP1 with core_clk skew 0.390 ns at the slow corner, which led to run
+LP2 (runs/lp-layouts.rst). The results on LP2 are given below.
+
+=============================  ===================================  ========
+Check                          LP2                                  Result
+=============================  ===================================  ========
+Clock pin slew, any corner     0.377 ns worst (core_clk, slow)      pass
+core_clk insertion, slow       1.393 to 1.560 ns, skew 0.167        pass
+core_clk SRAM lead, slow       0.646 ns (built for 0.6)             pass
+fab_clk insertion, slow        1.022 to 1.032 ns, lead 0.554        pass
+ring_clk insertion, slow       0.784 to 0.800 ns                    pass
+Hold buffer area               4.98% of 485,269 um2                 pass
+Utilization of the L           51.6%                                pass
+Global route overflow          none                                 pass
+Scan chains through the gates  eight chains, every scan flop        pass
+Four-state reset               no unknown output after each reset   pass
+Synchronizer model runs        87 of 87                             pass
+Gating check                   workload and random seed 1           pass
+Hand-off views                 every item of the view check         pass
+Abstract and pin order         equal to F1's                        pass
+Proof against the LP RTL       no verdict in 1,500 s                open
+=============================  ===================================  ========
+
+Two checks are new. ``make lp-gating`` (the Isaba-XCS Verification Plan,
+section 12.1) was seen to fail on each of its four deliberate faults
+(``make lp-gating-fault``). ``scripts/power_breakdown.py`` splits the
+sign-off command's instance report and judges nothing, but it stops with
+exit 1 on a line that it cannot read, and was seen to do so on a report
+with a broken line. The proof against the low-power RTL is left out of
+``make signoff`` (section 12 of the same plan).

@@ -36,3 +36,5 @@ G3,a1612da,route,0.230,0.000,0.076,0,0,487041,working map's capture flip-flops a
 G4,a1612da,route,0.242,0.000,0.073,17,0,490155,trial; early leaves delayed after the tree; skew 0.143 ns; global route 17 TopMetal1 edges one track over
 G5,a1612da,grt,,,,17,,,trial; no TopMetal1 held back; 17 Metal2 edges one track over; stopped at global route
 G6,13b4bee,route,0.230,0.000,0.076,0,0,487059,G3 with two early leaves delayed in the ECO stage; skew 0.149 ns; hold cells 5.13%; whole sign-off passed 31 (setup +0.441 hold +0.089; 36.72 mW)
+LP1,d12e27a,route,0.505,0.000,0.067,0,0,487665,low-power patch first draft; 11.551 mW in the workload; own clock check failed with core_clk skew 0.390 ns (gated branches late); sign-off slack +0.645 hold +0.078
+LP2,3d6bccb,route,0.630,0.000,0.075,0,0,485405,held page read enables; leaf buffers of buf_4 and buf_8; skew 0.167 ns; hold cells 4.98%; no leaf delayed in the ECO; whole sign-off passed 31 (setup +0.846 hold +0.081; 11.32 mW)
