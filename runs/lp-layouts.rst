@@ -3,9 +3,9 @@
    lp-layouts.rst    Layouts of the low-power stepping
    ----------------------------------------------------------------------------
 
-=================================================
+===================================================
 Runs LP1 and LP2: layouts of the low-power stepping
-=================================================
+===================================================
 
 1. Runs
 =======
@@ -108,3 +108,72 @@ the cells that any layout at 60 ps of hold uncertainty needs: 4.98% of the
 cell area, against 4.50% for F1, which was repaired at 40 ps in the flow and
 at 60 ps in its ECO, and 5.13% for the speed grade. The share stays under
 the 8% limit, and no SRAM lead beyond the specification's 0.6 ns was tried.
+
+5. LP2 against F1
+=================
+
+The power of LP2 in the workload, from the sign-off command's instance
+report split by ``scripts/power_breakdown.py``, is given in the table
+below against run LP0 (F1) by class, and in the one after it by unit for
+the flip-flops.
+
+=======================  ===========  ===========
+Class                    F1, mW       LP2, mW
+=======================  ===========  ===========
+SRAM macros              15.103       1.868
+Flip-flops               11.327       4.770
+Clock buffers            6.206        3.272
+Combinational            1.396        1.154
+Clock gates              0.164        0.234
+Hold buffers             0.210        0.024
+Total                    34.407       11.322
+=======================  ===========  ===========
+
+=====================  ===========  ===========
+Flip-flops of          F1, mW       LP2, mW
+=====================  ===========  ===========
+u_row_map              1.331        0.399
+u_col_map              1.304        0.390
+u_map_sel              1.265        0.145
+u_map_vld              0.361        0.067
+u_sched_ctrl           1.203        0.251
+six page wrappers      2.536        0.207
+u_cfg_sync             0.951        0.950
+u_cmd_gen              0.917        0.911
+u_req_queue            0.402        0.400
+u_fabric_read          0.370        0.369
+other units            0.689        0.683
+=====================  ===========  ===========
+
+The page macros fell from 12.24 to 0.14 mW, since no page is valid until
+the reload's flip near the workload's end. The bitmaps still read and
+write on most cycles of a search, so their capture and address registers
+keep about 0.4 mW each. The other figures of the two layouts are given in
+the table below, from the whole sign-off runs and the project's own
+checks.
+
+================================  ===============  ===============
+Figure                            F1               LP2
+================================  ===============  ===============
+Setup slack, slow, sign-off       +0.959 ns        +0.846 ns
+Setup TNS                         0                0
+Hold slack, sign-off              +0.081 ns        +0.081 ns
+Cell area                         478,459 um2      485,405 um2
+Utilization of the L              51.3%            51.6%
+Hold cells, share of cell area    4.50%            4.98%
+core_clk insertion at slow        1.351 to         1.393 to
+                                  1.484 ns         1.560 ns
+core_clk skew at slow             0.133 ns         0.167 ns
+Wire length                       2.032 m          1.994 m
+Router DRC markers                0                0
+================================  ===============  ===============
+
+6. What was not checked
+=======================
+
+The power is the workload's, in which the fabric reads no valid page for
+most of the run, so the active page's reads in service, about 6.1 mW by
+F1's report, are not in the figure. No SRAM lead other than the
+specification's 0.6 ns was tried for the SRAM input hold class. The
+project's own sequential proof of the layout against the low-power RTL
+ended without a verdict (the Isaba-XCS Verification Plan, section 12).
