@@ -226,7 +226,12 @@ Lines and branches covered              90%, 90%             99.8%, 99.2%     99
 ======================================= ==================== ================ ================
 
 The bench's ``reload_us`` converts the reload's core cycles at 137.5 MHz.
-The same count takes 339.3 us at 155.52 MHz.
+The same count takes 339.3 us at 155.52 MHz. The grade's mutant figure is
+that of its whole sign-off on commit 13b4bee. A clean-clone
+``make signoff`` of commit 6c8b0cb gave 90.0% for the grade, because the
+sign-off command proved the WRITE_LAST write-mask mutant equivalent in the
+grade's run while it left it a survivor in F1's, on the same RTL (the
+Isaba-XCS Verification Plan, section 9).
 
 2.4 Open items
 --------------
