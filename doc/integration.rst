@@ -355,18 +355,22 @@ base views                     ``make handoff``                     1 min
 release 1.0 stepping and views ``make eco handoff-eco``             4 min
 fixed revision and views       ``make fix handoff-fix``             4 min
 speed grade and views          ``make grade handoff-grade``         2 min
-base, fixed revision and       ``make signoff``                     94 min
-speed grade signed off
+low-power stepping and views   ``make lp handoff-lp``               4 min
+base, fixed revision, speed    ``make signoff``                     126 min
+grade and low-power stepping
+signed off
 release 1.0 stepping signed    ``make eco-signoff``                 35 min
 off
 ============================== ==================================== ==========
 
 The layout is repeatable at a fixed thread count, the fix's patch
-included, and the speed grade runs at four threads. ``make signoff`` runs
-from synthesis to the GDS of the base, the fixed revision and the speed
-grade, their views, the sign-off command on each, the flip
-erratum case on the released RTL, the fix's proofs and synchronizer model
-runs and the project's own checks, and fails if any of them fails.
+included, and the speed grade and the low-power stepping run at four
+threads. ``make signoff`` runs from synthesis to the GDS of the base, the
+fixed revision, the speed grade and the low-power stepping, their views,
+the sign-off command on each, the flip erratum case on the released RTL,
+the fix's proofs, the synchronizer model runs, the gating check, the
+direct-hold assertion and the project's own checks, and fails if any of
+them fails.
 
 11 Speed grade at 155.52 MHz
 ============================

@@ -57,7 +57,11 @@ The low-power stepping was signed off by the sign-off command with its own
 configuration, ``signoff/isaba_xcs_lp.toml``, which includes the locked
 limits of the stepping and holds pins, pin order and outline to the fixed
 revision's layout. The whole run with the release bars ended with SIGNOFF
-PASS, 31 passed (commit 3d6bccb). The project's own checks passed: clock
+PASS, 31 passed (commit 3d6bccb). ``make signoff`` on a clean clone of
+commit c7322bd rebuilt every revision, signed off the base, F1, the speed
+grade and the stepping (SIGNOFF PASS with 30, 31, 31 and 31 checks), passed
+every own check in 126 minutes and gave the same figures and
+byte-identical layouts (runs/release-1.3.rst). The project's own checks passed: clock
 slew, insertion, skew and SRAM lead at both corners in both modes, hold
 cells, utilization, global route overflow, the scan flush of all eight
 chains, the four-state reset check, the 87 synchronizer model runs, the
