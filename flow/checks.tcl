@@ -11,6 +11,23 @@ set failures {}
 
 # check_setup prints a section for each kind of missing constraint
 sta::with_output_to_variable findings { check_setup -verbose }
+
+# Spare flip-flops have their clock pins tied, so they are listed as
+# unclocked. A section that lists only spares' pins is dropped.
+set kept {}
+set section {}
+foreach line [concat [split $findings "\n"] {{}}] {
+    if {![string match " *" $line] && $section ne {}} {
+        set pins [lrange $section 1 end]
+        set others [lsearch -all -inline -not -regexp $pins {^\s+spare_[0-9]+_\S+$}]
+        if {![llength $pins] || [llength $others]} {
+            lappend kept [lindex $section 0] {*}$others
+        }
+        set section {}
+    }
+    if {[string trim $line] ne ""} { lappend section $line }
+}
+set findings [join $kept "\n"]
 if {[string trim $findings] ne ""} {
     lappend failures "check_setup:\n$findings"
 }

@@ -8,7 +8,18 @@ read_stage 3_1_global
 
 set_routing_layers -signal $signal_layers
 
+if {[llength $spare_mix]} {
+    source $project_root/flow/spares.tcl
+}
+
 global_placement -skip_io -timing_driven -incremental -density $place_density
+
+# Spares are legalized with the logic
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # Each port that switches gets a buffer of its own, so that the chip's wire
 # meets a known cell rather than the block's logic. Outputs such as

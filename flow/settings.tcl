@@ -117,6 +117,9 @@ set sram_capture_units {}
 # pick them from the tree's cells.
 set clock_leaf_cells {}
 
+# Spare cell groups (spares.tcl). The released layouts carry none.
+set spare_mix {}
+
 # A variant of the layout, such as the speed grade, names a file of its own
 # settings in FLOW_SETTINGS, read last so that it can change any figure above.
 if {[info exists ::env(FLOW_SETTINGS)]} {
