@@ -15,6 +15,8 @@ include tools/grade.mk
 include tools/lp.mk
 include tools/lp_gating.mk
 include tools/direct_hold.mk
+include tools/metal.mk
+include tools/read_enable.mk
 
 .PHONY: synth units floorplan pdn place cts grt route final gds handoff checks equivalence early check-floorplan \
         picture layout-picture function ci signoff quick clean-flow \

@@ -1,0 +1,101 @@
+--- a/rtl/isaba_xcs.sv
++++ b/rtl/isaba_xcs.sv
+@@ -731,6 +731,7 @@
+         .fab_clk      (fab_clk),
+         .fab_rst_n    (fab_rst_sync_n),
+         .multiframe   (fab_multiframe),
++        .multiframe_next (fab_mfp),
+         .page_select  (fab_page_select),
+         .page_valid   (fab_page_valid),
+         .page_read    (fab_page_read)
+--- a/rtl/page_flip.sv
++++ b/rtl/page_flip.sv
+@@ -14,6 +14,7 @@
+     input  logic fab_clk,
+     input  logic fab_rst_n,
+     input  logic multiframe,
++    input  logic multiframe_next,
+     output logic page_select,
+     output logic page_valid,
+     output logic [1:0] page_read
+@@ -23,9 +24,15 @@
+     logic target_launch;
+     logic handshake_idle;
+     logic request_sync;
++    logic request_armed;
+     logic ack;
+     logic flip_now;
++    logic ack_next;
++    logic valid_next;
++    logic select_next;
++    logic flip_next;
+     logic [1:0] read_wanted;
++    logic [1:0] read_next;
+     logic [1:0] read_held;
+ 
+     // ------------------------------------------------------------------------
+@@ -67,8 +74,20 @@
+         .q     (request_sync)
+     );
+ 
++    // Third stage of the request
++    // The fab side acts on the request one edge after the synchronizer has
++    // settled it, so that the page read enables below can be registered one
++    // edge ahead of the flip from the synchronizer's output alone.
++    always_ff @(posedge fab_clk or negedge fab_rst_n) begin
++        if (!fab_rst_n) begin
++            request_armed <= 1'b0;
++        end else begin
++            request_armed <= request_sync;
++        end
++    end
++
+     // Flip at the multiframe slot
+-    assign flip_now = multiframe & request_sync & ~ack;
++    assign flip_now = multiframe & request_armed & ~ack;
+ 
+     always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+         if (!fab_rst_n) begin
+@@ -79,7 +98,7 @@
+             page_select <= target_launch;
+             page_valid  <= 1'b1;
+             ack         <= 1'b1;
+-        end else if (!request_sync) begin
++        end else if (!request_armed) begin
+             ack         <= 1'b0;
+         end
+     end
+@@ -96,15 +115,27 @@
+     assign read_wanted[0] = (page_valid & ~page_select) | flip_now;
+     assign read_wanted[1] = (page_valid &  page_select) | flip_now;
+ 
+-    // A fab reset clears the registers above between edges. The enable
+-    // that was high at the last edge is held without reset until the next
+-    // one, so that the reset does not move a macro pin between edges.
+-    // This costs one more read after each fall.
++    // The same enables one edge ahead: the values that the registers above
++    // and the third stage take at the next edge, without the fab reset.
++    // multiframe_next is what fabric_read loads into multiframe there.
++    assign ack_next    = flip_now | (request_armed & ack);
++    assign valid_next  = flip_now | page_valid;
++    assign select_next = flip_now ? target_launch : page_select;
++    assign flip_next   = multiframe_next & request_sync & ~ack_next;
++
++    assign read_next[0] = (valid_next & ~select_next) | flip_next;
++    assign read_next[1] = (valid_next &  select_next) | flip_next;
++
++    // Each macro's enable is a register without reset, so that no reset
++    // and no stopped clock moves a macro pin between fab edges. It loads
++    // the enable of the coming cycle together with that of the cycle now
++    // ending, so that a page is read once more after its enable falls, as
++    // before, and a fab reset only clears it at the next edge.
+     always_ff @(posedge fab_clk) begin
+-        read_held <= read_wanted;
++        read_held <= read_wanted | read_next;
+     end
+ 
+-    assign page_read = read_wanted | read_held;
++    assign page_read = read_held;
+ 
+     // ------------------------------------------------------------------------
+     // Back to the core

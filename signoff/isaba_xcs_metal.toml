@@ -1,0 +1,141 @@
+# ----------------------------------------------------------------------------
+# isaba_xcs_metal.toml    Sign-off configuration of the metal-only revision
+# ----------------------------------------------------------------------------
+
+include  = "signoff/isaba_xcs_lp.limits.toml"
+name     = "isaba_xcs-metal"
+design   = "build/metal/design.json"
+patience = 3
+
+# The metal-only revision is the spares layout with the read-enable patch
+# made from its spare cells by a change of wires and vias alone. The third
+# patch's RTL is a copy that make builds. The layout is proved against that
+# RTL's synthesis, and the bench, coverage and mutants run on it.
+[vars]
+layout = "build/metal/7_metal"
+
+[files]
+synth = "build/metal/1_synth.v"
+def   = "$layout.def"
+gds   = "$layout.gds"
+
+# ----------------------------------------------------------------------------
+# Base layers, pins and top metals of the spares layout
+# ----------------------------------------------------------------------------
+
+# The spare flip-flop that takes the request's third stage joins a leaf of
+# the fab clock's tree, so the tree is not held.
+[frozen]
+start  = "build/spare/7_spare.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change of the spares layout: every cell stays as it was, so the base layers' masks are reused, and the pins, their order, the outline and the masks of TopVia1 to TopMetal2 stay as they were"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# The constraints of the second stepping: 60 ps of hold uncertainty on every
+# clock and 0.8 ns transitions, at the base's periods.
+[[mode]]
+name = "func"
+sdc  = ["eco/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["eco/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spare flip-flops have their clock pins on a tie-low cell of their group,
+# so that they load no clock tree. The check reads such a pin as undriven.
+[[allow]]
+what   = "undriven"
+names  = ["spare_*_dfrbp_1_*.CLK", "spare_*_dfrbpq_1_*.CLK"]
+reason = "spare flip-flops of the metal-only change plan, clock pins tied low so that they load no clock tree and sit outside the scan chains"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes  = ["func"]
+reason = "asynchronous reset pin, released through the core domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fab_rst_n"]
+to     = ["u_fab_reset.first_stage", "u_fab_reset.second_stage"]
+modes  = ["func"]
+reason = "asynchronous reset pin, released through the fabric domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.first_stage", "u_ring_reset.second_stage"]
+modes  = ["func"]
+reason = "asynchronous reset pin, released through the ring domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_page_flip.request_launch", "u_page_flip.ack", "u_page_flip.u_request_sync.q", "u_page_flip.page_select", "u_page_flip.page_valid"]
+reason = "flip handshake levels, returned request and fab-side page state, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_sync.timeout_request", "u_cfg_sync.timeout_ack", "u_cfg_sync.status_request", "u_cfg_sync.status_ack"]
+reason = "four-phase request and acknowledge levels of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fabric_read.parity_error"]
+reason = "sticky parity flag, a level held until a fabric reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_page_flip.target_launch"]
+to     = ["u_page_flip.page_select", "u_page_flip.read_held"]
+reason = "target page held stable while the flip request is high, loaded into the page select, and into the page read enables one edge ahead, only when the request's third stage is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_sync.timeout_launch"]
+to     = ["u_cfg_sync.core_flip_timeout"]
+reason = "FLIP_TIMEOUT held in its launch register while the request is high, captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_sync.status_launch", "u_cfg_sync.requests_launch", "u_cfg_sync.recolors_launch", "u_cfg_sync.timeouts_launch"]
+to     = ["u_cfg_sync.status_copy", "u_cfg_sync.ring_requests", "u_cfg_sync.ring_recolors", "u_cfg_sync.ring_timeouts"]
+reason = "status and counters held in launch registers while the request is high, captured on the synchronized request"
