@@ -1145,3 +1145,259 @@ every cycle in which they do not load, and half of the page reads, since
 port B reads three page macros in each fabric cycle where it read six.
 It reads six only in a flip cycle and none while no page is valid. The
 measured power of the stepping's layout is in its run records.
+
+15 Spares and metal-only changes
+================================
+
+15.1 Purpose and what stays fixed
+---------------------------------
+
+A layout that goes to masks carries spare cells, so that its first late
+fixes can be made in the metal layers alone and the base layers' masks are
+reused. The spares layout (revision S) is the low-power stepping's RTL laid
+out anew through the low-power stepping's scripts, with groups of spare
+cells placed with the logic. The metal revision (revision M) is a change of
+that routed layout which connects some of the spares to make the read
+enable fix of section 15.8. No cell is added, removed, moved or resized in
+it.
+
+Both revisions keep the low-power stepping's function at their ports, its
+pins, their order and the outline, the second stepping's constraints, the
+locked limits of the low-power stepping and its power goal of 26.0 mW in
+the workload run.
+
+15.2 Spare mix
+--------------
+
+Each group holds the cells of the table below, taken from the kit's
+standard cells, and its own tie cells. The mix follows the fixes that this
+block is likely to need late. A control term gated or qualified by another
+takes a NAND, NOR, AND, OR or a complex gate, a changed polarity an
+inverter, a select between two sources a multiplexer, and a parity or
+compare bit an XOR or XNOR. A pipeline stage or a held value, such as the
+third request stage of section 15.8, takes a flip-flop. The kit has no
+flip-flop without a reset pin, so a register without reset is a spare
+``sg13g2_dfrbpq_1`` whose RESET_B is moved to the group's tie-high. The
+``sg13g2_dfrbp_1`` adds an inverted output. A long ECO wire takes the
+buffer, and an antenna on it the diode.
+
+==================== ===== ======= ==================================================
+Cell                 Count Inputs  Use
+==================== ===== ======= ==================================================
+``sg13g2_inv_1``     2     1       polarity, the inputs of NAND forms
+``sg13g2_buf_2``     1     1       a long ECO wire
+``sg13g2_nand2_1``   2     2       gating and qualifying terms
+``sg13g2_nand3_1``   2     3       gating and qualifying terms, sum of products
+``sg13g2_nor2_1``    2     2       gating and qualifying terms
+``sg13g2_nor3_1``    1     3       gating and qualifying terms
+``sg13g2_and2_1``    1     2       a term without inversion
+``sg13g2_or2_1``     1     2       a term without inversion
+``sg13g2_a21oi_1``   1     3       AND-OR in one stage
+``sg13g2_o21ai_1``   1     3       OR-AND in one stage
+``sg13g2_mux2_1``    1     3       a select between two sources
+``sg13g2_xor2_1``    1     2       parity and compare
+``sg13g2_xnor2_1``   1     2       parity and compare
+``sg13g2_dfrbpq_1``  1     3       a register with reset, or without one
+``sg13g2_dfrbp_1``   1     3       a register with both outputs
+``sg13g2_antennanp`` 1     1       an antenna diode for an ECO wire
+``sg13g2_tielo``     6     none    ties of the 44 inputs above, 8 at most on each
+``sg13g2_tiehi``     1     none    a constant 1 for an ECO
+==================== ===== ======= ==================================================
+
+A group takes 317.5 um2 in three rows about 31 um wide.
+
+15.3 Groups and placement
+-------------------------
+
+Groups are placed after the first global placement, once the scan chains
+are stitched, and are held where they stand while the second global
+placement spreads the logic around them. They are then legalized with the
+logic, before the clock trees are built. Their places come from three
+rules, applied in this order.
+
+1. A group beside each unit whose late fixes are most likely, at the
+   centroid of its flip-flops: ``page_flip``, ``fabric_read``, the engine
+   band's ``recolor_engine``, ``slot_search`` and ``sched_ctrl``, and each
+   of the ten SRAM wrappers. A unit whose centroid lies within a quarter of
+   the grid pitch of a group already placed shares that group, which
+   removes three of the fifteen.
+2. A regular grid of 300 um pitch over the L's cell rows. A point inside a
+   macro's 40 um halo or the notch moves to the nearest free spot, and is
+   dropped if that is more than half a pitch away or within half a pitch of
+   a group already placed.
+3. While a logic cell lies more than 280 um (Manhattan) from every group's
+   centre, a group is added at that cell, up to twelve.
+
+The target is a Manhattan distance of at most 330 um from any logic cell to
+the nearest spare of each kind, measured on the routed layout
+(``scripts/spare_reach.py``).
+
+The spares layout of run S2 has 31 groups (12 beside units, 11 on the grid
+and 8 added for reach), 620 spare cells and 217 tie cells, 9,843 um2 in all,
+or 1.97% of the standard-cell area. Utilization of the L rises from 51.6%
+(run LP2) to 52.1%, within the floorplan check's 3 points of the 52%
+target. The spares do not switch, and their power is the leakage of their
+cells. The measured figures of the layout are in its run records.
+
+15.4 Tie-off
+------------
+
+Every input of a spare is on a tie-low cell of its own group, with at most
+eight inputs on each tie cell, so that no tie net breaks the constraints'
+fanout limit of 8 or crosses the die. Outputs are left open, and the
+group's tie-high drives nothing until an ECO needs it. A spare
+flip-flop has its D, CLK and RESET_B pins tied low. It is held in reset, so
+its output is 0 from power-up, and it is no sink of any clock tree, so it
+adds no load, skew or power to the trees. The spares are added after the
+chains are stitched and are not scan flip-flops, so they sit outside the
+chains. A used spare flip-flop therefore changes neither the chains' order
+nor their lengths, which the tester's patterns depend on. The price is that
+a spare register taken into use is not scanned.
+
+The gates and tie cells are kept from timing repair, so that repair never
+resizes, moves or removes them. The spare flip-flops are left free, since
+the tree builder stops on a kept flip-flop, and repair has no path through
+them to act on.
+
+15.5 Antennas
+-------------
+
+The kit's rule limits the cumulative metal area on a gate to 200 times the
+gate's area, unless a diffusion of at least 0.16 um2 is joined to it. A
+spare input's gate area is 0.2418 um2 for the inverter and the NAND gates,
+so a wire that reaches the gate on one layer before it is joined to its
+driver may hold at most 48 um2 of metal, about 240 um of minimum-width
+Metal2. An ECO wire of the largest reach, 330 um, can pass this. It is then
+made safe in one of two ways, both in metal alone. The router hops to a
+higher layer next to the gate, so that the lower layers' part near the gate
+is short, or the group's ``sg13g2_antennanp`` (2.0 um2 of diffusion) is
+joined to the net next to the gate. Each metal revision is checked with
+the router's antenna check and the sign-off command's.
+
+15.6 Fill
+---------
+
+Filler cells are base layers and stay as they are. The flow places no
+decap cells. ECO wires run over the fillers on Metal2 and above, and use
+Metal1 only inside a spare's pins and for the pin access that the router
+draws there. Since no cell moves, no filler is added or removed.
+
+15.7 What a metal-only change may change
+-----------------------------------------
+
+A metal-only change may change wires and vias of Metal1 to Metal5 and Via1
+to Via4. It may not change any cell's place, master or orientation, and so
+no mask of the base layers (from the wells and active area up to Cont), the
+clock trees' cells, the pins or the outline. The top metals TopMetal1 and
+TopMetal2 and their vias TopVia1 and TopVia2 stay as well. A spare
+flip-flop put into use joins a clock leaf's net, so that net's wire changes,
+while the tree's cells stay.
+
+The router gives the changed nets global routes on Metal2 to Metal4 only,
+and routes them in detail within the base's layer range. Detailed routing
+can still place a few vias and short wires of the changed nets on Metal5,
+and the changed nets' old wires can hold some, so Metal5 and Via4 count as
+changed. The masks that a revision changes are found by comparing its GDS
+with the spares layout's, layer by layer (section 15.9).
+
+15.8 Read enable fix
+--------------------
+
+The low-power stepping's page read enable (section 14.3) is combinational
+from registers that the fabric reset clears at once. A fabric reset in the
+cycle after ``flip_now`` rose therefore drops the not yet selected page's
+``B_MEN`` and ``B_REN`` between ``fab_clk`` edges, against section 14.5.
+A reset can also glitch an enable that is low, as ``page_valid`` and
+``page_select`` clear together. The third patch on the RTL makes each
+enable a register without reset, so that no reset and no stopped clock
+moves a macro pin between edges.
+
+Each enable register loads, at every edge, the enable of the cycle that
+ends with the next edge together with that of the cycle that ends with this
+one. The second part keeps the read once more after a fall of
+section 14.3's table. The first part needs the flip condition one edge
+ahead, and the synchronized request that ``flip_now`` reads cannot be
+known an edge ahead from the synchronizer's first stage, which may be
+metastable. The fab side therefore acts on the request one edge later,
+through a third stage ``request_armed`` with the fabric reset. The echo to
+the core still comes from the synchronizer's output.
+
+The registers and terms of the change are given in the table below, where a
+name with _next is the value that a register takes at the next edge,
+without the reset.
+
+==================== ==========================================================================
+Name                 Function
+==================== ==========================================================================
+``request_armed``    register with fab reset, loads ``request_sync``
+``flip_now``         ``multiframe`` and ``request_armed`` and not ``ack``
+``ack``              clears when ``request_armed`` is low, as it cleared on ``request_sync``
+``ack_next``         ``flip_now`` or (``request_armed`` and ``ack``)
+``valid_next``       ``flip_now`` or ``page_valid``
+``select_next``      ``target_launch`` if ``flip_now``, else ``page_select``
+``flip_next``        ``fab_mfp`` and ``request_sync`` and not ``ack_next``
+``read_next[p]``     (``valid_next`` and ``select_next`` = p) or ``flip_next``
+``read_held[p]``     register without reset, loads ``read_wanted[p]`` or ``read_next[p]``
+``page_read[p]``     ``read_held[p]``, to ``B_MEN`` and ``B_REN`` of page p's three macros
+==================== ==========================================================================
+
+``fab_mfp`` is the value that ``multiframe`` takes at the next edge. While
+no reset acts, ``read_next`` at one edge equals ``read_wanted`` after it, so
+``page_read`` in each cycle equals the low-power stepping's
+``read_wanted`` or ``read_held`` for the same flip, and the pages read at
+each edge of the table in section 14.3 stay as they are. E1's row now
+needs ``request_armed`` set, where it needed ``request_sync``. A request
+that the synchronizer settles at E1 of a multiframe slot waits for the next
+one, as one settled at E2 already did, so the flip can come one fabric
+clock later than in the low-power stepping, and the acknowledge clears one
+fabric clock later. The core's handshake waits for both, so no core timing
+changes. ``target_launch`` reaches ``read_held`` through ``select_next``
+only while ``flip_now`` is high, so the same qualified crossing as for
+``page_select`` covers it.
+
+A reset moves no enable between edges, since each is the output of a
+register without reset. At the first edge with the fabric reset asserted,
+``read_next`` is 0 (``request_sync`` and ``request_armed`` are reset), so
+both enables are low from that edge until the next flip. Before the first
+``fab_clk`` edge after power-up the enables are unknown, as the low-power
+stepping's held copies were, and the fabric reset's first edge clears them.
+
+The change maps onto the spare cells and the nets of the spares layout as
+the table below gives. Net names are those of the spares layout's netlist,
+where synthesis and repair named them, and the spares used are given in
+the run record of the metal revision.
+
+=================================== ======================== ==============================================================
+Term                                Spare cells              Nets of the spares layout
+=================================== ======================== ==============================================================
+``request_armed``                   ``sg13g2_dfrbpq_1``      D on ``u_page_flip.u_request_sync.q``, CLK on the fab leaf of
+                                                             ``u_page_flip.ack``, RESET_B on that of ``request_sync``; the
+                                                             flip logic's loads of ``request_sync`` move to its Q
+not ``ack_next``                    ``sg13g2_inv_1``         D of ``u_page_flip.ack``
+not ``flip_next``                   ``sg13g2_nand3_1``       D of ``u_fabric_read.multiframe`` (``fab_mfp`` after its
+                                                             input buffer), ``request_sync``, not ``ack_next``
+not ``select_next``                 ``sg13g2_inv_1``         D of ``u_page_flip.page_select``
+not (``valid_next`` and select)     2 ``sg13g2_nand2_1``     D of ``u_page_flip.page_valid``, select_next or its inverse
+not ``read_wanted[p]``              2 ``sg13g2_inv_1``       D of ``u_page_flip.read_held[p]`` in the spares layout
+``read_held[p]`` D                  2 ``sg13g2_nand3_1``     the three inverted terms above
+``page_read[p]``                    none                     ``read_held[p]``'s Q takes the enable net of the OR gate that
+                                                             drove the page's macros, and that gate's inputs go to a tie
+=================================== ======================== ==============================================================
+
+The fix takes one flip-flop, four inverters, two NAND2 and three NAND3
+gates, from the groups beside ``page_flip`` and ``fabric_read`` and the
+nearest grid group. The OR gates that drove the enables are left in place
+with their inputs tied low and their outputs open.
+
+15.9 Checks of the two revisions
+--------------------------------
+
+The spares layout is signed off as the low-power stepping is, against the
+low-power RTL. The metal revision is signed off against the RTL of the
+three patches and its synthesis, with its pins, their order, the outline,
+the base layers and the top metals held to the spares layout's. Its masks
+are found by a comparison of the two GDS files layer by layer. The read
+enable check of the Isaba-XCS Verification Plan counts each page macro's
+``B_MEN`` and ``B_REN`` moves between ``fab_clk`` edges and the fabric
+resets that fall in a flip cycle, on the RTL and on the metal revision's
+netlist.
