@@ -232,6 +232,7 @@ define revision_check
 	    hold_area) python3 scripts/hold_area.py $(2) > $@.part ;; \
 	    floorplan) python3 scripts/check_floorplan.py $(2) flow/settings.tcl > $@.part ;; \
 	    spare_reach) python3 scripts/spare_reach.py $(2) $(SPARE_REACH_UM) > $@.part ;; \
+	    free_reach) python3 scripts/spare_reach.py --report $(2) $(SPARE_REACH_UM) > $@.part ;; \
 	    setup) CHECK_DB=$(3) $(4) flow/final_checks.tcl > $@.log 2>&1 \
 	        && grep -h '^flow checks' $@.log > $@.part ;; \
 	    *) echo "no check $(1)" > $@.part; false ;; \
@@ -239,13 +240,15 @@ define revision_check
 	mv $@.part $@
 endef
 
-REVISION_CHECKS = hold_area.txt floorplan.txt spare_reach.txt setup.txt \
+REVISION_CHECKS = hold_area.txt floorplan.txt setup.txt \
                   $(foreach case,slow_func slow_shift fast_func fast_shift,clock_$(case).txt)
 
 .PHONY: spare-checks metal-checks spare-setup-fault
 
-spare-checks: $(addprefix $(SPARE_CHECKS)/,overflow.txt $(REVISION_CHECKS))
-metal-checks: $(addprefix $(METAL_CHECKS)/,$(REVISION_CHECKS))
+# The reach target holds for the spares layout. On the metal revision the
+# reach of the spares left free is reported, not judged.
+spare-checks: $(addprefix $(SPARE_CHECKS)/,overflow.txt spare_reach.txt $(REVISION_CHECKS))
+metal-checks: $(addprefix $(METAL_CHECKS)/,free_reach.txt $(REVISION_CHECKS))
 
 # The setup check with a logic flip-flop's clock taken off must fail
 spare-setup-fault: $(SPARE_BUILD)/7_spare.odb
@@ -295,3 +298,68 @@ metal-layers-fault: $(SPARE_BUILD)/7_spare.odb $(SPARE_BUILD)/7_spare.gds
 	else \
 	    echo "metal-layers-fault: FAIL, the moved cell was not caught"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Scan, reset and synchronizer runs
+# ----------------------------------------------------------------------------
+
+METAL_BENCH_FILES = $(METAL_SRC)/tb/xcs_reference.sv $(METAL_SRC)/tb/tb_isaba_xcs.sv
+
+.PHONY: spare-scan-flush metal-scan-flush metal-reset-x metal-sync-model metal-gating
+
+spare-scan-flush: $(SPARE_BUILD)/7_spare.v
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(SPARE_BUILD)/7_spare.v SCAN_BUILD=$(SPARE_BUILD)/scan
+
+metal-scan-flush: $(METAL_BUILD)/7_metal.v
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(METAL_BUILD)/7_metal.v SCAN_BUILD=$(METAL_BUILD)/scan
+
+metal-reset-x: $(METAL_SRC)/applied
+	$(MAKE) --no-print-directory reset-x SIM_BUILD=$(METAL_BUILD)/sim SIM_RTL="$(METAL_RTL_PATHS)"
+
+metal-sync-model: $(METAL_SRC)/applied
+	$(MAKE) --no-print-directory sync-model SYNC_MODEL_RTL="$(METAL_RTL_PATHS)" SYNC_MODEL_BENCH="$(METAL_BENCH_FILES)" \
+	    SYNC_MODEL_BUILD=$(METAL_BUILD)/sim_model SYNC_MODEL_RUNS=$(FIX_SYNC_RUNS)
+
+metal-gating: $(METAL_SRC)/applied
+	$(MAKE) --no-print-directory lp-gating-check LP_GATING_SRC=$(METAL_SRC) LP_GATING_OUT=$(LP_GATING_BUILD)/metal
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_SPARE      ?= $(abspath build/handoff_spare)
+HANDOFF_SPARE_WORK ?= $(HANDOFF_SPARE)_work
+HANDOFF_METAL      ?= $(abspath build/handoff_metal)
+HANDOFF_METAL_WORK ?= $(HANDOFF_METAL)_work
+
+.PHONY: handoff-spare handoff-metal spare-views metal-views
+
+handoff-spare: $(HANDOFF_SPARE)/isaba_xcs.lef
+handoff-metal: $(HANDOFF_METAL)/isaba_xcs.lef
+
+$(HANDOFF_SPARE)/isaba_xcs.lef: $(SPARE_BUILD)/7_spare.odb $(SPARE_BUILD)/7_spare.gds $(HANDOFF_INPUTS) $(ECO_SDC)
+	$(call handoff_views,$(HANDOFF_SPARE),$(HANDOFF_SPARE_WORK),$(SPARE_BUILD)/7_spare.odb,$(SPARE_BUILD)/7_spare.def,$(SPARE_BUILD)/7_spare.v,$(SPARE_BUILD)/7_spare.gds,eco)
+
+$(HANDOFF_METAL)/isaba_xcs.lef: $(METAL_BUILD)/7_metal.odb $(METAL_BUILD)/7_metal.gds $(HANDOFF_INPUTS) $(ECO_SDC)
+	$(call handoff_views,$(HANDOFF_METAL),$(HANDOFF_METAL_WORK),$(METAL_BUILD)/7_metal.odb,$(METAL_BUILD)/7_metal.def,$(METAL_BUILD)/7_metal.v,$(METAL_BUILD)/7_metal.gds,eco)
+	cp $(METAL_CHECKS)/layers.txt $(HANDOFF_METAL)/changed_layers.txt
+
+$(HANDOFF_METAL)/isaba_xcs.lef: $(METAL_CHECKS)/layers.txt
+
+# Abstract and pin order against the fixed and low-power steppings', whose
+# place in the chip's floorplan both revisions take
+spare-views: $(HANDOFF_SPARE)/isaba_xcs.lef $(HANDOFF_FIX)/isaba_xcs.lef $(HANDOFF_LP)/isaba_xcs.lef scripts/compare_views.py
+	python3 scripts/compare_views.py $(HANDOFF_FIX) $(HANDOFF_SPARE) > $(SPARE_BUILD)/views.txt.part \
+	    || { cat $(SPARE_BUILD)/views.txt.part; exit 1; }
+	python3 scripts/compare_views.py $(HANDOFF_LP) $(HANDOFF_SPARE) >> $(SPARE_BUILD)/views.txt.part \
+	    || { cat $(SPARE_BUILD)/views.txt.part; exit 1; }
+	mv $(SPARE_BUILD)/views.txt.part $(SPARE_BUILD)/views.txt
+	cat $(SPARE_BUILD)/views.txt
+
+metal-views: $(HANDOFF_METAL)/isaba_xcs.lef $(HANDOFF_SPARE)/isaba_xcs.lef $(HANDOFF_LP)/isaba_xcs.lef scripts/compare_views.py
+	python3 scripts/compare_views.py $(HANDOFF_SPARE) $(HANDOFF_METAL) > $(METAL_BUILD)/views.txt.part \
+	    || { cat $(METAL_BUILD)/views.txt.part; exit 1; }
+	python3 scripts/compare_views.py $(HANDOFF_LP) $(HANDOFF_METAL) >> $(METAL_BUILD)/views.txt.part \
+	    || { cat $(METAL_BUILD)/views.txt.part; exit 1; }
+	mv $(METAL_BUILD)/views.txt.part $(METAL_BUILD)/views.txt
+	cat $(METAL_BUILD)/views.txt
