@@ -16,13 +16,12 @@ include tools/lp.mk
 include tools/lp_gating.mk
 include tools/direct_hold.mk
 include tools/metal.mk
-include tools/read_enable.mk
 
 .PHONY: synth units floorplan pdn place cts grt route final gds handoff checks equivalence early check-floorplan \
         picture layout-picture function ci signoff quick clean-flow \
         scan-flush scan-flush-placed scan-flush-fault bench-four-state bench-verilator reset-x reset-x-fault \
         eco eco-equivalence eco-checks eco-signoff eco-quick fix-signoff fix-quick grade-signoff grade-quick \
-        lp-signoff lp-quick
+        lp-signoff lp-quick spare-signoff spare-quick metal-signoff metal-quick
 
 synth: $(FLOW_BUILD)/1_synth.v
 units: $(FLOW_BUILD)/unit_cells.txt
@@ -104,7 +103,24 @@ SIGNOFF_CONFIG = signoff/isaba_xcs.toml
 # and the engine's direct-hold assertion over the bench on both steppings'
 # RTL. All of them run, and the target fails if any failed.
 # The second stepping of release 1.0 has its own target, eco-signoff.
-signoff: gds handoff
+#
+# Every layout and view is built first, one after another with pinned
+# threads. The sign-offs then run in two lanes side by side, each lane in
+# order: the base, the fixed stepping and the speed grade in one, and the
+# low-power stepping, the spares layout and the metal revision in the other.
+# No lane builds a layout, so the layouts are those of a serial run.
+SIGNOFF_LAYOUTS = gds handoff fix handoff-fix grade handoff-grade lp handoff-lp \
+                  spare handoff-spare metal handoff-metal
+
+signoff:
+	$(MAKE) $(SIGNOFF_LAYOUTS)
+	status=0; \
+	$(MAKE) -j2 --output-sync=recurse signoff-lane-base signoff-lane-lp || status=1; \
+	exit $$status
+
+.PHONY: signoff-lane-base signoff-lane-lp
+
+signoff-lane-base:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k checks || status=1; \
@@ -114,7 +130,13 @@ signoff: gds handoff
 	$(MAKE) flip-erratum || status=1; \
 	$(MAKE) fix-signoff || status=1; \
 	$(MAKE) grade-signoff GRADE_RTL_RUNS= || status=1; \
+	exit $$status
+
+signoff-lane-lp:
+	status=0; \
 	$(MAKE) lp-signoff || status=1; \
+	$(MAKE) spare-signoff || status=1; \
+	$(MAKE) metal-signoff || status=1; \
 	$(MAKE) direct-hold || status=1; \
 	exit $$status
 
@@ -172,6 +194,60 @@ lp-signoff: lp handoff-lp
 
 lp-quick: lp
 	signoff run $(LP_SIGNOFF_CONFIG) --only slack,electrical,frozen,equiv --out build/signoff/lp_quick
+
+# Spares layout: sign-off, own checks, the views against the fixed and
+# low-power steppings' and the scan shift. Its RTL is the low-power
+# stepping's, whose reset check, model runs and gating check lp-signoff
+# has just run.
+SPARE_SIGNOFF_CONFIG = signoff/isaba_xcs_spare.toml
+
+spare-signoff: spare handoff-spare
+	status=0; \
+	signoff run $(SPARE_SIGNOFF_CONFIG) --out build/signoff/isaba_xcs_spare || status=1; \
+	$(MAKE) -k spare-checks spare-views || status=1; \
+	cat $(SPARE_CHECKS)/*.txt; \
+	$(MAKE) spare-scan-flush || status=1; \
+	exit $$status
+
+spare-quick: spare
+	signoff run $(SPARE_SIGNOFF_CONFIG) --only slack,electrical,frozen,equiv --out build/signoff/spare_quick
+
+# Metal revision: sign-off, own checks, the changed masks, the views, the
+# scan shift, and the reset check, model runs, gating check and read
+# enable check on the patched RTL, with the read enable check on the
+# revision's netlist too
+METAL_SIGNOFF_CONFIG = signoff/isaba_xcs_metal.toml
+
+metal-signoff: metal handoff-metal
+	status=0; \
+	signoff run $(METAL_SIGNOFF_CONFIG) --out build/signoff/isaba_xcs_metal || status=1; \
+	$(MAKE) -k metal-checks metal-layers metal-views || status=1; \
+	cat $(METAL_CHECKS)/*.txt; \
+	$(MAKE) metal-scan-flush || status=1; \
+	for run in metal-reset-x metal-sync-model metal-gating; do \
+	    $(MAKE) $$run || status=1; \
+	done; \
+	exit $$status
+
+metal-quick: metal
+	signoff run $(METAL_SIGNOFF_CONFIG) --only slack,electrical,frozen,equiv --out build/signoff/metal_quick
+
+# Power in service, an analysis outside the sign-off: the bench's random
+# run after its first flip, with the power check of the sign-off command
+SERVICE_POWER_CONFIG = signoff/analysis/isaba_xcs_lp_service.toml
+
+.PHONY: lp-service-power metal-service-power spare-picture
+
+lp-service-power: lp
+	signoff run $(SERVICE_POWER_CONFIG) --only power -j 4 --out build/signoff/lp_service
+
+metal-service-power: metal
+	signoff run $(SERVICE_POWER_CONFIG) --only power -j 4 --out build/signoff/metal_service \
+	    -D revision=metal -D layout=build/metal/7_metal -D design=build/metal/design.json
+
+# Placement of the spares layout with its spare groups marked
+spare-picture: $(SPARE_BUILD)/7_spare.def flow/picture_spares.py
+	$(PYTHON_EXE) flow/picture_spares.py $(SPARE_BUILD)/7_spare.def doc/layout_spare.png 800
 
 # Second stepping with the flip fix: sign-off, own checks, the patch's
 # proofs, scan shift, reset check and the synchronizer model runs

@@ -51,7 +51,7 @@ foreach {master count} $spare_mix {
 set input_count 0
 foreach master $group_cells {
     foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr input_count }
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} { incr input_count }
     }
 }
 set tie_count [expr {($input_count + $spare_tie_fanout - 1) / $spare_tie_fanout}]
@@ -269,7 +269,7 @@ while {1} {
         if {$master eq "sg13g2_tielo" || $master eq "sg13g2_tiehi"} continue
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+            if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
             if {$loads == $spare_tie_fanout} {
                 incr tie
                 set loads 0

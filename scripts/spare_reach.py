@@ -9,6 +9,7 @@ import sys
 
 SPARE = re.compile(r"^spare_(\d+)_")
 TIE = re.compile(r"sg13g2_tie(lo|hi)$")
+TIE_NET = re.compile(r"^spare_\d+_low_\d+$")
 SKIPPED = re.compile(r"sg13g2_(fill|decap)_|^RM_IHPSG13")
 COMPONENT = re.compile(r"^- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
 
@@ -63,16 +64,48 @@ def read_components(path):
     return unit, components
 
 
+def read_net_names(path):
+    """Net names on each instance, from the NETS section"""
+    names = {}
+    inside = False
+    statement = ""
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if stripped.startswith("NETS"):
+                inside = True
+                continue
+            if stripped.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            statement += " " + stripped
+            if not stripped.endswith(";"):
+                continue
+            match = re.match(r"- (\S+)", statement.strip())
+            if match:
+                for inst, _pin in re.findall(r"\( (\S+) (\S+) \)", statement):
+                    names.setdefault(inst, set()).add(match.group(1))
+            statement = ""
+    return names
+
+
 def main():
-    if len(sys.argv) != 3:
-        print("usage: spare_reach.py PLACED.def MAX_REACH_UM")
+    arguments = sys.argv[1:]
+    report = "--report" in arguments
+    if report:
+        arguments.remove("--report")
+    if len(arguments) != 2:
+        print("usage: spare_reach.py [--report] PLACED.def MAX_REACH_UM")
         return 2
     try:
-        limit = float(sys.argv[2])
+        limit = float(arguments[1])
         sizes = read_sizes()
-        unit, components = read_components(sys.argv[1])
+        unit, components = read_components(arguments[0])
+        nets = read_net_names(arguments[0])
 
         spares = {}
+        used = 0
         groups = set()
         spare_area = 0.0
         logic_area = 0.0
@@ -88,8 +121,13 @@ def main():
             if match:
                 groups.add(match.group(1))
                 spare_area += width * height
-                if not TIE.search(master):
+                if TIE.search(master):
+                    continue
+                # A spare is free while it is joined only to its group's ties
+                if all(TIE_NET.match(net) for net in nets.get(name, ())):
                     spares.setdefault(master, []).append(centre)
+                else:
+                    used += 1
             elif not SKIPPED.search(master):
                 logic_area += width * height
                 logic.append(centre)
@@ -97,7 +135,7 @@ def main():
             raise CheckError("the layout has no spare cells")
 
         count = sum(len(places) for places in spares.values())
-        print(f"spare groups: {len(groups)}, spare cells without ties: {count}")
+        print(f"spare groups: {len(groups)}, free spare cells without ties: {count}, used: {used}")
         print(f"spare area: {spare_area:.0f} um2 with ties, {100 * spare_area / (logic_area + spare_area):.2f}% "
               f"of the standard-cell area ({logic_area + spare_area:.0f} um2 without fill)")
 
@@ -118,6 +156,11 @@ def main():
     except (CheckError, OSError, ValueError, KeyError) as error:
         print(f"spare reach: FAIL, {error}")
         return 1
+    if report:
+        for fault in faults:
+            print(f"over the target: {fault}")
+        print(f"spare reach: {len(faults)} kinds over {limit:.0f} um, reported only")
+        return 0
     for fault in faults:
         print(f"FAIL: {fault}")
     if faults:

@@ -72,17 +72,6 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
 
 # ----------------------------------------------------------------------------
-# Spare cells
-# ----------------------------------------------------------------------------
-
-# Spare flip-flops have their clock pins on a tie-low cell of their group,
-# so that they load no clock tree. The check reads such a pin as undriven.
-[[allow]]
-what   = "undriven"
-names  = ["spare_*_dfrbp_1_*.CLK", "spare_*_dfrbpq_1_*.CLK"]
-reason = "spare flip-flops of the metal-only change plan, clock pins tied low so that they load no clock tree and sit outside the scan chains"
-
-# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 

@@ -75,7 +75,7 @@ proc output_pin {inst} {
 proc input_pins {inst} {
     set pins {}
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+        if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK} && [[$iterm getMTerm] getIoType] eq "INPUT"} {
             lappend pins $iterm
         }
     }
@@ -182,9 +182,10 @@ proc spare_gate {master output inputs target} {
 # Third stage of the request
 # ----------------------------------------------------------------------------
 
-# A spare flip-flop with reset joins the fab clock's leaf of the flip
-# registers. Every load of the synchronizer's output but the echo's
-# synchronizer and the scan chain's end moves to it.
+# A spare flip-flop with reset joins a leaf of the fab clock near it, and
+# a spare AND gate ANDs it with the synchronizer's output. Every load of
+# that output but the echo's synchronizer and the scan chain's end moves to
+# the gate.
 set armed [take_spare sg13g2_dfrbpq_1 {*}[anchor {} [list $request_sync $ack_register]]]
 set armed_net [odb::dbNet_create $block u_page_flip.request_armed]
 move_pin [pin $armed D] $request_net
@@ -216,17 +217,24 @@ move_pin [pin $armed CLK] [leaf_with_room $armed]
 move_pin [pin $armed RESET_B] $fab_reset
 [pin $armed Q] connect $armed_net
 
+# The flip logic reads the request as held: synchronized and armed
+set held_net [spare_gate sg13g2_and2_1 u_page_flip.request_held [list $request_net $armed_net] $ack_register]
+
+foreach iterm [$held_net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set held_gate [$iterm getInst] }
+}
 set moved_loads {}
 foreach iterm [$request_net getITerms] {
     set inst [$iterm getInst]
     set name [$inst getName]
     if {$inst eq $request_sync || $inst eq $armed || $inst eq $echo_first} continue
+    if {$inst eq $held_gate} continue
     if {[string match scan_out_gate_* $name] || [[$iterm getMTerm] getName] eq "SCD"} continue
     lappend moved_loads $iterm
 }
 foreach iterm $moved_loads {
-    puts "request load moved to the third stage: [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    move_pin $iterm $armed_net
+    puts "request load moved to the held request: [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    move_pin $iterm $held_net
 }
 if {[llength $moved_loads] == 0} { error "no flip logic reads the synchronized request" }
 
@@ -237,16 +245,31 @@ if {[llength $moved_loads] == 0} { error "no flip logic reads the synchronized r
 # read_next = valid_next and the page's select_next, or flip_next, where
 # flip_next = multiframe_next and request_sync and not ack_next. Each
 # enable register loads read_wanted or read_next, in NAND form.
-set ack_next_n    [spare_gate sg13g2_inv_1   eco_ack_next_n    [list $ack_next] $ack_register]
+# The inverse of a net: the input of the inverter that drives it, where
+# synthesis built it so, or else a spare inverter
+proc inverse {net name target} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
+        set driver [$iterm getInst]
+        if {[regexp {^sg13g2_inv_} [[$driver getMaster] getName]]} {
+            set input [[lindex [input_pins $driver] 0] getNet]
+            puts "inverse of [$net getName]: [$input getName], the input of [$driver getName]"
+            return $input
+        }
+    }
+    spare_gate sg13g2_inv_1 $name [list $net] $target
+}
+
+set ack_next_n    [inverse $ack_next eco_ack_next_n $ack_register]
 set flip_next_n   [spare_gate sg13g2_nand3_1 eco_flip_next_n   [list $multiframe_next $request_net $ack_next_n] $held(0)]
-set select_next_n [spare_gate sg13g2_inv_1   eco_select_next_n [list $select_next] $held(0)]
+set select_next_n [inverse $select_next eco_select_next_n $held(0)]
 set page_next_n(1) [spare_gate sg13g2_nand2_1 eco_page1_next_n [list $valid_next $select_next] $held(1)]
 set page_next_n(0) [spare_gate sg13g2_nand2_1 eco_page0_next_n [list $valid_next $select_next_n] $held(0)]
 
 foreach page {0 1} {
     set register $held($page)
     set wanted [pin_net $register D]
-    set wanted_n [spare_gate sg13g2_inv_1 eco_page${page}_wanted_n [list $wanted] $register]
+    set wanted_n [inverse $wanted eco_page${page}_wanted_n $register]
     set enable_next [spare_gate sg13g2_nand3_1 eco_page${page}_enable_next \
         [list $wanted_n $flip_next_n $page_next_n($page)] $register]
     move_pin [pin $register D] $enable_next
@@ -284,7 +307,7 @@ proc tie_with_room {x y} {
 set left_gates {}
 foreach page {0 1} {
     set register $held($page)
-    set held_net [pin_net $register Q]
+    set register_net [pin_net $register Q]
     set net [pin_net [cell u_page${page}_0.u_macro] B_MEN]
     set gate {}
     for {set depth 0} {$depth < 12} {incr depth} {
@@ -295,7 +318,7 @@ foreach page {0 1} {
         if {$driver eq {}} { error "page $page enable net [$net getName] has no driver" }
         set reads_held 0
         foreach iterm [input_pins $driver] {
-            if {[$iterm getNet] eq $held_net} { set reads_held 1 }
+            if {[$iterm getNet] eq $register_net} { set reads_held 1 }
         }
         if {$reads_held} {
             set gate $driver
@@ -312,7 +335,7 @@ foreach page {0 1} {
 
     [output_pin $gate] disconnect
     set others {}
-    foreach iterm [$held_net getITerms] {
+    foreach iterm [$register_net getITerms] {
         if {[$iterm getInst] ne $register && [$iterm getInst] ne $gate} { lappend others $iterm }
     }
     [pin $register Q] disconnect

@@ -18,11 +18,12 @@
      output logic page_select,
      output logic page_valid,
      output logic [1:0] page_read
-@@ -23,9 +24,15 @@
+@@ -23,9 +24,16 @@
      logic target_launch;
      logic handshake_idle;
      logic request_sync;
 +    logic request_armed;
++    logic request_held;
      logic ack;
      logic flip_now;
 +    logic ack_next;
@@ -34,14 +35,17 @@
      logic [1:0] read_held;
  
      // ------------------------------------------------------------------------
-@@ -67,8 +74,20 @@
+@@ -67,8 +75,25 @@
          .q     (request_sync)
      );
  
 +    // Third stage of the request
-+    // The fab side acts on the request one edge after the synchronizer has
-+    // settled it, so that the page read enables below can be registered one
-+    // edge ahead of the flip from the synchronizer's output alone.
++    // The fab side flips only on a request that the synchronizer has held
++    // for one edge, so that the page read enables below can be registered
++    // one edge ahead of the flip from the synchronizer's output alone. The
++    // synchronizer's output, which the core sees as the echo, still ends
++    // the request at once, so that once the echo and acknowledge are low
++    // no flip can follow, even after a stopped fab clock.
 +    always_ff @(posedge fab_clk or negedge fab_rst_n) begin
 +        if (!fab_rst_n) begin
 +            request_armed <= 1'b0;
@@ -50,22 +54,24 @@
 +        end
 +    end
 +
++    assign request_held = request_sync & request_armed;
++
      // Flip at the multiframe slot
 -    assign flip_now = multiframe & request_sync & ~ack;
-+    assign flip_now = multiframe & request_armed & ~ack;
++    assign flip_now = multiframe & request_held & ~ack;
  
      always_ff @(posedge fab_clk or negedge fab_rst_n) begin
          if (!fab_rst_n) begin
-@@ -79,7 +98,7 @@
+@@ -79,7 +104,7 @@
              page_select <= target_launch;
              page_valid  <= 1'b1;
              ack         <= 1'b1;
 -        end else if (!request_sync) begin
-+        end else if (!request_armed) begin
++        end else if (!request_held) begin
              ack         <= 1'b0;
          end
      end
-@@ -96,15 +115,27 @@
+@@ -96,15 +121,30 @@
      assign read_wanted[0] = (page_valid & ~page_select) | flip_now;
      assign read_wanted[1] = (page_valid &  page_select) | flip_now;
  
@@ -74,9 +80,12 @@
 -    // one, so that the reset does not move a macro pin between edges.
 -    // This costs one more read after each fall.
 +    // The same enables one edge ahead: the values that the registers above
-+    // and the third stage take at the next edge, without the fab reset.
-+    // multiframe_next is what fabric_read loads into multiframe there.
-+    assign ack_next    = flip_now | (request_armed & ack);
++    // take at the next edge, without the fab reset. multiframe_next is what
++    // fabric_read loads into multiframe there. The request is taken as held
++    // at the next edge if it is synchronized now, since the first stage
++    // cannot be read. A request that falls at that edge then costs one read
++    // of both pages, and no read is ever missed.
++    assign ack_next    = flip_now | (request_held & ack);
 +    assign valid_next  = flip_now | page_valid;
 +    assign select_next = flip_now ? target_launch : page_select;
 +    assign flip_next   = multiframe_next & request_sync & ~ack_next;
