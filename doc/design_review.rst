@@ -138,15 +138,30 @@ that cover them, are given in the table below.
 |      | place and writes the page in service.    |          | and then decides from the synchronized   |                                |
 |      |                                          |          | select.                                  |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| S4   | The cycle on which fab_page changes was  | medium   | fab_page is loaded on the same edge as   | flip_boundary assertion in     |
-|      | not tied to the map words, so the fabric |          | the first map word of the new page, E3   | every run                      |
-|      | and the time switches could change page  |          | of the multiframe slot.                  |                                |
-|      | one slot early or late.                  |          |                                          |                                |
+| S4   | The cycle on which fab_page changes was  | medium   | No logic finding. Fixed in the final     | flip_boundary assertion in     |
+|      | not tied to the map words, so the fabric |          | patch: the flip now needs request_sync   | every run                      |
+|      | and the time switches could change page  |          | as well as request_armed, so the fab     |                                |
+|      | one slot early or late.                  |          | side flips at most two fab edges after   |                                |
+|      |                                          |          | the withdrawal, three with a metastable  |                                |
+|      |                                          |          | first stage, as in the low-power         |                                |
+|      |                                          |          | stepping, and the comment on             |                                |
+|      |                                          |          | target_launch holds again.               |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| S5   | An asynchronous reset asserted between   | high     | The macro inputs come from flip-flops    | resets and reset_sweep (active |
-|      | clock edges can change a page macro's    |          | without asynchronous reset, and their    | page read back through fab_map |
-|      | enable or address within a cycle and     |          | strobes are cleared synchronously on the | after each reset)              |
-|      | corrupt a word of the page in service.   |          | following edges.                         |                                |
+| S5   | An asynchronous reset asserted between   | high     | Finding. The draft broke the rule of the | make flip-stop, with make      |
+|      | clock edges can change a page macro's    |          | Isaba-XCS Interface Specification,       | flip-stop-fault on the draft's |
+|      | enable or address within a cycle and     |          | section 7, that the fab side can no      | logic                          |
+|      | corrupt a word of the page in service.   |          | longer flip once the returned request    |                                |
+|      |                                          |          | and the acknowledge are low. Only a stop |                                |
+|      |                                          |          | of fab_clk in that one fab cycle shows   |                                |
+|      |                                          |          | it. Fixed by the first repair: the flip  |                                |
+|      |                                          |          | and the acknowledge read request_held,   |                                |
+|      |                                          |          | request_sync and request_armed, so       |                                |
+|      |                                          |          | flip_next, which reads request_sync, is  |                                |
+|      |                                          |          | a superset, and the metal change takes   |                                |
+|      |                                          |          | one spare AND2 more (run M5). The        |                                |
+|      |                                          |          | reviewer's directed case prints no fault |                                |
+|      |                                          |          | on the final patch and on the low-power  |                                |
+|      |                                          |          | RTL, and the fault on the draft.         |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | S6   | A base clock tree built to the 1.2 ns    | high     | The constraints set set_max_transition   | own clock-slew script in make  |
 |      | limit cannot be brought to 0.8 ns by an  |          | -clock_path 0.8, the base tree is built  | signoff; worst clock pin 0.265 |
@@ -495,3 +510,235 @@ and the project's clock check rather than by simulation. Capture through
 the gates in scan (L9) and a watchdog limit of 0 (L15) have no run. The
 rows were worked from the patch and the RTL, and this section records no
 result of the runs that it names.
+
+8 Review of the spares layout and the metal-only read-enable fix
+================================================================
+
+The Isaba-XCS Specification, section 15, adds groups of spare cells to the
+low-power stepping's layout (the spares layout) and makes the read-enable
+fix of its section 15.8 in the metal layers of that layout (the metal
+revision). The fix is the third patch on the RTL. Each page read enable
+becomes a register without reset that loads the enable one edge ahead, and
+a third request stage, request_armed, is taken from a spare flip-flop. The
+fix was reviewed from the patch, the patched RTL, the ECO script, the
+netlists and DEFs of both layouts and their reports, by cases worked edge
+by edge: fabric and core resets around the flip, a stopped fab_clk,
+power-up, scan, the reach, tie-offs and antennas of the spares,
+equivalence, the masks, and the port budget of fab_mfp. The cases are given
+in the table below. In it page_read is written with page 1's bit first.
+
+Bench runs are named by their plusargs name and run on the patched RTL in
+the sign-off command's bench check. make read-enable counts the B_MEN and
+B_REN moves between fab_clk edges and the fabric resets that fall in a flip
+cycle on the patched RTL, and make read-enable-gate does the same on the
+metal revision's netlist. make metal-sync-model runs the synchronizer
+model on the patched RTL. Figures in the case column come from the
+draft's layouts, the spares layout of run S2 and its metal revision of run
+M4, from their timing reports and from the GDS layer comparison.
+
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| ID   | Case worked                              | Severity | Finding and disposition                  | Covered by                     |
++======+==========================================+==========+==========================================+================================+
+| S1   | Fabric reset around the flip cycle, page | none     | No finding. No enable moves between      | make read-enable (directed     |
+|      | 0 valid, target 1, request armed long    |          | edges at any phase, and the case left    | resets at eight phases of the  |
+|      | before. E1 loads multiframe, and         |          | open in L5 of section 7 is closed. The   | flip cycle, reset_sweep,       |
+|      | read_held loads read_wanted 01 or        |          | map register and page-valid reset with   | reset_phase), make             |
+|      | read_next 11, since flip_next reads      |          | the enables, so each read is discarded.  | read-enable-gate on the metal  |
+|      | fab_mfp, request_sync and not ack_next.  |          |                                          | netlist, with make             |
+|      | page_read is 11 from E1. A reset between |          |                                          | read-enable-lp and make        |
+|      | E1 and E2, early or late, clears select, |          |                                          | read-enable-fault as its fault |
+|      | valid, ack, multiframe and both request  |          |                                          | runs                           |
+|      | stages, and page_read holds 11 to E2,    |          |                                          |                                |
+|      | where both pages read slot S and         |          |                                          |                                |
+|      | read_held loads 00. A reset between E0   |          |                                          |                                |
+|      | and E1 leaves 01 to E1, then 00. One     |          |                                          |                                |
+|      | between E2 and E3 leaves 11 to E3, then  |          |                                          |                                |
+|      | 00. In the metal netlist each enable is  |          |                                          |                                |
+|      | read_held's Q through buffers or an even |          |                                          |                                |
+|      | number of inverters.                     |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S2   | Fabric reset asserted inside read_held's | low      | read_held can resolve late, and B_MEN    | none. Runs without delays      |
+|      | setup and hold window at an edge. The    |          | and B_REN then change after the edge by  | cannot show it, and the        |
+|      | reset clears the page_flip registers at  |          | more than the clock-to-output delay.     | sign-off command's crossings   |
+|      | once, and their change reaches           |          | Either value is a valid enable, and it   | check does not judge           |
+|      | read_held's D through the lookahead      |          | settles well within the 12.86 ns before  | reset-domain crossings.        |
+|      | terms.                                   |          | the next edge. The low-power stepping's  |                                |
+|      |                                          |          | held copy sampled the same term. Kept.   |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S3   | Fabric reset with fab_clk stopped low,   | none     | No finding. The core sees page-valid     | none. No run asserts a fabric  |
+|      | page 1 valid. The reset clears the       |          | fall through its synchronizer and        | reset while fab_clk is         |
+|      | registers, and read_held keeps 10        |          | rewrites its standby page as in the      | stopped.                       |
+|      | because it takes no edge. If the clock   |          | fixed stepping.                          |                                |
+|      | restarts, the first edge clocks page 1   |          |                                          |                                |
+|      | with 10 at the held read_addr while the  |          |                                          |                                |
+|      | reset synchronizer still holds the       |          |                                          |                                |
+|      | domain, and read_held loads 00. If the   |          |                                          |                                |
+|      | clock never restarts, the enable stays   |          |                                          |                                |
+|      | 10 and no macro is clocked.              |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S4   | Core reset during a flip with fab_clk    | low      | No logic finding. The fab side can now   | resets, reset_sweep and        |
+|      | running, asserted between E0 and E1,     |          | flip up to three fab edges after the     | reset_phase on the patched     |
+|      | between E1 and E2, or between E2 and E3  |          | withdrawal, four with a metastable first | RTL, make metal-sync-model     |
+|      | of slot S. request_launch clears at      |          | stage, and the comment on target_launch  |                                |
+|      | once. The first stage samples it at the  |          | in page_flip still says two. The comment |                                |
+|      | next fab edge, request_sync falls one    |          | is to be corrected with the patch.       |                                |
+|      | edge later and request_armed one after   |          |                                          |                                |
+|      | that, so flip_now is still 1 between E1  |          |                                          |                                |
+|      | and E2 and the flip is taken at E2 in    |          |                                          |                                |
+|      | each case, with target_launch, which has |          |                                          |                                |
+|      | no reset. RESET_WAIT needs 16 idle       |          |                                          |                                |
+|      | cycles, and the acknowledge pulse and    |          |                                          |                                |
+|      | the new select reach the core within     |          |                                          |                                |
+|      | about 75 ns of the withdrawal.           |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S5   | Request withdrawn while fab_clk stops.   | high     | Finding. The patch breaks the rule of    | none                           |
+|      | COMMIT with target page 1 and the        |          | the Isaba-XCS Interface Specification,   |                                |
+|      | request armed. The watchdog expires      |          | section 7, that the fab side can no      |                                |
+|      | (fab_mfp withheld), or a core reset is   |          | longer flip once the returned request    |                                |
+|      | asserted. At the fab edge F request_sync |          | and the acknowledge are low. With        |                                |
+|      | falls while request_armed stays 1, and   |          | fab_clk running the acknowledge pulse of |                                |
+|      | fab_mfp, present at F, sets multiframe.  |          | F+1 reaches the core within its 13 idle  |                                |
+|      | ack is 0, so flip_now is 1. fab_clk then |          | cycles, so only a stop in that one fab   |                                |
+|      | stops before F+1. The echo comes from    |          | cycle shows it. A directed simulation of |                                |
+|      | request_sync, so the core sees echo and  |          | the patched RTL reproduces both          |                                |
+|      | acknowledge low, counts its idle cycles, |          | variants, and the same stimulus on the   |                                |
+|      | reads the old select, completes the      |          | low-power RTL does not flip. Two repairs |                                |
+|      | COMMIT with FLIP_TIMEOUT and page 0 (or, |          | serve: qualify the flip and the          |                                |
+|      | after a core reset, clears page 1 as     |          | acknowledge with request_sync and        |                                |
+|      | standby). When fab_clk runs again, F+1   |          | request_armed together, so that          |                                |
+|      | flips the fabric to page 1, the page     |          | flip_next stays a superset (one spare    |                                |
+|      | that the core now writes as standby.     |          | AND2), or take the echo from             |                                |
+|      |                                          |          | request_armed, which moves the           |                                |
+|      |                                          |          | FLIP_TIMEOUT completion up to one fab    |                                |
+|      |                                          |          | cycle later, where the locked bench      |                                |
+|      |                                          |          | allows 25 cycles after the limit. Open,  |                                |
+|      |                                          |          | to the lead.                             |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S6   | Power-up before the first fab_clk edge.  | none     | No finding. The first edge clocks both   | make read-enable-gate          |
+|      | read_held and target_launch have no      |          | macros with an unknown enable, which     | (four-state from X), resets    |
+|      | reset and are unknown, so B_MEN and      |          | reads at most, and the map register is   |                                |
+|      | B_REN are unknown, as the low-power      |          | in reset then.                           |                                |
+|      | stepping's held copies were, while no    |          |                                          |                                |
+|      | macro is clocked. At the first edge with |          |                                          |                                |
+|      | the fabric reset asserted, request_sync, |          |                                          |                                |
+|      | request_armed, valid and ack are 0,      |          |                                          |                                |
+|      | flip_now is 0 and the select term takes  |          |                                          |                                |
+|      | page_select, so read_held loads 00. In   |          |                                          |                                |
+|      | the netlist the select term is an a22oi  |          |                                          |                                |
+|      | whose flip_now input at 0 blocks the     |          |                                          |                                |
+|      | unknown target_launch.                   |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S7   | Scan through the changed registers. In   | low      | The chains keep their order and lengths, | none. make lp-scan-flush       |
+|      | shift every scan flip-flop takes SCD, so |          | but the capture responses of ack,        | shifts the low-power layout's  |
+|      | read_held's new D is not used, and       |          | page_select, page_valid and both         | chains only, and equivalence   |
+|      | request_armed, a spare outside the       |          | read_held registers change, so the       | compares the functional mode.  |
+|      | chains, follows request_sync one fab_clk |          | spares layout's patterns do not hold for |                                |
+|      | later. In capture read_held takes        |          | the metal revision and must be generated |                                |
+|      | read_wanted or read_next, built from the |          | again. request_armed is set by the last  |                                |
+|      | D inputs of ack, page_select and         |          | shift, so it is no unknown source. The   |                                |
+|      | page_valid and from fab_mfp, and those   |          | Isaba-XCS Specification, section 15.4,   |                                |
+|      | three registers now read request_armed.  |          | is to say so.                            |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S8   | A fix that needs a spare kind that has   | low      | Finding. Fixed in part.                  | make spare-checks              |
+|      | run out. The fix used both inverters,    |          | scripts/spare_reach.py now counts only   | (spare_reach, judged), make    |
+|      | both NAND3, one NAND2 and the flip-flop  |          | spares whose pins are all on their       | metal-checks (free_reach,      |
+|      | of the page_flip group, and an inverter  |          | group's ties, and the ECO takes the      | reported)                      |
+|      | of grid group 16 at 198.9 um. Free       |          | inverse of ack_next and select_next from |                                |
+|      | spares only, on the metal revision's     |          | the inverters that synthesis built, so   |                                |
+|      | DEF: a logic cell at (786, 849) um lies  |          | the final change uses two spare          |                                |
+|      | 332.5 um from the nearest free inverter, |          | inverters. On the metal revision of run  |                                |
+|      | 325.0 um from a free NAND3 and 326.0 um  |          | M5 the free AND2 of the page_flip group  |                                |
+|      | from a free sg13g2_dfrbpq_1.             |          | is used, and the free-spare reach of     |                                |
+|      |                                          |          | sg13g2_and2_1 is 339.4 um, over the 330  |                                |
+|      |                                          |          | um target. The target holds for the      |                                |
+|      |                                          |          | spares layout, and on a metal revision   |                                |
+|      |                                          |          | the free reach is reported, not judged.  |                                |
+|      |                                          |          | Listed.                                  |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S9   | Spare flip-flop's clock before and after | medium   | Finding. The spares script tied only     | the sign-off command's         |
+|      | use. In the spares layout's netlist and  |          | SIGNAL inputs, and a flip-flop's CLK pin | structure and constrained      |
+|      | DEF the CLK pins of all 62 spare         |          | is a CLOCK pin. Fixed in run S3: every   | checks on isaba_xcs-spare and  |
+|      | flip-flops (31 sg13g2_dfrbpq_1, 31       |          | input, clock pins included, is on a      | isaba_xcs-metal                |
+|      | sg13g2_dfrbp_1) are connected to         |          | tie-low of its group. With the clock     |                                |
+|      | nothing. D and RESET_B are on tie-low,   |          | pins tied, the sign-off command's        |                                |
+|      | so Q is 0. After the change the used     |          | structure and constrained checks pass,   |                                |
+|      | flip-flop's CLK is on clknet_leaf_7, the |          | so the [[allow]] entries and the pending |                                |
+|      | leaf of the request synchronizer's first |          | rows were removed. The table of section  |                                |
+|      | stage (one sink before), and its RESET_B |          | 15.8 now names the leaf as the nearest   |                                |
+|      | on the fab reset net. 61 clock pins stay |          | with fewer than eight sinks.             |                                |
+|      | open.                                    |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S10  | Antenna on the longest ECO wire, from    | low      | The figures of the Isaba-XCS             | the router's antenna check in  |
+|      | the metal revision's DEF. The longest    |          | Specification, section 15.5, hold for    | the ECO run, the sign-off      |
+|      | changed net is                           |          | the inverter and NAND inputs, and the    | command's antenna check on     |
+|      | u_page_flip.u_request_sync.q, 367.6 um   |          | router found no violation on the metal   | isaba_xcs-metal                |
+|      | (Metal5 101.6 um), 383.3 um before. The  |          | revision, with no diode used. The text   |                                |
+|      | longest new net is eco_flip_next_n,      |          | is to say that the ratio adds the layers |                                |
+|      | 324.0 um (Metal4 233.9 um, Metal5 76.8   |          | below the joining one, and to give the   |                                |
+|      | um). The kit's rule is a cumulative      |          | spare flip-flop's D, 0.1092 um2, or 21.8 |                                |
+|      | ratio of 200 on Metal1 to Metal5, raised |          | um2 and about 109 um of Metal2, which    |                                |
+|      | to 3,200 and more by a joined diffusion  |          | this fix joins to the request net.       |                                |
+|      | of 0.16 um2. 200 x 0.2418 um2 is 48.4    |          |                                          |                                |
+|      | um2, or 242 um of 0.20 um Metal2.        |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S11  | Equivalence with spares as extra cells   | none     | No finding. Renamed registers are        | the sign-off command's equiv   |
+|      | and registers. Spare gates have tied     |          | matched by the check. No completed run   | and rtl checks on              |
+|      | inputs and open outputs, and spare       |          | of either check on the two layouts was   | isaba_xcs-spare and            |
+|      | flip-flops have constant inputs and open |          | seen.                                    | isaba_xcs-metal                |
+|      | outputs, so no compare point reads them. |          |                                          |                                |
+|      | In the metal revision the enable         |          |                                          |                                |
+|      | registers keep the names read_held with  |          |                                          |                                |
+|      | output nets _00712_ and _00708_, where   |          |                                          |                                |
+|      | the patched synthesis names them         |          |                                          |                                |
+|      | page_read, and request_armed is          |          |                                          |                                |
+|      | spare_00_dfrbpq_1_17 with output net     |          |                                          |                                |
+|      | u_page_flip.request_armed.               |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S12  | Masks of the metal revision. The layer   | low      | The list of the Isaba-XCS Specification, | the GDS layer comparison, the  |
+|      | comparison of the two GDS files finds 8  |          | section 15.7, and the [frozen] table     | sign-off command's frozen      |
+|      | of 34 layers changed, Via1 to Via4 and   |          | agree with this, and the revision needs  | check on isaba_xcs-metal       |
+|      | Metal2 to Metal5, with 32 shapes and     |          | 8 masks. Section 15.7 now says that a    |                                |
+|      | 136.3 um2 on Metal5. Metal1, Cont and    |          | changed net is routed again whole, so    |                                |
+|      | below, TopVia1 and TopMetal1 are         |          | its old Metal5 wires go and some new     |                                |
+|      | unchanged. Besides the 28 changed nets   |          | ones land there. In run M5 Metal5        |                                |
+|      | the router moved one Metal2 jog of       |          | differs in 17 shapes (102.0 um2).        |                                |
+|      | net7319.                                 |          | Keeping Metal5 would need the new        |                                |
+|      |                                          |          | branches spliced into the old wires,     |                                |
+|      |                                          |          | which the ECO script does not do.        |                                |
+|      |                                          |          | Listed.                                  |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S13  | Pages read for a flip and the request at | low      | No logic finding with fab_clk running.   | flip (boundary swept around    |
+|      | E1. With the request armed before E1,    |          | Such a request flips a whole multiframe  | the withdrawal), every bench   |
+|      | read_held gives page_read 01 before E1,  |          | (500 us) later, not one fab clock, while | run with a flip (map_word,     |
+|      | 11 before E2 and E3, and 10 from E4, as  |          | the worst case of the watchdog keeps its | flip_boundary), make           |
+|      | in the table of section 14.3. A request  |          | margin within 953 us. With the final     | read-enable, make              |
+|      | that request_sync takes at E1 arms at    |          | patch the acknowledge clears with        | metal-sync-model               |
+|      | E2, so flip_now is 0 at E2, only page 0  |          | request_sync, at F+1, as in the          |                                |
+|      | reads, and the flip waits for the next   |          | low-power stepping. Section 15.8 was     |                                |
+|      | fab_mfp. ack now clears at F+2, one fab  |          | corrected.                               |                                |
+|      | clock later (F is the edge at which      |          |                                          |                                |
+|      | request_sync falls), and sched_ctrl      |          |                                          |                                |
+|      | takes the acknowledge only after         |          |                                          |                                |
+|      | idle_seen, then waits 13 idle cycles.    |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| S14  | fab_mfp's budget with the added logic.   | none     | No finding. The input's hold delay cell, | the sign-off command's timing  |
+|      | The path runs from fab_mfp through the   |          | input2934, now drives both loads.        | check (port budgets) on        |
+|      | input delay cell input2934,              |          |                                          | isaba_xcs-metal                |
+|      | spare_00_nand3_1_6 and a spare NAND3 to  |          |                                          |                                |
+|      | read_held's D. In the metal revision's   |          |                                          |                                |
+|      | shift_slow report it takes 1.39 ns       |          |                                          |                                |
+|      | inside the block, against 7.97 ns of the |          |                                          |                                |
+|      | port budget of section 8.4. At fast the  |          |                                          |                                |
+|      | func slack is 7.28 ns, and at slow the   |          |                                          |                                |
+|      | fab_clk group's worst setup slack, 3.129 |          |                                          |                                |
+|      | ns, is on a page read path.              |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+
+S5, S8 and S9 were findings on the draft of the patch and the first
+spares layout. S5 and S9 were fixed in the patch and in the spares script
+before the released layouts (runs S3 and M5), and S8 is fixed in part,
+with the free reach of one kind on the metal revision over the target and
+listed. S4, S7, S10, S12 and S13 led to corrections of the specification's
+text. S2, S3 and the capture part of S7 have no run. The rows were worked
+from the patch, the RTL and the layouts of the draft, and the dispositions
+name the runs of the released layouts.

@@ -1200,11 +1200,12 @@ Cell                 Count Inputs  Use
 ``sg13g2_dfrbpq_1``  1     3       a register with reset, or without one
 ``sg13g2_dfrbp_1``   1     3       a register with both outputs
 ``sg13g2_antennanp`` 1     1       an antenna diode for an ECO wire
-``sg13g2_tielo``     6     none    ties of the 44 inputs above, 8 at most on each
+``sg13g2_tielo``     6     none    ties of the 46 inputs above, 8 at most on each
 ``sg13g2_tiehi``     1     none    a constant 1 for an ECO
 ==================== ===== ======= ==================================================
 
-A group takes 317.5 um2 in three rows about 31 um wide.
+A group takes 317.5 um2 in three rows about 31 um wide. The flip-flops'
+inputs include their clock pins.
 
 15.3 Groups and placement
 -------------------------
@@ -1232,10 +1233,10 @@ The target is a Manhattan distance of at most 330 um from any logic cell to
 the nearest spare of each kind, measured on the routed layout
 (``scripts/spare_reach.py``).
 
-The spares layout of run S2 has 31 groups (12 beside units, 11 on the grid
+The spares layout of run S3 has 31 groups (12 beside units, 11 on the grid
 and 8 added for reach), 620 spare cells and 217 tie cells, 9,843 um2 in all,
-or 1.97% of the standard-cell area. Utilization of the L rises from 51.6%
-(run LP2) to 52.1%, within the floorplan check's 3 points of the 52%
+or 1.96% of the standard-cell area. Utilization of the L rises from 51.6%
+(run LP2) to 52.2%, within the floorplan check's 3 points of the 52%
 target. The spares do not switch, and their power is the leakage of their
 cells. The measured figures of the layout are in its run records.
 
@@ -1252,7 +1253,9 @@ adds no load, skew or power to the trees. The spares are added after the
 chains are stitched and are not scan flip-flops, so they sit outside the
 chains. A used spare flip-flop therefore changes neither the chains' order
 nor their lengths, which the tester's patterns depend on. The price is that
-a spare register taken into use is not scanned.
+a spare register taken into use is not scanned. A change of logic still
+changes what the chains capture, so the test patterns of a metal revision
+are generated again on its netlist.
 
 The gates and tie cells are kept from timing repair, so that repair never
 resizes, moves or removes them. The spare flip-flops are left free, since
@@ -1262,12 +1265,13 @@ them to act on.
 15.5 Antennas
 -------------
 
-The kit's rule limits the cumulative metal area on a gate to 200 times the
-gate's area, unless a diffusion of at least 0.16 um2 is joined to it. A
-spare input's gate area is 0.2418 um2 for the inverter and the NAND gates,
-so a wire that reaches the gate on one layer before it is joined to its
-driver may hold at most 48 um2 of metal, about 240 um of minimum-width
-Metal2. An ECO wire of the largest reach, 330 um, can pass this. It is then
+The kit's rule limits the metal area on a gate, summed over the layers
+made so far, to 200 times the gate's area, unless a diffusion of at least
+0.16 um2 is joined to it. A spare input's gate area is 0.2418 um2 for the
+inverter and the NAND gates, so a net that is not yet joined to its driver
+may hold at most 48 um2 of metal on the gate, about 240 um of
+minimum-width Metal2. A spare flip-flop's D input has 0.1092 um2, which
+allows about 109 um. An ECO wire of the largest reach, 330 um, can pass this. It is then
 made safe in one of two ways, both in metal alone. The router hops to a
 higher layer next to the gate, so that the lower layers' part near the gate
 is short, or the group's ``sg13g2_antennanp`` (2.0 um2 of diffusion) is
@@ -1294,11 +1298,12 @@ flip-flop put into use joins a clock leaf's net, so that net's wire changes,
 while the tree's cells stay.
 
 The router gives the changed nets global routes on Metal2 to Metal4 only,
-and routes them in detail within the base's layer range. Detailed routing
-can still place a few vias and short wires of the changed nets on Metal5,
-and the changed nets' old wires can hold some, so Metal5 and Via4 count as
-changed. The masks that a revision changes are found by comparing its GDS
-with the spares layout's, layer by layer (section 15.9).
+and routes them in detail within the base's layer range, since a lower top
+layer on a routed database rejects every wire above it. Each changed net is
+routed again whole, so the Metal5 parts of its old wire go, and detailed
+routing can still put a few of its new wires on Metal5. Metal5 and Via4
+therefore count as changed. The masks that a revision changes are found by
+comparing its GDS with the spares layout's, layer by layer (section 15.9).
 
 15.8 Read enable fix
 --------------------
@@ -1318,9 +1323,13 @@ one. The second part keeps the read once more after a fall of
 section 14.3's table. The first part needs the flip condition one edge
 ahead, and the synchronized request that ``flip_now`` reads cannot be
 known an edge ahead from the synchronizer's first stage, which may be
-metastable. The fab side therefore acts on the request one edge later,
-through a third stage ``request_armed`` with the fabric reset. The echo to
-the core still comes from the synchronizer's output.
+metastable. The fab side therefore flips only on a request that the
+synchronizer has held for one edge, through a third stage
+``request_armed`` with the fabric reset, ANDed with the synchronizer's
+output. The echo to the core still comes from the synchronizer's output,
+and a fall of that output ends the request at once, so that once the echo
+and the acknowledge are low no flip can follow, even after a stopped fab
+clock (Isaba-XCS Interface Specification, section 7).
 
 The registers and terms of the change are given in the table below, where a
 name with _next is the value that a register takes at the next edge,
@@ -1330,9 +1339,10 @@ without the reset.
 Name                 Function
 ==================== ==========================================================================
 ``request_armed``    register with fab reset, loads ``request_sync``
-``flip_now``         ``multiframe`` and ``request_armed`` and not ``ack``
-``ack``              clears when ``request_armed`` is low, as it cleared on ``request_sync``
-``ack_next``         ``flip_now`` or (``request_armed`` and ``ack``)
+``request_held``     ``request_sync`` and ``request_armed``
+``flip_now``         ``multiframe`` and ``request_held`` and not ``ack``
+``ack``              clears when ``request_held`` is low, so with ``request_sync`` as before
+``ack_next``         ``flip_now`` or (``request_held`` and ``ack``)
 ``valid_next``       ``flip_now`` or ``page_valid``
 ``select_next``      ``target_launch`` if ``flip_now``, else ``page_select``
 ``flip_next``        ``fab_mfp`` and ``request_sync`` and not ``ack_next``
@@ -1341,19 +1351,22 @@ Name                 Function
 ``page_read[p]``     ``read_held[p]``, to ``B_MEN`` and ``B_REN`` of page p's three macros
 ==================== ==========================================================================
 
-``fab_mfp`` is the value that ``multiframe`` takes at the next edge. While
-no reset acts, ``read_next`` at one edge equals ``read_wanted`` after it, so
-``page_read`` in each cycle equals the low-power stepping's
-``read_wanted`` or ``read_held`` for the same flip, and the pages read at
-each edge of the table in section 14.3 stay as they are. E1's row now
-needs ``request_armed`` set, where it needed ``request_sync``. A request
-that the synchronizer settles at E1 of a multiframe slot waits for the next
-one, as one settled at E2 already did, so the flip can come one fabric
-clock later than in the low-power stepping, and the acknowledge clears one
-fabric clock later. The core's handshake waits for both, so no core timing
-changes. ``target_launch`` reaches ``read_held`` through ``select_next``
-only while ``flip_now`` is high, so the same qualified crossing as for
-``page_select`` covers it.
+``fab_mfp`` is the value that ``multiframe`` takes at the next edge, and
+``flip_next`` takes ``request_held`` at the next edge as ``request_sync``
+now. While no reset acts and the request does not fall, ``read_next`` at
+one edge equals ``read_wanted`` after it, so ``page_read`` in each cycle
+equals the low-power stepping's ``read_wanted`` or ``read_held`` for the
+same flip, and the pages read at each edge of the table in section 14.3
+stay as they are. E1's row now needs ``request_armed`` set as well. A
+request that the synchronizer settles at E1 of a multiframe slot waits for
+the next multiframe slot, as one settled at E2 already did. A request that
+falls at the edge after ``fab_mfp`` was seen makes ``flip_next`` high
+without a flip, so both pages are read once at the following edge. No read
+is ever missed. The acknowledge clears with ``request_sync`` as before, so
+the core's handshake and its settling count are unchanged.
+``target_launch`` reaches ``read_held`` through ``select_next`` only while
+``flip_now`` is high, so the same qualified crossing as for ``page_select``
+covers it.
 
 A reset moves no enable between edges, since each is the output of a
 register without reset. At the first edge with the fabric reset asserted,
@@ -1370,13 +1383,16 @@ the run record of the metal revision.
 =================================== ======================== ==============================================================
 Term                                Spare cells              Nets of the spares layout
 =================================== ======================== ==============================================================
-``request_armed``                   ``sg13g2_dfrbpq_1``      D on ``u_page_flip.u_request_sync.q``, CLK on the fab leaf of
-                                                             ``u_page_flip.ack``, RESET_B on that of ``request_sync``; the
-                                                             flip logic's loads of ``request_sync`` move to its Q
-not ``ack_next``                    ``sg13g2_inv_1``         D of ``u_page_flip.ack``
+``request_armed``                   ``sg13g2_dfrbpq_1``      D on ``u_page_flip.u_request_sync.q``, CLK on the nearest fab
+                                                             clock leaf with fewer than eight sinks, RESET_B on the fab
+                                                             reset net of ``request_sync``
+``request_held``                    ``sg13g2_and2_1``        ``request_sync`` and ``request_armed``; the flip logic's
+                                                             loads of ``request_sync`` move to its output
+not ``ack_next``                    none                     the input of the inverter that drives D of ``u_page_flip.ack``
 not ``flip_next``                   ``sg13g2_nand3_1``       D of ``u_fabric_read.multiframe`` (``fab_mfp`` after its
                                                              input buffer), ``request_sync``, not ``ack_next``
-not ``select_next``                 ``sg13g2_inv_1``         D of ``u_page_flip.page_select``
+not ``select_next``                 none                     the input of the inverter that drives D of
+                                                             ``u_page_flip.page_select``
 not (``valid_next`` and select)     2 ``sg13g2_nand2_1``     D of ``u_page_flip.page_valid``, select_next or its inverse
 not ``read_wanted[p]``              2 ``sg13g2_inv_1``       D of ``u_page_flip.read_held[p]`` in the spares layout
 ``read_held[p]`` D                  2 ``sg13g2_nand3_1``     the three inverted terms above
@@ -1384,10 +1400,10 @@ not ``read_wanted[p]``              2 ``sg13g2_inv_1``       D of ``u_page_flip.
                                                              drove the page's macros, and that gate's inputs go to a tie
 =================================== ======================== ==============================================================
 
-The fix takes one flip-flop, four inverters, two NAND2 and three NAND3
-gates, from the groups beside ``page_flip`` and ``fabric_read`` and the
-nearest grid group. The OR gates that drove the enables are left in place
-with their inputs tied low and their outputs open.
+The fix takes nine spares: one flip-flop, one AND2, two inverters, two
+NAND2 and three NAND3 gates, all from the groups beside ``page_flip`` and
+``fabric_read``. The OR gates that drove the enables are left in place with
+their inputs tied low and their outputs open.
 
 15.9 Checks of the two revisions
 --------------------------------
