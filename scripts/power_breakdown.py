@@ -18,11 +18,13 @@ import sys
 from collections import defaultdict
 
 FLOP = re.compile(r"^sg13g2_s?dfrbpq?_\d|^sg13g2_s?dfrbp_\d|^sg13g2_dllrq_\d")
+SPARE = re.compile(r"^spare_\d+_")
+TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
 GATE = re.compile(r"^sg13g2_s?lgcp_\d")
 BUFFER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 HOLD = re.compile(r"^sg13g2_dlygate")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna|tie)")
-OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK"}
+OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_LO", "L_HI"}
 
 
 def fail(message):
@@ -157,6 +159,12 @@ def main():
     gates = defaultdict(lambda: [0, 0.0])
     total = 0.0
 
+    # Inputs of spare cells, which are free while every one is on a tie cell
+    spare_inputs = defaultdict(list)
+    for (inst, _pin), nets in sinks.items():
+        if SPARE.match(inst):
+            spare_inputs[inst].extend(nets)
+
     for name, (cell, values) in rows.items():
         if name not in masters:
             fail(f"instance {name} is not in the DEF")
@@ -167,6 +175,9 @@ def main():
         if cell.startswith("RM_IHPSG13"):
             kind = "macro"
             macros[name] = power
+        elif name in spare_inputs and all(TIE.match(masters.get(drivers.get(net, ("", ""))[0], ""))
+                                          for net in spare_inputs[name]):
+            kind = "spare, free"
         elif FLOP.match(cell):
             kind = "flip-flop"
             port, gate = trace(name, "CLK" if not cell.startswith("sg13g2_dllrq") else "GATE_N",
