@@ -16,6 +16,8 @@ include tools/lp.mk
 include tools/lp_gating.mk
 include tools/direct_hold.mk
 include tools/metal.mk
+include tools/read_enable.mk
+include tools/flip_stop.mk
 
 .PHONY: synth units floorplan pdn place cts grt route final gds handoff checks equivalence early check-floorplan \
         picture layout-picture function ci signoff quick clean-flow \
@@ -224,10 +226,17 @@ metal-signoff: metal handoff-metal
 	$(MAKE) -k metal-checks metal-layers metal-views || status=1; \
 	cat $(METAL_CHECKS)/*.txt; \
 	$(MAKE) metal-scan-flush || status=1; \
-	for run in metal-reset-x metal-sync-model metal-gating; do \
+	for run in metal-reset-x metal-sync-model metal-gating flip-stop flip-stop-fault \
+	        read-enable read-enable-lp read-enable-gate-metal; do \
 	    $(MAKE) $$run || status=1; \
 	done; \
 	exit $$status
+
+# The read enable check on the metal revision's routed netlist
+.PHONY: read-enable-gate-metal
+
+read-enable-gate-metal: metal
+	$(MAKE) --no-print-directory read-enable-gate NETLIST=$(METAL_BUILD)/7_metal.v
 
 metal-quick: metal
 	signoff run $(METAL_SIGNOFF_CONFIG) --only slack,electrical,frozen,equiv --out build/signoff/metal_quick

@@ -114,8 +114,8 @@ reason = "sticky parity flag, a level held until a fabric reset"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_page_flip.target_launch"]
-to     = ["u_page_flip.page_select", "u_page_flip.read_held"]
-reason = "target page held stable while the flip request is high, loaded into the page select, and into the page read enables one edge ahead, only when the request's third stage is seen"
+to     = ["u_page_flip.page_select"]
+reason = "target page held stable while the flip request is high, loaded when the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"

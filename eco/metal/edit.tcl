@@ -86,16 +86,12 @@ proc input_pins {inst} {
 set request_sync  [cell {u_page_flip.u_request_sync.q$_DFF_PP0_}]
 set echo_first    [cell {u_page_flip.u_echo_sync.first_stage$_DFF_PP0_}]
 set ack_register  [cell {u_page_flip.ack$_DFFE_PP0P_}]
-set valid_register  [cell {u_page_flip.page_valid$_DFFE_PP0P_}]
-set select_register [cell {u_page_flip.page_select$_DFFE_PP0P_}]
 set multiframe    [cell {u_fabric_read.multiframe$_DFF_PP0_}]
 set held(0)       [cell {u_page_flip.read_held[0]$_DFF_P_}]
 set held(1)       [cell {u_page_flip.read_held[1]$_DFF_P_}]
 
 set request_net   [pin_net $request_sync Q]
 set ack_next      [pin_net $ack_register D]
-set valid_next    [pin_net $valid_register D]
-set select_next   [pin_net $select_register D]
 set multiframe_next [pin_net $multiframe D]
 set fab_reset     [pin_net $request_sync RESET_B]
 
@@ -239,12 +235,12 @@ foreach iterm $moved_loads {
 if {[llength $moved_loads] == 0} { error "no flip logic reads the synchronized request" }
 
 # ----------------------------------------------------------------------------
-# Enables one edge ahead
+# Flip condition one edge ahead
 # ----------------------------------------------------------------------------
 
-# read_next = valid_next and the page's select_next, or flip_next, where
-# flip_next = multiframe_next and request_sync and not ack_next. Each
-# enable register loads read_wanted or read_next, in NAND form.
+# flip_next = multiframe_next and request_sync and not ack_next. Each enable
+# register loads read_wanted or flip_next, in NAND form.
+
 # The inverse of a net: the input of the inverter that drives it, where
 # synthesis built it so, or else a spare inverter
 proc inverse {net name target} {
@@ -260,18 +256,14 @@ proc inverse {net name target} {
     spare_gate sg13g2_inv_1 $name [list $net] $target
 }
 
-set ack_next_n    [inverse $ack_next eco_ack_next_n $ack_register]
-set flip_next_n   [spare_gate sg13g2_nand3_1 eco_flip_next_n   [list $multiframe_next $request_net $ack_next_n] $held(0)]
-set select_next_n [inverse $select_next eco_select_next_n $held(0)]
-set page_next_n(1) [spare_gate sg13g2_nand2_1 eco_page1_next_n [list $valid_next $select_next] $held(1)]
-set page_next_n(0) [spare_gate sg13g2_nand2_1 eco_page0_next_n [list $valid_next $select_next_n] $held(0)]
+set ack_next_n  [inverse $ack_next eco_ack_next_n $ack_register]
+set flip_next_n [spare_gate sg13g2_nand3_1 eco_flip_next_n [list $multiframe_next $request_net $ack_next_n] $held(0)]
 
 foreach page {0 1} {
     set register $held($page)
     set wanted [pin_net $register D]
     set wanted_n [inverse $wanted eco_page${page}_wanted_n $register]
-    set enable_next [spare_gate sg13g2_nand3_1 eco_page${page}_enable_next \
-        [list $wanted_n $flip_next_n $page_next_n($page)] $register]
+    set enable_next [spare_gate sg13g2_nand2_1 eco_page${page}_enable_next [list $wanted_n $flip_next_n] $register]
     move_pin [pin $register D] $enable_next
 }
 

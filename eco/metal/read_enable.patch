@@ -18,7 +18,7 @@
      output logic page_select,
      output logic page_valid,
      output logic [1:0] page_read
-@@ -23,9 +24,16 @@
+@@ -23,8 +24,12 @@
      logic target_launch;
      logic handshake_idle;
      logic request_sync;
@@ -27,15 +27,11 @@
      logic ack;
      logic flip_now;
 +    logic ack_next;
-+    logic valid_next;
-+    logic select_next;
 +    logic flip_next;
      logic [1:0] read_wanted;
-+    logic [1:0] read_next;
      logic [1:0] read_held;
  
-     // ------------------------------------------------------------------------
-@@ -67,8 +75,25 @@
+@@ -67,8 +72,25 @@
          .q     (request_sync)
      );
  
@@ -62,7 +58,7 @@
  
      always_ff @(posedge fab_clk or negedge fab_rst_n) begin
          if (!fab_rst_n) begin
-@@ -79,7 +104,7 @@
+@@ -79,7 +101,7 @@
              page_select <= target_launch;
              page_valid  <= 1'b1;
              ack         <= 1'b1;
@@ -71,7 +67,7 @@
              ack         <= 1'b0;
          end
      end
-@@ -96,15 +121,30 @@
+@@ -96,15 +118,28 @@
      assign read_wanted[0] = (page_valid & ~page_select) | flip_now;
      assign read_wanted[1] = (page_valid &  page_select) | flip_now;
  
@@ -79,28 +75,26 @@
 -    // that was high at the last edge is held without reset until the next
 -    // one, so that the reset does not move a macro pin between edges.
 -    // This costs one more read after each fall.
-+    // The same enables one edge ahead: the values that the registers above
-+    // take at the next edge, without the fab reset. multiframe_next is what
-+    // fabric_read loads into multiframe there. The request is taken as held
-+    // at the next edge if it is synchronized now, since the first stage
-+    // cannot be read. A request that falls at that edge then costs one read
-+    // of both pages, and no read is ever missed.
-+    assign ack_next    = flip_now | (request_held & ack);
-+    assign valid_next  = flip_now | page_valid;
-+    assign select_next = flip_now ? target_launch : page_select;
-+    assign flip_next   = multiframe_next & request_sync & ~ack_next;
-+
-+    assign read_next[0] = (valid_next & ~select_next) | flip_next;
-+    assign read_next[1] = (valid_next &  select_next) | flip_next;
++    // The flip condition one edge ahead, without the fab reset.
++    // multiframe_next is what fabric_read loads into multiframe at the next
++    // edge. The request is taken as held at the next edge if it is
++    // synchronized now, since the first stage cannot be read. A request that
++    // falls at that edge then costs one read of both pages, and no read is
++    // ever missed.
++    assign ack_next  = flip_now | (request_held & ack);
++    assign flip_next = multiframe_next & request_sync & ~ack_next;
 +
 +    // Each macro's enable is a register without reset, so that no reset
-+    // and no stopped clock moves a macro pin between fab edges. It loads
-+    // the enable of the coming cycle together with that of the cycle now
-+    // ending, so that a page is read once more after its enable falls, as
-+    // before, and a fab reset only clears it at the next edge.
++    // and no stopped clock moves a macro pin between fab edges. It loads the
++    // enable of the cycle now ending, so that a page is read once more after
++    // its enable falls, as before, and both pages when a flip can take the
++    // next edge. Outside a flip cycle the next cycle's enable names the
++    // present page, which the first part already holds, and in a flip cycle
++    // the first part holds both pages. A fab reset only clears the enables
++    // at the next edge.
      always_ff @(posedge fab_clk) begin
 -        read_held <= read_wanted;
-+        read_held <= read_wanted | read_next;
++        read_held <= read_wanted | {2{flip_next}};
      end
  
 -    assign page_read = read_wanted | read_held;

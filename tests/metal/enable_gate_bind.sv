@@ -1,0 +1,16 @@
+// ----------------------------------------------------------------------------
+// enable_gate_bind.sv    Attaches the enable monitor to a flat netlist
+// ----------------------------------------------------------------------------
+
+// The netlist keeps the macro instances and the reset synchronizer's flops
+// under their RTL paths as escaped flat names. With scan_mode held at 0 the
+// block's fab reset is the second stage of that synchronizer.
+bind isaba_xcs enable_monitor u_enable_monitor (
+    .fab_clk         (fab_clk),
+    .fab_reset_n     (\u_fab_reset.second_stage ),
+    .fab_reset_pin_n (fab_rst_n),
+    .macro_enable    ({\u_page1_2.u_macro .B_MEN, \u_page1_1.u_macro .B_MEN, \u_page1_0.u_macro .B_MEN,
+                       \u_page0_2.u_macro .B_MEN, \u_page0_1.u_macro .B_MEN, \u_page0_0.u_macro .B_MEN}),
+    .macro_read      ({\u_page1_2.u_macro .B_REN, \u_page1_1.u_macro .B_REN, \u_page1_0.u_macro .B_REN,
+                       \u_page0_2.u_macro .B_REN, \u_page0_1.u_macro .B_REN, \u_page0_0.u_macro .B_REN})
+);
