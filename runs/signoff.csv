@@ -85,16 +85,16 @@ isaba_xcs-metal,bench_request_cycles,33
 isaba_xcs-metal,cell_area_um2,501221
 isaba_xcs-metal,core_area_um2,3.32334e+06
 isaba_xcs-metal,die_area_um2,3.37176e+06
-isaba_xcs-metal,excepted_endpoints,7878
+isaba_xcs-metal,excepted_endpoints,7870
 isaba_xcs-metal,exceptions,28
 isaba_xcs-metal,hold_slack_ns,0.10035
 isaba_xcs-metal,max_delays_ns,7.2
 isaba_xcs-metal,period_ns,7.2727
-isaba_xcs-metal,power_mw,11.5651
+isaba_xcs-metal,power_mw,11.565
 isaba_xcs-metal,setup_slack_ns,0.878673
-isaba_xcs-metal,synth_cells,14029
+isaba_xcs-metal,synth_cells,14470
 isaba_xcs-metal,timed_endpoints,28753
-isaba_xcs-metal,wire_length_um,2.03259e+06
+isaba_xcs-metal,wire_length_um,2.03194e+06
 isaba_xcs-spare,bench_commit_cycles,627
 isaba_xcs-spare,bench_reload_us,383.8
 isaba_xcs-spare,bench_request_cycles,33
