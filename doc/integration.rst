@@ -16,7 +16,7 @@ the fabric's crossbar datapath. Its function is specified in the Isaba-XCS
 Interface Specification, and its structure, floorplan and clocking in the
 Isaba-XCS Specification.
 
-Release 1.3 delivers five revisions. The base revision is signed off with
+Release 1.4 delivers seven revisions. The base revision is signed off with
 the hold and transition figures of the engineering samples. The ECO
 revision of release 1.0 meets the tighter figures of the next stepping. The
 fixed revision of release 1.1 is that ECO revision with a functional fix of
@@ -25,9 +25,14 @@ release 1.2 is the fixed revision's logic laid out anew for a core clock of
 155.52 MHz, and it can take the fixed revision's place. The low-power
 stepping of release 1.3 has the fixed revision's function at 137.5 MHz with
 clock gates and a page read enable added, and it can also take the fixed
-revision's place. The first three differ as section 8 describes, the base's
-errata are given in section 9, the speed grade is described in section 11
-and the low-power stepping in section 12.
+revision's place. The spares layout of release 1.4 is the low-power
+stepping's logic laid out anew with spare cells for metal-only fixes, and
+the metal revision is that layout with the low-power stepping's read
+enable fault fixed in its metal layers. The first three differ as section 8
+describes, the base's errata are given in section 9, the speed grade is
+described in section 11, the low-power stepping in section 12, and the
+spares layout, the metal revision and the low-power stepping's erratum in
+section 13.
 
 2 Hand-off views
 ================
@@ -498,3 +503,118 @@ Ports          Direction  Fixed revision     Low-power stepping
 The power grid, its pins and the IR drop target are the fixed revision's.
 The stepping's static drop is 0.097% of the supply in its workload.
 
+
+13 Spares layout and metal revision
+===================================
+
+Release 1.4 adds two revisions of the low-power stepping for the chip's
+masks (the Isaba-XCS Specification, section 15). The spares layout (run S3
+in runs/spare-metal.rst) is the low-power stepping's logic laid out anew
+with 31 groups of spare cells. The metal revision (run M5) is that layout
+with the low-power stepping's read enable fault fixed in the metal layers
+alone. Both run at the low-power stepping's clocks, take the fixed
+revision's place in the chip's floorplan and read the ID 0x49580101.
+
+13.1 Spares
+-----------
+
+Each group holds 20 spare cells with six tie-low cells and a tie-high: two
+inverters, a buffer, two NAND2, two NAND3, two NOR2, a NOR3, an AND2, an
+OR2, an AOI21, an OAI21, a MUX2, an XOR2, an XNOR2, two flip-flops with
+reset (one with both outputs) and an antenna diode. There are 620 spare
+cells and 217 tie cells, 9,843 um2 or 1.96% of the standard-cell area. The
+groups stand beside ``page_flip``, ``fabric_read``, ``recolor_engine``,
+``slot_search``, ``sched_ctrl`` and seven SRAM wrappers, on a 300 um grid
+over the L's rows and wherever a logic cell lay more than 280 um from a
+group. ``build/spare/reports/spare_groups.txt`` lists each group's place,
+and ``doc/layout_spare.png`` shows them. Every logic cell lies within
+319.5 um of a spare of each kind. Spare inputs are tied low, outputs are
+open, and the spare flip-flops are held in reset, load no clock tree and
+are in no scan chain. The spare cells are instances named ``spare_*`` in
+the netlist and the DEF, and the chip's own checks should expect them.
+
+13.2 Metal revision
+-------------------
+
+The metal revision changes 28 nets, deletes 2 and uses 9 spares of the two
+groups beside ``page_flip`` and ``fabric_read``. No cell is added, removed,
+moved or resized. The GDS differs from the spares layout's on Via1, Metal2,
+Via2, Metal3, Via3, Metal4, Via4 and Metal5, which are the masks that the
+revision needs, and every base layer, Metal1, TopVia1 and TopMetal1 stay
+as they are. ``build/handoff_metal/changed_layers.txt`` lists them.
+
+It closes the low-power stepping's read enable fault (section 13.4).
+Each page macro's ``B_MEN`` and ``B_REN`` now come from a register without
+reset, so no reset and no stopped ``fab_clk`` moves them between edges.
+The fab side acts on a flip request one ``fab_clk`` later than before, so a
+request that the synchronizer settles exactly at E1 of a multiframe slot
+waits for the next multiframe slot. The acknowledge, the echo and the
+core's handshake are unchanged.
+
+13.3 Views and clocks
+---------------------
+
+Both revisions keep the fixed revision's outline, pin names, shapes,
+layers and pin order. ``make spare-views`` compares the spares layout's
+abstract and pin order file with the fixed and low-power steppings', and
+``make metal-views`` the metal revision's with the spares layout's. The
+spares layout's Liberty differs from the low-power stepping's at most
+pins, as any new layout does. The metal revision's differs from the spares
+layout's at 2 of 242 pins in the slow view, by +0.529 ns of setup at
+``fab_mfp``, which now also feeds the enable registers, and by 5 ps at
+``fab_slot[2]``. The worst arc of each interface in the slow view
+is given in the table below.
+
+============== ========== ================== ================== ==================
+Ports          Direction  Low-power stepping Spares layout      Metal revision
+============== ========== ================== ================== ==================
+``req_*``      inputs     1.267 ns           1.485 ns           1.485 ns
+``req_*``      outputs    3.972 ns           4.028 ns           4.028 ns
+``cmd_ready``  input      0.922 ns           0.947 ns           0.947 ns
+``cmd_*``      outputs    3.986 ns           4.253 ns           4.253 ns
+``fab_*``      inputs     0.728 ns           0.735 ns           1.263 ns
+``fab_*``      outputs    3.009 ns           3.221 ns           3.221 ns
+``ring_*``     inputs     3.267 ns           3.214 ns           3.214 ns
+``ring_*``     outputs    3.197 ns           3.249 ns           3.249 ns
+``scan_in*``   inputs     0.979 ns           0.918 ns           0.918 ns
+============== ========== ================== ================== ==================
+
+The clock figures of both revisions at each corner's RC are given in the
+table below. The metal revision's clock trees are the spares layout's, with
+one more sink on a ``fab_clk`` leaf.
+
+========== ======== ==================== ========= ==================== ==========
+Clock      Corner   Flip-flops (ns)      Skew (ns) SRAM pins (ns)       Lead (ns)
+========== ======== ==================== ========= ==================== ==========
+core_clk   slow     1.430 to 1.613       0.183     0.824 to 0.886       0.640
+core_clk   fast     0.607 to 0.697       0.090     0.399 to 0.436       0.241
+fab_clk    slow     1.079 to 1.094       0.015     0.564 to 0.674       0.467
+fab_clk    fast     0.454 to 0.474       0.020     0.248 to 0.319       0.179
+ring_clk   slow     0.770 to 0.791       0.021     none                 none
+ring_clk   fast     0.336 to 0.350       0.014     none                 none
+========== ======== ==================== ========= ==================== ==========
+
+``make handoff-spare`` and ``make handoff-metal`` write the views into
+``build/handoff_spare`` and ``build/handoff_metal``. The chip must read
+each revision's own views. The spares layout's power in the workload is
+11.56 mW and the metal revision's 11.57 mW, at a static drop of 0.090% of
+the supply.
+
+13.4 Erratum of the low-power stepping
+--------------------------------------
+
+In the low-power stepping (run LP2) the page read enables are
+combinational from ``page_flip``'s registers, which the fabric reset
+clears at once. A fabric reset asserted in the cycle in which ``flip_now``
+is high drops the not yet selected page's ``B_MEN`` and ``B_REN`` between
+``fab_clk`` edges, and a reset can glitch a low enable while page-valid and
+the page select clear. Port B only reads, and the map register and
+page-valid are reset with the enables, so the read is discarded, but the
+kit states no outcome for an enable that moves inside the macro's setup
+and hold window. ``make read-enable-lp`` shows the moves on the low-power
+RTL. Where the low-power stepping is used, a fabric reset should be
+asserted only with ``fab_mfp`` low at the two ``fab_clk`` edges before it,
+so that ``multiframe``, and with it ``flip_now``, is low when the reset
+comes. That rule does not reach the glitch of a low enable, which depends
+on the layout's delays and which no run has shown. The metal revision
+needs no such rule.

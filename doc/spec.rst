@@ -1318,12 +1318,14 @@ enable a register without reset, so that no reset and no stopped clock
 moves a macro pin between edges.
 
 Each enable register loads, at every edge, the enable of the cycle that
-ends with the next edge together with that of the cycle that ends with this
-one. The second part keeps the read once more after a fall of
-section 14.3's table. The first part needs the flip condition one edge
-ahead, and the synchronized request that ``flip_now`` reads cannot be
-known an edge ahead from the synchronizer's first stage, which may be
-metastable. The fab side therefore flips only on a request that the
+ends with this edge, or both pages if a flip can take the next edge. The
+first part keeps the read once more after a fall of section 14.3's table.
+Outside a flip cycle the enable of the next cycle names the present page,
+which the first part already holds, and in a flip cycle the first part
+holds both pages, so only a flip that can come at the next edge needs the
+second part. That part needs the flip condition one edge ahead, and the
+synchronized request that ``flip_now`` reads cannot be known an edge ahead
+from the synchronizer's first stage, which may be metastable. The fab side therefore flips only on a request that the
 synchronizer has held for one edge, through a third stage
 ``request_armed`` with the fabric reset, ANDed with the synchronizer's
 output. The echo to the core still comes from the synchronizer's output,
@@ -1343,35 +1345,30 @@ Name                 Function
 ``flip_now``         ``multiframe`` and ``request_held`` and not ``ack``
 ``ack``              clears when ``request_held`` is low, so with ``request_sync`` as before
 ``ack_next``         ``flip_now`` or (``request_held`` and ``ack``)
-``valid_next``       ``flip_now`` or ``page_valid``
-``select_next``      ``target_launch`` if ``flip_now``, else ``page_select``
 ``flip_next``        ``fab_mfp`` and ``request_sync`` and not ``ack_next``
-``read_next[p]``     (``valid_next`` and ``select_next`` = p) or ``flip_next``
-``read_held[p]``     register without reset, loads ``read_wanted[p]`` or ``read_next[p]``
+``read_held[p]``     register without reset, loads ``read_wanted[p]`` or ``flip_next``
 ``page_read[p]``     ``read_held[p]``, to ``B_MEN`` and ``B_REN`` of page p's three macros
 ==================== ==========================================================================
 
 ``fab_mfp`` is the value that ``multiframe`` takes at the next edge, and
 ``flip_next`` takes ``request_held`` at the next edge as ``request_sync``
-now. While no reset acts and the request does not fall, ``read_next`` at
-one edge equals ``read_wanted`` after it, so ``page_read`` in each cycle
-equals the low-power stepping's ``read_wanted`` or ``read_held`` for the
-same flip, and the pages read at each edge of the table in section 14.3
-stay as they are. E1's row now needs ``request_armed`` set as well. A
+now. While no reset acts and the request does not fall, ``page_read`` in
+each cycle therefore equals the low-power stepping's ``read_wanted`` or
+``read_held`` for the same flip, and the pages read at each edge of the
+table in section 14.3 stay as they are. E1's row now needs ``request_armed`` set as well. A
 request that the synchronizer settles at E1 of a multiframe slot waits for
 the next multiframe slot, as one settled at E2 already did. A request that
 falls at the edge after ``fab_mfp`` was seen makes ``flip_next`` high
 without a flip, so both pages are read once at the following edge. No read
 is ever missed. The acknowledge clears with ``request_sync`` as before, so
-the core's handshake and its settling count are unchanged.
-``target_launch`` reaches ``read_held`` through ``select_next`` only while
-``flip_now`` is high, so the same qualified crossing as for ``page_select``
-covers it.
+the core's handshake and its settling count are unchanged. The enables
+read no register of the core domain, so they carry no crossing.
 
 A reset moves no enable between edges, since each is the output of a
 register without reset. At the first edge with the fabric reset asserted,
-``read_next`` is 0 (``request_sync`` and ``request_armed`` are reset), so
-both enables are low from that edge until the next flip. Before the first
+``read_wanted`` and ``flip_next`` are 0, since the page state and
+``request_sync`` are reset, so both enables are low from that edge until
+the next flip. Before the first
 ``fab_clk`` edge after power-up the enables are unknown, as the low-power
 stepping's held copies were, and the fabric reset's first edge clears them.
 
@@ -1391,17 +1388,14 @@ Term                                Spare cells              Nets of the spares 
 not ``ack_next``                    none                     the input of the inverter that drives D of ``u_page_flip.ack``
 not ``flip_next``                   ``sg13g2_nand3_1``       D of ``u_fabric_read.multiframe`` (``fab_mfp`` after its
                                                              input buffer), ``request_sync``, not ``ack_next``
-not ``select_next``                 none                     the input of the inverter that drives D of
-                                                             ``u_page_flip.page_select``
-not (``valid_next`` and select)     2 ``sg13g2_nand2_1``     D of ``u_page_flip.page_valid``, select_next or its inverse
 not ``read_wanted[p]``              2 ``sg13g2_inv_1``       D of ``u_page_flip.read_held[p]`` in the spares layout
-``read_held[p]`` D                  2 ``sg13g2_nand3_1``     the three inverted terms above
+``read_held[p]`` D                  2 ``sg13g2_nand2_1``     not ``read_wanted[p]``, not ``flip_next``
 ``page_read[p]``                    none                     ``read_held[p]``'s Q takes the enable net of the OR gate that
                                                              drove the page's macros, and that gate's inputs go to a tie
 =================================== ======================== ==============================================================
 
-The fix takes nine spares: one flip-flop, one AND2, two inverters, two
-NAND2 and three NAND3 gates, all from the groups beside ``page_flip`` and
+The fix takes seven spares: one flip-flop, one AND2, one NAND3, two
+inverters and two NAND2 gates, all from the groups beside ``page_flip`` and
 ``fabric_read``. The OR gates that drove the enables are left in place with
 their inputs tied low and their outputs open.
 

@@ -204,3 +204,49 @@ sign-off command's instance report and judges nothing, but it stops with
 exit 1 on a line that it cannot read, and was seen to do so on a report
 with a broken line. The proof against the low-power RTL is left out of
 ``make signoff`` (section 12 of the same plan).
+
+8. Spares layout S3 and metal revision M5
+=========================================
+
+The spares layout and the metal revision are checked by the same scripts
+as the low-power stepping, with three more. The results are given below.
+
+=============================  ===================================  ========
+Check                          S3 and M5                            Result
+=============================  ===================================  ========
+Clock pin slew, any corner     0.364 ns worst (core_clk, slow)      pass
+core_clk insertion, slow       1.430 to 1.613 ns, skew 0.183        pass
+core_clk SRAM lead, slow       0.640 ns (built for 0.6)             pass
+fab_clk insertion, slow        1.079 to 1.094 ns, lead 0.467        pass
+ring_clk insertion, slow       0.770 to 0.791 ns                    pass
+Hold buffer area               5.62% of 500,921 um2                 pass
+Utilization of the L           52.2%                                pass
+Global route overflow          none (S3; M5 has no global route)    pass
+Flow checks on the final       unclocked pins only spares' tied     pass
+database                       clock pins
+Spare reach, S3                319.5 um worst kind, target 330 um   pass
+Free spare reach, M5           and2 339.4 um, reported              reported
+Scan chains                    eight chains on S3 and on M5         pass
+Masks of M5 against S3         Via1 to Metal5 differ, nothing else  pass
+Hand-off views                 every item of the view check         pass
+Abstract and pin order         equal to F1's, LP2's and S3's        pass
+Four-state reset, M5 RTL       no unknown output after each reset   pass
+Synchronizer model, M5 RTL     87 of 87                             pass
+Gating check, M5 RTL           workload and random seed 1           pass
+Stopped-clock flip, M5 RTL     6 cases, 6 triggers, no fault        pass
+=============================  ===================================  ========
+
+Three scripts are new. ``scripts/spare_reach.py`` measures the Manhattan
+distance from each logic cell to the nearest free spare of each kind, and
+fails with no spare in the layout, which it was seen to do on LP2's DEF.
+``scripts/compare_layers.py`` lists the GDS layers that differ between two
+layouts and fails on one outside the layers given. It failed as it must
+on a copy of S3 with one spare moved by ten sites
+(``make metal-layers-fault``). ``flow/final_checks.tcl`` runs the flow's
+checks on a finished database, and failed as it must with a logic
+flip-flop's clock pin taken off its net (``make spare-setup-fault``). The
+stopped-clock flip check (``make flip-stop``) failed as it must on the
+draft's logic, which flipped on the third request stage alone
+(``make flip-stop-fault``). The four-state reset check and the synchronizer
+model runs of the spares layout are the low-power stepping's, whose RTL it
+shares.

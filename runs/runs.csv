@@ -38,3 +38,11 @@ G5,a1612da,grt,,,,17,,,trial; no TopMetal1 held back; 17 Metal2 edges one track 
 G6,13b4bee,route,0.230,0.000,0.076,0,0,487059,G3 with two early leaves delayed in the ECO stage; skew 0.149 ns; hold cells 5.13%; whole sign-off passed 31 (setup +0.441 hold +0.089; 36.72 mW)
 LP1,d12e27a,route,0.505,0.000,0.067,0,0,487665,low-power patch first draft; 11.551 mW in the workload; own clock check failed with core_clk skew 0.390 ns (gated branches late); sign-off slack +0.645 hold +0.078
 LP2,3d6bccb,route,0.630,0.000,0.075,0,0,485405,held page read enables; leaf buffers of buf_4 and buf_8; skew 0.167 ns; hold cells 4.98%; no leaf delayed in the ECO; whole sign-off passed 31 (setup +0.846 hold +0.081; 11.32 mW)
+S1,7c80f0c,route,0.577,0.000,0.069,0,0,,spares trial (uncommitted settings); 280 um grid and 15 unit groups; 31 groups; largest reach of a kind 340 um
+M1,7c80f0c,route,0.577,0.000,0.069,0,0,,metal ECO trial on S1; spares nearest the request synchronizer; three 255-270 um away
+M2,7c80f0c,route,,,,,798,,metal ECO trial; detailed route held to Metal2-Metal4; 10328 markers then 798 and 130 antenna after 8 rounds; stopped
+S2,08fa3c1,route,0.702,0.000,0.086,0,0,,300 um grid; units sharing groups; 8 groups added for reach; 31 groups; reach 319.5 um; spare clock pins left open (found in review)
+M3,08fa3c1,route,0.702,0.000,0.086,0,0,,metal ECO on S2; spares nearest drivers and load; sign-off fanout check failed on a fab clock leaf (9 sinks)
+M4,1c5b752,route,0.702,0.000,0.086,0,0,,spare flip-flop on a leaf with room; reviewed draft (flip after a stopped fab clock)
+S3,1262c1d,route,0.650,0.000,0.092,0,0,501220,spare clock pins tied; 1.96% spare area; whole sign-off passed 31 (setup +0.879 hold +0.100; 11.56 mW)
+M5,1262c1d,route,0.650,0.000,0.092,0,0,501220,metal-only read-enable fix; 9 spares; 28 nets; masks Via1 to Metal5; request held by both stages
