@@ -1,12 +1,139 @@
 .. ----------------------------------------------------------------------------
-.. release_notes.rst    Releases 1.3 to 1.0 of the isaba_xcs block
+.. release_notes.rst    Releases 1.4 to 1.0 of the isaba_xcs block
 .. ----------------------------------------------------------------------------
 
 ==============================
 Isaba-XCS Release Notes
 ==============================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 adds two revisions of the low-power stepping for the chip's
+masks. The spares layout (run S3) is the low-power stepping's RTL laid out
+anew with 31 groups of spare cells, the base layers that later fixes reuse.
+The metal revision (run M6) is that layout with the low-power stepping's
+page read enable fault fixed by a change of wires and vias alone. Both
+have the fixed revision's pins, pin order and outline, run at 137.5 MHz and
+take 11.56 and 11.57 mW in the workload. The base (R11), the release 1.0
+stepping (E6), the fixed revision (F1), the speed grade (G6) and the
+low-power stepping (LP2) are unchanged.
+
+Every figure below comes from runs S1 to S3 and M1 to M6
+(runs/spare-metal.rst) and the run records in runs/.
+
+1.1 What changed and why
+------------------------
+
+A block that goes to masks carries spares, so that its first late fixes
+need no new base layers. The spares layout places groups of 20 spare
+cells, with their own tie cells, after the first global placement: one
+beside each of twelve units, on a 300 um grid over the L, and where a
+logic cell lay more than 280 um from every group (the Isaba-XCS
+Specification, section 15). They take 1.96% of the cell area, every logic
+cell lies within 319.5 um of a spare of each kind, and their inputs,
+clock pins included, are tied low.
+
+The low-power stepping's page read enables are combinational from
+registers that the fabric reset clears at once, so a fabric reset in a
+flip cycle moves a page macro's ``B_MEN`` and ``B_REN`` between fabric
+edges (its erratum, Integration Notes section 13.4). A third patch on the
+RTL, ``eco/metal/read_enable.patch``, makes each enable a register without
+reset that loads the enable of the cycle now ending or, one edge ahead, the
+flip condition. The fab side then flips on a request that its synchronizer
+has held for one edge. The ECO script ``eco/metal/edit.tcl`` builds the
+change from seven spares of the groups beside ``page_flip`` and
+``fabric_read``, on the routed spares database, and routes only the 22
+changed nets. The revision's masks are Via1 to Metal5. Every base layer,
+Metal1 and the top metals are unchanged.
+
+A fresh review of the plan and the draft fix (the Isaba-XCS Design Review,
+section 8) found that the draft could still flip after a stopped fabric
+clock once the core had seen the handshake idle, and that the spare
+flip-flops' clock pins were open. Both were fixed before the released
+layouts.
+
+1.2 Sign-off
+------------
+
+Each revision was signed off by the sign-off command with its own
+configuration, which includes the low-power stepping's locked limits.
+``signoff/isaba_xcs_spare.toml`` holds pins, pin order and outline to the
+fixed revision's layout, and ``signoff/isaba_xcs_metal.toml`` holds the
+base layers, pins, pin order, outline and the top metals' masks to the
+spares layout. The whole runs with the release bars ended with SIGNOFF
+PASS, 31 passed, for both (the spares layout on the files of commit
+41a1eb6, the metal revision on commit a6bd609). The frozen check counted no
+cell added, removed, resized or moved in the metal revision. The project's
+own checks passed on both: clock slew, insertion, skew and SRAM lead, hold
+cells, utilization, overflow, the flow checks on the final database, the
+spares' reach, the scan flush of all eight chains, the hand-off views and
+their comparison with the fixed and low-power steppings', and the GDS
+comparison that lists the changed masks. On the read-enable RTL the
+four-state reset check, the 87 synchronizer model runs, the gating check,
+the stopped-clock flip check and the read enable check passed, the last
+one on the metal revision's netlist too.
+
+1.3 Figures against the low-power stepping
+------------------------------------------
+
+The table below gives the figures of both revisions against the low-power
+stepping's. Sign-off figures are from the whole runs, and the others from
+the project's own checks on the same layouts.
+
+======================================= ============== ============== ==============
+Figure                                  Low-power, LP2 Spares, S3     Metal, M6
+======================================= ============== ============== ==============
+Power in the workload, typical          11.32 mW       11.56 mW       11.57 mW
+Power in service, analysis run          13.43 mW       .              13.72 mW
+Setup slack at slow, func               +0.846 ns      +0.879 ns      +0.879 ns
+Hold slack, worst corner and mode       +0.081 ns      +0.100 ns      +0.100 ns
+Clock pin slew, any corner and mode     0.377 ns       0.364 ns       0.364 ns
+core_clk insertion delay at slow        1.560 ns       1.613 ns       1.613 ns
+Skew among flip-flops at slow           0.167 ns       0.183 ns       0.183 ns
+Hold cells, share of cell area          4.98%          5.62%          5.62%
+Utilization of the L core               51.6%          52.2%          52.2%
+Cell area                               485,405 um2    501,220 um2    501,220 um2
+Spare cells and ties                    none           837, 9,843 um2 837, 7 used
+Wire length                             1.994 m        2.031 m        2.032 m
+Static IR drop, worst rail              0.097%         0.090%         0.090%
+DRC, LVS, antenna, router markers       none           none           none
+Mutants caught, all and control         86.7%, 95%     86.7%, 95%     86.7%, 95%
+Lines and branches covered              99.8%, 98.1%   99.8%, 98.1%   99.8%, 98.2%
+======================================= ============== ============== ==============
+
+The power in service is the sign-off command's power check on the bench's
+random run from 185 to 375 us, after its first flip, with an analysis
+configuration outside the sign-off (``make lp-service-power`` and
+``make metal-service-power``).
+
+1.4 Open items
+--------------
+
+The open items of release 1.3 stand for both revisions, except the read
+enable fault, which the metal revision closes. The items below are added.
+
+* The metal revision changes Metal5 and Via4 as well as Metal2 to Metal4,
+  because the router builds each changed net again whole. Keeping Metal5
+  would need the new branches spliced into the old wires.
+* After the fix the free AND2 of the group beside ``page_flip`` is used,
+  and the nearest free AND2 lies 339.4 um from one logic cell, over the
+  spares layout's 330 um target.
+* The read-enable RTL reads both pages once when a flip request falls at a
+  multiframe edge, and a request that its synchronizer settles exactly at
+  E1 of a multiframe slot now waits for the next slot.
+* No run asserts a fabric reset while ``fab_clk`` is stopped, and the read
+  enable check runs without delays.
+* The test patterns of the metal revision must be generated again on its
+  netlist, since its chains capture the changed logic.
+* The sign-off command's power check reads each macro's enable pins as
+  independent signals. In the page macros ``B_MEN`` and ``B_REN`` are one
+  net, and in the single-port macros the enables never meet, so the
+  macros' access energy appears to be counted at about the square of each
+  access's duty, and its power figures are likely low. No project check
+  measures the difference.
+
+2 Release 1.3
 =============
 
 Release 1.3 adds a low-power stepping of the fixed revision at 137.5 MHz to
@@ -20,7 +147,7 @@ speed grade (run G6) are unchanged and still rebuild byte for byte.
 
 Every figure below comes from runs LP0 to LP2 and the run records in runs/.
 
-1.1 What changed and why
+2.1 What changed and why
 ------------------------
 
 The fixed revision's instance report (run LP0) put 15.1 mW in the SRAM
@@ -50,7 +177,7 @@ That took the core_clk skew from 0.390 to 0.167 ns and the clock buffers'
 power from 3.49 to 3.27 mW. The constraints are the second stepping's, and
 no timing exception was added. The bench and its vectors are unchanged.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The low-power stepping was signed off by the sign-off command with its own
@@ -68,10 +195,10 @@ chains, the four-state reset check, the 87 synchronizer model runs, the
 gating check with its fault runs, and the comparison of the abstract and
 pin order with the fixed revision's. The project's own proof of the layout
 against the low-power RTL ended without a verdict and is left out (section
-1.4). The sign-off command's rtl check proves the layout's 4,755 registers,
+2.4). The sign-off command's rtl check proves the layout's 4,755 registers,
 166 outputs and 2,776 macro inputs equal to that RTL.
 
-1.3 Figures against the fixed revision
+2.3 Figures against the fixed revision
 --------------------------------------
 
 The table below gives the stepping's figures against the fixed revision's.
@@ -105,7 +232,7 @@ Lines and branches covered              90%, 90%             99.8%, 99.2%     99
 The power classes are the sign-off command's. The split by unit and clock
 branch is in runs/power-lp0.rst and runs/lp-layouts.rst.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The open items of release 1.2 stand, since the stepping has the fixed
@@ -131,7 +258,7 @@ revision's function. The items below are added or changed.
   (``make direct-hold``), which closes the missing check of release 1.2 on
   the bench's stimulus, though not as a proof.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 adds a speed grade of the fixed revision at 155.52 MHz, the SDH
@@ -145,7 +272,7 @@ rebuild byte for byte.
 Every figure below comes from run G6 and the run records in runs/. The speed
 grade's whole sign-off ran on commit 13b4bee.
 
-2.1 What changed and why
+3.1 What changed and why
 ------------------------
 
 The fixed revision's routed layout, timed at 6.430 ns, misses setup by
@@ -174,12 +301,12 @@ The sign-off configuration ``signoff/isaba_xcs_155.toml`` includes the
 grade's locked limits and holds pins, pin order and outline to the fixed
 revision's layout.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The speed grade was signed off by the sign-off command with its own
 configuration and the release bars, as the table below shows. The other
-revisions keep their release 1.1 sign-off (section 3.2).
+revisions keep their release 1.1 sign-off (section 4.2).
 
 ============ ============================== ============================ ==============
 Revision     Configuration                  Whole run                    Release bars
@@ -194,7 +321,7 @@ fix's proofs, the synchronizer model runs, the grade's proof and view
 comparison and the project's own checks passed there in 94 minutes, with
 the same figures and byte-identical layouts (runs/release-1.2.rst).
 
-2.3 Figures against the specification
+3.3 Figures against the specification
 -------------------------------------
 
 The speed grade's figures are given in the table below against the fixed
@@ -237,10 +364,10 @@ sign-off command proved the WRITE_LAST write-mask mutant equivalent in the
 grade's run while it left it a survivor in F1's, on the same RTL (the
 Isaba-XCS Verification Plan, section 9).
 
-2.4 Open items
+3.4 Open items
 --------------
 
-The open items of release 1.1 (section 3.4) stand for the speed grade too,
+The open items of release 1.1 (section 4.4) stand for the speed grade too,
 since it has the fixed revision's logic. The items below are added.
 
 * The fourth mutant survivor, the engine's write mask in WRITE_LAST, is
@@ -256,7 +383,7 @@ since it has the fixed revision's logic. The items below are added.
 * The bench runs at 137.5 MHz except the workload run that gives the
   grade's power.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 delivers the ``isaba_xcs`` block, the middle-stage slot
@@ -272,7 +399,7 @@ target and configuration.
 Every figure below comes from runs R11 and F1 and the run records in runs/.
 The fixed revision's whole sign-off ran on commit c50d434.
 
-3.1 What changed and why
+4.1 What changed and why
 ------------------------
 
 The core of the released RTL returns the page-flip acknowledge, the echo
@@ -304,7 +431,7 @@ committed bench was corrected where the model runs showed it stricter than
 the specification (runs/sync-model.rst, run SM2), and the base's sign-off
 bench passes with it.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Each revision was signed off by the sign-off command with its own
@@ -325,12 +452,12 @@ synchronizer model runs and the project's own checks passed there in 76
 minutes, with the same figures and byte-identical layouts
 (runs/release-1.1.rst).
 
-3.3 Figures against the specification
+4.3 Figures against the specification
 -------------------------------------
 
 The specification's targets and the figures of the base and the fixed
 revision are given in the table below. Sign-off figures are from the whole
-runs of section 3.2, and the others from the project's own checks on the same
+runs of section 4.2, and the others from the project's own checks on the same
 layouts.
 
 ======================================= ==================== ================ ================
@@ -358,7 +485,7 @@ Lines and branches covered              90%, 90%             99.6%, 98.9%     99
 Synchronizer model runs                 every run passes     erratum shown    87 of 87 pass
 ======================================= ==================== ================ ================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The items below are known and not closed. None of them is a check that
@@ -380,12 +507,12 @@ failed.
 * The items of release 1.0 below stand, except the flip case found by
   reasoning, which is now shown and fixed.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 The notes of release 1.0 follow unchanged, apart from their numbering.
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 delivers the ``isaba_xcs`` block, the middle-stage slot
@@ -404,7 +531,7 @@ records in runs/ give each figure.
 The hand-off views of both revisions and how to rebuild them are described
 in the Isaba-XCS Integration Notes.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Each revision was signed off by the sign-off command with its own
@@ -421,12 +548,12 @@ base, R11    ``signoff/isaba_xcs.toml``     SIGNOFF PASS, 30 passed      PASS, n
 ECO, E6      ``signoff/isaba_xcs_eco.toml`` SIGNOFF PASS, 31 passed      PASS, nothing open
 ============ ============================== ============================ ==============
 
-4.3 Figures against the specification
+5.3 Figures against the specification
 -------------------------------------
 
 The specification's targets and the measured figures of both revisions
 are given in the table below. Sign-off figures are from the whole runs of
-section 4.2, and the others from the project's own checks on the same
+section 5.2, and the others from the project's own checks on the same
 layouts.
 
 ======================================= ==================== ================ ================
@@ -456,7 +583,7 @@ The block has about 14,000 cells after synthesis and about 22,900 placed
 cells with scan, clock trees and repair, against the 30,000 first planned,
 which the specification's sizing allowed for.
 
-4.4 Changes since the first signed-off base
+5.4 Changes since the first signed-off base
 -------------------------------------------
 
 The first signed-off base, run R10, and its ECO, run E5, are replaced by
@@ -479,7 +606,7 @@ reset phase; own parity test, proof of the
 engine's surviving mutant
 ============================================= ==============================================
 
-4.5 Open items
+5.5 Open items
 --------------
 
 The items below are known and not closed. None of them is a check that

@@ -531,6 +531,11 @@ The following weaknesses are known.
   except the workload run that gives power, which runs at 155.52 MHz
   (``+period_ns=6.430``). Its ``reload_us`` figure is converted from
   cycles at 137.5 MHz in either case.
+* The read enable check (section 13.1) runs without delays, so a page
+  enable that settles late after a fabric reset near an edge is not
+  judged, and no run asserts a fabric reset while ``fab_clk`` is stopped.
+  The read-enable RTL's extra read of both pages when a request falls at
+  a multiframe edge is counted by no committed check.
 
 11 Synchronizer model
 =====================
@@ -665,3 +670,96 @@ the check, the same monitor on the reset_sweep and reset_phase runs saw a
 page read enable fall between edges seven times, each in the cycle in which
 a flip could take place and a fabric reset came (the Isaba-XCS
 Specification, section 14.5).
+
+13 Spares layout and metal revision
+===================================
+
+The spares layout has the low-power stepping's RTL, so its bench, coverage,
+mutant, reset and model results are that stepping's (section 12). The metal
+revision's RTL is the low-power RTL with the read-enable patch of the
+Isaba-XCS Specification, section 15.8, and it is checked by the same locked
+bench, vectors and runs. The results of run M6 are given in the table
+below.
+
+=================================  =========================================
+Check                              Result on the read-enable RTL
+=================================  =========================================
+bench, 17 runs                     every run passes, 33 cycles worst service
+                                   in the workload, 383.8 us reload
+lines and branches                 99.8%, 98.2%
+mutants, all and control draws     86.7%, 95%, the survivors of section 12
+four-state reset check             passes, no unknown output
+synchronizer model runs            87 of 87 pass
+gating check                       workload and random seed 1 pass
+read enable check                  0 moves, 22 triggers (section 13.1)
+read enable check, metal netlist   0 moves, 21 triggers
+stopped-clock flip check           6 cases, 6 triggers, no flip (13.2)
+=================================  =========================================
+
+The metal revision's layout is proved against the read-enable RTL's
+synthesis and against the RTL by the sign-off command's equiv and rtl
+checks, register by register, with the spare cells as extra cells. The
+spares layout is proved against the low-power RTL in the same way.
+
+13.1 Read enable check
+----------------------
+
+``make read-enable`` binds a monitor (``tests/metal/enable_monitor.sv``)
+to the block top, outside the bench's files. For each of the six page
+macros it counts the moves of ``B_MEN`` and of ``B_REN`` that do not fall
+in the time step of a ``fab_clk`` rise. Its trigger is a fall of the
+block's internal fabric reset in a flip cycle, which it finds at the pins:
+the cycle after an edge at which all six macros' enables became high. In
+the RTL a second bind also counts ``flip_now`` cycles and requires each to
+be a flip cycle at the pins. The runs are the bench's reset_sweep and
+reset_phase runs and a directed top (``tests/metal/tb_flip_reset.sv``)
+that drives the ports, sends a COMMIT, waits for the flip cycle and
+asserts ``fab_rst_n`` at 10, 22.5, 35, 47.5, 60, 72.5, 85 or 95% of the
+fabric period, eight cases with page-valid clear and eight with it set.
+Each COMMIT must then complete on its target page. The check passes only
+with every run complete, no move and at least one trigger.
+
+The results are given in the table below, as moves and triggers.
+
+==========================  ===========  ===========  ===========  ===========
+RTL or netlist              reset_sweep  reset_phase  directed     Verdict
+==========================  ===========  ===========  ===========  ===========
+read-enable RTL             0, 2         0, 4         0, 16        pass
+low-power RTL               12, 2        30, 4        144, 16      fails, as
+                                                                   it must
+metal revision M6 netlist   0, 2         0, 3         0, 16        pass
+==========================  ===========  ===========  ===========  ===========
+
+``make read-enable-lp`` passes only if the check fails on the low-power RTL
+with moves, and ``make read-enable-fault`` only if it fails for want of a
+trigger when every directed reset comes one fabric cycle late. Both did.
+``make read-enable-gate-metal`` runs the same runs on the metal revision's
+routed netlist in the four-state simulator, with the kit's cell and SRAM
+models without their timing. The LP2 netlist failed there with 180 moves,
+as the low-power RTL does. The check runs without delays, so an enable that
+settles late after an edge is not judged (the Isaba-XCS Design Review,
+section 8, S2).
+
+Outside the table's runs, the read-enable RTL reads both pages in a cycle
+with no flip when the request falls at the edge after ``fab_mfp`` was
+seen (the Isaba-XCS Specification, section 15.8). Over the 12 bench runs
+and two more cases a throwaway count found 15 such cycles, 12 of them in
+the flip run, and never a page missed that section 14.3's table wants, nor
+a port B read of a page that port A wrote at the same edge. The gating
+check's bound of two inactive reads for each flip or reset is therefore
+not kept in the flip run, which that check does not run.
+
+13.2 Stopped-clock flip check
+-----------------------------
+
+``make flip-stop`` runs a directed top (``tests/metal/tb_flip_stop.sv``)
+with six cases: the core withdraws a flip request by the watchdog or by a
+core reset of the interface specification's minimum length, after zero,
+one and two completed flips. In each, ``fab_mfp`` is high at the edge at
+which the synchronized request falls, and ``fab_clk`` stops low in the next
+cycle, while the core completes or resets and takes the old page. When the
+clock runs again, ``fab_page`` must not change to the core's standby page
+for three multiframes. It passed on the read-enable RTL and on the
+low-power RTL (``make flip-stop-lp``), with 6 triggers each, and
+``make flip-stop-fault`` showed it failing in all six cases on the draft's
+logic, which flipped on the third request stage alone.
