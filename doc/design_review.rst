@@ -643,14 +643,14 @@ M4, from their timing reports and from the GDS layer comparison.
 |      | run out. The fix used both inverters,    |          | scripts/spare_reach.py now counts only   | (spare_reach, judged), make    |
 |      | both NAND3, one NAND2 and the flip-flop  |          | spares whose pins are all on their       | metal-checks (free_reach,      |
 |      | of the page_flip group, and an inverter  |          | group's ties, and the ECO takes the      | reported)                      |
-|      | of grid group 16 at 198.9 um. Free       |          | inverse of ack_next and select_next from |                                |
-|      | spares only, on the metal revision's     |          | the inverters that synthesis built, so   |                                |
-|      | DEF: a logic cell at (786, 849) um lies  |          | the final change uses two spare          |                                |
-|      | 332.5 um from the nearest free inverter, |          | inverters. On the metal revision of run  |                                |
-|      | 325.0 um from a free NAND3 and 326.0 um  |          | M5 the free AND2 of the page_flip group  |                                |
-|      | from a free sg13g2_dfrbpq_1.             |          | is used, and the free-spare reach of     |                                |
-|      |                                          |          | sg13g2_and2_1 is 339.4 um, over the 330  |                                |
-|      |                                          |          | um target. The target holds for the      |                                |
+|      | of grid group 16 at 198.9 um. Free       |          | inverse of ack_next from the inverter    |                                |
+|      | spares only, on the metal revision's     |          | that synthesis built, so the final       |                                |
+|      | DEF: a logic cell at (786, 849) um lies  |          | change uses two spare inverters. The     |                                |
+|      | 332.5 um from the nearest free inverter, |          | metal revision of runs M5 and M6 uses    |                                |
+|      | 325.0 um from a free NAND3 and 326.0 um  |          | the free AND2 of the page_flip group,    |                                |
+|      | from a free sg13g2_dfrbpq_1.             |          | and the free-spare reach of              |                                |
+|      |                                          |          | sg13g2_and2_1 is then 339.4 um, over the |                                |
+|      |                                          |          | 330 um target. The target holds for the  |                                |
 |      |                                          |          | spares layout, and on a metal revision   |                                |
 |      |                                          |          | the free reach is reported, not judged.  |                                |
 |      |                                          |          | Listed.                                  |                                |

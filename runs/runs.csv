@@ -45,4 +45,5 @@ S2,08fa3c1,route,0.702,0.000,0.086,0,0,,300 um grid; units sharing groups; 8 gro
 M3,08fa3c1,route,0.702,0.000,0.086,0,0,,metal ECO on S2; spares nearest drivers and load; sign-off fanout check failed on a fab clock leaf (9 sinks)
 M4,1c5b752,route,0.702,0.000,0.086,0,0,,spare flip-flop on a leaf with room; reviewed draft (flip after a stopped fab clock)
 S3,1262c1d,route,0.650,0.000,0.092,0,0,501220,spare clock pins tied; 1.96% spare area; whole sign-off passed 31 (setup +0.879 hold +0.100; 11.56 mW)
-M5,1262c1d,route,0.650,0.000,0.092,0,0,501220,metal-only read-enable fix; 9 spares; 28 nets; masks Via1 to Metal5; request held by both stages
+M5,1262c1d,route,0.650,0.000,0.092,0,0,501220,read-enable fix with the request held by both stages; 9 spares; 28 nets; masks Via1 to Metal5; whole sign-off passed 31
+M6,a6bd609,route,0.650,0.000,0.092,0,0,501220,metal-only read-enable fix as released; 7 spares; 22 nets; masks Via1 to Metal5; whole sign-off passed 31 (setup +0.879 hold +0.100; 11.565 mW)
