@@ -295,7 +295,11 @@ select, sets its page-valid flag and raises its acknowledge. The core then
 lowers the request and the fabric side lowers the acknowledge, which
 completes a four-phase handshake. Both directions pass two-stage
 synchronizers, and the fabric side returns its synchronized view of the
-request to the core as well.
+request to the core as well. In the metal revision of release 1.4 the
+fabric side flips only on a request that its synchronizer has held for one
+``fab_clk`` edge, so a request synchronized at the edge that samples
+``fab_mfp`` waits for the next multiframe (the Isaba-XCS Specification,
+section 15.8). Its acknowledge and returned request behave as here.
 
 A flip watchdog counts ``core_clk`` cycles from the raising of the request.
 It expires when the count reaches the FLIP_TIMEOUT register (reset value
