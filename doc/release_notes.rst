@@ -85,7 +85,7 @@ the project's own checks on the same layouts.
 Figure                                  Low-power, LP2 Spares, S3     Metal, M6
 ======================================= ============== ============== ==============
 Power in the workload, typical          11.32 mW       11.56 mW       11.57 mW
-Power in service, analysis run          13.43 mW       .              13.72 mW
+Power in service, analysis run          13.43 mW       .              13.71 mW
 Setup slack at slow, func               +0.846 ns      +0.879 ns      +0.879 ns
 Hold slack, worst corner and mode       +0.081 ns      +0.100 ns      +0.100 ns
 Clock pin slew, any corner and mode     0.377 ns       0.364 ns       0.364 ns
