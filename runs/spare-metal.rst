@@ -88,6 +88,30 @@ Static IR drop                          0.097%          0.090%
 Largest reach of a spare kind (own)     .               319.5 um
 ======================================  ==============  ==============
 
+The reach of each kind on S3 (``make spare-checks``) is given below, as
+the largest and the mean Manhattan distance from a logic cell to the
+nearest spare of the kind.
+
+::
+
+   kind                 count  largest reach um  mean reach um
+   sg13g2_a21oi_1          31             318.6          116.1
+   sg13g2_and2_1           31             318.6          116.1
+   sg13g2_antennanp        31             311.0          117.1
+   sg13g2_buf_2            31             319.0          117.2
+   sg13g2_dfrbp_1          31             312.0          117.3
+   sg13g2_dfrbpq_1         31             315.2          116.5
+   sg13g2_inv_1            62             318.1          116.5
+   sg13g2_mux2_1           31             316.0          117.4
+   sg13g2_nand2_1          62             318.8          116.0
+   sg13g2_nand3_1          62             317.6          115.6
+   sg13g2_nor2_1           62             317.4          115.7
+   sg13g2_nor3_1           31             319.0          116.4
+   sg13g2_o21ai_1          31             319.5          115.9
+   sg13g2_or2_1            31             319.5          116.3
+   sg13g2_xnor2_1          31             314.1          116.9
+   sg13g2_xor2_1           31             315.5          117.3
+
 The breakdown by class is ``scripts/power_breakdown.py`` on each run's
 instance report. The spares draw only leakage, which the report rounds to
 zero. The clock trees of S3 have 961 buffers against LP2's 919 and take
