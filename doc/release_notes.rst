@@ -99,7 +99,7 @@ Wire length                             1.994 m        2.031 m        2.032 m
 Static IR drop, worst rail              0.097%         0.090%         0.090%
 DRC, LVS, antenna, router markers       none           none           none
 Mutants caught, all and control         86.7%, 95%     86.7%, 95%     86.7%, 95%
-Lines and branches covered              99.8%, 98.1%   99.8%, 98.1%   99.8%, 98.2%
+Lines and branches covered              99.8%, 98.1%   99.8%, 98.1%   99.8%, 98.1%
 ======================================= ============== ============== ==============
 
 The power in service is the sign-off command's power check on the bench's

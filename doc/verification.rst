@@ -686,7 +686,7 @@ Check                              Result on the read-enable RTL
 =================================  =========================================
 bench, 17 runs                     every run passes, 33 cycles worst service
                                    in the workload, 383.8 us reload
-lines and branches                 99.8%, 98.2%
+lines and branches                 99.8%, 98.1%
 mutants, all and control draws     86.7%, 95%, the survivors of section 12
 four-state reset check             passes, no unknown output
 synchronizer model runs            87 of 87 pass

@@ -187,8 +187,9 @@ failed as it must on a copy of S3 with one spare moved by ten sites
 M6's whole sign-off with the release bars (``signoff run
 signoff/isaba_xcs_metal.toml --release`` on commit a6bd609) ended with
 SIGNOFF PASS, 31 passed: setup +0.879 ns, hold +0.100 ns, 11.565 mW in the
-workload, no cell added, removed, resized or moved and 31 nets rerouted by
-the frozen check's count, which includes the router's moves of neighbours.
+workload, no cell added, removed, resized or moved, and 25 nets rerouted
+by the frozen check's count, where the script changed 22 nets and deleted
+2.
 Its timing and power equal S3's to the figures given, since the change
 touches only the page enables' logic. S3's whole sign-off (on the files of
 commit 41a1eb6) also passed, with 31.
