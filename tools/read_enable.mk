@@ -101,8 +101,10 @@ endef
 # RTL builds
 # ----------------------------------------------------------------------------
 
-# Rewritten only when a list changes, so that another source folder rebuilds
-$(READ_ENABLE_OUT)/bench.f $(READ_ENABLE_OUT)/directed.f: FORCE
+# Rewritten only when a list changes, so that another source folder rebuilds.
+# Both lists come from one recipe run, so that parallel jobs never write them
+# twice at once.
+$(READ_ENABLE_OUT)/bench.f $(READ_ENABLE_OUT)/directed.f &: FORCE
 	@mkdir -p $(READ_ENABLE_OUT)
 	@printf '%s\n' $(abspath $(READ_ENABLE_COMMON)) $(READ_ENABLE_SOURCES) $(SIM_MODELS) $(READ_ENABLE_BENCH) \
 	    $(abspath $(READ_ENABLE_RTL)) > $(READ_ENABLE_OUT)/bench.f.new
