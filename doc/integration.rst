@@ -361,21 +361,25 @@ release 1.0 stepping and views ``make eco handoff-eco``             4 min
 fixed revision and views       ``make fix handoff-fix``             4 min
 speed grade and views          ``make grade handoff-grade``         2 min
 low-power stepping and views   ``make lp handoff-lp``               4 min
-base, fixed revision, speed    ``make signoff``                     126 min
-grade and low-power stepping
-signed off
+spares layout and views        ``make spare handoff-spare``         3 min
+metal revision and views       ``make metal handoff-metal``         3 min
+every revision but release     ``make signoff``                     140 min
+1.0's signed off
 release 1.0 stepping signed    ``make eco-signoff``                 35 min
 off
 ============================== ==================================== ==========
 
 The layout is repeatable at a fixed thread count, the fix's patch
 included, and the speed grade and the low-power stepping run at four
-threads. ``make signoff`` runs from synthesis to the GDS of the base, the
-fixed revision, the speed grade and the low-power stepping, their views,
-the sign-off command on each, the flip erratum case on the released RTL,
-the fix's proofs, the synchronizer model runs, the gating check, the
-direct-hold assertion and the project's own checks, and fails if any of
-them fails.
+threads, as do the spares layout and the metal revision. ``make signoff``
+runs from synthesis to the GDS of the base, the fixed revision, the speed
+grade, the low-power stepping, the spares layout and the metal revision,
+their views, the sign-off command on each, the flip erratum case on the
+released RTL, the fix's proofs, the synchronizer model runs, the gating
+check, the read enable and stopped-clock flip checks, the direct-hold
+assertion and the project's own checks, and fails if any of them fails.
+It builds every layout first and then runs the sign-offs in two lanes side
+by side, which leaves the layouts those of a serial run.
 
 11 Speed grade at 155.52 MHz
 ============================
