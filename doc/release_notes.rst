@@ -72,7 +72,12 @@ their comparison with the fixed and low-power steppings', and the GDS
 comparison that lists the changed masks. On the read-enable RTL the
 four-state reset check, the 87 synchronizer model runs, the gating check,
 the stopped-clock flip check and the read enable check passed, the last
-one on the metal revision's netlist too.
+one on the metal revision's netlist too. ``make signoff`` on a clean clone
+of commit 1c67c00 rebuilt all seven layouts byte for byte, gave SIGNOFF
+PASS for all six revisions and passed every own check but the read enable
+check, which a race of its make rule under the parallel lanes stopped.
+The rule was fixed in commit 5e938c8, and the failed steps then passed in
+the same clone (runs/release-1.4.rst).
 
 1.3 Figures against the low-power stepping
 ------------------------------------------
