@@ -110,3 +110,5 @@ it must. The whole make was not run again, since it takes 140 minutes.
 
 CI (``.ci/run``) on a clean clone of commit b173b22, with an empty home
 folder and this make running beside it, passed its 15 steps in 1,183 s.
+CI on a clean clone of commit feb97f8, the release record's, passed its 15
+steps in 1,069 s.
