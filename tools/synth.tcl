@@ -14,6 +14,11 @@ set macros {
     RM_IHPSG13_2P_256x32_c2_bm_bist
 }
 
+# The compact derivative names its own macro kinds
+if {[info exists ::env(SYNTH_MACROS)]} {
+    set macros $::env(SYNTH_MACROS)
+}
+
 set_thread_count $threads
 
 # libraries, macros last
