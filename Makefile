@@ -18,6 +18,7 @@ include tools/direct_hold.mk
 include tools/metal.mk
 include tools/read_enable.mk
 include tools/flip_stop.mk
+include tools/compact.mk
 
 .PHONY: synth units floorplan pdn place cts grt route final gds handoff checks equivalence early check-floorplan \
         picture layout-picture function ci signoff quick clean-flow \
