@@ -18,6 +18,10 @@ sram_masters = [
 
 def_file = sys.argv[1]
 gds_file = sys.argv[2]
+
+# A layout with other macro kinds names them after the files
+if len(sys.argv) > 3:
+    sram_masters = sys.argv[3:]
 top_name = "isaba_xcs"
 
 # LEF views named in full, so that the DEF may lie in any folder

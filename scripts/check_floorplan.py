@@ -26,7 +26,14 @@ SRAM_LEFS = [
     "RM_IHPSG13_1P_256x16_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
 ]
+
+# Macro count and page stacks, bottom up, of each macro plan
+MACRO_PLANS = {
+    "two_stacks": (10, {"u_page0_": ["FS", "N", "FS"], "u_page1_": ["FS", "N", "FS"]}),
+    "compact": (7, {"u_page_": ["FS", "N", "FS"]}),
+}
 
 
 class CheckError(Exception):
@@ -37,14 +44,17 @@ class CheckError(Exception):
 # Inputs
 # ----------------------------------------------------------------------------
 
-def read_settings(path):
-    settings = {}
+def read_settings(paths):
+    settings = {"macro_plan": "two_stacks"}
     pattern = re.compile(r"^set\s+(\w+)\s+(\S+)\s*$")
-    with open(path) as handle:
-        for line in handle:
-            match = pattern.match(line.strip())
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = pattern.match(line.strip())
+                if match:
+                    settings[match.group(1)] = match.group(2)
+    if settings["macro_plan"] not in MACRO_PLANS:
+        raise CheckError(f"no macro plan {settings['macro_plan']}")
     for name in ("utilization", "macro_halo", "pin_channel", "sync_first_stage"):
         if name not in settings:
             raise CheckError(f"settings lack {name}")
@@ -183,8 +193,9 @@ def notch_box(blockages, unit):
     raise CheckError("no placement blockage covers the notch")
 
 
-def check(def_path, settings_path):
-    settings = read_settings(settings_path)
+def check(def_path, settings_paths):
+    settings = read_settings(settings_paths)
+    macro_count, stacks = MACRO_PLANS[settings["macro_plan"]]
     sizes = read_sizes()
     design = sections(def_path)
     unit = design["UNITS"]
@@ -197,8 +208,8 @@ def check(def_path, settings_path):
 
     macros = {name: item for name, item in components.items() if item["master"].startswith("RM_IHPSG13")}
     cells = {name: item for name, item in components.items() if name not in macros}
-    if len(macros) != 10:
-        faults.append(f"{len(macros)} SRAM macros placed, expected 10")
+    if len(macros) != macro_count:
+        faults.append(f"{len(macros)} SRAM macros placed, expected {macro_count}")
 
     # utilization on the L
     row_boxes = []
@@ -261,10 +272,11 @@ def check(def_path, settings_path):
         found = [item["orient"] for name, item in macros.items() if name.startswith(prefix + ".")]
         if found != orients:
             faults.append(f"{prefix} is {found}, expected {orients}")
-    for page in ("u_page0_", "u_page1_"):
+    for page, orients in stacks.items():
         stack = sorted((item["box"][1], item["orient"]) for name, item in macros.items() if name.startswith(page))
-        if [orient for _, orient in stack] != ["FS", "N", "FS"]:
-            faults.append(f"{page}* stack from the bottom is {[orient for _, orient in stack]}, expected FS N FS")
+        if [orient for _, orient in stack] != orients:
+            faults.append(f"{page}* stack from the bottom is {[orient for _, orient in stack]}, "
+                          f"expected {' '.join(orients)}")
 
     # pin sides by interface
     bitmap_right = max((item["box"][2] for name, item in macros.items() if name.startswith(("u_row_map.", "u_col_map."))),
@@ -433,11 +445,11 @@ def check_chains(components, pins, nets, settings):
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: check_floorplan.py PLACED.def SETTINGS.tcl")
+    if len(sys.argv) < 3:
+        print("usage: check_floorplan.py PLACED.def SETTINGS.tcl [VARIANT.tcl ...]")
         return 2
     try:
-        return check(sys.argv[1], sys.argv[2])
+        return check(sys.argv[1], sys.argv[2:])
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"check_floorplan: cannot check: {error}")
         return 1
