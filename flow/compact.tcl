@@ -47,3 +47,25 @@ set spare_units {
 # the top macro on TopMetal1 and overflowed 11 tracks there at global
 # routing, so the strip beside the notch edge is widened.
 set notch_gap 120.0
+
+# The command link's output buffers stand at their pins in the north-east
+# corner, beyond the groups that the logic alone calls for: 450 um from the
+# nearest group in run C2. The pins count for the reach.
+set spare_reach_ports 1
+
+# Gap between the working map's two macros. The top page macro's write bus
+# climbs from its pin channel to the engine band through it; at the bitmaps'
+# 80 um (run C3) two of its nets crossed the 256x64 macro on TopMetal1 and
+# overflowed 17 tracks at global routing.
+set map_gap 160.0
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# SRAM clock pin lead on the flip-flops' mean at the slow corner. The core
+# branch is shorter on the smaller die and leads by about 0.8 ns (run C4),
+# which covers the 512x32 macro's write data hold at slow (0.98 ns, less
+# 0.34 ns clock to output and 60 ps uncertainty, 0.70 ns) without hold
+# buffers; writes keep over 3 ns of setup. The fab_clk lead stays.
+set clock_sram_lead {core_clk 0.8 fab_clk 0.5}

@@ -172,7 +172,7 @@ set col_box   [put_macro $col_map [expr {[lindex $north_box 2] + $side_gap}] [ex
 # pin channel above the top page macro's pins
 set map_y   [expr {[lindex $page_boxes 2 3] + $pin_channel}]
 set sel_box [put_macro $map_sel [expr {$core_lx + $macro_halo}] $map_y MX]
-set vld_box [put_macro $map_vld [expr {[lindex $sel_box 2] + $side_gap}] $map_y MX]
+set vld_box [put_macro $map_vld [expr {[lindex $sel_box 2] + $map_gap}] $map_y MX]
 
 set engine_top    [lindex $north_box 1]
 set engine_bottom [lindex $sel_box 3]

@@ -162,6 +162,16 @@ foreach inst [$block getInsts] {
     lappend logic_centres [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Port buffers
+# They are placed at their pins after the groups, so a layout may count the
+# pins among the logic cells.
+if {[info exists spare_reach_ports] && $spare_reach_ports} {
+    foreach bterm [$block getBTerms] {
+        set box [$bterm getBBox]
+        lappend logic_centres [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+}
+
 # Logic cell farthest from every group's centre, and its distance
 proc farthest_cell {} {
     set worst -1

@@ -19,6 +19,11 @@ set skew_limit 0.2
 set sram_lead {core_clk 0.6 fab_clk 0.5}
 set sram_lead_window 0.2
 
+# A layout with its own lead targets sets them in its settings
+if {[info exists clock_sram_lead]} {
+    set sram_lead $clock_sram_lead
+}
+
 if {$corner eq "slow"} {
     set views [list $slow_lib {*}$sram_slow_libs]
 } elseif {$corner eq "fast"} {

@@ -10,6 +10,10 @@ The outline, the pins (name, direction, use, layer and shapes) and the pin
 order file must be equal, or the check fails. Antenna figures, obstructions
 and the Liberty timing of the pins may differ, and their differences are
 listed.
+
+With --order, for a derivative on an outline of its own, only the pin names,
+directions and uses and the order of the pins on each edge, with their
+layers, must be equal; the outline and the pin positions are listed.
 """
 
 import pathlib
@@ -29,12 +33,16 @@ def read_pin_order(folder):
     return lines
 
 
-def compare_abstracts(report, old, new):
+def compare_abstracts(report, old, new, order_only):
     old_size, old_pins, old_obstructions, _ = parse_lef(old / f"{TOP}.lef")
     new_size, new_pins, new_obstructions, _ = parse_lef(new / f"{TOP}.lef")
     if old_size is None or new_size is None:
         raise CheckError("an abstract has no SIZE")
-    report.item(old_size == new_size, "outline", f"{new_size[0]} by {new_size[1]} um against {old_size[0]} by {old_size[1]}")
+    outline = f"{new_size[0]} by {new_size[1]} um against {old_size[0]} by {old_size[1]}"
+    if order_only:
+        report.note(f"outline: {outline}")
+    else:
+        report.item(old_size == new_size, "outline", outline)
 
     missing = sorted(set(old_pins) - set(new_pins))
     added = sorted(set(new_pins) - set(old_pins))
@@ -46,21 +54,26 @@ def compare_abstracts(report, old, new):
     for name in sorted(set(old_pins) & set(new_pins)):
         before, after = old_pins[name], new_pins[name]
         if (before["direction"], before["use"]) != (after["direction"], after["use"]) \
-                or sorted(before["rects"]) != sorted(after["rects"]):
+                or (not order_only and sorted(before["rects"]) != sorted(after["rects"])):
             moved.append(name)
         if before["antenna"] != after["antenna"]:
             antenna += 1
-    report.item(not moved, "pin direction, use and shapes", f"{len(moved)} differ" + (f": {moved[:5]}" if moved else ""))
+    label = "pin direction and use" if order_only else "pin direction, use and shapes"
+    report.item(not moved, label, f"{len(moved)} differ" + (f": {moved[:5]}" if moved else ""))
     report.note(f"pins whose antenna keywords differ: {antenna}")
     report.note(f"obstruction shapes: {len(new_obstructions)} against {len(old_obstructions)}")
 
 
-def compare_pin_order(report, old, new):
+def compare_pin_order(report, old, new, order_only):
     before = read_pin_order(old)
     after = read_pin_order(new)
-    differing = [b[4] for b, a in zip(before, after) if b != a]
+    if order_only:
+        before = [(words[0], words[1], words[4]) for words in before]
+        after = [(words[0], words[1], words[4]) for words in after]
+    differing = [b[-1] for b, a in zip(before, after) if b != a]
     equal = len(before) == len(after) and not differing
-    report.item(equal, "pin order file", f"{len(after)} pins against {len(before)}"
+    label = "pin order and layer by edge" if order_only else "pin order file"
+    report.item(equal, label, f"{len(after)} pins against {len(before)}"
                 + (f", first differing: {differing[:5]}" if differing else ""))
 
 
@@ -113,13 +126,16 @@ def compare_timing(report, old, new, corner):
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise CheckError("usage: compare_views.py OLD_HANDOFF_DIR NEW_HANDOFF_DIR")
-    old, new = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2])
+    arguments = sys.argv[1:]
+    order_only = "--order" in arguments
+    arguments = [word for word in arguments if word != "--order"]
+    if len(arguments) != 2:
+        raise CheckError("usage: compare_views.py [--order] OLD_HANDOFF_DIR NEW_HANDOFF_DIR")
+    old, new = pathlib.Path(arguments[0]), pathlib.Path(arguments[1])
     report = Report()
-    print(f"views in {new} against {old}")
-    compare_abstracts(report, old, new)
-    compare_pin_order(report, old, new)
+    print(f"views in {new} against {old}" + (", pin order only" if order_only else ""))
+    compare_abstracts(report, old, new, order_only)
+    compare_pin_order(report, old, new, order_only)
     for corner in ("slow", "fast"):
         compare_timing(report, old, new, corner)
     print(f"compare_views: {'FAILED, ' + str(report.failed) + ' item(s)' if report.failed else 'passed'}")
