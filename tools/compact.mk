@@ -153,3 +153,79 @@ $(COMPACT_BUILD)/reports/7_compact_summary.txt: $(COMPACT_BUILD)/7_compact_slow.
 	ECO_DB=$(COMPACT_BUILD)/7_compact.odb ECO_REPORTS=$(COMPACT_BUILD)/reports ECO_STAGE=7_compact \
 	ECO_SPEF_SLOW=$(COMPACT_BUILD)/7_compact_slow.spef ECO_SPEF_FAST=$(COMPACT_BUILD)/7_compact_fast.spef \
 	    $(COMPACT_RUN) eco/timing.tcl > $(COMPACT_LOGS)/7_timing.log 2>&1 || { tail -20 $(COMPACT_LOGS)/7_timing.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+COMPACT_CHECKS = $(COMPACT_BUILD)/checks
+
+$(COMPACT_CHECKS)/clock_%.txt: $(COMPACT_BUILD)/7_compact_slow.spef $(COMPACT_BUILD)/7_compact_fast.spef scripts/clock_checks.tcl
+	mkdir -p $(COMPACT_CHECKS)
+	CHECK_DB=$(COMPACT_BUILD)/7_compact.odb CHECK_SPEF=$(COMPACT_BUILD)/7_compact_$(word 1,$(subst _, ,$*)).spef \
+	CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) CHECK_OUT=$@.part \
+	    $(COMPACT_RUN) scripts/clock_checks.tcl > $(COMPACT_CHECKS)/clock_$*.log 2>&1 || { tail -20 $(COMPACT_CHECKS)/clock_$*.log; exit 1; }
+	mv $@.part $@
+
+$(COMPACT_CHECKS)/overflow.txt: $(COMPACT_BUILD)/5_1_grt.odb tools/overflow_check.sh
+	mkdir -p $(COMPACT_CHECKS)
+	tools/overflow_check.sh $(COMPACT_LOGS)/5_1_grt.log > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+
+# The floorplan check reads the derivative's settings over the base's
+$(COMPACT_CHECKS)/%.txt: $(COMPACT_BUILD)/7_compact.def scripts/hold_area.py scripts/check_floorplan.py scripts/spare_reach.py
+	mkdir -p $(COMPACT_CHECKS)
+	case $* in \
+	    hold_area) python3 scripts/hold_area.py $< > $@.part ;; \
+	    floorplan) python3 scripts/check_floorplan.py $< flow/settings.tcl $(COMPACT_SETTINGS) > $@.part ;; \
+	    spare_reach) python3 scripts/spare_reach.py $< $(SPARE_REACH_UM) > $@.part ;; \
+	    setup) CHECK_DB=$(COMPACT_BUILD)/7_compact.odb $(COMPACT_RUN) flow/final_checks.tcl > $@.log 2>&1 \
+	        && grep -h '^flow checks' $@.log > $@.part ;; \
+	    *) echo "no check $*" > $@.part; false ;; \
+	esac || { cat $@.part $(if $(filter setup,$*),$@.log); exit 1; }
+	mv $@.part $@
+
+.PHONY: compact-checks compact-scan-flush compact-equivalence
+
+compact-checks: $(addprefix $(COMPACT_CHECKS)/,overflow.txt spare_reach.txt $(REVISION_CHECKS))
+
+COMPACT_SCAN_MODELS = $(filter-out %/RM_IHPSG13_2P_256x32_c2_bm_bist.v,$(SCAN_MODELS)) \
+                      $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+
+compact-scan-flush: $(COMPACT_BUILD)/7_compact.v
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(COMPACT_BUILD)/7_compact.v SCAN_BUILD=$(COMPACT_BUILD)/scan \
+	    SCAN_MODELS="$(COMPACT_SCAN_MODELS)"
+
+# Equivalence of the placed netlist with the two-page RTL, as the base's
+COMPACT_EQ_DIR  = $(realpath $(COMPACT_BUILD))/equivalence
+COMPACT_EQ_LIBS = $(subst $(space),$(comma)$(space),$(foreach lib,$(COMPACT_SLOW_LIBS),'$(lib)'))
+
+compact-equivalence: $(COMPACT_BUILD)/equivalence/passed
+
+$(COMPACT_BUILD)/equivalence/passed: $(COMPACT_BUILD)/3_place.odb flow/netlist_for_proof.tcl $(COMPACT_BUILD)/rtl.sha
+	rm -rf $(COMPACT_EQ_DIR) && mkdir -p $(COMPACT_EQ_DIR)/inputs
+	$(SYNTHESIS) ref --top isaba_xcs $(addprefix --lib ,$(COMPACT_SLOW_LIBS)) --remove-port scan_out \
+	    -o $(COMPACT_EQ_DIR)/inputs/reference.v $(COMPACT_RTL_PATHS) > $(COMPACT_LOGS)/equivalence.log 2>&1
+	EQUIVALENCE_NETLIST=$(COMPACT_EQ_DIR)/inputs/netlist.v $(COMPACT_RUN) flow/netlist_for_proof.tcl >> $(COMPACT_LOGS)/equivalence.log 2>&1
+	cp -r $(COMPACT_BUILD)/stages $(COMPACT_EQ_DIR)/inputs/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'isaba_xcs'"; \
+	  echo "verilog_design2_top: 'isaba_xcs'"; \
+	  echo "liberty_files: [$(COMPACT_EQ_LIBS)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "reset: {core_rst_n: 0, fab_rst_n: 0, ring_rst_n: 0}"; \
+	  echo "reset_cycles: 3"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'fab_clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "threads: $(COMPACT_THREADS)"; \
+	  echo "budget_wall_s: 1500"; \
+	  echo "report_json: report.json"; } > $(COMPACT_EQ_DIR)/job.yaml
+	cd $(COMPACT_EQ_DIR) && $(EQUIVALENCE) --config job.yaml >> $(COMPACT_LOGS)/equivalence.log 2>&1 \
+	    || { tail -30 $(COMPACT_LOGS)/equivalence.log; exit 1; }
+	touch $@
