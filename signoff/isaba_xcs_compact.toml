@@ -1,0 +1,125 @@
+# ----------------------------------------------------------------------------
+# isaba_xcs_compact.toml    Sign-off configuration of the compact derivative
+# ----------------------------------------------------------------------------
+
+include  = "signoff/isaba_xcs_compact.limits.toml"
+name     = "isaba_xcs-compact"
+design   = "build/compact/design.json"
+patience = 3
+
+# The compact derivative is the metal revision's RTL with both pages in
+# three two-page macros, a copy that make builds, laid out on a smaller L
+# with the spare plan. The bench, coverage and mutants run on that RTL. The
+# spares are extra cells with tied inputs and open outputs, and their
+# flip-flops are clocked by no tree.
+[vars]
+layout = "build/compact/7_compact"
+
+[files]
+synth = "build/compact/1_synth.v"
+def   = "$layout.def"
+gds   = "$layout.gds"
+
+# The derivative has an outline and pin positions of its own, so nothing is
+# held to an earlier layout here. Its pins keep the fixed stepping's edges
+# and order, which make compact-views compares with that stepping's
+# hand-off, since the frozen check cannot read a start layout whose page
+# macros are of another kind.
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# The constraints of the second stepping: 60 ps of hold uncertainty on every
+# clock and 0.8 ns transitions, at the base's periods.
+[[mode]]
+name = "func"
+sdc  = ["eco/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["eco/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes  = ["func"]
+reason = "asynchronous reset pin, released through the core domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fab_rst_n"]
+to     = ["u_fab_reset.first_stage", "u_fab_reset.second_stage"]
+modes  = ["func"]
+reason = "asynchronous reset pin, released through the fabric domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.first_stage", "u_ring_reset.second_stage"]
+modes  = ["func"]
+reason = "asynchronous reset pin, released through the ring domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_page_flip.request_launch", "u_page_flip.ack", "u_page_flip.request_armed", "u_page_flip.page_select", "u_page_flip.page_valid"]
+reason = "flip handshake levels, returned request from its third stage and fab-side page state, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_sync.timeout_request", "u_cfg_sync.timeout_ack", "u_cfg_sync.status_request", "u_cfg_sync.status_ack"]
+reason = "four-phase request and acknowledge levels of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fabric_read.parity_error"]
+reason = "sticky parity flag, a level held until a fabric reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_page_flip.target_launch"]
+to     = ["u_page_flip.read_page"]
+reason = "target page held stable while the flip request and its returned third stage are high, loaded into the read page register one edge before the flip, when the synchronized request has been seen at two edges"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_sync.timeout_launch"]
+to     = ["u_cfg_sync.core_flip_timeout"]
+reason = "FLIP_TIMEOUT held in its launch register while the request is high, captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_sync.status_launch", "u_cfg_sync.requests_launch", "u_cfg_sync.recolors_launch", "u_cfg_sync.timeouts_launch"]
+to     = ["u_cfg_sync.status_copy", "u_cfg_sync.ring_requests", "u_cfg_sync.ring_recolors", "u_cfg_sync.ring_timeouts"]
+reason = "status and counters held in launch registers while the request is high, captured on the synchronized request"
