@@ -28,8 +28,8 @@ gds   = "$layout.gds"
 [frozen]
 start  = "build/spare/7_spare.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change of the spares layout: every cell stays as it was, so the base layers' masks are reused, and the pins, their order, the outline and the masks of TopVia1 to TopMetal2 stay as they were"
+layers = ["Metal1", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change of the spares layout: every cell stays as it was, so the base layers' masks are reused, and the pins, their order, the outline and the masks of Metal1 and of TopVia1 to TopMetal2 stay as they were"
 
 # ----------------------------------------------------------------------------
 # Modes
