@@ -229,3 +229,47 @@ $(COMPACT_BUILD)/equivalence/passed: $(COMPACT_BUILD)/3_place.odb flow/netlist_f
 	cd $(COMPACT_EQ_DIR) && $(EQUIVALENCE) --config job.yaml >> $(COMPACT_LOGS)/equivalence.log 2>&1 \
 	    || { tail -30 $(COMPACT_LOGS)/equivalence.log; exit 1; }
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_COMPACT      ?= $(abspath build/handoff_compact)
+HANDOFF_COMPACT_WORK ?= $(HANDOFF_COMPACT)_work
+
+.PHONY: handoff-compact compact-views
+
+handoff-compact: $(HANDOFF_COMPACT)/isaba_xcs.lef
+
+# The views read the derivative's macro kinds through its settings
+$(HANDOFF_COMPACT)/isaba_xcs.lef: export FLOW_SETTINGS = $(COMPACT_SETTINGS)
+$(HANDOFF_COMPACT)/isaba_xcs.lef: $(COMPACT_BUILD)/7_compact.odb $(COMPACT_BUILD)/7_compact.gds $(HANDOFF_INPUTS) $(ECO_SDC)
+	$(call handoff_views,$(HANDOFF_COMPACT),$(HANDOFF_COMPACT_WORK),$(COMPACT_BUILD)/7_compact.odb,$(COMPACT_BUILD)/7_compact.def,$(COMPACT_BUILD)/7_compact.v,$(COMPACT_BUILD)/7_compact.gds,eco)
+
+# Pin names, directions, layers and order by edge against the fixed
+# stepping's, whose pins the derivative keeps on an outline of its own
+compact-views: $(HANDOFF_COMPACT)/isaba_xcs.lef $(HANDOFF_FIX)/isaba_xcs.lef scripts/compare_views.py
+	python3 scripts/compare_views.py --order $(HANDOFF_FIX) $(HANDOFF_COMPACT) > $(COMPACT_BUILD)/views.txt.part \
+	    || { cat $(COMPACT_BUILD)/views.txt.part; exit 1; }
+	mv $(COMPACT_BUILD)/views.txt.part $(COMPACT_BUILD)/views.txt
+	cat $(COMPACT_BUILD)/views.txt
+
+# A copy of the views with two fabric pins swapped on their edge must fail
+.PHONY: compact-views-fault
+
+compact-views-fault: $(HANDOFF_COMPACT)/isaba_xcs.lef $(HANDOFF_FIX)/isaba_xcs.lef scripts/compare_views.py
+	@rm -rf $(COMPACT_BUILD)/views_fault && cp -r $(HANDOFF_COMPACT) $(COMPACT_BUILD)/views_fault
+	@python3 -c 'import sys; path = sys.argv[1]; lines = open(path).read().split("\n"); \
+	    rows = [i for i, line in enumerate(lines) if line.split()[-1:] in (["fab_slot[0]"], ["fab_slot[1]"])]; \
+	    assert len(rows) == 2, rows; first, second = rows; \
+	    a, b = lines[first].split(), lines[second].split(); a[4], b[4] = b[4], a[4]; \
+	    lines[first], lines[second] = " ".join(a), " ".join(b); open(path, "w").write("\n".join(lines))' \
+	    $(COMPACT_BUILD)/views_fault/isaba_xcs.pins
+	@if python3 scripts/compare_views.py --order $(HANDOFF_FIX) $(COMPACT_BUILD)/views_fault \
+	        > $(COMPACT_BUILD)/views_fault/compare.txt 2>&1; then \
+	    cat $(COMPACT_BUILD)/views_fault/compare.txt; echo "compact-views-fault: FAIL, the swapped pins passed"; exit 1; \
+	elif grep -q 'FAIL  pin order and layer by edge.*fab_slot' $(COMPACT_BUILD)/views_fault/compare.txt; then \
+	    echo "compact-views-fault: the swapped pins were caught"; \
+	else \
+	    cat $(COMPACT_BUILD)/views_fault/compare.txt; echo "compact-views-fault: FAIL, not caught as a pin order fault"; exit 1; \
+	fi
