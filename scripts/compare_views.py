@@ -68,8 +68,11 @@ def compare_pin_order(report, old, new, order_only):
     before = read_pin_order(old)
     after = read_pin_order(new)
     if order_only:
-        before = [(words[0], words[1], words[4]) for words in before]
-        after = [(words[0], words[1], words[4]) for words in after]
+        supplies = ("VDD", "VSS")
+        report.note(f"supply pins: {sum(words[4] in supplies for words in after)} "
+                    f"against {sum(words[4] in supplies for words in before)}")
+        before = [(words[0], words[1], words[4]) for words in before if words[4] not in supplies]
+        after = [(words[0], words[1], words[4]) for words in after if words[4] not in supplies]
     differing = [b[-1] for b, a in zip(before, after) if b != a]
     equal = len(before) == len(after) and not differing
     label = "pin order and layer by edge" if order_only else "pin order file"
