@@ -301,6 +301,17 @@ fabric side flips only on a request that its synchronizer has held for one
 ``fab_mfp`` waits for the next multiframe (the Isaba-XCS Specification,
 section 15.8). Its acknowledge and returned request behave as here.
 
+The compact derivative of release 1.5 decides the flip one ``fab_clk`` edge
+earlier, from a request that its synchronizer has held at the two edges
+before the edge that samples ``fab_mfp``. A request synchronized at the
+edge before that one also waits for the next multiframe. Its fabric side
+takes a flip that it has decided even if the request falls at the edge that
+samples ``fab_mfp``, and it then raises the acknowledge for one
+``fab_clk`` cycle. It returns the request one ``fab_clk`` cycle later than
+here, so that the returned request stays high while a flip is decided and
+not yet taken. The rules of this section hold for it otherwise (the
+Isaba-XCS Specification, section 16.3).
+
 A flip watchdog counts ``core_clk`` cycles from the raising of the request.
 It expires when the count reaches the FLIP_TIMEOUT register (reset value
 131,072 cycles, about 953 us). On expiry the core lowers the request, waits

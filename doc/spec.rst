@@ -1411,3 +1411,523 @@ enable check of the Isaba-XCS Verification Plan counts each page macro's
 ``B_MEN`` and ``B_REN`` moves between ``fab_clk`` edges and the fabric
 resets that fall in a flip cycle, on the RTL and on the metal revision's
 netlist.
+
+16 Compact derivative
+=====================
+
+16.1 Purpose and what stays fixed
+---------------------------------
+
+The compact derivative holds both pages of the fabric map in three two-port
+macros ``RM_IHPSG13_2P_512x32_c2_bm_bist``, where every earlier revision
+used six of 256 words. Address bit 8 of each macro is the page. The
+smaller macro area gives a smaller L. The RTL is the metal revision's
+(section 15.9) with a fourth patch, which make applies to a copy, and the
+layout is made anew from it through the spares layout's scripts, on the
+derivative's own outline and macro plan.
+
+The derivative keeps the fixed stepping's function pin for pin. Its ports
+and their widths, the three clocks, the edges that carry each interface and
+the pin order are those of run F1, and the derivative's view comparison
+holds the pin order on each edge to that stepping's hand-off. The flip behind the ports differs from
+the metal revision's in three edge cases, given in section 16.3. The locked
+limits are the low-power stepping's, with one more for the die, as the
+table below shows.
+
+=============================== ==============================================
+Limit                           Value
+=============================== ==============================================
+Core clock                      137.5 MHz, fab and ring clocks of section 6.1
+Hold uncertainty                60 ps on every clock
+Transition limit                0.8 ns on every net
+External delays                 request 3.6 ns, command 4.0 ns, fabric
+                                4.5 ns, ring 16 ns (section 8.4)
+Worst service time              48 core cycles
+Reload of 4,032 connections     1,500 us
+Power in the workload, typical  26.0 mW
+Static IR drop                  3% per rail
+Top signal and supply layer     TopMetal1
+Die area                        at most 3,014,000 um2
+=============================== ==============================================
+
+The page macros change as given in the table below, from the kit's
+abstracts. The pages take 125,650 um2 less, or 22%.
+
+=============================== ===================== =====================
+Figure                          Six 256x32 macros     Three 512x32 macros
+=============================== ===================== =====================
+Size of one macro               702.83 x 136.97 um    685.49 x 219.77 um
+Area of one macro               96,267 um2            150,650 um2
+Area of the page macros         577,600 um2           451,950 um2
+Area of all SRAM macros         799,886 um2 (ten)     674,236 um2 (seven)
+=============================== ===================== =====================
+
+16.2 Macros and word layout
+---------------------------
+
+The seven SRAM macros are listed in the table below. Together they take
+0.674 mm2.
+
+================ ================================== ================ ===========================
+Instance         Macro                              Size (um)        Contents
+================ ================================== ================ ===========================
+u_map_sel        RM_IHPSG13_1P_256x64_c2_bm_bist    784.48 x 118.78  working map, input selects
+u_map_vld        RM_IHPSG13_1P_256x16_c2_bm_bist    236.80 x 118.78  working map, valid bits
+u_row_map        RM_IHPSG13_1P_64x64_c2_bm_bist     784.48 x 64.36   row occupancy bitmap
+u_col_map        RM_IHPSG13_1P_64x64_c2_bm_bist     784.48 x 64.36   column occupancy bitmap
+u_page_0 to _2   RM_IHPSG13_2P_512x32_c2_bm_bist    685.49 x 219.77  pages 0 and 1, 96 bits a slot
+================ ================================== ================ ===========================
+
+The page macros' address and word are given in the table below. The other
+memories keep the layouts of section 4.2.
+
+=================== ======================== =================================================
+Memory              Address                  Word
+=================== ======================== =================================================
+u_page_2:_1:_0      {page, slot}             bits 6o+5:6o, field of output o
+=================== ======================== =================================================
+
+The word of slot s of page p is at address 256p + s. ``u_page_0`` holds
+bits 31:0 of the 96-bit word, ``u_page_1`` bits 63:32 and ``u_page_2`` bits
+95:64. Fields keep the format of section 4.2, and fields 5 and 10 still
+span two macros, so every page write gives all three macros one address
+and a mask each.
+
+The wrapper ``sram_2p_512x32`` takes the place of ``sram_2p_256x32``. Its
+write port is registered on ``core_clk`` with the steps of section 4.3.
+The write address has 9 bits, and ``page_writer`` puts the standby page in
+front of the slot as bit 8. The three wrappers share one write strobe,
+where each page had its own, and their address, data and mask still load
+only with a write, behind the wrapper's clock gate (section 14.2).
+
+Port B is not registered in the wrapper. Its inputs come from fab-side
+registers without reset, each of which drives all three macros, as the
+table below shows.
+
+================ ============================ =============================================
+Macro pins       Register                     Value loaded at each ``fab_clk`` edge
+================ ============================ =============================================
+B_ADDR[7:0]      ``fabric_read.read_addr``    ``fab_slot``
+B_ADDR[8]        ``page_flip.read_page``      page that the next edge reads (section 16.3)
+B_MEN, B_REN     ``page_flip.page_read``      read at the next edge (section 16.4)
+================ ============================ =============================================
+
+The macros read on the next fab edge, and their data passes the parity
+check into the map register on the edge after that, with no page mux.
+``A_DLY`` and ``B_DLY`` are tied to 1. ``A_REN``, ``B_WEN``, ``B_DIN``,
+``B_BM`` and the BIST pins are tied off, and ``A_DOUT`` is left open.
+
+The kit's datasheet states that the two ports operate independently and
+that the macro has no conflict handling. The kit's core model
+(``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal``) writes the array with a
+nonblocking assignment and reads it in the same clock event. A port B read
+on the same edge as a port A write of the same address therefore returns
+the old word, and a read on a later edge returns the new one. The model
+gives no unknown word for such a meeting and flags no conflict. Its timing
+checks act within each port, and their notifier reaches no part of the
+model.
+
+The Liberty views relate each port A input to ``A_CLK`` alone and each
+port B input to ``B_CLK`` alone. They hold no check and no arc between
+``A_CLK`` and ``B_CLK``, and sign-off timing therefore sees no relation
+between the ports. The figures of both sizes are given in the table below at 0.1 ns
+slew on the clock and on the input, as the larger of rise and fall. Both
+ports have the same tables.
+
+=========================== ================ ================ ================ ================
+Figure                      512x32 slow      256x32 slow      512x32 fast      256x32 fast
+=========================== ================ ================ ================ ================
+CLK to DOUT, 10 fF load     6.62 ns          5.32 ns          2.42 ns          1.94 ns
+CLK to DOUT, 64 fF load     6.73 ns          5.43 ns          2.47 ns          1.99 ns
+ADDR setup and hold         -0.60, 0.85 ns   -0.60, 0.85 ns   -0.18, 0.34 ns   -0.18, 0.34 ns
+MEN and WEN setup and hold  0.45, 0.38 ns    0.45, 0.38 ns    0.21, 0.18 ns    0.21, 0.18 ns
+REN setup and hold          0.12, 0.41 ns    0.12, 0.41 ns    0.08, 0.19 ns    0.08, 0.19 ns
+DIN and BM setup and hold   -0.81, 0.98 ns   -0.81, 0.98 ns   -0.21, 0.34 ns   -0.21, 0.34 ns
+=========================== ================ ================ ================ ================
+
+The setup and hold tables of the two sizes agree within 2 ps at both
+corners. The access is 1.30 ns longer at slow and 0.48 ns at fast. With the
+longer access and without the page mux, the page read from ``B_CLK``
+through the parity check into the map register is estimated at about 9.3
+of 12.47 ns, against about 8.2 ns in section 8.3.
+
+The design never presents one address to both ports. The core writes only
+the standby page, which is the half of each macro's address space whose
+bit 8 differs from the page that the fab side reads. Port B reads only the
+page that ``page_select`` holds after the reading edge (section 16.3). The
+core has finished every write of a target page before it raises the flip
+request, and it writes the page that the fabric has left only after the
+handshake of section 5.1 has ended, which is after the flip.
+A rewrite of the standby page while the fabric reads the active one puts
+both ports on the same macros at once, at addresses whose bit 8 differs.
+The datasheet's independent ports, the Liberty views and the model put no
+condition on accesses to different addresses.
+
+16.3 Flip with the page in the address
+--------------------------------------
+
+In the metal revision the page mux chose the selected page's word at E3
+with the page select set at E2. With both pages in one macro the page is
+chosen by ``B_ADDR[8]`` at E2, the edge that reads slot S of the multiframe
+slot. At E2 that bit must already name the page that ``page_select`` holds
+after E2. The flip is therefore decided at E1 and taken at E2. At E1
+``flip_due`` loads the flip condition, and ``read_page`` loads the core's
+``target_launch`` where a flip is due, or else the page that
+``page_select`` will hold. At E2 ``page_select`` loads ``read_page``. The
+registers and terms are given in the table below, where a name with _next
+is the value that a register takes at the next edge, without the reset.
+
+===================== ==========================================================================
+Name                  Function
+===================== ==========================================================================
+``request_armed``     register with fab reset, loads ``request_sync``, drives the echo
+``request_held``      ``request_sync`` and ``request_armed``
+``ack_next``          ``flip_due`` or (``request_held`` and ``ack``)
+``flip_next``         ``fab_mfp`` and ``request_held`` and not ``ack_next``
+``flip_due``          register with fab reset, loads ``flip_next``
+``page_select``       at ``flip_due`` loads ``read_page``, with page-valid and ``ack`` set
+``page_select_next``  ``read_page`` at ``flip_due``, else ``page_select``
+``page_valid_next``   ``flip_due`` or page-valid
+``read_page``         register without reset, loads ``target_launch`` at ``flip_next``, else
+                      ``page_select_next``
+``page_read``         register without reset, loads ``page_valid_next`` or ``flip_next``
+===================== ==========================================================================
+
+``fabric_read`` loses its multiframe register and its page mux. ``fab_mfp``
+now reaches ``flip_due`` and ``read_page`` through a few gates, within the
+fabric budget of 7.97 ns (section 8.4).
+
+The edges of the multiframe slot S are given in the table below for a flip
+from page 0 to page 1. The fabric launches ``fab_slot`` = S with
+``fab_mfp`` = 1 at E0, and the request has been synchronized at E0 and at
+the edge before it.
+
+==== ======================================= ================== ==================================================
+Edge Before the edge                         Page read          After the edge
+==== ======================================= ================== ==================================================
+E0   ``fab_slot`` = S-1,                     page 0, slot S-2   ``request_sync`` = ``request_armed`` = 1,
+     ``request_sync`` = 1, ``ack`` = 0                          ``fab_slot`` = S, ``fab_mfp`` = 1
+E1   ``fab_mfp`` = 1, ``request_held`` = 1,  page 0, slot S-1   ``read_addr`` = S, ``flip_due`` = 1,
+     ``ack_next`` = 0, so ``flip_next`` = 1                     ``read_page`` = 1, ``page_read`` = 1
+E2   ``flip_due`` = 1, ``read_page`` = 1,    page 1, slot S     page select 1, page-valid 1, ``ack`` = 1,
+     page select 0                                              ``flip_due`` = 0
+E3   page select 1, outputs hold page 1's    page 1, slot S+1   map register holds page 1's word of slot S,
+     word of slot S                                             ``fab_page`` = 1
+==== ======================================= ================== ==================================================
+
+Each map word still leaves the map register at E3, three fabric clocks
+after its slot address, and the fabric samples it at E4. ``fab_page``
+changes at E3 with the first word of the new page, as in the metal
+revision. The four-clock deadline and the page boundary of the Isaba-XCS
+Interface Specification, section 6.2, therefore hold.
+
+The one new crossing is ``target_launch`` (``core_clk``) into
+``read_page`` (``fab_clk``). It is qualified by ``request_sync`` and
+``request_armed``, which means that the request has been synchronized at
+two edges, and the target is held while the request is high and until the
+handshake is idle. The sign-off configuration lists it as a qualified crossing, bounded
+as in section 7. ``page_select`` then loads from ``read_page`` inside the
+fab domain. The echo now crosses from ``request_armed``. ``target_launch``
+still has no reset, because after a core reset withdraws the request the
+fab side can load the target into ``read_page`` for up to two fab edges
+(three with a metastable first stage) and flip one edge later.
+
+The flip differs from the metal revision's at the ports in three ways.
+
+(a) The flip needs the synchronized request at the two edges before E1,
+    where the metal revision needed it at E0 and E1. A request that the
+    synchronizer settles exactly at E0 of the multiframe slot therefore
+    waits for the next multiframe slot. The decision is one edge earlier
+    and must come from registers alone, since the synchronizer's first
+    stage cannot be read.
+
+(b) A flip that is due at E1 is taken at E2 even if ``request_sync`` falls
+    at E1, where the metal revision would not flip. At E1 ``read_page`` and
+    ``page_read`` have already set up the read of the target at E2, and
+    taking the flip keeps that word on the selected page. The acknowledge
+    then rises at E2 and falls at E3, a pulse of one fab cycle. This arises
+    only when the core has withdrawn the request, by the watchdog or by a
+    core reset.
+
+(c) The echo to the core comes from ``request_armed`` and therefore rises
+    and falls one fab cycle later than before. A withdrawal without a flip
+    (watchdog or core reset) therefore completes up to one fab cycle
+    later. After a normal flip ``request_armed`` falls at the edge at which
+    the acknowledge falls, which is the edge at which the acknowledge fell
+    before. The core sees the handshake idle at the same time, and its
+    handshake timing is unchanged.
+
+The echo comes from ``request_armed`` to keep the hitless rule that once
+the echo and the acknowledge are low no flip can follow. A due flip
+implies ``request_armed`` high from E1 to E2, because ``flip_due`` needs
+``request_sync`` and ``request_armed`` before E1 and ``request_armed``
+takes ``request_sync`` at E1. The acknowledge is high from E2. This holds
+even with ``fab_clk`` stopped between E1 and E2, since ``request_armed``
+then stays high and the core waits for the clock. The echo falls and the
+acknowledge rises at the same edge E2, and their synchronized copies can
+both read low for one core cycle. The core's count of 13 idle cycles
+(Isaba-XCS Interface Specification, section 12.1) restarts on the
+acknowledge. After a withdrawal, a request that the synchronizer caught
+just before its fall reaches the output of the core's echo synchronizer
+within about 41 ns, or six core cycles, well inside that count.
+
+The Isaba-XCS Interface Specification, section 6.2, holds unchanged. Its
+section 7 lets the fab side flip after a withdrawal until the returned
+request and the acknowledge are low, and reports the outcome through the
+synchronized page select, which covers (b). It states no time of the
+returned request in cycles, and the core's waits of sections 7, 8.1 and
+12.1 still hold with the later echo, which covers (c). Section 7 states
+which ``fab_mfp`` takes a request, and it gives the derivative's rule of
+(a) to (c) beside the metal revision's. The limit of its section 12.4 moves one stage
+on. A request held in both synchronizer stages but not yet in
+``request_armed`` when ``fab_clk`` stops is invisible to the core, and a
+``fab_mfp`` on the first edges after the restart can still flip to it,
+where the metal revision could not. The rule of that section, to restart
+``fab_clk`` only with ``fab_rst_n`` asserted after a stop during a COMMIT,
+clears those stages.
+
+16.4 Read enable
+----------------
+
+One register without reset, ``page_read``, drives ``B_MEN`` and ``B_REN``
+of all three macros. At each edge it loads page-valid as it stands after
+that edge, or a flip that is due at the next edge. ``read_page``, which
+drives ``B_ADDR[8]``, has no reset either, and ``B_ADDR[7:0]`` come from
+``read_addr`` as before. No reset and no stopped clock therefore moves
+``B_MEN``, ``B_REN`` or ``B_ADDR`` between ``fab_clk`` edges, the rule of
+sections 14.5 and 15.8.
+
+While page-valid is set the macros read at every edge, from the flip's
+edge E2 on. Before the first flip after a fabric reset no word is used,
+and they do not read. At the first edge with the fabric reset asserted the
+macros read once more with the values loaded before the reset, a word that
+the map register, held in reset, discards. At that edge
+``page_valid_next`` and ``flip_next`` are 0 and ``page_select`` is 0, so
+the registers take no read and page 0 until the next flip. Before the
+first ``fab_clk`` edge after power-up both registers are unknown, and the
+fabric reset's first edge clears them.
+
+Port B reads only the page that ``page_select`` holds after the reading
+edge, which is the active page or, at E2, the target that becomes active
+there. The standby page is never read, where the metal revision read both
+pages in a flip cycle. A fabric reset between E1 and E2 clears
+``flip_due`` and ``page_select`` while ``read_page`` and ``page_read``
+hold, and the macros read the target once at E2. The map register discards
+that word, and the core does not write the target while its COMMIT is in
+progress. In shift the two registers follow the shifted contents of
+``page_flip``. The macros can then read either page but are not written on
+port B.
+
+16.5 Outline
+------------
+
+The outline is an L as in section 10.1, sized from the measured cell area
+of the spares layout, 501,220 um2 (run S3), and the seven macros,
+674,236.3 um2, at 52% utilization. With the width W fixed at 2,000 um the
+bounding box and its height are::
+
+    box = (501,220 + 674,236.3) / (0.52 x 0.75) = 3,013,991 um2
+    H   = box / W = 1,507.0 um
+
+The height is rounded down to an even number of rows, so that the notch
+edge falls on a row boundary and the die stays within the box. The core
+stands 5.28 um (11 sites) inside the west and east edges and 7.56 um (two
+rows) inside the south and north edges, and holds 394 rows of 3.78 um. The
+outline that the floorplan script derives is given in the table below.
+
+=============================== ==========================================
+Figure                          Value
+=============================== ==========================================
+Die                             2,000 x 1,504.44 um, 3,008,880 um2
+Notch                           from (999.84, 752.22) um to the lower
+                                right corner, 25.0% of the die
+L core, margins off             2,221,827 um2
+Cells and macros in the L core  1,175,456 um2, 52.9%
+Die against section 10.1        3,371,760 um2, 362,880 um2 or 10.8% less
+=============================== ==========================================
+
+The L's core is filled a little above the target because the margins come
+out of it. The floorplan check's tolerance is 3 points. The cell area is
+the spares layout's with its spare groups, since the derivative carries
+the same spare plan. Pins stand on the edges of section 10.3 in the fixed
+stepping's order, with the west pins from the engine band down and the
+command link east of the bitmaps.
+
+16.6 Macro plan
+---------------
+
+The page stack stands in the left arm against the notch edge, 120 um off
+it, beside ``fabric_read`` and the fab side of ``page_flip`` at the inner
+corner. The bottom macro is placed MX on the core's lower edge, the second
+R0 above it across a 120 um pin channel, and the third MX back to back
+40 um above the second. The third macro's pin edge stands 74.65 um above
+the notch edge, in the top arm. The bitmaps stand along the top edge in
+R0, and the working map in MX one 120 um pin channel above the top page
+macro, with 160 um between its two macros. The engine band between them is 366.9 um high, against 200.1 um in
+the released layouts, and below the bitmaps the top arm holds no macro
+east of ``u_map_vld``. The placed positions of the lower-left corners are
+given in the table below.
+
+================ ============== ============== ===========
+Instance         x (um)         y (um)         Orientation
+================ ============== ============== ===========
+u_page_0         193.92         7.56           MX
+u_page_1         193.92         347.33         R0
+u_page_2         193.92         607.10         MX
+u_map_sel        45.12          946.87         MX
+u_map_vld        989.28         946.87         MX
+u_row_map        45.12          1,432.52       R0
+u_col_map        909.60         1,432.52       R0
+================ ============== ============== ===========
+
+The page stack's x is snapped to the site grid, which leaves 120.43 um to
+the notch edge. Every macro keeps a 40 um halo, and channels between
+facing pin edges are 120 um, as in section 10.2. Two channels were widened
+after global routing. The page write bus runs from the engine band to all
+three wrappers, past the top page macro, and at 80 um from the notch edge
+(run C1) it crossed that macro on TopMetal1, the only upright layer over
+it, and overflowed 11 tracks. At 80 um between the working map's macros
+(run C3) two of its nets crossed ``u_map_sel`` the same way. The strip
+beside the notch edge is therefore 120 um wide and the gap in the working
+map 160 um, and global routing ends without overflow (run C4).
+
+A page macro's port A has 9 address, 32 data and 32 mask nets and one net
+for enable and write, all from its own wrapper. Port B has 32 data nets of
+its own, and 9 address nets and one net for enable and read that all three
+macros share. Each macro also gets one net of each clock. The nets that
+cross each page channel are counted in the table below.
+
+=================================== ======================================== =====
+Channel                             Nets                                     Count
+=================================== ======================================== =====
+``u_page_0`` and ``u_page_1``       2 x 74 port A, 2 x 32 read data,         224
+                                    9 read address, 1 read enable, 2 clocks
+above ``u_page_2``                  74 port A, 32 read data, 9 read          118
+                                    address, 1 read enable, 2 clocks
+=================================== ======================================== =====
+
+The facing pair's 224 nets compare with about 215 in section 10.2, or 221
+for the low-power stepping's pair counted the same way. The 120 um
+channel is kept. Each macro also has 224 tied inputs on its pin edge, each
+with its own tie cell beside the pin. They take cell area in the channel
+but do not cross it.
+
+16.7 Power grid, clock trees, spares and power budget
+-----------------------------------------------------
+
+The grid is that of section 10.4. The 512x32 abstract has its supply pins
+on upright Metal4 strips as the 256x32 has: ``VSS!`` in 40 strips over the
+full height, ``VDD!`` in 32 strips over the lower 47.05 um and 8 over the
+full height, and ``VDDARRAY!`` in 32 strips from 53.41 um to the top edge,
+166.36 um long where the 256x32's are 83.56 um. The horizontal Metal5
+straps at a 10 um pitch cross all three in both orientations, and the
+block's supply pins stay on TopMetal1. The static IR drop is to be
+measured on the layout against the specification's 3% per rail.
+
+The clock trees are built as in section 10.5, to the targets of its table
+except the SRAM lead on ``core_clk``, which is sized below. The ``core_clk`` branch of the
+SRAMs now carries seven ``A_CLK`` pins, and ``fab_clk`` reaches three
+``B_CLK`` pins, which lie 520 to 970 um (Manhattan) from the ``fab_clk``
+pin.
+
+The lead is sized from the macros' hold at the fast corner and from their
+input paths, as the table below shows. The lead needed is the hold, plus
+60 ps of uncertainty, less the driving register's clock-to-output delay of
+0.16 ns at fast and 0.34 ns at slow, and less the wire. The 512x32's hold
+equals the 256x32's at both corners.
+
+=========================== ========= ========= ================================ ============ ============
+Inputs                      Hold fast Hold slow Driven from                      Needed fast  Needed slow
+=========================== ========= ========= ================================ ============ ============
+A_ADDR, A_DIN, A_BM         0.34 ns   0.98 ns   wrapper registers at the pins    0.24 ns      0.70 ns
+A_MEN, A_WEN                0.18 ns   0.38 ns   wrapper strobe at the pins       0.08 ns      0.10 ns
+B_ADDR                      0.34 ns   0.85 ns   fab-side registers at the inner  0.24 ns less 0.57 ns less
+                                                corner, 520 to 970 um away       the wire     the wire
+B_MEN, B_REN                0.19 ns   0.41 ns   ``page_read``, as above          0.09 ns less 0.13 ns less
+                                                                                 the wire     the wire
+=========================== ========= ========= ================================ ============ ============
+
+The ``core_clk`` branch of the SRAMs starts beside the hub as in section
+10.5, but on the smaller die it reaches the seven macros sooner, and the
+lead comes out at about 0.8 ns at slow (run C4). Port A needs up to
+0.70 ns at slow, so a lead of 0.8 ns covers its hold without hold buffers,
+and at fast its lead of about 0.34 ns covers the 0.24 ns needed. Writes
+lose the lead from over 4 ns of setup, and reads from the working
+macros gain it. The derivative's ``core_clk`` lead target is therefore
+0.8 ns within 0.2 ns, and the hold buffers of the SRAM input class fall
+to about half of the spares layout's (run records). The 0.5 ns lead on
+``fab_clk`` meets every port B input at fast, and at slow once the route
+to the macros adds 0.07 ns, which a route of 520 um or more does. It also
+gives the page read 0.5 ns, and it stays as in section 10.5.
+
+Spares follow section 15. The units that get a group of their own are
+those of section 15.3 with ``u_page_0`` to ``u_page_2`` in place of the six
+page wrappers, twelve units in all. The measured groups and reach are in
+the derivative's run records.
+
+The page macros' energy per access and the page reads are given in the
+table below, from the typical Liberty views (1.20 V, 25 C). Read is
+``MEN`` and ``REN`` high, and write is ``MEN`` and ``WEN`` high.
+
+===================================== ======================= =======================
+Figure                                512x32                  256x32
+===================================== ======================= =======================
+Read energy per access                36.01 pJ                26.01 pJ
+Write energy per access               42.32 pJ                33.45 pJ
+Leakage of one macro                  0.32 uW                 0.16 uW
+Page macros read in a fab cycle       3 of 3                  3 of 6, 6 at a flip
+Read power at 77.76 MHz, page valid   8.40 mW                 6.07 mW
+===================================== ======================= =======================
+
+A page write still writes three macros. A read costs 38% more and a write
+27% more, and the leakage of the three macros equals that of the six. In
+the workload the fabric reads no valid page until the reload's flip near
+the end, and the page macros took 0.14 mW in run LP2, so their share rises
+to about 0.18 to 0.19 mW. Three wrappers fewer remove three strobe
+registers and three clock gates on the free clock, and the page mux is
+gone, which saves a few tens of microwatts. A new placement has moved the
+clock trees' power by up to 0.24 mW (runs LP2 and S3). The derivative's
+power in the workload is therefore estimated at 11.3 to 11.8 mW, against
+11.322 mW for LP2 and 11.565 mW for M6. In service, with a page valid,
+the reads add about 2.3 mW, so the estimate is about 16 mW against M6's
+13.71 mW. These figures are estimates. The measured power is in the run
+records.
+
+16.8 Checks of the derivative
+-----------------------------
+
+The derivative is signed off against its own RTL and synthesis, with its
+own configuration and the limits of section 16.1. The checks are given in
+the table below, each with its section in the Isaba-XCS Verification Plan
+where it has one.
+
+=============================== ================================================= ==============================================
+Check                           Passes when                                       Fault run that must fail
+=============================== ================================================= ==============================================
+bench, coverage, mutants        the locked bench's runs pass on the derivative's  the mutants of the sign-off command
+                                RTL and netlists, within the limits
+read enable check, 13.1         no move of ``B_MEN``, ``B_REN`` or ``B_ADDR[8]``  read enable or read page on the fabric reset
+                                of the three macros between ``fab_clk`` edges,
+                                and at least one trigger
+gating check, 12.1              no read of the page that is not selected          read page loaded from ``page_select`` as it
+                                                                                  stands before the edge
+stopped-clock flip check, 13.2  no flip to the core's standby page after          echo from ``request_sync``
+                                ``fab_clk`` restarts
+port comparison                 every output port equal to the metal revision's,  page bit one edge late
+                                cycle for cycle, on the bench's runs, except the
+                                differences listed with their sections (16.3)
+parity test, 8                  as in that section, on the three new macros and   as in that section
+                                outside the locked bench
+scan flush                      every chain shifts through on the routed netlist  broken copies of the netlist
+layout checks                   the spares layout's checks of utilization of the  as for the spares layout
+                                L, keep-outs, pin sides and order, macro
+                                orientation, clock targets, hold cells and the
+                                spares' reach
+=============================== ================================================= ==============================================
+
+The parity test writes its soft errors into the macros at address 256p + s
+for slot s of page p. The stopped-clock flip check covers the stops of the
+Verification Plan, section 13.2. A stop with the request in
+``request_sync`` but not yet in ``request_armed`` is outside it and rests
+on the restart rule of the Isaba-XCS Interface Specification, section
+12.4 (section 16.3).
