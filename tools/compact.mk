@@ -273,3 +273,15 @@ compact-views-fault: $(HANDOFF_COMPACT)/isaba_xcs.lef $(HANDOFF_FIX)/isaba_xcs.l
 	else \
 	    cat $(COMPACT_BUILD)/views_fault/compare.txt; echo "compact-views-fault: FAIL, not caught as a pin order fault"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Placed database in CI
+# ----------------------------------------------------------------------------
+
+.PHONY: compact-early compact-check-floorplan
+
+compact-early: $(COMPACT_BUILD)/3_place.odb
+	signoff run signoff/isaba_xcs_compact.toml --early $(COMPACT_BUILD)/3_place.def --out build/signoff/isaba_xcs_compact_early
+
+compact-check-floorplan: $(COMPACT_BUILD)/3_place.odb
+	python3 scripts/check_floorplan.py $(COMPACT_BUILD)/3_place.def flow/settings.tcl $(COMPACT_SETTINGS)
