@@ -302,15 +302,13 @@ fabric side flips only on a request that its synchronizer has held for one
 section 15.8). Its acknowledge and returned request behave as here.
 
 The compact derivative of release 1.5 decides the flip one ``fab_clk`` edge
-earlier, from a request that its synchronizer has held at the two edges
-before the edge that samples ``fab_mfp``. A request synchronized at the
-edge before that one also waits for the next multiframe. Its fabric side
-takes a flip that it has decided even if the request falls at the edge that
-samples ``fab_mfp``, and it then raises the acknowledge for one
-``fab_clk`` cycle. It returns the request one ``fab_clk`` cycle later than
-here, so that the returned request stays high while a flip is decided and
-not yet taken. The rules of this section hold for it otherwise (the
-Isaba-XCS Specification, section 16.3).
+earlier, at the edge that samples ``fab_mfp``, from the request as its
+synchronizer gives it before that edge, and takes it at the next edge, as
+the metal revision does. It takes a flip that it has decided even if the
+request falls at the edge that samples ``fab_mfp``, and it then raises the
+acknowledge for one ``fab_clk`` cycle. Its returned request stays high
+while a flip is decided and not yet taken. The rules of this section hold
+for it otherwise (the Isaba-XCS Specification, section 16.3).
 
 A flip watchdog counts ``core_clk`` cycles from the raising of the request.
 It expires when the count reaches the FLIP_TIMEOUT register (reset value

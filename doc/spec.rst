@@ -1430,7 +1430,7 @@ The derivative keeps the fixed stepping's function pin for pin. Its ports
 and their widths, the three clocks, the edges that carry each interface and
 the pin order are those of run F1, and the derivative's view comparison
 holds the pin order on each edge to that stepping's hand-off. The flip behind the ports differs from
-the metal revision's in three edge cases, given in section 16.3. The locked
+the metal revision's in one edge case, given in section 16.3. The locked
 limits are the low-power stepping's, with one more for the die, as the
 table below shows.
 
@@ -1580,11 +1580,9 @@ is the value that a register takes at the next edge, without the reset.
 ===================== ==========================================================================
 Name                  Function
 ===================== ==========================================================================
-``request_armed``     register with fab reset, loads ``request_sync``, drives the echo
-``request_held``      ``request_sync`` and ``request_armed``
-``ack_next``          ``flip_due`` or (``request_held`` and ``ack``)
-``flip_next``         ``fab_mfp`` and ``request_held`` and not ``ack_next``
-``flip_due``          register with fab reset, loads ``flip_next``
+``ack_next``          ``flip_due`` or (``request_sync`` and ``ack``)
+``flip_next``         ``fab_mfp`` and ``request_sync`` and not ``ack_next``
+``flip_due``          register with fab reset, loads ``flip_next``, returns to the core
 ``page_select``       at ``flip_due`` loads ``read_page``, with page-valid and ``ack`` set
 ``page_select_next``  ``read_page`` at ``flip_due``, else ``page_select``
 ``page_valid_next``   ``flip_due`` or page-valid
@@ -1593,21 +1591,26 @@ Name                  Function
 ``page_read``         register without reset, loads ``page_valid_next`` or ``flip_next``
 ===================== ==========================================================================
 
-``fabric_read`` loses its multiframe register and its page mux. ``fab_mfp``
+``ack`` clears when ``request_sync`` is low, as before. The echo to the
+core is the synchronized ``request_sync`` or the synchronized ``flip_due``,
+each through a two-stage synchronizer of its own and joined by an OR gate
+in the core domain. ``request_armed``, the metal revision's third stage, is
+not needed and is removed. ``fabric_read`` loses its multiframe register
+and its page mux. ``fab_mfp``
 now reaches ``flip_due`` and ``read_page`` through a few gates, within the
 fabric budget of 7.97 ns (section 8.4).
 
 The edges of the multiframe slot S are given in the table below for a flip
 from page 0 to page 1. The fabric launches ``fab_slot`` = S with
-``fab_mfp`` = 1 at E0, and the request has been synchronized at E0 and at
-the edge before it.
+``fab_mfp`` = 1 at E0, and the request has been synchronized at E0 or
+earlier.
 
 ==== ======================================= ================== ==================================================
 Edge Before the edge                         Page read          After the edge
 ==== ======================================= ================== ==================================================
-E0   ``fab_slot`` = S-1,                     page 0, slot S-2   ``request_sync`` = ``request_armed`` = 1,
-     ``request_sync`` = 1, ``ack`` = 0                          ``fab_slot`` = S, ``fab_mfp`` = 1
-E1   ``fab_mfp`` = 1, ``request_held`` = 1,  page 0, slot S-1   ``read_addr`` = S, ``flip_due`` = 1,
+E0   ``fab_slot`` = S-1, ``ack`` = 0         page 0, slot S-2   ``request_sync`` = 1,
+                                                                ``fab_slot`` = S, ``fab_mfp`` = 1
+E1   ``fab_mfp`` = 1, ``request_sync`` = 1,  page 0, slot S-1   ``read_addr`` = S, ``flip_due`` = 1,
      ``ack_next`` = 0, so ``flip_next`` = 1                     ``read_page`` = 1, ``page_read`` = 1
 E2   ``flip_due`` = 1, ``read_page`` = 1,    page 1, slot S     page select 1, page-valid 1, ``ack`` = 1,
      page select 0                                              ``flip_due`` = 0
@@ -1622,69 +1625,55 @@ revision. The four-clock deadline and the page boundary of the Isaba-XCS
 Interface Specification, section 6.2, therefore hold.
 
 The one new crossing is ``target_launch`` (``core_clk``) into
-``read_page`` (``fab_clk``). It is qualified by ``request_sync`` and
-``request_armed``, which means that the request has been synchronized at
-two edges, and the target is held while the request is high and until the
-handshake is idle. The sign-off configuration lists it as a qualified crossing, bounded
-as in section 7. ``page_select`` then loads from ``read_page`` inside the
-fab domain. The echo now crosses from ``request_armed``. ``target_launch``
-still has no reset, because after a core reset withdraws the request the
-fab side can load the target into ``read_page`` for up to two fab edges
-(three with a metastable first stage) and flip one edge later.
+``read_page`` (``fab_clk``). It is qualified by ``request_sync``, and the
+target is held from before the request rises until the handshake is idle,
+which the echo keeps it from being while a flip is due. The sign-off
+configuration lists it as a qualified crossing, bounded as in section 7.
+``page_select`` then loads from ``read_page`` inside the fab domain, and
+``flip_due`` crosses back to the core through its own synchronizer.
+``target_launch`` still has no reset, because after a core reset
+withdraws the request the fab side can load the target into ``read_page``
+for up to two fab edges (three with a metastable first stage) and flip one
+edge later.
 
-The flip differs from the metal revision's at the ports in three ways.
+The metal revision flipped at E2 on a request that the synchronizer held
+at E0 and at E1. The derivative decides at E1 from the request as it
+stands after E0, since the synchronizer's first stage, which gives the
+value after E1, cannot be read. Every flip of the metal revision is
+therefore taken at the same edge, with the same ``fab_map`` and
+``fab_page``, and a request synchronized exactly at E1 waits for the next
+multiframe slot in both. The one difference at the ports is a flip that is
+due at E1 while ``request_sync`` falls at E1, which the metal revision does
+not take and the derivative does. At E1 ``read_page`` and ``page_read``
+have already set up the read of the target at E2, and taking the flip keeps
+that word on the selected page. The acknowledge then rises at E2 and falls
+at E3, a pulse of one fab cycle. This arises only when the core has
+withdrawn the request, by the watchdog or by a core reset, within a few
+fab cycles of the multiframe marker.
 
-(a) The flip needs the synchronized request at the two edges before E1,
-    where the metal revision needed it at E0 and E1. A request that the
-    synchronizer settles exactly at E0 of the multiframe slot therefore
-    waits for the next multiframe slot. The decision is one edge earlier
-    and must come from registers alone, since the synchronizer's first
-    stage cannot be read.
-
-(b) A flip that is due at E1 is taken at E2 even if ``request_sync`` falls
-    at E1, where the metal revision would not flip. At E1 ``read_page`` and
-    ``page_read`` have already set up the read of the target at E2, and
-    taking the flip keeps that word on the selected page. The acknowledge
-    then rises at E2 and falls at E3, a pulse of one fab cycle. This arises
-    only when the core has withdrawn the request, by the watchdog or by a
-    core reset.
-
-(c) The echo to the core comes from ``request_armed`` and therefore rises
-    and falls one fab cycle later than before. A withdrawal without a flip
-    (watchdog or core reset) therefore completes up to one fab cycle
-    later. After a normal flip ``request_armed`` falls at the edge at which
-    the acknowledge falls, which is the edge at which the acknowledge fell
-    before. The core sees the handshake idle at the same time, and its
-    handshake timing is unchanged.
-
-The echo comes from ``request_armed`` to keep the hitless rule that once
-the echo and the acknowledge are low no flip can follow. A due flip
-implies ``request_armed`` high from E1 to E2, because ``flip_due`` needs
-``request_sync`` and ``request_armed`` before E1 and ``request_armed``
-takes ``request_sync`` at E1. The acknowledge is high from E2. This holds
-even with ``fab_clk`` stopped between E1 and E2, since ``request_armed``
-then stays high and the core waits for the clock. The echo falls and the
-acknowledge rises at the same edge E2, and their synchronized copies can
-both read low for one core cycle. The core's count of 13 idle cycles
-(Isaba-XCS Interface Specification, section 12.1) restarts on the
-acknowledge. After a withdrawal, a request that the synchronizer caught
-just before its fall reaches the output of the core's echo synchronizer
-within about 41 ns, or six core cycles, well inside that count.
+The echo carries ``flip_due`` to keep the hitless rule that once the echo
+and the acknowledge are low no flip can follow. A flip is due from E1 to
+E2 and the acknowledge is high from E2, so with the request already low the
+core sees the due flip through the echo until it sees the acknowledge.
+This holds with ``fab_clk`` stopped between E1 and E2, since ``flip_due``
+then stays high and the core waits for the clock. Where ``request_sync``
+falls and ``flip_due`` rises at E1, or ``flip_due`` falls and the
+acknowledge rises at E2, the two synchronized copies can both read low
+for one core cycle, and the core's count of 13 idle cycles (Isaba-XCS
+Interface Specification, section 12.1) restarts at the next. The echo
+otherwise rises and falls as in the metal revision, since a normal flip
+sets ``flip_due`` only while ``request_sync`` is high, and a withdrawal
+without a flip never sets it, so the core's handshake and its FLIP_TIMEOUT
+completion keep their timing.
 
 The Isaba-XCS Interface Specification, section 6.2, holds unchanged. Its
 section 7 lets the fab side flip after a withdrawal until the returned
 request and the acknowledge are low, and reports the outcome through the
-synchronized page select, which covers (b). It states no time of the
-returned request in cycles, and the core's waits of sections 7, 8.1 and
-12.1 still hold with the later echo, which covers (c). Section 7 states
-which ``fab_mfp`` takes a request, and it gives the derivative's rule of
-(a) to (c) beside the metal revision's. The limit of its section 12.4 moves one stage
-on. A request held in both synchronizer stages but not yet in
-``request_armed`` when ``fab_clk`` stops is invisible to the core, and a
-``fab_mfp`` on the first edges after the restart can still flip to it,
-where the metal revision could not. The rule of that section, to restart
-``fab_clk`` only with ``fab_rst_n`` asserted after a stop during a COMMIT,
-clears those stages.
+synchronized page select, which covers the difference, and it states the
+derivative's rule beside the metal revision's. A request held in the
+synchronizer's first stage when ``fab_clk`` stops is invisible to the core
+in the derivative as in every revision, under the restart rule of its
+section 12.4.
 
 16.4 Read enable
 ----------------
@@ -1731,7 +1720,8 @@ bounding box and its height are::
 
 The height is rounded down to an even number of rows, so that the notch
 edge falls on a row boundary and the die stays within the box. The core
-stands 5.28 um (11 sites) inside the west and east edges and 7.56 um (two
+stands 5.28 um (11 sites) inside the west edge, 5.60 um inside the east
+edge and 7.56 um (two
 rows) inside the south and north edges, and holds 394 rows of 3.78 um. The
 outline that the floorplan script derives is given in the table below.
 
@@ -1827,7 +1817,7 @@ measured on the layout against the specification's 3% per rail.
 The clock trees are built as in section 10.5, to the targets of its table
 except the SRAM lead on ``core_clk``, which is sized below. The ``core_clk`` branch of the
 SRAMs now carries seven ``A_CLK`` pins, and ``fab_clk`` reaches three
-``B_CLK`` pins, which lie 520 to 970 um (Manhattan) from the ``fab_clk``
+``B_CLK`` pins, which lie 556 to 1,007 um (Manhattan) from the ``fab_clk``
 pin.
 
 The lead is sized from the macros' hold at the fast corner and from their
@@ -1842,7 +1832,7 @@ Inputs                      Hold fast Hold slow Driven from                     
 A_ADDR, A_DIN, A_BM         0.34 ns   0.98 ns   wrapper registers at the pins    0.24 ns      0.70 ns
 A_MEN, A_WEN                0.18 ns   0.38 ns   wrapper strobe at the pins       0.08 ns      0.10 ns
 B_ADDR                      0.34 ns   0.85 ns   fab-side registers at the inner  0.24 ns less 0.57 ns less
-                                                corner, 520 to 970 um away       the wire     the wire
+                                                corner, 556 to 1,007 um away     the wire     the wire
 B_MEN, B_REN                0.19 ns   0.41 ns   ``page_read``, as above          0.09 ns less 0.13 ns less
                                                                                  the wire     the wire
 =========================== ========= ========= ================================ ============ ============
@@ -1855,10 +1845,12 @@ and at fast its lead of about 0.34 ns covers the 0.24 ns needed. Writes
 lose the lead from over 4 ns of setup, and reads from the working
 macros gain it. The derivative's ``core_clk`` lead target is therefore
 0.8 ns within 0.2 ns, and the hold buffers of the SRAM input class fall
-to about half of the spares layout's (run records). The 0.5 ns lead on
-``fab_clk`` meets every port B input at fast, and at slow once the route
-to the macros adds 0.07 ns, which a route of 520 um or more does. It also
-gives the page read 0.5 ns, and it stays as in section 10.5.
+to about half of the spares layout's (run records). The ``fab_clk`` lead
+of 0.5 ns at slow meets every port B input once the route to the macros
+adds 0.07 ns, which a route of 556 um or more does, and it gives the page
+read 0.5 ns. At fast the lead is about 0.2 ns (run C4), short of the
+0.24 ns that ``B_ADDR`` needs before its wire, and hold repair adds the
+rest in the SRAM input class. The target stays as in section 10.5.
 
 Spares follow section 15. The units that get a group of their own are
 those of section 15.3 with ``u_page_0`` to ``u_page_2`` in place of the six
@@ -1927,7 +1919,4 @@ layout checks                   the spares layout's checks of utilization of the
 
 The parity test writes its soft errors into the macros at address 256p + s
 for slot s of page p. The stopped-clock flip check covers the stops of the
-Verification Plan, section 13.2. A stop with the request in
-``request_sync`` but not yet in ``request_armed`` is outside it and rests
-on the restart rule of the Isaba-XCS Interface Specification, section
-12.4 (section 16.3).
+Verification Plan, section 13.2, with a flip due between E1 and E2.

@@ -93,8 +93,8 @@ reason = "asynchronous reset pin, released through the ring domain's two-stage s
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_page_flip.request_launch", "u_page_flip.ack", "u_page_flip.request_armed", "u_page_flip.page_select", "u_page_flip.page_valid"]
-reason = "flip handshake levels, returned request from its third stage and fab-side page state, each into a two-stage synchronizer"
+from   = ["u_page_flip.request_launch", "u_page_flip.ack", "u_page_flip.u_request_sync.q", "u_page_flip.flip_due", "u_page_flip.page_select", "u_page_flip.page_valid"]
+reason = "flip handshake levels, returned request, the flip that is due and fab-side page state, each into a two-stage synchronizer; the returned request and the due flip are joined only after their synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -110,7 +110,7 @@ reason = "sticky parity flag, a level held until a fabric reset"
 scheme = "qualified"
 from   = ["u_page_flip.target_launch"]
 to     = ["u_page_flip.read_page"]
-reason = "target page held stable while the flip request and its returned third stage are high, loaded into the read page register one edge before the flip, when the synchronized request has been seen at two edges"
+reason = "target page held stable from before the flip request rises until the handshake is idle, loaded into the read page register one edge before the flip, when the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"

@@ -233,7 +233,7 @@
      // ------------------------------------------------------------------------
 --- a/rtl/page_flip.sv
 +++ b/rtl/page_flip.sv
-@@ -13,11 +13,11 @@
+@@ -13,25 +13,25 @@
      output logic fab_valid,
      input  logic fab_clk,
      input  logic fab_rst_n,
@@ -247,9 +247,13 @@
  );
  
      logic request_launch;
-@@ -27,11 +27,11 @@
-     logic request_armed;
-     logic request_held;
+     logic target_launch;
+     logic handshake_idle;
+     logic request_sync;
+-    logic request_armed;
+-    logic request_held;
++    logic echo_sync;
++    logic due_sync;
      logic ack;
 -    logic flip_now;
      logic ack_next;
@@ -275,57 +279,51 @@
      always_ff @(posedge core_clk) begin
          if (flip_request && !request_launch && handshake_idle) begin
              target_launch <= flip_target;
-@@ -74,11 +76,9 @@
+@@ -72,75 +74,60 @@
+         .q     (request_sync)
+     );
  
-     // Third stage of the request
-     // The fab side flips only on a request that the synchronizer has held
+-    // Third stage of the request
+-    // The fab side flips only on a request that the synchronizer has held
 -    // for one edge, so that the page read enables below can be registered
 -    // one edge ahead of the flip from the synchronizer's output alone. The
 -    // synchronizer's output, which the core sees as the echo, still ends
 -    // the request at once, so that once the echo and acknowledge are low
 -    // no flip can follow, even after a stopped fab clock.
-+    // for two edges: the synchronizer's output and this stage, both read
-+    // one edge ahead of the flip. The echo to the core comes from this
-+    // stage, so that the echo is high whenever a flip is due (see below).
-     always_ff @(posedge fab_clk or negedge fab_rst_n) begin
-         if (!fab_rst_n) begin
-             request_armed <= 1'b0;
-@@ -89,16 +89,41 @@
- 
-     assign request_held = request_sync & request_armed;
- 
--    // Flip at the multiframe slot
--    assign flip_now = multiframe & request_held & ~ack;
 +    // Flip decision, one edge ahead of the flip
 +    // Each page macro holds both pages, with the page as read address bit 8.
 +    // At the edge E2 that reads slot S of the multiframe slot, that bit must
 +    // already name the page that page_select holds after E2, so the flip
 +    // is decided at E1 from registers alone and taken at E2 from flip_due.
-+    // multiframe_next is fab_mfp, which fabric_read loads into multiframe
-+    // at E1. ack_next is the value that ack takes at the next edge.
-+    //
-+    // A flip is due only where request_sync and request_armed are high
-+    // before E1, so request_armed is high from E1 to E2, and the echo that
-+    // it drives keeps the core from seeing the handshake idle while a flip
-+    // is due, even if fab_clk stops between E1 and E2. A flip that is due
-+    // is taken even if request_sync falls at E1.
-+    assign ack_next  = flip_due | (request_held & ack);
-+    assign flip_next = multiframe_next & request_held & ~ack_next;
- 
++    // multiframe_next is fab_mfp, the marker of the slot that E1 loads.
++    // ack_next is the value that ack takes at the next edge. A flip that is
++    // due is taken even if request_sync falls at E1, and flip_due returns
++    // to the core with the echo, so that the core never sees the handshake
++    // idle while a flip is due, even with fab_clk stopped between E1 and E2.
++    assign ack_next  = flip_due | (request_sync & ack);
++    assign flip_next = multiframe_next & request_sync & ~ack_next;
++
      always_ff @(posedge fab_clk or negedge fab_rst_n) begin
          if (!fab_rst_n) begin
+-            request_armed <= 1'b0;
 +            flip_due <= 1'b0;
-+        end else begin
+         end else begin
+-            request_armed <= request_sync;
 +            flip_due <= flip_next;
-+        end
-+    end
-+
+         end
+     end
+ 
+-    assign request_held = request_sync & request_armed;
+-
+-    // Flip at the multiframe slot
+-    assign flip_now = multiframe & request_held & ~ack;
+-
 +    // Flip at E2
 +    // The page select loads the page that the macros read at E2, which the
 +    // read page register below took from the core's target at E1. The
 +    // crossing from the core is therefore into read_page alone.
-+    always_ff @(posedge fab_clk or negedge fab_rst_n) begin
-+        if (!fab_rst_n) begin
+     always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+         if (!fab_rst_n) begin
              page_select <= 1'b0;
              page_valid  <= 1'b0;
              ack         <= 1'b0;
@@ -335,8 +333,9 @@
 +            page_select <= read_page;
              page_valid  <= 1'b1;
              ack         <= 1'b1;
-         end else if (!request_held) begin
-@@ -106,41 +131,21 @@
+-        end else if (!request_held) begin
++        end else if (!request_sync) begin
+             ack         <= 1'b0;
          end
      end
  
@@ -360,7 +359,9 @@
 -    // ever missed.
 -    assign ack_next  = flip_now | (request_held & ack);
 -    assign flip_next = multiframe_next & request_sync & ~ack_next;
--
++    assign page_select_next = flip_due ? read_page : page_select;
++    assign page_valid_next  = flip_due | page_valid;
+ 
 -    // Each macro's enable is a register without reset, so that no reset
 -    // and no stopped clock moves a macro pin between fab edges. It loads the
 -    // enable of the cycle now ending, so that a page is read once more after
@@ -369,9 +370,6 @@
 -    // present page, which the first part already holds, and in a flip cycle
 -    // the first part holds both pages. A fab reset only clears the enables
 -    // at the next edge.
-+    assign page_select_next = flip_due ? read_page : page_select;
-+    assign page_valid_next  = flip_due | page_valid;
-+
 +    // Read page and read enable
 +    // Registers without reset, so that no reset and no stopped clock moves
 +    // a macro pin between fab edges. At each edge they take what the macros
@@ -390,15 +388,32 @@
      // ------------------------------------------------------------------------
      // Back to the core
      // ------------------------------------------------------------------------
-@@ -155,7 +160,7 @@
+@@ -152,13 +139,24 @@
+         .q     (flip_ack)
+     );
+ 
++    // The echo is the synchronized request or a flip that is due, each
++    // through its own synchronizer and joined in the core domain
      sync_bit u_echo_sync (
          .clk   (core_clk),
          .rst_n (core_rst_n),
--        .d     (request_sync),
-+        .d     (request_armed),
-         .q     (flip_echo)
+         .d     (request_sync),
+-        .q     (flip_echo)
++        .q     (echo_sync)
      );
  
++    sync_bit u_due_sync (
++        .clk   (core_clk),
++        .rst_n (core_rst_n),
++        .d     (flip_due),
++        .q     (due_sync)
++    );
++
++    assign flip_echo = echo_sync | due_sync;
++
+     sync_bit u_select_sync (
+         .clk   (core_clk),
+         .rst_n (core_rst_n),
 --- a/rtl/page_writer.sv
 +++ b/rtl/page_writer.sv
 @@ -22,10 +22,9 @@
