@@ -19,12 +19,15 @@ include tools/metal.mk
 include tools/read_enable.mk
 include tools/flip_stop.mk
 include tools/compact.mk
+include tools/compact_checks.mk
+include tools/compact_ports.mk
+include tools/compact_parity.mk
 
 .PHONY: synth units floorplan pdn place cts grt route final gds handoff checks equivalence early check-floorplan \
         picture layout-picture function ci signoff quick clean-flow \
         scan-flush scan-flush-placed scan-flush-fault bench-four-state bench-verilator reset-x reset-x-fault \
         eco eco-equivalence eco-checks eco-signoff eco-quick fix-signoff fix-quick grade-signoff grade-quick \
-        lp-signoff lp-quick spare-signoff spare-quick metal-signoff metal-quick
+        lp-signoff lp-quick spare-signoff spare-quick metal-signoff metal-quick compact-signoff compact-quick
 
 synth: $(FLOW_BUILD)/1_synth.v
 units: $(FLOW_BUILD)/unit_cells.txt
@@ -65,7 +68,7 @@ scan-flush-placed: $(FLOW_BUILD)/3_place.v
 # every failure.
 CI_STEPS = function parity parity-fault engine-mutant-proof engine-mutant-proof-fault \
            engine-mask-proof place check-floorplan equivalence early scan-flush-placed flip-erratum fix-sync-short \
-           grade-place grade-early
+           grade-place grade-early compact-place compact-check-floorplan compact-early
 
 ci:
 	@passed=0; failed=0; \
@@ -111,17 +114,18 @@ SIGNOFF_CONFIG = signoff/isaba_xcs.toml
 # threads. The sign-offs then run in two lanes side by side, each lane in
 # order: the base, the fixed stepping and the speed grade in one, and the
 # low-power stepping, the spares layout and the metal revision in the other.
-# No lane builds a layout, so the layouts are those of a serial run.
+# No lane builds a layout, so the layouts are those of a serial run. The
+# compact derivative has a lane of its own.
 SIGNOFF_LAYOUTS = gds handoff fix handoff-fix grade handoff-grade lp handoff-lp \
-                  spare handoff-spare metal handoff-metal
+                  spare handoff-spare metal handoff-metal compact handoff-compact
 
 signoff:
 	$(MAKE) $(SIGNOFF_LAYOUTS)
 	status=0; \
-	$(MAKE) -j2 --output-sync=recurse signoff-lane-base signoff-lane-lp || status=1; \
+	$(MAKE) -j3 --output-sync=recurse signoff-lane-base signoff-lane-lp signoff-lane-compact || status=1; \
 	exit $$status
 
-.PHONY: signoff-lane-base signoff-lane-lp
+.PHONY: signoff-lane-base signoff-lane-lp signoff-lane-compact
 
 signoff-lane-base:
 	status=0; \
@@ -142,6 +146,9 @@ signoff-lane-lp:
 	$(MAKE) metal-signoff || status=1; \
 	$(MAKE) direct-hold || status=1; \
 	exit $$status
+
+signoff-lane-compact:
+	$(MAKE) compact-signoff
 
 # Timing and electrical rules only, between layouts
 quick: gds
@@ -242,6 +249,34 @@ read-enable-gate-metal: metal
 metal-quick: metal
 	signoff run $(METAL_SIGNOFF_CONFIG) --only slack,electrical,frozen,equiv --out build/signoff/metal_quick
 
+# Compact derivative: sign-off, own checks, pin order against the fixed
+# stepping's, the placed netlist's proof, the scan shift, and the checks of
+# its RTL: reset, model runs, gating, stopped clock, read enable on the RTL
+# and the routed netlist, port comparison with the metal revision, and the
+# parity test of its macros, each with its fault run
+COMPACT_SIGNOFF_CONFIG = signoff/isaba_xcs_compact.toml
+COMPACT_RUNS = compact-equivalence compact-reset-x compact-sync-model compact-gating \
+               compact-flip-stop compact-flip-stop-fault compact-read-enable compact-read-enable-fault \
+               compact-read-enable-gate-routed compact-ports compact-ports-fault compact-parity compact-parity-fault
+
+compact-signoff: compact handoff-compact
+	status=0; \
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --out build/signoff/isaba_xcs_compact || status=1; \
+	$(MAKE) -k compact-checks compact-views compact-views-fault || status=1; \
+	cat $(COMPACT_CHECKS)/*.txt; \
+	$(MAKE) compact-scan-flush || status=1; \
+	for run in $(COMPACT_RUNS); do $(MAKE) $$run || status=1; done; \
+	exit $$status
+
+.PHONY: compact-read-enable-gate-routed compact-service-power compact-picture
+
+# The read enable check on the derivative's routed netlist
+compact-read-enable-gate-routed: compact
+	$(MAKE) --no-print-directory compact-read-enable-gate NETLIST=$(COMPACT_BUILD)/7_compact.v
+
+compact-quick: compact
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/compact_quick
+
 # Power in service, an analysis outside the sign-off: the bench's random
 # run after its first flip, with the power check of the sign-off command
 SERVICE_POWER_CONFIG = signoff/analysis/isaba_xcs_lp_service.toml
@@ -250,6 +285,14 @@ SERVICE_POWER_CONFIG = signoff/analysis/isaba_xcs_lp_service.toml
 
 lp-service-power: lp
 	signoff run $(SERVICE_POWER_CONFIG) --only power -j 4 --out build/signoff/lp_service
+
+compact-service-power: compact
+	signoff run signoff/analysis/isaba_xcs_compact_service.toml --only power -j 4 --out build/signoff/compact_service
+
+# Routed layout of the derivative
+compact-picture: $(COMPACT_BUILD)/7_compact.def
+	FLOW_SETTINGS=$(COMPACT_SETTINGS) $(MAKE) picture FLOW_BUILD=$(COMPACT_BUILD) PICTURE_DEF=$(COMPACT_BUILD)/7_compact.def PICTURE_WIDTH=640
+	cp $(COMPACT_BUILD)/picture/layout.png doc/layout_compact.png
 
 metal-service-power: metal
 	signoff run $(SERVICE_POWER_CONFIG) --only power -j 4 --out build/signoff/metal_service \
