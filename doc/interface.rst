@@ -302,9 +302,11 @@ fabric side flips only on a request that its synchronizer has held for one
 section 15.8). Its acknowledge and returned request behave as here.
 
 The compact derivative of release 1.5 decides the flip one ``fab_clk`` edge
-earlier, at the edge that samples ``fab_mfp``, from the request as its
-synchronizer gives it before that edge, and takes it at the next edge, as
-the metal revision does. It takes a flip that it has decided even if the
+earlier, at the edge that samples ``fab_mfp``, from a request that its
+synchronizer has held at the two edges before, and takes it at the next
+edge as the metal revision does. A request synchronized at the edge
+before the one that samples ``fab_mfp`` therefore also waits for the next
+multiframe. The derivative takes a flip that it has decided even if the
 request falls at the edge that samples ``fab_mfp``, and it then raises the
 acknowledge for one ``fab_clk`` cycle. Its returned request stays high
 while a flip is decided and not yet taken. The rules of this section hold

@@ -1430,7 +1430,7 @@ The derivative keeps the fixed stepping's function pin for pin. Its ports
 and their widths, the three clocks, the edges that carry each interface and
 the pin order are those of run F1, and the derivative's view comparison
 holds the pin order on each edge to that stepping's hand-off. The flip behind the ports differs from
-the metal revision's in one edge case, given in section 16.3. The locked
+the metal revision's in two edge cases, given in section 16.3. The locked
 limits are the low-power stepping's, with one more for the die, as the
 table below shows.
 
@@ -1580,8 +1580,10 @@ is the value that a register takes at the next edge, without the reset.
 ===================== ==========================================================================
 Name                  Function
 ===================== ==========================================================================
-``ack_next``          ``flip_due`` or (``request_sync`` and ``ack``)
-``flip_next``         ``fab_mfp`` and ``request_sync`` and not ``ack_next``
+``request_armed``     register with fab reset, loads ``request_sync``
+``request_held``      ``request_sync`` and ``request_armed``
+``ack_next``          ``flip_due`` or (``request_held`` and ``ack``)
+``flip_next``         ``fab_mfp`` and ``request_held`` and not ``ack_next``
 ``flip_due``          register with fab reset, loads ``flip_next``, returns to the core
 ``page_select``       at ``flip_due`` loads ``read_page``, with page-valid and ``ack`` set
 ``page_select_next``  ``read_page`` at ``flip_due``, else ``page_select``
@@ -1591,26 +1593,25 @@ Name                  Function
 ``page_read``         register without reset, loads ``page_valid_next`` or ``flip_next``
 ===================== ==========================================================================
 
-``ack`` clears when ``request_sync`` is low, as before. The echo to the
+``ack`` clears when ``request_held`` is low, as before. The echo to the
 core is the synchronized ``request_sync`` or the synchronized ``flip_due``,
 each through a two-stage synchronizer of its own and joined by an OR gate
-in the core domain. ``request_armed``, the metal revision's third stage, is
-not needed and is removed. ``fabric_read`` loses its multiframe register
-and its page mux. ``fab_mfp``
+in the core domain. ``fabric_read`` loses its multiframe register and its
+page mux. ``fab_mfp``
 now reaches ``flip_due`` and ``read_page`` through a few gates, within the
 fabric budget of 7.97 ns (section 8.4).
 
 The edges of the multiframe slot S are given in the table below for a flip
 from page 0 to page 1. The fabric launches ``fab_slot`` = S with
-``fab_mfp`` = 1 at E0, and the request has been synchronized at E0 or
-earlier.
+``fab_mfp`` = 1 at E0, and the request has been synchronized at the edge
+before E0 or earlier.
 
 ==== ======================================= ================== ==================================================
 Edge Before the edge                         Page read          After the edge
 ==== ======================================= ================== ==================================================
-E0   ``fab_slot`` = S-1, ``ack`` = 0         page 0, slot S-2   ``request_sync`` = 1,
-                                                                ``fab_slot`` = S, ``fab_mfp`` = 1
-E1   ``fab_mfp`` = 1, ``request_sync`` = 1,  page 0, slot S-1   ``read_addr`` = S, ``flip_due`` = 1,
+E0   ``fab_slot`` = S-1, ``ack`` = 0,        page 0, slot S-2   ``request_armed`` = 1,
+     ``request_sync`` = 1                                       ``fab_slot`` = S, ``fab_mfp`` = 1
+E1   ``fab_mfp`` = 1, ``request_held`` = 1,  page 0, slot S-1   ``read_addr`` = S, ``flip_due`` = 1,
      ``ack_next`` = 0, so ``flip_next`` = 1                     ``read_page`` = 1, ``page_read`` = 1
 E2   ``flip_due`` = 1, ``read_page`` = 1,    page 1, slot S     page select 1, page-valid 1, ``ack`` = 1,
      page select 0                                              ``flip_due`` = 0
@@ -1625,31 +1626,40 @@ revision. The four-clock deadline and the page boundary of the Isaba-XCS
 Interface Specification, section 6.2, therefore hold.
 
 The one new crossing is ``target_launch`` (``core_clk``) into
-``read_page`` (``fab_clk``). It is qualified by ``request_sync``, and the
-target is held from before the request rises until the handshake is idle,
-which the echo keeps it from being while a flip is due. The sign-off
-configuration lists it as a qualified crossing, bounded as in section 7.
-``page_select`` then loads from ``read_page`` inside the fab domain, and
-``flip_due`` crosses back to the core through its own synchronizer.
-``target_launch`` still has no reset, because after a core reset
-withdraws the request the fab side can load the target into ``read_page``
-for up to two fab edges (three with a metastable first stage) and flip one
-edge later.
+``read_page`` (``fab_clk``). It is qualified by ``request_held``, the
+request synchronized at two edges, and the target is held from before the
+request rises until the handshake is idle, which the echo keeps it from
+being while a flip is due. The sign-off configuration lists it as a
+qualified crossing, bounded as in section 7. ``page_select`` then loads
+from ``read_page`` inside the fab domain, and ``flip_due`` crosses back to
+the core through its own synchronizer. ``target_launch`` still has no
+reset, because after a core reset withdraws the request the fab side can
+load the target into ``read_page`` for up to two fab edges (three with a
+metastable first stage) and flip one edge later.
 
 The metal revision flipped at E2 on a request that the synchronizer held
-at E0 and at E1. The derivative decides at E1 from the request as it
-stands after E0, since the synchronizer's first stage, which gives the
-value after E1, cannot be read. Every flip of the metal revision is
-therefore taken at the same edge, with the same ``fab_map`` and
-``fab_page``, and a request synchronized exactly at E1 waits for the next
-multiframe slot in both. The one difference at the ports is a flip that is
-due at E1 while ``request_sync`` falls at E1, which the metal revision does
-not take and the derivative does. At E1 ``read_page`` and ``page_read``
-have already set up the read of the target at E2, and taking the flip keeps
-that word on the selected page. The acknowledge then rises at E2 and falls
-at E3, a pulse of one fab cycle. This arises only when the core has
-withdrawn the request, by the watchdog or by a core reset, within a few
-fab cycles of the multiframe marker.
+at E0 and at E1. The derivative must decide at E1, and the synchronizer's
+first stage, which gives the value after E1, cannot be read, so it decides
+on the request held at the edge before E0 and at E0. The flip differs from
+the metal revision's at the ports in two ways.
+
+(a) A request that the synchronizer settles exactly at E0 of the
+    multiframe slot waits for the next multiframe slot, where the metal
+    revision flipped at its E2. A request settled at E1 waits in both. The
+    flip keeps the two-edge hold of the metal revision, so that a request
+    caught only in the synchronizer's first stage when ``fab_clk`` stops,
+    and withdrawn meanwhile, cannot flip after the restart.
+
+(b) A flip that is due at E1 is taken at E2 even if ``request_sync`` falls
+    at E1, where the metal revision would not flip. At E1 ``read_page`` and
+    ``page_read`` have already set up the read of the target at E2, and
+    taking the flip keeps that word on the selected page. The acknowledge
+    then rises at E2 and falls at E3, a pulse of one fab cycle. This arises
+    only when the core has withdrawn the request, by the watchdog or by a
+    core reset, within a few fab cycles of the multiframe marker.
+
+Every other flip is taken at the metal revision's edge, with the same
+``fab_map`` and ``fab_page``.
 
 The echo carries ``flip_due`` to keep the hitless rule that once the echo
 and the acknowledge are low no flip can follow. A flip is due from E1 to
@@ -1669,11 +1679,13 @@ completion keep their timing.
 The Isaba-XCS Interface Specification, section 6.2, holds unchanged. Its
 section 7 lets the fab side flip after a withdrawal until the returned
 request and the acknowledge are low, and reports the outcome through the
-synchronized page select, which covers the difference, and it states the
-derivative's rule beside the metal revision's. A request held in the
-synchronizer's first stage when ``fab_clk`` stops is invisible to the core
-in the derivative as in every revision, under the restart rule of its
-section 12.4.
+synchronized page select, which covers (b). It states which ``fab_mfp``
+takes a request, and gives the derivative's rule of (a) beside the metal
+revision's. An earlier draft of the patch took the echo from
+``request_armed`` alone. That covered the due flip too, but returned every
+withdrawal one fab cycle later, and FLIP_TIMEOUT then completed one core
+cycle past the bench's bound in 5 of the 87 synchronizer model runs (the
+Isaba-XCS Design Review, section 9).
 
 16.4 Read enable
 ----------------

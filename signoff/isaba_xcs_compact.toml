@@ -110,7 +110,7 @@ reason = "sticky parity flag, a level held until a fabric reset"
 scheme = "qualified"
 from   = ["u_page_flip.target_launch"]
 to     = ["u_page_flip.read_page"]
-reason = "target page held stable from before the flip request rises until the handshake is idle, loaded into the read page register one edge before the flip, when the synchronized request is seen"
+reason = "target page held stable from before the flip request rises until the handshake is idle, loaded into the read page register one edge before the flip, when the synchronized request has been seen at two edges"
 
 [[crossing]]
 scheme = "qualified"

@@ -233,7 +233,7 @@
      // ------------------------------------------------------------------------
 --- a/rtl/page_flip.sv
 +++ b/rtl/page_flip.sv
-@@ -13,25 +13,25 @@
+@@ -13,11 +13,11 @@
      output logic fab_valid,
      input  logic fab_clk,
      input  logic fab_rst_n,
@@ -247,11 +247,10 @@
  );
  
      logic request_launch;
-     logic target_launch;
-     logic handshake_idle;
+@@ -26,12 +26,14 @@
      logic request_sync;
--    logic request_armed;
--    logic request_held;
+     logic request_armed;
+     logic request_held;
 +    logic echo_sync;
 +    logic due_sync;
      logic ack;
@@ -266,7 +265,7 @@
  
      // ------------------------------------------------------------------------
      // Core side
-@@ -53,8 +53,10 @@
+@@ -53,8 +55,10 @@
  
      // Target launch
      // Deliberately without reset. A core reset withdraws the request
@@ -279,17 +278,26 @@
      always_ff @(posedge core_clk) begin
          if (flip_request && !request_launch && handshake_idle) begin
              target_launch <= flip_target;
-@@ -72,75 +74,60 @@
-         .q     (request_sync)
-     );
+@@ -74,11 +78,8 @@
  
--    // Third stage of the request
--    // The fab side flips only on a request that the synchronizer has held
+     // Third stage of the request
+     // The fab side flips only on a request that the synchronizer has held
 -    // for one edge, so that the page read enables below can be registered
 -    // one edge ahead of the flip from the synchronizer's output alone. The
 -    // synchronizer's output, which the core sees as the echo, still ends
 -    // the request at once, so that once the echo and acknowledge are low
 -    // no flip can follow, even after a stopped fab clock.
++    // for two edges, so that a request caught only in the first stage when
++    // fab_clk stops, and withdrawn meanwhile, cannot flip after the restart.
+     always_ff @(posedge fab_clk or negedge fab_rst_n) begin
+         if (!fab_rst_n) begin
+             request_armed <= 1'b0;
+@@ -89,16 +90,38 @@
+ 
+     assign request_held = request_sync & request_armed;
+ 
+-    // Flip at the multiframe slot
+-    assign flip_now = multiframe & request_held & ~ack;
 +    // Flip decision, one edge ahead of the flip
 +    // Each page macro holds both pages, with the page as read address bit 8.
 +    // At the edge E2 that reads slot S of the multiframe slot, that bit must
@@ -300,30 +308,23 @@
 +    // due is taken even if request_sync falls at E1, and flip_due returns
 +    // to the core with the echo, so that the core never sees the handshake
 +    // idle while a flip is due, even with fab_clk stopped between E1 and E2.
-+    assign ack_next  = flip_due | (request_sync & ack);
-+    assign flip_next = multiframe_next & request_sync & ~ack_next;
-+
++    assign ack_next  = flip_due | (request_held & ack);
++    assign flip_next = multiframe_next & request_held & ~ack_next;
+ 
      always_ff @(posedge fab_clk or negedge fab_rst_n) begin
          if (!fab_rst_n) begin
--            request_armed <= 1'b0;
 +            flip_due <= 1'b0;
-         end else begin
--            request_armed <= request_sync;
++        end else begin
 +            flip_due <= flip_next;
-         end
-     end
- 
--    assign request_held = request_sync & request_armed;
--
--    // Flip at the multiframe slot
--    assign flip_now = multiframe & request_held & ~ack;
--
++        end
++    end
++
 +    // Flip at E2
 +    // The page select loads the page that the macros read at E2, which the
 +    // read page register below took from the core's target at E1. The
 +    // crossing from the core is therefore into read_page alone.
-     always_ff @(posedge fab_clk or negedge fab_rst_n) begin
-         if (!fab_rst_n) begin
++    always_ff @(posedge fab_clk or negedge fab_rst_n) begin
++        if (!fab_rst_n) begin
              page_select <= 1'b0;
              page_valid  <= 1'b0;
              ack         <= 1'b0;
@@ -333,9 +334,8 @@
 +            page_select <= read_page;
              page_valid  <= 1'b1;
              ack         <= 1'b1;
--        end else if (!request_held) begin
-+        end else if (!request_sync) begin
-             ack         <= 1'b0;
+         end else if (!request_held) begin
+@@ -106,41 +129,21 @@
          end
      end
  
@@ -359,9 +359,7 @@
 -    // ever missed.
 -    assign ack_next  = flip_now | (request_held & ack);
 -    assign flip_next = multiframe_next & request_sync & ~ack_next;
-+    assign page_select_next = flip_due ? read_page : page_select;
-+    assign page_valid_next  = flip_due | page_valid;
- 
+-
 -    // Each macro's enable is a register without reset, so that no reset
 -    // and no stopped clock moves a macro pin between fab edges. It loads the
 -    // enable of the cycle now ending, so that a page is read once more after
@@ -370,6 +368,9 @@
 -    // present page, which the first part already holds, and in a flip cycle
 -    // the first part holds both pages. A fab reset only clears the enables
 -    // at the next edge.
++    assign page_select_next = flip_due ? read_page : page_select;
++    assign page_valid_next  = flip_due | page_valid;
++
 +    // Read page and read enable
 +    // Registers without reset, so that no reset and no stopped clock moves
 +    // a macro pin between fab edges. At each edge they take what the macros
@@ -388,7 +389,7 @@
      // ------------------------------------------------------------------------
      // Back to the core
      // ------------------------------------------------------------------------
-@@ -152,13 +139,24 @@
+@@ -152,13 +155,24 @@
          .q     (flip_ack)
      );
  
@@ -400,15 +401,15 @@
          .d     (request_sync),
 -        .q     (flip_echo)
 +        .q     (echo_sync)
-     );
- 
++    );
++
 +    sync_bit u_due_sync (
 +        .clk   (core_clk),
 +        .rst_n (core_rst_n),
 +        .d     (flip_due),
 +        .q     (due_sync)
-+    );
-+
+     );
+ 
 +    assign flip_echo = echo_sync | due_sync;
 +
      sync_bit u_select_sync (

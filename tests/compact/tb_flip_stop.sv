@@ -122,7 +122,8 @@ module tb_flip_stop;
     endfunction
 
     function automatic bit request_held_next();
-        return dut.u_page_flip.request_sync === 1'b1 && dut.u_page_flip.ack === 1'b0;
+        return dut.u_page_flip.request_sync === 1'b1 && dut.u_page_flip.request_armed === 1'b1
+            && dut.u_page_flip.ack === 1'b0;
     endfunction
 
     // fab_mfp is launched every mfp_every slots, or for the edge E1 that
