@@ -69,3 +69,10 @@ set map_gap 160.0
 # 0.34 ns clock to output and 60 ps uncertainty, 0.70 ns) without hold
 # buffers; writes keep over 3 ns of setup. The fab_clk lead stays.
 set clock_sram_lead {core_clk 0.8 fab_clk 0.5}
+
+# After global placement some cells stand in the 40 um gap between the
+# back-to-back page macros, which their halos fill, and no group can stand
+# there: in run C6 one of them lay 304 um from every group after the
+# twelve groups that the reach may add. They are legalized out of the halos
+# later, and the reach leaves them out.
+set spare_reach_skip_blocked 1

@@ -162,6 +162,23 @@ foreach inst [$block getInsts] {
     lappend logic_centres [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Cells that global placement left in a macro's halo are legalized out of
+# it later, and no group can stand there, so a layout may leave them out.
+if {[info exists spare_reach_skip_blocked] && $spare_reach_skip_blocked} {
+    set kept {}
+    foreach {x y} $logic_centres {
+        set blocked 0
+        foreach box $keep_out {
+            if {$x > [lindex $box 0] && $x < [lindex $box 2] && $y > [lindex $box 1] && $y < [lindex $box 3]} {
+                set blocked 1
+                break
+            }
+        }
+        if {!$blocked} { lappend kept $x $y }
+    }
+    set logic_centres $kept
+}
+
 # Port buffers
 # They are placed at their pins after the groups, so a layout may count the
 # pins among the logic cells.
@@ -201,7 +218,8 @@ while {1} {
         lassign [farthest_cell] worst far_x far_y
         if {$worst <= $reach} break
         if {$added == $spare_reach_groups} {
-            error "a logic cell lies [expr {$worst / $db_units}] um from the nearest spare group after $added added groups"
+            error [format "a logic cell at (%.1f, %.1f) um lies %.1f um from the nearest spare group after %d added groups" \
+                [expr {$far_x / double($db_units)}] [expr {$far_y / double($db_units)}] [expr {$worst / double($db_units)}] $added]
         }
         lappend points [list reach [expr {$far_x - $group_width / 2}] [expr {$far_y - $group_height / 2}]]
         incr added
