@@ -34,19 +34,19 @@ isaba_xcs-155,wire_length_um,1.99824e+06
 isaba_xcs-compact,bench_commit_cycles,627
 isaba_xcs-compact,bench_reload_us,383.8
 isaba_xcs-compact,bench_request_cycles,33
-isaba_xcs-compact,cell_area_um2,463265
+isaba_xcs-compact,cell_area_um2,461300
 isaba_xcs-compact,core_area_um2,2.96244e+06
 isaba_xcs-compact,die_area_um2,3.00888e+06
-isaba_xcs-compact,excepted_endpoints,7876
+isaba_xcs-compact,excepted_endpoints,7878
 isaba_xcs-compact,exceptions,28
-isaba_xcs-compact,hold_slack_ns,0.08636
+isaba_xcs-compact,hold_slack_ns,0.086394
 isaba_xcs-compact,max_delays_ns,7.2
 isaba_xcs-compact,period_ns,7.2727
-isaba_xcs-compact,power_mw,11.2158
-isaba_xcs-compact,setup_slack_ns,0.726572
-isaba_xcs-compact,synth_cells,13845
-isaba_xcs-compact,timed_endpoints,27399
-isaba_xcs-compact,wire_length_um,1.68052e+06
+isaba_xcs-compact,power_mw,10.6796
+isaba_xcs-compact,setup_slack_ns,0.743515
+isaba_xcs-compact,synth_cells,13791
+isaba_xcs-compact,timed_endpoints,27405
+isaba_xcs-compact,wire_length_um,1.67835e+06
 isaba_xcs-eco,bench_commit_cycles,608
 isaba_xcs-eco,bench_reload_us,383.8
 isaba_xcs-eco,bench_request_cycles,33
