@@ -47,3 +47,9 @@ M4,1c5b752,route,0.702,0.000,0.086,0,0,,spare flip-flop on a leaf with room; rev
 S3,1262c1d,route,0.650,0.000,0.092,0,0,501220,spare clock pins tied; 1.96% spare area; whole sign-off passed 31 (setup +0.879 hold +0.100; 11.56 mW)
 M5,1262c1d,route,0.650,0.000,0.092,0,0,501220,read-enable fix with the request held by both stages; 9 spares; 28 nets; masks Via1 to Metal5; whole sign-off passed 31
 M6,a6bd609,route,0.650,0.000,0.092,0,0,501220,metal-only read-enable fix as released; 7 spares; 22 nets; masks Via1 to Metal5; whole sign-off passed 31 (setup +0.879 hold +0.100; 11.565 mW)
+C1,135ef38,grt,0.600,0.000,0.032,11,,,compact L with the page stack 80 um off the notch edge; TopMetal1 over the top page macro overflowed
+C2,135ef38,route,0.578,0.000,0.084,0,0,,stack 120 um off the notch edge; command link's port buffers 450 um from a spare group
+C3,1a96b1f,route,0.573,0.000,0.083,17,0,,pins counted for the spares' reach; TopMetal1 over the 256x64 macro overflowed at global routing
+C4,1a96b1f,route,0.587,0.000,0.079,0,0,458392,160 um gap in the working map; draft patch; whole sign-off passed 30 (setup +0.705 hold +0.090; 10.79 mW); model runs failed 5 of 87
+C5,0b326d5,route,0.495,0.000,0.066,0,0,463265,first revision of the patch (echo of request or due flip); review found a flip after a stopped clock
+C6,29ce69f,route,0.577,0.000,0.076,0,0,461300,final patch; reach leaves out cells in macro halos; 29 spare groups; released
