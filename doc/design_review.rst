@@ -742,3 +742,640 @@ listed. S4, S7, S10, S12 and S13 led to corrections of the specification's
 text. S2, S3 and the capture part of S7 have no run. The rows were worked
 from the patch, the RTL and the layouts of the draft, and the dispositions
 name the runs of the released layouts.
+
+9 Compact derivative
+====================
+
+The compact derivative of the Isaba-XCS Specification, section 16, holds
+both pages of the map in three two-port 512x32 macros with the page as
+address bit 8, decides the flip one fab_clk edge ahead, and returns the
+request to the core from its third stage. It was reviewed from section 16
+and the sections that it cites, the Isaba-XCS Interface Specification, the
+fourth RTL patch and the patched RTL, against the kit's abstract, Liberty
+views, datasheet and simulation model of the 512x32 macro. The outline,
+the channel and pin counts, the macro figures at 0.1 ns of slew, the hold
+leads and the page power were computed again from those sources.
+
+The flip, reset and stop cases were simulated on the patched RTL with the
+kit's models in the four-state simulator. A directed testbench drives the
+request link, a fabric slot counter with a multiframe of 256 slots, the
+ring and the three resets, and can stop fab_clk after any edge. It fails a
+run where a port B pin moves between fab_clk edges or a port A pin between
+core_clk edges, where port B reads a page other than the one selected after
+the reading edge outside a fabric reset, where port A writes the active
+page or one half of a macro that port B reads within one fabric cycle,
+where a map word or fab_page differs from the page last committed, and
+where the fabric flips after the core has read the outcome of its flip.
+A run makes about 170 flips and checks about 106,000 map words, and four
+runs with different fab_clk phases gave the same outcome. Five broken
+copies of the RTL failed it: the echo from request_sync, the read page
+loaded from page_select as it stands before the edge, the flip decided on
+request_sync alone, the page bit of the writes inverted and the read
+enable with an asynchronous reset. Scan shift was simulated on the routed
+netlist of run C4.
+
+The cases are given in the table below. E0 to E3 are the edges of the
+multiframe slot S of section 16.3, and E1 is the edge that samples
+fab_mfp. Sections without a document name are those of the Isaba-XCS
+Specification.
+
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| ID   | Case worked                              | Severity | Finding and disposition                  | Covered by                     |
++======+==========================================+==========+==========================================+================================+
+| C1   | Flip from page 0 to 1 and from 1 to 0    | none     | No finding. The request launch was swept | none                           |
+|      | against the marker. A request            |          | from 4.5 fab cycles before E0 to 2 after |                                |
+|      | synchronized at E-1 is held before E1,   |          | it over 36 COMMITs a run. In each of     |                                |
+|      | so flip_next is 1, flip_due and          |          | four runs, 4 or 5 requests synchronized  |                                |
+|      | read_page load at E1, the macros read    |          | at E0, 6 at E1 and 5 or 6 after E1       |                                |
+|      | the target at E2 as page_select takes    |          | waited for the next marker, and 5 or 6   |                                |
+|      | it, and fab_page changes at E3 with its  |          | synchronized at E-1 flipped at theirs.   |                                |
+|      | first word. A request synchronized at E0 |          | Every map word and every change of       |                                |
+|      | has request_armed still 0 before E1, so  |          | fab_page matched the committed page.     |                                |
+|      | flip_next is 0 and the flip waits one    |          | Case (a) of section 16.3 holds as        |                                |
+|      | multiframe, as it does for a request     |          | stated.                                  |                                |
+|      | synchronized at E1 or E2.                |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C2   | Fabric reset of four fab cycles at       | none     | No finding. A reset before E2 ends with  | read enable check (section     |
+|      | eleven points from 16 ns before E1 to    |          | OK naming the target, which the fabric   | 16.8) for the pins, none for   |
+|      | 400 ns after it, in both directions.     |          | takes at the first marker after the      | the outcomes                   |
+|      | Before E1 flip_due never loads. Between  |          | release. A reset from 11 ns to 137 ns    |                                |
+|      | E1 and E2 flip_due and page_select clear |          | after E2 ends with FLIP_TIMEOUT naming   |                                |
+|      | while read_page and page_read hold, so   |          | page 0, and one 1.6 ns after E2 with OK  |                                |
+|      | E2 reads the target once into a map      |          | or FLIP_TIMEOUT, as the core saw the     |                                |
+|      | register held in reset. Between E2 and   |          | acknowledge or not. A reset 387 ns after |                                |
+|      | E3 the flip is cleared before fab_page   |          | E2 comes after the core's read and ends  |                                |
+|      | shows it.                                |          | with OK. These are the outcomes of the   |                                |
+|      |                                          |          | Isaba-XCS Interface Specification,       |                                |
+|      |                                          |          | section 12.3, and no port B pin moved    |                                |
+|      |                                          |          | between edges.                           |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C3   | Core reset of four core cycles at the    | none     | No finding. At every point the fabric    | none                           |
+|      | same points. request_launch clears at    |          | flipped to the target, the core took the |                                |
+|      | once, but an armed request leaves the    |          | other page as standby after the release  |                                |
+|      | first stage at the next fab edge and     |          | and cleared it, and no flip followed the |                                |
+|      | request_sync one edge later, so          |          | core's read. No port A write reached the |                                |
+|      | request_held is still 1 before E1 for    |          | active page.                             |                                |
+|      | any reset after E-1. The flip is taken   |          |                                          |                                |
+|      | at E2 with target_launch, which has no   |          |                                          |                                |
+|      | reset, and RESET_WAIT needs 16 idle      |          |                                          |                                |
+|      | cycles before it reads the select.       |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C4   | Stopped fab_clk. A request armed far     | none     | No finding. request_armed holds the echo | stopped-clock flip check       |
+|      | from the marker, or with the marker on   |          | high through every stop, so the core     | (section 16.8)                 |
+|      | the first edges after the restart, with  |          | stays in its withdrawal or its reset     |                                |
+|      | fab_clk stopped for 6 us and a watchdog  |          | wait until fab_clk runs. After the       |                                |
+|      | of 250 cycles. A flip due at E1 with     |          | restart the due flip is taken at E2 and  |                                |
+|      | request_sync falling at E1, the request  |          | the acknowledge pulses for one fab       |                                |
+|      | withdrawn by a core reset 3 ns before E0 |          | cycle. The core then reads the target as |                                |
+|      | or by the watchdog, with fab_clk stopped |          | active and completes FLIP_TIMEOUT naming |                                |
+|      | after E1 for 5 us, and the same cases    |          | it, or after a core reset takes the      |                                |
+|      | with fab_clk running.                    |          | other page as standby. With fab_clk      |                                |
+|      |                                          |          | running the core read the target as      |                                |
+|      |                                          |          | active in every case, and no flip        |                                |
+|      |                                          |          | followed its read.                       |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C5   | fab_clk stopped with the request in both | low      | Finding in the text. Section 16.3 states | none. The stopped-clock flip   |
+|      | synchronizer stages and not yet in       |          | the limit and rests it on the restart    | check (section 16.8) leaves it |
+|      | request_armed. The echo is low, so the   |          | rule, and with fab_rst_n asserted at the | out.                           |
+|      | watchdog withdraws the request, and the  |          | restart the simulation shows no flip.    |                                |
+|      | core completes FLIP_TIMEOUT and writes   |          | The Isaba-XCS Interface Specification,   |                                |
+|      | the target as its standby. At the        |          | section 12.4, still names only a request |                                |
+|      | restart the first edge loads             |          | in the first stage, and its section 7    |                                |
+|      | request_armed from request_sync,         |          | does not say which stage takes the       |                                |
+|      | request_held is 1 before the second      |          | request in the derivative. Section 12.4  |                                |
+|      | edge, and a marker there flips the       |          | is to name a request that has not        |                                |
+|      | fabric to the page being written.        |          | reached the third stage.                 |                                |
+|      | Simulated with an add after the          |          |                                          |                                |
+|      | completion and the marker at the         |          |                                          |                                |
+|      | restart: a flip after the core's read,   |          |                                          |                                |
+|      | then port A writes the active page.      |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C6   | Rewrite of the standby half while port B | none     | No finding. About 43,000 port A writes a | none                           |
+|      | reads the active half. After each flip   |          | run fell within one fabric cycle of a    |                                |
+|      | the core rewrites the 256 words of the   |          | port B read of the other half, none of   |                                |
+|      | other page in the same three macros, and |          | the same half, and every map word        |                                |
+|      | every add writes it too, while port B    |          | matched its committed page. The          |                                |
+|      | reads at every fab edge. The two         |          | datasheet puts no condition on accesses  |                                |
+|      | addresses differ in bit 8. The Liberty   |          | to different addresses.                  |                                |
+|      | views hold no check between A_CLK and    |          |                                          |                                |
+|      | B_CLK, and the model acts on each port   |          |                                          |                                |
+|      | alone.                                   |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C7   | Fabric reset during that rewrite, at     | none     | No finding. No read met the half being   | none                           |
+|      | four points from 20 to 200 core cycles   |          | written, and the next COMMIT flipped to  |                                |
+|      | into it. The first edge with the reset   |          | a complete page.                         |                                |
+|      | asserted reads the active page once with |          |                                          |                                |
+|      | the held registers, then page_read loads |          |                                          |                                |
+|      | 0. The core finishes the rewrite, sees   |          |                                          |                                |
+|      | page-valid fall and rewrites the page    |          |                                          |                                |
+|      | opposite the new select before the next  |          |                                          |                                |
+|      | request.                                 |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C8   | Fabric reset while fab_clk is stopped,   | low      | Finding. Section 16.2 says that the      | none                           |
+|      | page 1 active and read, no COMMIT.       |          | design never presents one address to     |                                |
+|      | read_page and page_read hold 1, the      |          | both ports. The read is discarded, since |                                |
+|      | reset clears page_select and page-valid, |          | the map register is in reset, but the    |                                |
+|      | and the core takes page 1 as its standby |          | datasheet states no outcome for the      |                                |
+|      | and rewrites it. fab_clk restarts during |          | write of such a meeting, and a spoiled   |                                |
+|      | that rewrite, and its first edge reads   |          | word would show only when the page is    |                                |
+|      | page 1 at the held slot while the domain |          | next active. The held read enables of    |                                |
+|      | is still in reset. Simulated with the    |          | the earlier revisions read page 1's      |                                |
+|      | restart on the core edge that writes     |          | macros in the same way, and the restart  |                                |
+|      | that slot: both ports of each macro on   |          | rule applies only to a stop during a     |                                |
+|      | address 0x163 on one edge.               |          | COMMIT. The kit's owner is to confirm    |                                |
+|      |                                          |          | that a write completes when a read of    |                                |
+|      |                                          |          | its address meets it, and section 16.2   |                                |
+|      |                                          |          | is to list the case. Otherwise the core  |                                |
+|      |                                          |          | is to start that rewrite only after the  |                                |
+|      |                                          |          | fab side has shown a fab_clk edge since  |                                |
+|      |                                          |          | the fall, through a toggle passed back   |                                |
+|      |                                          |          | by a synchronizer.                       |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C9   | Power-up before the first fab_clk edge,  | none     | No finding. Both registers were 0 after  | none                           |
+|      | with the resets asserted. read_page and  |          | the first edge. A testbench that holds   |                                |
+|      | page_read are unknown, and so are B_MEN, |          | fab_rst_n low from time 0 with no edge   |                                |
+|      | B_REN and B_ADDR[8], while no macro is   |          | on it leaves the reset synchronizer      |                                |
+|      | clocked. At the first edge the domain    |          | unknown until the first fab_clk edge and |                                |
+|      | reset holds request_held and page-valid  |          | both registers until the second, an      |                                |
+|      | at 0, so flip_next is 0 and both         |          | effect of the simulation alone.          |                                |
+|      | registers load 0. That edge clocks the   |          |                                          |                                |
+|      | macros with an unknown enable, which the |          |                                          |                                |
+|      | kit's model ignores and which is at most |          |                                          |                                |
+|      | a read in the silicon.                   |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C10  | Scan shift and capture into both ports.  | low      | Finding in the text. Section 16.4 says   | none. The scan flush shifts    |
+|      | In shift read_page and page_read on      |          | only that port B writes nothing in       | the chains but does not watch  |
+|      | chain 6 move B_ADDR[8], B_MEN and B_REN, |          | shift. Port A writes both pages, so no   | the macros.                    |
+|      | and each wrapper's strobe on a core      |          | page survives a scan test, and           |                                |
+|      | chain moves A_MEN and A_WEN with a       |          | page_select and page-valid leave chain 6 |                                |
+|      | shifted address, data and mask. On the   |          | as shifted. Nothing depends on this when |                                |
+|      | routed netlist, in 3,000 shift cycles of |          | all three resets follow the test, which  |                                |
+|      | random chain data with the three clocks  |          | the Isaba-XCS Interface Specification,   |                                |
+|      | rising together, port A of u_page_0      |          | section 11, does not say. Both sections  |                                |
+|      | wrote 724 words of page 0 and 644 of     |          | are to say it. Every earlier revision    |                                |
+|      | page 1, port B read 703 and 774, and the |          | behaves alike.                           |                                |
+|      | ports met on one address once. In        |          |                                          |                                |
+|      | capture each port follows its captured   |          |                                          |                                |
+|      | strobe.                                  |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C11  | Parity error in each macro. One bit      | none     | No finding. An error in the standby half | parity test (section 16.8)     |
+|      | inverted at address 256p + s, first in   |          | is never read and leaves the flag clear. |                                |
+|      | the standby half and then in the active  |          | One in the active half zeroes its field  |                                |
+|      | half, at bits 3, 14 and 25 of u_page_0   |          | in fab_map and sets the flag, in each    |                                |
+|      | to u_page_2, which are fields 0, 7 and   |          | macro.                                   |                                |
+|      | 14.                                      |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C12  | Outline and utilization. Cells of        | none     | No finding. Every figure of section 16.5 | floorplan check (section       |
+|      | 501,220 um2 and seven macros of 674,236  |          | and of the limits file agrees. The east  | 16.8), the sign-off command's  |
+|      | um2 at 52% of three quarters of a box    |          | margin is 5.60 um, not 5.28 um, because  | die area goal                  |
+|      | 2,000 um wide give 3,013,991 um2 and     |          | the core holds whole sites, and the L    |                                |
+|      | 1,507.0 um. 398 rows of 3.78 um give a   |          | core figure already uses it. Over the    |                                |
+|      | die of 2,000 x 1,504.44 um, 3,008,880    |          | rectangular core the same cells and      |                                |
+|      | um2, under the limit of 3,014,000 um2,   |          | macros fill 39.7%.                       |                                |
+|      | and the notch from (999.84, 752.22) um   |          |                                          |                                |
+|      | takes 25.0%. The core of 4,144 sites by  |          |                                          |                                |
+|      | 394 rows less the notch is 2,221,827     |          |                                          |                                |
+|      | um2, filled to 52.9%.                    |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C13  | Fabric pins on the notch edges at 4.2    | none     | No finding. Both rows fit, with 349 um   | floorplan check (section 16.8) |
+|      | um. fab_clk, fab_rst_n, fab_mfp,         |          | of the inner side free. The map pins     |                                |
+|      | fab_slot[7:0] and fab_page are 12 pins,  |          | face the 120 um strip beside the page    |                                |
+|      | 50.4 um of the upper edge of 1,000.16    |          | stack, which also carries the lower      |                                |
+|      | um. fab_map is 96 pins, 403.2 um of the  |          | macros' write bus and read data, and     |                                |
+|      | inner side of 752.22 um, from 748.02 um  |          | global routing of run C4 ends without    |                                |
+|      | down to 349.02 um.                       |          | overflow there.                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C14  | Fabric port budgets. fab_mfp reaches     | none     | No finding. The fab_mfp path is a few    | the sign-off command's timing  |
+|      | flip_due and the select of the read_page |          | gates beside its pin. The page read,     | check (port budgets, fab_clk   |
+|      | multiplexer through an AND with          |          | estimated at 9.3 of 12.47 ns, takes 8.79 | setup)                         |
+|      | request_held and not ack_next, with 4.5  |          | ns from B_CLK in run C4 with 3.69 ns of  |                                |
+|      | ns outside and 7.97 ns inside. The page  |          | slack at slow, and the 0.5 ns fab_clk    |                                |
+|      | read runs from B_CLK through 6.62 to     |          | lead adds to that margin.                |                                |
+|      | 6.73 ns of access, 6.95 to 7.07 ns with  |          |                                          |                                |
+|      | 5% derate, a buffer at the pin, up to    |          |                                          |                                |
+|      | about 1,300 um of wire from the far data |          |                                          |                                |
+|      | pins of u_page_0 to the inner corner,    |          |                                          |                                |
+|      | and the parity check into the map        |          |                                          |                                |
+|      | register.                                |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C15  | Macro timing from the kit's views at 0.1 | none     | No finding. Every figure of section 16.2 | the sign-off command's timing  |
+|      | ns of slew, the larger of rise and fall. |          | agrees. The two sizes agree within 2 ps  | check                          |
+|      | Slow: access 6.62 and 6.73 ns at 10 and  |          | at 0.1 ns of slew only, and at 0.35 ns   |                                |
+|      | 64 fF, setup and hold of ADDR -0.60 and  |          | of clock slew their DIN and BM tables    |                                |
+|      | 0.85 ns, MEN 0.45 and 0.38 ns, REN 0.12  |          | differ by 13 ps, which moves no figure   |                                |
+|      | and 0.41 ns, DIN and BM -0.81 and 0.98   |          | of the plan.                             |                                |
+|      | ns. Fast: 2.42 and 2.47 ns, -0.18 and    |          |                                          |                                |
+|      | 0.34, 0.21 and 0.18, 0.08 and 0.19,      |          |                                          |                                |
+|      | -0.21 and 0.34 ns. The port A and port B |          |                                          |                                |
+|      | tables are equal, and no check or arc    |          |                                          |                                |
+|      | relates A_CLK to B_CLK.                  |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C16  | Hold of port B at fast. Section 16.7     | low      | Finding. B_ADDR fails hold at fast       | the sign-off command's timing  |
+|      | says that the 0.5 ns fab_clk lead meets  |          | unless its wire and buffers add at least | check (hold at fast)           |
+|      | every port B input at fast, but 0.5 ns   |          | 0.04 ns, or 0.08 ns with the 0.12 ns     |                                |
+|      | is the target at slow. The same tree     |          | clock-to-output of run C4. Run C4 meets  |                                |
+|      | leads by about 0.2 ns at fast, as the    |          | it with about 0.20 ns of buffers, 0.100  |                                |
+|      | plan's own ratio for core_clk (0.34 ns   |          | ns of slack. Section 16.7 is to give the |                                |
+|      | against 0.8 ns) gives, and by 0.197 ns   |          | lead at fast, count those buffers in the |                                |
+|      | in run C4. B_ADDR needs 0.34 + 0.06 -    |          | SRAM hold class and correct the          |                                |
+|      | 0.16 = 0.24 ns less the wire. The B_CLK  |          | distances.                               |                                |
+|      | pins also lie 556, 887 and 1,007 um from |          |                                          |                                |
+|      | the fab_clk pin, not 520 to 970 um.      |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+
+Four cases are findings, all low. C8 shows the two ports of a page macro
+on one address, which section 16.2 excludes, and its outcome rests on the
+kit. C5, C10 and C16 correct the text of the plan and of the interface
+specification. The other twelve cases raised no finding. The simulated
+rows rest on a directed testbench outside the locked bench, so the runs of
+the project that cover them, where the column gives none, are still to be
+named.
+
+9.1 Revision of the patch
+-------------------------
+
+The fourth patch was revised after the review above. The draft returned
+the request to the core from request_armed, one fab cycle behind
+request_sync. The revision removes request_armed, decides the flip at E1
+from fab_mfp and request_sync alone (flip_due), and returns request_sync
+and flip_due to the core, each through a two-stage synchronizer of its
+own, joined by an OR gate in the core domain. It was reviewed from section
+16.3 as revised, the patch and the patched RTL, against the metal
+revision's RTL.
+
+The directed testbench of the table above was run again on the revised
+RTL, with its checks moved from request_armed to request_sync and
+flip_due. It now also fails a run where the core's target loads while the
+fab side is not idle or a new request waits in an idle cycle next to a
+busy one, and it can hold the first stage of the flip_due or acknowledge
+synchronizer for one core cycle, as a late resolution does. Four runs with
+different fab_clk phases, of about 187 flips and 144,000 map words each,
+gave the same outcome. Five broken copies of the RTL failed it: the echo
+without flip_due, the read page loaded from page_select as it stands
+before the edge, the flip dropped when request_sync falls at E1, the page
+bit of the writes inverted and the read enable with an asynchronous reset.
+
+A second testbench runs page_flip of the revision and of the metal
+revision side by side on one stimulus, with a multiframe of 16 slots and
+a model of the core's side of the handshake (COMMIT_FLIP, COMMIT_WITHDRAW
+and RESET_WAIT) for each. It fails a run where the two flip at different
+edges or their cores read the outcome at different cycles, unless the
+revision alone flips after request_sync fell at E1, and where either
+flips after its core has read the outcome. At each of four fab_clk phases
+it swept 129 raises, 312 watchdog withdrawals and 780 core resets against
+the marker, and made the stops of C22 and C26. Two broken copies of the
+revision failed it: the echo without flip_due and the flip decided from
+the synchronizer's first stage. The synchronizer model runs were made
+again, and scan shift was simulated on the routed netlist of run C5.
+
+The cases are given in the table below.
+
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| ID   | Case worked                              | Severity | Finding and disposition                  | Covered by                     |
++======+==========================================+==========+==========================================+================================+
+| C17  | Synchronizer model runs of the draft,    | medium   | Finding, fixed by the revision, whose    | make compact-sync-model, 87    |
+|      | +test=reset_phase with the model's seeds |          | echo falls with request_sync as in the   | runs                           |
+|      | 1 to 5. With the echo from request_armed |          | metal revision. On the revised RTL all   |                                |
+|      | the returned request fell one fab cycle  |          | 87 runs end with BENCH PASS, and their   |                                |
+|      | after request_sync, so after a watchdog  |          | 197 FLIP_TIMEOUT completions lie 16 to   |                                |
+|      | withdrawal with fab_clk stopped or       |          | 25 cycles past the limit, the spread of  |                                |
+|      | fab_mfp withheld FLIP_TIMEOUT completed  |          | the metal revision's runs.               |                                |
+|      | at the limit plus 26 cycles, where the   |          |                                          |                                |
+|      | locked bench allows at most 25.          |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C18  | make compact-sync-model on the revised   | low      | Finding. All 87 runs ended with BENCH    | make compact-sync-model, 87    |
+|      | RTL as first configured. A run passes    |          | PASS and failed on the count alone. The  | runs                           |
+|      | only with a summary line from each of    |          | target now passes SYNC_MODEL_COUNT=14.   |                                |
+|      | SYNC_MODEL_COUNT synchronizers, 13 by    |          | With that count all 87 runs passed, and  |                                |
+|      | default, and the revision adds           |          | the timeout_cycle check failed none of   |                                |
+|      | u_due_sync, so every run reports 14.     |          | its 211 firings.                         |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C19  | Flip against the marker, in place of C1. | none     | No finding. In the sweep of C1, in each  | port comparison (section 16.8) |
+|      | flip_next is fab_mfp and request_sync as |          | of four runs, 4 to 7 requests            | on the bench's runs. The sweep |
+|      | it stands after E0, so a request         |          | synchronized at E0 and 4 to 6 at E-1     | has no run in the project.     |
+|      | synchronized at E0 or earlier loads      |          | flipped at their marker, while 4 to 6    |                                |
+|      | flip_due at E1 and flips at E2, and one  |          | synchronized at E1 and 6 after E1        |                                |
+|      | synchronized at E1 or later waits one    |          | waited. In the comparison testbench both |                                |
+|      | multiframe. The metal revision flips at  |          | revisions flipped at the same fab edge   |                                |
+|      | E2 on request_sync after E0 and after    |          | in each of 129 raises a phase, swept     |                                |
+|      | E1, which differ only when request_sync  |          | over five fab cycles in 0.5 ns steps,    |                                |
+|      | falls at E1 (C25).                       |          | and their cores read the outcome at the  |                                |
+|      |                                          |          | same cycle. Every map word and change of |                                |
+|      |                                          |          | fab_page matched the committed page.     |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C20  | Core reset of four core cycles at the    | none     | No finding. At every point the fabric    | resets, reset_sweep and        |
+|      | points of C3, in place of it.            |          | flipped to the target, the core took the | reset_phase runs and the port  |
+|      | request_launch clears at once. For a     |          | other page as standby after RESET_WAIT,  | comparison (section 16.8)      |
+|      | reset after E-1 the first stage samples  |          | and no port A write reached the active   |                                |
+|      | the withdrawal at E0 or later, so        |          | page. Of 780 core resets a phase in the  |                                |
+|      | request_sync is still 1 after E0,        |          | comparison testbench, 360 to 366 flipped |                                |
+|      | flip_due loads at E1 and the flip is     |          | at the same edge in both revisions, 318  |                                |
+|      | taken at E2 with target_launch, which    |          | or 319 in neither, and 95 to 102 in the  |                                |
+|      | has no reset. A reset between E-1 and E0 |          | revision alone, each after request_sync  |                                |
+|      | is the case of C25.                      |          | fell at E1.                              |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C21  | Stopped fab_clk with the request in      | none     | No finding. The core stayed in           | stopped-clock flip check       |
+|      | request_sync, in place of the            |          | COMMIT_WITHDRAW through each stop and    | (section 16.8)                 |
+|      | request_armed cases of C4. Request       |          | completed FLIP_TIMEOUT after the         |                                |
+|      | synchronized far from the marker, and    |          | restart, naming the page that the fabric |                                |
+|      | with the marker on the first edges after |          | then held, and no flip followed its      |                                |
+|      | the restart, fab_clk stopped for 6 us    |          | read.                                    |                                |
+|      | with a watchdog of 250 cycles. The echo  |          |                                          |                                |
+|      | is high from request_sync's              |          |                                          |                                |
+|      | synchronizer.                            |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C22  | fab_clk stopped with the request in the  | low      | Finding in the text. Simulated with an   | none. The stopped-clock flip   |
+|      | synchronizer's first stage alone, in     |          | add after the completion: a flip after   | check (section 16.8) leaves it |
+|      | place of C5. The draft's case of C5, a   |          | the core's read, fab_map showing the     | out.                           |
+|      | request in both stages, is now seen      |          | uncommitted connection, and the core     |                                |
+|      | through request_sync. Here the echo is   |          | left with the active page as standby.    |                                |
+|      | low, the watchdog withdraws the request, |          | With fab_mfp on the second edge, or with |                                |
+|      | and the core completes FLIP_TIMEOUT and  |          | fab_rst_n asserted at the restart, no    |                                |
+|      | writes the target as standby. At the     |          | flip follows. The metal revision flips   |                                |
+|      | restart the first edge loads             |          | in none of the three, since it needs     |                                |
+|      | request_sync for one edge, and if        |          | request_sync at two edges, so the        |                                |
+|      | fab_mfp comes with that edge flip_next   |          | derivative behaves here as the base and  |                                |
+|      | is 1 and the fabric flips at the third   |          | the second stepping do (section 5, T1),  |                                |
+|      | edge to the page being written.          |          | not as the metal revision. Section 16.3  |                                |
+|      |                                          |          | is to say so and that the restart rule   |                                |
+|      |                                          |          | of the Isaba-XCS Interface               |                                |
+|      |                                          |          | Specification, section 12.4, binds the   |                                |
+|      |                                          |          | derivative.                              |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C23  | Window at E1. A watchdog withdrawal      | none     | No finding. The case was hit 13 times in | none. make compact-sync-model  |
+|      | makes request_sync fall as flip_due      |          | each of four runs, and the held stages   | resolves late at random, but   |
+|      | rises, with due_sync's first stage held  |          | gave 9 windows a run, all in             | no check counts the windows.   |
+|      | one core cycle, so the core sees the     |          | COMMIT_WITHDRAW, whose quiet count       |                                |
+|      | echo and the acknowledge low for one     |          | restarted at the next busy cycle. Each   |                                |
+|      | cycle. In sched_ctrl RESET_WAIT and      |          | COMMIT completed FLIP_TIMEOUT naming the |                                |
+|      | COMMIT_WITHDRAW count consecutive idle   |          | target after the rewrite, and no flip    |                                |
+|      | cycles, idle_seen counts only in         |          | followed the core's read. The target     |                                |
+|      | COMMIT_FLIP, and page_flip loads         |          | loaded 230 times a run, each with the    |                                |
+|      | target_launch and raises request_launch  |          | fab side idle. After a core reset of     |                                |
+|      | only with flip_request high, which is    |          | four cycles at E1 both windows come      |                                |
+|      | low in both states in which the window   |          | before the core's synchronizers sample   |                                |
+|      | can arise.                               |          | again.                                   |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C24  | Window at E2. The same withdrawal with   | none     | No finding. Each held acknowledge gave a | none, as C23                   |
+|      | the acknowledge's first stage held one   |          | one-cycle window in COMMIT_WITHDRAW, and |                                |
+|      | core cycle as flip_due falls and ack     |          | the quiet count restarted. Where the     |                                |
+|      | rises, echo_sync being low already, and  |          | held edge came 6.5 ns after ack rose the |                                |
+|      | with both stages held.                   |          | core missed the one-cycle acknowledge    |                                |
+|      |                                          |          | altogether, and with both stages held    |                                |
+|      |                                          |          | two windows or one of two cycles arose   |                                |
+|      |                                          |          | in one handshake. Both need a hold far   |                                |
+|      |                                          |          | from the change, which a late resolution |                                |
+|      |                                          |          | cannot give, and the outcomes were still |                                |
+|      |                                          |          | those of C23. The metal revision has the |                                |
+|      |                                          |          | same window when request_sync falls at   |                                |
+|      |                                          |          | E2.                                      |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C25  | Watchdog withdrawal or core reset that   | none     | No finding. After the watchdog the core  | port comparison (section       |
+|      | makes request_sync fall at E1, the one   |          | read the target as active and completed  | 16.8), whose list allows it in |
+|      | port difference from the metal revision. |          | FLIP_TIMEOUT naming it after the         | the flip, reset_sweep and      |
+|      | The flip is due at E1, read_page and     |          | rewrite, about 2.0 us after E1, where    | reset_phase runs               |
+|      | page_read have set up the read of the    |          | the metal revision completes after its   |                                |
+|      | target, and the flip is taken at E2 with |          | 13 idle cycles naming the old page.      |                                |
+|      | a one-cycle acknowledge. The metal       |          | After a core reset it took the other     |                                |
+|      | revision reads both pages at E2 and does |          | page as standby. These are outcomes of   |                                |
+|      | not flip.                                |          | the Isaba-XCS Interface Specification,   |                                |
+|      |                                          |          | sections 7 and 12.3. In the comparison   |                                |
+|      |                                          |          | testbench this case alone separated the  |                                |
+|      |                                          |          | two revisions, in 21 to 24 withdrawals   |                                |
+|      |                                          |          | and 95 to 102 core resets a phase.       |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C26  | fab_clk stopped for 5 us between E1 and  | none     | No finding. The core stayed in           | stopped-clock flip check       |
+|      | E2, with the flip due and the request    |          | COMMIT_WITHDRAW or RESET_WAIT through    | (section 16.8), with its fault |
+|      | withdrawn at E1 by the watchdog or by a  |          | each stop. After the restart the flip    | run of the echo from           |
+|      | core reset 3 ns before E0. request_sync  |          | was taken at E2, and the core completed  | request_sync                   |
+|      | is low, and due_sync alone holds the     |          | FLIP_TIMEOUT naming the target or took   |                                |
+|      | echo high.                               |          | the other page as standby. In the        |                                |
+|      |                                          |          | comparison testbench the metal           |                                |
+|      |                                          |          | revision's core read the old page with   |                                |
+|      |                                          |          | fab_clk stopped in the same four stops a |                                |
+|      |                                          |          | phase, while the revision's waited 400   |                                |
+|      |                                          |          | cycles with the echo high. With the echo |                                |
+|      |                                          |          | from request_sync alone both testbenches |                                |
+|      |                                          |          | showed a flip after the core's read.     |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C27  | C9 and C14 name request_held, which the  | none     | No finding. Both registers were unknown  | make compact-reset-x for C9,   |
+|      | revision removes. At the first fab edge  |          | before the first fab_clk edge and 0      | the sign-off command's timing  |
+|      | in reset request_sync is 0, so flip_next |          | after it in each of four runs. The       | check for C14                  |
+|      | is 0 and read_page and page_read load 0. |          | fab_mfp path was not timed again in this |                                |
+|      | fab_mfp reaches flip_due and the         |          | review.                                  |                                |
+|      | read_page select through an AND with     |          |                                          |                                |
+|      | request_sync and not ack_next, with one  |          |                                          |                                |
+|      | input fewer than in C14.                 |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C28  | Scan shift of C10 on the routed netlist  | none     | No new finding. Port A of u_page_0 wrote | none, as C10                   |
+|      | of run C5, which holds u_due_sync and no |          | 680 words of page 0 and 686 of page 1,   |                                |
+|      | request_armed, over 3,000 shift cycles   |          | and port B read 703 and 775, so C10      |                                |
+|      | of random chain data.                    |          | stands as written.                       |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+
+Three cases of the revision are findings. C17 is fixed by the revision
+itself and C18 by the target's count. C22 corrects the text of section
+16.3, because the derivative depends on the restart rule in a case in
+which the metal revision does not flip. The other nine rows raised no
+finding. C19 to C22 take the place of C1, C3, C4 and C5, which describe
+the draft. The testbenches of this section are outside the project, so
+the rows whose column gives none have no run of the project.
+
+9.2 Final patch
+---------------
+
+The final patch restores request_armed and decides the flip at E1 on
+request_held, which is request_sync and request_armed, so that a flip
+needs the request synchronized at two edges, as in the metal revision. It
+keeps the echo of the revision, the OR in the core domain of request_sync
+and flip_due, each through a synchronizer of its own. It was reviewed
+from section 16.3 as revised again, the patch and the patched RTL, against
+the metal revision's RTL.
+
+Both testbenches of section 9.1 were run again on the final RTL. The
+directed testbench now expects a flip only for a request synchronized at
+E-1 or earlier, or for one held before E1 that falls at E1. It also stops
+fab_clk with the request in the first stage alone at five marker
+positions, raises a second COMMIT during such a stop with the restart
+swept over its launch, stops with the request in request_sync alone and
+in both stages, and fails a run where read_page takes the target less
+than two fab_clk edges after the core loads it. Four runs with different
+fab_clk phases, of about 206 flips and 168,000 map words each, gave the
+same outcome, with errors only at the restart of C8. Six broken copies of
+the RTL failed it: the five of section 9.1 and the flip decided on
+request_sync alone. The comparison testbench now also allows a flip one
+multiframe later than the metal revision's for a request synchronized at
+E0. It found no other difference at four phases, and it failed on the
+echo without flip_due and on the flip decided on request_sync alone. The
+compact side of the port comparison was run on the final RTL against the
+project's metal runs, scan shift was simulated on the routed netlist of
+run C6, and the synchronizer model runs are those of make
+compact-sync-model on the final RTL.
+
+The cases are given in the table below.
+
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| ID   | Case worked                              | Severity | Finding and disposition                  | Covered by                     |
++======+==========================================+==========+==========================================+================================+
+| C29  | Disposition of C22. fab_clk stopped with | none     | Fixed by the final patch. No flip        | compact-ports, through its     |
+|      | the request in the synchronizer's first  |          | followed the restart in any of the five  | reset_sweep run. The stop      |
+|      | stage alone, FLIP_TIMEOUT completed with |          | stops of each of four runs, and no error | itself, none (C39).            |
+|      | fab_clk stopped and an add written to    |          | was raised, where the revision flipped   |                                |
+|      | the target. The first edge after the     |          | after the core's read with the first     |                                |
+|      | restart is E1, E0, E-1 or E-2, and once  |          | restart edge at E0. The comparison       |                                |
+|      | E0 with fab_rst_n asserted at the        |          | testbench agreed at each phase. The      |                                |
+|      | restart. That edge loads request_sync    |          | derivative now behaves as the metal      |                                |
+|      | from the stale stage while request_armed |          | revision here, and case (a) of section   |                                |
+|      | loads 0, and request_sync is 0 again     |          | 16.3 states it, which meets the text     |                                |
+|      | after the second edge, so request_held   |          | finding of C22. The restart rule of the  |                                |
+|      | never rises.                             |          | Isaba-XCS Interface Specification,       |                                |
+|      |                                          |          | section 12.4, is then not needed by the  |                                |
+|      |                                          |          | derivative for this stop. A copy that    |                                |
+|      |                                          |          | decides on request_sync alone flips in   |                                |
+|      |                                          |          | the stop and also fails the reset_sweep  |                                |
+|      |                                          |          | run of the port comparison at fab edge   |                                |
+|      |                                          |          | 6626, where a core reset leaves the      |                                |
+|      |                                          |          | request synchronized at one edge alone.  |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C30  | Flip against the marker, case (a) of     | none     | No finding. In the sweep of C1, in each  | compact-ports for the flips at |
+|      | section 16.3, in place of C19. flip_next |          | of four runs, 4 or 5 requests            | the metal revision's edge.     |
+|      | takes request_held as it stands after    |          | synchronized at E0, 6 at E1 and 5 or 6   | Case (a) itself, none, since   |
+|      | E0, so a request synchronized at E-1 or  |          | after E1 waited, while 5 or 6            | none of the compared runs      |
+|      | earlier flips at E2, and one             |          | synchronized at E-1 and 31 or 32 earlier | synchronizes a request at E0   |
+|      | synchronized at E0 waits one multiframe, |          | flipped at their marker. In the          | and the list of allowed        |
+|      | where the metal revision flips at E2.    |          | comparison testbench, of 129 raises a    | differences has no row for it. |
+|      |                                          |          | phase, 101 to 104 flipped at the same    |                                |
+|      |                                          |          | edge in both revisions and 25 to 28      |                                |
+|      |                                          |          | flipped one multiframe later in the      |                                |
+|      |                                          |          | derivative, each synchronized at E0,     |                                |
+|      |                                          |          | with its core reading the outcome later. |                                |
+|      |                                          |          | Every map word and change of fab_page    |                                |
+|      |                                          |          | matched the committed page.              |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C31  | Fabric and core resets of four cycles at | none     | No finding. The outcomes of C2 and C20   | compact-ports (reset_sweep and |
+|      | the eleven points of C2 and C20, in both |          | held in each of four runs, and no port B | reset_phase runs),             |
+|      | directions. A core reset after E-1       |          | pin moved between edges. In the          | compact-read-enable for the    |
+|      | leaves request_sync and request_armed    |          | comparison testbench, of 780 core resets | pins                           |
+|      | both 1 before E1, so the flip is decided |          | a phase, 360 to 365 flipped at the same  |                                |
+|      | at E1 and taken at E2 with               |          | edge in both revisions, 318 or 319 in    |                                |
+|      | target_launch.                           |          | neither, and 97 to 102 in the derivative |                                |
+|      |                                          |          | alone, each after request_sync fell at   |                                |
+|      |                                          |          | E1.                                      |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C32  | Windows at E1 and E2 (C23 and C24).      | none     | No finding. Each run hit the case 13     | none. make compact-sync-model  |
+|      | Watchdog withdrawal at E1, 12 a mode,    |          | times, and the held stages gave 9        | resolves late at random, but   |
+|      | with the first stage of due_sync, of the |          | windows a run (4, 2 and 3 by mode), all  | no check counts the windows.   |
+|      | acknowledge's synchronizer, or both held |          | in COMMIT_WITHDRAW, whose quiet count    |                                |
+|      | one core cycle.                          |          | restarted at the next busy cycle. Each   |                                |
+|      |                                          |          | COMMIT completed FLIP_TIMEOUT naming the |                                |
+|      |                                          |          | page that the fabric held, and no flip   |                                |
+|      |                                          |          | followed the core's read. request_armed  |                                |
+|      |                                          |          | does not reach the echo, so the windows  |                                |
+|      |                                          |          | are those of the revision.               |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C33  | Withdrawal at E1 (C25). The watchdog or  | none     | No finding. After the watchdog the core  | compact-ports, whose list      |
+|      | a core reset makes request_sync fall at  |          | read the target as active and completed  | allows it in the flip,         |
+|      | E1 after request_held was set before it, |          | FLIP_TIMEOUT naming it about 2.0 us      | reset_sweep and reset_phase    |
+|      | so the flip is taken at E2 with a        |          | after E1, in 2 or 3 cases a run with     | runs                           |
+|      | one-cycle acknowledge and the metal      |          | fab_clk running and 13 with the held     |                                |
+|      | revision does not flip.                  |          | stages. In the comparison testbench 23   |                                |
+|      |                                          |          | or 24 withdrawals and 97 to 102 core     |                                |
+|      |                                          |          | resets a phase separated the revisions   |                                |
+|      |                                          |          | in this way. The port comparison on the  |                                |
+|      |                                          |          | final RTL passed all 26 comparisons, and |                                |
+|      |                                          |          | its only differences are this case in    |                                |
+|      |                                          |          | the flip, reset_sweep and reset_phase    |                                |
+|      |                                          |          | runs at fab edges 16290, 7017 and 3200.  |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C34  | fab_clk stopped for 5 us between E1 and  | none     | No finding. Each run made the stop 2 or  | compact-flip-stop and          |
+|      | E2 (C26), with the flip due and the      |          | 3 times after the watchdog and once      | compact-flip-stop-fault        |
+|      | request withdrawn at E1 by the watchdog  |          | after the core reset. The core stayed in |                                |
+|      | or by a core reset 3 ns before E0.       |          | COMMIT_WITHDRAW or RESET_WAIT through    |                                |
+|      | due_sync alone holds the echo high.      |          | each stop, the flip was taken at E2      |                                |
+|      |                                          |          | after the restart, and the core          |                                |
+|      |                                          |          | completed FLIP_TIMEOUT naming the target |                                |
+|      |                                          |          | or took the other page as standby. In    |                                |
+|      |                                          |          | the comparison testbench the             |                                |
+|      |                                          |          | derivative's core waited 400 cycles with |                                |
+|      |                                          |          | the echo high in four stops a phase.     |                                |
+|      |                                          |          | compact-flip-stop passes on the final    |                                |
+|      |                                          |          | RTL, and its fault run with the echo     |                                |
+|      |                                          |          | from request_sync fails with 6 faults.   |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C35  | Stops of 6 us with the request in        | none     | No finding. The echo stayed high and the | compact-flip-stop for a stop   |
+|      | request_sync alone or in both            |          | core stayed in COMMIT_WITHDRAW through   | after E1 with the request      |
+|      | request_sync and request_armed, a        |          | each stop. With request_sync alone and   | held. The others, none.        |
+|      | watchdog of 250 cycles, and the marker   |          | the first restart edge at E1 the fabric  |                                |
+|      | far away, on the first restart edge as   |          | did not flip, where the metal revision   |                                |
+|      | E1, or with that edge as E0. In place of |          | flips at E2, which is case (a). With     |                                |
+|      | C21.                                     |          | both stages it flipped at E2. With the   |                                |
+|      |                                          |          | first restart edge at E0 both flipped as |                                |
+|      |                                          |          | in case (b). Each COMMIT completed       |                                |
+|      |                                          |          | FLIP_TIMEOUT naming the page that the    |                                |
+|      |                                          |          | fabric then held.                        |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C36  | A second COMMIT during a stop of C29,    | none     | No finding. A flip needs request_held,   | none                           |
+|      | once long before the restart and six     |          | and so the new request at the first      |                                |
+|      | times with fab_clk restarted 0.5 to 8.0  |          | restart edge or later. read_page         |                                |
+|      | ns after the core raises flip_request.   |          | therefore took the target at least two   |                                |
+|      | The first stage still holds the first    |          | fab_clk edges after each load, at each   |                                |
+|      | request, so the first edge loads         |          | of about 210 edges a run at which it     |                                |
+|      | request_sync from it, while the core,    |          | took the target, and the second COMMIT   |                                |
+|      | not yet seeing that echo, launches the   |          | completed OK naming its target one       |                                |
+|      | new request and loads the target again.  |          | multiframe later. The stale request_sync |                                |
+|      |                                          |          | gave an echo of one or two core cycles,  |                                |
+|      |                                          |          | seen in IDLE or as an idle window in     |                                |
+|      |                                          |          | COMMIT_FLIP, where it only sets          |                                |
+|      |                                          |          | idle_seen. The copy that decides on      |                                |
+|      |                                          |          | request_sync alone took the target 6.1   |                                |
+|      |                                          |          | to 13.6 ns after the load, one edge      |                                |
+|      |                                          |          | after the restart, though with the same  |                                |
+|      |                                          |          | page, because the first COMMIT had left  |                                |
+|      |                                          |          | the standby page unchanged.              |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C37  | FLIP_TIMEOUT completions of make         | none     | No finding. All 87 runs passed. Their    | make compact-sync-model, 87    |
+|      | compact-sync-model on the final RTL, 87  |          | 197 FLIP_TIMEOUT completions lie 16 to   | runs                           |
+|      | runs with 14 synchronizers.              |          | 25 cycles past the limit, 14 at 16 with  |                                |
+|      | request_armed is outside the echo, so a  |          | fab_clk stopped and 183 from 20 to 25    |                                |
+|      | withdrawal returns to the core as in the |          | with fab_mfp withheld, 6 of them at 25.  |                                |
+|      | revision.                                |          | The bench allows 14 to 25, and the       |                                |
+|      |                                          |          | timeout_cycle check failed none of its   |                                |
+|      |                                          |          | 211 firings. The metal revision's runs   |                                |
+|      |                                          |          | give the same spread, with 4 at 25.      |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C38  | Power-up and the fab_mfp path (C9 and    | none     | No finding. Both registers were 0 after  | make compact-reset-x for C9,   |
+|      | C14) with request_held restored. At the  |          | the first fab_clk edge in each of four   | the sign-off command's timing  |
+|      | first fab_clk edge in reset              |          | runs. The fab_mfp path was not timed     | check for C14                  |
+|      | request_armed is 0, so flip_next is 0    |          | again in this review.                    |                                |
+|      | and read_page and page_read load 0.      |          |                                          |                                |
+|      | fab_mfp reaches flip_due through an AND  |          |                                          |                                |
+|      | with request_sync, request_armed and not |          |                                          |                                |
+|      | ack_next, as in the draft.               |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C39  | compact-flip-stop on a copy of the final | low      | Finding. The check passes the copy with  | none                           |
+|      | RTL that decides the flip on             |          | 18 cases, 12 triggers and no fault,      |                                |
+|      | request_sync alone, the rule of the      |          | because none of its stops leaves the     |                                |
+|      | revision.                                |          | request in the first stage alone. Of the |                                |
+|      |                                          |          | project's checks only the reset_sweep    |                                |
+|      |                                          |          | run of the port comparison fails on it,  |                                |
+|      |                                          |          | through a core reset, and no project run |                                |
+|      |                                          |          | makes case (a), which the same copy      |                                |
+|      |                                          |          | removes. The stopped-clock flip check is |                                |
+|      |                                          |          | to add a stop with the request in the    |                                |
+|      |                                          |          | first stage alone and fab_mfp on the     |                                |
+|      |                                          |          | first restart edges, with that copy as a |                                |
+|      |                                          |          | second fault run.                        |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C40  | Scan shift of C10 on the routed netlist  | none     | No new finding. Port A of u_page_0 wrote | none, as C10                   |
+|      | of run C6, which holds request_armed and |          | 675 words of page 0 and 680 of page 1,   |                                |
+|      | u_due_sync, over 3,000 shift cycles of   |          | and port B read 711 and 766, so C10      |                                |
+|      | random chain data.                       |          | stands as written.                       |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+
+One case of the final patch is a finding. C39 is low and concerns the
+stopped-clock flip check, which does not yet stop fab_clk with the request
+in the first stage alone. C29 closes C22 in the RTL, since the derivative
+no longer flips after such a stop, as the metal revision does not. The
+other ten rows raised no finding. C29 to C38 and C40 take the place of C19
+to C28 for the final RTL. The testbenches of this section are outside the
+project, so the rows whose column gives none have no run of the project.
