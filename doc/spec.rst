@@ -1851,7 +1851,7 @@ B_MEN, B_REN                0.19 ns   0.41 ns   ``page_read``, as above         
 
 The ``core_clk`` branch of the SRAMs starts beside the hub as in section
 10.5, but on the smaller die it reaches the seven macros sooner, and the
-lead comes out at about 0.8 ns at slow (run C4). Port A needs up to
+lead comes out at about 0.8 ns at slow (runs C4 and C6). Port A needs up to
 0.70 ns at slow, so a lead of 0.8 ns covers its hold without hold buffers,
 and at fast its lead of about 0.34 ns covers the 0.24 ns needed. Writes
 lose the lead from over 4 ns of setup, and reads from the working
@@ -1860,7 +1860,7 @@ macros gain it. The derivative's ``core_clk`` lead target is therefore
 to about half of the spares layout's (run records). The ``fab_clk`` lead
 of 0.5 ns at slow meets every port B input once the route to the macros
 adds 0.07 ns, which a route of 556 um or more does, and it gives the page
-read 0.5 ns. At fast the lead is about 0.2 ns (run C4), short of the
+read 0.5 ns. At fast the lead is about 0.14 ns (run C6), short of the
 0.24 ns that ``B_ADDR`` needs before its wire, and hold repair adds the
 rest in the SRAM input class. The target stays as in section 10.5.
 
@@ -1915,7 +1915,7 @@ read enable check, 13.1         no move of ``B_MEN``, ``B_REN`` or ``B_ADDR[8]``
                                 and at least one trigger
 gating check, 12.1              no read of the page that is not selected          read page loaded from ``page_select`` as it
                                                                                   stands before the edge
-stopped-clock flip check, 13.2  no flip to the core's standby page after          echo from ``request_sync``
+stopped-clock flip check, 13.2  no flip to the core's standby page after          echo without ``flip_due``
                                 ``fab_clk`` restarts
 port comparison                 every output port equal to the metal revision's,  page bit one edge late
                                 cycle for cycle, on the bench's runs, except the
