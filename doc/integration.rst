@@ -32,7 +32,9 @@ enable fault fixed in its metal layers. The first three differ as section 8
 describes, the base's errata are given in section 9, the speed grade is
 described in section 11, the low-power stepping in section 12, and the
 spares layout, the metal revision and the low-power stepping's erratum in
-section 13.
+section 13. Release 1.5 adds the compact derivative, the metal revision's
+logic with both pages of the fabric map in three larger macros on a
+smaller L, which section 14 describes.
 
 2 Hand-off views
 ================
@@ -352,34 +354,37 @@ Every view rebuilds from the release commit on a machine with the tools
 that the README lists. The commands and their times on 15 cores, with the
 layout at eight threads, are given in the table below.
 
-============================== ==================================== ==========
-Result                         Command                              Time
-============================== ==================================== ==========
-base layout and GDS            ``make gds``                         2 min
-base views                     ``make handoff``                     1 min
-release 1.0 stepping and views ``make eco handoff-eco``             4 min
-fixed revision and views       ``make fix handoff-fix``             4 min
-speed grade and views          ``make grade handoff-grade``         2 min
-low-power stepping and views   ``make lp handoff-lp``               4 min
-spares layout and views        ``make spare handoff-spare``         3 min
-metal revision and views       ``make metal handoff-metal``         3 min
-every revision but release     ``make signoff``                     140 min
-1.0's signed off
-release 1.0 stepping signed    ``make eco-signoff``                 35 min
-off
-============================== ==================================== ==========
+============================================ ==================================== ==========
+Result                                       Command                              Time
+============================================ ==================================== ==========
+base layout and GDS                          ``make gds``                         2 min
+base views                                   ``make handoff``                     1 min
+release 1.0 stepping and views               ``make eco handoff-eco``             4 min
+fixed revision and views                     ``make fix handoff-fix``             4 min
+speed grade and views                        ``make grade handoff-grade``         2 min
+low-power stepping and views                 ``make lp handoff-lp``               4 min
+spares layout and views                      ``make spare handoff-spare``         3 min
+metal revision and views                     ``make metal handoff-metal``         3 min
+compact derivative and views                 ``make compact handoff-compact``     3 min
+compact derivative signed off                ``make compact-signoff``             not timed
+every revision but release 1.0's signed off  ``make signoff``                     140 min
+release 1.0 stepping signed off              ``make eco-signoff``                 35 min
+============================================ ==================================== ==========
 
 The layout is repeatable at a fixed thread count, the fix's patch
 included, and the speed grade and the low-power stepping run at four
-threads, as do the spares layout and the metal revision. ``make signoff``
-runs from synthesis to the GDS of the base, the fixed revision, the speed
-grade, the low-power stepping, the spares layout and the metal revision,
-their views, the sign-off command on each, the flip erratum case on the
-released RTL, the fix's proofs, the synchronizer model runs, the gating
-check, the read enable and stopped-clock flip checks, the direct-hold
-assertion and the project's own checks, and fails if any of them fails.
-It builds every layout first and then runs the sign-offs in two lanes side
-by side, which leaves the layouts those of a serial run.
+threads, as do the spares layout, the metal revision and the compact
+derivative. ``make signoff`` runs from synthesis to the GDS of the base,
+the fixed revision, the speed grade, the low-power stepping, the spares
+layout, the metal revision and the compact derivative, their views, the
+sign-off command on each, the flip erratum case on the released RTL, the
+fix's proofs, the synchronizer model runs, the gating check, the read
+enable and stopped-clock flip checks, the direct-hold assertion, the
+derivative's port comparison and parity test and the project's own checks,
+and fails if any of them fails.
+It builds every layout first and then runs the sign-offs in three lanes
+side by side, the compact derivative's in a lane of its own, which leaves
+the layouts those of a serial run.
 
 11 Speed grade at 155.52 MHz
 ============================
@@ -622,3 +627,272 @@ so that ``multiframe``, and with it ``flip_now``, is low when the reset
 comes. That rule does not reach the glitch of a low enable, which depends
 on the layout's delays and which no run has shown. The metal revision
 needs no such rule.
+
+14 Compact derivative
+=====================
+
+The compact derivative of release 1.5 holds both pages of the fabric map in
+three two-port macros of 512 words, where every earlier revision used six of
+256 words, and it is laid out on a smaller L (run C6 in runs/compact.rst).
+Its RTL is the metal revision's with a fourth patch, and the layout is made
+anew through the spares layout's scripts (the Isaba-XCS Specification,
+section 16). It runs at the low-power stepping's clocks and limits and keeps
+the fixed stepping's ports, protocol, pin names and pin order. Because the
+page is now an address bit of the macros, the flip is decided one
+``fab_clk`` edge earlier, and it differs from the metal revision's in two
+edge cases (section 14.4). Its ID register reads 0x49580101, as the metal
+revision's does, so software cannot tell the two apart by the ID. Its die
+is lower than the released steppings', so the chip's floorplan must be made
+for its own outline and pin positions (sections 14.1 and 14.2).
+
+14.1 Outline
+------------
+
+The outline is the L of section 3 in a lower bounding box. The die and the
+notch are given in the table below against the released steppings', from
+the LEF abstracts of ``make handoff-fix`` and ``make handoff-compact``.
+
+====================================== ============================ ============================
+Figure                                 Released steppings           Compact derivative
+====================================== ============================ ============================
+die, the LEF's SIZE                    2,000 x 1,685.88 um          2,000 x 1,504.44 um
+die area                               3,371,760 um2                3,008,880 um2
+notch, to the lower right corner       from (999.84, 842.94) um     from (999.84, 752.22) um
+notch share of the die                 25.0%                        25.0%
+L, area of the OVERLAP polygon         2,528,685 um2                2,256,540 um2
+obstruction shapes                     11,931                       9,276
+====================================== ============================ ============================
+
+The OVERLAP polygon has its corners at (0, 0), (999.84, 0),
+(999.84, 752.22), (2,000, 752.22), (2,000, 1,504.44) and (0, 1,504.44) um.
+The hand-off check measured its area against the L of the layout's rows,
+and it found no pin and no obstruction in the notch. The block's layers and
+the chip's TopMetal2 rules over it are those of section 3.
+
+14.2 Pins
+---------
+
+Pin names, directions, layers, edges and order are those of the fixed
+stepping (run F1), and ``make compact-views`` holds the pin order and layer
+on each edge to F1's hand-off. Every pin keeps its x coordinate. The west
+and north pins keep their distance from the top edge and are 181.44 um lower
+than F1's, which is the difference in die height. The pins of the notch
+keep their distance from its inner corner and are 90.72 um lower, as the
+corner is. The first and last pin of each edge are given in the table
+below, as centre positions from the pin order file
+(``build/handoff_compact/isaba_xcs.pins``), with the pitch along the edge.
+
+============================ ===== ====== ================================ ================================ ===========
+Edge, pin order              Pins  Layer  First pin                        Last pin                         Pitch (um)
+============================ ===== ====== ================================ ================================ ===========
+west, north to south         100   Metal3 ``req_valid``, y 1,392.30 um     ``ring_out_frame``, y 893.34 um  5.04
+north, west to east          34    Metal4 ``cmd_valid``, x 1,733.76 um     ``cmd_data[31]``, x 1,900.32 um  5.28 and
+                                                                                                            4.80 in turn
+notch upper edge, eastward   12    Metal4 ``fab_clk``, x 1,003.68 um       ``fab_page``, x 1,049.88 um      4.20
+notch inner side, downward   96    Metal3 ``fab_map[0]``, y 748.02 um      ``fab_map[95]``, y 349.02 um     4.20
+============================ ===== ====== ================================ ================================ ===========
+
+The west pins stand at x 0.36 um, the north pins at y 1,504.08 um, the pins
+of the notch's upper edge at y 752.58 um and those of its inner side at
+x 999.48 um. F1's first and last pins lie at the same x, and at y
+1,573.74 and 1,074.78 um on the west edge, 1,685.52 um on the north edge,
+843.30 um on the notch's upper edge and 838.74 to 439.74 um on its inner
+side. The supply pins are the TopMetal1 straps of section 5 at the same x
+positions, 33 of each supply, shortened to the lower die. The abstract
+lists 66 supply pin shapes against F1's 68.
+
+14.3 Macros
+-----------
+
+The derivative contains seven SRAM macros, where the released steppings
+contain ten. The three page macros stand in a stack in the left arm,
+120 um from the notch edge, beside ``fabric_read`` and the fabric side of
+``page_flip`` at the inner corner. The bitmaps stand along the top edge, and
+the working map one 120 um pin channel above the top page macro. Every
+macro keeps a 40 um halo. The placed lower-left corners are given in the
+table below (the Isaba-XCS Specification, section 16.6). In the netlist and
+the DEF each macro is the instance ``u_macro`` of the wrapper named here.
+
+================ ================================= ================ ========== ========== ===========
+Instance         Macro                             Size (um)        x (um)     y (um)     Orientation
+================ ================================= ================ ========== ========== ===========
+u_page_0         RM_IHPSG13_2P_512x32_c2_bm_bist   685.49 x 219.77  193.92     7.56       MX
+u_page_1         RM_IHPSG13_2P_512x32_c2_bm_bist   685.49 x 219.77  193.92     347.33     R0
+u_page_2         RM_IHPSG13_2P_512x32_c2_bm_bist   685.49 x 219.77  193.92     607.10     MX
+u_map_sel        RM_IHPSG13_1P_256x64_c2_bm_bist   784.48 x 118.78  45.12      946.87     MX
+u_map_vld        RM_IHPSG13_1P_256x16_c2_bm_bist   236.80 x 118.78  989.28     946.87     MX
+u_row_map        RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 x 64.36   45.12      1,432.52   R0
+u_col_map        RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 x 64.36   909.60     1,432.52   R0
+================ ================================= ================ ========== ========== ===========
+
+``u_page_0``, ``u_page_1`` and ``u_page_2`` hold bits 31:0, 63:32 and 95:64
+of the map word. Slot s of page p is at address 256p + s, so address bit 8
+is the page. The seven macros take 674,236 um2, against 799,886 um2 for the
+ten of the released steppings.
+
+14.4 Differences from the released steppings
+--------------------------------------------
+
+The derivative is built on the metal revision of release 1.4. What the
+chip sees change against that revision is given in the table below. The
+other released steppings share the metal revision's outline, pins and
+port list.
+
+================================ ============================ ============================
+Item                             Metal revision, run M6       Compact derivative, run C6
+================================ ============================ ============================
+die                              2,000 x 1,685.88 um          2,000 x 1,504.44 um
+SRAM macros                      ten, 799,886 um2             seven, 674,236 um2
+standard-cell area               501,221 um2                  461,300 um2
+pin names, layers, edges, order  the fixed stepping's         the fixed stepping's
+pin positions                    the fixed stepping's         section 14.2
+flip at the ports                Interface Specification,     two cases differ, given
+                                 section 7                    below
+ID register                      0x49580101                   0x49580101
+power in the workload, typical   11.565 mW                    10.680 mW
+static IR drop, VDD and VSS      0.090% worst rail            0.169% and 0.279%
+scan chains                      section 7                    section 14.5
+hand-off views                   ``build/handoff_metal``      ``build/handoff_compact``
+================================ ============================ ============================
+
+With both pages in one macro, the page is chosen by address bit 8 at the
+edge E2 that reads the multiframe slot, so the derivative decides a flip at
+the edge E1 that samples ``fab_mfp`` and takes it at E2 (the Isaba-XCS
+Specification, section 16.3). It decides on the request that its
+synchronizer has held at two edges, E0 and the edge before, where the
+metal revision flipped on the request held at E0 and E1. The request
+returned to the core is the synchronized request or the flip that is due,
+each through a synchronizer of its own, so the returned request stays high
+from the decision until the flip is taken. The two cases in which the flip
+differs at the ports are given in the table below. Every other flip is
+taken at the metal revision's edge, with the same ``fab_map`` and
+``fab_page``.
+
+==== ======================================== ======================== ================================
+Case Condition                                Metal revision           Compact derivative
+==== ======================================== ======================== ================================
+(a)  the synchronizer settles the request     flips at E2              waits for the next multiframe
+     exactly at E0                                                     slot
+(b)  the flip is due at E1 and the            does not flip            flips at E2, with the
+     synchronized request falls at E1, after                           acknowledge high for one
+     a withdrawal by the watchdog or a core                            ``fab_clk`` cycle
+     reset
+==== ======================================== ======================== ================================
+
+In case (a) the flip comes one multiframe later than on the metal
+revision. A request settled at E1 waits for the next multiframe slot on
+both. In case (b) ``fab_page`` changes with the first word of the new page
+at E3, as in any flip. The core learns the outcome from the synchronized
+page select, as the Isaba-XCS Interface Specification, section 7, states,
+and a COMMIT withdrawn by the watchdog still completes with FLIP_TIMEOUT.
+Case (b) needs a withdrawal within a few fabric cycles of the multiframe
+marker. The interface specification gives both rules in that section, so
+the fabric and the system software need no change, but a comparison of the
+derivative's ports with the metal revision's, at the chip level, must
+allow both cases.
+
+The power grid, its pins and the IR drop target are those of section 5.
+The derivative's power in the bench's workload is 10.680 mW at the typical
+corner, 0.89 mW less than the metal revision's, with 1,678,350 um of wire
+against 2,031,940 um. In service, with a page valid, the three page macros
+read on every fabric edge. The Isaba-XCS Specification, section 16.7,
+estimates the block at about 16 mW there, and the analysis run on C6
+(``make compact-service-power``) measured 18.67 mW, against 13.71 mW for
+the metal revision. The static IR drop of C6 is 0.169% of the supply on
+VDD and 0.279% on VSS, against the specification's 3% per rail and 0.090%
+for the metal revision.
+
+The clock figures of run C6 at each corner's RC are given in the table
+below. The ``core_clk`` lead on the SRAM pins is larger than in the
+released layouts on purpose, so that it covers the hold of the page
+macros' port A inputs without hold buffers (the Isaba-XCS Specification,
+section 16.7). The port delays still count from the mean arrival of each
+clock at the registers. The worst slew at a clock pin is 0.305 ns, on
+``core_clk`` at slow, against a limit of 0.8 ns.
+
+========== ======== ==================== ========= ==================== ==========
+Clock      Corner   Flip-flops (ns)      Skew (ns) SRAM pins (ns)       Lead (ns)
+========== ======== ==================== ========= ==================== ==========
+core_clk   slow     1.358 to 1.532       0.173     0.599 to 0.634       0.834
+core_clk   fast     0.579 to 0.683       0.105     0.265 to 0.299       0.354
+fab_clk    slow     1.028 to 1.057       0.030     0.595 to 0.598       0.447
+fab_clk    fast     0.422 to 0.435       0.013     0.291 to 0.294       0.137
+ring_clk   slow     0.647 to 0.663       0.017     none                 none
+ring_clk   fast     0.276 to 0.295       0.018     none                 none
+========== ======== ==================== ========= ==================== ==========
+
+The derivative's Liberty views differ from the fixed stepping's at 229 of
+242 pins, in the slow view and in the fast view. The worst arc of each
+interface's pins in the slow view is given in the table below against the
+fixed stepping's, from ``make compact-views``. Inputs give the largest
+setup or hold requirement and outputs the largest clock-to-output delay.
+
+============== ========== ================== ==================
+Ports          Direction  Fixed revision     Compact derivative
+============== ========== ================== ==================
+``req_*``      inputs     1.495 ns           1.668 ns
+``req_*``      outputs    4.279 ns           4.108 ns
+``cmd_ready``  input      0.853 ns           0.929 ns
+``cmd_*``      outputs    4.208 ns           4.384 ns
+``fab_*``      inputs     0.727 ns           0.762 ns
+``fab_*``      outputs    2.993 ns           3.274 ns
+``ring_*``     inputs     3.904 ns           3.664 ns
+``ring_*``     outputs    3.045 ns           2.687 ns
+``scan_in*``   inputs     0.979 ns           0.887 ns
+============== ========== ================== ==================
+
+``make handoff-compact`` writes the views of section 2 from the routed
+layout into ``build/handoff_compact`` and ends with the same check of the
+views. The chip must read the derivative's own views. The files are given
+in the table below.
+
+========================== ==================================================
+File                       View
+========================== ==================================================
+isaba_xcs.gds              merged layout with cells, macros and fill
+isaba_xcs.lef              LEF abstract
+isaba_xcs.pins             pin order, with each pin's edge, layer and position
+isaba_xcs.v                routed gate-level netlist with the SRAM instances
+isaba_xcs_slow.lib         timing model at the slow corner
+isaba_xcs_fast.lib         timing model at the fast corner
+isaba_xcs_slow.spef        parasitics at the slow corner's RC
+isaba_xcs_fast.spef        parasitics at the fast corner's RC
+isaba_xcs_func.sdc         constraints of functional operation
+isaba_xcs_shift.sdc        constraints of scan shift
+========================== ==================================================
+
+14.5 Resets and test
+--------------------
+
+The resets, their minimum lengths and what each does at the ports are
+those of section 7, and so is the scan interface. The BIST pins of the
+seven macros are tied off as in every revision, with ``A_DLY`` and
+``B_DLY`` tied to 1. The page macros' unused ``A_REN``, ``B_WEN``,
+``B_DIN`` and ``B_BM`` are tied off as well (the Isaba-XCS Specification,
+section 16.2), each of the 224 tied inputs of a page macro on a tie cell of
+its own beside the pin. The macros are outside the scan chains, and so are
+the spare cells of the derivative's 29 spare groups, which are named
+``spare_*`` as in section 13.1.
+
+The derivative has eight scan chains on the clocks of section 7. Their
+lengths are given in the table below against the metal revision's. The
+core chains are shorter because the derivative has three page wrappers
+fewer, and the ``fab_clk`` chain holds one flip-flop more.
+
+======= ========== ==================== ====================
+Chain   Clock      Metal revision       Compact derivative
+======= ========== ==================== ====================
+0 to 5  core_clk   730 or 731 each      695 each
+6       fab_clk    117                  118
+7       ring_clk   254                  254
+all                4,755                4,542
+======= ========== ==================== ====================
+
+``make compact-scan-flush`` shifted a pattern through every chain of C6's
+routed netlist, with no wrong or unknown bit, and each output became known
+after exactly its chain's length. The floorplan check found the same chains
+on the layout. The chain lengths and the logic that the chains capture
+differ from every released stepping's, so the test patterns must be
+generated for the derivative's own netlist, ``isaba_xcs.v`` of
+``build/handoff_compact``. No pattern set of a released stepping applies to
+it.

@@ -763,3 +763,234 @@ for three multiframes. It passed on the read-enable RTL and on the
 low-power RTL (``make flip-stop-lp``), with 6 triggers each, and
 ``make flip-stop-fault`` showed it failing in all six cases on the draft's
 logic, which flipped on the third request stage alone.
+
+14 Compact derivative
+=====================
+
+The compact derivative's RTL is the metal revision's read-enable RTL with
+the two-page patch of the Isaba-XCS Specification, section 16, and it is
+checked by the same locked bench, vectors and runs. The final patch decides
+the flip at E1 on ``request_held``, the request synchronized at two edges,
+takes it at E2, and returns to the core the OR, in the core domain, of the
+separately synchronized ``request_sync`` and ``flip_due``. Two earlier forms
+were checked and not released. The draft (run C4) took the echo from
+``request_armed`` and failed 5 of the 87 synchronizer model runs. The first
+revision (run C5) decided the flip on ``request_sync`` alone, which could flip
+after a stop of ``fab_clk`` with the request in the first synchronizer stage
+alone (the Isaba-XCS Design Review, section 9.1, row C22).
+
+``make compact-signoff`` runs the sign-off command on the derivative with
+its own configuration, then the derivative's own checks, which that
+specification lists in its section 16.8. The checks are given in the table
+below, with the results of run C6, the released layout, on the final RTL
+and its routed netlist. Only the proof of the placed netlist was not
+repeated on the final patch, and its result is marked C4.
+``compact-gating-fault`` runs on its own and is not part of
+``make compact-signoff``.
+
+=================================== ================================= =========================== =========================== ==============================
+Target                              What it runs                      Pass rule                   Result                      Fault run
+=================================== ================================= =========================== =========================== ==============================
+``compact-signoff``                 the sign-off command's bench,     the command's rules, within SIGNOFF PASS, 30 checks,    the command's mutants
+                                    coverage and mutant checks on the the locked limits           figures in the table below
+                                    derivative's RTL and netlists
+``compact-reset-x``                 the four-state reset check of     no unknown control output,  962 core, 544 fabric and    none of its own,
+                                    section 7, with the 512x32 models every domain sampled        174 ring edges, none        ``reset-x-fault`` runs on the
+                                                                                                  unknown                     base RTL
+``compact-sync-model``              the 87 synchronizer model runs of every run passes with 14    87 of 87, its 197           none of its own, the draft of
+                                    section 11, on the second         synchronizers, and with a   FLIP_TIMEOUT completions 16 the patch failed 5 of 87 (C4)
+                                    stepping's list                   delay where the model is on to 25 cycles past the limit
+``compact-gating``                  the gating check of section 12.1  no unneeded pulse, no       both runs pass              ``compact-gating-fault``, read
+                                    with a page read monitor for the  held-back edge, no read of                              page loaded from
+                                    two-page macros, on the workload  the page not selected, no                               ``page_select`` as it stands
+                                    and random seed 1                 enable move, every count                                before the edge, caught
+                                                                      incremented
+``compact-direct-hold``             the engine's direct-hold          BENCH PASS and the          12 of 12, 13,459 engine     none of its own,
+                                    assertion of section 9 over the   assertion's PASS line in    runs, 173 in WRITE_LAST     ``direct-hold-fault`` runs on
+                                    12 bench runs                     every run, WRITE_LAST                                   the fixed RTL
+                                                                      reached
+``compact-read-enable``             the read enable check of section  every run complete, no      0 moves, 22 triggers        ``compact-read-enable-fault``,
+                                    13.1 on ``B_MEN``, ``B_REN`` and  move, at least one trigger                              3 of 3 faults caught
+                                    ``B_ADDR[8]`` of the three
+                                    macros, in reset_sweep,
+                                    reset_phase and the directed top
+``compact-read-enable-gate-routed`` the same runs on C6's routed      as above                    0 moves, 19 triggers        none
+                                    netlist, in the four-state
+                                    simulator with the kit's models
+                                    without timing
+``compact-flip-stop``               a directed top of 18 cases with   FLIP STOP PASS last, no     18 cases, 18 stops, 12      ``compact-flip-stop-fault``,
+                                    ``fab_clk`` stopped after a       FAULT line, at least one    triggers, no fault          echo without the due flip,
+                                    withdrawal                        trigger                                                 6 faults caught
+``compact-ports``                   the 12 bench runs and the         every run complete, every   26 of 26 comparisons, case  ``compact-ports-fault``, page
+                                    directed flip-cycle reset sweep   metal replay faithful,      (b) of the specification's  bit one edge late, caught on
+                                    on the metal and the derivative's every difference on the     section 16.3 allowed in     ``fab_map`` in all 26
+                                    RTL, by bench and by replay       allowed list                three runs
+``compact-parity``                  the parity test of section 8 on   zero exit with PARITY PASS  6 rounds, 20,557 words      ``compact-parity-fault``,
+                                    the three two-page macros,        last, every check fired     checked, 18 of them         failed field sent as 000001
+                                    outside the locked bench                                      corrupted, 30 STATUS reads  and flag never set, caught
+                                                                                                                              with 18 and 7,799 errors
+``compact-scan-flush``              the scan shift check of the 8     every chain shifts through  8 of 8, chains of 695 (0 to none on the derivative's
+                                    chains of the routed netlist      after exactly its length,   5), 118 and 254             netlist, ``scan-flush-fault``
+                                                                      no wrong or unknown bit                                 runs on the base
+``compact-views``                   pin names, directions, order and  no difference               242 pins, pass              ``compact-views-fault``,
+                                    layer by edge against the fixed                                                           ``fab_slot[0]`` and
+                                    stepping's hand-off                                                                       ``fab_slot[1]`` swapped,
+                                                                                                                              caught as a pin order fault
+``compact-equivalence``             sequential proof of the placed    a proof within 1,500 s      no verdict, budget          none
+                                    netlist against the derivative's                              exhausted at 1,324 s (C4),
+                                    RTL                                                           not in ``make signoff``
+=================================== ================================= =========================== =========================== ==============================
+
+The whole sign-off of C6 ran with the release limits on commit 29ce69f and
+gave SIGNOFF PASS with 30 checks passed. Its figures are given in the
+table below.
+
+=================================== ==========================================
+Check                               Result on C6
+=================================== ==========================================
+bench                               17 of 17 items pass
+lines and branches                  99.8% (936 of 938), 98.4% (373 of 379)
+mutants, all and control draws      86.7% (26 of 30), 95% (19 of 20)
+setup slack at slow                 +0.744 ns
+hold slack, worst corner and mode   +0.086 ns
+power in the workload, typical      10.68 mW
+static IR drop, VDD and VSS         0.169%, 0.279%
+DRC, LVS and antennas               clean
+=================================== ==========================================
+
+The derivative's own layout checks also run in ``make compact-signoff`` and
+passed on C6: the L core at 51.1% utilization against 52% within 3 points,
+pins on their interfaces' edges, the eight chains, no overflow at global
+routing, every spare kind of the 29 groups within 330 um (292.0 um at
+most), and 1,505 hold buffers of 15,036 um2, 3.26% of the cell area
+against 8%. The clock check found every clock pin's slew within 0.8 ns,
+0.305 ns at worst. The proof of the placed netlist,
+``make compact-equivalence``, is left out of ``make signoff`` as the
+low-power stepping's is (section 12), and only the sign-off command's
+register-by-register equiv and rtl checks prove the routed netlist.
+
+14.1 Port comparison
+--------------------
+
+``make compact-ports`` runs the metal RTL and the derivative's RTL through
+the 12 bench runs and through the directed top of the read enable check,
+which asserts a fabric reset in the flip cycle at eight phases, with
+page-valid clear and set. Both record every output at each edge of its own
+clock, and every input. The bench reacts to the outputs, so its comparison
+of a run ends at the first input that differs. The replay drives the metal
+run's recorded inputs into the derivative's RTL and compares the whole run,
+and the metal RTL's own replay must first give its bench trace to the bit.
+The 13 runs give 26 comparisons. A difference passes only if a row of
+``tests/compact/port_differences.txt`` allows it, for its run, port and
+edges.
+
+The three rows are given in the table below. Each is case (b) of the
+Isaba-XCS Specification, section 16.3, a flip that is due at E1 while the
+synchronized request falls at E1. The derivative takes it and the metal
+revision does not, so the two RTLs are left on different pages. A row of
+this kind ends the comparison of its run at that edge. No run of the check
+shows case (a), a request settled exactly at E0.
+
+============ ============== ======================= ==============================
+Run          ``fab_clk``    Request withdrawn by    Interface Specification
+             edge
+============ ============== ======================= ==============================
+flip         16,290         the watchdog            section 7
+reset_sweep  7,017          a core reset            section 12.3
+reset_phase  3,200          a core reset            section 12.3
+============ ============== ======================= ==============================
+
+On C6 the two comparisons of every other run covered the whole run with no
+difference. The first run of the check on C6 failed 24 of 26 comparisons,
+on reset_sweep, because the list still held C5's row for that run at fab
+edge 6,626. There C5 flipped on a request that a core reset had cut to one
+core cycle, which the synchronizer showed at one edge alone. The final RTL
+does not flip there, as the metal revision does not, and its one
+difference in that run is case (b) at 7,017. The same traces, judged again
+against the list above, passed 26 of 26. On the final RTL the fault copy
+failed every bench and every replay comparison on ``fab_map``, and its
+bench failed in each of the 12 bench runs.
+
+14.2 Stopped-clock flip check
+-----------------------------
+
+``make compact-flip-stop`` extends the check of section 13.2 to 18 cases.
+The core withdraws a flip request by the watchdog or by a core reset of the
+interface specification's minimum length, after zero, one and two
+completed flips. In each case ``fab_clk`` stops low after the edge E1 that
+samples ``fab_mfp``. E1 is the edge at which the synchronized request
+falls, so that the flip is due with the request gone, or an edge with the
+request still held, which is withdrawn while the clock is stopped, or one
+edge after the fall, so that no flip is due. When the clock runs again,
+``fab_page`` must not change to the core's standby page for three
+multiframes. The first two kinds are the check's 12 triggers. On the final
+RTL the due flip was taken after the restart in all 12 and the core held
+the other page as standby. The fault copy, whose echo to the core is the
+synchronized request without the flip that is due, read the core's
+standby page at every one of 192 edges after the restart in the six cases
+where the flip was due with the request fallen.
+
+None of the 18 stops leaves the request in the first synchronizer stage
+alone, the stop for which the final patch keeps the two-edge hold
+(section 14.4).
+
+14.3 Read enable and parity
+---------------------------
+
+The read enable check watches ``B_ADDR[8]`` as well as ``B_MEN`` and
+``B_REN``, since the page is now an address bit. Its triggers on the final
+RTL were 2 in reset_sweep, 4 in reset_phase and 16 in the directed top,
+and on C6's routed netlist 0, 3 and 16, so the routed netlist's
+reset_sweep run judged no fabric reset in a flip cycle. The three faults of
+``make compact-read-enable-fault`` were each caught on the final RTL: the
+enable register reset by the fabric reset (138 moves), the read page
+register reset by the fabric reset (57 moves of ``B_ADDR[8]``), and the
+directed resets moved one fabric cycle late, which fails for want of a
+trigger.
+
+``make compact-parity`` puts one soft error into each page macro in turn,
+in six rounds with page 1 and then page 0 active: a bit of the standby
+page at slot 0, a bit of the active page at slot 253, which is never sent,
+and a bit of the active page at slot 0. The bits are 14 in ``u_page_0`` and
+32 and 64 in the other two, which lie in fields 2, 5 and 10, so the two
+fields that span two macros are covered. On the final RTL it checked
+20,557 map words, 18 of them corrupted, the flag 25,577 times and STATUS 30
+times, in 3.4 s. Its fault copies, one sending a failed field as 000001
+instead of zeros and one never setting the flag, failed with 18 and 7,799
+errors.
+
+14.4 Weaknesses
+---------------
+
+The following weaknesses are known.
+
+* The stopped-clock flip check has no stop with the request in the first
+  synchronizer stage alone, so it passes a copy of the final RTL that
+  decides the flip on ``request_sync`` alone, the first revision's rule.
+  Of the project's checks only the reset_sweep run of the port comparison
+  fails on that copy (the Isaba-XCS Design Review, section 9.2, row C39).
+* No run settles a request exactly at E0, so case (a) of the Isaba-XCS
+  Specification, section 16.3, is not tested by any check of the project,
+  and the list of allowed port differences has no row for it.
+* The port comparison ends at the allowed difference in the flip,
+  reset_sweep and reset_phase runs. It covers 744,359 of the 1,006,099
+  core cycles of the 13 runs, about 74%, and 17% of those three runs. What
+  the derivative does after its extra flip in them is judged by the bench
+  alone.
+* Ports are compared only at the edges of their own clock, in simulation
+  without delays, so a glitch or a change between edges is not seen.
+* The gating runs have no fabric reset. The page reads at and after a
+  fabric reset, which the Isaba-XCS Specification, section 16.4, describes,
+  are not counted by the gating check.
+* The read enable check on the routed netlist has no fault run on a
+  netlist. Its fault runs are on copies of the RTL, and its reset_sweep run
+  on C6's netlist had no trigger.
+* The parity test corrupts one bit of one sent slot (slot 0) in each
+  macro, with ``cmd_ready`` held high.
+* The reset check, the synchronizer model runs, the direct-hold assertion
+  and the scan flush have no fault run on the derivative. Their fault runs
+  are on earlier RTL or on the base's netlist, and the synchronizer model
+  failed on the draft of the patch.
+* The project's own proof of the placed netlist against the RTL ended
+  without a verdict, as the low-power stepping's does, and it ran on C4's
+  placement with the draft of the patch only.

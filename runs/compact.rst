@@ -165,7 +165,7 @@ Setup slack at slow                       +0.879 ns       +0.879 ns       +0.744
 Hold slack, worst corner                  +0.100 ns       +0.100 ns       +0.086 ns
 Total negative slack                      0               0               0
 Power in the workload                     11.560 mW       11.565 mW       10.680 mW
-Power in service (analysis)               13.43 mW (LP2)  13.71 mW        see section 6
+Power in service (analysis)               .               13.71 mW        18.67 mW
 Cell area                                 501,221 um2     501,221 um2     461,300 um2
 Macro area                                799,886 um2     799,886 um2     674,236 um2
 Die area                                  3,371,760 um2   3,371,760 um2   3,008,880 um2
@@ -173,7 +173,7 @@ Utilization of the L core                 52.2%           52.2%           51.1%
 Skew among core_clk flip-flops, slow      0.183 ns        0.183 ns        0.173 ns
 core_clk insertion at slow                1.613 ns        1.613 ns        1.532 ns
 Wire length                               2,030,660 um    2,031,940 um    1,678,350 um
-Static IR drop, worst rail                0.090%          0.090%          see section 6
+Static IR drop, worst rail                0.090%          0.090%          0.279%
 ========================================  ==============  ==============  ==============
 
 The power by class of C6's workload, from ``scripts/power_breakdown.py``
@@ -192,6 +192,17 @@ Hold buffers                              0.031 mW        0.014 mW
 
 The page macros take 0.171 mW against S3's 0.141 mW, since each read is
 of a larger macro. The workload reads no valid page until its last flip.
+
+In service (``make compact-service-power``, the bench's random run from
+185 to 375 us) the derivative takes 18.67 mW, of which the three page
+macros take 9.62 mW. The metal revision's six took 3.67 mW in the same
+window. The page read enable of the derivative is high on every fabric
+clock once a page is valid, while each of the metal revision's two
+enables is high about half the time, and the sign-off command's power
+check appears to count a macro's access at about the square of its
+enable's duty (README, section 5). The derivative's figure is therefore
+the nearer to the macros' datasheet energy (36.01 pJ a read at 77.76 MHz
+is 2.80 mW a macro), and the metal revision's likely low by about 2.5 mW.
 
 The worst setup path of C6 at the slow corner runs from the ``req_valid``
 port to the enable of a request queue entry's clock gate, at +0.744 ns. In
