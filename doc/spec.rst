@@ -1717,7 +1717,9 @@ hold, and the macros read the target once at E2. The map register discards
 that word, and the core does not write the target while its COMMIT is in
 progress. In shift the two registers follow the shifted contents of
 ``page_flip``. The macros can then read either page but are not written on
-port B.
+port B. Port A can write either page in shift, since the wrappers' strobes
+shift too, so a scan test must be followed by all three resets and a
+reload (the Isaba-XCS Design Review, section 9, row C10).
 
 16.5 Outline
 ------------
