@@ -1,12 +1,171 @@
 .. ----------------------------------------------------------------------------
-.. release_notes.rst    Releases 1.4 to 1.0 of the isaba_xcs block
+.. release_notes.rst    Releases 1.5 to 1.0 of the isaba_xcs block
 .. ----------------------------------------------------------------------------
 
 ==============================
 Isaba-XCS Release Notes
 ==============================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 adds the compact derivative (run C6), the block's function pin
+for pin for a smaller die. Both pages of the map are held in three two-port
+512x32 macros, where every earlier revision used six of 256 words, and the
+block is laid out on a smaller L of 2,000 by 1,504.44 um (3,008,880 um2),
+10.8% under the released steppings' 3,371,760 um2. Its pins stand on the
+same edges in the same order as the fixed revision's. It runs at 137.5 MHz
+and takes 10.68 mW in the workload. The base (R11), the release 1.0
+stepping (E6), the fixed revision (F1), the speed grade (G6), the
+low-power stepping (LP2), the spares layout (S3) and the metal revision
+(M6) are unchanged.
+
+Every figure below comes from runs C1 to C6 (runs/compact.rst) and the run
+records in runs/.
+
+1.1 What changed and why
+------------------------
+
+The six page macros took 577,600 um2. Three RM_IHPSG13_2P_512x32 macros
+hold both pages in 451,950 um2, with the page as address bit 8 on both
+ports, and the L sized from the spares layout's cell area and the seven
+macros at 52% fits under the specification's die goal of 3,014,000 um2
+(the Isaba-XCS Specification, section 16). The RTL change is a fourth
+patch on the RTL, ``eco/compact/two_page.patch``, which replaces the page
+wrapper, writes the standby page through the top address bit and drops the
+fabric side's page mux.
+
+With both pages in one macro, the address bit must name the page that the
+map register will select at the edge that reads the multiframe slot, so
+the fab side decides the flip one edge ahead and loads the core's target
+into a read page register without reset. The echo to the core carries the
+due flip through a synchronizer of its own, so that the core never sees
+the handshake idle while a flip is due, even with ``fab_clk`` stopped.
+Against the metal revision the ports differ in two edge cases: a request
+settled exactly at E0 of a multiframe slot waits for the next slot, and a
+due flip is taken even if the request's withdrawal reaches the fab side at
+E1. ``fab_map`` and ``fab_page`` keep the metal revision's timing at every
+other edge, which a cycle-by-cycle comparison of both RTLs on the bench's
+runs shows (``make compact-ports``).
+
+The plan was reviewed before the layout (the Isaba-XCS Design Review,
+section 9). The draft of the patch took the echo from a third request
+stage, which returned every withdrawal one fab cycle later, and 5 of the
+87 synchronizer model runs then completed FLIP_TIMEOUT one cycle past the
+bench's bound. A first revision fixed that but decided the flip on the
+synchronizer's output alone, which the review of that revision showed
+could flip after a stopped clock on a request that had reached only the
+first stage. The released patch keeps the two-edge hold and the new echo
+(sections 9.1 and 9.2).
+
+The floorplan puts the page stack in the left arm against the notch edge,
+beside the fabric read unit at the inner corner, and the working map one
+pin channel above it (section 16.6). Two overflows at global routing moved
+the stack 120 um off the notch edge and opened the working map to a 160 um
+gap, and the spares' reach now counts the pins and leaves out cells that
+global placement left in a macro's halo. On the smaller die the core
+clock's SRAM branch leads the flip-flops by about 0.8 ns, which covers the
+macros' write hold, and the derivative's lead target is set to it.
+
+1.2 Sign-off
+------------
+
+The derivative was signed off by the sign-off command with its own
+configuration, ``signoff/isaba_xcs_compact.toml``, which includes the
+locked limits of the derivative. The whole run with the release bars on
+commit 29ce69f ended with SIGNOFF PASS, 30 passed, with the die at
+3,008,880 um2 against its goal. The project's own checks passed: clock
+slew, insertion, skew and SRAM lead, hold cells, utilization, overflow,
+the flow checks on the final database, the spares' reach, the scan flush
+of all eight chains, the hand-off views and their pin order against the
+fixed revision's, and on its RTL the four-state reset check, the 87
+synchronizer model runs, the gating check, the direct-hold assertion, the
+stopped-clock flip check, the read enable check on the RTL and on the
+routed netlist, the port comparison with the metal revision and the
+parity test of the new macros, each with its fault run where it has one.
+The project's own proof of the placed netlist against the RTL ended
+without a verdict, as the low-power stepping's does. ``make signoff`` on a clean
+clone of commit 29ce69f, with the locked limits beside it, rebuilt all
+eight layouts byte for byte by their DEFs and ended with exit 0 after
+155.5 minutes, with SIGNOFF PASS for six revisions, SIGNOFF OPEN for the
+metal revision on the item below, and every own check passed
+(runs/release-1.5.rst).
+
+The metal revision's configuration now holds Metal1 in its frozen layers.
+Its whole run with the release bars then failed that item alone, because
+the command counts each Via1 cut of the rerouted nets as a Metal1 change,
+while the merged Metal1 mask is unchanged. The item is listed in
+``signoff/pending`` as a fault of the command.
+
+1.3 Figures against the spares layout and the metal revision
+------------------------------------------------------------
+
+The table below gives the derivative's figures against the spares layout's
+and the metal revision's. Sign-off figures are from the whole runs, and the
+others from the project's own checks on the same layouts.
+
+======================================= ============== ============== ==============
+Figure                                  Spares, S3     Metal, M6      Compact, C6
+======================================= ============== ============== ==============
+Die area                                3,371,760 um2  3,371,760 um2  3,008,880 um2
+SRAM macro area                         799,886 um2    799,886 um2    674,236 um2
+Cell area                               501,221 um2    501,221 um2    461,300 um2
+Power in the workload, typical          11.56 mW       11.57 mW       10.68 mW
+Power in service, analysis run          .              13.71 mW       18.67 mW
+Setup slack at slow, func               +0.879 ns      +0.879 ns      +0.744 ns
+Hold slack, worst corner and mode       +0.100 ns      +0.100 ns      +0.086 ns
+Clock pin slew, any corner and mode     0.364 ns       0.364 ns       0.305 ns
+core_clk insertion delay at slow        1.613 ns       1.613 ns       1.532 ns
+Skew among flip-flops at slow           0.183 ns       0.183 ns       0.173 ns
+Hold cells, share of cell area          5.62%          5.62%          3.26%
+Utilization of the L core               52.2%          52.2%          51.1%
+Wire length                             2.031 m        2.032 m        1.678 m
+Static IR drop, worst rail              0.090%         0.090%         0.279%
+DRC, LVS, antenna, router markers       none           none           none
+Mutants caught, all and control         86.7%, 95%     86.7%, 95%     86.7%, 95%
+Lines and branches covered              99.8%, 98.1%   99.8%, 98.1%   99.8%, 98.4%
+======================================= ============== ============== ==============
+
+The power in service is the sign-off command's power check on the bench's
+random run from 185 to 375 us, after its first flip, with an analysis
+configuration outside the sign-off (``make compact-service-power``). The
+derivative's page read enable is high on every fabric clock once a page is
+valid, so that check, which appears to count a macro's access at about the
+square of its enable's duty, counts the derivative's page reads nearly in
+full and the metal revision's two half-time enables at about half. The
+difference in service is therefore smaller than the figures show.
+
+1.4 Open items
+--------------
+
+The open items of release 1.4 stand for the derivative, except that its
+read enable is built in, and these are added.
+
+* The derivative's flip differs from the metal revision's in the two edge
+  cases above. No bench run settles a request exactly at E0, and the port
+  comparison compares three of its runs only up to their due flip taken on
+  a withdrawn request, about three quarters of the bench's core cycles in
+  all.
+* The stopped-clock flip check has no stop that leaves the request in the
+  synchronizer's first stage alone, so it passes a copy that decides the
+  flip on the synchronizer's output alone; the port comparison catches
+  that copy in one run (the Isaba-XCS Design Review, section 9.2).
+* A fabric reset while ``fab_clk`` is stopped, then the core's rewrite of
+  the page the fabric had selected, puts both ports of a page macro on one
+  address at the restart's first edge, in every revision. The kit states
+  no outcome for the write.
+* In scan shift port A can write either page, so a scan test must be
+  followed by all three resets and a reload.
+* The ``fab_clk`` SRAM lead at the fast corner is about 0.14 ns, and hold
+  repair buffers the rest of the read address's hold.
+* The project's proof of the placed netlist against its RTL ends without
+  a verdict. The sign-off command's equiv and rtl checks pass.
+* The ID register is the metal revision's, and the derivative's test
+  patterns must be generated on its own netlist.
+* The sign-off command's power check reads the page macros' enable pins
+  as independent signals, as for the earlier revisions.
+
+2 Release 1.4
 =============
 
 Release 1.4 adds two revisions of the low-power stepping for the chip's
@@ -22,7 +181,7 @@ low-power stepping (LP2) are unchanged.
 Every figure below comes from runs S1 to S3 and M1 to M6
 (runs/spare-metal.rst) and the run records in runs/.
 
-1.1 What changed and why
+2.1 What changed and why
 ------------------------
 
 A block that goes to masks carries spares, so that its first late fixes
@@ -53,7 +212,7 @@ clock once the core had seen the handshake idle, and that the spare
 flip-flops' clock pins were open. Both were fixed before the released
 layouts.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Each revision was signed off by the sign-off command with its own
@@ -79,7 +238,7 @@ check, which a race of its make rule under the parallel lanes stopped.
 The rule was fixed in commit 5e938c8, and the failed steps then passed in
 the same clone (runs/release-1.4.rst).
 
-1.3 Figures against the low-power stepping
+2.3 Figures against the low-power stepping
 ------------------------------------------
 
 The table below gives the figures of both revisions against the low-power
@@ -112,7 +271,7 @@ random run from 185 to 375 us, after its first flip, with an analysis
 configuration outside the sign-off (``make lp-service-power`` and
 ``make metal-service-power``).
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The open items of release 1.3 stand for both revisions, except the read
@@ -138,7 +297,7 @@ enable fault, which the metal revision closes. The items below are added.
   access's duty, and its power figures are likely low. No project check
   measures the difference.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 adds a low-power stepping of the fixed revision at 137.5 MHz to
@@ -152,7 +311,7 @@ speed grade (run G6) are unchanged and still rebuild byte for byte.
 
 Every figure below comes from runs LP0 to LP2 and the run records in runs/.
 
-2.1 What changed and why
+3.1 What changed and why
 ------------------------
 
 The fixed revision's instance report (run LP0) put 15.1 mW in the SRAM
@@ -182,7 +341,7 @@ That took the core_clk skew from 0.390 to 0.167 ns and the clock buffers'
 power from 3.49 to 3.27 mW. The constraints are the second stepping's, and
 no timing exception was added. The bench and its vectors are unchanged.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The low-power stepping was signed off by the sign-off command with its own
@@ -203,7 +362,7 @@ against the low-power RTL ended without a verdict and is left out (section
 2.4). The sign-off command's rtl check proves the layout's 4,755 registers,
 166 outputs and 2,776 macro inputs equal to that RTL.
 
-2.3 Figures against the fixed revision
+3.3 Figures against the fixed revision
 --------------------------------------
 
 The table below gives the stepping's figures against the fixed revision's.
@@ -237,7 +396,7 @@ Lines and branches covered              90%, 90%             99.8%, 99.2%     99
 The power classes are the sign-off command's. The split by unit and clock
 branch is in runs/power-lp0.rst and runs/lp-layouts.rst.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The open items of release 1.2 stand, since the stepping has the fixed
@@ -263,7 +422,7 @@ revision's function. The items below are added or changed.
   (``make direct-hold``), which closes the missing check of release 1.2 on
   the bench's stimulus, though not as a proof.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 adds a speed grade of the fixed revision at 155.52 MHz, the SDH
@@ -277,7 +436,7 @@ rebuild byte for byte.
 Every figure below comes from run G6 and the run records in runs/. The speed
 grade's whole sign-off ran on commit 13b4bee.
 
-3.1 What changed and why
+4.1 What changed and why
 ------------------------
 
 The fixed revision's routed layout, timed at 6.430 ns, misses setup by
@@ -306,12 +465,12 @@ The sign-off configuration ``signoff/isaba_xcs_155.toml`` includes the
 grade's locked limits and holds pins, pin order and outline to the fixed
 revision's layout.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The speed grade was signed off by the sign-off command with its own
 configuration and the release bars, as the table below shows. The other
-revisions keep their release 1.1 sign-off (section 4.2).
+revisions keep their release 1.1 sign-off (section 5.2).
 
 ============ ============================== ============================ ==============
 Revision     Configuration                  Whole run                    Release bars
@@ -326,7 +485,7 @@ fix's proofs, the synchronizer model runs, the grade's proof and view
 comparison and the project's own checks passed there in 94 minutes, with
 the same figures and byte-identical layouts (runs/release-1.2.rst).
 
-3.3 Figures against the specification
+4.3 Figures against the specification
 -------------------------------------
 
 The speed grade's figures are given in the table below against the fixed
@@ -369,10 +528,10 @@ sign-off command proved the WRITE_LAST write-mask mutant equivalent in the
 grade's run while it left it a survivor in F1's, on the same RTL (the
 Isaba-XCS Verification Plan, section 9).
 
-3.4 Open items
+4.4 Open items
 --------------
 
-The open items of release 1.1 (section 4.4) stand for the speed grade too,
+The open items of release 1.1 (section 5.4) stand for the speed grade too,
 since it has the fixed revision's logic. The items below are added.
 
 * The fourth mutant survivor, the engine's write mask in WRITE_LAST, is
@@ -388,7 +547,7 @@ since it has the fixed revision's logic. The items below are added.
 * The bench runs at 137.5 MHz except the workload run that gives the
   grade's power.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 delivers the ``isaba_xcs`` block, the middle-stage slot
@@ -404,7 +563,7 @@ target and configuration.
 Every figure below comes from runs R11 and F1 and the run records in runs/.
 The fixed revision's whole sign-off ran on commit c50d434.
 
-4.1 What changed and why
+5.1 What changed and why
 ------------------------
 
 The core of the released RTL returns the page-flip acknowledge, the echo
@@ -436,7 +595,7 @@ committed bench was corrected where the model runs showed it stricter than
 the specification (runs/sync-model.rst, run SM2), and the base's sign-off
 bench passes with it.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Each revision was signed off by the sign-off command with its own
@@ -457,12 +616,12 @@ synchronizer model runs and the project's own checks passed there in 76
 minutes, with the same figures and byte-identical layouts
 (runs/release-1.1.rst).
 
-4.3 Figures against the specification
+5.3 Figures against the specification
 -------------------------------------
 
 The specification's targets and the figures of the base and the fixed
 revision are given in the table below. Sign-off figures are from the whole
-runs of section 4.2, and the others from the project's own checks on the same
+runs of section 5.2, and the others from the project's own checks on the same
 layouts.
 
 ======================================= ==================== ================ ================
@@ -490,7 +649,7 @@ Lines and branches covered              90%, 90%             99.6%, 98.9%     99
 Synchronizer model runs                 every run passes     erratum shown    87 of 87 pass
 ======================================= ==================== ================ ================
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The items below are known and not closed. None of them is a check that
@@ -512,12 +671,12 @@ failed.
 * The items of release 1.0 below stand, except the flip case found by
   reasoning, which is now shown and fixed.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 The notes of release 1.0 follow unchanged, apart from their numbering.
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 delivers the ``isaba_xcs`` block, the middle-stage slot
@@ -536,7 +695,7 @@ records in runs/ give each figure.
 The hand-off views of both revisions and how to rebuild them are described
 in the Isaba-XCS Integration Notes.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 Each revision was signed off by the sign-off command with its own
@@ -553,12 +712,12 @@ base, R11    ``signoff/isaba_xcs.toml``     SIGNOFF PASS, 30 passed      PASS, n
 ECO, E6      ``signoff/isaba_xcs_eco.toml`` SIGNOFF PASS, 31 passed      PASS, nothing open
 ============ ============================== ============================ ==============
 
-5.3 Figures against the specification
+6.3 Figures against the specification
 -------------------------------------
 
 The specification's targets and the measured figures of both revisions
 are given in the table below. Sign-off figures are from the whole runs of
-section 5.2, and the others from the project's own checks on the same
+section 6.2, and the others from the project's own checks on the same
 layouts.
 
 ======================================= ==================== ================ ================
@@ -588,7 +747,7 @@ The block has about 14,000 cells after synthesis and about 22,900 placed
 cells with scan, clock trees and repair, against the 30,000 first planned,
 which the specification's sizing allowed for.
 
-5.4 Changes since the first signed-off base
+6.4 Changes since the first signed-off base
 -------------------------------------------
 
 The first signed-off base, run R10, and its ECO, run E5, are replaced by
@@ -611,7 +770,7 @@ reset phase; own parity test, proof of the
 engine's surviving mutant
 ============================================= ==============================================
 
-5.5 Open items
+6.5 Open items
 --------------
 
 The items below are known and not closed. None of them is a check that
