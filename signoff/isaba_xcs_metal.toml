@@ -24,12 +24,33 @@ gds   = "$layout.gds"
 # ----------------------------------------------------------------------------
 
 # The spare flip-flop that takes the request's third stage joins a leaf of
-# the fab clock's tree, so the tree is not held.
+# the fab clock's tree, so the tree is not held. The excepted nets are
+# those whose Via1 cuts moved, each named as the layer item prints it.
 [frozen]
 start  = "build/spare/7_spare.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change of the spares layout: every cell stays as it was, so the base layers' masks are reused, and the pins, their order, the outline and the masks of Metal1 and of TopVia1 to TopMetal2 stay as they were"
+except = [
+    "_00708_",
+    "_00711_",
+    "_00712_",
+    "_10100_",
+    "eco_flip_next_n",
+    "eco_page0_enable_next",
+    "eco_page0_wanted_n",
+    "eco_page1_enable_next",
+    "eco_page1_wanted_n",
+    "spare_00_low_0",
+    "spare_00_low_2",
+    "spare_00_low_4",
+    "spare_00_low_5",
+    "spare_01_low_0",
+    "u_page_flip.read_held[0]",
+    "u_page_flip.request_armed",
+    "u_page_flip.request_held",
+    "u_page_flip.u_request_sync.q",
+]
+reason = "a metal-only change of the spares layout: every cell stays as it was, so the base layers' masks are reused, and the pins, their order, the outline and the masks of Metal1 and of TopVia1 to TopMetal2 stay as they were. The nets under except are the rerouted nets whose Via1 cuts were added or removed at cell pins; the layer item counts each cut's landing as a Metal1 change. The merged Metal1 mask is what the revision keeps, and make metal-layers, run by make signoff, compares the merged GDS shapes layer by layer and finds Metal1 unchanged"
 
 # ----------------------------------------------------------------------------
 # Modes
