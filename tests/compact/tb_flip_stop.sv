@@ -22,11 +22,16 @@ module tb_flip_stop;
     //   held   E1 with the request still held; the watchdog or the core
     //          reset withdraws it while fab_clk is stopped
     //   after  E1 is one edge after that fall, so no flip is due
+    //   first  no E1. fab_clk stops right after the edge at which the
+    //          synchronizer's first stage takes the request, and the
+    //          request is withdrawn while it is stopped. After the restart
+    //          fab_mfp is launched for the edge that sees request_sync high.
     typedef enum int {
         STOP_NONE,
         STOP_FALL,
         STOP_HELD,
-        STOP_AFTER
+        STOP_AFTER,
+        STOP_FIRST
     } stop_t;
 
     real core_period = 7.2727;
@@ -126,6 +131,11 @@ module tb_flip_stop;
             && dut.u_page_flip.ack === 1'b0;
     endfunction
 
+    function automatic bit first_stage_only();
+        return dut.u_page_flip.u_request_sync.first_stage === 1'b1
+            && dut.u_page_flip.request_sync === 1'b0;
+    endfunction
+
     // fab_mfp is launched every mfp_every slots, or for the edge E1 that
     // stop_mode names, and fab_clk then stops low in the cycle after E1.
     int    mfp_every = 0;
@@ -134,6 +144,10 @@ module tb_flip_stop;
     bit    mark_next = 1'b0;
     bit    stop_next = 1'b0;
     int    stops     = 0;
+
+    // Restart edges still open to a marker, and markers launched there
+    int    restart_edges = 0;
+    int    restart_marks = 0;
 
     realtime stop_time;
 
@@ -148,7 +162,21 @@ module tb_flip_stop;
             stops++;
         end
 
+        if (stop_mode == STOP_FIRST && first_stage_only()) begin
+            stop_mode   = STOP_NONE;
+            fab_running = 1'b0;
+            stop_time   = $realtime;
+            stops++;
+        end
+
         marker = mfp_every > 0 && slot % mfp_every == 0;
+        if (restart_edges > 0) begin
+            restart_edges--;
+            if (dut.u_page_flip.request_sync === 1'b1) begin
+                marker = 1'b1;
+                restart_marks++;
+            end
+        end
         if (mark_next) begin
             mark_next = 1'b0;
             stop_next = 1'b1;
@@ -213,11 +241,12 @@ module tb_flip_stop;
     // Steps
     // ========================================================================
 
-    int errors   = 0;
-    int faults   = 0;
-    int cases    = 0;
-    int triggers = 0;
-    int tag_next = 0;
+    int errors         = 0;
+    int faults         = 0;
+    int cases          = 0;
+    int triggers       = 0;
+    int first_triggers = 0;
+    int tag_next       = 0;
 
     function automatic void error(string text);
         errors++;
@@ -322,6 +351,8 @@ module tb_flip_stop;
     // and give a page as active. After the restart, once the COMMIT has
     // completed or the core is ready again, the fabric must read the page
     // that the core holds as active, and a completion must name that page.
+    // With the request in the first stage alone no flip may follow, the
+    // echo and the acknowledge must be idle and a further COMMIT must flip.
     task automatic stop_case(stop_t stop_point, bit by_watchdog, int flips_before);
         string       name;
         string       point;
@@ -335,6 +366,9 @@ module tb_flip_stop;
         bit          flipped;
         bit          due;
         bit          withdrawn;
+        bit          withdraw_stopped;
+        bit          first_only;
+        bit          handshake_idle;
         bit          done_stopped;
         bit          ready_stopped;
         logic        active;
@@ -343,12 +377,14 @@ module tb_flip_stop;
         int unsigned done_count;
         int          waited;
         int          moved;
+        int          flipped_edges;
 
         cases++;
         case (stop_point)
-            STOP_FALL: point = "fall";
-            STOP_HELD: point = "held";
-            default:   point = "after";
+            STOP_FALL:  point = "fall";
+            STOP_HELD:  point = "held";
+            STOP_FIRST: point = "first";
+            default:    point = "after";
         endcase
         if (by_watchdog)
             withdrawal = "watchdog";
@@ -370,23 +406,32 @@ module tb_flip_stop;
         repeat (20) @(posedge core_clk);
         active = fab_page;
 
-        // request raised and synchronized
+        // request raised and synchronized, or caught in the first stage
+        withdraw_stopped = stop_point == STOP_HELD || stop_point == STOP_FIRST;
         done_count = completions;
+        if (stop_point == STOP_FIRST)
+            stop_mode = STOP_FIRST;
         commit(tag, sent);
         if (!sent) begin
+            stop_mode   = STOP_NONE;
+            fab_running = 1'b1;
             error($sformatf("%s: no COMMIT command", name));
             return;
         end
         standby = commit_page;
         if (standby !== ~active) begin
+            stop_mode   = STOP_NONE;
+            fab_running = 1'b1;
             error($sformatf("%s: COMMIT names page %0d with page %0d active", name, standby, active));
             return;
         end
-        repeat (24) @(posedge core_clk);
-        stop_mode = stop_point;
+        if (stop_point != STOP_FIRST) begin
+            repeat (24) @(posedge core_clk);
+            stop_mode = stop_point;
+        end
 
         // withdrawal ahead of the stop
-        if (stop_point != STOP_HELD && !by_watchdog)
+        if (!withdraw_stopped && !by_watchdog)
             core_reset();
         waited = 0;
         while (fab_running && waited < WATCHDOG_CYCLES) begin
@@ -403,9 +448,10 @@ module tb_flip_stop;
         wait (fab_clk === 1'b0);
         #(FAB_PERIOD);
         due = dut.u_page_flip.flip_due === 1'b1;
+        first_only = first_stage_only();
 
         // withdrawal with fab_clk stopped
-        if (stop_point == STOP_HELD) begin
+        if (withdraw_stopped) begin
             if (by_watchdog) begin
                 waited = 0;
                 while (dut.u_page_flip.request_launch !== 1'b0 && waited < WATCHDOG_CYCLES) begin
@@ -430,15 +476,17 @@ module tb_flip_stop;
 
         if (!withdrawn)
             error($sformatf("%s: the request was not withdrawn", name));
-        if (stop_point == STOP_AFTER && due)
+        if ((stop_point == STOP_AFTER || stop_point == STOP_FIRST) && due)
             error($sformatf("%s: a flip was due at the stop", name));
-        if (stop_point != STOP_AFTER && !due)
+        if ((stop_point == STOP_FALL || stop_point == STOP_HELD) && !due)
             error($sformatf("%s: no flip was due at the stop, the case is unchecked", name));
+        if (stop_point == STOP_FIRST && !first_only)
+            error($sformatf("%s: the request was not in the first stage alone at the stop", name));
         if (due && withdrawn)
             triggers++;
-        if (stop_point == STOP_AFTER && by_watchdog && !done_stopped)
+        if ((stop_point == STOP_AFTER || stop_point == STOP_FIRST) && by_watchdog && !done_stopped)
             error($sformatf("%s: the COMMIT did not complete with fab_clk stopped", name));
-        if (stop_point == STOP_AFTER && !by_watchdog && !ready_stopped)
+        if ((stop_point == STOP_AFTER || stop_point == STOP_FIRST) && !by_watchdog && !ready_stopped)
             error($sformatf("%s: req_ready did not rise with fab_clk stopped", name));
         if (done_stopped && done_time < stop_time)
             error($sformatf("%s: the COMMIT completed before fab_clk stopped", name));
@@ -451,6 +499,8 @@ module tb_flip_stop;
             seen = "waiting";
         if (due)
             flip_state = "due";
+        else if (first_only)
+            flip_state = "not due with the request in the first stage alone";
         else
             flip_state = "not due";
         $display("NOTE %s: fab_clk stopped at %0.3f ns, flip %s, page %0d active, page %0d standby, core %s",
@@ -458,6 +508,9 @@ module tb_flip_stop;
 
         // restart, the completion or the core's ready, then three multiframes
         @(negedge fab_oscillator);
+        restart_marks = 0;
+        if (stop_point == STOP_FIRST)
+            restart_edges = 4;
         fab_running = 1'b1;
         mfp_every   = 64;
         if (by_watchdog && !done_stopped) begin
@@ -474,27 +527,57 @@ module tb_flip_stop;
                             done_status, tag));
         repeat (50) @(posedge core_clk);
 
-        moved = 0;
+        // first stage trigger, fab_mfp seen with request_sync high
+        if (stop_point == STOP_FIRST) begin
+            restart_edges = 0;
+            if (first_only && withdrawn && restart_marks > 0) begin
+                triggers++;
+                first_triggers++;
+            end else begin
+                error($sformatf("%s: no fab_mfp met request_sync after the restart, the case is unchecked", name));
+            end
+        end
+
+        moved         = 0;
+        flipped_edges = 0;
         repeat (192) begin
             @(posedge fab_clk);
             #(2.0);
             if (fab_page !== ~dut.u_sched_ctrl.standby)
                 moved++;
+            if (fab_page !== active)
+                flipped_edges++;
         end
         mfp_every = 0;
+        handshake_idle = dut.u_page_flip.flip_echo === 1'b0 && dut.u_page_flip.flip_ack === 1'b0;
 
         named = "";
         if (by_watchdog)
             named = $sformatf(", the COMMIT named page %0d", done_slot);
         $display("NOTE %s: after the restart the fabric reads page %0d, the core holds page %0d as standby%s", name,
                  fab_page, dut.u_sched_ctrl.standby, named);
-        if (moved > 0) begin
+        if (stop_point == STOP_FIRST && flipped_edges > 0) begin
+            faults++;
+            $display("FAULT %s: a flip followed the restart, the fabric read page %0d at %0d of 192 edges",
+                     name, ~active, flipped_edges);
+        end else if (moved > 0) begin
             faults++;
             $display("FAULT %s: after the restart the fabric read the core's standby page at %0d of 192 edges",
                      name, moved);
         end else if (by_watchdog && done_slot !== {7'd0, fab_page}) begin
             faults++;
             $display("FAULT %s: the COMMIT named page %0d, the fabric reads page %0d", name, done_slot, fab_page);
+        end else if (stop_point == STOP_FIRST && !handshake_idle) begin
+            faults++;
+            $display("FAULT %s: echo %b and acknowledge %b after the restart, not idle", name,
+                     dut.u_page_flip.flip_echo, dut.u_page_flip.flip_ack);
+        end
+
+        // a further COMMIT after the first stage stop
+        if (stop_point == STOP_FIRST) begin
+            flip(flipped);
+            if (!flipped)
+                error($sformatf("%s: the COMMIT after the restart did not flip", name));
         end
     endtask
 
@@ -510,10 +593,14 @@ module tb_flip_stop;
                 stop_case(stop_order[point], 1'b1, flips_before);
             end
         end
+        for (int flips_before = 0; flips_before < 3; flips_before++) begin
+            stop_case(STOP_FIRST, 1'b0, flips_before);
+            stop_case(STOP_FIRST, 1'b1, flips_before);
+        end
 
-        $display("FLIP STOP %0d cases, %0d stops, %0d triggers, %0d faults, %0d errors", cases, stops, triggers,
-                 faults, errors);
-        if (errors == 0 && faults == 0 && cases == 18 && triggers > 0)
+        $display("FLIP STOP %0d cases, %0d stops, %0d triggers, %0d in the first stage, %0d faults, %0d errors", cases,
+                 stops, triggers, first_triggers, faults, errors);
+        if (errors == 0 && faults == 0 && cases == 24 && triggers > 0 && first_triggers == 6)
             $display("FLIP STOP PASS");
         else
             $display("FLIP STOP FAIL: %0d faults, %0d errors, %0d triggers", faults, errors, triggers);
