@@ -21,6 +21,12 @@ DOMAIN_OF = {port: domain for domain, names in PORTS.items() for port in names}
 LAG_LIMIT = 8
 SHOWN = 200
 
+# The two flip differences of the compact derivative. In case a the
+# reference changes the port at the row's edge and the candidate takes the
+# same value later. In case b the candidate changes it and the reference
+# does not.
+CASES = ("a", "b", "-")
+
 
 class TraceError(Exception):
     pass
@@ -145,8 +151,13 @@ class Row:
         self.first, self.last = int(fields[2]), int(fields[3])
         self.section = fields[4]
         self.shape = fields[5]
+        self.case = fields[6]
         self.cause = cause
         self.used = 0
+
+    def label(self):
+        case = "" if self.case == "-" else f", case {self.case}"
+        return f"row {self.number} (section {self.section}{case})"
 
 
 def read_allowed(path):
@@ -158,12 +169,13 @@ def read_allowed(path):
         text = line.strip()
         if not text or text.startswith("#"):
             continue
-        fields = text.split(None, 6)
-        if len(fields) < 7 or fields[1] not in DOMAIN_OF or not fields[2].isdigit() or not fields[3].isdigit() \
+        fields = text.split(None, 7)
+        if len(fields) < 8 or fields[1] not in DOMAIN_OF or not fields[2].isdigit() or not fields[3].isdigit() \
                 or int(fields[2]) > int(fields[3]) or not re.fullmatch(r"\d+(\.\d+)*", fields[4]) \
-                or not re.fullmatch(r"any|end|delay:[1-8]", fields[5]):
+                or not re.fullmatch(r"any|end|delay:[1-8]", fields[5]) or fields[6] not in CASES \
+                or (fields[6] != "-" and fields[5] != "end"):
             raise TraceError(f"{path}:{number}: unparsed row '{text}'")
-        rows.append(Row(number, fields[:6], fields[6]))
+        rows.append(Row(number, fields[:7], fields[7]))
     return rows
 
 
@@ -202,12 +214,34 @@ def lag(reference, candidate, port, first, last):
     return None
 
 
-def allowed_by(rows, run, port, first, last, shift):
+def moved(trace, port, edge):
+    return edge > 1 and trace.value(port, edge) != trace.value(port, edge - 1)
+
+
+def later_value(trace, port, edge):
+    """The port's value at its next change after the edge, or None."""
+    edges, _, values = trace.changes[port]
+    index = bisect.bisect_right(edges, edge)
+    return values[index] if index < len(edges) else None
+
+
+def shows_case(case, reference, candidate, port, first):
+    if case == "a":
+        return moved(reference, port, first) and not moved(candidate, port, first) \
+            and later_value(candidate, port, first) == reference.value(port, first)
+    if case == "b":
+        return moved(candidate, port, first) and not moved(reference, port, first)
+    return True
+
+
+def allowed_by(rows, run, port, first, last, shift, reference, candidate):
     for row in rows:
         if row.run != run or row.port != port:
             continue
         if row.shape == "end" and row.first <= first <= row.last:
-            return row
+            if shows_case(row.case, reference, candidate, port, first):
+                return row
+            continue
         if not (row.first <= first and last <= row.last):
             continue
         if row.shape == "any":
@@ -225,17 +259,81 @@ def edge_time(rises, domain, edge):
     return times[edge - 1] / 1000.0 if 0 < edge <= len(times) else float("nan")
 
 
+# ============================================================================
+# Totals over result lines
+# ============================================================================
+
+KINDS = ("compared", "allowed", "inputs", "ends")
+RESULT = re.compile(r"(\S+) (\S+): (PASS|FAIL), (\d+) core, (\d+) fab, (\d+) ring edges compared \([^)]*\), "
+                    r"(\d+) core, (\d+) fab, (\d+) ring edges left out(?: after (.+?))?, \d+ differences, "
+                    r"\d+ allowed, not allowed by port: .+")
+
+
+def totals(paths):
+    """Edges compared and left out, by label and clock, over the result lines
+    of compare runs. Fails on a result line without counts."""
+    sums = {}
+    uncounted = []
+    for path in paths:
+        path = Path(path)
+        if not path.is_file():
+            print(f"totals: FAIL, {path}: missing")
+            return 1
+        for line in path.read_text().splitlines():
+            if not re.search(r": (PASS|FAIL), ", line):
+                continue
+            match = RESULT.fullmatch(line)
+            if not match:
+                uncounted.append(line)
+                continue
+            label, run, cause = match[1], match[2], match[10] or ""
+            entry = sums.setdefault(label, {"runs": 0, "by_run": {},
+                                            **{kind: dict.fromkeys(DOMAINS, 0) for kind in KINDS}})
+            entry["runs"] += 1
+            kind = "allowed" if cause.startswith("row ") else "inputs" if cause == "the inputs differ" else "ends"
+            for number, domain in enumerate(DOMAINS):
+                entry["compared"][domain] += int(match[4 + number])
+                entry[kind][domain] += int(match[7 + number])
+            if kind == "allowed":
+                entry["by_run"][run] = int(match[7])
+    if not sums and not uncounted:
+        print("totals: FAIL, no result lines")
+        return 1
+
+    # One line a label and clock
+    for label, entry in sums.items():
+        for domain in DOMAINS:
+            total = sum(entry[kind][domain] for kind in KINDS)
+            compared = entry["compared"][domain]
+            share = 100.0 * compared / total if total else 0.0
+            print(f"totals {label} {domain}: {entry['runs']} runs, {total} edges, {compared} compared ({share:.1f}%), "
+                  f"{entry['allowed'][domain]} left out after an allowed difference, {entry['inputs'][domain]} "
+                  f"after the inputs differ, {entry['ends'][domain]} after the shorter trace ends")
+        runs = ", ".join(f"{run} {left}" for run, left in entry["by_run"].items()) or "none"
+        print(f"totals {label}: core edges left out after an allowed difference by run: {runs}")
+    for line in uncounted:
+        print(f"totals: FAIL, result line without counts: {line}")
+    return 1 if uncounted else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the output port traces of two runs cycle by cycle.")
-    parser.add_argument("--run", required=True, help="run name, as in the allowed list")
-    parser.add_argument("--reference", required=True, help="output trace of the reference RTL")
-    parser.add_argument("--candidate", required=True, help="output trace of the compared RTL")
-    parser.add_argument("--reference-inputs", required=True, help="input trace of the reference run")
-    parser.add_argument("--candidate-inputs", required=True, help="input trace of the compared run")
+    parser.add_argument("--run", help="run name, as in the allowed list")
+    parser.add_argument("--reference", help="output trace of the reference RTL")
+    parser.add_argument("--candidate", help="output trace of the compared RTL")
+    parser.add_argument("--reference-inputs", help="input trace of the reference run")
+    parser.add_argument("--candidate-inputs", help="input trace of the compared run")
     parser.add_argument("--allowed", help="list of allowed differences")
     parser.add_argument("--exact", action="store_true", help="allow no difference at all")
     parser.add_argument("--label", default="compare", help="name of the comparison in the result lines")
+    parser.add_argument("--totals", nargs="+", metavar="FILE", help="sum the result lines of these files instead")
     arguments = parser.parse_args()
+
+    if arguments.totals:
+        return totals(arguments.totals)
+    for name in ("run", "reference", "candidate", "reference_inputs", "candidate_inputs"):
+        if getattr(arguments, name) is None:
+            parser.error(f"--{name.replace('_', '-')} is required")
 
     run = arguments.run
     label = arguments.label
@@ -269,8 +367,10 @@ def main():
 
     # Cut at the first input that differs
     divergence = first_divergence(reference_inputs, candidate_inputs)
+    left_out_by = "the inputs differ"
     if divergence is None:
         cut = None
+        left_out_by = "the shorter trace ends"
         last_edge = {domain: min(reference.edges[domain], candidate.edges[domain]) for domain in DOMAINS}
         if reference.end_time != candidate.end_time or reference.edges != candidate.edges:
             problems.append(f"same inputs, but the traces end at {reference.end_time} and {candidate.end_time} ps "
@@ -287,7 +387,7 @@ def main():
         for port in PORTS[domain]:
             for first, last in windows(reference, candidate, port, last_edge[domain]):
                 shift = lag(reference, candidate, port, first, last)
-                row = allowed_by(rows, run, port, first, last, shift)
+                row = allowed_by(rows, run, port, first, last, shift, reference, candidate)
                 found.append((edge_time(rises, domain, first), domain, port, first, last, shift, row))
     found.sort(key=lambda item: (item[0], item[2]))
 
@@ -300,9 +400,11 @@ def main():
         found = [item for item in found if item is ended or round(item[0] * 1000.0) < stop]
         for domain in DOMAINS:
             last_edge[domain] = min(last_edge[domain], bisect.bisect_right(rises[domain], stop))
+        if cut is None or stop <= cut:
+            left_out_by = ended[6].label()
         cut = stop if cut is None else min(cut, stop)
         ports = sorted(set(item[2] for item in later))
-        print(f"{label} {run}: row {ended[6].number} ends the comparison at {ended[0]:.3f} ns, "
+        print(f"{label} {run}: {ended[6].label()} ends the comparison at {ended[0]:.3f} ns, "
               f"{len(later)} later differences not judged ({', '.join(ports) or 'none'})")
     for item in found:
         if item[6]:
@@ -314,7 +416,7 @@ def main():
             break
         span = f"{domain} edge {first}" if first == last else f"{domain} edges {first} to {last}"
         motion = "" if shift is None else f", candidate {'follows' if shift > 0 else 'leads'} by {abs(shift)}"
-        verdict = f"allowed by row {row.number} (section {row.section})" if row else "NOT ALLOWED"
+        verdict = f"allowed by {row.label()}" if row else "NOT ALLOWED"
         print(f"{label} {run}: {moment:.3f} ns, {port}, {span}: reference {reference.value(port, first)}, "
               f"candidate {candidate.value(port, first)}{motion}; {verdict}")
 
@@ -332,11 +434,18 @@ def main():
     by_port = {}
     for item in refused:
         by_port[item[2]] = by_port.get(item[2], 0) + 1
+    # Edges of the reference run after the cut
+    left_out = {domain: max(reference.edges[domain] - last_edge[domain], 0) for domain in DOMAINS}
     compared = ", ".join(f"{last_edge[domain]} {domain}" for domain in DOMAINS)
+    omitted = ", ".join(f"{left_out[domain]} {domain}" for domain in DOMAINS)
+    if any(left_out.values()):
+        omitted += f" edges left out after {left_out_by}"
+    else:
+        omitted += " edges left out"
     extent = "whole run" if cut is None else f"to {cut / 1000.0:.3f} ns"
     refused_ports = ", ".join(f"{port} {count}" for port, count in sorted(by_port.items())) or "none"
     verdict = "PASS" if not refused and not problems else "FAIL"
-    print(f"{label} {run}: {verdict}, {compared} edges compared ({extent}), {len(found)} differences, "
+    print(f"{label} {run}: {verdict}, {compared} edges compared ({extent}), {omitted}, {len(found)} differences, "
           f"{len(found) - len(refused)} allowed, not allowed by port: {refused_ports}")
     return 0 if verdict == "PASS" else 1
 
