@@ -19,7 +19,7 @@ COMPACT_CHECKS_BENCH = $(COMPACT_SRC)/tb/xcs_reference.sv $(COMPACT_SRC)/tb/tb_i
 
 .PHONY: compact-reset-x compact-sync-model compact-gating compact-gating-fault compact-direct-hold \
         compact-read-enable compact-read-enable-fault compact-read-enable-gate compact-flip-stop \
-        compact-flip-stop-fault
+        compact-flip-stop-fault compact-flip-stop-fault-sync
 
 # ----------------------------------------------------------------------------
 # Reset, synchronizer model, gating and direct-hold runs
@@ -138,24 +138,38 @@ compact-read-enable-gate: compact-rtl
 # Stopped-clock flip check
 # ----------------------------------------------------------------------------
 
-COMPACT_FLIP_STOP_TOP   = tests/compact/tb_flip_stop.sv
-COMPACT_FLIP_STOP_OUT   = $(COMPACT_CHECKS_BUILD)/flip_stop
-COMPACT_FLIP_STOP_FAULT = tests/faults/compact_echo_sync.patch
+# Source folder (holding rtl/) of the RTL under check, and the fault runs'
+# copies of it: make compact-flip-stop COMPACT_FLIP_STOP_SRC=... for a
+# later revision
+COMPACT_FLIP_STOP_SRC   ?= $(COMPACT_SRC)
+COMPACT_FLIP_STOP_TOP    = tests/compact/tb_flip_stop.sv
+COMPACT_FLIP_STOP_OUT   ?= $(COMPACT_CHECKS_BUILD)/flip_stop
+COMPACT_FLIP_STOP_FAULT  = tests/faults/compact_echo_sync.patch
+COMPACT_FLIP_STOP_SYNC   = tests/faults/compact_held_sync_only.patch
 
 compact-flip-stop: compact-rtl
-	@$(MAKE) --no-print-directory flip-stop-check FLIP_STOP_SRC=$(COMPACT_SRC) FLIP_STOP_RTL="$(COMPACT_CHECKS_RTL)" \
-	    FLIP_STOP_TOP=$(COMPACT_FLIP_STOP_TOP) FLIP_STOP_OUT=$(COMPACT_FLIP_STOP_OUT)/compact \
-	    SIM_SRAMS="$(COMPACT_CHECKS_SRAMS)"
+	@$(MAKE) --no-print-directory flip-stop-check FLIP_STOP_SRC=$(COMPACT_FLIP_STOP_SRC) \
+	    FLIP_STOP_RTL="$$(echo $(COMPACT_FLIP_STOP_SRC)/rtl/*.sv)" FLIP_STOP_TOP=$(COMPACT_FLIP_STOP_TOP) \
+	    FLIP_STOP_OUT=$(COMPACT_FLIP_STOP_OUT)/compact SIM_SRAMS="$(COMPACT_CHECKS_SRAMS)"
 
-# The patch goes on a copy of the compact RTL, and the check must end
-# there with FLIP STOP FAIL and at least one FAULT line.
-compact-flip-stop-fault: compact-rtl
-	@copy=$(COMPACT_FLIP_STOP_OUT)/echo_sync; \
-	rm -rf $$copy/src && mkdir -p $$copy/src && cp -r $(COMPACT_SRC)/rtl $$copy/src/ && \
-	patch -s -d $$copy/src -p1 --no-backup-if-mismatch --batch < $(COMPACT_FLIP_STOP_FAULT) \
-	    || { echo "compact-flip-stop-fault: $(COMPACT_FLIP_STOP_FAULT) does not apply"; exit 1; }; \
-	if diff -rq $(COMPACT_SRC)/rtl $$copy/src/rtl > /dev/null; then \
-	    echo "compact-flip-stop-fault: $(COMPACT_FLIP_STOP_FAULT) changes nothing"; exit 1; \
+# Fault runs
+compact-flip-stop-fault:      COMPACT_FLIP_STOP_PATCH  = $(COMPACT_FLIP_STOP_FAULT)
+compact-flip-stop-fault:      COMPACT_FLIP_STOP_COPY   = echo_sync
+compact-flip-stop-fault:      COMPACT_FLIP_STOP_CAUGHT = ^FAULT case [0-9]
+compact-flip-stop-fault-sync: COMPACT_FLIP_STOP_PATCH  = $(COMPACT_FLIP_STOP_SYNC)
+compact-flip-stop-fault-sync: COMPACT_FLIP_STOP_COPY   = held_sync_only
+compact-flip-stop-fault-sync: COMPACT_FLIP_STOP_CAUGHT = ^FAULT case [0-9]* ([a-z ]*, first,
+
+# The patch goes on a copy of the RTL under check, and the check must end
+# there with FLIP STOP FAIL and a FAULT line of the expected cases. The
+# request_sync fault must be caught by a first stage stop.
+compact-flip-stop-fault compact-flip-stop-fault-sync: compact-rtl
+	@copy=$(COMPACT_FLIP_STOP_OUT)/$(COMPACT_FLIP_STOP_COPY); \
+	rm -rf $$copy/src && mkdir -p $$copy/src && cp -r $(COMPACT_FLIP_STOP_SRC)/rtl $$copy/src/ && \
+	patch -s -d $$copy/src -p1 --no-backup-if-mismatch --batch < $(COMPACT_FLIP_STOP_PATCH) \
+	    || { echo "$@: $(COMPACT_FLIP_STOP_PATCH) does not apply"; exit 1; }; \
+	if diff -rq $(COMPACT_FLIP_STOP_SRC)/rtl $$copy/src/rtl > /dev/null; then \
+	    echo "$@: $(COMPACT_FLIP_STOP_PATCH) changes nothing"; exit 1; \
 	fi; \
 	$(MAKE) --no-print-directory flip-stop-check FLIP_STOP_SRC=$$copy/src FLIP_STOP_RTL="$$(echo $$copy/src/rtl/*.sv)" \
 	    FLIP_STOP_TOP=$(COMPACT_FLIP_STOP_TOP) FLIP_STOP_OUT=$$copy/sim SIM_SRAMS="$(COMPACT_CHECKS_SRAMS)" \
@@ -163,9 +177,9 @@ compact-flip-stop-fault: compact-rtl
 	status=$$?; \
 	cat $$copy/check.out; \
 	last=$$(grep -v '^- ' $$copy/sim/run.log 2>/dev/null | tail -1); \
-	if [ $$status -ne 0 ] && grep -q '^FAULT case ' $$copy/sim/run.log 2>/dev/null \
+	if [ $$status -ne 0 ] && grep -q '$(COMPACT_FLIP_STOP_CAUGHT)' $$copy/sim/run.log 2>/dev/null \
 	        && echo "$$last" | grep -q '^FLIP STOP FAIL'; then \
-	    echo "compact-flip-stop-fault: $(COMPACT_FLIP_STOP_FAULT) was caught"; \
+	    echo "$@: $(COMPACT_FLIP_STOP_PATCH) was caught"; \
 	else \
-	    echo "compact-flip-stop-fault: $(COMPACT_FLIP_STOP_FAULT) was not caught"; exit 1; \
+	    echo "$@: $(COMPACT_FLIP_STOP_PATCH) was not caught"; exit 1; \
 	fi
