@@ -1934,3 +1934,274 @@ layout checks                   the spares layout's checks of utilization of the
 The parity test writes its soft errors into the macros at address 256p + s
 for slot s of page p. The stopped-clock flip check covers the stops of the
 Verification Plan, section 13.2, with a flip due between E1 and E2.
+
+17 Compact metal revision
+=========================
+
+17.1 Purpose and what stays fixed
+---------------------------------
+
+The compact metal revision (run CM) is the first metal-only revision of the
+compact derivative C6 of section 16. It fixes three findings that were open
+at C6's release from C6's spare cells: the block gets an ID code of its
+own, the core holds off the page rewrite after a fabric reset until the
+fabric side runs again (Isaba-XCS Design Review, section 9, row C8), and
+port A of the page macros writes nothing in scan shift (row C10).
+
+No cell is added, removed, moved, resized or turned, and only C6's spares
+and tie cells are used. The clock trees' cells, the pins, their order, the
+outline and every base layer stay. Wires and vias change on Via1, Metal2,
+Via2 and Metal3 only, so four masks are made new and every other mask of
+C6 is reused. Metal1 is unchanged as a mask, although Via1 cuts are added
+and removed on the cells' Metal1 pins. The RTL change is a fifth patch on a
+copy of C6's sources. The limits are C6's.
+
+17.2 ID register
+----------------
+
+The ID register at ring index 0x00 is read-only. Its fields are defined
+here so that every revision from this one on gets a code of its own.
+
+=========== ========================================================================
+Bits        Content
+=========== ========================================================================
+31:16       block identifier, 0x4958
+15:8        derivative: 0x01 the full-size block, 0x02 the compact derivative
+7:0         stepping within the derivative: 0 for its first layout, and one more
+            for each later revision, whether on all masks or on metal masks only
+=========== ========================================================================
+
+The codes of every revision are given in the table below. The codes
+0x49580100 and 0x49580101 were released before the fields were defined, and
+six revisions share 0x49580101.
+
+=========== ============ ================================================================
+Revision    Code         Notes
+=========== ============ ================================================================
+R11, E6     0x49580100   base RTL, full-size outline
+F1          0x49580101   flip fix, full-size outline
+G6          0x49580101   F1 at 155.52 MHz
+LP2         0x49580101   low-power stepping
+S3          0x49580101   LP2 with spare cells
+M6          0x49580101   metal revision of S3 (read enable fix)
+C6          0x49580101   compact derivative; under the fields it would be 0x49580200
+CM          0x49580201   this revision
+=========== ============ ================================================================
+
+Software can tell R11 and E6 from the rest, and CM from every other
+revision. It cannot tell the six that share 0x49580101 apart over the ring,
+since none of their differences shows in a register. Their outline or
+clock is known to the chip that places them, and the chip's own ID must
+carry it.
+
+The code is a constant of the ring node's read mux. Synthesis builds each
+bit that is 1 from a term that rises when the command symbol reads index 0
+(the ID term), so changing the code in metal means cutting that term from
+the bits that go to 0 and adding it to those that go to 1. CM clears bit 8
+with an AND of the read word's next state and the term's inverse, and sets
+bit 9 with an OR of the next state of bit 9 and the term (section 17.5). A
+later metal revision changes the stepping field the same way, on the same
+four masks: the next, 0x49580202, clears bit 0 and sets bit 1. Each such
+change needs one AND2 or one OR2 for each bit, and the ID term and its
+inverse near the ring node, which CM leaves built.
+
+17.3 Rewrite hold-off after a fabric reset
+------------------------------------------
+
+After a fabric reset the core sees page-valid fall, takes the page opposite
+the synchronized page select as its standby and rewrites it from the
+working map (section 7). With ``fab_clk`` stopped when the reset comes,
+``read_page`` and ``page_read``, which have no reset (section 16.3), keep
+the page that was active and its read enable until the next ``fab_clk``
+edge. The rewrite then writes that page, and if ``fab_clk`` restarts during
+the rewrite its first edge reads it at the held slot, so one edge can
+present one address to both ports of a page macro (row C8).
+
+CM starts that rewrite only after the fabric side has shown a ``fab_clk``
+edge since its reset was released. The fall is still seen when C6 sees it,
+so the check before COMMIT of the Isaba-XCS Interface Specification,
+section 12.2, is unchanged, and only the start of the rewrite waits. The
+registers and terms are given in the table below.
+
+===================== =========== ===============================================================
+Name                  Domain      Function
+===================== =========== ===============================================================
+``fab_live``          fab         cleared by the fabric reset, set by each ``fab_clk`` edge after it
+``u_live_sync``       core        two-stage synchronizer of ``fab_live``, core reset
+``fab_down``          core        not the synchronizer's output
+``rewrite_go``        core        ``rewrite_pending`` and not ``fab_down``
+===================== =========== ===============================================================
+
+``rewrite_go`` takes the place of ``rewrite_pending`` where a rewrite
+starts: the move from IDLE to REWRITE and the prewrite in COMMIT_DRAIN.
+Where ``rewrite_pending`` holds work back, it stays: no request is taken
+from the queue in IDLE and COMMIT is not sent from COMMIT_DRAIN while it is
+set. ``rewrite_pending`` is cleared in IDLE only while ``fab_down`` is low,
+so a held rewrite is not lost.
+
+``fab_live`` crosses to the core as a level through its own synchronizer,
+and the core reads nothing else of it. The fabric reset clears ``fab_live``
+and ``page_valid`` together, so ``fab_down`` rises within one core edge of
+the fall of the synchronized page-valid, as the two synchronizers can
+resolve the same edge differently. ``rewrite_pending`` is set one core edge
+after that fall and read one edge later, so ``fab_down`` is high by the
+first edge at which the rewrite could start. The first ``fab_clk`` edge
+after the release is at least the third after the restart, because the
+release passes the fabric reset's synchronizer, and every edge loads
+``read_page`` and ``page_read`` with page 0 and no read. By the time the
+rewrite starts, port B therefore reads nothing.
+
+With ``fab_clk`` running, the rewrite starts when the synchronized
+``fab_live`` rises: the length of the fabric reset plus two or three
+``fab_clk`` cycles (one more with a metastable reset synchronizer) after the
+reset asserts, within one core cycle. C6 starts it 2 to 3 core cycles after
+the reset asserts, so the wait is about the reset's length plus 26 to 39
+ns, 78 to 90 ns after a reset of the minimum length of four ``fab_clk``
+cycles (51.4 ns). The wait shows at the ports as a later ``req_ready``,
+later completions and a later COMMIT after a fabric reset.
+
+If ``fab_clk`` never restarts after a fabric reset that page-valid showed,
+``fab_down`` stays high and the rewrite never starts. The core then takes
+no request from the queue and sends no COMMIT, so queued requests do not
+end until ``fab_clk`` runs. This departs from C6, in which requests end
+and a COMMIT ends at FLIP_TIMEOUT. It follows from the two rules above: the
+rewrite must come before the next request and before COMMIT (section 7 and
+the Interface Specification, section 12.2), and it must not come while the
+fabric side may still read the page. No spare can bound the wait, since it
+would need a counter. A fabric reset that page-valid did not show (no page
+was valid) sets no rewrite, and requests then end as in C6, COMMITs at
+FLIP_TIMEOUT. A core reset clears ``rewrite_pending`` and the synchronizer,
+so after it no rewrite is held, as in C6.
+
+Three sequences remain in which the core can write the page that port B
+still holds while ``fab_clk`` is stopped, all as in C6. A COMMIT whose flip
+is due between E1 and E2 when ``fab_clk`` stops, and which a fabric reset
+then clears, ends at FLIP_TIMEOUT with the target page as standby, which
+port B holds. A COMMIT that times out after a fabric reset with page 1
+active, page-valid not set, finds the reset page select equal to its
+target 0, takes the flip as done and rewrites page 1. A core reset after a
+fabric reset with ``fab_clk`` stopped takes page 1 as its standby and
+clears it during initialization. In each, one address at both ports needs
+``fab_clk`` to restart on a core edge that writes the held slot, and the
+exposure lasts from that write until ``fab_clk`` restarts, since every
+later write of the held slot goes to that page.
+
+17.4 Port A off in scan shift
+-----------------------------
+
+In scan shift the wrappers' strobe, address, data and mask registers are on
+the scan chains, so in C6 the shifted values drive ``A_MEN``, ``A_WEN``,
+``A_ADDR`` and ``A_DIN`` and port A writes words of both pages (row C10).
+CM drives each page macro's ``A_BIST_EN`` from ``scan_en``. With it high,
+the macro takes its BIST inputs, whose clock, strobes, address and data
+are tied low (datasheet of RM_IHPSG13_2P_512x32_c2_bm_bist, pin list), so
+port A neither writes nor reads in shift, and the ports never meet. Port B
+reads as in C6.
+
+In capture ``scan_en`` is low and port A works as in function, so a capture
+edge writes a word where the strobe register was shifted to 1. Patterns
+that must keep the pages load 0 into the three ``u_page_*.macro_write``
+registers before each capture. ``scan_en`` must change only while
+``core_clk`` is low, because ``A_BIST_EN`` also selects the macro's BIST
+clock, and a change with ``core_clk`` high gives port A a clock edge.
+``A_BIST_EN`` has a pin capacitance of 4.0 fF and no timing arc in the
+macro's Liberty.
+
+17.5 Change on the spares
+-------------------------
+
+The change maps onto C6's spare cells and nets as the table below gives.
+Net names are those of C6's netlist, and the script finds each net by
+query: the ID term through the read word's next state of bits 0, 8 and 9,
+the hold's nets through ``rewrite_pending``'s inverter and D logic, and the
+scan enable and tie nets from the macros' pins.
+
+=================================== ============================== ===========================================================
+Term                                Spare cells (group)            Nets of C6
+=================================== ============================== ===========================================================
+``_05979_`` again                   ``sg13g2_nand2_1`` (12)        ``_05977_`` and ``_05956_``
+ID term, high at an ID read         ``sg13g2_nor2_1`` (12)         ``net6778`` (in place of ``net6777``) and the NAND2 above,
+                                                                   as ``_06006_`` is the NOR of ``net6777`` and ``_05979_``
+ID term, low at an ID read          ``sg13g2_inv_1`` (12)          the NOR2's output
+bit 8 cleared                       ``sg13g2_and2_1`` (12)         ``_06065_`` (next state of ``read_word[8]``) and the low
+                                                                   term; D of ``read_word[8]`` moves to its output
+bit 9 set                           ``sg13g2_or2_1`` (12)          ``_06073_`` (next state of ``read_word[9]``) and the high
+                                                                   term; D of ``read_word[9]`` moves to its output
+``fab_live``                        ``sg13g2_dfrbpq_1`` (00),      D on the group's tie-high, CLK on fab leaf
+                                    ``sg13g2_tiehi`` (00)          ``clknet_leaf_2_fab_clk_trunk7470``, RESET_B on fab reset
+                                                                   net ``net2829``
+``u_live_sync`` first stage         ``sg13g2_dfrbpq_1`` (06)       D on ``fab_live``, CLK on core leaf
+                                                                   ``clknet_leaf_51_core_clk_trunk7468``, RESET_B on core reset
+                                                                   net ``net5722``
+``u_live_sync`` second stage        ``sg13g2_dfrbp_1`` (06)        as the first stage; Q_N gives ``fab_down``, Q is open
+not ``rewrite_go``                  ``sg13g2_or2_1`` (06)          ``_05904_`` (not ``rewrite_pending``) and ``fab_down``; the
+                                                                   rewrite starts ``_14933_`` (IDLE) and ``_14936_`` (prewrite)
+                                                                   move to it from ``_05904_``
+``rewrite_pending`` and             ``sg13g2_inv_1``,              the inverter on ``_05904_``, then a NAND2 with ``fab_down``
+``fab_down``, low active            ``sg13g2_nand2_1`` (06)
+clear in IDLE                       ``sg13g2_and2_1`` (06)         the NAND2 ``_18358_`` of ``rewrite_pending`` and not IDLE
+                                                                   drives a new net into the AND2, which ANDs it with the
+                                                                   NAND2 above and drives ``_09215_`` into the register's D
+                                                                   logic
+``A_BIST_EN`` of ``u_page_0``       ``sg13g2_buf_2`` (09)          scan enable net ``net4457`` to ``net408``, whose tie cell is
+                                                                   left on a net of its own
+``A_BIST_EN`` of ``u_page_1``       2 ``sg13g2_inv_1`` (09)        ``net4457`` to ``net630``, likewise
+``A_BIST_EN`` of ``u_page_2``       ``sg13g2_buf_2`` (05)          scan enable net ``net7708`` to ``net852``, likewise
+=================================== ============================== ===========================================================
+
+The change takes 17 spares from five groups: three flip-flops, one
+tie-high, one NOR2, one NAND2 and one inverter for the ID term, one AND2
+and one OR2 for the ID bits, one OR2, one inverter, one NAND2 and one AND2
+for the hold, two buffers and two inverters for the ``A_BIST_EN`` nets. 44
+nets change. A NOR reads ``rewrite_pending``'s inverse only where its
+output rises with the register set, so the script moves exactly the NOR
+inputs on ``_05904_``; the NAND2 ``_17964_`` on the same net acts with the
+register clear and keeps it. The spare flip-flops are not on a scan chain,
+as no spare is, and join clock leaves that keep to Metal1 to Metal3 with
+fewer than eight sinks. The two core-domain leaf branches are long, since
+the leaves near ``sched_ctrl`` reach Metal4. The ID term's NOR input
+``net6777`` reaches Metal4, so the twin inverter's output ``net6778`` takes
+its place, and ``_05979_`` reaches Metal4 and is built again by a spare
+NAND2 from ``_05977_`` and ``_05956_``. Every net that takes a load keeps
+within the fanout limit of 8. The groups are the nearest with free cells,
+except that group 03 is left out: the router reached its cells only by
+moving ``net2812`` from Via3 up, whose old wire then shorted the new one.
+
+17.6 Masks
+----------
+
+The change fits Via1 to Metal3 because every net that it touches keeps to
+those layers where its wire changes. A net that gains a pin gets a new
+branch from its existing wire, routed on Metal2 and Metal3. The nets that
+gain pins were chosen so that they reach no higher than Metal3: the ID
+term's own nets reach Metal4, so the term is built again from the three
+nets of its AND, the clock leaves and reset nets are the nearest that stay
+on Metal3, and the ``A_BIST_EN`` nets keep their wires to the macros' pins
+and change only their driver. A net that loses a pin loses only the branch
+to that pin, up to the nearest point that another pin still needs, and
+each such branch keeps to Metal3. Where the branch is cut at a pin, its
+Via1 cut goes and the Metal1 pin stays as drawn. No floating remainder is
+left: the router takes off the whole branch, so the cut adds no antenna
+area and no load.
+
+The router holds every net outside the change but may still move a held
+wire to make way. Such moves stay where they keep to Metal2 and Metal3. The
+script lists every held net whose wire moved from Via3 up, and those nets
+take C6's wires back from C6's DEF. The layout is then read into a new
+database, and the router's own check must find no violation before it is
+written. The masks that changed are found by comparing CM's GDS with C6's
+layer by layer, and the comparison fails on any layer outside Via1,
+Metal2, Via2 and Metal3, Metal1 included.
+
+17.7 Checks of the revision
+---------------------------
+
+CM is signed off against the fifth patch's RTL and its synthesis, with the
+limits of C6, its pins, pin order, outline and base layers held to C6's
+routed layout, and Metal1 and the layers from Via3 up held with it. The
+checks of section 16.8 run on CM's RTL and netlist. Beside them, a directed
+test of row C8's sequence shows one address at both ports on C6 and none on
+CM, a scan shift test counts port A's writes on the routed netlists, and
+an ID read over the ring runs on the routed netlist. The port comparison
+holds CM's ports to C6's RTL with the differences of sections 17.2 and
+17.3 listed.
