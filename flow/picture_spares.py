@@ -250,6 +250,8 @@ def main():
         elif len(boxes) >= 2:
             hub = boxes[0].center()
             segments = [((hub.x, hub.y), (box.center().x, box.center().y)) for box in boxes[1:]]
+        elif len(connections) == 1:
+            print(f"picture_spares: net {name} has one pin, its cell is outlined")
         else:
             raise SystemExit(f"picture_spares: net {name} has neither routes nor two placed cells")
         for start, end in segments:
