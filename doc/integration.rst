@@ -34,7 +34,9 @@ described in section 11, the low-power stepping in section 12, and the
 spares layout, the metal revision and the low-power stepping's erratum in
 section 13. Release 1.5 adds the compact derivative, the metal revision's
 logic with both pages of the fabric map in three larger macros on a
-smaller L, which section 14 describes.
+smaller L, which section 14 describes. Release 1.6 adds the compact metal
+revision, the compact derivative with three fixes in its Via1 to Metal3
+layers, which section 15 describes.
 
 2 Hand-off views
 ================
@@ -267,7 +269,8 @@ scan mode the reset pins drive the domain resets directly, so the tester must
 hold them inactive while it shifts. The block has eight scan chains, six on
 ``core_clk``, one on ``fab_clk`` and one on ``ring_clk``. The SRAM macros are
 outside the chains. The chains are listed in the Isaba-XCS Interface
-Specification, section 11.
+Specification, section 11. The compact metal revision adds two rules for
+its test patterns, given in section 15.4.
 
 8 Revisions
 ===========
@@ -519,7 +522,7 @@ The stepping's static drop is 0.097% of the supply in its workload.
 Release 1.4 adds two revisions of the low-power stepping for the chip's
 masks (the Isaba-XCS Specification, section 15). The spares layout (run S3
 in runs/spare-metal.rst) is the low-power stepping's logic laid out anew
-with 31 groups of spare cells. The metal revision (run M5) is that layout
+with 31 groups of spare cells. The metal revision (run M6) is that layout
 with the low-power stepping's read enable fault fixed in the metal layers
 alone. Both run at the low-power stepping's clocks, take the fixed
 revision's place in the chip's floorplan and read the ID 0x49580101.
@@ -896,3 +899,166 @@ differ from every released stepping's, so the test patterns must be
 generated for the derivative's own netlist, ``isaba_xcs.v`` of
 ``build/handoff_compact``. No pattern set of a released stepping applies to
 it.
+
+15 Compact metal revision
+=========================
+
+The compact metal revision of release 1.6 (run CM) is the compact
+derivative's routed layout (run C6) with three fixes made in its metal
+layers from C6's spare cells (the Isaba-XCS Specification, section 17).
+The ID register gets a code of its own, the core holds off the page rewrite
+after a fabric reset until the fabric side runs again, and port A of the
+page macros writes nothing in scan shift. No cell is added, removed, moved,
+resized or turned. The outline, the pins and their order, the clock trees'
+cells and every base layer are C6's, so the revision takes C6's place in
+the chip's floorplan. Its RTL is C6's with a fifth patch, and it is held to
+C6's clocks and limits.
+
+15.1 Outline, pins and masks
+----------------------------
+
+The outline of section 14.1 and the pins of section 14.2, with their names,
+layers, positions and order, are unchanged, and so are the supply pins.
+Wires and vias change on Via1, Metal2, Via2 and Metal3 only. The
+revision's GDS was compared with C6's layer by layer over 34 GDS layers.
+The layers that differ are given in the table below, with the number of
+shapes and the area of the difference between the two layouts.
+
+========== ========== ========== ============
+Mask       GDS layer  Shapes     Area (um2)
+========== ========== ========== ============
+Via1       19/0       123        1.432
+Metal2     10/0       1,081      328.823
+Via2       29/0       294        5.253
+Metal3     30/0       242        392.879
+========== ========== ========== ============
+
+The other 30 layers are unchanged, Metal1 and every layer from Via3 up
+included, so these four masks are made new and every other mask of C6 is
+reused. Metal1 is unchanged as a mask, although Via1 cuts are added and
+removed on the cells' Metal1 pins. A net that gains a pin gets a new branch
+from its existing wire on Metal2 and Metal3. A net that loses a pin loses
+the whole branch to it, with no floating remainder, so the cuts add no
+antenna area and no load. The wires differ from C6's, so the chip must read
+the revision's own netlist, parasitics and timing models.
+
+15.2 Differences from the compact derivative
+--------------------------------------------
+
+What the chip sees change against C6 is given in the table below.
+
+================================= ============================== ==============================
+Item                              Compact derivative, run C6     Compact metal revision, run CM
+================================= ============================== ==============================
+RTL                               metal revision's with a        C6's with a fifth patch
+                                  fourth patch
+ID register                       0x49580101                     0x49580201
+rewrite after a fabric reset      starts 2 to 3 ``core_clk``     starts once the fabric side
+                                  cycles after the reset         has shown a ``fab_clk`` edge
+                                  asserts                        since the release
+``fab_clk`` stopped after a       requests complete, a COMMIT    no request served and no
+fabric reset that page-valid      completes with FLIP_TIMEOUT    COMMIT sent until ``fab_clk``
+showed                                                           runs
+port A of the page macros in      writes words of both pages     neither writes nor reads
+scan shift
+test pattern rules                resets held inactive in        section 15.4
+                                  shift (section 7)
+layout                            new                            C6's, with 17 spares of five
+                                                                 groups used and 44 nets changed
+clock trees                       as laid out                    C6's cells, with one more sink
+                                                                 on a ``fab_clk`` leaf and two
+                                                                 more on a ``core_clk`` leaf
+outline, pins, pin order          sections 14.1 and 14.2         unchanged
+masks                             all new                        Via1, Metal2, Via2 and Metal3
+                                                                 new, every other mask C6's
+================================= ============================== ==============================
+
+With ``fab_clk`` stopped when a fabric reset comes, the read address and
+read enable of the page macros' port B have no reset and keep the page and
+slot last read until the next ``fab_clk`` edge. C6 rewrites the page
+opposite the reset page select at once, which can be the page that port B
+holds, and a ``fab_clk`` restart during the rewrite can then present one
+address to both ports of a page macro. CM starts the rewrite only once the
+fabric side has shown a ``fab_clk`` edge since its reset was released. A
+flip-flop on ``fab_clk`` records that edge, and a two-stage synchronizer
+passes it to the core. The page-valid fall is seen as in C6, so the check
+before COMMIT is unchanged, and only the start of the rewrite waits. The
+wait shows at the ports as a later ``req_ready``, later completions and a
+later COMMIT command after a fabric reset. If ``fab_clk`` never restarts
+after a fabric reset that page-valid showed, CM serves no request and
+sends no COMMIT until it runs, so a chip that stops ``fab_clk`` and resets
+the fabric side must restart ``fab_clk`` before it expects more
+completions. The Isaba-XCS Interface Specification, sections 7 and 12.4,
+gives the length of the wait, the case of a fabric reset with no page
+valid, and three sequences of C6 that remain, in which the core can still
+write the page that port B holds while ``fab_clk`` is stopped.
+
+In C6 the page wrappers' strobe, address, data and mask registers are on
+the scan chains, so in shift they drive port A with shifted values and
+port A writes words of both pages. CM drives each page macro's
+``A_BIST_EN`` from ``scan_en`` through spare buffers or a pair of
+inverters. While ``scan_en`` is high, port A takes its BIST inputs, which
+are tied low, and neither writes nor reads. Port B reads in shift as in
+C6.
+
+15.3 ID register
+----------------
+
+The ID register's fields are given in the Isaba-XCS Interface
+Specification, section 9.2. The code of every revision is given in the
+table below (the Isaba-XCS Specification, section 17.2).
+
+==================================== ====== ============ ========================================
+Revision                             Run    Code         Layout
+==================================== ====== ============ ========================================
+base                                 R11    0x49580100   base RTL, full-size outline
+ECO revision, release 1.0            E6     0x49580100   timing ECO of R11
+fixed revision, release 1.1          F1     0x49580101   flip fix, full-size outline
+speed grade, release 1.2             G6     0x49580101   F1's logic at 155.52 MHz
+low-power stepping, release 1.3      LP2    0x49580101   clock gates and a page read enable
+spares layout, release 1.4           S3     0x49580101   LP2's logic with spare cells
+metal revision, release 1.4          M6     0x49580101   S3 with the read enable fix in metal
+compact derivative, release 1.5      C6     0x49580101   both pages in three macros, compact L
+compact metal revision, release 1.6  CM     0x49580201   C6 with three fixes in metal
+==================================== ====== ============ ========================================
+
+The codes 0x49580100 and 0x49580101 were released before the fields were
+defined, so C6 reads 0x49580101 where the fields would give it 0x49580200.
+Software can tell R11 and E6 from the rest, and CM from every other
+revision. The six revisions from F1 to C6 share 0x49580101, and none of
+their differences shows in a register, so they cannot be told apart over
+the ring. Their outline or clock is known to the chip that places them, and
+the chip must record which layout it placed in its own ID. A later metal
+revision of the compact derivative raises the stepping field by one, so the
+next would read 0x49580202.
+
+15.4 Resets and test
+--------------------
+
+The resets, their minimum lengths and what each does at the ports are those
+of section 7, except that the rewrite after a fabric reset waits as section
+15.2 describes. The macros' BIST pins other than the page macros'
+``A_BIST_EN`` are tied off as in section 14.5.
+
+The scan chains are C6's, with the lengths of section 14.5. The three spare
+flip-flops that the revision uses, ``fab_live`` and the two stages of
+``u_live_sync``, are on no chain, as no spare cell is. Scan can therefore
+neither load nor observe them, and faults on them and on the ``fab_down``
+net that they drive are lost to the revision's patterns. The coverage
+reported for the patterns must note that loss. The logic that the chains
+capture differs from C6's in the ID bits, the rewrite hold and the page
+macros' ``A_BIST_EN``, so the patterns must be generated on CM's own
+netlist, and no pattern set of C6 applies unchanged.
+
+Two rules apply to the patterns besides holding the resets inactive in
+shift (section 7):
+
+* Before each capture, a pattern that must keep the page contents loads 0
+  into the three ``u_page_*.macro_write`` registers. In capture ``scan_en``
+  is low and port A works as in function, so a capture edge writes a word
+  wherever that register holds 1.
+* ``scan_en`` changes only while ``core_clk`` is low at the page macros.
+  ``A_BIST_EN`` also selects the macro's BIST clock, so a change with
+  ``core_clk`` high gives port A a clock edge. The macro's Liberty has no
+  timing arc on ``A_BIST_EN``, so no timing check covers this rule, and the
+  tester's timing of ``scan_en`` must keep it.

@@ -341,6 +341,31 @@ synchronized page-valid flag falls (a fabric reset), the core takes the page
 opposite the synchronized page select as standby and rewrites it from the
 working map before it serves the next request.
 
+In the compact metal revision of release 1.6 that rewrite starts only once
+the fabric side has shown a ``fab_clk`` edge since its reset was released
+(the Isaba-XCS Specification, section 17.3). The rewrite still comes before
+the next request, and until it has been done the core takes no request from
+the queue and does not send COMMIT. Requests are still accepted while the
+queue has room. The page-valid fall is seen as in the compact derivative,
+so the check before COMMIT of section 12.2 is unchanged. With ``fab_clk``
+running, the rewrite starts the length of the fabric reset plus two or
+three ``fab_clk`` cycles after the reset asserts, within one ``core_clk``
+cycle, and one ``fab_clk`` cycle later if the fabric side's reset
+synchronizer goes metastable. That is 78 to 90 ns after a reset of the
+minimum length, where the compact derivative starts it 2 to 3 ``core_clk``
+cycles after the reset asserts. The wait shows at the ports as a later
+``req_ready``, later completions and a later COMMIT command.
+
+If ``fab_clk`` does not restart after a fabric reset that made page-valid
+fall, the rewrite never starts in the compact metal revision. The core then
+serves no request and sends no COMMIT, so queued requests do not complete
+until ``fab_clk`` runs again. The compact derivative serves them, and a
+COMMIT there completes with FLIP_TIMEOUT. No watchdog bounds this wait. A
+fabric reset while no page was valid causes no page-valid fall and sets no
+rewrite, so requests then complete as in the compact derivative, and a
+COMMIT completes with FLIP_TIMEOUT. A core reset clears a held rewrite, and
+section 12.4 gives what can follow it while ``fab_clk`` is stopped.
+
 A COMMIT takes at most one multiframe plus the handshake and the rewrite of
 256 slots (about 260 cycles), when the watchdog does not expire.
 
@@ -375,6 +400,11 @@ fab_rst_n   4 fab_clk cycles   page select 0, page-valid cleared, ``fab_map``
                                all zeros and ``fab_page`` 0 until the next
                                flip. Page contents are kept. The core sees
                                page-valid fall and rewrites its standby page.
+                               In the compact metal revision of release 1.6
+                               the rewrite waits until the fabric side has
+                               shown a ``fab_clk`` edge after the release,
+                               and no request is served meanwhile (section
+                               7).
 ring_rst_n  4 ring_clk cycles  registers return to their reset values,
                                ``ring_out_frame`` low. The core's state is
                                kept, and the core's copy of FLIP_TIMEOUT
@@ -437,11 +467,10 @@ status crossing and are at most 64 ring cycles old.
 ====== ============== ==== ============ =========================================
 Index  Name           Acc  Reset        Content
 ====== ============== ==== ============ =========================================
-0x00   ID             RO   0x49580100   bits 31:16 block identifier 0x4958,
-                            or           bits 15:8 design version 1, bits 7:0
-                            0x49580101   stepping: 0 in the base and the
-                                         second stepping of release 1.0, 1 in
-                                         the second stepping of release 1.1
+0x00   ID             RO   by revision  bits 31:16 block identifier 0x4958,
+                                        bits 15:8 derivative (0x01 full-size
+                                        block, 0x02 compact derivative), bits
+                                        7:0 stepping within the derivative
 0x01   FLIP_TIMEOUT   RW   0x00020000   flip watchdog limit in core cycles
 0x02   STATUS         RO   0            bit 0 initialization done, bit 1 core's
                                         active page, bit 2 page valid, bit 3
@@ -452,6 +481,15 @@ Index  Name           Acc  Reset        Content
 0x04   RECOLORS       RO   0            ADDs that walked an alternating path
 0x05   TIMEOUTS       RO   0            COMMITs completed with FLIP_TIMEOUT
 ====== ============== ==== ============ =========================================
+
+The stepping field is 0 for a derivative's first layout and one more for
+each later revision, whether on all masks or on metal masks only. The ID
+reads 0x49580100 in the base and the second stepping of release 1.0, and
+0x49580201 in the compact metal revision of release 1.6. Every other
+revision reads 0x49580101. Both of the older codes were released before the
+fields were defined, so the compact derivative of release 1.5 reads
+0x49580101 and not 0x49580200. The Isaba-XCS Integration Notes, section
+15.3, give the code of every revision.
 
 A write to FLIP_TIMEOUT reaches the core within 32 ring cycles and applies
 to the next flip request.
@@ -513,6 +551,23 @@ clocked by ``core_clk``, chain 6 by ``fab_clk`` and chain 7 by ``ring_clk``.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. In functional operation
 ``scan_out`` is low. The SRAM macros are outside the chains. Clock gates pass
 the clock while ``scan_en`` is high.
+
+In the compact metal revision of release 1.6 ``scan_en`` also drives
+``A_BIST_EN`` of the three page macros. While it is high, port A takes the
+macro's BIST inputs, which are tied low, so port A neither writes nor reads
+in shift. Port B reads in shift as in the compact derivative. Two rules
+apply to the patterns of this revision (the Isaba-XCS Specification,
+section 17.4):
+
+* ``scan_en`` must change only while ``core_clk`` is low at the page
+  macros, because ``A_BIST_EN`` also selects the macro's BIST clock and a
+  change with ``core_clk`` high gives port A a clock edge. The macro's
+  Liberty has no timing arc on ``A_BIST_EN``, so no timing check covers
+  this rule.
+* In capture ``scan_en`` is low and port A works as in function, so a
+  capture edge writes a word wherever the strobe register was shifted to 1.
+  A pattern that must keep the page contents loads 0 into the three
+  ``u_page_*.macro_write`` registers before each capture.
 
 12 Second stepping of release 1.1
 =================================
@@ -648,3 +703,32 @@ clears that stage, whenever it was stopped during a COMMIT. The time switches
 must also accept a second ``fab_page`` change while they still copy their
 active page after the first, which a fabric reset shortly after a flip can
 cause.
+
+The compact metal revision of release 1.6 has these limits and the ones
+below (the Isaba-XCS Specification, section 17.3). After a fabric reset
+that made page-valid fall, its requests and COMMITs wait without bound for
+the fabric side to run (section 7), so ``fab_clk`` must run again before
+the block can serve requests. A core reset also ends the wait, since it
+empties the queue and clears the held rewrite, but with ``fab_clk`` stopped
+it is the third sequence below.
+
+Three sequences remain in that revision, as in the compact derivative, in
+which the core can write the page that port B of the page macros still
+holds while ``fab_clk`` is stopped:
+
+1. A COMMIT whose flip is due between E1 and E2 when ``fab_clk`` stops, and
+   which a fabric reset then clears, completes with FLIP_TIMEOUT with the
+   target page as standby, which port B holds.
+2. A COMMIT that times out after a fabric reset with page 1 active and
+   page-valid not set finds the reset page select equal to its target,
+   page 0, takes the flip as done and rewrites page 1.
+3. A core reset after a fabric reset with ``fab_clk`` stopped takes page 1
+   as standby and clears it during the memory initialization.
+
+In each, one address is presented to both ports of a page macro if
+``fab_clk`` restarts on a ``core_clk`` edge that writes the slot that port B
+holds. The exposure lasts from the first write of that slot until
+``fab_clk`` restarts, because every later write of the slot goes to the
+same page. The kit's datasheet states that the macro has no conflict
+handling (the Isaba-XCS Specification, section 16.2) and gives no outcome
+for such a meeting.
