@@ -2036,8 +2036,11 @@ Name                  Domain      Function
 starts: the move from IDLE to REWRITE and the prewrite in COMMIT_DRAIN.
 Where ``rewrite_pending`` holds work back, it stays: no request is taken
 from the queue in IDLE and COMMIT is not sent from COMMIT_DRAIN while it is
-set. ``rewrite_pending`` is cleared in IDLE only while ``fab_down`` is low,
-so a held rewrite is not lost.
+set. The state therefore stays in IDLE, or in COMMIT_DRAIN, while the
+rewrite is held. ``rewrite_pending`` is cleared in IDLE only while
+``fab_down`` is low, so a held rewrite is not lost. In COMMIT_DRAIN the
+prewrite starts when the 4-bit ``quiet`` count next reaches SEND_QUIET
+after ``fab_down`` falls, up to 15 core cycles later.
 
 ``fab_live`` crosses to the core as a level through its own synchronizer,
 and the core reads nothing else of it. The fabric reset clears ``fab_live``
@@ -2135,28 +2138,42 @@ bit 9 set                           ``sg13g2_or2_1`` (12)          ``_06073_`` (
                                                                    net ``net5722``
 ``u_live_sync`` second stage        ``sg13g2_dfrbp_1`` (06)        as the first stage; Q_N gives ``fab_down``, Q is open
 not ``rewrite_go``                  ``sg13g2_or2_1`` (06)          ``_05904_`` (not ``rewrite_pending``) and ``fab_down``; the
-                                                                   rewrite starts ``_14933_`` (IDLE) and ``_14936_`` (prewrite)
-                                                                   move to it from ``_05904_``
+                                                                   rewrite start in IDLE, ``_14933_``, moves to it from
+                                                                   ``_05904_``
 ``rewrite_pending`` and             ``sg13g2_inv_1``,              the inverter on ``_05904_``, then a NAND2 with ``fab_down``
 ``fab_down``, low active            ``sg13g2_nand2_1`` (06)
 clear in IDLE                       ``sg13g2_and2_1`` (06)         the NAND2 ``_18358_`` of ``rewrite_pending`` and not IDLE
                                                                    drives a new net into the AND2, which ANDs it with the
                                                                    NAND2 above and drives ``_09215_`` into the register's D
                                                                    logic
+IDLE held                           ``sg13g2_inv_1``,              IDLE from the decodes ``_00566_`` (upper state bits 0) and
+                                    ``sg13g2_nor3_1`` (06)         ``_00535_`` (lower bits not both 1), and the NAND2 above
+prewrite held                       ``sg13g2_buf_2``,              the prewrite term ``_05908_`` through the buffer; the MUX2
+                                    ``sg13g2_mux2_1`` (06)         passes it, or its input tied low while ``fab_down`` is
+                                                                   high, to ``_14937_`` (the rewrite start) and ``_18360_``
+                                                                   (the register's D logic)
+state held                          ``sg13g2_a21oi_1``,            not (IDLE held, or the prewrite term and ``fab_down``);
+                                    ``sg13g2_xnor2_1``,            the state register's shared enable term ``_08831_`` is
+                                    ``sg13g2_nand2_1`` (06)        driven by a NAND2 of that and the inverse of its NAND4
+                                                                   ``_17961_``, which the XNOR2 with its other input on the
+                                                                   tie-low gives, so the four state bits keep their value
 ``A_BIST_EN`` of ``u_page_0``       ``sg13g2_buf_2`` (09)          scan enable net ``net4457`` to ``net408``, whose tie cell is
                                                                    left on a net of its own
 ``A_BIST_EN`` of ``u_page_1``       2 ``sg13g2_inv_1`` (09)        ``net4457`` to ``net630``, likewise
 ``A_BIST_EN`` of ``u_page_2``       ``sg13g2_buf_2`` (05)          scan enable net ``net7708`` to ``net852``, likewise
 =================================== ============================== ===========================================================
 
-The change takes 17 spares from five groups: three flip-flops, one
+The change takes 24 spares from five groups: three flip-flops, one
 tie-high, one NOR2, one NAND2 and one inverter for the ID term, one AND2
-and one OR2 for the ID bits, one OR2, one inverter, one NAND2 and one AND2
-for the hold, two buffers and two inverters for the ``A_BIST_EN`` nets. 44
-nets change. A NOR reads ``rewrite_pending``'s inverse only where its
-output rises with the register set, so the script moves exactly the NOR
-inputs on ``_05904_``; the NAND2 ``_17964_`` on the same net acts with the
-register clear and keeps it. The spare flip-flops are not on a scan chain,
+and one OR2 for the ID bits, one OR2, two inverters, two NAND2, one AND2,
+one NOR3, one buffer, one MUX2, one A21OI and one XNOR2 for the hold, two
+buffers and two inverters for the ``A_BIST_EN`` nets. 56 nets change. The rewrite starts in IDLE through
+the NOR2 ``_14933_`` on ``rewrite_pending``'s inverse ``_05904_``, whose
+input moves to not ``rewrite_go``, and in COMMIT_DRAIN through the NOR3
+``_14936_``, whose output is gated. The state's next value also reads the
+register through ``_17959_`` and ``_17964_``, in both senses, so the state
+register's enable is held instead of those gates being changed.
+The spare flip-flops are not on a scan chain,
 as no spare is, and join clock leaves that keep to Metal1 to Metal3 with
 fewer than eight sinks. The two core-domain leaf branches are long, since
 the leaves near ``sched_ctrl`` reach Metal4. The ID term's NOR input

@@ -35,12 +35,14 @@ layers = ["Metal1", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 except = [
     "_05904_",
     "_06065_",
+    "_08831_",
     "_09215_",
     "net408",
     "net630",
     "net6778",
     "net852",
     "spare_00_low_4",
+    "spare_06_low_0",
     "spare_06_low_2",
     "spare_06_low_4",
     "spare_12_low_1",
@@ -55,10 +57,17 @@ except = [
     "u_ring_node.id_input_1",
     "u_ring_node.id_read",
     "u_ring_node.id_read_n",
+    "u_sched_ctrl.idle_held",
+    "u_sched_ctrl.prewrite_copy",
+    "u_sched_ctrl.prewrite_go",
     "u_sched_ctrl.rewrite_clear_idle_n",
     "u_sched_ctrl.rewrite_go_n",
     "u_sched_ctrl.rewrite_held_n",
     "u_sched_ctrl.rewrite_pending_copy",
+    "u_sched_ctrl.state_enable_raw",
+    "u_sched_ctrl.state_enable_raw_n",
+    "u_sched_ctrl.state_held_n",
+    "u_sched_ctrl.state_upper_nonzero",
 ]
 reason = "a metal-only change of the compact derivative on the masks of Via1, Metal2, Via2 and Metal3: every cell stays as it was, so the base layers' masks are reused, and the pins, their order, the outline and the masks of Metal1 and from Via3 up stay as they were. The nets under except are those whose Via1 cuts were added or removed at cell pins; the layer item counts each cut's landing as a Metal1 change. The Metal1 mask is what the revision keeps, and make compact-metal-layers, run by make signoff, compares the merged GDS shapes layer by layer and finds Metal1 unchanged"
 

@@ -416,12 +416,11 @@ set fab_down [new_net u_page_flip.fab_down]
 # ----------------------------------------------------------------------------
 
 # rewrite_go = rewrite_pending and not fab_down. The register's inverse
-# feeds each term that starts a rewrite through a NOR, since a NOR's output
-# rises only with the register set; those inputs move to not rewrite_go.
-# The terms that read the register through a NAND or an OR act with it
-# clear, and keep it. The register itself is cleared in IDLE only with the
-# fab side up: the NAND of its D logic that reads it and not IDLE is
-# ANDed with not (rewrite_pending and fab_down).
+# starts the rewrite in IDLE through a NOR2 with not IDLE, whose input
+# moves to not rewrite_go, and the prewrite in COMMIT_DRAIN through a NOR3,
+# whose output is gated below. The register itself is cleared in IDLE only
+# with the fab side up: the NAND of its D logic that reads it and not IDLE
+# is ANDed with not (rewrite_pending and fab_down).
 set pending_n {}
 foreach iterm [$pending_net getITerms] {
     set inst [$iterm getInst]
@@ -446,16 +445,22 @@ puts "rewrite_pending's inverse [$pending_n getName], clear gate [$hold_gate get
 
 set go_n [spare_gate sg13g2_or2_1 u_sched_ctrl.rewrite_go_n [list $pending_n $fab_down] $x $y $sync_group]
 set starts {}
+set prewrites {}
 foreach iterm [$pending_n getITerms] {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-    if {[regexp {^sg13g2_nor[234]_} [[$inst getMaster] getName]]} { lappend starts $iterm }
+    if {[regexp {^sg13g2_nor2_} [[$inst getMaster] getName]]} { lappend starts $iterm }
+    if {[regexp {^sg13g2_nor3_} [[$inst getMaster] getName]]} { lappend prewrites $inst }
 }
-if {![llength $starts]} { error "no term starts a rewrite from rewrite_pending's inverse" }
+if {[llength $starts] != 1 || [llength $prewrites] != 1} {
+    error "rewrite starts on rewrite_pending's inverse: [llength $starts] NOR2, [llength $prewrites] NOR3"
+}
 foreach iterm $starts {
-    puts "rewrite start moved to rewrite_go: [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    puts "rewrite start in IDLE moved to rewrite_go: [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     move_pin $iterm $go_n
 }
+set prewrite [[output_pin [lindex $prewrites 0]] getNet]
+puts "prewrite term [$prewrite getName] from [[lindex $prewrites 0] getName]"
 
 set pending_copy [spare_gate sg13g2_inv_1 u_sched_ctrl.rewrite_pending_copy [list $pending_n] $x $y $sync_group]
 set held [spare_gate sg13g2_nand2_1 u_sched_ctrl.rewrite_held_n [list $pending_copy $fab_down] $x $y $sync_group]
@@ -465,6 +470,99 @@ foreach iterm [input_pins $clear] net [list [[output_pin $hold_gate] getNet] $he
     move_pin $iterm $net
 }
 [output_pin $clear] connect $clear_net
+
+# The state register loads only where its shared enable term is low. In
+# IDLE with the rewrite held, the state must stay, so that term is ORed
+# with IDLE and rewrite_pending and fab_down. IDLE is found from the NAND2B
+# that drives the net of not IDLE, whose inputs are the decodes of the
+# state's upper and lower bits.
+set idle_n [[pin $hold_gate A] getNet]
+if {$idle_n eq $pending_net} { set idle_n [[pin $hold_gate B] getNet] }
+set idle_gate [driver $idle_n]
+if {![regexp {^sg13g2_nand2b_} [[$idle_gate getMaster] getName]]} {
+    error "not IDLE [$idle_n getName] is not driven by a NAND2B"
+}
+set upper_zero [[pin $idle_gate B] getNet]
+set lower_both_n [[pin $idle_gate A_N] getNet]
+set state0 [cell {u_sched_ctrl.state[0]$_DFFE_PP0P_}]
+set enables {}
+foreach iterm [[pin_net $state0 D] getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        foreach input [input_pins [$iterm getInst]] {
+            set source [driver [$input getNet]]
+            if {[regexp {^sg13g2_inv_} [[$source getMaster] getName]]} {
+                set candidate [[lindex [input_pins $source] 0] getNet]
+                if {[regexp {^sg13g2_nand[234]_} [[[driver $candidate] getMaster] getName]]} { lappend enables $candidate }
+            }
+        }
+    }
+}
+set state_d [pin_net $state0 D]
+set state_d_driver [driver $state_d]
+if {[regexp {^sg13g2_inv_} [[$state_d_driver getMaster] getName]]} {
+    foreach input [input_pins $state_d_driver] {
+        set inner [driver [$input getNet]]
+        foreach item [input_pins $inner] {
+            set source [driver [$item getNet]]
+            if {[regexp {^sg13g2_inv_} [[$source getMaster] getName]]} {
+                set candidate [[lindex [input_pins $source] 0] getNet]
+                if {[regexp {^sg13g2_nand[234]_} [[[driver $candidate] getMaster] getName]]} { lappend enables $candidate }
+            }
+        }
+    }
+}
+set enables [lsort -unique $enables]
+if {[llength $enables] != 1} { error "state enable term not found: [llength $enables] candidates" }
+set enable_n [lindex $enables 0]
+set enable_gate [driver $enable_n]
+puts "not IDLE [$idle_n getName] from [$idle_gate getName], state enable term [$enable_n getName] from [$enable_gate getName]"
+
+set upper_nonzero [spare_gate sg13g2_inv_1 u_sched_ctrl.state_upper_nonzero [list $upper_zero] $x $y $sync_group]
+set idle_held [spare_gate sg13g2_nor3_1 u_sched_ctrl.idle_held [list $upper_nonzero $lower_both_n $held] $x $y $sync_group]
+
+# The prewrite starts the rewrite and clears the register only with the fab
+# side up: a spare MUX2 passes the prewrite term, or its tied input while
+# fab_down is high, to the rewrite start and to the register's D logic.
+# The state is held in COMMIT_DRAIN as in IDLE while the prewrite waits.
+set prewrite_copy [spare_gate sg13g2_buf_2 u_sched_ctrl.prewrite_copy [list $prewrite] $x $y $sync_group]
+set gate [take_spare sg13g2_mux2_1 $x $y $sync_group]
+move_pin [pin $gate A0] $prewrite_copy
+move_pin [pin $gate S] $fab_down
+set prewrite_go [new_net u_sched_ctrl.prewrite_go]
+[output_pin $gate] connect $prewrite_go
+set idle_start [[output_pin [[lindex $starts 0] getInst]] getNet]
+set prewrite_loads {}
+foreach iterm [$prewrite getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set reads_idle_start 0
+    foreach input [input_pins $inst] {
+        if {[$input getNet] eq $idle_start} { set reads_idle_start 1 }
+    }
+    if {$inst eq [driver [pin_net $pending D]] || $reads_idle_start} {
+        lappend prewrite_loads $iterm
+    }
+}
+if {[llength $prewrite_loads] != 2} { error "prewrite loads: [llength $prewrite_loads], the rewrite start and the register's D logic expected" }
+foreach iterm $prewrite_loads {
+    puts "prewrite load moved to prewrite_go: [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    move_pin $iterm $prewrite_go
+}
+set state_held_n [spare_gate sg13g2_a21oi_1 u_sched_ctrl.state_held_n [list $prewrite_copy $fab_down $idle_held] $x $y $sync_group]
+
+# The enable term's NAND4 drives a new net, whose inverse a spare XNOR2
+# with its other input left on the tie-low gives, and a spare NAND2 of
+# that and not held drives the enable term's net.
+move_pin [output_pin $enable_gate] [new_net u_sched_ctrl.state_enable_raw_n]
+set inverter [take_spare sg13g2_xnor2_1 $x $y $sync_group]
+move_pin [pin $inverter A] [[output_pin $enable_gate] getNet]
+set raw_inverse [new_net u_sched_ctrl.state_enable_raw]
+[output_pin $inverter] connect $raw_inverse
+set hold_nand [take_spare sg13g2_nand2_1 $x $y $sync_group]
+foreach iterm [input_pins $hold_nand] net [list $raw_inverse $state_held_n] {
+    move_pin $iterm $net
+}
+[output_pin $hold_nand] connect $enable_n
 
 # ----------------------------------------------------------------------------
 # Port A off in scan shift

@@ -121,20 +121,18 @@
                          state   <= DECODE;
                      end
                  end
-@@ -281,10 +283,10 @@
-                     // the standby page is chosen again and rewritten before
-                     // COMMIT names it, so that the flip changes fab_page.
+@@ -283,7 +285,9 @@
                      quiet <= cmd_empty ? quiet + 4'd1 : 4'd0;
--                    if (cmd_empty && quiet == SEND_QUIET && rewrite_pending) begin
-+                    if (cmd_empty && quiet == SEND_QUIET && rewrite_go) begin
+                     if (cmd_empty && quiet == SEND_QUIET && rewrite_pending) begin
                          standby <= !fab_select;
-                         state   <= COMMIT_PREWRITE;
--                    end else if (cmd_empty && quiet == SEND_QUIET) begin
-+                    end else if (cmd_empty && quiet == SEND_QUIET && !rewrite_pending) begin
+-                        state   <= COMMIT_PREWRITE;
++                        if (!fab_down) begin
++                            state <= COMMIT_PREWRITE;
++                        end
+                     end else if (cmd_empty && quiet == SEND_QUIET) begin
                          state <= COMMIT_SEND;
                      end
-                 end
-@@ -402,9 +404,15 @@
+@@ -402,9 +406,15 @@
      assign engine_slot_a = both_found ? both_slot : row_slot;
      assign engine_slot_b = col_slot;
  
@@ -144,15 +142,15 @@
 +    // no fab_clk edge since its reset, because until then the page macros'
 +    // read port may still hold the old page and slot.
 +    assign rewrite_go = rewrite_pending && !fab_down;
++
++    assign prewrite_start = state == COMMIT_DRAIN && cmd_empty && quiet == SEND_QUIET && rewrite_go;
  
 -    assign rewrite_start = (state == IDLE && rewrite_pending)
-+    assign prewrite_start = state == COMMIT_DRAIN && cmd_empty && quiet == SEND_QUIET && rewrite_go;
-+
 +    assign rewrite_start = (state == IDLE && rewrite_go)
                          || prewrite_start
                          || (state == COMMIT_WITHDRAW && handshake_idle && quiet == WITHDRAW_QUIET
                              && fab_select == flip_target);
-@@ -421,7 +429,7 @@
+@@ -421,7 +431,7 @@
              valid_previous <= fab_valid;
              if (valid_previous && !fab_valid) begin
                  rewrite_pending <= 1'b1;
