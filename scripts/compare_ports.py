@@ -25,7 +25,28 @@ SHOWN = 200
 # reference changes the port at the row's edge and the candidate takes the
 # same value later. In case b the candidate changes it and the reference
 # does not.
-CASES = ("a", "b", "-")
+#
+# The two differences of the metal-only revision of the derivative. In case
+# h the rewrite after a fab reset starts later, so the reference changes a
+# core port and the candidate takes the same value later, by no more than
+# the reset's length and HOLD_MARGIN core edges, at an edge from the reset's
+# assertion to REWRITE_SPAN core edges after its release. In case i the ID
+# register reads another word, so every differing edge is a data symbol of
+# an addressed read frame of register 0 in both traces, carrying the byte of
+# the row's reference and candidate words.
+CASES = ("a", "b", "h", "i", "-")
+
+# The reference starts the rewrite at the fourth core edge after the
+# assertion, the candidate at the third after fab_live rises, and fab_live
+# rises at most four fab_clk cycles after the release, the fourth for a
+# metastable reset synchronizer (8 core edges at 77.76 MHz). That is the
+# reset's length and 7 edges, one more since the length is counted in whole
+# edges, and two spare. A prewrite held in COMMIT_DRAIN waits for quiet to
+# come round to SEND_QUIET again, up to 15 edges more, which the margin does
+# not cover. A rewrite is 259 core cycles and a request then completes
+# within 48.
+HOLD_MARGIN = 10
+REWRITE_SPAN = 320
 
 
 class TraceError(Exception):
@@ -109,6 +130,19 @@ class InputTrace:
                 self.rises[clock_domain[name]].append(moment)
             last[name] = value
 
+    def resets(self, name):
+        """Assertion and release times of an active-low reset, the release None
+        while it is still asserted at the end."""
+        found = []
+        for moment, input_name, value in self.records:
+            if input_name != name:
+                continue
+            if value != "1" and (not found or found[-1][1] is not None):
+                found.append([moment, None])
+            elif value == "1" and found and found[-1][1] is None:
+                found[-1][1] = moment
+        return [tuple(period) for period in found]
+
     def settled(self):
         """Records after time 0, preceded by the values that time 0 ends with."""
         start = {}
@@ -172,8 +206,11 @@ def read_allowed(path):
         fields = text.split(None, 7)
         if len(fields) < 8 or fields[1] not in DOMAIN_OF or not fields[2].isdigit() or not fields[3].isdigit() \
                 or int(fields[2]) > int(fields[3]) or not re.fullmatch(r"\d+(\.\d+)*", fields[4]) \
-                or not re.fullmatch(r"any|end|delay:[1-8]", fields[5]) or fields[6] not in CASES \
-                or (fields[6] != "-" and fields[5] != "end"):
+                or not re.fullmatch(r"any|end|delay:[1-8]|word:[0-9a-f]{8}:[0-9a-f]{8}", fields[5]) \
+                or fields[6] not in CASES or (fields[6] in ("a", "b", "h") and fields[5] != "end") \
+                or (fields[6] == "h" and DOMAIN_OF[fields[1]] != "core") \
+                or ((fields[6] == "i") != fields[5].startswith("word:")) \
+                or (fields[6] == "i" and fields[1] != "ring_out_data"):
             raise TraceError(f"{path}:{number}: unparsed row '{text}'")
         rows.append(Row(number, fields[:7], fields[7]))
     return rows
@@ -225,27 +262,81 @@ def later_value(trace, port, edge):
     return values[index] if index < len(edges) else None
 
 
-def shows_case(case, reference, candidate, port, first):
+def later_edge(trace, port, edge):
+    """The edge of the port's next change after the edge, or None."""
+    edges = trace.changes[port][0]
+    index = bisect.bisect_right(edges, edge)
+    return edges[index] if index < len(edges) else None
+
+
+def byte_value(text):
+    return int(text, 16) if re.fullmatch(r"[0-9a-f]{2}", text) else None
+
+
+def shows_holdoff(reference, candidate, port, first, inputs):
+    """Case h: a core port that the candidate takes later after a fab reset."""
+    if not (moved(reference, port, first) and not moved(candidate, port, first)
+            and later_value(candidate, port, first) == reference.value(port, first)):
+        return False
+    rises = inputs.rises["core"]
+    if first > len(rises):
+        return False
+    moment = rises[first - 1]
+    before = [period for period in inputs.resets("fab_rst_n") if period[0] < moment]
+    if not before or before[-1][1] is None:
+        return False
+    asserted = bisect.bisect_right(rises, before[-1][0])
+    released = bisect.bisect_right(rises, before[-1][1])
+    delay = later_edge(candidate, port, first) - first
+    return first - released <= REWRITE_SPAN and delay <= released - asserted + HOLD_MARGIN
+
+
+def shows_word(row, reference, candidate, first, last):
+    """Case i: every edge a byte of the row's words in a read frame of register 0."""
+    words = [int(word, 16) for word in row.shape.split(":")[1:]]
+    for edge in range(first, last + 1):
+        for trace, word in zip((reference, candidate), words):
+            edges, _, values = trace.changes["ring_out_frame"]
+            index = bisect.bisect_right(edges, edge) - 1
+            start = edges[index]
+            position = edge - start
+            if values[index] != "1" or not 2 <= position <= 5:
+                return False
+            if byte_value(trace.value("ring_out_data", start)) != 0xff \
+                    or byte_value(trace.value("ring_out_data", start + 1)) != 0x00:
+                return False
+            if byte_value(trace.value("ring_out_data", edge)) != (word >> (8 * (5 - position))) & 0xff:
+                return False
+    return True
+
+
+def shows_case(case, reference, candidate, port, first, inputs):
     if case == "a":
         return moved(reference, port, first) and not moved(candidate, port, first) \
             and later_value(candidate, port, first) == reference.value(port, first)
     if case == "b":
         return moved(candidate, port, first) and not moved(reference, port, first)
+    if case == "h":
+        return shows_holdoff(reference, candidate, port, first, inputs)
     return True
 
 
-def allowed_by(rows, run, port, first, last, shift, reference, candidate):
+def allowed_by(rows, run, port, first, last, shift, reference, candidate, inputs):
     for row in rows:
         if row.run != run or row.port != port:
             continue
         if row.shape == "end" and row.first <= first <= row.last:
-            if shows_case(row.case, reference, candidate, port, first):
+            if shows_case(row.case, reference, candidate, port, first, inputs):
                 return row
             continue
         if not (row.first <= first and last <= row.last):
             continue
         if row.shape == "any":
             return row
+        if row.case == "i":
+            if shows_word(row, reference, candidate, first, last):
+                return row
+            continue
         if row.shape == "end":
             continue
         limit = int(row.shape.split(":")[1])
@@ -387,7 +478,7 @@ def main():
         for port in PORTS[domain]:
             for first, last in windows(reference, candidate, port, last_edge[domain]):
                 shift = lag(reference, candidate, port, first, last)
-                row = allowed_by(rows, run, port, first, last, shift, reference, candidate)
+                row = allowed_by(rows, run, port, first, last, shift, reference, candidate, reference_inputs)
                 found.append((edge_time(rises, domain, first), domain, port, first, last, shift, row))
     found.sort(key=lambda item: (item[0], item[2]))
 
