@@ -22,6 +22,11 @@ include tools/compact.mk
 include tools/compact_checks.mk
 include tools/compact_ports.mk
 include tools/compact_parity.mk
+include tools/compact_metal.mk
+include tools/compact_metal_checks.mk
+include tools/compact_metal_tests.mk
+include tools/compact_metal_ports.mk
+include tools/macro_power.mk
 
 .PHONY: synth units floorplan pdn place cts grt route final gds handoff checks equivalence early check-floorplan \
         picture layout-picture function ci signoff quick clean-flow \
@@ -115,9 +120,10 @@ SIGNOFF_CONFIG = signoff/isaba_xcs.toml
 # order: the base, the fixed stepping and the speed grade in one, and the
 # low-power stepping, the spares layout and the metal revision in the other.
 # No lane builds a layout, so the layouts are those of a serial run. The
-# compact derivative has a lane of its own.
+# compact derivative and its metal revision have a lane of their own.
 SIGNOFF_LAYOUTS = gds handoff fix handoff-fix grade handoff-grade lp handoff-lp \
-                  spare handoff-spare metal handoff-metal compact handoff-compact
+                  spare handoff-spare metal handoff-metal compact handoff-compact \
+                  compact-metal handoff-compact-metal
 
 signoff:
 	$(MAKE) $(SIGNOFF_LAYOUTS)
@@ -148,7 +154,10 @@ signoff-lane-lp:
 	exit $$status
 
 signoff-lane-compact:
-	$(MAKE) compact-signoff
+	status=0; \
+	$(MAKE) compact-signoff || status=1; \
+	$(MAKE) compact-metal-signoff || status=1; \
+	exit $$status
 
 # Timing and electrical rules only, between layouts
 quick: gds
@@ -259,8 +268,9 @@ metal-quick: metal
 # prove the routed netlist register by register.
 COMPACT_SIGNOFF_CONFIG = signoff/isaba_xcs_compact.toml
 COMPACT_RUNS = compact-reset-x compact-sync-model compact-gating \
-               compact-flip-stop compact-flip-stop-fault compact-read-enable compact-read-enable-fault \
-               compact-read-enable-gate-routed compact-ports compact-ports-fault compact-parity compact-parity-fault compact-direct-hold
+               compact-flip-stop compact-flip-stop-fault compact-flip-stop-fault-sync compact-read-enable \
+               compact-read-enable-fault compact-read-enable-gate-routed compact-ports compact-ports-fault \
+               compact-parity compact-parity-fault compact-direct-hold
 
 compact-signoff: compact handoff-compact
 	status=0; \
@@ -280,6 +290,48 @@ compact-read-enable-gate-routed: compact
 compact-quick: compact
 	signoff run $(COMPACT_SIGNOFF_CONFIG) --only slack,electrical --out build/signoff/compact_quick
 
+# Compact metal revision: sign-off, own checks, the changed masks and their
+# fault run, the views against the derivative's, the scan shift, and the
+# checks of the fifth patch's RTL and netlist with their fault runs
+CM_SIGNOFF_CONFIG = signoff/isaba_xcs_compact_metal.toml
+CM_RUNS = compact-metal-layers-fault compact-metal-reset-x compact-metal-sync-model \
+          compact-metal-gating compact-metal-gating-fault compact-metal-flip-stop compact-metal-flip-stop-fault \
+          compact-metal-flip-stop-fault-sync compact-metal-read-enable compact-metal-read-enable-fault \
+          compact-metal-read-enable-gate-routed compact-metal-parity compact-metal-parity-fault \
+          compact-metal-direct-hold compact-metal-tests compact-metal-ports compact-metal-ports-fault
+
+compact-metal-signoff: compact-metal handoff-compact-metal
+	status=0; \
+	signoff run $(CM_SIGNOFF_CONFIG) --out build/signoff/isaba_xcs_compact_metal || status=1; \
+	$(MAKE) -k compact-metal-checks compact-metal-layers compact-metal-views || status=1; \
+	cat $(CM_CHECKS)/*.txt; \
+	$(MAKE) compact-metal-scan-flush || status=1; \
+	for run in $(CM_RUNS); do $(MAKE) $$run || status=1; done; \
+	exit $$status
+
+# The read enable check on the revision's routed netlist
+compact-metal-read-enable-gate-routed: compact-metal
+	$(MAKE) --no-print-directory compact-metal-read-enable-gate NETLIST=$(CM_BUILD)/7_compact_metal.v
+
+compact-metal-quick: compact-metal
+	signoff run $(CM_SIGNOFF_CONFIG) --only slack,electrical,frozen --out build/signoff/compact_metal_quick
+
+.PHONY: compact-metal-signoff compact-metal-quick compact-metal-service-power compact-metal-picture \
+        compact-metal-read-enable-gate-routed
+
+compact-metal-service-power: compact-metal
+	signoff run signoff/analysis/isaba_xcs_compact_service.toml --only power -j 4 --out build/signoff/compact_metal_service \
+	    -D revision=compact_metal -D layout=build/compact_metal/7_compact_metal -D design=build/compact_metal/design.json
+
+# Routed layout of the revision with its changed nets marked
+compact-metal-picture: $(CM_BUILD)/7_compact_metal.def $(CM_BUILD)/reports/metal_changes.txt flow/picture_spares.py
+	mkdir -p $(CM_BUILD)/picture
+	awk '/^nets changed:/ {want = $$3; on = 1; next} /^[^ ]/ {on = 0} on && NF {print $$1; count++} \
+	    END {if (!want || count != want) {print "nets changed: " count + 0 " names for " want + 0 > "/dev/stderr"; exit 1}}' \
+	    $(CM_BUILD)/reports/metal_changes.txt > $(CM_BUILD)/picture/changed_nets.txt
+	$(PYTHON_EXE) flow/picture_spares.py $(CM_BUILD)/7_compact_metal.def doc/layout_compact_metal.png 800 \
+	    --outline --macro-names --legend --nets $(CM_BUILD)/picture/changed_nets.txt
+
 # Power in service, an analysis outside the sign-off: the bench's random
 # run after its first flip, with the power check of the sign-off command
 SERVICE_POWER_CONFIG = signoff/analysis/isaba_xcs_lp_service.toml
@@ -292,10 +344,12 @@ lp-service-power: lp
 compact-service-power: compact
 	signoff run signoff/analysis/isaba_xcs_compact_service.toml --only power -j 4 --out build/signoff/compact_service
 
-# Routed layout of the derivative
-compact-picture: $(COMPACT_BUILD)/7_compact.def
-	FLOW_SETTINGS=$(COMPACT_SETTINGS) $(MAKE) picture FLOW_BUILD=$(COMPACT_BUILD) PICTURE_DEF=$(COMPACT_BUILD)/7_compact.def PICTURE_WIDTH=640
-	cp $(COMPACT_BUILD)/picture/layout.png doc/layout_compact.png
+# Routed layout of the derivative with the page buses' channel hatched
+COMPACT_CHANNELS = --channel 879.41,7.56,999.84,946.87 --channel 829.60,946.87,989.28,1065.65
+
+compact-picture: $(COMPACT_BUILD)/7_compact.def flow/picture_spares.py
+	$(PYTHON_EXE) flow/picture_spares.py $(COMPACT_BUILD)/7_compact.def doc/layout_compact.png 800 \
+	    --outline --macro-names --legend --channel-label "page buses" $(COMPACT_CHANNELS)
 
 metal-service-power: metal
 	signoff run $(SERVICE_POWER_CONFIG) --only power -j 4 --out build/signoff/metal_service \
