@@ -47,6 +47,22 @@ isaba_xcs-compact,setup_slack_ns,0.743515
 isaba_xcs-compact,synth_cells,13791
 isaba_xcs-compact,timed_endpoints,27405
 isaba_xcs-compact,wire_length_um,1.67835e+06
+isaba_xcs-compact-metal,bench_commit_cycles,627
+isaba_xcs-compact-metal,bench_reload_us,383.8
+isaba_xcs-compact-metal,bench_request_cycles,33
+isaba_xcs-compact-metal,cell_area_um2,461300
+isaba_xcs-compact-metal,core_area_um2,2.96244e+06
+isaba_xcs-compact-metal,die_area_um2,3.00888e+06
+isaba_xcs-compact-metal,excepted_endpoints,7888
+isaba_xcs-compact-metal,exceptions,28
+isaba_xcs-compact-metal,hold_slack_ns,0.077741
+isaba_xcs-compact-metal,max_delays_ns,7.2
+isaba_xcs-compact-metal,period_ns,7.2727
+isaba_xcs-compact-metal,power_mw,10.714
+isaba_xcs-compact-metal,setup_slack_ns,0.7434
+isaba_xcs-compact-metal,synth_cells,13779
+isaba_xcs-compact-metal,timed_endpoints,27415
+isaba_xcs-compact-metal,wire_length_um,1.6828e+06
 isaba_xcs-eco,bench_commit_cycles,608
 isaba_xcs-eco,bench_reload_us,383.8
 isaba_xcs-eco,bench_request_cycles,33
