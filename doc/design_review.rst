@@ -1379,3 +1379,171 @@ no longer flips after such a stop, as the metal revision does not. The
 other ten rows raised no finding. C29 to C38 and C40 take the place of C19
 to C28 for the final RTL. The testbenches of this section are outside the
 project, so the rows whose column gives none have no run of the project.
+
+10 Compact metal revision
+=========================
+
+The compact metal revision of the Isaba-XCS Specification, section 17,
+gives the block an ID code of its own, holds the page rewrite after a
+fabric reset until the fabric side has shown a fab_clk edge, and switches
+port A of the page macros to its tied-off BIST inputs in scan shift, all
+from the compact derivative's spares on Via1 to Metal3. It was reviewed
+from section 17 and the sections that it cites, the fifth RTL patch, the
+metal change script and its finishing stage, and the first routed layout
+(run CM1), against the kit's model of the 512x32 macro. The batch, stop
+and reset cases were simulated on both RTLs with the kit's models, and
+the timing, fanout, antenna and DEF figures were read from the layout.
+
+The first plan held the page-valid fall itself while fab_down was high.
+Its review found two serious faults, CM1 and CM12, both fixed before the
+release: the fall is now flagged as the derivative flags it and only the
+start of the rewrite waits, and the layout was built again with every
+loaded net inside the fanout limit. The revised plan was reviewed again in
+section 10.1. The cases of the first review are given in the table below.
+
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| ID   | Case worked                              | Severity | Finding and disposition                  | Covered by                     |
++======+==========================================+==========+==========================================+================================+
+| CM1  | Page 1 active, a batch of four ADDs on   | serious  | Finding. In all six cases from page 1    | compact-metal-batch-reset on   |
+|      | the command link, and a fabric reset of  |          | the COMMIT named page 0, the flip left   | the RTL and the routed         |
+|      | 12, 16 or 40 fab_clk cycles asserted up  |          | fab_page at 0 and the switches' active   | netlist, resets of 4 to 400    |
+|      | to three commands before the batch's     |          | page lacked the commands accepted after  | cycles and a stopped fab_clk,  |
+|      | last one, fab_clk running. First plan,   |          | the reset. C6 passed the same cases at   | with the held-fall copy as its |
+|      | in which the page-valid fall itself was  |          | 40 and 400 cycles. The rewrite was       | fault run; the bench's         |
+|      | held while fab_down was high.            |          | flagged only once fab_down fell, so the  | batch_fab_reset run            |
+|      |                                          |          | check four cycles after the last command |                                |
+|      |                                          |          | (Isaba-XCS Interface Specification,      |                                |
+|      |                                          |          | section 12.2) missed a reset that was    |                                |
+|      |                                          |          | still asserted. Fixed in the fifth       |                                |
+|      |                                          |          | patch: the fall is flagged as C6 flags   |                                |
+|      |                                          |          | it, and only the start of the rewrite    |                                |
+|      |                                          |          | waits for fab_down to fall, with the     |                                |
+|      |                                          |          | state held in IDLE or COMMIT_DRAIN       |                                |
+|      |                                          |          | meanwhile (section 17.3).                |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM2  | Row C8: fabric reset with fab_clk        | none     | No finding. C6 gave 21 meetings, 3 of    | compact-metal-meeting on the   |
+|      | stopped, page 1 active and read, no      |          | them on one edge, and CM none: no page 1 | RTL and the routed netlists    |
+|      | COMMIT. fab_clk restarts in quarter core |          | write while the clock was stopped. Only  |                                |
+|      | periods from one core period before to   |          | the first restart edge reads with the    |                                |
+|      | one after the edge that writes the held  |          | held inputs, and the edges under reset   |                                |
+|      | slot.                                    |          | load page_read with 0 before fab_live    |                                |
+|      |                                          |          | rises.                                   |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM3  | Fabric reset with fab_clk running,       | none     | No finding. Each edge under reset loads  | bench reset_phase, resets and  |
+|      | asserted before E0, between E0 and E1,   |          | page_read with 0, so the hold only       | flip runs                      |
+|      | between E1 and E2 and after E2 of a flip |          | delays the rewrite, and the flip         |                                |
+|      | to page 1, page 0 active.                |          | outcomes are C6's. Worked on the first   |                                |
+|      |                                          |          | plan and reworked on the revised patch   |                                |
+|      |                                          |          | in CM17 onward.                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM4  | A flip to page 1 due between E1 and E2   | low      | Finding. Three meetings on one edge in   | review run only                |
+|      | when fab_clk stops, a fabric reset while |          | both revisions. The standby page after   |                                |
+|      | it is stopped, FLIP_TIMEOUT expiring,    |          | the COMMIT is the target, which port B   |                                |
+|      | then a DELETE that writes the held slot  |          | holds, and the hold does not act because |                                |
+|      | on the restart edge.                     |          | page-valid was not set. The sequence was |                                |
+|      |                                          |          | missing from section 17.3. Listed there  |                                |
+|      |                                          |          | and in the Interface Specification,      |                                |
+|      |                                          |          | section 12.4, with its condition, a stop |                                |
+|      |                                          |          | longer than FLIP_TIMEOUT.                |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM5  | The residual sequences of section 17.3:  | low      | Finding. Both are described correctly,   | review run only                |
+|      | a COMMIT that times out after a fabric   |          | but the exposure is not limited to the   |                                |
+|      | reset with page 1 active, and a core     |          | 259 cycles of the rewrite: after it the  |                                |
+|      | reset after such a reset.                |          | standby page is the one that port B      |                                |
+|      |                                          |          | holds, so every later write of the held  |                                |
+|      |                                          |          | slot can meet the restart. Section 17.3  |                                |
+|      |                                          |          | and the Interface Specification, section |                                |
+|      |                                          |          | 12.4, now give the exposure until        |                                |
+|      |                                          |          | fab_clk restarts.                        |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM6  | fab_clk stopped for good after a fabric  | none     | No finding on the first plan, in which   | review run only                |
+|      | reset, page 1 active. ADDs, DELETEs,     |          | every request ended. The revised patch   |                                |
+|      | then two COMMITs.                        |          | holds the rewrite and with it every      |                                |
+|      |                                          |          | queued request after a page-valid fall   |                                |
+|      |                                          |          | until fab_clk runs, which section 17.3   |                                |
+|      |                                          |          | now states as a departure from C6 (see   |                                |
+|      |                                          |          | CM18).                                   |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM7  | Core reset during the hold, with fab_clk | none     | No finding. The reset clears             | reasoned only                  |
+|      | running and with it stopped.             |          | rewrite_pending and the synchronizer, so |                                |
+|      |                                          |          | no hold remains. With fab_clk stopped,   |                                |
+|      |                                          |          | the initialization then writes page 1,   |                                |
+|      |                                          |          | the third sequence of section 17.3.      |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM8  | Wait figure after a 4-cycle fabric reset | low      | Finding in the text. The simulated wait  | review run only                |
+|      | at 24 phases across a fab_clk period.    |          | was 78 to 86 ns, but the formula of      |                                |
+|      |                                          |          | section 17.3 gave 112 to 119 ns. The     |                                |
+|      |                                          |          | formula is restated as the reset's       |                                |
+|      |                                          |          | length plus two or three fab_clk cycles  |                                |
+|      |                                          |          | within one core cycle.                   |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM9  | Crossing of fab_live into u_live_sync,   | none     | No finding. fab_live and page_valid take | sign-off crossings and slack   |
+|      | and the skew between u_valid_sync and    |          | RESET_B from one net. The crossing's     | checks                         |
+|      | u_live_sync.                             |          | bound of 7.2 ns is met with 6.13 ns to   |                                |
+|      |                                          |          | spare at slow, and hold between the      |                                |
+|      |                                          |          | stages is 0.08 ns at fast. With fab_down |                                |
+|      |                                          |          | one edge early or late the rewrite is    |                                |
+|      |                                          |          | still held.                              |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM10 | Scan shift entered and left with         | low      | Finding in the documents. In shift port  | compact-metal-scan-write on    |
+|      | core_clk high and low, each strobe at 0  |          | A neither writes nor reads, as the kit's | the routed netlists            |
+|      | and 1, then capture.                     |          | model selects the BIST clock. Leaving    |                                |
+|      |                                          |          | shift with core_clk high gives A_CLK a   |                                |
+|      |                                          |          | rising edge, and a capture edge writes   |                                |
+|      |                                          |          | where the strobe register holds 1. Both  |                                |
+|      |                                          |          | rules stood only in section 17.4. They   |                                |
+|      |                                          |          | are now in the Interface Specification,  |                                |
+|      |                                          |          | section 11, and the Integration Notes,   |                                |
+|      |                                          |          | section 15.4. No timing check covers     |                                |
+|      |                                          |          | scan_en to A_BIST_EN, which has no arc.  |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM11 | Spare flip-flops on clock leaves:        | low      | Finding. The leaf's sinks arrive within  | sign-off clocks and slack; own |
+|      | fab_live on a fab_clk leaf, the          |          | 23 ps of the old sinks with 0.19 ns      | clock check                    |
+|      | synchronizer on a core_clk leaf.         |          | slew, and setup and hold are met. The    |                                |
+|      |                                          |          | three flip-flops are on no scan chain,   |                                |
+|      |                                          |          | since no spare is a scan flip-flop. The  |                                |
+|      |                                          |          | coverage loss is listed, and the         |                                |
+|      |                                          |          | patterns are to be generated on CM's     |                                |
+|      |                                          |          | netlist.                                 |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM12 | Routed CM netlist against the fanout     | serious  | Finding. The first layout had three nets | sign-off electrical check on   |
+|      | limit of 8, and against the script in    |          | over the limit, at 10, 9 and 9, and the  | the final layout               |
+|      | eco/.                                    |          | script had changed after it was written. |                                |
+|      |                                          |          | Fixed: every net that takes a load is    |                                |
+|      |                                          |          | chosen with room for it, the layout was  |                                |
+|      |                                          |          | built again from the script, and section |                                |
+|      |                                          |          | 17.5 was rewritten from that build.      |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM13 | ID read over the ring at index 0 and at  | none     | No finding. The ID term is high only on  | compact-metal-id on the routed |
+|      | other indices, at every symbol of read   |          | the loading edge of the command symbol   | netlist; the port comparison's |
+|      | and write frames.                        |          | with index 0, so the shifts and the      | case i                         |
+|      |                                          |          | other indices are unchanged, and both    |                                |
+|      |                                          |          | polarities stay for the next code.       |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM14 | Antenna of the cut branches and of the   | none     | No finding. Every changed net is one     | finishing stage; sign-off      |
+|      | new long wires.                          |          | connected piece, and the cut branches    | antenna check                  |
+|      |                                          |          | lose their Via1 with the Metal1 pins     |                                |
+|      |                                          |          | unchanged. The worst new Metal2 ratio    |                                |
+|      |                                          |          | was 29.8 against 200. The finishing      |                                |
+|      |                                          |          | stage now fails on an antenna violation  |                                |
+|      |                                          |          | where it only printed the count.         |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM15 | Masks, and Metal2 and Metal3 tracks      | none     | No finding. In the GDS comparison only   | compact-metal-layers           |
+|      | along each new connection.               |          | Via1, Metal2, Via2 and Metal3 differ.    |                                |
+|      |                                          |          | Two held nets moved on Metal2 and        |                                |
+|      |                                          |          | Metal3, and the clock nets that moved    |                                |
+|      |                                          |          | from Via3 up are C6's again after the    |                                |
+|      |                                          |          | restore.                                 |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM16 | The Interface Specification against CM.  | low      | Finding. Section 9.2 still gave the old  | none                           |
+|      |                                          |          | ID fields, and the hold, scan and        |                                |
+|      |                                          |          | residual rules were missing. Sections 7, |                                |
+|      |                                          |          | 8.1, 9.2, 11 and 12.4 were updated.      |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+
+Two cases are serious findings, CM1 and CM12, and both are fixed and
+covered by a project run. Six are low: CM4 and CM5 correct the residual
+sequences of section 17.3, CM8 its wait formula, CM10 and CM16 the
+Interface Specification and the Integration Notes, and CM11 lists the
+spare flip-flops' scan coverage. The other eight raised no finding. Rows
+whose column gives a review run have no project run of their own.

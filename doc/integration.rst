@@ -927,10 +927,10 @@ shapes and the area of the difference between the two layouts.
 ========== ========== ========== ============
 Mask       GDS layer  Shapes     Area (um2)
 ========== ========== ========== ============
-Via1       19/0       123        1.432
-Metal2     10/0       1,081      328.823
-Via2       29/0       294        5.253
-Metal3     30/0       242        392.879
+Via1       19/0       142        1.759
+Metal2     10/0       1,462      379.181
+Via2       29/0       410        7.347
+Metal3     30/0       344        580.339
 ========== ========== ========== ============
 
 The other 30 layers are unchanged, Metal1 and every layer from Via3 up

@@ -1,12 +1,136 @@
 .. ----------------------------------------------------------------------------
-.. release_notes.rst    Releases 1.5 to 1.0 of the isaba_xcs block
+.. release_notes.rst    Releases 1.6 to 1.0 of the isaba_xcs block
 .. ----------------------------------------------------------------------------
 
 ==============================
 Isaba-XCS Release Notes
 ==============================
 
-1 Release 1.5
+1 Release 1.6
+=============
+
+Release 1.6 adds the compact metal revision (run CM5), the first metal-only
+revision of the compact derivative C6. It is C6's routed layout with a
+fifth RTL patch made from C6's spare cells by a change of wires and vias
+on Via1, Metal2, Via2 and Metal3 alone, so four masks are new and every
+other mask of C6 is reused. It fixes three findings that were open at
+C6's release: the block reads an ID code of its own, 0x49580201, the page
+rewrite after a fabric reset waits until the fabric side runs again
+(the Isaba-XCS Design Review, section 9, row C8), and port A of the page
+macros writes nothing in scan shift (row C10). Its outline, pins, pin order
+and clocks are C6's. R11, E6, F1, G6, LP2, S3, M6 and C6 are unchanged.
+
+Every figure below comes from runs CM1 to CM5 (runs/compact-metal.rst) and
+the run records in runs/.
+
+1.1 What changed and why
+------------------------
+
+The ID register's fields are now defined (the Isaba-XCS Specification,
+section 17.2): bits 15:8 name the derivative and bits 7:0 the stepping
+within it, so every later revision gets a code of its own. Six released
+revisions share 0x49580101 and cannot be told apart over the ring. In the
+netlist the code changes by an AND of bit 8's next state with the ID
+term's inverse and an OR of bit 9's next state with the term, which a
+spare NOR2 builds again from nets that keep below Metal4.
+
+After a fabric reset with ``fab_clk`` stopped, C6's read page and read
+enable registers, which have no reset, keep the old page until the next
+``fab_clk`` edge, and the core's rewrite could write that page at the
+restart's first edge. CM flags the page-valid fall as C6 does, so the
+check before COMMIT of the Isaba-XCS Interface Specification, section
+12.2, is unchanged, but starts the rewrite only once a new register,
+``fab_live``, set by the first ``fab_clk`` edge after the reset, has
+passed its own synchronizer into the core. Until then the core takes no
+request from the queue and sends no COMMIT. With ``fab_clk`` running the
+wait is the reset's length plus two or three ``fab_clk`` cycles. If
+``fab_clk`` never runs again after such a reset, queued requests wait for
+it, where C6 ends them (section 17.3).
+
+In scan shift each page macro's ``A_BIST_EN`` now follows ``scan_en``, so
+port A takes its BIST inputs, whose clock and strobes are tied low, and
+writes nothing. ``scan_en`` must then change only while ``core_clk`` is
+low, and patterns load 0 into the three strobe registers before capture
+(Isaba-XCS Interface Specification, section 11).
+
+The plan was reviewed before the layout (the Isaba-XCS Design Review,
+section 10). Its first form held the page-valid fall itself while the
+fabric side was down, which missed a fabric reset of 12 cycles or more
+landing in a batch of commands, and its first layout put three nets over
+the fanout limit. Both were fixed before the release and each has a run.
+
+1.2 Layout
+----------
+
+The change takes 24 spares from five of C6's 29 groups and changes 56
+nets. The router adds each new branch on Metal2 and Metal3, with every net
+outside the change held and the changed nets that keep below Metal4 held
+to Metal2 and Metal3, and it takes off the branches of the pins that left.
+Where a held net is still moved from Via3 up to make way, it takes C6's
+wire back from C6's DEF, and the layout is then read into a new database
+and checked by the router, which found no violation. In CM5 two clock nets
+took their wires back. The GDS comparison with C6 finds 4 of 34 layers
+changed, Metal2, Via1, Via2 and Metal3, and Metal1 and every layer from
+Via3 up unchanged (``make compact-metal-layers``).
+
+1.3 Sign-off
+------------
+
+The revision was signed off by the sign-off command with its own
+configuration, ``signoff/isaba_xcs_compact_metal.toml``, which includes
+the derivative's locked limits and holds C6's base layers, pins, pin
+order, outline, Metal1 and every layer from Via3 up. The whole run with
+the release bars on the layout of commit 13c0c22 ended with SIGNOFF PASS,
+31 passed. The nets whose Via1 cuts moved are excepted from the Metal1
+item, which counts a cut's landing as a Metal1 change, and the GDS
+comparison shows the Metal1 mask unchanged. The metal revision M6 is now
+held the same way, and its whole run with the release bars ended with
+SIGNOFF PASS, 31 passed, in place of the pending item of release 1.5.
+
+The project's own checks passed on CM5: clock pins, insertion, skew and
+SRAM lead as C6's, hold buffers 3.26%, the flow checks, the scan flush of
+all eight chains, the hand-off views and pin order against C6's, the
+reset check, the 87 synchronizer model runs with 15 synchronizers, the
+gating, read enable, stopped-clock and parity checks, direct-hold, the
+meeting, scan write, ID and batch reset tests and the port comparison with
+C6's RTL. Each fault run failed as it must (the Isaba-XCS Verification
+Plan, section 15).
+
+1.4 Figures against the compact derivative
+------------------------------------------
+
+The figures of CM5 against C6 are given in the table below.
+
+=================================  ==============  ==============
+Figure                             Compact, C6     Compact metal, CM5
+=================================  ==============  ==============
+Setup slack at slow                +0.744 ns       +0.743 ns
+Hold slack, worst corner           +0.086 ns       +0.078 ns
+Power in the workload, typical     10.68 mW        10.71 mW
+Power in service (analysis)        18.67 mW        18.70 mW
+Static IR drop, worst rail         0.279%          0.279%
+Wire length                        1,678,350 um    1,682,798 um
+Mutants caught (all, control)      86.7%, 95%      90.0%, 95%
+Lines and branches covered         99.8%, 98.4%    99.8%, 98.4%
+Masks new                          all             Via1, Metal2, Via2, Metal3
+ID register                        0x49580101      0x49580201
+=================================  ==============  ==============
+
+1.5 Open items
+--------------
+
+* After a fabric reset that page-valid showed, queued requests wait until
+  ``fab_clk`` runs again, where C6 ends them. Three sequences in which the
+  core writes the page that port B still holds while ``fab_clk`` is
+  stopped remain as in C6 (the Isaba-XCS Specification, section 17.3).
+* In COMMIT_DRAIN the held prewrite starts when the quiet count next
+  comes round, up to 15 core cycles after the fabric side is up.
+* The three spare flip-flops used are on no scan chain, and the test
+  patterns must be generated on the revision's netlist.
+* The open items of release 1.5 stand for the revision, except C8 and C10,
+  which it closes.
+
+2 Release 1.5
 =============
 
 Release 1.5 adds the compact derivative (run C6), the block's function pin
@@ -23,7 +147,7 @@ low-power stepping (LP2), the spares layout (S3) and the metal revision
 Every figure below comes from runs C1 to C6 (runs/compact.rst) and the run
 records in runs/.
 
-1.1 What changed and why
+2.1 What changed and why
 ------------------------
 
 The six page macros took 577,600 um2. Three RM_IHPSG13_2P_512x32 macros
@@ -67,7 +191,7 @@ global placement left in a macro's halo. On the smaller die the core
 clock's SRAM branch leads the flip-flops by about 0.8 ns, which covers the
 macros' write hold, and the derivative's lead target is set to it.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The derivative was signed off by the sign-off command with its own
@@ -97,7 +221,7 @@ the command counts each Via1 cut of the rerouted nets as a Metal1 change,
 while the merged Metal1 mask is unchanged. The item is listed in
 ``signoff/pending`` as a fault of the command.
 
-1.3 Figures against the spares layout and the metal revision
+2.3 Figures against the spares layout and the metal revision
 ------------------------------------------------------------
 
 The table below gives the derivative's figures against the spares layout's
@@ -135,7 +259,7 @@ square of its enable's duty, counts the derivative's page reads nearly in
 full and the metal revision's two half-time enables at about half. The
 difference in service is therefore smaller than the figures show.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The open items of release 1.4 stand for the derivative, except that its
@@ -165,7 +289,7 @@ read enable is built in, and these are added.
 * The sign-off command's power check reads the page macros' enable pins
   as independent signals, as for the earlier revisions.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
 Release 1.4 adds two revisions of the low-power stepping for the chip's
@@ -181,7 +305,7 @@ low-power stepping (LP2) are unchanged.
 Every figure below comes from runs S1 to S3 and M1 to M6
 (runs/spare-metal.rst) and the run records in runs/.
 
-2.1 What changed and why
+3.1 What changed and why
 ------------------------
 
 A block that goes to masks carries spares, so that its first late fixes
@@ -212,7 +336,7 @@ clock once the core had seen the handshake idle, and that the spare
 flip-flops' clock pins were open. Both were fixed before the released
 layouts.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Each revision was signed off by the sign-off command with its own
@@ -238,7 +362,7 @@ check, which a race of its make rule under the parallel lanes stopped.
 The rule was fixed in commit 5e938c8, and the failed steps then passed in
 the same clone (runs/release-1.4.rst).
 
-2.3 Figures against the low-power stepping
+3.3 Figures against the low-power stepping
 ------------------------------------------
 
 The table below gives the figures of both revisions against the low-power
@@ -271,7 +395,7 @@ random run from 185 to 375 us, after its first flip, with an analysis
 configuration outside the sign-off (``make lp-service-power`` and
 ``make metal-service-power``).
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The open items of release 1.3 stand for both revisions, except the read
@@ -297,7 +421,7 @@ enable fault, which the metal revision closes. The items below are added.
   access's duty, and its power figures are likely low. No project check
   measures the difference.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 adds a low-power stepping of the fixed revision at 137.5 MHz to
@@ -311,7 +435,7 @@ speed grade (run G6) are unchanged and still rebuild byte for byte.
 
 Every figure below comes from runs LP0 to LP2 and the run records in runs/.
 
-3.1 What changed and why
+4.1 What changed and why
 ------------------------
 
 The fixed revision's instance report (run LP0) put 15.1 mW in the SRAM
@@ -341,7 +465,7 @@ That took the core_clk skew from 0.390 to 0.167 ns and the clock buffers'
 power from 3.49 to 3.27 mW. The constraints are the second stepping's, and
 no timing exception was added. The bench and its vectors are unchanged.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The low-power stepping was signed off by the sign-off command with its own
@@ -362,7 +486,7 @@ against the low-power RTL ended without a verdict and is left out (section
 2.4). The sign-off command's rtl check proves the layout's 4,755 registers,
 166 outputs and 2,776 macro inputs equal to that RTL.
 
-3.3 Figures against the fixed revision
+4.3 Figures against the fixed revision
 --------------------------------------
 
 The table below gives the stepping's figures against the fixed revision's.
@@ -396,7 +520,7 @@ Lines and branches covered              90%, 90%             99.8%, 99.2%     99
 The power classes are the sign-off command's. The split by unit and clock
 branch is in runs/power-lp0.rst and runs/lp-layouts.rst.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The open items of release 1.2 stand, since the stepping has the fixed
@@ -422,7 +546,7 @@ revision's function. The items below are added or changed.
   (``make direct-hold``), which closes the missing check of release 1.2 on
   the bench's stimulus, though not as a proof.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 adds a speed grade of the fixed revision at 155.52 MHz, the SDH
@@ -436,7 +560,7 @@ rebuild byte for byte.
 Every figure below comes from run G6 and the run records in runs/. The speed
 grade's whole sign-off ran on commit 13b4bee.
 
-4.1 What changed and why
+5.1 What changed and why
 ------------------------
 
 The fixed revision's routed layout, timed at 6.430 ns, misses setup by
@@ -465,12 +589,12 @@ The sign-off configuration ``signoff/isaba_xcs_155.toml`` includes the
 grade's locked limits and holds pins, pin order and outline to the fixed
 revision's layout.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The speed grade was signed off by the sign-off command with its own
 configuration and the release bars, as the table below shows. The other
-revisions keep their release 1.1 sign-off (section 5.2).
+revisions keep their release 1.1 sign-off (section 6.2).
 
 ============ ============================== ============================ ==============
 Revision     Configuration                  Whole run                    Release bars
@@ -485,7 +609,7 @@ fix's proofs, the synchronizer model runs, the grade's proof and view
 comparison and the project's own checks passed there in 94 minutes, with
 the same figures and byte-identical layouts (runs/release-1.2.rst).
 
-4.3 Figures against the specification
+5.3 Figures against the specification
 -------------------------------------
 
 The speed grade's figures are given in the table below against the fixed
@@ -528,10 +652,10 @@ sign-off command proved the WRITE_LAST write-mask mutant equivalent in the
 grade's run while it left it a survivor in F1's, on the same RTL (the
 Isaba-XCS Verification Plan, section 9).
 
-4.4 Open items
+5.4 Open items
 --------------
 
-The open items of release 1.1 (section 5.4) stand for the speed grade too,
+The open items of release 1.1 (section 6.4) stand for the speed grade too,
 since it has the fixed revision's logic. The items below are added.
 
 * The fourth mutant survivor, the engine's write mask in WRITE_LAST, is
@@ -547,7 +671,7 @@ since it has the fixed revision's logic. The items below are added.
 * The bench runs at 137.5 MHz except the workload run that gives the
   grade's power.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 delivers the ``isaba_xcs`` block, the middle-stage slot
@@ -563,7 +687,7 @@ target and configuration.
 Every figure below comes from runs R11 and F1 and the run records in runs/.
 The fixed revision's whole sign-off ran on commit c50d434.
 
-5.1 What changed and why
+6.1 What changed and why
 ------------------------
 
 The core of the released RTL returns the page-flip acknowledge, the echo
@@ -595,7 +719,7 @@ committed bench was corrected where the model runs showed it stricter than
 the specification (runs/sync-model.rst, run SM2), and the base's sign-off
 bench passes with it.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 Each revision was signed off by the sign-off command with its own
@@ -616,12 +740,12 @@ synchronizer model runs and the project's own checks passed there in 76
 minutes, with the same figures and byte-identical layouts
 (runs/release-1.1.rst).
 
-5.3 Figures against the specification
+6.3 Figures against the specification
 -------------------------------------
 
 The specification's targets and the figures of the base and the fixed
 revision are given in the table below. Sign-off figures are from the whole
-runs of section 5.2, and the others from the project's own checks on the same
+runs of section 6.2, and the others from the project's own checks on the same
 layouts.
 
 ======================================= ==================== ================ ================
@@ -649,7 +773,7 @@ Lines and branches covered              90%, 90%             99.6%, 98.9%     99
 Synchronizer model runs                 every run passes     erratum shown    87 of 87 pass
 ======================================= ==================== ================ ================
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The items below are known and not closed. None of them is a check that
@@ -671,12 +795,12 @@ failed.
 * The items of release 1.0 below stand, except the flip case found by
   reasoning, which is now shown and fixed.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 The notes of release 1.0 follow unchanged, apart from their numbering.
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 delivers the ``isaba_xcs`` block, the middle-stage slot
@@ -695,7 +819,7 @@ records in runs/ give each figure.
 The hand-off views of both revisions and how to rebuild them are described
 in the Isaba-XCS Integration Notes.
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 Each revision was signed off by the sign-off command with its own
@@ -712,12 +836,12 @@ base, R11    ``signoff/isaba_xcs.toml``     SIGNOFF PASS, 30 passed      PASS, n
 ECO, E6      ``signoff/isaba_xcs_eco.toml`` SIGNOFF PASS, 31 passed      PASS, nothing open
 ============ ============================== ============================ ==============
 
-6.3 Figures against the specification
+7.3 Figures against the specification
 -------------------------------------
 
 The specification's targets and the measured figures of both revisions
 are given in the table below. Sign-off figures are from the whole runs of
-section 6.2, and the others from the project's own checks on the same
+section 7.2, and the others from the project's own checks on the same
 layouts.
 
 ======================================= ==================== ================ ================
@@ -747,7 +871,7 @@ The block has about 14,000 cells after synthesis and about 22,900 placed
 cells with scan, clock trees and repair, against the 30,000 first planned,
 which the specification's sizing allowed for.
 
-6.4 Changes since the first signed-off base
+7.4 Changes since the first signed-off base
 -------------------------------------------
 
 The first signed-off base, run R10, and its ECO, run E5, are replaced by
@@ -770,7 +894,7 @@ reset phase; own parity test, proof of the
 engine's surviving mutant
 ============================================= ==============================================
 
-6.5 Open items
+7.5 Open items
 --------------
 
 The items below are known and not closed. None of them is a check that

@@ -994,3 +994,102 @@ The following weaknesses are known.
 * The project's own proof of the placed netlist against the RTL ended
   without a verdict, as the low-power stepping's does, and it ran on C4's
   placement with the draft of the patch only.
+
+15 Compact metal revision
+=========================
+
+The compact metal revision's RTL is the compact derivative's with the
+fifth patch of the Isaba-XCS Specification, section 17, and it is checked
+by the same locked bench, vectors and runs. Its layout is the derivative's
+routed layout changed on Via1 to Metal3, and the sign-off command proves
+the routed netlist against the patch's synthesis and RTL. The first plan
+held the page-valid fall itself while the fabric side was down and failed
+the bench's ``batch_fab_reset`` run, and its routed netlist broke the
+fanout limit (the Isaba-XCS Design Review, section 10, rows CM1 and CM12).
+The released patch flags the fall as the derivative does and holds only
+the rewrite's start.
+
+``make compact-metal-signoff`` runs the sign-off command with the
+revision's configuration, then its own checks, its RTL and netlist checks
+and its tests. The checks are given in the table below with the results on
+the released RTL and layout (run CM5).
+
+=================================== ================================= =========================== ============================ ==============================
+Target                              What it runs                      Pass rule                   Result                       Fault run
+=================================== ================================= =========================== ============================ ==============================
+``compact-metal-signoff``           the sign-off command with the     the command's rules, within SIGNOFF PASS, 31 checks;     the command's mutants
+                                    derivative's limits and C6's      the locked limits           mutants 90.0% and 95.0%,
+                                    layout as the frozen start                                    lines 99.8%, branches 98.4%
+``compact-metal-layers``            GDS comparison with C6's, layer   only Via1, Metal2, Via2     4 of 34 layers differ:       ``compact-metal-layers-fault``,
+                                    by layer                          and Metal3 differ           Metal2, Via1, Via2, Metal3   M6 against S3, caught on
+                                                                                                                               Via3 to Metal5
+``compact-metal-reset-x``           the four-state reset check        no unknown control output   962 core, 544 fabric, 174    none of its own
+                                                                                                  ring edges, none unknown
+``compact-metal-sync-model``        the 87 synchronizer model runs    every run passes with 15    87 of 87                     none of its own
+                                                                      synchronizers
+``compact-metal-gating``            the gating check with the page    as for the derivative       2 of 2 runs                  the derivative's select_read
+                                    read monitor                                                                               copy, caught
+``compact-metal-read-enable``       the read enable check on the RTL  no move between fab_clk     0 moves, 23 triggers         3 copies, 3 caught
+                                                                      edges, a trigger in each
+                                                                      run
+compact-metal-read-enable-gate-     the same on the routed netlist    as above                    0 moves, 19 triggers         none of its own
+routed  
+``compact-metal-flip-stop``         the stopped-clock flip check with no flip after a stop that   24 cases, 18 triggers, 6 in  echo without ``flip_due``, and
+                                    the first-stage stops             the core has withdrawn      the first stage              the flip on ``request_sync``
+                                                                                                                               alone, both caught
+``compact-metal-direct-hold``       the engine's direct-hold          no change of ``direct``     12 of 12 runs                none of its own
+                                    assertion over every bench run    during an engine run
+``compact-metal-parity``            the parity test of the 512x32     as in section 8             pass                         two copies, both caught
+                                    macros
+``compact-metal-meeting``           row C8's sequence over 7 held     no edge pair on one         C6: 147 meetings on the RTL  C6's RTL and netlist, which
+                                    slots and 9 restart phases, RTL   address within a core       and the netlist; CM: none    must meet
+                                    and routed netlists               period
+``compact-metal-scan-write``        3,000 shift cycles of random      no port A write in shift    C6: 4,362 writes from X,     C6's netlist, which must write
+                                    chain data on the routed          on CM                       4,515 from a random start;
+                                    netlists                                                      CM: none
+``compact-metal-id``                ID read over the ring on the      0x49580201 on CM            0x49580201 on the netlist    C6's netlist, read against
+                                    routed netlist and the RTL                                    and the RTL                  CM's code
+``compact-metal-batch-reset``       fabric resets of 4 to 400 cycles  the bench's batch checks    0 of 50 cases broken on the  the held-fall copy, 15 of 50
+                                    before a batch's last command,    pass                        RTL and on the routed        broken
+                                    and with fab_clk stopped, RTL and                             netlist
+                                    routed netlists
+``compact-metal-ports``             every output port against C6's    every difference on the     15 runs, 30 comparisons,     an ID bit, caught on
+                                    RTL, cycle for cycle, on the      revision's list             every difference allowed     ``ring_out_data`` in 9
+                                    bench's runs, their replays and                                                            replays
+                                    the directed runs
+layout checks                       clock pins, insertion, skew and   C6's targets                as C6, hold buffers 3.26%,   as for the derivative
+                                    SRAM lead, hold cells, flow                                   flow checks clean
+                                    checks, spares left
+``compact-metal-scan-flush``        every chain on the routed netlist every bit through           8 chains, 4,542 scan         the broken copies of
+                                                                                                  flip-flops                   section 7
+``compact-metal-views``             abstract, pins and pin order      equal to C6's               passed                       the derivative's swapped pins
+                                    against C6's hand-off
+=================================== ================================= =========================== ============================ ==============================
+
+15.1 Port comparison
+--------------------
+
+The revision's ports differ from the derivative's in two ways, each listed
+with its section in ``tests/compact_metal/port_differences.txt``. The ID
+register reads 0x02 in the byte of the read frame that carries bits 15:8
+(case i, section 17.2). After a fabric reset the rewrite starts later, so
+the next command or completion comes later by at most the reset's length
+and ten core cycles (case h, section 17.3), and the run is compared only
+up to it. The comparison leaves out 280,746 of the bench's 1,108,203 core
+edges after such a stop, and the meeting run is compared only up to its
+first restart, since its restarts follow each revision's own writes.
+
+15.2 Weaknesses
+---------------
+
+* With the rewrite held in COMMIT_DRAIN, the prewrite starts when the
+  4-bit quiet count next reaches SEND_QUIET, up to 15 core cycles after the
+  fabric side is up. No compared run reaches it before its stop.
+* The meeting test defines a meeting as a write and a read of one address
+  with clock edges less than one core period apart. The netlist runs are
+  without delays.
+* The scan shift test holds ``scan_en`` high from its start, so it does
+  not enter or leave shift, and it runs no capture cycle.
+* The three spare flip-flops of the change are on no scan chain.
+* After a fabric reset that page-valid showed, requests wait until
+  ``fab_clk`` runs (section 17.3). No run stops ``fab_clk`` for good.

@@ -53,3 +53,8 @@ C3,1a96b1f,route,0.573,0.000,0.083,17,0,,pins counted for the spares' reach; Top
 C4,1a96b1f,route,0.587,0.000,0.079,0,0,458392,160 um gap in the working map; draft patch; whole sign-off passed 30 (setup +0.705 hold +0.090; 10.79 mW); model runs failed 5 of 87
 C5,0b326d5,route,0.495,0.000,0.066,0,0,463265,first revision of the patch (echo of request or due flip); review found a flip after a stopped clock
 C6,29ce69f,route,0.577,0.000,0.076,0,0,461300,final patch; reach leaves out cells in macro halos; 29 spare groups; released
+CM1,-,metal,0.577,0.000,0.076,0,0,461300,first plan with the page-valid fall held; whole sign-off FAIL on the bench's batch_fab_reset and the fanout limit; working files before 91713f5
+CM2,-,metal,0.577,0.000,0.076,0,0,461300,fall flagged and rewrite start held; routed netlist hung in the batch reset test; working files
+CM3,-,metal,0.577,0.000,0.076,0,0,461300,state enable held in IDLE; equivalence failed on state[0] in COMMIT_DRAIN; working files
+CM4,-,metal,0.577,0.000,0.076,0,0,461300,prewrite gated and state held in COMMIT_DRAIN; slew 0.84 ns on the prewrite term; working files
+CM5,13c0c22,metal,0.577,0.000,0.076,0,0,461300,prewrite term buffered; whole sign-off PASS 31; released
