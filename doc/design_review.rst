@@ -1462,7 +1462,7 @@ section 10.1. The cases of the first review are given in the table below.
 |      |                                          |          | queued request after a page-valid fall   |                                |
 |      |                                          |          | until fab_clk runs, which section 17.3   |                                |
 |      |                                          |          | now states as a departure from C6 (see   |                                |
-|      |                                          |          | CM18).                                   |                                |
+|      |                                          |          | CM22).                                   |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | CM7  | Core reset during the hold, with fab_clk | none     | No finding. The reset clears             | reasoned only                  |
 |      | running and with it stopped.             |          | rewrite_pending and the synchronizer, so |                                |
@@ -1547,3 +1547,99 @@ sequences of section 17.3, CM8 its wait formula, CM10 and CM16 the
 Interface Specification and the Integration Notes, and CM11 lists the
 spare flip-flops' scan coverage. The other eight raised no finding. Rows
 whose column gives a review run have no project run of their own.
+
+10.1 Revised hold
+-----------------
+
+The revised hold of section 17.3 and its netlist edit were reviewed from
+the same sources by a second reviewer, who simulated the RTL and the
+routed netlists of runs CM2 and CM5 on the project's tests, the bench and
+directed benches of their own, and sampled the routed netlist's logic
+cones against the RTL. The cases are given in the table below.
+
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| ID   | Case worked                              | Severity | Finding and disposition                  | Covered by                     |
++======+==========================================+==========+==========================================+================================+
+| CM17 | The netlist edit of run CM2, which moved | serious  | Finding. The state's next value also     | the sign-off command's equiv   |
+|      | only the NOR inputs on rewrite_pending's |          | reads rewrite_pending itself, through    | and rtl checks; compact-metal- |
+|      | inverse to not rewrite_go and gated the  |          | _17959_, _17964_, _09656_ and _09902_,   | meeting and compact-metal-     |
+|      | IDLE clear: a fabric reset of 4 fab_clk  |          | which the edit left alone. In IDLE with  | batch-reset on the routed      |
+|      | cycles with fab_clk running, page 1      |          | the rewrite held the netlist moved to    | netlist; the bench's resets,   |
+|      | active, the core in IDLE, and a reset    |          | REWRITE while the rewrite start stayed   | flip and batch_fab_reset runs  |
+|      | landing in a batch before COMMIT.        |          | low, and waited for ever for its end; in |                                |
+|      |                                          |          | COMMIT_DRAIN it moved to COMMIT_SEND     |                                |
+|      |                                          |          | without pushing COMMIT. Fixed in the     |                                |
+|      |                                          |          | released edit: the state register's      |                                |
+|      |                                          |          | shared enable is held in IDLE and in     |                                |
+|      |                                          |          | COMMIT_DRAIN while the rewrite is held,  |                                |
+|      |                                          |          | and the prewrite term reaches the        |                                |
+|      |                                          |          | rewrite start and the register's D logic |                                |
+|      |                                          |          | through a MUX2 (section 17.5). On the    |                                |
+|      |                                          |          | released netlist every register input    |                                |
+|      |                                          |          | whose cone reads rewrite_pending or      |                                |
+|      |                                          |          | fab_down matched the RTL in 61,440       |                                |
+|      |                                          |          | samples for each state and input value.  |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM18 | Row C8's sequence on the revised design: | none     | No finding. With fab_clk stopped the     | compact-metal-meeting          |
+|      | fab_clk stopped, page 1 active and read, |          | rewrite is held, so the held slot is not |                                |
+|      | fabric reset, no COMMIT; fab_clk         |          | written before the restart. fab_live is  |                                |
+|      | restarting one edge before and after the |          | set at the third restart edge at the     |                                |
+|      | write of the held slot.                  |          | earliest, and slot S is written at least |                                |
+|      |                                          |          | 69 ns after the first. 63 cases on the   |                                |
+|      |                                          |          | RTL and the routed netlist gave no       |                                |
+|      |                                          |          | meeting; C6's netlist gave 147.          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM19 | Interface Specification, section 12.2,   | none     | No finding. In every case COMMIT named   | compact-metal-batch-reset (4   |
+|      | on the revised design: fabric resets of  |          | the page opposite fab_page when the      | to 400 cycles, RTL and         |
+|      | 4, 12 and 40 fab_clk cycles at 26 points |          | reset came at least 4 cycles before the  | netlist); bench                |
+|      | before and within a batch of three ADDs  |          | check, the flip moved fab_page to it,    | batch_fab_reset                |
+|      | and a COMMIT, page 1 and page 0 active,  |          | and COMMIT went onto the link before the |                                |
+|      | fab_clk running.                         |          | flip request. The decision boundary is   |                                |
+|      |                                          |          | C6's, and the RTL and the routed netlist |                                |
+|      |                                          |          | agreed in every case. COMMIT came 16 to  |                                |
+|      |                                          |          | 80 cycles later than on C6.              |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM20 | Fabric reset with fab_clk running at     | none     | No finding. The hold acts only in IDLE   | bench flip_fab_reset and flip  |
+|      | each edge of a flip, both directions, 4  |          | and COMMIT_DRAIN, and the flip outcomes  | runs on the RTL and the routed |
+|      | and 40 cycles.                           |          | are C6's. The rewrite after              | netlist                        |
+|      |                                          |          | COMMIT_WITHDRAW is not held, but port B  |                                |
+|      |                                          |          | stops reading at the first fab_clk edge  |                                |
+|      |                                          |          | of the reset, at least 12 core cycles    |                                |
+|      |                                          |          | before that rewrite can start.           |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM21 | Core reset 6 core cycles into a 40-cycle | none     | No finding. The reset clears             | review run only                |
+|      | fabric reset, fab_clk running or         |          | rewrite_pending and the synchronizer,    |                                |
+|      | stopped.                                 |          | and the initialization writes page 1,    |                                |
+|      |                                          |          | the third sequence of section 17.3 when  |                                |
+|      |                                          |          | fab_clk is stopped. After the restart    |                                |
+|      |                                          |          | the next ADD and COMMIT completed.       |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM22 | fab_clk stopped for good after a fabric  | none     | No finding. With page-valid set none of  | review run only                |
+|      | reset, with and without page-valid set,  |          | 4 queued requests ended in 200,000 core  |                                |
+|      | with and without a COMMIT in             |          | cycles, where C6 ends all four; a COMMIT |                                |
+|      | COMMIT_FLIP.                             |          | already in COMMIT_FLIP still ends at     |                                |
+|      |                                          |          | FLIP_TIMEOUT. With page-valid clear      |                                |
+|      |                                          |          | everything ends as on C6. This is the    |                                |
+|      |                                          |          | limit that section 17.3 states.          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM23 | Skew between u_valid_sync and            | none     | No finding. fab_live and page_valid are  | reasoned only                  |
+|      | u_live_sync.                             |          | reset from one net, fab_down rises at    |                                |
+|      |                                          |          | most one edge after the synchronized     |                                |
+|      |                                          |          | fall, and rewrite_pending is first read  |                                |
+|      |                                          |          | one edge after it is set.                |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| CM24 | Start of the rewrite after a minimum-    | low      | Finding in the text. Section 17.3 and    | review run only                |
+|      | length fabric reset with fab_clk         |          | the Interface Specification, section 7,  |                                |
+|      | running.                                 |          | gave 78 to 90 ns and left out the 2 to 3 |                                |
+|      |                                          |          | core cycles of the core side; 24 phases  |                                |
+|      |                                          |          | measured 97.7 to 107.0 ns, and 22 to 29  |                                |
+|      |                                          |          | ns for C6. Both sections now give the    |                                |
+|      |                                          |          | reset's length plus 2 to 3 fab_clk and 2 |                                |
+|      |                                          |          | to 3 core_clk cycles, 92 to 112 ns.      |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+
+
+One case of the revision is a serious finding, CM17, on the netlist edit
+of run CM2, which the released edit fixes and which the sign-off
+command's equivalence check and the project's tests cover. CM24 corrects
+the wait figure. The other six raised no finding.

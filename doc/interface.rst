@@ -349,11 +349,11 @@ the queue and does not send COMMIT. Requests are still accepted while the
 queue has room. The page-valid fall is seen as in the compact derivative,
 so the check before COMMIT of section 12.2 is unchanged. With ``fab_clk``
 running, the rewrite starts the length of the fabric reset plus two or
-three ``fab_clk`` cycles after the reset asserts, within one ``core_clk``
-cycle, and one ``fab_clk`` cycle later if the fabric side's reset
-synchronizer goes metastable. That is 78 to 90 ns after a reset of the
-minimum length, where the compact derivative starts it 2 to 3 ``core_clk``
-cycles after the reset asserts. The wait shows at the ports as a later
+three ``fab_clk`` cycles and two or three ``core_clk`` cycles after the
+reset asserts, one cycle more of either clock where its synchronizer goes
+metastable. That is 92 to 112 ns after a reset of the minimum length,
+where the compact derivative starts it 3 to 4 ``core_clk`` cycles (22 to
+29 ns) after the reset asserts. The wait shows at the ports as a later
 ``req_ready``, later completions and a later COMMIT command.
 
 If ``fab_clk`` does not restart after a fabric reset that made page-valid

@@ -43,9 +43,9 @@ check before COMMIT of the Isaba-XCS Interface Specification, section
 ``fab_live``, set by the first ``fab_clk`` edge after the reset, has
 passed its own synchronizer into the core. Until then the core takes no
 request from the queue and sends no COMMIT. With ``fab_clk`` running the
-wait is the reset's length plus two or three ``fab_clk`` cycles. If
-``fab_clk`` never runs again after such a reset, queued requests wait for
-it, where C6 ends them (section 17.3).
+wait is the reset's length plus two or three ``fab_clk`` and two or three
+core cycles. If ``fab_clk`` never runs again after such a reset, queued
+requests wait for it, where C6 ends them (section 17.3).
 
 In scan shift each page macro's ``A_BIST_EN`` now follows ``scan_en``, so
 port A takes its BIST inputs, whose clock and strobes are tied low, and

@@ -2056,12 +2056,14 @@ rewrite starts, port B therefore reads nothing.
 
 With ``fab_clk`` running, the rewrite starts when the synchronized
 ``fab_live`` rises: the length of the fabric reset plus two or three
-``fab_clk`` cycles (one more with a metastable reset synchronizer) after the
-reset asserts, within one core cycle. C6 starts it 2 to 3 core cycles after
-the reset asserts, so the wait is about the reset's length plus 26 to 39
-ns, 78 to 90 ns after a reset of the minimum length of four ``fab_clk``
-cycles (51.4 ns). The wait shows at the ports as a later ``req_ready``,
-later completions and a later COMMIT after a fabric reset.
+``fab_clk`` cycles and two or three core cycles after the reset asserts,
+one cycle more of either clock where its synchronizer goes metastable. C6
+starts it 3 to 4 core cycles (22 to 29 ns) after the reset asserts. After
+a reset of the minimum length of four ``fab_clk`` cycles (51.4 ns) CM
+starts it 92 to 112 ns after the reset asserts, and the wait added to C6's
+was 73 to 80 ns in a sweep over 24 phases. The wait shows at the ports as
+a later ``req_ready``, later completions and a later COMMIT after a fabric
+reset.
 
 If ``fab_clk`` never restarts after a fabric reset that page-valid showed,
 ``fab_down`` stays high and the rewrite never starts. The core then takes
