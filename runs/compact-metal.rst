@@ -123,6 +123,12 @@ inverters, two NAND2, an AND2, a NOR3, a buffer, a MUX2, an A21OI and an
 XNOR2 for the hold; in groups 09 and 05 two buffers and two inverters for
 ``A_BIST_EN``.
 
+The spares left after the change are 557 of C6's 580 spare cells without
+ties. Their reach, reported and not judged for a metal revision, stays
+under 330 um for every kind but four, whose last cell in groups 06, 09 and
+12 is now used: AND2 405.0 um, buffer 430.0 um, inverter 429.9 um and OR2
+407.4 um from the farthest logic cell (C6: every kind within 280 um).
+
 4. What failed or was not checked
 =================================
 
