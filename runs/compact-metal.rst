@@ -101,14 +101,16 @@ power in the workload, mW      10.68          10.71
 power in service, mW           18.67          18.70
 static IR drop, worst rail     0.279%         0.279%
 wire length, um                1,678,350      1,682,798
-core_clk insertion at slow     1.358-1.532    1.359-1.532
-skew at slow, ns               0.173          0.173
+core_clk insertion at slow     1.358-1.532    1.360-1.532
+skew at slow, ns               0.173          0.172
 SRAM lead, core and fab, ns    0.834, 0.447   0.834, 0.448
 hold buffers                   3.26%          3.26%
 spares in use                  none           24 of 29 groups' cells
 ============================== ============== ==============
 
-The wire added is about 4.4 mm, most of it in the two core clock branches
+The clock check counts the three spare flip-flops among the sinks of their
+leaves: 4,172 core_clk registers against C6's 4,170 and 119 fab_clk
+registers against 118. The wire added is about 4.4 mm, most of it in the two core clock branches
 to the synchronizer, about 280 and 310 um each way from the nearest leaf
 that keeps below Metal4, and in the ID nets between group 12 and the ring
 node. The worst setup path at slow is the core reset's recovery into
