@@ -94,7 +94,11 @@ reset check, the 87 synchronizer model runs with 15 synchronizers, the
 gating, read enable, stopped-clock and parity checks, direct-hold, the
 meeting, scan write, ID and batch reset tests and the port comparison with
 C6's RTL. Each fault run failed as it must (the Isaba-XCS Verification
-Plan, section 15).
+Plan, section 15). ``make signoff`` on a clean clone of commit abeaa73,
+with the locked limits beside it and an empty home, rebuilt all nine
+layouts byte for byte by their DEFs and ended with exit 0 after 175
+minutes, with SIGNOFF PASS for all eight signed-off revisions and every
+own check passed (runs/release-1.6.rst).
 
 1.4 Figures against the compact derivative
 ------------------------------------------
