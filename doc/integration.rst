@@ -963,8 +963,8 @@ port A of the page macros in      writes words of both pages     neither writes 
 scan shift
 test pattern rules                resets held inactive in        section 15.4
                                   shift (section 7)
-layout                            new                            C6's, with 17 spares of five
-                                                                 groups used and 44 nets changed
+layout                            new                            C6's, with 24 spares of five
+                                                                 groups used and 56 nets changed
 clock trees                       as laid out                    C6's cells, with one more sink
                                                                  on a ``fab_clk`` leaf and two
                                                                  more on a ``core_clk`` leaf
