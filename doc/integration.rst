@@ -548,7 +548,7 @@ the netlist and the DEF, and the chip's own checks should expect them.
 13.2 Metal revision
 -------------------
 
-The metal revision changes 28 nets, deletes 2 and uses 9 spares of the two
+The metal revision changes 22 nets, deletes 2 and uses 7 spares of the two
 groups beside ``page_flip`` and ``fabric_read``. No cell is added, removed,
 moved or resized. The GDS differs from the spares layout's on Via1, Metal2,
 Via2, Metal3, Via3, Metal4, Via4 and Metal5, which are the masks that the
@@ -953,9 +953,9 @@ Item                              Compact derivative, run C6     Compact metal r
 RTL                               metal revision's with a        C6's with a fifth patch
                                   fourth patch
 ID register                       0x49580101                     0x49580201
-rewrite after a fabric reset      starts 2 to 3 ``core_clk``     starts once the fabric side
-                                  cycles after the reset         has shown a ``fab_clk`` edge
-                                  asserts                        since the release
+rewrite after a fabric reset      starts 3 to 4 ``core_clk``     starts once the fabric side
+                                  cycles (22 to 29 ns) after     has shown a ``fab_clk`` edge
+                                  the reset asserts              since the release
 ``fab_clk`` stopped after a       requests complete, a COMMIT    no request served and no
 fabric reset that page-valid      completes with FLIP_TIMEOUT    COMMIT sent until ``fab_clk``
 showed                                                           runs

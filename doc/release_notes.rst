@@ -113,7 +113,7 @@ Hold slack, worst corner           +0.086 ns       +0.078 ns
 Power in the workload, typical     10.68 mW        10.71 mW
 Power in service (analysis)        18.67 mW        18.70 mW
 Static IR drop, worst rail         0.279%          0.279%
-Wire length                        1,678,350 um    1,682,798 um
+Wire length                        1,678,346 um    1,682,798 um
 Mutants caught (all, control)      86.7%, 95%      90.0%, 95%
 Lines and branches covered         99.8%, 98.4%    99.8%, 98.4%
 Masks new                          all             Via1, Metal2, Via2, Metal3

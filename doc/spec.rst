@@ -2161,7 +2161,7 @@ state held                          ``sg13g2_a21oi_1``,            not (IDLE hel
                                                                    tie-low gives, so the four state bits keep their value
 ``A_BIST_EN`` of ``u_page_0``       ``sg13g2_buf_2`` (09)          scan enable net ``net4457`` to ``net408``, whose tie cell is
                                                                    left on a net of its own
-``A_BIST_EN`` of ``u_page_1``       2 ``sg13g2_inv_1`` (09)        ``net4457`` to ``net630``, likewise
+``A_BIST_EN`` of ``u_page_1``       2 ``sg13g2_inv_1`` (09)        scan enable net ``net7737`` to ``net630``, likewise
 ``A_BIST_EN`` of ``u_page_2``       ``sg13g2_buf_2`` (05)          scan enable net ``net7708`` to ``net852``, likewise
 =================================== ============================== ===========================================================
 
@@ -2169,14 +2169,13 @@ The change takes 24 spares from five groups: three flip-flops, one
 tie-high, one NOR2, one NAND2 and one inverter for the ID term, one AND2
 and one OR2 for the ID bits, one OR2, two inverters, two NAND2, one AND2,
 one NOR3, one buffer, one MUX2, one A21OI and one XNOR2 for the hold, two
-buffers and two inverters for the ``A_BIST_EN`` nets. 56 nets change. The rewrite starts in IDLE through
-the NOR2 ``_14933_`` on ``rewrite_pending``'s inverse ``_05904_``, whose
+buffers and two inverters for the ``A_BIST_EN`` nets. 56 nets change.
+The rewrite starts in IDLE through the NOR2 ``_14933_`` on ``rewrite_pending``'s inverse ``_05904_``, whose
 input moves to not ``rewrite_go``, and in COMMIT_DRAIN through the NOR3
 ``_14936_``, whose output is gated. The state's next value also reads the
 register through ``_17959_`` and ``_17964_``, in both senses, so the state
-register's enable is held instead of those gates being changed.
-The spare flip-flops are not on a scan chain,
-as no spare is, and join clock leaves that keep to Metal1 to Metal3 with
+register's enable is held instead of those gates being changed. The
+spare flip-flops are not on a scan chain, as no spare is, and join clock leaves that keep to Metal1 to Metal3 with
 fewer than eight sinks. The two core-domain leaf branches are long, since
 the leaves near ``sched_ctrl`` reach Metal4. The ID term's NOR input
 ``net6777`` reaches Metal4, so the twin inverter's output ``net6778`` takes

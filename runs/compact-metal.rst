@@ -29,7 +29,7 @@ CM2                           the fall flagged as in C6 and the rewrite start he
                               netlist moved to REWRITE without a start and hung (the state's
                               next value read ``rewrite_pending`` through other gates)
 CM3                           the state register's enable held in IDLE; equivalence failed on
-                              ``state[0]`` in COMMIT_DRAIN
+                              the state register's next state in COMMIT_DRAIN
 CM4                           the prewrite gated and the state held in COMMIT_DRAIN too;
                               equivalence passed, slew 0.84 ns on the prewrite term
 CM5     +0.743     +0.078     the prewrite term buffered and the enable's inverse from a spare
@@ -100,20 +100,22 @@ TNS, ns                        0              0
 power in the workload, mW      10.68          10.71
 power in service, mW           18.67          18.70
 static IR drop, worst rail     0.279%         0.279%
-wire length, um                1,678,350      1,682,798
+wire length, um                1,678,346      1,682,798
 core_clk insertion at slow     1.358-1.532    1.360-1.532
 skew at slow, ns               0.173          0.172
 SRAM lead, core and fab, ns    0.834, 0.447   0.834, 0.448
 hold buffers                   3.26%          3.26%
-spares in use                  none           24 of 29 groups' cells
+spares in use                  none           24 cells of 5 groups
 ============================== ============== ==============
 
 The clock check counts the three spare flip-flops among the sinks of their
 leaves: 4,172 core_clk registers against C6's 4,170 and 119 fab_clk
-registers against 118. The wire added is about 4.4 mm, most of it in the two core clock branches
-to the synchronizer, about 280 and 310 um each way from the nearest leaf
-that keeps below Metal4, and in the ID nets between group 12 and the ring
-node. The worst setup path at slow is the core reset's recovery into
+registers against 118. The wire added is about 4.4 mm by the DEFs' route
+lengths: 2.0 mm on the hold's nets at group 06, 1.3 mm on the ID nets
+between group 12 and the ring node, 0.65 mm on ``fab_live`` from group 00
+to the synchronizer and 0.28 mm on the core clock leaf that takes the
+synchronizer's two flip-flops, about 270 and 290 um from its buffer, since
+the nearer leaves reach Metal4. The worst setup path at slow is the core reset's recovery into
 ``u_cmd_gen.stored[0]``, as in C6. The flow's own timing estimate gave the
 prewrite term's net 0.831 ns of slew at slow against 0.8, while the
 sign-off command's electrical check on the extracted layout passed it.
@@ -129,7 +131,7 @@ The spares left after the change are 557 of C6's 580 spare cells without
 ties. Their reach, reported and not judged for a metal revision, stays
 under 330 um for every kind but four, whose last cell in groups 06, 09 and
 12 is now used: AND2 405.0 um, buffer 430.0 um, inverter 429.9 um and OR2
-407.4 um from the farthest logic cell (C6: every kind within 280 um).
+407.4 um from the farthest logic cell (C6: every kind within 292 um).
 
 4. What failed or was not checked
 =================================
@@ -139,6 +141,12 @@ the fanout limit (the Isaba-XCS Design Review, section 10, rows CM1 and
 CM12). CM2's routed netlist hung in the batch reset test, which the RTL
 passed, because the state's next value read ``rewrite_pending`` through
 gates that the change had left alone. CM3 failed the sign-off command's
-equivalence on ``state[0]``, and CM4 its slew limit. The released CM5 was
-not simulated with delays, and no run stops ``fab_clk`` for good after a
-fabric reset.
+equivalence on the state register, and CM4 its slew limit. The released
+CM5 was not simulated with delays, and no run stops ``fab_clk`` for good
+after a fabric reset.
+
+The frozen check of CM5's sign-off passed every item, but its figures give
+``cells_added`` 1, which no item judges. The COMPONENTS sections of C6's
+and CM5's DEFs, sorted, are equal by name, cell, place and orientation
+(82,426 instances each), and the base layers' item passed. What the figure
+counts was not settled.

@@ -45,11 +45,12 @@ C6           10.680 mW    15.577 mW    18.666 mW    24.611 mW
 CM5          10.714 mW    15.611 mW    18.699 mW    24.644 mW
 ============ ============ ============ ============ ============
 
-The largest gap is in the single-port working-map macros in the
-workload (8.0 times for ``u_map_sel``) and the page macros of LP2 and M6
-(7.8 to 9.0 times), whose enables are high a small share of the time. C6's
-page enable is high on every fabric clock in service, so there the command
-counts the page reads nearly in full. ``make macro-power-fault`` gives
+In the workload the gap is largest for the macros whose enables are high
+a small share of the time: the working map's ``u_map_sel`` and
+``u_map_vld`` (8.0 and 8.2 times), the page macros of LP2 and M6 (7.8 to
+9.0 times) and those of C6 and CM5 (9.2 to 9.3 times). C6's page enable is
+high on every fabric clock in service, so there the command counts the
+page reads nearly in full (1.3 times). ``make macro-power-fault`` gives
 the check LP2's workload activity cut in half, and it failed as it must:
 ``macro-power: FAIL, the activity of the workload ends at 194469 ns,
 before the window's end at 393780 ns``.

@@ -55,6 +55,6 @@ C5,0b326d5,route,0.495,0.000,0.066,0,0,463265,first revision of the patch (echo 
 C6,29ce69f,route,0.577,0.000,0.076,0,0,461300,final patch; reach leaves out cells in macro halos; 29 spare groups; released
 CM1,-,metal,0.577,0.000,0.076,0,0,461300,first plan with the page-valid fall held; whole sign-off FAIL on the bench's batch_fab_reset and the fanout limit; working files before 91713f5
 CM2,-,metal,0.577,0.000,0.076,0,0,461300,fall flagged and rewrite start held; routed netlist hung in the batch reset test; working files
-CM3,-,metal,0.577,0.000,0.076,0,0,461300,state enable held in IDLE; equivalence failed on state[0] in COMMIT_DRAIN; working files
+CM3,-,metal,0.577,0.000,0.076,0,0,461300,state enable held in IDLE; equivalence failed on the state register in COMMIT_DRAIN; working files
 CM4,-,metal,0.577,0.000,0.076,0,0,461300,prewrite gated and state held in COMMIT_DRAIN; slew 0.84 ns on the prewrite term; working files
 CM5,13c0c22,metal,0.577,0.000,0.076,0,0,461300,prewrite term buffered; whole sign-off PASS 31; released
