@@ -70,19 +70,42 @@ scan-flush-placed: $(FLOW_BUILD)/3_place.v
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FLOW_BUILD)/3_place.v SCAN_BUILD=$(abspath build/scan_placed)
 
 # Each step runs even when an earlier one fails, so that one landing shows
-# every failure.
-CI_STEPS = function parity parity-fault engine-mutant-proof engine-mutant-proof-fault \
-           engine-mask-proof place check-floorplan equivalence early scan-flush-placed flip-erratum fix-sync-short \
-           grade-place grade-early compact-place compact-check-floorplan compact-early
+# every failure. The steps run in three lanes side by side, after the
+# patched sources that two lanes share are made once.
+CI_RTL    = function parity parity-fault engine-mutant-proof engine-mutant-proof-fault engine-mask-proof
+CI_LAYOUT = place check-floorplan equivalence early scan-flush-placed \
+            grade-place grade-early compact-place compact-check-floorplan compact-early
+CI_MODEL  = flip-erratum fix-sync-short
+CI_STEPS  = $(CI_RTL) $(CI_LAYOUT) $(CI_MODEL)
+CI_DIR    = build/ci
+
+define ci_lane
+( passed=0; failed=0; \
+  for step in $(2); do \
+      if $(MAKE) --no-print-directory $$step >> $(CI_DIR)/$(1).log 2>&1; then passed=$$((passed + 1)); \
+      else failed=$$((failed + 1)); echo "ci: step $$step failed" >> $(CI_DIR)/$(1).log; fi; \
+  done; \
+  echo "$$passed $$failed" > $(CI_DIR)/$(1).count ) &
+endef
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory $(FIX_SRC)/applied $(COMPACT_SRC)/applied > $(CI_DIR)/sources.log 2>&1 \
+	    || { cat $(CI_DIR)/sources.log; echo "ci: the patched sources could not be made"; exit 1; }
+	@$(call ci_lane,rtl,$(CI_RTL)) \
+	$(call ci_lane,layout,$(CI_LAYOUT)) \
+	$(call ci_lane,model,$(CI_MODEL)) \
+	wait; \
+	passed=0; failed=0; \
+	for lane in rtl layout model; do \
+	    echo "ci: lane $$lane"; cat $(CI_DIR)/$$lane.log; \
+	    if [ -s $(CI_DIR)/$$lane.count ]; then \
+	        read lane_passed lane_failed < $(CI_DIR)/$$lane.count; \
+	        passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
+	    else echo "ci: lane $$lane ended without its count"; failed=$$((failed + 1)); fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "ci: $$passed passed, $$failed failed of $(words $(CI_STEPS)) steps"; \
+	test $$failed -eq 0 -a $$passed -eq $(words $(CI_STEPS))
 
 # ----------------------------------------------------------------------------
 # Layout picture
