@@ -23,9 +23,11 @@ checks, in three lanes side by side: the base, F1 and G6 in one, LP2, S3,
 M6 and the direct-hold assertion in another, and the compact derivative
 and the compact metal revision in the third. A clean-clone CI run went
 beside it for its first 17 minutes. The make ended with exit 0 after 175
-minutes on 15 cores, from 21:08 to 00:04. The later commits of the release change documents and run records only. The
-steps, with their ends read from the outputs' times, are given in the
-table below.
+minutes on 15 cores, from 21:08 to 00:04. The later commits of the
+release change documents, run records, the compact metal revision's
+picture, the CI entry and the ``ci`` target only, none of which ``make
+signoff`` reads. The steps, with their ends read from the outputs' times,
+are given in the table below.
 
 =====================================================  ==============  ===============
 Step                                                   Time            Result
