@@ -1,0 +1,236 @@
+# ----------------------------------------------------------------------------
+# hold.mk    Tool commands behind the launch hold revisions
+# ----------------------------------------------------------------------------
+
+# Each routed revision takes the launch hold patch (eco/hold/launch_hold.patch)
+# by a functional ECO on its own routed database: the patched RTL goes through
+# the revision's synthesis, the netlist edits are computed against the routed
+# netlist, placed and routed by eco/fix/edit.tcl, and hold and transitions are
+# repaired in two rounds of eco/eco.tcl. The metal revisions are made again on
+# the patched spares layout and derivative by their own metal changes.
+HOLD_THREADS ?= 4
+HOLD_BUILD   ?= $(abspath build/hold)
+HOLD_PATCH    = eco/hold/launch_hold.patch
+HOLD_EDIT     = eco/fix/edit.tcl
+HOLD_EDITS    = eco/hold/launch_hold.tcl
+
+# ----------------------------------------------------------------------------
+# One revision
+# ----------------------------------------------------------------------------
+
+# hold_sources: name, sources' stamp, folder holding rtl/ and tb/, the
+# revision's design.json, synthesis environment, old ID code, new ID code
+define hold_sources
+
+$(HOLD_BUILD)/$(1)/src/applied: $(2) $(HOLD_PATCH) $(4)
+	rm -rf $(HOLD_BUILD)/$(1)/src
+	mkdir -p $(HOLD_BUILD)/$(1)/src
+	cp -r $(3)/rtl $(3)/tb $(HOLD_BUILD)/$(1)/src/
+	patch -d $(HOLD_BUILD)/$(1)/src -p1 --no-backup-if-mismatch --forward --batch < $(HOLD_PATCH)
+	grep -q "BLOCK_ID        = 32'h$(6);" $(HOLD_BUILD)/$(1)/src/rtl/ring_node.sv
+	grep -q "ID_VALUE = 32'h$(6);" $(HOLD_BUILD)/$(1)/src/tb/tb_isaba_xcs.sv
+	sed -i "s/BLOCK_ID        = 32'h$(6);/BLOCK_ID        = 32'h$(7);/" $(HOLD_BUILD)/$(1)/src/rtl/ring_node.sv
+	sed -i "s/ID_VALUE = 32'h$(6);/ID_VALUE = 32'h$(7);/" $(HOLD_BUILD)/$(1)/src/tb/tb_isaba_xcs.sv
+	python3 -c 'import json, sys, os; d = json.load(open(sys.argv[1])); \
+	    swap = lambda f: os.path.join(sys.argv[3], os.path.relpath(f, sys.argv[2])); \
+	    d["files"] = [swap(f) for f in d["files"]]; \
+	    d["bench"]["files"] = [swap(f) for f in d["bench"]["files"]]; \
+	    json.dump(d, open(sys.argv[4], "w"), indent=2)' \
+	    $(4) $(3) build/hold/$(1)/src $(HOLD_BUILD)/$(1)/design.json
+	touch $$@
+
+$(HOLD_BUILD)/$(1)/rtl.sha: $(HOLD_BUILD)/$(1)/src/applied
+	cat $(HOLD_BUILD)/$(1)/src/rtl/*.sv | sha256sum > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(HOLD_BUILD)/$(1)/synth/1_synth.v: $(HOLD_BUILD)/$(1)/rtl.sha constraints/func.sdc tools/synth.tcl
+	mkdir -p $(HOLD_BUILD)/$(1)/logs $(HOLD_BUILD)/$(1)/synth
+	rm -rf $(HOLD_BUILD)/$(1)/synth/stages
+	ls $(HOLD_BUILD)/$(1)/src/rtl/*.sv > $(HOLD_BUILD)/$(1)/synth/rtl_files.f
+	$(5) $(SYNTHESIS) tools/synth.tcl $(HOLD_BUILD)/$(1)/synth $(HOLD_BUILD)/$(1)/synth/rtl_files.f constraints/func.sdc \
+	    $(HOLD_THREADS) > $(HOLD_BUILD)/$(1)/logs/1_synth.log 2>&1 || { tail -20 $(HOLD_BUILD)/$(1)/logs/1_synth.log; exit 1; }
+endef
+
+# hold_layout: name, routed layout stem, layout environment, macros that
+# the GDS merge must be told of
+define hold_layout
+# The edits applied to the routed netlist alone, proved against the
+# patched RTL's synthesis with registers paired by name
+$(HOLD_BUILD)/$(1)/proof/edited.v: $(2).odb $(HOLD_EDITS) eco/hold/rename.tcl
+	mkdir -p $(HOLD_BUILD)/$(1)/proof
+	{ echo 'read_db $(2).odb'; \
+	  echo 'source $(abspath $(HOLD_EDITS))'; \
+	  echo 'source $(abspath eco/hold/rename.tcl)'; \
+	  echo 'write_verilog $$@.part'; } > $(HOLD_BUILD)/$(1)/proof/apply.tcl
+	$(LAYOUT) -threads $(HOLD_THREADS) -exit $(HOLD_BUILD)/$(1)/proof/apply.tcl > $(HOLD_BUILD)/$(1)/proof/apply.log 2>&1 \
+	    || { tail -20 $(HOLD_BUILD)/$(1)/proof/apply.log; exit 1; }
+	mv $$@.part $$@
+
+$(HOLD_BUILD)/$(1)/proof/passed: $(HOLD_BUILD)/$(1)/proof/edited.v $(HOLD_BUILD)/$(1)/synth/1_synth.v
+	$$(call patch_proof,$$$$(realpath -m $(HOLD_BUILD)/$(1)/proof/run),$(HOLD_BUILD)/$(1)/synth/1_synth.v,$(HOLD_BUILD)/$(1)/proof/edited.v)
+	cd $$$$(realpath $(HOLD_BUILD)/$(1)/proof/run) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 \
+	    || { tail -30 equivalence.log; exit 1; }
+	touch $$@
+
+$(HOLD_BUILD)/$(1)/start_slow.spef $(HOLD_BUILD)/$(1)/start_fast.spef &: $(2).spef scripts/spef_corners.py
+	mkdir -p $(HOLD_BUILD)/$(1)
+	python3 scripts/spef_corners.py $(2).spef $(HOLD_BUILD)/$(1)/start_slow.spef $(HOLD_BUILD)/$(1)/start_fast.spef
+
+# Edits on the routed database
+$(HOLD_BUILD)/$(1)/edit/8_fix.odb $(HOLD_BUILD)/$(1)/edit/8_fix.spef &: $(2).odb $(HOLD_EDITS) \
+        $(HOLD_BUILD)/$(1)/start_slow.spef $(HOLD_BUILD)/$(1)/start_fast.spef $(HOLD_EDIT) $(ECO_SCRIPTS)
+	mkdir -p $(HOLD_BUILD)/$(1)/logs $(HOLD_BUILD)/$(1)/edit
+	FIX_BASE=$(2).odb FIX_EDITS=$(abspath $(HOLD_EDITS)) FIX_OUT=$(HOLD_BUILD)/$(1)/edit \
+	FIX_SPEF_SLOW=$(HOLD_BUILD)/$(1)/start_slow.spef FIX_SPEF_FAST=$(HOLD_BUILD)/$(1)/start_fast.spef \
+	$(3) FLOW_THREADS=$(HOLD_THREADS) $(LAYOUT) -threads $(HOLD_THREADS) -exit $(HOLD_EDIT) \
+	    > $(HOLD_BUILD)/$(1)/logs/8_edit.log 2>&1 || { tail -20 $(HOLD_BUILD)/$(1)/logs/8_edit.log; exit 1; }
+	tools/log_check.sh $(HOLD_BUILD)/$(1)/logs/8_edit.log
+
+$(HOLD_BUILD)/$(1)/edit/slow.spef $(HOLD_BUILD)/$(1)/edit/fast.spef &: $(HOLD_BUILD)/$(1)/edit/8_fix.spef scripts/spef_corners.py
+	python3 scripts/spef_corners.py $(HOLD_BUILD)/$(1)/edit/8_fix.spef $(HOLD_BUILD)/$(1)/edit/slow.spef $(HOLD_BUILD)/$(1)/edit/fast.spef
+
+# Hold and transition repair, two rounds
+$(HOLD_BUILD)/$(1)/round1/7_eco.odb $(HOLD_BUILD)/$(1)/round1/7_eco.spef &: $(HOLD_BUILD)/$(1)/edit/8_fix.odb \
+        $(HOLD_BUILD)/$(1)/edit/slow.spef $(HOLD_BUILD)/$(1)/edit/fast.spef $(ECO_SCRIPTS)
+	mkdir -p $(HOLD_BUILD)/$(1)/round1
+	ECO_BASE=$(HOLD_BUILD)/$(1)/edit/8_fix.odb ECO_BUILD=$(HOLD_BUILD)/$(1)/round1 \
+	ECO_SPEF_SLOW=$(HOLD_BUILD)/$(1)/edit/slow.spef ECO_SPEF_FAST=$(HOLD_BUILD)/$(1)/edit/fast.spef \
+	$(3) FLOW_THREADS=$(HOLD_THREADS) $(LAYOUT) -threads $(HOLD_THREADS) -exit eco/eco.tcl \
+	    > $(HOLD_BUILD)/$(1)/logs/9_round1.log 2>&1 || { tail -20 $(HOLD_BUILD)/$(1)/logs/9_round1.log; exit 1; }
+	tools/log_check.sh $(HOLD_BUILD)/$(1)/logs/9_round1.log
+
+$(HOLD_BUILD)/$(1)/round1/eco_slow.spef $(HOLD_BUILD)/$(1)/round1/eco_fast.spef &: $(HOLD_BUILD)/$(1)/round1/7_eco.spef scripts/spef_corners.py
+	python3 scripts/spef_corners.py $(HOLD_BUILD)/$(1)/round1/7_eco.spef $(HOLD_BUILD)/$(1)/round1/eco_slow.spef \
+	    $(HOLD_BUILD)/$(1)/round1/eco_fast.spef
+
+$(HOLD_BUILD)/$(1)/round2/7_eco.odb $(HOLD_BUILD)/$(1)/round2/7_eco.def $(HOLD_BUILD)/$(1)/round2/7_eco.v \
+        $(HOLD_BUILD)/$(1)/round2/7_eco.spef &: $(HOLD_BUILD)/$(1)/round1/7_eco.odb \
+        $(HOLD_BUILD)/$(1)/round1/eco_slow.spef $(HOLD_BUILD)/$(1)/round1/eco_fast.spef $(ECO_SCRIPTS)
+	mkdir -p $(HOLD_BUILD)/$(1)/round2
+	ECO_BASE=$(HOLD_BUILD)/$(1)/round1/7_eco.odb ECO_BUILD=$(HOLD_BUILD)/$(1)/round2 \
+	ECO_SPEF_SLOW=$(HOLD_BUILD)/$(1)/round1/eco_slow.spef ECO_SPEF_FAST=$(HOLD_BUILD)/$(1)/round1/eco_fast.spef \
+	$(3) FLOW_THREADS=$(HOLD_THREADS) $(LAYOUT) -threads $(HOLD_THREADS) -exit eco/eco.tcl \
+	    > $(HOLD_BUILD)/$(1)/logs/9_round2.log 2>&1 || { tail -20 $(HOLD_BUILD)/$(1)/logs/9_round2.log; exit 1; }
+	tools/log_check.sh $(HOLD_BUILD)/$(1)/logs/9_round2.log
+
+# The last round's layout, renamed and checked, is the revision's
+$(HOLD_BUILD)/$(1)/9_hold.odb $(HOLD_BUILD)/$(1)/9_hold.def $(HOLD_BUILD)/$(1)/9_hold.v $(HOLD_BUILD)/$(1)/9_hold.spef &: \
+        $(HOLD_BUILD)/$(1)/round2/7_eco.odb eco/hold/finish.tcl eco/hold/rename.tcl $(ECO_SCRIPTS)
+	HOLD_DB=$(HOLD_BUILD)/$(1)/round2/7_eco.odb HOLD_OUT=$(HOLD_BUILD)/$(1)/9_hold \
+	$(3) FLOW_THREADS=$(HOLD_THREADS) $(LAYOUT) -threads $(HOLD_THREADS) -exit eco/hold/finish.tcl \
+	    > $(HOLD_BUILD)/$(1)/logs/9_finish.log 2>&1 || { tail -20 $(HOLD_BUILD)/$(1)/logs/9_finish.log; exit 1; }
+	tools/log_check.sh $(HOLD_BUILD)/$(1)/logs/9_finish.log
+
+$(HOLD_BUILD)/$(1)/9_hold.gds: $(HOLD_BUILD)/$(1)/9_hold.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(HOLD_BUILD)/$(1)/9_hold.def $$@ $(4) > $(HOLD_BUILD)/$(1)/logs/9_gds.log 2>&1 \
+	    || { tail -20 $(HOLD_BUILD)/$(1)/logs/9_gds.log; exit 1; }
+
+$(HOLD_BUILD)/$(1)/9_hold_slow.spef $(HOLD_BUILD)/$(1)/9_hold_fast.spef &: $(HOLD_BUILD)/$(1)/9_hold.spef scripts/spef_corners.py
+	python3 scripts/spef_corners.py $(HOLD_BUILD)/$(1)/9_hold.spef $(HOLD_BUILD)/$(1)/9_hold_slow.spef $(HOLD_BUILD)/$(1)/9_hold_fast.spef
+
+$(HOLD_BUILD)/$(1)/reports/9_hold_summary.txt: $(HOLD_BUILD)/$(1)/9_hold_slow.spef $(HOLD_BUILD)/$(1)/9_hold_fast.spef eco/timing.tcl $(ECO_SCRIPTS)
+	ECO_DB=$(HOLD_BUILD)/$(1)/9_hold.odb ECO_REPORTS=$(HOLD_BUILD)/$(1)/reports ECO_STAGE=9_hold \
+	ECO_SPEF_SLOW=$(HOLD_BUILD)/$(1)/9_hold_slow.spef ECO_SPEF_FAST=$(HOLD_BUILD)/$(1)/9_hold_fast.spef \
+	$(3) FLOW_THREADS=$(HOLD_THREADS) $(LAYOUT) -threads $(HOLD_THREADS) -exit eco/timing.tcl \
+	    > $(HOLD_BUILD)/$(1)/logs/9_timing.log 2>&1 || { tail -20 $(HOLD_BUILD)/$(1)/logs/9_timing.log; exit 1; }
+
+.PHONY: hold-$(1) hold-$(1)-proof
+hold-$(1): $(HOLD_BUILD)/$(1)/9_hold.gds $(HOLD_BUILD)/$(1)/reports/9_hold_summary.txt
+hold-$(1)-proof: $(HOLD_BUILD)/$(1)/proof/passed
+endef
+
+# ----------------------------------------------------------------------------
+# Revisions
+# ----------------------------------------------------------------------------
+
+HOLD_COMPACT_SYNTH = SYNTH_MACROS="$(COMPACT_SRAMS)"
+HOLD_GRADE_SYNTH   = CORE_PERIOD=$(GRADE_PERIOD)
+
+$(eval $(call hold_sources,base,$(RTL_FILES) $(wildcard tb/*.sv),.,design.json,,4958_0100,4958_0102))
+$(eval $(call hold_sources,fix,$(FIX_SRC)/applied,$(FIX_SRC),$(FIX_BUILD)/design.json,,4958_0101,4958_0103))
+$(eval $(call hold_sources,grade,$(FIX_SRC)/applied,$(FIX_SRC),$(FIX_BUILD)/design.json,$(HOLD_GRADE_SYNTH),4958_0101,4958_0103))
+$(eval $(call hold_sources,lp,$(LP_SRC)/applied,$(LP_SRC),$(LP_BUILD)/design.json,,4958_0101,4958_0103))
+$(eval $(call hold_sources,spare,$(LP_SRC)/applied,$(LP_SRC),$(LP_BUILD)/design.json,,4958_0101,4958_0103))
+$(eval $(call hold_sources,metal,$(METAL_SRC)/applied,$(METAL_SRC),$(METAL_BUILD)/design.json,,4958_0101,4958_0103))
+$(eval $(call hold_sources,compact,$(COMPACT_SRC)/applied,$(COMPACT_SRC),$(COMPACT_BUILD)/design.json,$(HOLD_COMPACT_SYNTH),4958_0101,4958_0103))
+$(eval $(call hold_sources,compact_metal,$(CM_SRC)/applied,$(CM_SRC),$(CM_BUILD)/design.json,$(HOLD_COMPACT_SYNTH),4958_0201,4958_0203))
+
+$(eval $(call hold_layout,base,$(FLOW_BUILD)/6_final,))
+$(eval $(call hold_layout,fix,$(FIX_BUILD)/8_fix,))
+$(eval $(call hold_layout,grade,$(GRADE_BUILD)/7_grade,CORE_PERIOD=$(GRADE_PERIOD) FLOW_SETTINGS=flow/grade_155.tcl))
+$(eval $(call hold_layout,lp,$(LP_BUILD)/7_lp,FLOW_SETTINGS=$(LP_SETTINGS)))
+$(eval $(call hold_layout,spare,$(SPARE_BUILD)/7_spare,FLOW_SETTINGS=$(SPARE_SETTINGS)))
+$(eval $(call hold_layout,compact,$(COMPACT_BUILD)/7_compact,FLOW_SETTINGS=$(COMPACT_SETTINGS),$(COMPACT_SRAMS)))
+
+$(HOLD_BUILD)/compact/proof/passed: EQ_LIBS = $(COMPACT_EQ_LIBS)
+
+# ----------------------------------------------------------------------------
+# Metal revisions on the patched layouts
+# ----------------------------------------------------------------------------
+
+# The metal revision's change of wires and spares, on the patched spares
+# layout
+HOLD_METAL = $(HOLD_BUILD)/metal
+HOLD_METAL_RUN = FLOW_BUILD=$(HOLD_METAL) FLOW_THREADS=$(HOLD_THREADS) FLOW_SDC_DIR=eco FLOW_SETTINGS=$(SPARE_SETTINGS) \
+                 $(LAYOUT) -threads $(HOLD_THREADS) -exit
+
+$(HOLD_METAL)/7_metal.odb $(HOLD_METAL)/7_metal.def $(HOLD_METAL)/7_metal.v $(HOLD_METAL)/7_metal.spef &: \
+        $(HOLD_BUILD)/spare/9_hold.odb eco/metal/edit.tcl $(ECO_SCRIPTS) $(SPARE_LATE)
+	mkdir -p $(HOLD_METAL)/logs
+	METAL_BASE=$(HOLD_BUILD)/spare/9_hold.odb METAL_OUT=$(HOLD_METAL) \
+	    $(HOLD_METAL_RUN) eco/metal/edit.tcl > $(HOLD_METAL)/logs/7_metal.log 2>&1 || { tail -20 $(HOLD_METAL)/logs/7_metal.log; exit 1; }
+	tools/log_check.sh $(HOLD_METAL)/logs/7_metal.log
+
+$(HOLD_METAL)/7_metal.gds: $(HOLD_METAL)/7_metal.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(HOLD_METAL)/7_metal.def $@ > $(HOLD_METAL)/logs/7_gds.log 2>&1 || { tail -20 $(HOLD_METAL)/logs/7_gds.log; exit 1; }
+
+$(HOLD_METAL)/7_metal_slow.spef $(HOLD_METAL)/7_metal_fast.spef &: $(HOLD_METAL)/7_metal.spef scripts/spef_corners.py
+	python3 scripts/spef_corners.py $< $(HOLD_METAL)/7_metal_slow.spef $(HOLD_METAL)/7_metal_fast.spef
+
+$(HOLD_METAL)/reports/7_metal_summary.txt: $(HOLD_METAL)/7_metal_slow.spef $(HOLD_METAL)/7_metal_fast.spef eco/timing.tcl eco/scenes.tcl
+	ECO_DB=$(HOLD_METAL)/7_metal.odb ECO_REPORTS=$(HOLD_METAL)/reports ECO_STAGE=7_metal \
+	ECO_SPEF_SLOW=$(HOLD_METAL)/7_metal_slow.spef ECO_SPEF_FAST=$(HOLD_METAL)/7_metal_fast.spef \
+	    $(HOLD_METAL_RUN) eco/timing.tcl > $(HOLD_METAL)/logs/7_timing.log 2>&1 || { tail -20 $(HOLD_METAL)/logs/7_timing.log; exit 1; }
+
+.PHONY: hold-metal
+hold-metal: $(HOLD_METAL)/7_metal.gds $(HOLD_METAL)/reports/7_metal_summary.txt $(HOLD_METAL)/synth/1_synth.v
+
+# The compact metal revision's change, on the patched derivative
+HOLD_CM = $(HOLD_BUILD)/compact_metal
+HOLD_CM_RUN = FLOW_BUILD=$(HOLD_CM) FLOW_THREADS=$(HOLD_THREADS) FLOW_SDC_DIR=eco FLOW_SETTINGS=$(COMPACT_SETTINGS) \
+              $(LAYOUT) -threads $(HOLD_THREADS) -exit
+
+$(HOLD_CM)/7_route.def $(HOLD_CM)/reports/moved_nets.txt $(HOLD_CM)/reports/metal_changes.txt &: \
+        $(HOLD_BUILD)/compact/9_hold.odb $(CM_EDIT) $(ECO_SCRIPTS) $(COMPACT_LATE)
+	mkdir -p $(HOLD_CM)/logs
+	CM_BASE=$(HOLD_BUILD)/compact/9_hold.odb CM_OUT=$(HOLD_CM) \
+	    $(HOLD_CM_RUN) $(CM_EDIT) > $(HOLD_CM)/logs/7_route.log 2>&1 || { tail -20 $(HOLD_CM)/logs/7_route.log; exit 1; }
+	tools/log_check.sh $(HOLD_CM)/logs/7_route.log
+
+$(HOLD_CM)/7_restored.def: $(HOLD_CM)/7_route.def $(HOLD_CM)/reports/moved_nets.txt $(HOLD_BUILD)/compact/9_hold.def scripts/restore_wires.py
+	python3 scripts/restore_wires.py $(HOLD_BUILD)/compact/9_hold.def $(HOLD_CM)/7_route.def \
+	    $(HOLD_CM)/reports/moved_nets.txt $@.part > $(HOLD_CM)/logs/7_restore.log 2>&1 || { cat $(HOLD_CM)/logs/7_restore.log; exit 1; }
+	mv $@.part $@
+	cat $(HOLD_CM)/logs/7_restore.log
+
+$(HOLD_CM)/7_compact_metal.odb $(HOLD_CM)/7_compact_metal.def $(HOLD_CM)/7_compact_metal.v $(HOLD_CM)/7_compact_metal.spef &: \
+        $(HOLD_CM)/7_restored.def eco/compact_metal/finish.tcl $(ECO_SCRIPTS) $(COMPACT_LATE)
+	CM_DEF=$(HOLD_CM)/7_restored.def CM_OUT=$(HOLD_CM) \
+	    $(HOLD_CM_RUN) eco/compact_metal/finish.tcl > $(HOLD_CM)/logs/7_finish.log 2>&1 || { tail -20 $(HOLD_CM)/logs/7_finish.log; exit 1; }
+	tools/log_check.sh $(HOLD_CM)/logs/7_finish.log
+
+$(HOLD_CM)/7_compact_metal.gds: $(HOLD_CM)/7_compact_metal.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(HOLD_CM)/7_compact_metal.def $@ $(COMPACT_SRAMS) > $(HOLD_CM)/logs/7_gds.log 2>&1 \
+	    || { tail -20 $(HOLD_CM)/logs/7_gds.log; exit 1; }
+
+$(HOLD_CM)/7_compact_metal_slow.spef $(HOLD_CM)/7_compact_metal_fast.spef &: $(HOLD_CM)/7_compact_metal.spef scripts/spef_corners.py
+	python3 scripts/spef_corners.py $< $(HOLD_CM)/7_compact_metal_slow.spef $(HOLD_CM)/7_compact_metal_fast.spef
+
+$(HOLD_CM)/reports/7_compact_metal_summary.txt: $(HOLD_CM)/7_compact_metal_slow.spef $(HOLD_CM)/7_compact_metal_fast.spef \
+        eco/timing.tcl eco/scenes.tcl
+	ECO_DB=$(HOLD_CM)/7_compact_metal.odb ECO_REPORTS=$(HOLD_CM)/reports ECO_STAGE=7_compact_metal \
+	ECO_SPEF_SLOW=$(HOLD_CM)/7_compact_metal_slow.spef ECO_SPEF_FAST=$(HOLD_CM)/7_compact_metal_fast.spef \
+	    $(HOLD_CM_RUN) eco/timing.tcl > $(HOLD_CM)/logs/7_timing.log 2>&1 || { tail -20 $(HOLD_CM)/logs/7_timing.log; exit 1; }
+
+.PHONY: hold-compact_metal
+hold-compact_metal: $(HOLD_CM)/7_compact_metal.gds $(HOLD_CM)/reports/7_compact_metal_summary.txt $(HOLD_CM)/synth/1_synth.v
