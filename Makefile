@@ -27,6 +27,8 @@ include tools/compact_metal_checks.mk
 include tools/compact_metal_tests.mk
 include tools/compact_metal_ports.mk
 include tools/macro_power.mk
+include tools/cfg_reset.mk
+include tools/hold.mk
 
 .PHONY: synth units floorplan pdn place cts grt route final gds handoff checks equivalence early check-floorplan \
         picture layout-picture function ci signoff quick clean-flow \
@@ -72,7 +74,8 @@ scan-flush-placed: $(FLOW_BUILD)/3_place.v
 # Each step runs even when an earlier one fails, so that one landing shows
 # every failure. The steps run in three lanes side by side, after the
 # patched sources that two lanes share are made once.
-CI_RTL    = function parity parity-fault engine-mutant-proof engine-mutant-proof-fault engine-mask-proof
+CI_RTL    = function parity parity-fault engine-mutant-proof engine-mutant-proof-fault engine-mask-proof \
+            cfg-reset cfg-reset-fault cfg-reset-fault-wait
 CI_LAYOUT = place check-floorplan equivalence early scan-flush-placed \
             grade-place grade-early compact-place compact-check-floorplan compact-early
 CI_MODEL  = flip-erratum fix-sync-short
