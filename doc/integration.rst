@@ -253,8 +253,9 @@ Reset       Minimum length     At the ports
 core_rst_n  4 core_clk cycles  ``req_ready``, ``req_done_valid`` and
                                ``cmd_valid`` low; a request in service is
                                dropped without completion. ``req_ready``
-                               rises about 275 core cycles after release,
-                               after a CLEAR_ALL command. ``fab_map`` and
+                               rises after a CLEAR_ALL command, at the edge
+                               that the Isaba-XCS Interface Specification,
+                               section 8.1, gives. ``fab_map`` and
                                ``fab_page`` keep running on the active page.
 fab_rst_n   4 fab_clk cycles   ``fab_map`` all zeros and ``fab_page`` 0 until
                                the next flip. The core rewrites its standby

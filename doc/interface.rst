@@ -190,9 +190,10 @@ For NO_SLOT, NOT_FOUND and BAD_REQUEST, ``req_done_slot`` is 0 and
 ``req_done_alt`` is 255.
 
 With ``cmd_ready`` high, the queue empty, the engine idle and no standby
-rewrite pending (section 7), every ADD and DELETE completes within 48
-``core_clk`` cycles of its acceptance. While the
-queue is never empty, the same bound holds between consecutive completions.
+rewrite pending (section 7), every request other than COMMIT completes
+within 48 ``core_clk`` cycles of its acceptance. While the queue is never
+empty, the same bound holds from each completion to the next, for every
+request other than COMMIT.
 
 5 Command link
 ==============
@@ -275,6 +276,8 @@ The fabric launches ``fab_slot`` and ``fab_mfp`` on a ``fab_clk`` edge E0.
 The block samples them at E1, clocks the page macros at E2, and loads the map
 register at E3. The fabric samples the map word of that slot at E4, four
 fabric clocks after E0. A slot above 251 gives an all-invalid word.
+``fab_slot`` may take its values in any order, and ``fab_mfp`` may come with
+any slot and at any spacing.
 
 ``fab_page`` is loaded on the same edge as the map word. The first map word
 read from a new page and the change of ``fab_page`` therefore appear on the
@@ -289,7 +292,9 @@ is set (section 9).
 ===========
 
 The core owns the page numbers. The flip request carries the target page,
-which is held stable while the request is high. At the first ``fab_mfp`` that
+which is held stable while the request is high. The core raises the request
+on the second ``core_clk`` edge after the COMMIT command's transfer, or later
+while the previous handshake is not yet idle. At the first ``fab_mfp`` that
 finds the request high, the fabric side loads the target page into its page
 select, sets its page-valid flag and raises its acknowledge. The core then
 lowers the request and the fabric side lowers the acknowledge, which
@@ -353,8 +358,11 @@ three ``fab_clk`` cycles and two or three ``core_clk`` cycles after the
 reset asserts, one cycle more of either clock where its synchronizer goes
 metastable. That is 92 to 112 ns after a reset of the minimum length,
 where the compact derivative starts it 3 to 4 ``core_clk`` cycles (22 to
-29 ns) after the reset asserts. The wait shows at the ports as a later
-``req_ready``, later completions and a later COMMIT command.
+29 ns) after the reset asserts. The first request that the rewrite held is
+taken from the queue 261 ``core_clk`` cycles after the rewrite starts, or
+later while the command FIFO has fewer than 18 free entries (section 3.3).
+The wait shows at the ports as a later ``req_ready``, later completions and
+a later COMMIT command.
 
 If ``fab_clk`` does not restart after a fabric reset that made page-valid
 fall, the rewrite never starts in the compact metal revision. The core then
@@ -393,9 +401,14 @@ core_rst_n  4 core_clk cycles  queue emptied, request in service abandoned
                                the page opposite the synchronized page select
                                as standby, clears both working macros, both
                                bitmaps and the standby page in 256 cycles,
-                               sends CLEAR_ALL and raises ``req_ready``,
-                               about 275 cycles after the release. The
-                               active page and the fabric keep running.
+                               sends CLEAR_ALL and raises ``req_ready``.
+                               With the handshake idle, ``req_ready`` rises
+                               on the 276th ``core_clk`` edge after the
+                               release, one edge later where the reset
+                               synchronizer goes metastable. A busy
+                               handshake adds its wait for 16 idle cycles
+                               (section 7). The active page and the fabric
+                               keep running.
 fab_rst_n   4 fab_clk cycles   page select 0, page-valid cleared, ``fab_map``
                                all zeros and ``fab_page`` 0 until the next
                                flip. Page contents are kept. The core sees
@@ -457,6 +470,10 @@ register or to an unlisted index is ignored. After a ring reset the node
 forwards unchanged, and does not act on, the rest of a frame that was under
 way when the reset ended.
 
+``ring_clk`` may stop and restart at any time, within a frame too. The node
+then continues where it stopped, and the core keeps its copy of
+FLIP_TIMEOUT. Between frames ``ring_out_data`` is free.
+
 9.2 Registers
 -------------
 
@@ -472,11 +489,7 @@ Index  Name           Acc  Reset        Content
                                         block, 0x02 compact derivative), bits
                                         7:0 stepping within the derivative
 0x01   FLIP_TIMEOUT   RW   0x00020000   flip watchdog limit in core cycles
-0x02   STATUS         RO   0            bit 0 initialization done, bit 1 core's
-                                        active page, bit 2 page valid, bit 3
-                                        flip pending, bit 4 parity error seen
-                                        (cleared by a fabric reset), bit 5
-                                        queue empty
+0x02   STATUS         RO   0            flags, given in the next table
 0x03   REQUESTS       RO   0            requests completed
 0x04   RECOLORS       RO   0            ADDs that walked an alternating path
 0x05   TIMEOUTS       RO   0            COMMITs completed with FLIP_TIMEOUT
@@ -493,6 +506,25 @@ fields were defined, so the compact derivative of release 1.5 reads
 
 A write to FLIP_TIMEOUT reaches the core within 32 ring cycles and applies
 to the next flip request.
+
+The bits of STATUS are given in the table below. Bits 31:6 read 0.
+
+===== =========================================================================
+Bit   Content
+===== =========================================================================
+0     initialization done
+1     core's active page. It changes when the core takes a new standby page
+      (section 7). In the compact metal revision this is when the held
+      rewrite starts, but a COMMIT whose check before sending finds the
+      page-valid fall (section 12.2) takes the new standby page at that
+      check, while the rewrite can still be held.
+2     page valid
+3     flip pending, high from the edge after the COMMIT command's transfer
+      until the acknowledge reaches the core or the watchdog expires
+4     parity error seen, cleared by a fabric reset
+5     queue empty, high while no request waits in the queue. A request in
+      service is not counted.
+===== =========================================================================
 
 10 Requests that meet
 =====================
@@ -612,10 +644,13 @@ select differs from the target     a fabric reset cleared the flip. The target
 
 FLIP_TIMEOUT therefore also reports a flip lost to a fabric reset in this
 stepping, and TIMEOUTS counts it. A COMMIT takes the multiframe wait, the
-handshake, the settling wait and the rewrite, about 300 ``core_clk`` cycles
-beyond the multiframe wait, against about 260 in the base. If ``fab_clk``
-stops after the acknowledge, the COMMIT completes only once ``fab_clk`` runs
-again or a fabric reset is applied, where the base completed with OK.
+handshake, the settling wait and the rewrite. ``req_done_valid`` of its OK
+completion rises on the 280th to 283rd ``core_clk`` edge after the
+``fab_clk`` edge that changes ``fab_page``, against the 261st or 262nd in
+the base. Metastable synchronizers on the handshake's path can add up to
+two edges here and one in the base. If ``fab_clk`` stops after the
+acknowledge, the COMMIT completes only once ``fab_clk`` runs again or a
+fabric reset is applied, where the base completed with OK.
 
 12.2 Fabric reset before the flip
 ---------------------------------

@@ -95,21 +95,22 @@ with two SET commands.
 3.2 Cycle budget
 ----------------
 
-The worst case is an add that recolors over a path of 16 steps. Its service
-time from dequeue to completion, with ``cmd_ready`` high, is budgeted in the
-table below.
+The worst case is an add that recolors over a path of 15 steps, the longest
+that the Isaba-XCS Interface Specification, section 3.4, allows. Its service
+time from the edge that accepts it to the end of its completion cycle, with
+``cmd_ready`` high and the queue empty, is given in the table below.
 
 =================================================== ===========
 Phase                                               Core cycles
 =================================================== ===========
-Dequeue and decode                                  1
+Dequeue                                             1
+Decode                                              1
 Bitmap reads, capture and search                    8
 Plane reads, capture and row-indexed build          5
-Walk, 16 steps with one EXCHANGE each               16
-Two SET commands                                    2
+Walk, 15 steps with one EXCHANGE each               15
 Write-back of planes, bitmaps and standby page      3
-Completion                                          1
-Total                                               36
+Engine done and completion cycle                    2
+Total                                               35
 =================================================== ===========
 
 The bitmap phase covers four reads to each bitmap macro, their read latency
@@ -117,24 +118,25 @@ of three cycles (section 4.3) and the search. The plane phase covers two
 reads to each working macro, their latency and the row-indexed build.
 Write-back takes three cycles because one bitmap macro can need three writes
 to different words. When a and b lie in different words, the row bitmap
-takes row i at slot a and both bits of the path's last row.
+takes row i at slot a and both bits of the path's last row. The two SET
+commands enter the command FIFO in the first two write-back cycles.
 
-The total of 36 cycles is within the specification's 48. The same bound of
+The total of 35 cycles is within the specification's 48. The same bound of
 48 cycles holds between consecutive completions while the queue is never
 empty, so a reload of all 4,032 connections takes at most 4,032 x 48 =
 193,536 core cycles. At 7.2727 ns a cycle this is 1.41 ms, within the
-specification's 1.5 ms. With the planned 36 cycles the worst reload is
-145,152 cycles, or 1.06 ms. The commit that follows a reload waits for the
+specification's 1.5 ms. At 35 cycles a request the worst reload is 141,120
+cycles, or 1.03 ms. The commit that follows a reload waits for the
 fabric's multiframe boundary, which the block does not control, and it is
 measured on its own.
 
 3.3 Command FIFO
 ----------------
 
-A request starts only when the command FIFO has 18 free entries, one for
-each EXCHANGE of the longest walk and one for each SET. Once it has begun, a
-walk therefore never stalls, and this is the only stall condition in the
-walk. With ``cmd_ready`` high the FIFO drains one word a cycle, as fast as
+A request starts only when the command FIFO has 18 free entries, which hold
+the 15 EXCHANGEs of the longest walk, the two SETs and one more. Once it has
+begun, a walk therefore never stalls, and this is the only stall condition in
+the walk. With ``cmd_ready`` high the FIFO drains one word a cycle, as fast as
 the walk fills it, so the condition never delays a request.
 
 The FIFO keeps 30 words in flip-flops, and the output and next registers
