@@ -234,3 +234,150 @@ $(HOLD_CM)/reports/7_compact_metal_summary.txt: $(HOLD_CM)/7_compact_metal_slow.
 
 .PHONY: hold-compact_metal
 hold-compact_metal: $(HOLD_CM)/7_compact_metal.gds $(HOLD_CM)/reports/7_compact_metal_summary.txt $(HOLD_CM)/synth/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# hold_checks: name, layout stem, layout environment, the layout it was
+# made from, the router's report of its last route, settings that the
+# floorplan check reads after flow/settings.tcl, and extra variables of
+# the scan shift and reset runs
+define hold_checks
+$(HOLD_BUILD)/$(1)/checks/clock_%.txt: $(2).spef scripts/clock_checks.tcl scripts/spef_corners.py
+	mkdir -p $(HOLD_BUILD)/$(1)/checks
+	test -f $(2)_$$$$(echo $$* | cut -d_ -f1).spef || python3 scripts/spef_corners.py $(2).spef $(2)_slow.spef $(2)_fast.spef
+	CHECK_DB=$(2).odb CHECK_SPEF=$(2)_$$(word 1,$$(subst _, ,$$*)).spef \
+	CHECK_CORNER=$$(word 1,$$(subst _, ,$$*)) CHECK_MODE=$$(word 2,$$(subst _, ,$$*)) CHECK_OUT=$$@.part \
+	$(3) FLOW_THREADS=$(HOLD_THREADS) $(LAYOUT) -threads $(HOLD_THREADS) -exit scripts/clock_checks.tcl \
+	    > $(HOLD_BUILD)/$(1)/checks/clock_$$*.log 2>&1 || { tail -20 $(HOLD_BUILD)/$(1)/checks/clock_$$*.log; exit 1; }
+	mv $$@.part $$@
+
+$(HOLD_BUILD)/$(1)/checks/hold_area.txt: $(2).def scripts/hold_area.py
+	mkdir -p $(HOLD_BUILD)/$(1)/checks
+	python3 scripts/hold_area.py $(2).def > $$@.part || { cat $$@.part; exit 1; }
+	mv $$@.part $$@
+
+$(HOLD_BUILD)/$(1)/checks/floorplan.txt: $(2).def scripts/check_floorplan.py
+	mkdir -p $(HOLD_BUILD)/$(1)/checks
+	python3 scripts/check_floorplan.py $(2).def flow/settings.tcl $(6) > $$@.part || { cat $$@.part; exit 1; }
+	mv $$@.part $$@
+
+$(HOLD_BUILD)/$(1)/checks/changes.txt: $(2).def $(4) scripts/eco_changes.py
+	mkdir -p $(HOLD_BUILD)/$(1)/checks
+	python3 scripts/eco_changes.py $(4) $(2).def $(5) > $$@.part || { head -12 $$@.part; exit 1; }
+	mv $$@.part $$@
+
+.PHONY: hold-$(1)-checks hold-$(1)-scan-flush hold-$(1)-reset-x
+hold-$(1)-checks: $(addprefix $(HOLD_BUILD)/$(1)/checks/,hold_area.txt floorplan.txt changes.txt \
+                  clock_slow_func.txt clock_slow_shift.txt clock_fast_func.txt clock_fast_shift.txt)
+	cat $$^
+
+hold-$(1)-scan-flush: $(2).v
+	$$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(2).v SCAN_BUILD=$(HOLD_BUILD)/$(1)/scan $(7)
+
+hold-$(1)-reset-x: $(HOLD_BUILD)/$(1)/src/applied
+	$$(MAKE) --no-print-directory reset-x SIM_BUILD=$(HOLD_BUILD)/$(1)/sim \
+	    SIM_RTL="$$$$(echo $(HOLD_BUILD)/$(1)/src/rtl/*.sv)" $(8)
+endef
+
+HOLD_COMPACT_SCAN  = SCAN_MODELS="$(COMPACT_SCAN_MODELS)"
+HOLD_COMPACT_RESET = SIM_SRAMS="$(COMPACT_CHECKS_SRAMS)"
+
+$(eval $(call hold_checks,base,$(HOLD_BUILD)/base/9_hold,,$(FLOW_BUILD)/6_final.def,$(HOLD_BUILD)/base/round2/reports/route_drc.rpt,,,))
+$(eval $(call hold_checks,fix,$(HOLD_BUILD)/fix/9_hold,,$(FIX_BUILD)/8_fix.def,$(HOLD_BUILD)/fix/round2/reports/route_drc.rpt,,,))
+$(eval $(call hold_checks,grade,$(HOLD_BUILD)/grade/9_hold,CORE_PERIOD=$(GRADE_PERIOD) FLOW_SETTINGS=flow/grade_155.tcl,$(GRADE_BUILD)/7_grade.def,$(HOLD_BUILD)/grade/round2/reports/route_drc.rpt,,,))
+$(eval $(call hold_checks,lp,$(HOLD_BUILD)/lp/9_hold,FLOW_SETTINGS=$(LP_SETTINGS),$(LP_BUILD)/7_lp.def,$(HOLD_BUILD)/lp/round2/reports/route_drc.rpt,,,))
+$(eval $(call hold_checks,spare,$(HOLD_BUILD)/spare/9_hold,FLOW_SETTINGS=$(SPARE_SETTINGS),$(SPARE_BUILD)/7_spare.def,$(HOLD_BUILD)/spare/round2/reports/route_drc.rpt,,,))
+$(eval $(call hold_checks,compact,$(HOLD_BUILD)/compact/9_hold,FLOW_SETTINGS=$(COMPACT_SETTINGS),$(COMPACT_BUILD)/7_compact.def,$(HOLD_BUILD)/compact/round2/reports/route_drc.rpt,$(COMPACT_SETTINGS),$(HOLD_COMPACT_SCAN),$(HOLD_COMPACT_RESET)))
+$(eval $(call hold_checks,metal,$(HOLD_METAL)/7_metal,FLOW_SETTINGS=$(SPARE_SETTINGS),$(HOLD_BUILD)/spare/9_hold.def,$(HOLD_METAL)/reports/route_drc.rpt,,,))
+$(eval $(call hold_checks,compact_metal,$(HOLD_CM)/7_compact_metal,FLOW_SETTINGS=$(COMPACT_SETTINGS),$(HOLD_BUILD)/compact/9_hold.def,$(HOLD_CM)/reports/finish_drc.rpt,$(COMPACT_SETTINGS),$(HOLD_COMPACT_SCAN),$(HOLD_COMPACT_RESET)))
+
+# ----------------------------------------------------------------------------
+# Synchronizer model runs on the patched RTL
+# ----------------------------------------------------------------------------
+
+# hold_sync: name, extra variables of the model runs
+define hold_sync
+.PHONY: hold-$(1)-sync-model
+hold-$(1)-sync-model: $(HOLD_BUILD)/$(1)/src/applied
+	$$(MAKE) --no-print-directory sync-model SYNC_MODEL_RTL="$$$$(echo $(HOLD_BUILD)/$(1)/src/rtl/*.sv)" \
+	    SYNC_MODEL_BENCH="$(HOLD_BUILD)/$(1)/src/tb/xcs_reference.sv $(HOLD_BUILD)/$(1)/src/tb/tb_isaba_xcs.sv" \
+	    SYNC_MODEL_BUILD=$(HOLD_BUILD)/$(1)/sim_model SYNC_MODEL_RUNS=$(FIX_SYNC_RUNS) $(2)
+endef
+
+$(eval $(call hold_sync,fix,))
+$(eval $(call hold_sync,lp,))
+$(eval $(call hold_sync,metal,))
+$(eval $(call hold_sync,compact,SIM_SRAMS="$(COMPACT_CHECKS_SRAMS)" SYNC_MODEL_COUNT=14))
+$(eval $(call hold_sync,compact_metal,SIM_SRAMS="$(COMPACT_CHECKS_SRAMS)" SYNC_MODEL_COUNT=15))
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# hold_handoff: name, layout stem
+define hold_handoff
+.PHONY: handoff-hold-$(1)
+handoff-hold-$(1): $(abspath build/handoff_hold_$(1))/isaba_xcs.lef
+
+$(abspath build/handoff_hold_$(1))/isaba_xcs.lef: $(2).odb $(2).gds $(HANDOFF_INPUTS) $(ECO_SDC)
+	$$(call handoff_views,$(abspath build/handoff_hold_$(1)),$(abspath build/handoff_hold_$(1))_work,$(2).odb,$(2).def,$(2).v,$(2).gds,eco)
+endef
+
+$(eval $(call hold_handoff,base,$(HOLD_BUILD)/base/9_hold))
+$(eval $(call hold_handoff,fix,$(HOLD_BUILD)/fix/9_hold))
+$(eval $(call hold_handoff,grade,$(HOLD_BUILD)/grade/9_hold))
+$(eval $(call hold_handoff,lp,$(HOLD_BUILD)/lp/9_hold))
+$(eval $(call hold_handoff,spare,$(HOLD_BUILD)/spare/9_hold))
+$(eval $(call hold_handoff,compact,$(HOLD_BUILD)/compact/9_hold))
+$(eval $(call hold_handoff,metal,$(HOLD_METAL)/7_metal))
+$(eval $(call hold_handoff,compact_metal,$(HOLD_CM)/7_compact_metal))
+
+$(abspath build/handoff_hold_grade)/isaba_xcs.lef: export CORE_PERIOD = $(GRADE_PERIOD)
+$(abspath build/handoff_hold_compact)/isaba_xcs.lef: export FLOW_SETTINGS = $(COMPACT_SETTINGS)
+$(abspath build/handoff_hold_compact_metal)/isaba_xcs.lef: export FLOW_SETTINGS = $(COMPACT_SETTINGS)
+
+# ----------------------------------------------------------------------------
+# Masks of the metal revisions against their patched starts
+# ----------------------------------------------------------------------------
+
+.PHONY: hold-metal-layers hold-compact_metal-layers
+hold-metal-layers: $(HOLD_METAL)/checks/layers.txt
+hold-compact_metal-layers: $(HOLD_CM)/checks/layers.txt
+
+$(HOLD_METAL)/checks/layers.txt: $(HOLD_METAL)/7_metal.gds $(HOLD_BUILD)/spare/9_hold.gds scripts/compare_layers.py
+	mkdir -p $(HOLD_METAL)/checks
+	$(PYTHON_EXE) scripts/compare_layers.py $(HOLD_BUILD)/spare/9_hold.gds $(HOLD_METAL)/7_metal.gds \
+	    --may-change $(METAL_MASKS) > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+	cat $@
+
+$(HOLD_CM)/checks/layers.txt: $(HOLD_CM)/7_compact_metal.gds $(HOLD_BUILD)/compact/9_hold.gds scripts/compare_layers.py
+	mkdir -p $(HOLD_CM)/checks
+	$(PYTHON_EXE) scripts/compare_layers.py $(HOLD_BUILD)/compact/9_hold.gds $(HOLD_CM)/7_compact_metal.gds \
+	    --may-change $(CM_MASKS) > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+	cat $@
+
+# ----------------------------------------------------------------------------
+# Fault run of the proof
+# ----------------------------------------------------------------------------
+
+# The base's edited netlist with the core side's wait taken out of its hold
+# term must be found different from the patched synthesis
+.PHONY: hold-proof-fault
+hold-proof-fault: $(HOLD_BUILD)/base/proof/edited.v $(HOLD_BUILD)/base/synth/1_synth.v
+	mkdir -p $(HOLD_BUILD)/base/proof_fault
+	sed '/hold_status_hold (/,/;/s/\.B(\\u_cfg_sync\.status_wait\[5\]_n )/.B(1'"'"'b0)/' \
+	    $(HOLD_BUILD)/base/proof/edited.v > $(HOLD_BUILD)/base/proof_fault/candidate.v
+	test "$$(diff $(HOLD_BUILD)/base/proof/edited.v $(HOLD_BUILD)/base/proof_fault/candidate.v | grep -c '^>')" -eq 1 \
+	    || { echo "hold-proof-fault: the wait's pin was not found"; exit 1; }
+	$(call patch_proof,$$(realpath -m $(HOLD_BUILD)/base/proof_fault/run),$(HOLD_BUILD)/base/synth/1_synth.v,$(HOLD_BUILD)/base/proof_fault/candidate.v)
+	cd $$(realpath $(HOLD_BUILD)/base/proof_fault/run) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1; \
+	status=$$?; grep -h 'Verdict' equivalence.log; \
+	if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' equivalence.log; then \
+	    echo "hold-proof-fault: the missing wait was found"; \
+	else \
+	    echo "hold-proof-fault: FAIL, exit $$status"; exit 1; \
+	fi
