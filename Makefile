@@ -133,23 +133,21 @@ layout-picture:
 
 SIGNOFF_CONFIG = signoff/isaba_xcs.toml
 
-# Every result from the RTL to the GDS and the hand-off views, then the
-# sign-off command, the block's own checks, the scan shift on the routed
-# netlist, the reset check, the base's flip erratum, the second stepping
-# with the flip fix, the 155.52 MHz speed grade and the low-power stepping,
-# and the engine's direct-hold assertion over the bench on both steppings'
-# RTL. All of them run, and the target fails if any failed.
-# The second stepping of release 1.0 has its own target, eco-signoff.
-#
-# Every layout and view is built first, one after another with pinned
-# threads. The sign-offs then run in two lanes side by side, each lane in
-# order: the base, the fixed stepping and the speed grade in one, and the
-# low-power stepping, the spares layout and the metal revision in the other.
-# No lane builds a layout, so the layouts are those of a serial run. The
-# compact derivative and its metal revision have a lane of their own.
-SIGNOFF_LAYOUTS = gds handoff fix handoff-fix grade handoff-grade lp handoff-lp \
-                  spare handoff-spare metal handoff-metal compact handoff-compact \
-                  compact-metal handoff-compact-metal
+# Every layout that the delivered revisions start from, the eight launch
+# hold revisions and their hand-off views, then each revision's sign-off
+# and own checks in three lanes side by side: the base, the fixed revision
+# and the speed grade with the cfg_sync reset sweep and the base's flip
+# erratum; the low-power stepping, the spares layout and the metal revision
+# with the direct-hold assertion; and the compact derivative and its metal
+# revision. Every layout and view is built first, one after another with
+# pinned threads, and no lane builds one. All of them run, and the target
+# fails if any failed. The checks of the page logic that the launch hold
+# leaves as it was (gating, read enable, stopped clock, port comparison,
+# parity and the compact metal revision's tests) run on the RTL of the
+# revisions that the launch hold revisions were made from.
+HOLD_REVISIONS  = base fix grade lp spare metal compact compact_metal
+SIGNOFF_LAYOUTS = gds fix grade lp spare compact \
+                  $(addprefix hold-,$(HOLD_REVISIONS)) $(addprefix handoff-hold-,$(HOLD_REVISIONS))
 
 signoff:
 	$(MAKE) $(SIGNOFF_LAYOUTS)
@@ -161,6 +159,82 @@ signoff:
 
 signoff-lane-base:
 	status=0; \
+	for revision in base fix grade; do $(MAKE) hold-signoff-$$revision || status=1; done; \
+	exit $$status
+
+signoff-lane-lp:
+	status=0; \
+	for revision in lp spare metal; do $(MAKE) hold-signoff-$$revision || status=1; done; \
+	exit $$status
+
+signoff-lane-compact:
+	status=0; \
+	for revision in compact compact_metal; do $(MAKE) hold-signoff-$$revision || status=1; done; \
+	exit $$status
+
+# Launch hold revisions: configuration and the runs after the own checks
+HOLD_CONFIG_base          = signoff/isaba_xcs_hold.toml
+HOLD_CONFIG_fix           = signoff/isaba_xcs_hold_fix.toml
+HOLD_CONFIG_grade         = signoff/isaba_xcs_hold_155.toml
+HOLD_CONFIG_lp            = signoff/isaba_xcs_hold_lp.toml
+HOLD_CONFIG_spare         = signoff/isaba_xcs_hold_spare.toml
+HOLD_CONFIG_metal         = signoff/isaba_xcs_hold_metal.toml
+HOLD_CONFIG_compact       = signoff/isaba_xcs_hold_compact.toml
+HOLD_CONFIG_compact_metal = signoff/isaba_xcs_hold_compact_metal.toml
+
+HOLD_RUNS_base          = hold-base-proof hold-proof-fault hold-base-reset-x flip-erratum \
+                          cfg-reset cfg-reset-fault cfg-reset-fault-wait
+HOLD_RUNS_fix           = hold-fix-proof hold-fix-reset-x hold-fix-sync-model
+HOLD_RUNS_grade         = hold-grade-proof
+HOLD_RUNS_lp            = hold-lp-proof hold-lp-reset-x hold-lp-sync-model lp-gating
+HOLD_RUNS_spare         = hold-spare-proof
+HOLD_RUNS_metal         = hold-metal-layers hold-metal-reset-x hold-metal-sync-model metal-gating flip-stop \
+                          flip-stop-fault read-enable read-enable-lp hold-metal-read-enable-gate direct-hold
+HOLD_RUNS_compact       = hold-compact-proof hold-compact-reset-x hold-compact-sync-model hold-compact-read-enable-gate \
+                          $(filter-out compact-reset-x compact-sync-model compact-read-enable-gate-routed,$(COMPACT_RUNS))
+HOLD_RUNS_compact_metal = hold-compact_metal-layers hold-compact_metal-reset-x hold-compact_metal-sync-model \
+                          hold-compact_metal-read-enable-gate \
+                          $(filter-out compact-metal-layers-fault compact-metal-reset-x compact-metal-sync-model \
+                              compact-metal-read-enable-gate-routed,$(CM_RUNS))
+
+hold-signoff-%:
+	status=0; \
+	signoff run $(HOLD_CONFIG_$*) --out build/signoff/hold_$* || status=1; \
+	$(MAKE) -k hold-$*-checks || status=1; \
+	$(MAKE) hold-$*-scan-flush || status=1; \
+	for run in $(HOLD_RUNS_$*); do $(MAKE) $$run || status=1; done; \
+	exit $$status
+
+# The read enable check on the routed netlists of the revisions with the
+# page read enable
+.PHONY: hold-metal-read-enable-gate hold-compact-read-enable-gate hold-compact_metal-read-enable-gate
+
+hold-metal-read-enable-gate: hold-metal
+	$(MAKE) --no-print-directory read-enable-gate NETLIST=$(HOLD_METAL)/7_metal.v
+
+hold-compact-read-enable-gate: hold-compact
+	$(MAKE) --no-print-directory compact-read-enable-gate NETLIST=$(HOLD_BUILD)/compact/9_hold.v
+
+hold-compact_metal-read-enable-gate: hold-compact_metal
+	$(MAKE) --no-print-directory compact-metal-read-enable-gate NETLIST=$(HOLD_CM)/7_compact_metal.v
+
+# The earlier revisions, which the launch hold revisions replace: every
+# layout and view, and their sign-offs with their own checks, as release
+# 1.6 ran them
+EARLIER_LAYOUTS = gds handoff fix handoff-fix grade handoff-grade lp handoff-lp \
+                  spare handoff-spare metal handoff-metal compact handoff-compact \
+                  compact-metal handoff-compact-metal
+
+.PHONY: signoff-earlier signoff-earlier-base signoff-earlier-lp signoff-earlier-compact
+
+signoff-earlier:
+	$(MAKE) $(EARLIER_LAYOUTS)
+	status=0; \
+	$(MAKE) -j3 --output-sync=recurse signoff-earlier-base signoff-earlier-lp signoff-earlier-compact || status=1; \
+	exit $$status
+
+signoff-earlier-base:
+	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	cat $(CHECKS)/*.txt; \
@@ -171,7 +245,7 @@ signoff-lane-base:
 	$(MAKE) grade-signoff GRADE_RTL_RUNS= || status=1; \
 	exit $$status
 
-signoff-lane-lp:
+signoff-earlier-lp:
 	status=0; \
 	$(MAKE) lp-signoff || status=1; \
 	$(MAKE) spare-signoff || status=1; \
@@ -179,7 +253,7 @@ signoff-lane-lp:
 	$(MAKE) direct-hold || status=1; \
 	exit $$status
 
-signoff-lane-compact:
+signoff-earlier-compact:
 	status=0; \
 	$(MAKE) compact-signoff || status=1; \
 	$(MAKE) compact-metal-signoff || status=1; \
