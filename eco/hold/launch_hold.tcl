@@ -178,6 +178,76 @@ proc hold_term {ack_register wait_net name} {
     puts "hold term $name: [llength $loads] loads of $ack_register"
 }
 
+# Clock leaves of a domain's registers, each with its loads, and the
+# nearest leaf to a point that still has room under the fanout limit of 8
+proc clock_leaves {patterns} {
+    set leaves [dict create]
+    dict for {name inst} $::registers {
+        foreach pattern $patterns {
+            if {![string match $pattern $name]} continue
+            set iterm [$inst findITerm CLK]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            set loads 0
+            set driver ""
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} { set driver [$pin getInst] } else { incr loads }
+            }
+            if {$driver ne ""} { dict set leaves $net [list $loads $driver] }
+        }
+    }
+    if {![dict size $leaves]} { error "launch hold: no clock leaf for $patterns" }
+    return $leaves
+}
+
+# Every other leaf of the same trees, for when the registers' own are full
+proc tree_leaves {leaves} {
+    set trees {}
+    dict for {net entry} $leaves {
+        if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} { lappend trees $tree }
+    }
+    set others [dict create]
+    foreach net [$::block getNets] {
+        if {[dict exists $leaves $net]} continue
+        if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree] || $tree ni $trees} continue
+        set loads 0
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] } else { incr loads }
+        }
+        if {$driver ne ""} { dict set others $net [list $loads $driver] }
+    }
+    return $others
+}
+
+proc leaf_near {leaves_name x y} {
+    upvar 1 $leaves_name leaves
+    set best ""
+    dict for {net entry} $leaves {
+        lassign $entry loads driver
+        if {$loads >= 8} continue
+        lassign [$driver getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { return "" }
+    lassign [dict get $leaves $best] loads driver
+    dict set leaves $best [list [expr {$loads + 1}] $driver]
+    puts "clock leaf [$best getName]: [expr {$loads + 1}] loads with a new flip-flop"
+    return $best
+}
+
+proc leaf_with_room {leaves_name others_name x y} {
+    upvar 1 $leaves_name leaves $others_name others
+    set net [leaf_near leaves $x $y]
+    if {$net eq ""} { set net [leaf_near others $x $y] }
+    if {$net eq ""} { error "launch hold: every clock leaf of the tree is full" }
+    return $net
+}
+
 proc new_register {master name clock reset data} {
     set cell_master [$::db findMaster $master]
     set inst [odb::dbInst_create $::block $cell_master $name]
@@ -198,7 +268,11 @@ proc register_outputs {inst name} {
 
 # Ring side: one cycle beyond the release
 set request [register u_cfg_sync.timeout_request]
-set ring_clock [pin_net $request CLK]
+lassign [$request getLocation] request_x request_y
+set ring_leaves [clock_leaves {u_cfg_sync.timeout_request u_cfg_sync.timeout_launch* u_cfg_sync.u_timeout_ack_sync.*
+    u_cfg_sync.status_copy* u_cfg_sync.ring_* u_cfg_sync.u_status_request_sync.* u_cfg_sync.status_ack}]
+set ring_others [tree_leaves $ring_leaves]
+set ring_clock [leaf_with_room ring_leaves ring_others $request_x $request_y]
 set ring_reset [pin_net $request RESET_B]
 set armed_tie [new_cell sg13g2_tiehi hold_tie_armed {} L_HI]
 set armed [new_register sg13g2_dfrbp_1 {u_cfg_sync.timeout_armed$_DFF_PP0_} $ring_clock $ring_reset $armed_tie]
@@ -207,13 +281,17 @@ hold_term u_cfg_sync.u_timeout_ack_sync.q $armed_n u_cfg_sync.timeout_hold
 
 # Core side: a count of 32 cycles after the release
 set request [register u_cfg_sync.status_request]
-set core_clock [pin_net $request CLK]
+lassign [$request getLocation] request_x request_y
+set core_leaves [clock_leaves {u_cfg_sync.status_request u_cfg_sync.status_launch* u_cfg_sync.requests_launch*
+    u_cfg_sync.recolors_launch* u_cfg_sync.timeouts_launch* u_cfg_sync.core_flip_timeout*
+    u_cfg_sync.u_status_ack_sync.* u_cfg_sync.u_timeout_request_sync.* u_cfg_sync.timeout_ack}]
+set core_others [tree_leaves $core_leaves]
 set core_reset [pin_net $request RESET_B]
 for {set bit 0} {$bit < 6} {incr bit} {
     set kind [expr {$bit < 5 ? {DFFE_PP0P} : {DFF_PP0}}]
     set next($bit) [new_net u_cfg_sync.status_wait_next_$bit]
     set wait($bit) [new_register sg13g2_dfrbp_1 [format {u_cfg_sync.status_wait\[%d\]$_%s_} $bit $kind] \
-        $core_clock $core_reset $next($bit)]
+        [leaf_with_room core_leaves core_others $request_x $request_y] $core_reset $next($bit)]
     lassign [register_outputs $wait($bit) [format {u_cfg_sync.status_wait\[%d\]} $bit]] q($bit) q_n($bit)
 }
 
