@@ -1643,3 +1643,73 @@ One case of the revision is a serious finding, CM17, on the netlist edit
 of run CM2, which the released edit fixes and which the sign-off
 command's equivalence check and the project's tests cover. CM24 corrects
 the wait figure. The other six raised no finding.
+
+11 Launch hold
+==============
+
+The launch hold of the Isaba-XCS Specification, section 18, removes the
+reset from the launch registers of ``cfg_sync`` and holds each launch after
+a reset of the launching domain, in every delivered revision. The fault,
+the choice of fix and the cases that remain are given in the table below.
+
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| ID   | Failing case                             | Severity | Fix or reason for none                   | Covered by                     |
++======+==========================================+==========+==========================================+================================+
+| H1   | A reset of one domain alone while the    | serious  | Fixed in the launch hold revisions       | cfg-reset passes; cfg-reset-   |
+|      | other domain's synchronizer still shows  |          | (Isaba-XCS Specification, section 18).   | fault fails on the released    |
+|      | the request. cfg_sync reset its 133      |          | The launch registers have no reset, and  | cfg_sync (Isaba-XCS            |
+|      | launch registers with the request, so    |          | each launch waits after a reset of its   | Verification Plan, section 16) |
+|      | the receiver could capture a             |          | domain. The earlier revisions keep the   |                                |
+|      | FLIP_TIMEOUT, STATUS or counter word     |          | fault and are no longer delivered.       |                                |
+|      | that changed under it, a value that      |          |                                          |                                |
+|      | nobody wrote.                            |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| H2   | Choice of the fix. Launch registers that | none     | No reset on the launch registers, a      | cfg-reset-fault-wait, the      |
+|      | keep their reset change the word when    |          | reset on the request levels, and a wait  | patch without its waits, fails |
+|      | the reset is asserted. Launch registers  |          | after a reset of the launching domain:   | on the status crossing         |
+|      | without reset and without a wait load on |          | one ring cycle beyond the ring reset's   |                                |
+|      | every edge of the reset, since the       |          | release, 32 core cycles beyond the core  |                                |
+|      | request and the synchronized acknowledge |          | reset's (section 18.2). No load then     |                                |
+|      | are both low then.                       |          | comes while the receiver can still       |                                |
+|      |                                          |          | capture.                                 |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| H3   | The ring-side wait, timeout_armed, taken | low      | No test sees it. A core capture comes    | reasoned only                  |
+|      | out.                                     |          | two or three core cycles after the ring  |                                |
+|      |                                          |          | edge that launched the word, so the      |                                |
+|      |                                          |          | sweep passes without the wait. It is     |                                |
+|      |                                          |          | kept and rests on the argument of        |                                |
+|      |                                          |          | section 18.2 alone, and the Verification |                                |
+|      |                                          |          | Plan, section 16.4, lists it.            |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| H4   | A reset asserted inside the setup and    | low      | Not fixed. Some launch registers may     | no run                         |
+|      | hold window of the edge that launches a  |          | take the load and others not, and the    |                                |
+|      | word.                                    |          | request's own asynchronous reset can     |                                |
+|      |                                          |          | leave a short pulse. Every register      |                                |
+|      |                                          |          | reset asynchronously at a clock edge     |                                |
+|      |                                          |          | shares this. Stated as a limit in        |                                |
+|      |                                          |          | section 18.6.                            |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| H5   | ring_clk stopped while the ring's        | low      | Not fixed, since the waits assume a      | no run                         |
+|      | synchronizer holds a request from before |          | running ring_clk. Stated as a limit in   |                                |
+|      | a core reset, and restarted within the   |          | section 18.6, with ring_rst_n asserted   |                                |
+|      | capture window of the core's first load  |          | before the restart as the way to avoid   |                                |
+|      | after the wait.                          |          | it.                                      |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| H6   | The launch hold changes the logic of     | low      | The edit sets stepping bit 1 of the code | the bench's ID read on each    |
+|      | every revision at once. Each needs a     |          | of the revision that each replaces, and  | patched RTL with its new code  |
+|      | code of its own, and the rule of one     |          | the Isaba-XCS Interface Specification,   |                                |
+|      | more stepping for each later revision    |          | section 9.2, states the rule and every   |                                |
+|      | gives no codes for eight revisions made  |          | code. FH1 to CH1 share one code, as F1   |                                |
+|      | side by side.                            |          | to C6 do.                                |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| H7   | The seven flip-flops that the ECO adds   | low      | Kept, as for CM's spares. Faults on them | no run                         |
+|      | are not on a scan chain.                 |          | and on the hold terms are lost to the    |                                |
+|      |                                          |          | patterns, which must be generated on     |                                |
+|      |                                          |          | each new netlist (Isaba-XCS Integration  |                                |
+|      |                                          |          | Notes, section 16).                      |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+
+One case is a serious finding, H1, fixed in the launch hold revisions and
+covered by the reset sweep. H2 records the choice of fix, H3 is a gap in
+the tests, H4 and H5 are limits that remain, and H6 and H7 are costs of the
+change, each stated where its row says.

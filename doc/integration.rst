@@ -36,7 +36,8 @@ section 13. Release 1.5 adds the compact derivative, the metal revision's
 logic with both pages of the fabric map in three larger macros on a
 smaller L, which section 14 describes. Release 1.6 adds the compact metal
 revision, the compact derivative with three fixes in its Via1 to Metal3
-layers, which section 15 describes.
+layers, which section 15 describes. The launch hold revisions of section 16
+replace all of these, which are no longer delivered.
 
 2 Hand-off views
 ================
@@ -257,12 +258,19 @@ core_rst_n  4 core_clk cycles  ``req_ready``, ``req_done_valid`` and
                                that the Isaba-XCS Interface Specification,
                                section 8.1, gives. ``fab_map`` and
                                ``fab_page`` keep running on the active page.
+                               The ring reads STATUS and the counters as
+                               they were before the reset until a wait
+                               after the release, which that section also
+                               gives.
 fab_rst_n   4 fab_clk cycles   ``fab_map`` all zeros and ``fab_page`` 0 until
                                the next flip. The core rewrites its standby
                                page, and the request link keeps running.
 ring_rst_n  4 ring_clk cycles  ``ring_out_frame`` low; the configuration
                                returns to its reset values. The core and
-                               fabric sides keep running.
+                               fabric sides keep running, and the core keeps
+                               its FLIP_TIMEOUT until the first transfer
+                               after the release returns it to the reset
+                               value.
 =========== ================== ==============================================
 
 In functional operation ``scan_en`` and ``scan_mode`` must be held at 0. In
@@ -319,8 +327,10 @@ must read each revision's own abstract.
 ====================
 
 The base revision and the ECO revision of release 1.0 share the errata
-below, which the fixed revision corrects. Software can tell the steppings
-apart by the stepping field of the ID register (0 or 1).
+below, which the fixed revision corrects, and so does the base with the
+launch hold (run RH1, section 16). Software can tell the steppings apart by
+the stepping field of the ID register (0 or 2 with the errata, 1 or 3
+without).
 
 ================================ ========================================== ======================================
 Erratum                          Effect                                     Shown by
@@ -1005,33 +1015,38 @@ C6.
 15.3 ID register
 ----------------
 
-The ID register's fields are given in the Isaba-XCS Interface
-Specification, section 9.2. The code of every revision is given in the
-table below (the Isaba-XCS Specification, section 17.2).
+The ID register's fields and the code of every revision are given in the
+Isaba-XCS Interface Specification, section 9.2. The revisions are given in
+the table below with their layouts. The eight launch hold revisions, from
+RH1 on, replace the nine earlier ones, which are no longer delivered.
 
-==================================== ====== ============ ========================================
-Revision                             Run    Code         Layout
-==================================== ====== ============ ========================================
-base                                 R11    0x49580100   base RTL, full-size outline
-ECO revision, release 1.0            E6     0x49580100   timing ECO of R11
-fixed revision, release 1.1          F1     0x49580101   flip fix, full-size outline
-speed grade, release 1.2             G6     0x49580101   F1's logic at 155.52 MHz
-low-power stepping, release 1.3      LP2    0x49580101   clock gates and a page read enable
-spares layout, release 1.4           S3     0x49580101   LP2's logic with spare cells
-metal revision, release 1.4          M6     0x49580101   S3 with the read enable fix in metal
-compact derivative, release 1.5      C6     0x49580101   both pages in three macros, compact L
-compact metal revision, release 1.6  CM     0x49580201   C6 with three fixes in metal
-==================================== ====== ============ ========================================
+============================================ ====== ===========================================
+Revision                                     Run    Layout
+============================================ ====== ===========================================
+base                                         R11    base RTL, full-size outline
+ECO revision, release 1.0                    E6     timing ECO of R11
+fixed revision, release 1.1                  F1     flip fix, full-size outline
+speed grade, release 1.2                     G6     F1's logic at 155.52 MHz
+low-power stepping, release 1.3              LP2    clock gates and a page read enable
+spares layout, release 1.4                   S3     LP2's logic with spare cells
+metal revision, release 1.4                  M6     S3 with the read enable fix in metal
+compact derivative, release 1.5              C6     both pages in three macros, compact L
+compact metal revision, release 1.6          CM     C6 with three fixes in metal
+base with the launch hold                    RH1    R11 with the launch hold, in place of R11
+                                                    and E6
+fixed revision with the launch hold          FH1    F1 with the launch hold
+speed grade with the launch hold             GH1    G6 with the launch hold
+low-power stepping with the launch hold      LH1    LP2 with the launch hold
+spares layout with the launch hold           SH1    S3 with the launch hold
+metal revision with the launch hold          MH1    SH1 with M6's change in metal
+compact derivative with the launch hold      CH1    C6 with the launch hold
+compact metal revision with the launch hold  CMH1   CH1 with CM's change in metal
+============================================ ====== ===========================================
 
-The codes 0x49580100 and 0x49580101 were released before the fields were
-defined, so C6 reads 0x49580101 where the fields would give it 0x49580200.
-Software can tell R11 and E6 from the rest, and CM from every other
-revision. The six revisions from F1 to C6 share 0x49580101, and none of
-their differences shows in a register, so they cannot be told apart over
-the ring. Their outline or clock is known to the chip that places them, and
-the chip must record which layout it placed in its own ID. A later metal
-revision of the compact derivative raises the stepping field by one, so the
-next would read 0x49580202.
+Revisions that share a code cannot be told apart over the ring, since none
+of their differences shows in a register. Their outline or clock is known
+to the chip that places them, and the chip must record which layout it
+placed in its own ID.
 
 15.4 Resets and test
 --------------------
@@ -1063,3 +1078,46 @@ shift (section 7):
   ``core_clk`` high gives port A a clock edge. The macro's Liberty has no
   timing arc on ``A_BIST_EN``, so no timing check covers this rule, and the
   tester's timing of ``scan_en`` must keep it.
+
+16 Launch hold revisions
+========================
+
+In every earlier revision a reset of one domain alone could let the other
+domain capture a FLIP_TIMEOUT, STATUS or counter word while it changed, a
+value that nobody wrote. Each launch hold revision is an earlier
+revision's routed layout with the launch of that crossing fixed by a
+functional ECO, or for MH1 and CMH1 the metal change of M6 or CM made again
+on such a layout (the Isaba-XCS Specification, section 18). Section 15.3
+lists them with the revisions that they replace. For the chip they differ
+from those revisions in the points below.
+
+* The pins, their order, the outline and the supply pins are those of the
+  revision replaced, so each takes its place in the chip's floorplan. RH1
+  is repaired to the second stepping's hold and transition figures and
+  signed off with them, so it takes the place of E6 as well as R11.
+* The layouts differ from those of the revisions replaced, and each
+  revision has its own views, which the chip must read. ``make handoff-hold-NAME`` writes them into
+  ``build/handoff_hold_NAME``, where NAME is base, fix, grade, lp, spare,
+  metal, compact or compact_metal. The six layouts made by the functional
+  ECO need every mask new. MH1 and CMH1 share their base layers with SH1
+  and CH1.
+* The ID register reads a new code (the Isaba-XCS Interface Specification,
+  section 9.2).
+* After a core reset the ring reads STATUS and the counters as they were
+  before the reset, until a wait after the release and one transfer (the
+  Interface Specification, section 8.1). Software that reads STATUS bit 0
+  (initialization done) after a core reset must allow for it. After a ring
+  reset the core's FLIP_TIMEOUT returns to the reset value one ring cycle
+  later than before, within the same bound.
+* The seven flip-flops that the ECO adds are on no scan chain, and the
+  launch registers stay on their chains with their reset pins tied. Scan
+  can neither load nor observe the new flip-flops, so faults on them and on
+  the hold terms that they drive are lost to the patterns, and the coverage
+  reported must note that loss. The patterns must be generated on each
+  revision's own netlist, and no pattern set of an earlier revision
+  applies.
+
+The clocks, the resets and their minimum lengths are those of the revision
+replaced. The cases that the launch hold leaves, among them a ``ring_clk``
+stopped across a core reset, are given in the Isaba-XCS Specification,
+section 18.6.

@@ -408,7 +408,21 @@ core_rst_n  4 core_clk cycles  queue emptied, request in service abandoned
                                synchronizer goes metastable. A busy
                                handshake adds its wait for 16 idle cycles
                                (section 7). The active page and the fabric
-                               keep running.
+                               keep running. The ring keeps the values of
+                               STATUS, REQUESTS, RECOLORS and TIMEOUTS
+                               from before the reset, counters included,
+                               until the first status transfer after it.
+                               With ``ring_clk`` running, that transfer is
+                               launched on the 35th ``core_clk`` edge after
+                               the release, one edge later where the reset
+                               synchronizer goes metastable, and the ring
+                               registers take it on the third ``ring_clk``
+                               edge after the launch, the fourth where the
+                               ring's synchronizer goes metastable. The
+                               core's copy of FLIP_TIMEOUT returns to the
+                               reset value while the reset is asserted and
+                               takes the ring's value at the first
+                               FLIP_TIMEOUT transfer after the release.
 fab_rst_n   4 fab_clk cycles   page select 0, page-valid cleared, ``fab_map``
                                all zeros and ``fab_page`` 0 until the next
                                flip. Page contents are kept. The core sees
@@ -420,9 +434,14 @@ fab_rst_n   4 fab_clk cycles   page select 0, page-valid cleared, ``fab_map``
                                7).
 ring_rst_n  4 ring_clk cycles  registers return to their reset values,
                                ``ring_out_frame`` low. The core's state is
-                               kept, and the core's copy of FLIP_TIMEOUT
-                               returns to the reset value within 32 ring
-                               cycles of the release. The read-only
+                               kept, its copy of FLIP_TIMEOUT included,
+                               until the first FLIP_TIMEOUT transfer after
+                               the release returns that copy to the reset
+                               value. The transfer is launched on the
+                               fourth ``ring_clk`` edge after the release,
+                               one edge later where the reset synchronizer
+                               goes metastable, and reaches the core within
+                               32 ring cycles of the release. The read-only
                                registers read their reset values until the
                                first status transfer, at most 8 ring cycles
                                after the release.
@@ -479,7 +498,14 @@ FLIP_TIMEOUT. Between frames ``ring_out_data`` is free.
 
 The registers are listed in the table below. Counters are 32 bits, wrap, and
 are cleared by a core reset. Read-only values reach the ring through the
-status crossing and are at most 64 ring cycles old.
+status crossing and are at most 64 ring cycles old, except after a core
+reset. From its assertion until the first status transfer after it
+(section 8.1), the ring holds the values from before the reset. Each value
+that crosses, a read-only value to the ring or FLIP_TIMEOUT to the core,
+arrives whole as it was launched, also across a reset of either domain,
+within the limits of the Isaba-XCS Specification, section 18.6. Revisions
+without the launch hold of that specification's section 18 can pass a
+mixed word after a reset of one domain alone.
 
 ====== ============== ==== ============ =========================================
 Index  Name           Acc  Reset        Content
@@ -496,13 +522,40 @@ Index  Name           Acc  Reset        Content
 ====== ============== ==== ============ =========================================
 
 The stepping field is 0 for a derivative's first layout and one more for
-each later revision, whether on all masks or on metal masks only. The ID
-reads 0x49580100 in the base and the second stepping of release 1.0, and
-0x49580201 in the compact metal revision of release 1.6. Every other
-revision reads 0x49580101. Both of the older codes were released before the
-fields were defined, so the compact derivative of release 1.5 reads
-0x49580101 and not 0x49580200. The Isaba-XCS Integration Notes, section
-15.3, give the code of every revision.
+each later revision, whether on all masks or on metal masks only, except
+that the launch hold revisions set bit 1 of the stepping of the revision
+that each replaces. The codes 0x49580100 and 0x49580101 were released
+before the fields were defined, so the compact derivative and its launch
+hold revision read derivative 0x01. The code of every
+revision is given in the table below. The launch hold revisions replace all
+the others, which are no longer delivered.
+
+============================================ ====== ============
+Revision                                     Run    Code
+============================================ ====== ============
+base                                         R11    0x49580100
+second stepping of release 1.0               E6     0x49580100
+fixed revision of release 1.1                F1     0x49580101
+speed grade of release 1.2                   G6     0x49580101
+low-power stepping of release 1.3            LP2    0x49580101
+spares layout of release 1.4                 S3     0x49580101
+metal revision of release 1.4                M6     0x49580101
+compact derivative of release 1.5            C6     0x49580101
+compact metal revision of release 1.6        CM     0x49580201
+base with the launch hold                    RH1    0x49580102
+fixed revision with the launch hold          FH1    0x49580103
+speed grade with the launch hold             GH1    0x49580103
+low-power stepping with the launch hold      LH1    0x49580103
+spares layout with the launch hold           SH1    0x49580103
+metal revision with the launch hold          MH1    0x49580103
+compact derivative with the launch hold      CH1    0x49580103
+compact metal revision with the launch hold  CMH1   0x49580203
+============================================ ====== ============
+
+R11 and E6 share 0x49580100, and six revisions share each of 0x49580101
+and 0x49580103. None of their differences shows in a register, so software
+cannot tell them apart over the ring. Every other code names one
+revision.
 
 A write to FLIP_TIMEOUT reaches the core within 32 ring cycles and applies
 to the next flip request.
@@ -609,7 +662,8 @@ section 17.4):
 
 The second stepping of release 1.1 differs from the base in three ways: how
 the core learns the outcome of a flip, a check for a fabric reset before the
-flip request is raised, and the stepping field of the ID register (0x01).
+flip request is raised, and the stepping field of the ID register (section
+9.2).
 Everything else in sections 1 to 11 holds, except the fabric-reset row of
 section 10, which applies to the base only.
 

@@ -385,10 +385,13 @@ reset directly, so the tester controls every register. The minimum length of
 each reset and its effect are given in the Isaba-XCS Interface
 Specification, section 8.1. The macro-input and read capture flip-flops,
 the page read address register and the launch register of the flip target
-have no asynchronous reset. The first three keep the macros' pins steady
-through a reset (section 4.3). The last keeps the target that the fab side
-may still load for two fab cycles after a core reset has withdrawn the
-request.
+have no asynchronous reset, and in the delivered revisions neither have the
+launch registers of ``cfg_sync`` (section 18.2). The first three keep the
+macros' pins steady through a reset (section 4.3). The flip target's launch
+register keeps the target that the fab side may still load for two fab
+cycles after a core reset has withdrawn the request. The launch registers
+of ``cfg_sync`` keep the FLIP_TIMEOUT, status and counter words that the
+other domain may still capture after a reset of the launching domain.
 
 6.3 Modes and clock gating
 --------------------------
@@ -416,8 +419,8 @@ flip acknowledge       fab to core   two-stage synchronizer
 request echo           fab to core   fab side's synchronized request, synchronized back
 page select            fab to core   two-stage synchronizer, read with the handshake idle
 page-valid             fab to core   two-stage synchronizer, its fall starts a rewrite
-FLIP_TIMEOUT control   ring to core  four-phase handshake, 32 bits held in a launch register
-status and counters    core to ring  four-phase handshake, 4 x 32 bits held likewise
+FLIP_TIMEOUT control   ring to core  four-phase handshake, 32 launch registers without reset
+status and counters    core to ring  four-phase handshake, 101 launch registers likewise
 parity error flag      fab to ring   two-stage synchronizer on a sticky level
 page macros            core to fab   core writes only the page the fabric does not select
 core_rst_n             pin to core   asynchronous assertion, synchronized release
@@ -434,10 +437,15 @@ below the shortest receiving period of 7.27 ns makes every bit of a value
 that a handshake holds, or of a target held with its request, arrive at the
 receiving flip-flops within one cycle of the fastest clock. The receiver
 captures such a value only after the qualifying request has passed two
-synchronizer stages, so it is settled by then. The page macros carry no
-timing path from one port to the other, and their crossing rests on the
-page selection of section 5. The specification's longest
-bound on a crossing is 7.2 ns. No clock group, blanket false path or
+synchronizer stages, so it is settled by then. The bound covers a value that
+changes at a launching edge, not one that changes when a reset is asserted.
+A reset of the launching domain withdraws the request at once while the
+receiver's synchronizer can still show it, so the launch registers of the
+FLIP_TIMEOUT and status crossings have no reset, and after such a reset a
+launch waits until the receiver can no longer capture (section 18.2). The
+page macros carry no timing path from one port to the other, and their
+crossing rests on the page selection of section 5. The specification's
+longest bound on a crossing is 7.2 ns. No clock group, blanket false path or
 multicycle path inside a clock is used.
 
 8 Timing budgets
@@ -767,9 +775,14 @@ their ties. The macros themselves are not counted.
 
 The base revision ships engineering samples. Its sign-off configuration in
 signoff/ includes the specification's locked limits, with the modes ``func``
-and ``shift`` and the kit's slow, typical and fast corners. ``make signoff``
-rebuilds the block from a clean checkout to GDS, runs the sign-off command
-and the project's own scripts, and then does the same for the ECO.
+and ``shift`` and the kit's slow, typical and fast corners.
+
+The base and its ECO (section 12.3) are no longer delivered. The base with
+the launch hold (run RH1, section 18), repaired to the next stepping's
+figures, takes the place of both. ``make signoff`` rebuilds from a clean
+checkout every routed layout that the launch hold revisions start from,
+makes those revisions, and runs the sign-off command and the project's own
+scripts on each of them.
 
 12.2 RTL freeze
 ---------------
@@ -1961,39 +1974,13 @@ copy of C6's sources. The limits are C6's.
 17.2 ID register
 ----------------
 
-The ID register at ring index 0x00 is read-only. Its fields are defined
-here so that every revision from this one on gets a code of its own.
-
-=========== ========================================================================
-Bits        Content
-=========== ========================================================================
-31:16       block identifier, 0x4958
-15:8        derivative: 0x01 the full-size block, 0x02 the compact derivative
-7:0         stepping within the derivative: 0 for its first layout, and one more
-            for each later revision, whether on all masks or on metal masks only
-=========== ========================================================================
-
-The codes of every revision are given in the table below. The codes
-0x49580100 and 0x49580101 were released before the fields were defined, and
-six revisions share 0x49580101.
-
-=========== ============ ================================================================
-Revision    Code         Notes
-=========== ============ ================================================================
-R11, E6     0x49580100   base RTL, full-size outline
-F1          0x49580101   flip fix, full-size outline
-G6          0x49580101   F1 at 155.52 MHz
-LP2         0x49580101   low-power stepping
-S3          0x49580101   LP2 with spare cells
-M6          0x49580101   metal revision of S3 (read enable fix)
-C6          0x49580101   compact derivative; under the fields it would be 0x49580200
-CM          0x49580201   this revision
-=========== ============ ================================================================
-
-Software can tell R11 and E6 from the rest, and CM from every other
-revision. It cannot tell the six that share 0x49580101 apart over the ring,
-since none of their differences shows in a register. Their outline or
-clock is known to the chip that places them, and the chip's own ID must
+The ID register at ring index 0x00 is read-only. CM divides it into
+fields: bits 31:16 hold the block identifier, bits 15:8 the derivative and
+bits 7:0 the stepping within the derivative. The fields, the stepping rule and the code
+of every revision are given in the Isaba-XCS Interface Specification,
+section 9.2. Revisions that share a code cannot be told apart over the
+ring, since none of their differences shows in a register. Their outline
+or clock is known to the chip that places them, and the chip's own ID must
 carry it.
 
 The code is a constant of the ring node's read mux. Synthesis builds each
@@ -2002,10 +1989,9 @@ bit that is 1 from a term that rises when the command symbol reads index 0
 the bits that go to 0 and adding it to those that go to 1. CM clears bit 8
 with an AND of the read word's next state and the term's inverse, and sets
 bit 9 with an OR of the next state of bit 9 and the term (section 17.5). A
-later metal revision changes the stepping field the same way, on the same
-four masks: the next, 0x49580202, clears bit 0 and sets bit 1. Each such
-change needs one AND2 or one OR2 for each bit, and the ID term and its
-inverse near the ring node, which CM leaves built.
+later metal revision can change the stepping field the same way, on the
+same four masks. Each such change needs one AND2 or one OR2 for each bit,
+and the ID term and its inverse near the ring node, which CM leaves built.
 
 17.3 Rewrite hold-off after a fabric reset
 ------------------------------------------
@@ -2225,3 +2211,221 @@ CM, a scan shift test counts port A's writes on the routed netlists, and
 an ID read over the ring runs on the routed netlist. The port comparison
 holds CM's ports to C6's RTL with the differences of sections 17.2 and
 17.3 listed.
+
+18 Launch hold revisions
+========================
+
+18.1 Purpose and what stays fixed
+---------------------------------
+
+In every revision of sections 12 to 17, ``cfg_sync`` reset its launch
+registers asynchronously with the launching domain's reset. These are
+``timeout_launch`` (32 bits, FLIP_TIMEOUT from ring to core) on the ring
+side, and ``status_launch`` (5 bits), ``requests_launch``,
+``recolors_launch`` and ``timeouts_launch`` (32 bits each, STATUS and the
+counters from core to ring) on the core side, 133 registers in all. A reset
+of one domain alone, which is allowed at any time, withdraws the request at
+once, while the receiver's synchronizer can still show the request for up
+to three receiver cycles. The receiver could then capture a word that
+changes under it, a value that nobody wrote. This breaks the Isaba-XCS
+Interface Specification, section 8.1 for FLIP_TIMEOUT and section 9.1 for
+the counters. Zero-delay RTL simulation cannot show it, and the crossing
+bound of section 7 does not cover the assertion of a reset.
+
+The launch hold revisions correct this and take the place of every earlier
+revision, which is no longer delivered. Six of them are made by a
+functional ECO on the routed layout of an earlier revision, and the two
+metal revisions are made again on two of those, as the table below shows.
+
+============================================ ====== =========================================
+Revision                                     Run    Made from
+============================================ ====== =========================================
+base with the launch hold                    RH1    R11's routed layout
+fixed revision with the launch hold          FH1    F1
+speed grade with the launch hold             GH1    G6
+low-power stepping with the launch hold      LH1    LP2
+spares layout with the launch hold           SH1    S3
+metal revision with the launch hold          MH1    SH1, by M6's metal change
+compact derivative with the launch hold      CH1    C6
+compact metal revision with the launch hold  CMH1   CH1, by CM's metal change
+============================================ ====== =========================================
+
+Each revision keeps the pins, their order and the outline of the revision
+that it was made from, with its clocks, locked limits and constraints. RH1
+is the exception for the figures: it takes the next stepping's hold
+uncertainty and transition limit (section 12.3), so it replaces both R11
+and E6. The logic changes only in the launch of ``cfg_sync`` and in the ID
+code, and the ports behave as before except after a reset of one domain
+(the Interface Specification, section 8.1) and in the ID register. The RTL
+change is a patch that make applies to a copy of each revision's sources,
+together with the revision's new ID code.
+
+18.2 Launch and waits
+---------------------
+
+Each direction of ``cfg_sync`` is a four-phase handshake. The launching
+side loads its word on the edge that raises the request. The receiver
+loads its copy on the edge after its two-stage synchronizer first shows
+the request, and returns the acknowledge. The request falls when the
+synchronized acknowledge rises, and the next word is launched once the
+acknowledge has fallen again.
+
+A reset of the launching domain clears the request at once. The receiver's
+synchronizer can still show it on its next two edges, and on a third where
+its first stage goes metastable, so the receiver can still capture for up
+to three of its cycles after the reset began. The word must not change in
+that time.
+
+In the launch hold revisions the 133 launch registers have no reset, and
+they load only on the edge that raises the request. The request levels
+keep their reset. A launch waits while the synchronized acknowledge is
+high and, after a reset of the launching domain, until the wait of the
+table below has passed. Each wait's register is cleared by the reset, so no
+word is loaded while the reset is asserted either. Without it a launch
+register without reset would load on every edge of the reset, since the
+request and the synchronized acknowledge are both held low then.
+
+===================== =========== ===============================================================
+Name                  Domain      Function
+===================== =========== ===============================================================
+``timeout_armed``     ring        cleared by the ring reset, set on each ring edge
+``timeout_hold``      ring        synchronized acknowledge, or ``timeout_armed`` low, holds the
+                                  FLIP_TIMEOUT launch
+``status_wait``       core        six-bit count, cleared by the core reset, counts core edges up
+                                  to 32 and stays there
+``status_hold``       core        synchronized acknowledge, or ``status_wait[5]`` low, holds the
+                                  status launch
+===================== =========== ===============================================================
+
+A domain reset is released on the second edge of its clock after the pin's
+release (section 6.2), so it lasts more than one cycle of that clock
+whatever the pin's length. The first load after a reset therefore comes as
+the table below gives, counted from the domain reset's release, against
+the time for which the receiver can still capture the withdrawn request.
+
+================================== ========================= =============================== =====================
+Crossing                           First load                After the reset began           Receiver can capture
+================================== ========================= =============================== =====================
+FLIP_TIMEOUT, ring to core         second ring edge          more than 3 ring cycles         up to 3 core cycles,
+                                                             (120 ns)                        about 22 ns
+status and counters, core to ring  33rd core edge            more than 34 core cycles        up to 3 ring cycles,
+                                                             (247 ns at 137.5 MHz, 218 ns    120 ns
+                                                             at 155.52 MHz)
+================================== ========================= =============================== =====================
+
+The core side's margin is smallest at the speed grade's 155.52 MHz, about
+98 ns. The sign-off configurations waive both crossings with the reason
+that the word is held in its launch register while the request is high and
+captured on the synchronized request. With the waits this holds across a
+reset of either domain as well. What the ports and registers show after
+each reset is given in the Interface Specification, section 8.1.
+
+18.3 ECO on the routed layouts
+------------------------------
+
+Each of the six routed revisions from R11 to C6 takes the patch by a
+functional ECO on its own routed layout, in the steps below.
+
+1. The netlist is edited by one script for every revision, which finds
+   registers and ports by name. Each launch register's reset pin moves to
+   a tie-high cell of its own. The one launch register whose reset value
+   was 1 (bit 17 of FLIP_TIMEOUT) held its complement, so it gets an
+   inverter at its data input and one before its loads, the scan chain
+   excepted. The seven flip-flops and the terms of section 18.2 are added,
+   and the loads of each synchronized acknowledge move to its hold term,
+   the scan data pins excepted. Six gates set the ID bit of section 18.4.
+   Reset buffers left without loads are removed.
+2. The new cells are placed and routed by the flip fix's edit script.
+3. Two rounds of hold and transition repair follow.
+4. The launch registers are renamed as registers without reset, and the
+   router's own check and the antenna check must find no violation before
+   the layout is written.
+
+The edits add 162 cells in every revision: 134 tie cells (one for each
+launch register's reset pin and one on the data input of
+``timeout_armed``), the 7 flip-flops, the 2 OR2 hold terms, the count's 11
+gates, the 2 inverters of the register that held its complement and the 6
+gates of the ID bit. In runs RH1 to CH1 each edit also removed 2 to 7
+reset buffers left without loads and renamed 133 registers, the largest
+legalization move of a new cell was 23 to 36 um, and every layout ended
+with no router and no antenna violation.
+
+The metal revisions are made again by their own metal changes, M6's
+(section 15.8) on SH1 for MH1 and CM's (section 17.5) on CH1 for CMH1.
+Each changes only the layers of its change against its start (sections
+15.7 and 17.6). The functional ECO adds cells, so the six layouts that it
+makes need every mask new. MH1 and CMH1 reuse the base layers of SH1 and
+CH1.
+
+The seven new flip-flops join existing leaves of the core and ring clock
+trees. They are not on a scan chain, as CM's spare flip-flops are not. The
+launch registers stay on their chains with their reset pins tied off, as
+every register without reset is (section 9). Test patterns must therefore
+be generated on each new netlist.
+
+18.4 ID code
+------------
+
+The edit sets stepping bit 1 of the code of the revision that it starts
+from. It builds the ID term of section 17.2 again from the ring inputs and
+the ring node's position and release registers, and adds the term to the
+next state of ``read_word[1]``. On CH1, CM's metal change then sets the
+derivative field as it did on C6. The codes are given in the Interface
+Specification, section 9.2. The six revisions from FH1 to CH1 share one
+code, as F1 to C6 did, so they cannot be told apart over the ring.
+
+18.5 Checks of the revisions
+----------------------------
+
+Each revision is signed off with its own configuration: the patched RTL
+and its synthesis, the limits and constraints of section 18.1, and the
+pins, pin order and outline held to the layout that it was made from, with
+the base layers too for MH1 and CMH1. The project's own checks are given in
+the table below, with their sections in the Isaba-XCS Verification Plan
+where they have one.
+
+=============================== ================================================= ==============================================
+Check                           Passes when                                       Fault run that must fail
+=============================== ================================================= ==============================================
+reset sweep, 16                 no capture of a word that changed in the capture  the released ``cfg_sync``, and the patch
+                                window or was never written, at both core         without its two waits
+                                clocks, with captures in every group of trials
+proof of the edits, 16.3        each of the six edited netlists equal to the      RH1's edited netlist with the core-side wait
+                                patched RTL's synthesis, registers paired by      taken out of its hold term
+                                name
+layout checks                   the checks of the revision made from: clock       as for that revision
+                                targets, hold cells, floorplan and the ECO's
+                                changes
+other checks                    the scan flush on each new netlist, and the       as for those checks
+                                four-state reset check and synchronizer model
+                                runs on each patched RTL, as in their sections
+mask comparison                 MH1 and CMH1 differ from SH1 and CH1 only on the  none of its own
+                                layers of their metal changes
+=============================== ================================================= ==============================================
+
+The checks of the page logic, which the launch hold leaves as it was (the
+gating, read enable and stopped-clock checks, the port comparisons, the
+parity test and the compact metal revision's tests), run on the RTL of the
+revisions that the launch hold revisions were made from. The reset sweep
+fails without ``status_wait`` but cannot see the ring-side wait (the
+Verification Plan, section 16.4), which rests on the argument of section
+18.2 alone.
+
+18.6 Limits
+-----------
+
+The launch hold leaves the cases below.
+
+* A reset asserted inside the setup and hold window of the very edge that
+  launches a word can leave that word mixed, since each launch register
+  may or may not take the load. The request, whose own reset is
+  asynchronous, can then show a short pulse, which the receiver's
+  synchronizer may catch. The same holds for any register that is reset
+  asynchronously at a clock edge.
+* The waits of section 18.2 assume that ``ring_clk`` runs. If it is
+  stopped while the ring's synchronizer holds a request from before a core
+  reset, the ring captures at the restart, and a restart that falls within
+  the capture window of the core's first load after the wait can still
+  take a mixed word. Asserting ``ring_rst_n`` before ``ring_clk`` restarts
+  clears that synchronizer and avoids the case, at the cost of the ring
+  registers' values.

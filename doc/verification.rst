@@ -1093,3 +1093,117 @@ first restart, since its restarts follow each revision's own writes.
 * The three spare flip-flops of the change are on no scan chain.
 * After a fabric reset that page-valid showed, requests wait until
   ``fab_clk`` runs (section 17.3). No run stops ``fab_clk`` for good.
+
+16 Domain reset sweep of cfg_sync
+=================================
+
+``tb/tb_cfg_reset.sv`` tests the launch of ``cfg_sync`` across a reset of
+one domain alone (the Isaba-XCS Specification, section 18.2). It drives
+``cfg_sync`` alone with its three reset synchronizers. The clocks run on a
+grid of whole femtoseconds at the periods of the specification, section
+6.1, with the core clock at 137.5 or 155.52 MHz and the phases drawn from
+the seed. FLIP_TIMEOUT takes a new value on every ring edge, STATUS and the
+counters move on every core edge, and every value driven is recorded,
+together with the launch words' reset values.
+
+A monitor on each receiver checks every capture edge, where the
+synchronized request is high and the acknowledge low. It takes the
+launched word at that edge, marks unknown each bit that changed within the
+capture window of section 16.1, and fails the capture if a word is unknown
+or holds a value that was never driven.
+
+Each trial lets the handshake run four rounds, predicts the receiver's
+next capture edge from a launch, and asserts the reset of one domain at an
+offset from that edge, held for one to three ring cycles. A reset after
+the window must find the capture at the predicted edge, and a launch that
+stalls for 20 us fails the run. Offsets run from -150 ns to +10 ns in
+coarse steps, and in fine steps within 1 ns of the edge. The groups of
+trials are given in the table below.
+
+========================== ======= ========================== ================== ========
+Group                      Reset   Capture                    Coarse, fine step  Trials
+========================== ======= ========================== ================== ========
+ring reset, core capture   ring    FLIP_TIMEOUT at the core   1 ns, 0.05 ns      199
+core reset, ring capture   core    status words at the ring   1 ns, 0.05 ns      199
+ring reset, ring capture   ring    status words at the ring   5 ns, 0.25 ns      41
+core reset, core capture   core    FLIP_TIMEOUT at the core   5 ns, 0.25 ns      41
+========================== ======= ========================== ================== ========
+
+A run passes only with no failure, with captures on both crossings and in
+every group, and with at least one capture of a withdrawn request and one
+with the reset inside the window in each of the first two groups, so that
+a sweep which never met the fault cannot pass.
+
+16.1 Capture window
+-------------------
+
+A launch bit that changes less than 0.5 ns before or after a capture edge
+is taken as unknown. Zero-delay simulation changes a launch register at the
+exact time of the reset, so the window stands for the setup and hold time
+of the receiving flip-flop. At the slow corner 0.5 ns bounds both for the
+kit's flip-flops at data slews up to about 0.85 ns.
+
+16.2 Runs and results
+---------------------
+
+The three targets each run the sweep at both core clocks with seed 1, in a
+few seconds, and CI runs all three. A fault run counts only when it
+reached its summary with captures checked and failed on the capture
+monitor. A time-out or a crash never counts. Their results are given in
+the table below.
+
+================================ =============================== ============================== ==============================
+Target                           ``cfg_sync``                    137.5 MHz                      155.52 MHz
+================================ =============================== ============================== ==============================
+``make cfg-reset``               patched, must pass              4,521 captures checked, no     4,525 captures checked, no
+                                                                 failure                        failure
+``make cfg-reset-fault``         released, must fail             42 failures in 4,307 captures  44 failures in 4,317 captures
+``make cfg-reset-fault-wait``    patched with both waits taken   13 failures in 4,307 captures  16 failures in 4,317 captures
+                                 out, must fail
+================================ =============================== ============================== ==============================
+
+The released ``cfg_sync`` fails on both crossings. The patch without its
+waits fails on the status crossing alone, after core resets. In the passing
+runs no launch bit changed less than 14.5 ns (137.5 MHz) or 12.9 ns
+(155.52 MHz) before a capture edge, which is two core cycles.
+
+16.3 Proofs of the edits
+------------------------
+
+``make hold-NAME-proof`` applies the netlist edits and the renaming of the
+Isaba-XCS Specification, section 18.3, to each of the six routed netlists
+alone, without placement or repair, and proves the result equal to the
+patched RTL's synthesis, with registers paired by name. All six proved
+equal. ``make hold-proof-fault`` takes the core-side wait out of RH1's
+edited netlist, and the proof must find it different, which it does. The
+proofs hold ``scan_en`` at 0 and ignore glitches on clocks and resets, so
+they say nothing of the reset fault itself, which the sweep covers. The
+final layouts, after placement and repair, are proved against the patched
+RTL by the sign-off command.
+
+16.4 Weaknesses
+---------------
+
+* The sweep cannot see the ring-side wait. A core capture edge falls two
+  or three core cycles after the ring edge that launched the word, and the
+  next ring edge comes later still, so no ring edge falls near a core
+  capture edge (section 16.2). The sweep passes with ``timeout_armed``
+  taken out, and only the argument of the Specification, section 18.2,
+  covers that wait.
+* The capture window is not conservative above a data slew of about
+  0.85 ns. The constraints of every launch hold revision limit transitions
+  to 0.8 ns.
+* The synchronizers are ideal and resolve on the first edge, so the third
+  receiver cycle of a metastable first stage is not run. The synchronizer
+  model of section 11 is not used here.
+* The sweep drives ``cfg_sync`` alone, with inputs that keep moving during
+  a reset. In the block the ring's FLIP_TIMEOUT register and the core's
+  counters are held at their reset values then, so the block's own inputs
+  to the crossing are not run.
+* Every reset lasts one to three ring cycles, which for the ring reset is
+  below its minimum of four. The waits do not depend on the length, but a
+  ring reset of the minimum length is not run. Core resets last more than
+  five core cycles, above their minimum.
+* One seed gives one set of clock phases at each core clock.
+* No trial stops ``ring_clk``, whose stop across a core reset is a limit of
+  the Specification, section 18.6.
