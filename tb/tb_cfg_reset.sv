@@ -264,6 +264,7 @@ module tb_cfg_reset;
     int unsigned at_reset  [GROUPS];
     int unsigned failures  [GROUPS];
     int unsigned side_captures [2];
+    int unsigned launch_faults = 0;
     int unsigned messages = 0;
 
     function automatic void fail(input int group, input string text);
@@ -301,9 +302,25 @@ module tb_cfg_reset;
             changed_fs[side][bit_index] = NEVER_FS;
     end
 
+    // A launch word must stay as it is while its request is high. A change
+    // at the edge that raises the request is the launch itself.
+    longint request_rise_fs [2] = '{NEVER_FS, NEVER_FS};
+    longint request_fall_fs [2] = '{NEVER_FS, NEVER_FS};
+
+    always @(posedge dut.timeout_request) request_rise_fs[0] = now_fs();
+    always @(negedge dut.timeout_request) request_fall_fs[0] = now_fs();
+    always @(posedge dut.status_request)  request_rise_fs[1] = now_fs();
+    always @(negedge dut.status_request)  request_fall_fs[1] = now_fs();
+
     function automatic void note_change(input bit side, input logic [100:0] word);
         longint time_fs;
         time_fs = now_fs();
+        if (request_rise_fs[side] != NEVER_FS && request_rise_fs[side] < time_fs
+                && (request_fall_fs[side] < request_rise_fs[side] || request_fall_fs[side] == time_fs)) begin
+            launch_faults++;
+            fail(current_group, $sformatf("LAUNCH FAULT %s side at %0.4f ns: the launch word changed while its request was high",
+                                          side ? "status" : "timeout", real'(time_fs) / FS_PER_NS));
+        end
         for (int bit_index = 0; bit_index < 101; bit_index++)
             if (word[bit_index] !== previous_word[side][bit_index])
                 changed_fs[side][bit_index] = time_fs;
@@ -545,9 +562,9 @@ module tb_cfg_reset;
             $display("CFG RESET %s %4d trials, %6d captures, %4d withdrawn, %3d at the reset edge, %4d failures",
                      label, trials[group], captures[group], withdrawn[group], at_reset[group], failures[group]);
         end
-        $display("CFG RESET core %0.4f ns, ring %0.4f ns: %0d trials, %0d captures checked, %0d failures",
+        $display("CFG RESET core %0.4f ns, ring %0.4f ns: %0d trials, %0d captures checked, %0d failures, %0d of them launch words changed under a high request",
                  real'(core_period_fs) / FS_PER_NS, real'(ring_period_fs) / FS_PER_NS, total_trials,
-                 total_captures, total_failures);
+                 total_captures, total_failures, launch_faults);
         if (total_captures > 0)
             $display("CFG RESET closest launch change %0.4f ns before and %0.4f ns after a capture edge",
                      real'(closest_before_fs) / FS_PER_NS, real'(closest_after_fs) / FS_PER_NS);
