@@ -67,12 +67,12 @@ define cfg_reset_runs
 	        fi; \
 	    else \
 	        if [ $$status -ne 0 ] && [ $$status -ne 124 ] && [ "$${captures:-0}" -gt 0 ] \
-	                && grep -q '^ERROR: .* CAPTURE FAULT ' $$log; then \
-	            grep -m 1 'CAPTURE FAULT' $$log; \
-	            echo "$(2): PASS  core $$period ns failed on the capture monitor as it must ($$seconds s)"; \
+	                && grep -Eq '^ERROR: .* (CAPTURE|LAUNCH) FAULT ' $$log; then \
+	            grep -m 1 -E '(CAPTURE|LAUNCH) FAULT' $$log; \
+	            echo "$(2): PASS  core $$period ns failed on the launch monitors as it must ($$seconds s)"; \
 	        else \
 	            failed=$$((failed + 1)); \
-	            echo "$(2): FAIL  core $$period ns did not fail on the capture monitor ($$seconds s, exit $$status, $$log)"; \
+	            echo "$(2): FAIL  core $$period ns did not fail on the launch monitors ($$seconds s, exit $$status, $$log)"; \
 	        fi; \
 	    fi; \
 	done; \
@@ -90,3 +90,23 @@ cfg-reset-fault:
 # The mended cfg_sync without its waits must fail
 cfg-reset-fault-wait: $(CFG_RESET_NO_WAIT)
 	$(call cfg_reset_runs,$(CFG_RESET_NO_WAIT),cfg-reset-fault-wait,fail)
+
+# ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+
+# The sign-off command's mutants of the patched launch that its bench let
+# through, each planted by a patch on the patched cfg_sync. Each must fail.
+CFG_RESET_MUTANTS = $(basename $(notdir $(wildcard tests/cfg_reset/*.patch)))
+
+.PHONY: cfg-reset-mutants
+
+cfg-reset-mutants: $(addprefix cfg-reset-mutant-,$(CFG_RESET_MUTANTS))
+	@test -n "$(CFG_RESET_MUTANTS)" || { echo "cfg-reset-mutants: no mutant in tests/cfg_reset"; exit 1; }
+
+cfg-reset-mutant-%: $(CFG_RESET_MENDED) tests/cfg_reset/%.patch
+	@rm -rf $(CFG_RESET_BUILD)/mutant_$*
+	@mkdir -p $(CFG_RESET_BUILD)/mutant_$*/rtl
+	@cp $(CFG_RESET_MENDED) $(CFG_RESET_BUILD)/mutant_$*/rtl/
+	@cd $(CFG_RESET_BUILD)/mutant_$* && patch -s -p1 --no-backup-if-mismatch --forward --batch < $(abspath tests/cfg_reset/$*.patch)
+	$(call cfg_reset_runs,$(CFG_RESET_BUILD)/mutant_$*/rtl/cfg_sync.sv,cfg-reset-mutant-$*,fail)
