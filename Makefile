@@ -75,7 +75,7 @@ scan-flush-placed: $(FLOW_BUILD)/3_place.v
 # every failure. The steps run in three lanes side by side, after the
 # patched sources that two lanes share are made once.
 CI_RTL    = function parity parity-fault engine-mutant-proof engine-mutant-proof-fault engine-mask-proof \
-            cfg-reset cfg-reset-fault cfg-reset-fault-wait
+            cfg-reset cfg-reset-fault cfg-reset-fault-wait cfg-reset-mutants
 CI_LAYOUT = place check-floorplan equivalence early scan-flush-placed \
             grade-place grade-early compact-place compact-check-floorplan compact-early
 CI_MODEL  = flip-erratum fix-sync-short
@@ -183,7 +183,7 @@ HOLD_CONFIG_compact       = signoff/isaba_xcs_hold_compact.toml
 HOLD_CONFIG_compact_metal = signoff/isaba_xcs_hold_compact_metal.toml
 
 HOLD_RUNS_base          = hold-base-proof hold-proof-fault hold-base-reset-x flip-erratum \
-                          cfg-reset cfg-reset-fault cfg-reset-fault-wait
+                          cfg-reset cfg-reset-fault cfg-reset-fault-wait cfg-reset-mutants
 HOLD_RUNS_fix           = hold-fix-proof hold-fix-reset-x hold-fix-sync-model
 HOLD_RUNS_grade         = hold-grade-proof
 HOLD_RUNS_lp            = hold-lp-proof hold-lp-reset-x hold-lp-sync-model lp-gating
