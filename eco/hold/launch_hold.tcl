@@ -200,7 +200,10 @@ proc clock_leaves {patterns} {
     return $leaves
 }
 
-# Every other leaf of the same trees, for when the registers' own are full
+# The other leaves of the same trees, for when the registers' own are
+# full. Such a leaf must drive flip-flops alone, since leaves that also
+# drive macros or clock gates run early by design.
+
 proc tree_leaves {leaves} {
     set trees {}
     dict for {net entry} $leaves {
@@ -212,10 +215,16 @@ proc tree_leaves {leaves} {
         if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree] || $tree ni $trees} continue
         set loads 0
         set driver ""
+        set registers_only 1
         foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal]} { set driver [$pin getInst] } else { incr loads }
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            } else {
+                incr loads
+                if {![regexp {^sg13g2_s?df} [[[$pin getInst] getMaster] getName]]} { set registers_only 0 }
+            }
         }
-        if {$driver ne ""} { dict set others $net [list $loads $driver] }
+        if {$driver ne "" && $registers_only} { dict set others $net [list $loads $driver] }
     }
     return $others
 }
@@ -240,11 +249,65 @@ proc leaf_near {leaves_name x y} {
     return $best
 }
 
+# Clock arrival at a leaf driver's output
+proc leaf_arrival {driver} {
+    set value [get_property [get_pins [$driver getName]/X] arrival_max_rise]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} { error "launch hold: no arrival at [$driver getName]" }
+    return $value
+}
+
+# Of those, the leaves that the clock reaches no later than the latest of
+# the registers' own, with their drivers within 150 um of the point, so
+# that the new flip-flop's clock wire stays short
+proc timely_leaves {leaves others x y} {
+    set latest ""
+    dict for {net entry} $leaves {
+        set arrival [leaf_arrival [lindex $entry 1]]
+        if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+    }
+    set timely [dict create]
+    dict for {net entry} $others {
+        lassign [[lindex $entry 1] getLocation] dx dy
+        if {abs($dx - $x) + abs($dy - $y) > 150000} continue
+        if {[leaf_arrival [lindex $entry 1]] <= $latest} { dict set timely $net $entry }
+    }
+    return $timely
+}
+
+# A new leaf beside the registers' leaf nearest the point, driven from the
+# same net by a buffer of the same master, for when no leaf has room
+set new_leaves 0
+proc sibling_leaf {leaves_name x y} {
+    upvar 1 $leaves_name leaves
+    set best ""
+    dict for {net entry} $leaves {
+        lassign [[lindex $entry 1] getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [lindex $entry 1]
+            set best_distance $distance
+        }
+    }
+    set parent ""
+    foreach input [$best getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set parent [$input getNet] }
+    }
+    if {$parent eq ""} { error "launch hold: [$best getName] has no input net" }
+    set name clkbuf_hold_leaf_[incr ::new_leaves]
+    set net [new_cell [[$best getMaster] getName] $name [list A $parent] X [new_net clknet_hold_leaf_$::new_leaves]]
+    dict set leaves $net [list 0 [$::block findInst $name]]
+    puts "clock leaf [$net getName]: new, beside [$best getName]"
+    return $net
+}
+
 proc leaf_with_room {leaves_name others_name x y} {
     upvar 1 $leaves_name leaves $others_name others
     set net [leaf_near leaves $x $y]
     if {$net eq ""} { set net [leaf_near others $x $y] }
-    if {$net eq ""} { error "launch hold: every clock leaf of the tree is full" }
+    if {$net eq ""} {
+        sibling_leaf leaves $x $y
+        set net [leaf_near leaves $x $y]
+    }
     return $net
 }
 
@@ -271,7 +334,7 @@ set request [register u_cfg_sync.timeout_request]
 lassign [$request getLocation] request_x request_y
 set ring_leaves [clock_leaves {u_cfg_sync.timeout_request u_cfg_sync.timeout_launch* u_cfg_sync.u_timeout_ack_sync.*
     u_cfg_sync.status_copy* u_cfg_sync.ring_* u_cfg_sync.u_status_request_sync.* u_cfg_sync.status_ack}]
-set ring_others [tree_leaves $ring_leaves]
+set ring_others [timely_leaves $ring_leaves [tree_leaves $ring_leaves] $request_x $request_y]
 set ring_clock [leaf_with_room ring_leaves ring_others $request_x $request_y]
 set ring_reset [pin_net $request RESET_B]
 set armed_tie [new_cell sg13g2_tiehi hold_tie_armed {} L_HI]
@@ -285,7 +348,7 @@ lassign [$request getLocation] request_x request_y
 set core_leaves [clock_leaves {u_cfg_sync.status_request u_cfg_sync.status_launch* u_cfg_sync.requests_launch*
     u_cfg_sync.recolors_launch* u_cfg_sync.timeouts_launch* u_cfg_sync.core_flip_timeout*
     u_cfg_sync.u_status_ack_sync.* u_cfg_sync.u_timeout_request_sync.* u_cfg_sync.timeout_ack}]
-set core_others [tree_leaves $core_leaves]
+set core_others [timely_leaves $core_leaves [tree_leaves $core_leaves] $request_x $request_y]
 set core_reset [pin_net $request RESET_B]
 for {set bit 0} {$bit < 6} {incr bit} {
     set kind [expr {$bit < 5 ? {DFFE_PP0P} : {DFF_PP0}}]
