@@ -58,11 +58,13 @@ define hold_layout
 # patched RTL's synthesis with registers paired by name
 $(HOLD_BUILD)/$(1)/proof/edited.v: $(2).odb $(HOLD_EDITS) eco/hold/rename.tcl
 	mkdir -p $(HOLD_BUILD)/$(1)/proof
-	{ echo 'read_db $(2).odb'; \
+	{ echo 'source $(abspath eco/scenes.tcl)'; \
+	  echo 'read_timing_scenes $(2).odb'; \
 	  echo 'source $(abspath $(HOLD_EDITS))'; \
 	  echo 'source $(abspath eco/hold/rename.tcl)'; \
 	  echo 'write_verilog $$@.part'; } > $(HOLD_BUILD)/$(1)/proof/apply.tcl
-	$(LAYOUT) -threads $(HOLD_THREADS) -exit $(HOLD_BUILD)/$(1)/proof/apply.tcl > $(HOLD_BUILD)/$(1)/proof/apply.log 2>&1 \
+	$(3) FLOW_BUILD=$(HOLD_BUILD)/$(1)/proof FLOW_THREADS=$(HOLD_THREADS) \
+	    $(LAYOUT) -threads $(HOLD_THREADS) -exit $(HOLD_BUILD)/$(1)/proof/apply.tcl > $(HOLD_BUILD)/$(1)/proof/apply.log 2>&1 \
 	    || { tail -20 $(HOLD_BUILD)/$(1)/proof/apply.log; exit 1; }
 	mv $$@.part $$@
 
