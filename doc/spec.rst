@@ -2347,7 +2347,7 @@ launch register's reset pin and one on the data input of
 gates, the 2 inverters of the register that held its complement and the 6
 gates of the ID bit. In runs RH1 to CH1 each edit also removed 2 to 7
 reset buffers left without loads and renamed 133 registers, the largest
-legalization move of a new cell was 23 to 36 um, and every layout ended
+legalization move of a new cell was 20 to 44 um, and every layout ended
 with no router and no antenna violation.
 
 The metal revisions are made again by their own metal changes, M6's
@@ -2357,8 +2357,16 @@ Each changes only the layers of its change against its start (sections
 makes need every mask new. MH1 and CMH1 reuse the base layers of SH1 and
 CH1.
 
-The seven new flip-flops join existing leaves of the core and ring clock
-trees. They are not on a scan chain, as CM's spare flip-flops are not. The
+Each new flip-flop joins the leaf of its clock tree nearest the request
+register among the leaves of ``cfg_sync``'s registers with fewer than 8
+loads, the fanout limit. Where those are full, it takes another leaf of
+the tree that drives flip-flops alone, no later than theirs and within
+150 um, or else a new leaf buffer of the same cell beside the nearest of
+them, driven from the same net. On CH1, and so on CMH1, three of the six
+core flip-flops take such a new leaf, so those two add 163 cells. Without
+it the nearest leaf with room gave them 1.568 ns of insertion delay and
+the core clock 0.209 ns of skew, over the 0.2 ns target, where the new
+leaf keeps C6's 0.173 ns. The new flip-flops are not on a scan chain, as CM's spare flip-flops are not. The
 launch registers stay on their chains with their reset pins tied off, as
 every register without reset is (section 9). Test patterns must therefore
 be generated on each new netlist.
