@@ -2347,7 +2347,7 @@ launch register's reset pin and one on the data input of
 gates, the 2 inverters of the register that held its complement and the 6
 gates of the ID bit. In runs RH1 to CH1 each edit also removed 2 to 7
 reset buffers left without loads and renamed 133 registers, the largest
-legalization move of a new cell was 20 to 44 um, and every layout ended
+legalization move of a new cell was 20 to 52 um, and every layout ended
 with no router and no antenna violation.
 
 The metal revisions are made again by their own metal changes, M6's
