@@ -1713,3 +1713,50 @@ One case is a serious finding, H1, fixed in the launch hold revisions and
 covered by the reset sweep. H2 records the choice of fix, H3 is a gap in
 the tests, H4 and H5 are limits that remain, and H6 and H7 are costs of the
 change, each stated where its row says.
+
+11.1 Review of the launch hold
+------------------------------
+
+The change was reviewed against the requirements, the Specification and
+the Interface Specification alone, with the patch. The review worked
+resets of either domain at any phase, of the receiving domain, of both
+together and back to back, a stopped and restarted ``ring_clk``, both core
+clocks, scan mode and the edge counts of the Interface Specification,
+section 8.1, by hand and with short simulations of ``cfg_sync``. It
+recomputed the margins of the Specification, section 18.2: more than
+218.6 ns against 120 ns on the core side at 155.52 MHz (244 ns with the
+minimum reset length), and more than 120 ns against 21.8 ns on the ring
+side. It found no fault in the patched logic with the clocks running. Its
+findings are given in the table below.
+
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| ID   | Failing case                             | Severity | Fix or reason for none                   | Covered by                     |
++======+==========================================+==========+==========================================+================================+
+| H8   | Both resets asserted together and        | low      | Fixed in the Interface Specification,    | review simulation: STATUS back |
+|      | released together. The ring's first      |          | section 8.1: with ``core_rst_n``         | within 9.24 ring cycles at     |
+|      | status transfer waits for the core's     |          | released at the same time, the           | 137.5 MHz and 8.50 at 155.52   |
+|      | status launch on its 35th edge, so the   |          | read-only registers read their reset     | MHz over 40 phases             |
+|      | read-only registers can read their reset |          | values for at most 11 ring cycles.       |                                |
+|      | values for up to 10.5 ring cycles, over  |          |                                          |                                |
+|      | the 8 that the ``ring_rst_n`` row gave.  |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| H9   | H5 worked through: ``ring_clk`` stops    | low      | Not fixed in this release. The fix would | review simulation: the ring    |
+|      | with the ring synchronizer's first stage |          | return the ring synchronizer's two       | took the old word on the same  |
+|      | high, a core reset follows, and the ring |          | stages, ORed, through a core-side        | picosecond as the new load     |
+|      | restarts so that its capture edge meets  |          | synchronizer that resets to 1, add that  |                                |
+|      | the core's first launch after the wait.  |          | echo to ``status_hold`` and shorten the  |                                |
+|      | The ring takes the old word in the       |          | count to about 8 cycles, about five      |                                |
+|      | launch's window, and the new word is     |          | cells. That would also end the wait's    |                                |
+|      | acknowledged but not delivered.          |          | dependence on a 25 MHz ring clock.       |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| H10  | H7 is larger than stated. ``status_wait``| low      | Not fixed in this release. One gate,     | reasoned only                  |
+|      | is on no chain and loads no known count  |          | ``status_hold`` = ``status_ack_sync`` or |                                |
+|      | in scan, so combinational patterns can   |          | (not ``status_wait[5]`` and not          |                                |
+|      | never make ``status_hold`` low. The load |          | ``scan_mode``), or the seven flip-flops  |                                |
+|      | path of the 101 core-side launch         |          | stitched into a chain, would recover     |                                |
+|      | registers is then untestable, about 200  |          | them.                                    |                                |
+|      | faults beyond the hold terms.            |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+
+H8 is closed in the documents. H9 and H10 remain open, with the fix for
+each given in its row.

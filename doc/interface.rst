@@ -444,6 +444,10 @@ ring_rst_n  4 ring_clk cycles  registers return to their reset values,
                                32 ring cycles of the release. The read-only
                                registers read their reset values until the
                                first status transfer, at most 8 ring cycles
+                               after the release. Where ``core_rst_n`` was
+                               released at the same time, that transfer
+                               waits for the core's status launch (the
+                               ``core_rst_n`` row), at most 11 ring cycles
                                after the release.
 =========== ================== ================================================
 
