@@ -365,40 +365,32 @@ until that COMMIT's flip in either case.
 ========================
 
 Every view rebuilds from the release commit on a machine with the tools
-that the README lists. The commands and their times on 15 cores, with the
-layout at eight threads, are given in the table below.
+that the README lists. The delivered revisions are the launch hold
+revisions of section 16, each made from the routed layout of an earlier
+revision, which ``make`` builds first. The commands and their times on 15
+cores are given in the table below, with the layouts at four threads and
+the earlier layouts already built where a revision starts from one.
 
-============================================ ==================================== ==========
-Result                                       Command                              Time
-============================================ ==================================== ==========
-base layout and GDS                          ``make gds``                         2 min
-base views                                   ``make handoff``                     1 min
-release 1.0 stepping and views               ``make eco handoff-eco``             4 min
-fixed revision and views                     ``make fix handoff-fix``             4 min
-speed grade and views                        ``make grade handoff-grade``         2 min
-low-power stepping and views                 ``make lp handoff-lp``               4 min
-spares layout and views                      ``make spare handoff-spare``         3 min
-metal revision and views                     ``make metal handoff-metal``         3 min
-compact derivative and views                 ``make compact handoff-compact``     3 min
-compact derivative signed off                ``make compact-signoff``             not timed
-every revision but release 1.0's signed off  ``make signoff``                     140 min
-release 1.0 stepping signed off              ``make eco-signoff``                 35 min
-============================================ ==================================== ==========
+============================================ ============================================ ==========
+Result                                       Command                                      Time
+============================================ ============================================ ==========
+every earlier layout and its views           ``make gds fix grade lp spare compact``      15 min
+launch hold revision, one of the six made    ``make hold-base`` (or ``fix``, ``grade``,   2 to 3 min
+by ECO                                       ``lp``, ``spare``, ``compact``)
+metal revision on SH1 or CH1                 ``make hold-metal``, ``make                  1 min
+                                             hold-compact_metal``
+one revision's views                         ``make handoff-hold-base`` (or another name) 1 to 2 min
+one revision signed off with its own checks  ``make hold-signoff-base`` (or another name) not timed
+every delivered revision signed off          ``make signoff``                             not timed
+============================================ ============================================ ==========
 
-The layout is repeatable at a fixed thread count, the fix's patch
-included, and the speed grade and the low-power stepping run at four
-threads, as do the spares layout, the metal revision and the compact
-derivative. ``make signoff`` runs from synthesis to the GDS of the base,
-the fixed revision, the speed grade, the low-power stepping, the spares
-layout, the metal revision and the compact derivative, their views, the
-sign-off command on each, the flip erratum case on the released RTL, the
-fix's proofs, the synchronizer model runs, the gating check, the read
-enable and stopped-clock flip checks, the direct-hold assertion, the
-derivative's port comparison and parity test and the project's own checks,
-and fails if any of them fails.
-It builds every layout first and then runs the sign-offs in three lanes
-side by side, the compact derivative's in a lane of its own, which leaves
-the layouts those of a serial run.
+The layout is repeatable at a fixed thread count. ``make signoff`` builds
+every layout and view first and then runs the sign-off command and the
+project's own checks on the eight revisions in three lanes side by side,
+and fails if any of them fails. The earlier revisions and their views
+still build with their own targets (``make eco``, ``make fix``, ``make
+metal``, ``make compact-metal`` and the ``handoff-`` targets), and ``make
+signoff-earlier`` signs them off as release 1.6 did.
 
 11 Speed grade at 155.52 MHz
 ============================
