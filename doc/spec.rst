@@ -2232,6 +2232,12 @@ Interface Specification, section 8.1 for FLIP_TIMEOUT and section 9.1 for
 the counters. Zero-delay RTL simulation cannot show it, and the crossing
 bound of section 7 does not cover the assertion of a reset.
 
+The other qualified crossing of the block, the flip target
+(``target_launch`` into the fab side's page select, or into ``read_page``
+in the compact derivative), already has no reset (section 6.2), and every
+other crossing is a single level into a two-stage synchronizer, so no
+other launched word is reset by its launching domain.
+
 The launch hold revisions correct this and take the place of every earlier
 revision, which is no longer delivered. Six of them are made by a
 functional ECO on the routed layout of an earlier revision, and the two
