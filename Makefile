@@ -209,14 +209,18 @@ hold-signoff-%:
 # page read enable
 .PHONY: hold-metal-read-enable-gate hold-compact-read-enable-gate hold-compact_metal-read-enable-gate
 
-hold-metal-read-enable-gate: hold-metal
-	$(MAKE) --no-print-directory read-enable-gate NETLIST=$(HOLD_METAL)/7_metal.v
+hold-metal-read-enable-gate: $(HOLD_METAL)/src/applied
+	$(MAKE) --no-print-directory read-enable-gate NETLIST=$(HOLD_METAL)/7_metal.v \
+	    READ_ENABLE_SRC=$(HOLD_METAL)/src READ_ENABLE_GATE_OUT=$(HOLD_METAL)/read_enable_gate
 
-hold-compact-read-enable-gate: hold-compact
-	$(MAKE) --no-print-directory compact-read-enable-gate NETLIST=$(HOLD_BUILD)/compact/9_hold.v
+hold-compact-read-enable-gate: $(HOLD_BUILD)/compact/src/applied
+	$(MAKE) --no-print-directory read-enable-gate NETLIST=$(HOLD_BUILD)/compact/9_hold.v \
+	    READ_ENABLE_SRC=$(HOLD_BUILD)/compact/src READ_ENABLE_GATE_OUT=$(HOLD_BUILD)/compact/read_enable_gate \
+	    $(COMPACT_ENABLE_VARS)
 
-hold-compact_metal-read-enable-gate: hold-compact_metal
-	$(MAKE) --no-print-directory compact-metal-read-enable-gate NETLIST=$(HOLD_CM)/7_compact_metal.v
+hold-compact_metal-read-enable-gate: $(HOLD_CM)/src/applied
+	$(MAKE) --no-print-directory read-enable-gate NETLIST=$(HOLD_CM)/7_compact_metal.v \
+	    READ_ENABLE_SRC=$(HOLD_CM)/src READ_ENABLE_GATE_OUT=$(HOLD_CM)/read_enable_gate $(CM_ENABLE_VARS)
 
 # The earlier revisions, which the launch hold revisions replace: every
 # layout and view, and their sign-offs with their own checks, as release
