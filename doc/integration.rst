@@ -1088,9 +1088,9 @@ from those revisions in the points below.
   is repaired to the second stepping's hold and transition figures and
   signed off with them, so it takes the place of E6 as well as R11.
 * The layouts differ from those of the revisions replaced, and each
-  revision has its own views, which the chip must read. ``make handoff-hold-NAME`` writes them into
-  ``build/handoff_hold_NAME``, where NAME is base, fix, grade, lp, spare,
-  metal, compact or compact_metal. The six layouts made by the functional
+  revision has its own views, which the chip must read. ``make
+  handoff-hold-NAME`` writes them into ``build/handoff_hold_NAME``, where
+  NAME is base, fix, grade, lp, spare, metal, compact or compact_metal. The six layouts made by the functional
   ECO need every mask new. MH1 and CMH1 share their base layers with SH1
   and CH1.
 * The ID register reads a new code (the Isaba-XCS Interface Specification,
@@ -1103,9 +1103,11 @@ from those revisions in the points below.
   later than before, within the same bound.
 * The seven flip-flops that the ECO adds are on no scan chain, and the
   launch registers stay on their chains with their reset pins tied. Scan
-  can neither load nor observe the new flip-flops, so faults on them and on
-  the hold terms that they drive are lost to the patterns, and the coverage
-  reported must note that loss. The patterns must be generated on each
+  can neither load nor observe the new flip-flops, and the core side's
+  count never reaches its end in scan, so faults on them, on the hold terms
+  and on the load path of the 101 core-side launch registers, about 200
+  in all, are lost to the patterns (the Isaba-XCS Design Review, section
+  11.1, row H10). The coverage reported must note that loss. The patterns must be generated on each
   revision's own netlist, and no pattern set of an earlier revision
   applies.
 
