@@ -1110,7 +1110,9 @@ A monitor on each receiver checks every capture edge, where the
 synchronized request is high and the acknowledge low. It takes the
 launched word at that edge, marks unknown each bit that changed within the
 capture window of section 16.1, and fails the capture if a word is unknown
-or holds a value that was never driven.
+or holds a value that was never driven. A monitor on each launching side
+fails the run when a launch word changes while its request is high, other
+than on the edge that raises the request.
 
 Each trial lets the handshake run four rounds, predicts the receiver's
 next capture edge from a launch, and asserts the reset of one domain at an
@@ -1146,26 +1148,36 @@ kit's flip-flops at data slews up to about 0.85 ns.
 16.2 Runs and results
 ---------------------
 
-The three targets each run the sweep at both core clocks with seed 1, in a
-few seconds, and CI runs all three. A fault run counts only when it
-reached its summary with captures checked and failed on the capture
-monitor. A time-out or a crash never counts. Their results are given in
-the table below.
+Each target runs the sweep at both core clocks with seed 1, in a few
+seconds, and CI runs all four. A fault run counts only when it reached its
+summary with captures checked and failed on a monitor. A time-out or a
+crash never counts. ``make cfg-reset-mutants`` plants each patch of
+``tests/cfg_reset/``, the two mutants of the patched launch that survived
+the sign-off command's bench on RH1: the TIMEOUTS launch loading on the
+inverted condition, and the RECOLORS launch with ``status_hold`` stuck at
+0. The results of commit a4effc6 are given in the table below.
 
 ================================ =============================== ============================== ==============================
 Target                           ``cfg_sync``                    137.5 MHz                      155.52 MHz
 ================================ =============================== ============================== ==============================
-``make cfg-reset``               patched, must pass              4,521 captures checked, no     4,525 captures checked, no
+``make cfg-reset``               patched, must pass              4,538 captures checked, no     4,526 captures checked, no
                                                                  failure                        failure
-``make cfg-reset-fault``         released, must fail             42 failures in 4,307 captures  44 failures in 4,317 captures
-``make cfg-reset-fault-wait``    patched with both waits taken   13 failures in 4,307 captures  16 failures in 4,317 captures
+``make cfg-reset-fault``         released, must fail             308 failures in 4,317          309 failures in 4,320
+                                                                 captures, 265 of them words    captures, 265 of them words
+                                                                 changed under a high request   changed under a high request
+``make cfg-reset-fault-wait``    patched with both waits taken   16 failures in 4,317 captures  16 failures in 4,320 captures
                                  out, must fail
+``make cfg-reset-mutants``       TIMEOUTS condition inverted,    10,476 failures                11,847 failures
+                                 must fail
+                                 RECOLORS hold stuck at 0, must  8 failures                     14 failures
+                                 fail
 ================================ =============================== ============================== ==============================
 
 The released ``cfg_sync`` fails on both crossings. The patch without its
-waits fails on the status crossing alone, after core resets. In the passing
-runs no launch bit changed less than 14.5 ns (137.5 MHz) or 12.9 ns
-(155.52 MHz) before a capture edge, which is two core cycles.
+waits and the stuck hold term fail on the status crossing alone, after
+core resets. In the passing runs no launch bit changed less than 14.5 ns
+(137.5 MHz) or 12.9 ns (155.52 MHz) before a capture edge, which is two
+core cycles.
 
 16.3 Proofs of the edits
 ------------------------
