@@ -58,3 +58,11 @@ CM2,-,metal,0.577,0.000,0.076,0,0,461300,fall flagged and rewrite start held; ro
 CM3,-,metal,0.577,0.000,0.076,0,0,461300,state enable held in IDLE; equivalence failed on the state register in COMMIT_DRAIN; working files
 CM4,-,metal,0.577,0.000,0.076,0,0,461300,prewrite gated and state held in COMMIT_DRAIN; slew 0.84 ns on the prewrite term; working files
 CM5,13c0c22,metal,0.577,0.000,0.076,0,0,461300,prewrite term buffered; whole sign-off PASS 31; released
+RH1,aa33ffb,eco,0.760,0.000,0.072,,0,479535,launch hold by ECO on R11; 162 cells added, 7 reset buffers removed; whole sign-off PASS 30
+FH1,aa33ffb,eco,0.761,0.000,0.071,,0,479902,launch hold by ECO on F1; 162 cells added, 7 removed; whole sign-off PASS 30
+GH1,aa33ffb,eco,0.230,0.000,0.076,,0,488611,launch hold by ECO on G6; 162 cells added, 3 removed; whole sign-off PASS 30
+LH1,aa33ffb,eco,0.630,0.000,0.075,,0,486834,launch hold by ECO on LP2; 162 cells added, 2 removed; whole sign-off PASS 30
+SH1,aa33ffb,eco,0.650,0.000,0.092,,0,502485,launch hold by ECO on S3; 162 cells added, 2 removed; whole sign-off PASS 30
+MH1,aa33ffb,metal,0.650,0.000,0.092,,0,502485,M6 metal change on SH1; 7 spares, 22 nets; whole sign-off PASS 30
+CH1,aa33ffb,eco,0.577,0.000,0.076,,0,462668,launch hold by ECO on C6 with a new clock leaf; 163 cells added, 3 removed; whole sign-off PASS 30
+CMH1,aa33ffb,metal,0.577,0.000,0.076,,0,462668,CM metal change on CH1; 24 spares, 56 nets; whole sign-off PASS 30
