@@ -1,12 +1,93 @@
 .. ----------------------------------------------------------------------------
-.. release_notes.rst    Releases 1.6 to 1.0 of the isaba_xcs block
+.. release_notes.rst    Releases 1.7 to 1.0 of the isaba_xcs block
 .. ----------------------------------------------------------------------------
 
 ==============================
 Isaba-XCS Release Notes
 ==============================
 
-1 Release 1.6
+1 Release 1.7
+=============
+
+Release 1.7 delivers eight launch hold revisions, which replace every
+earlier layout: RH1, FH1, GH1, LH1, SH1 and CH1 are functional ECOs on the
+routed layouts of R11, F1, G6, LP2, S3 and C6, and MH1 and CMH1 are M6's
+and CM's metal changes made again on SH1 and CH1. Each keeps the outline,
+pins, pin order and clocks of the revision that it replaces. Every figure
+below comes from runs RH1 to CMH1 (runs/launch-hold.rst).
+
+1.1 What changed and why
+------------------------
+
+``cfg_sync`` carries FLIP_TIMEOUT from the ring to the core, and STATUS
+with the three counters from the core to the ring, each by a four-phase
+handshake with the word held in launch registers. In every earlier
+revision those registers were reset asynchronously with the launching
+domain's reset. A reset of one domain alone withdrew the request at once
+while the receiver's synchronizer still showed it for up to three receiver
+cycles, so the receiver could capture a word that changed under it, a
+value that nobody wrote. The launch hold patch leaves the 133 launch
+registers without reset, and holds each launch after a reset of the
+launching domain for one ring cycle beyond the ring reset's release, or
+32 core cycles beyond the core reset's release (the Isaba-XCS
+Specification, section 18.2). The ID code's stepping bit 1 is set, so RH1
+reads 0x49580102, CMH1 0x49580203 and the other six 0x49580103.
+
+Visible at the ports: after a core reset the ring keeps the old STATUS and
+counter words until the status launch on the 35th ``core_clk`` edge after
+the release and one transfer, and after a ring reset the FLIP_TIMEOUT
+transfer is launched one ring cycle later than before (the Isaba-XCS
+Interface Specification, section 8.1).
+
+1.2 Layout
+----------
+
+One edit script serves every revision, finding registers and ports by name
+(``eco/hold/launch_hold.tcl``). It moves each launch register's reset pin to
+a tie cell of its own, adds seven flip-flops on clock leaves with room
+under the fanout limit, the hold terms, the count and the ID term, and
+removes the reset buffers left without loads. The flip fix's edit script
+places and routes the new cells, two rounds of the second stepping's ECO
+script repair hold and transitions, and a finishing step renames the launch
+registers and requires no router and no antenna violation. The edited
+routed netlists are proved equal to the patched RTL's synthesis. On CH1 the
+edit adds a clock leaf buffer, since the leaves of ``cfg_sync``'s core
+registers had room for only three of its six core flip-flops.
+
+1.3 Sign-off
+------------
+
+The sign-off figures of the eight revisions are given in the table below,
+from their whole runs with ``--record``. Each ended with SIGNOFF PASS,
+30 checks passed.
+
+======== ============ ============ ============ ================ ================
+Run      Setup        Hold         Power        Mutants, all     Lines and
+                                                and control      branches
+======== ============ ============ ============ ================ ================
+RH1      +0.961 ns    +0.082 ns    34.44 mW     90.0%, 90%       99.6%, 98.9%
+FH1      +0.959 ns    +0.081 ns    34.46 mW     86.7%, 90%       99.8%, 99.2%
+GH1      +0.441 ns    +0.089 ns    36.78 mW     86.7%, 90%       99.8%, 99.2%
+LH1      +0.846 ns    +0.082 ns    11.38 mW     86.7%, 85%       99.8%, 98.2%
+SH1      +0.879 ns    +0.100 ns    11.61 mW     86.7%, 85%       99.8%, 98.2%
+MH1      +0.879 ns    +0.100 ns    11.62 mW     86.7%, 85%       99.8%, 98.2%
+CH1      +0.743 ns    +0.086 ns    10.76 mW     86.7%, 85%       99.8%, 98.5%
+CMH1     +0.743 ns    +0.078 ns    10.79 mW     90.0%, 85%       99.8%, 98.5%
+======== ============ ============ ============ ================ ================
+
+1.4 Open items
+--------------
+
+The open items are listed in the README, section 5. Those new in this
+release are a reset asserted inside a flip-flop's window of the launching
+edge, and a ``ring_clk`` stopped across a core reset (the Isaba-XCS Design
+Review, section 11.1, rows H4, H5 and H9); the ring side's wait, which no
+test sees (H3); the seven new flip-flops on no scan chain and the loss of
+the core-side launch path to scan patterns (H7, H10); and two mutants of
+the patched launch that survive the sign-off command's bench, which the
+reset sweep catches.
+
+2 Release 1.6
 =============
 
 Release 1.6 adds the compact metal revision (run CM5), the first metal-only
@@ -23,7 +104,7 @@ and clocks are C6's. R11, E6, F1, G6, LP2, S3, M6 and C6 are unchanged.
 Every figure below comes from runs CM1 to CM5 (runs/compact-metal.rst) and
 the run records in runs/.
 
-1.1 What changed and why
+2.1 What changed and why
 ------------------------
 
 The ID register's fields are now defined (the Isaba-XCS Specification,
@@ -59,7 +140,7 @@ fabric side was down, which missed a fabric reset of 12 cycles or more
 landing in a batch of commands, and its first layout put three nets over
 the fanout limit. Both were fixed before the release and each has a run.
 
-1.2 Layout
+2.2 Layout
 ----------
 
 The change takes 24 spares from five of C6's 29 groups and changes 56
@@ -73,7 +154,7 @@ took their wires back. The GDS comparison with C6 finds 4 of 34 layers
 changed, Metal2, Via1, Via2 and Metal3, and Metal1 and every layer from
 Via3 up unchanged (``make compact-metal-layers``).
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 The revision was signed off by the sign-off command with its own
@@ -100,7 +181,7 @@ layouts byte for byte by their DEFs and ended with exit 0 after 175
 minutes, with SIGNOFF PASS for all eight signed-off revisions and every
 own check passed (runs/release-1.6.rst).
 
-1.4 Figures against the compact derivative
+2.4 Figures against the compact derivative
 ------------------------------------------
 
 The figures of CM5 against C6 are given in the table below.
@@ -120,7 +201,7 @@ Masks new                          all             Via1, Metal2, Via2, Metal3
 ID register                        0x49580101      0x49580201
 =================================  ==============  ==============
 
-1.5 Open items
+2.5 Open items
 --------------
 
 * After a fabric reset that page-valid showed, queued requests wait until
@@ -134,7 +215,7 @@ ID register                        0x49580101      0x49580201
 * The open items of release 1.5 stand for the revision, except C8 and C10,
   which it closes.
 
-2 Release 1.5
+3 Release 1.5
 =============
 
 Release 1.5 adds the compact derivative (run C6), the block's function pin
@@ -151,7 +232,7 @@ low-power stepping (LP2), the spares layout (S3) and the metal revision
 Every figure below comes from runs C1 to C6 (runs/compact.rst) and the run
 records in runs/.
 
-2.1 What changed and why
+3.1 What changed and why
 ------------------------
 
 The six page macros took 577,600 um2. Three RM_IHPSG13_2P_512x32 macros
@@ -195,7 +276,7 @@ global placement left in a macro's halo. On the smaller die the core
 clock's SRAM branch leads the flip-flops by about 0.8 ns, which covers the
 macros' write hold, and the derivative's lead target is set to it.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The derivative was signed off by the sign-off command with its own
@@ -225,7 +306,7 @@ the command counts each Via1 cut of the rerouted nets as a Metal1 change,
 while the merged Metal1 mask is unchanged. The item is listed in
 ``signoff/pending`` as a fault of the command.
 
-2.3 Figures against the spares layout and the metal revision
+3.3 Figures against the spares layout and the metal revision
 ------------------------------------------------------------
 
 The table below gives the derivative's figures against the spares layout's
@@ -263,7 +344,7 @@ square of its enable's duty, counts the derivative's page reads nearly in
 full and the metal revision's two half-time enables at about half. The
 difference in service is therefore smaller than the figures show.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The open items of release 1.4 stand for the derivative, except that its
@@ -293,7 +374,7 @@ read enable is built in, and these are added.
 * The sign-off command's power check reads the page macros' enable pins
   as independent signals, as for the earlier revisions.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
 Release 1.4 adds two revisions of the low-power stepping for the chip's
@@ -309,7 +390,7 @@ low-power stepping (LP2) are unchanged.
 Every figure below comes from runs S1 to S3 and M1 to M6
 (runs/spare-metal.rst) and the run records in runs/.
 
-3.1 What changed and why
+4.1 What changed and why
 ------------------------
 
 A block that goes to masks carries spares, so that its first late fixes
@@ -340,7 +421,7 @@ clock once the core had seen the handshake idle, and that the spare
 flip-flops' clock pins were open. Both were fixed before the released
 layouts.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Each revision was signed off by the sign-off command with its own
@@ -366,7 +447,7 @@ check, which a race of its make rule under the parallel lanes stopped.
 The rule was fixed in commit 5e938c8, and the failed steps then passed in
 the same clone (runs/release-1.4.rst).
 
-3.3 Figures against the low-power stepping
+4.3 Figures against the low-power stepping
 ------------------------------------------
 
 The table below gives the figures of both revisions against the low-power
@@ -399,7 +480,7 @@ random run from 185 to 375 us, after its first flip, with an analysis
 configuration outside the sign-off (``make lp-service-power`` and
 ``make metal-service-power``).
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The open items of release 1.3 stand for both revisions, except the read
@@ -425,7 +506,7 @@ enable fault, which the metal revision closes. The items below are added.
   access's duty, and its power figures are likely low. No project check
   measures the difference.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 adds a low-power stepping of the fixed revision at 137.5 MHz to
@@ -439,7 +520,7 @@ speed grade (run G6) are unchanged and still rebuild byte for byte.
 
 Every figure below comes from runs LP0 to LP2 and the run records in runs/.
 
-4.1 What changed and why
+5.1 What changed and why
 ------------------------
 
 The fixed revision's instance report (run LP0) put 15.1 mW in the SRAM
@@ -469,7 +550,7 @@ That took the core_clk skew from 0.390 to 0.167 ns and the clock buffers'
 power from 3.49 to 3.27 mW. The constraints are the second stepping's, and
 no timing exception was added. The bench and its vectors are unchanged.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The low-power stepping was signed off by the sign-off command with its own
@@ -490,7 +571,7 @@ against the low-power RTL ended without a verdict and is left out (section
 2.4). The sign-off command's rtl check proves the layout's 4,755 registers,
 166 outputs and 2,776 macro inputs equal to that RTL.
 
-4.3 Figures against the fixed revision
+5.3 Figures against the fixed revision
 --------------------------------------
 
 The table below gives the stepping's figures against the fixed revision's.
@@ -524,7 +605,7 @@ Lines and branches covered              90%, 90%             99.8%, 99.2%     99
 The power classes are the sign-off command's. The split by unit and clock
 branch is in runs/power-lp0.rst and runs/lp-layouts.rst.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The open items of release 1.2 stand, since the stepping has the fixed
@@ -550,7 +631,7 @@ revision's function. The items below are added or changed.
   (``make direct-hold``), which closes the missing check of release 1.2 on
   the bench's stimulus, though not as a proof.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 adds a speed grade of the fixed revision at 155.52 MHz, the SDH
@@ -564,7 +645,7 @@ rebuild byte for byte.
 Every figure below comes from run G6 and the run records in runs/. The speed
 grade's whole sign-off ran on commit 13b4bee.
 
-5.1 What changed and why
+6.1 What changed and why
 ------------------------
 
 The fixed revision's routed layout, timed at 6.430 ns, misses setup by
@@ -593,12 +674,12 @@ The sign-off configuration ``signoff/isaba_xcs_155.toml`` includes the
 grade's locked limits and holds pins, pin order and outline to the fixed
 revision's layout.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The speed grade was signed off by the sign-off command with its own
 configuration and the release bars, as the table below shows. The other
-revisions keep their release 1.1 sign-off (section 6.2).
+revisions keep their release 1.1 sign-off (section 7.2).
 
 ============ ============================== ============================ ==============
 Revision     Configuration                  Whole run                    Release bars
@@ -613,7 +694,7 @@ fix's proofs, the synchronizer model runs, the grade's proof and view
 comparison and the project's own checks passed there in 94 minutes, with
 the same figures and byte-identical layouts (runs/release-1.2.rst).
 
-5.3 Figures against the specification
+6.3 Figures against the specification
 -------------------------------------
 
 The speed grade's figures are given in the table below against the fixed
@@ -656,10 +737,10 @@ sign-off command proved the WRITE_LAST write-mask mutant equivalent in the
 grade's run while it left it a survivor in F1's, on the same RTL (the
 Isaba-XCS Verification Plan, section 9).
 
-5.4 Open items
+6.4 Open items
 --------------
 
-The open items of release 1.1 (section 6.4) stand for the speed grade too,
+The open items of release 1.1 (section 7.4) stand for the speed grade too,
 since it has the fixed revision's logic. The items below are added.
 
 * The fourth mutant survivor, the engine's write mask in WRITE_LAST, is
@@ -675,7 +756,7 @@ since it has the fixed revision's logic. The items below are added.
 * The bench runs at 137.5 MHz except the workload run that gives the
   grade's power.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 delivers the ``isaba_xcs`` block, the middle-stage slot
@@ -691,7 +772,7 @@ target and configuration.
 Every figure below comes from runs R11 and F1 and the run records in runs/.
 The fixed revision's whole sign-off ran on commit c50d434.
 
-6.1 What changed and why
+7.1 What changed and why
 ------------------------
 
 The core of the released RTL returns the page-flip acknowledge, the echo
@@ -723,7 +804,7 @@ committed bench was corrected where the model runs showed it stricter than
 the specification (runs/sync-model.rst, run SM2), and the base's sign-off
 bench passes with it.
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 Each revision was signed off by the sign-off command with its own
@@ -744,12 +825,12 @@ synchronizer model runs and the project's own checks passed there in 76
 minutes, with the same figures and byte-identical layouts
 (runs/release-1.1.rst).
 
-6.3 Figures against the specification
+7.3 Figures against the specification
 -------------------------------------
 
 The specification's targets and the figures of the base and the fixed
 revision are given in the table below. Sign-off figures are from the whole
-runs of section 6.2, and the others from the project's own checks on the same
+runs of section 7.2, and the others from the project's own checks on the same
 layouts.
 
 ======================================= ==================== ================ ================
@@ -777,7 +858,7 @@ Lines and branches covered              90%, 90%             99.6%, 98.9%     99
 Synchronizer model runs                 every run passes     erratum shown    87 of 87 pass
 ======================================= ==================== ================ ================
 
-6.4 Open items
+7.4 Open items
 --------------
 
 The items below are known and not closed. None of them is a check that
@@ -799,12 +880,12 @@ failed.
 * The items of release 1.0 below stand, except the flip case found by
   reasoning, which is now shown and fixed.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 The notes of release 1.0 follow unchanged, apart from their numbering.
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.0 delivers the ``isaba_xcs`` block, the middle-stage slot
@@ -823,7 +904,7 @@ records in runs/ give each figure.
 The hand-off views of both revisions and how to rebuild them are described
 in the Isaba-XCS Integration Notes.
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 Each revision was signed off by the sign-off command with its own
@@ -840,12 +921,12 @@ base, R11    ``signoff/isaba_xcs.toml``     SIGNOFF PASS, 30 passed      PASS, n
 ECO, E6      ``signoff/isaba_xcs_eco.toml`` SIGNOFF PASS, 31 passed      PASS, nothing open
 ============ ============================== ============================ ==============
 
-7.3 Figures against the specification
+8.3 Figures against the specification
 -------------------------------------
 
 The specification's targets and the measured figures of both revisions
 are given in the table below. Sign-off figures are from the whole runs of
-section 7.2, and the others from the project's own checks on the same
+section 8.2, and the others from the project's own checks on the same
 layouts.
 
 ======================================= ==================== ================ ================
@@ -875,7 +956,7 @@ The block has about 14,000 cells after synthesis and about 22,900 placed
 cells with scan, clock trees and repair, against the 30,000 first planned,
 which the specification's sizing allowed for.
 
-7.4 Changes since the first signed-off base
+8.4 Changes since the first signed-off base
 -------------------------------------------
 
 The first signed-off base, run R10, and its ECO, run E5, are replaced by
@@ -898,7 +979,7 @@ reset phase; own parity test, proof of the
 engine's surviving mutant
 ============================================= ==============================================
 
-7.5 Open items
+8.5 Open items
 --------------
 
 The items below are known and not closed. None of them is a check that
