@@ -2401,8 +2401,9 @@ where they have one.
 =============================== ================================================= ==============================================
 Check                           Passes when                                       Fault run that must fail
 =============================== ================================================= ==============================================
-reset sweep, 16                 no capture of a word that changed in the capture  the released ``cfg_sync``, and the patch
-                                window or was never written, at both core         without its two waits
+reset sweep, 16                 no capture of a word that changed in the capture  the released ``cfg_sync``, the patch without
+                                window or was never written, and no launch word   its two waits, and the two mutant patches
+                                changed under a high request, at both core
                                 clocks, with captures in every group of trials
 proof of the edits, 16.3        each of the six edited netlists equal to the      RH1's edited netlist with the core-side wait
                                 patched RTL's synthesis, registers paired by      taken out of its hold term
@@ -2420,7 +2421,9 @@ mask comparison                 MH1 and CMH1 differ from SH1 and CH1 only on the
 The checks of the page logic, which the launch hold leaves as it was (the
 gating, read enable and stopped-clock checks, the port comparisons, the
 parity test and the compact metal revision's tests), run on the RTL of the
-revisions that the launch hold revisions were made from. The reset sweep
+revisions that the launch hold revisions were made from. The read enable
+check also runs on the routed netlists of MH1, CH1 and CMH1, with their own
+bench. The reset sweep
 fails without ``status_wait`` but cannot see the ring-side wait (the
 Verification Plan, section 16.4), which rests on the argument of section
 18.2 alone.
