@@ -2261,8 +2261,9 @@ that it was made from, with its clocks, locked limits and constraints. RH1
 is the exception for the figures: it takes the next stepping's hold
 uncertainty and transition limit (section 12.3), so it replaces both R11
 and E6. The logic changes only in the launch of ``cfg_sync`` and in the ID
-code, and the ports behave as before except after a reset of one domain
-(the Interface Specification, section 8.1) and in the ID register. The RTL
+code, and the ports behave as before except after a reset of the core or
+ring domain, alone or with the other (the Interface Specification, section
+8.1), and in the ID register. The RTL
 change is a patch that make applies to a copy of each revision's sources,
 together with the revision's new ID code.
 

@@ -130,17 +130,14 @@ runs each). Their figures stand in the README's table.
 ===========
 
 The sign-off command ran whole on each revision with ``--record``, which
-wrote its figures to runs/signoff.csv, and then whole with ``--release``.
-
-The sign-off command ran whole on each revision with ``--record``, which
 wrote its figures to runs/signoff.csv, one run at a time at 12 cores, on
 the layouts that the scripts of commit aa33ffb build. The layouts of RH1,
 FH1, GH1, LH1 and SH1 were made before that commit's last change of the
 edit script, which only adds choices for when the registers' clock leaves
 are full, and were built again with it into another folder: all five DEFs
-matched byte for byte. signoff/pending is empty, so ``--release``, which
-adds only that nothing be open, would change no verdict, and it was not
-run again. The verdicts and figures are given in the table below.
+matched byte for byte. ``--release`` was not run on any of the eight.
+signoff/pending is empty, and ``--release`` adds only that nothing be
+open, so it would change no verdict. The verdicts and figures are given in the table below.
 
 ======== ================================== =========== =========== =========== ============= ===========
 Run      Configuration                      Verdict     Setup       Hold        Power         Mutants
