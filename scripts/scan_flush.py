@@ -14,7 +14,9 @@ BUFFER = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d+$")
 OUTPUT_GATE = re.compile(r"sg13g2_and2_\d+$")
-OUTPUT_PINS = {"X", "Y", "Q", "GCLK", "L_HI", "L_LO"}
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+REGISTER = re.compile(r"sg13g2_(s?df\w+|dl[hl]\w*)_\d+$")
+TIE = re.compile(r"sg13g2_tie(hi|lo)$")
 
 # Shift this many cycles past the longest chain, so that every chain shows
 # at least this much of the pattern at its output.
@@ -332,6 +334,88 @@ def trace(netlist):
     return chains, len(scan_flops), faults
 
 
+# ----------------------------------------------------------------------------
+# Registers outside the chains
+# ----------------------------------------------------------------------------
+
+def outputs(netlist, cell):
+    pins = netlist.cells[cell]["pins"]
+    return [net for pin, nets in pins.items() if pin in OUTPUT_PINS for net in nets if net != "constant"]
+
+
+def inputs(netlist, cell):
+    pins = netlist.cells[cell]["pins"]
+    return [net for pin, nets in pins.items() if pin not in OUTPUT_PINS for net in nets if net != "constant"]
+
+
+def has_load(netlist, net):
+    return bool(netlist.loads.get(net)) or netlist.ports.get(net) == "output"
+
+
+def unchained(netlist, chains):
+    # Registers that drive a load and lie on no chain. A register without
+    # loads carries no function, as an unused spare does.
+    on_chain = {flop for item in chains if item for flop in item["flops"]}
+    found = []
+    for name, cell in netlist.cells.items():
+        if not REGISTER.match(cell["master"]) or name in on_chain:
+            continue
+        if any(has_load(netlist, net) for net in outputs(netlist, name)):
+            found.append(name)
+    return sorted(found)
+
+
+def faults_lost(netlist, registers):
+    # Stuck-at faults, two a pin, that no pattern reaches: the pins of the
+    # registers outside the chains, of the logic whose every input comes
+    # from them (or from ties), of the logic whose every load is theirs, and
+    # the pins that those nets reach beyond
+    outside = set(registers)
+    logic = [name for name, cell in netlist.cells.items()
+             if cell["master"].startswith("sg13g2_") and outputs(netlist, name)
+             and not any(kind.match(cell["master"]) for kind in (REGISTER, TIE, CLOCK_GATE))]
+
+    def driver(net):
+        found = netlist.drivers.get(net)
+        return found[0] if found and not isinstance(found[0], tuple) else None
+
+    uncontrolled = set()
+    changed = True
+    while changed:
+        changed = False
+        for name in logic:
+            if name in uncontrolled:
+                continue
+            sources = [driver(net) for net in inputs(netlist, name)]
+            fed = [cell for cell in sources if cell in outside or cell in uncontrolled]
+            if fed and all(cell in outside or cell in uncontrolled
+                           or (cell is not None and TIE.match(netlist.cells[cell]["master"])) for cell in sources):
+                uncontrolled.add(name)
+                changed = True
+
+    unobserved = set()
+    changed = True
+    while changed:
+        changed = False
+        for name in logic:
+            if name in unobserved:
+                continue
+            nets = outputs(netlist, name)
+            if any(netlist.ports.get(net) == "output" for net in nets):
+                continue
+            loads = [cell for net in nets for cell, _ in netlist.loads.get(net, [])]
+            if loads and all(cell in outside or cell in unobserved for cell in loads):
+                unobserved.add(name)
+                changed = True
+
+    lost = outside | uncontrolled | unobserved
+    pins = sum(len(netlist.cells[cell]["pins"]) for cell in lost)
+    for cell in outside | uncontrolled:
+        for net in outputs(netlist, cell):
+            pins += sum(1 for load, _ in netlist.loads.get(net, []) if load not in lost)
+    return 2 * pins, len(uncontrolled | unobserved)
+
+
 def pattern(length, chain):
     # A 16-bit maximal sequence, begun at its own state on each chain so
     # that chains crossed over one another differ
@@ -344,11 +428,11 @@ def pattern(length, chain):
     return "".join(map(str, bits))
 
 
-def write_trace(chains, folder):
+def write_trace(chains, outside, folder):
     cycles = max(item["length"] for item in chains) + PATTERN_MARGIN
     patterns = [pattern(cycles, item["chain"]) for item in chains]
     with open(os.path.join(folder, "chains.json"), "w") as handle:
-        json.dump({"cycles": cycles, "patterns": patterns, "chains": chains}, handle, indent=1)
+        json.dump({"cycles": cycles, "patterns": patterns, "chains": chains, "outside": outside}, handle, indent=1)
     values = ",\n  ".join(f"{cycles}'b{bits[::-1]}" for bits in patterns)
     with open(os.path.join(folder, "scan_pattern.svh"), "w") as handle:
         handle.write(f"localparam int SHIFT_CYCLES = {cycles};\n")
@@ -367,7 +451,14 @@ def run_trace(netlist_path, folder):
         for fault in faults:
             print(f"FAIL: {fault}")
         return 1
-    write_trace(chains, folder)
+    registers = unchained(netlist, chains)
+    lost, cells = faults_lost(netlist, registers)
+    outside = {"registers": registers, "faults": lost, "cells": cells}
+    print(f"registers with loads on no chain: {len(registers)}, {cells} logic cells and {lost} stuck-at faults "
+          f"out of reach of the patterns")
+    for name in registers:
+        print(f"  {netlist.cells[name]['master']} {name}")
+    write_trace(chains, outside, folder)
     return 0
 
 
@@ -463,6 +554,11 @@ def run_check(folder, allowed_path):
     extra = sorted(set(samples) - {item["chain"] for item in trace_result["chains"]})
     if extra:
         print(f"FAIL: simulation log shows chains {extra} that the trace did not find")
+        failed += 1
+    outside = trace_result["outside"]
+    if outside["registers"]:
+        print(f"FAIL: registers with loads on no chain: {len(outside['registers'])}, "
+              f"{outside['faults']} stuck-at faults out of reach: {', '.join(outside['registers'])}")
         failed += 1
     print(f"scan_flush: {passed} passed, {failed} failed")
     return 1 if failed else 0

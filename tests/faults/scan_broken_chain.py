@@ -29,9 +29,20 @@ def reconnect(text, instance, pin, net):
     return text[:start] + body + text[end:]
 
 
+def plain(text, instance):
+    start = text.index(f" {instance} ")
+    line = text.rindex("\n", 0, start) + 1
+    end = text.index(");", start)
+    body = re.sub(r"sg13g2_sdfrbpq_(\d+)", r"sg13g2_dfrbpq_\1", text[line:start], count=1)
+    pins, count = re.subn(r"\.SC[DE]\((\\\S+ |[^()]*)\),?\s*", "", text[start:end])
+    if count != 2:
+        raise SystemExit(f"scan_broken_chain: {instance} has {count} scan pins")
+    return text[:line] + body + pins.rstrip().rstrip(",") + text[end:]
+
+
 def main(arguments):
-    if len(arguments) != 3 or arguments[0] not in ("skip", "hold"):
-        print("usage: scan_broken_chain.py skip|hold NETLIST COPY")
+    if len(arguments) != 3 or arguments[0] not in ("skip", "hold", "plain"):
+        print("usage: scan_broken_chain.py skip|hold|plain NETLIST COPY")
         return 2
     kind, source, copy = arguments
     netlist = scan_flush.Netlist(source)
@@ -46,11 +57,15 @@ def main(arguments):
     # skip: the next flip-flop's scan input takes the Q before the victim,
     # so the chain is one shorter and the victim hangs off it.
     # hold: the victim's scan enable is tied low, so it loads functional data.
+    # plain: the chain skips the victim, which becomes a plain flip-flop that
+    # still drives its loads, as a register added without scan would.
     victim = flops[POSITION]
-    if kind == "skip":
+    if kind in ("skip", "plain"):
         text = reconnect(text, flops[POSITION + 1], "SCD", netlist.pin(flops[POSITION - 1], "Q"))
     else:
         text = reconnect(text, victim, "SCE", "1'b0")
+    if kind == "plain":
+        text = plain(text, victim)
 
     with open(copy, "w") as handle:
         handle.write(text)
