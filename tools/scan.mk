@@ -44,17 +44,21 @@ scan-flush: $(SCAN_NETLIST) $(SCAN_TRACED) tb/tb_scan_flush.sv scripts/scan_flus
 
 # Each broken copy must fail with its own message, not merely fail. The
 # skipped flip-flop is caught twice: by the trace of the broken copy, and by
-# the simulation of that copy against the trace of the good netlist.
+# the simulation of that copy against the trace of the good netlist. The
+# plain copy's chain is whole, and its victim is caught as a register that
+# drives loads from outside every chain.
 SCAN_FAULTS = $(abspath build/scan_faults)
 
 scan-flush-fault: $(SCAN_NETLIST) tests/faults/scan_broken_chain.py
 	rm -rf $(SCAN_FAULTS) && mkdir -p $(SCAN_FAULTS)
 	python3 tests/faults/scan_broken_chain.py skip $(SCAN_NETLIST) $(SCAN_FAULTS)/skip.v
 	python3 tests/faults/scan_broken_chain.py hold $(SCAN_NETLIST) $(SCAN_FAULTS)/hold.v
+	python3 tests/faults/scan_broken_chain.py plain $(SCAN_NETLIST) $(SCAN_FAULTS)/plain.v
 	@caught=0; \
 	for case in "skip $(SCAN_FAULTS)/skip.v $(SCAN_FAULTS)/skip.v branches to" \
 	            "skip_shift $(SCAN_FAULTS)/skip.v $(SCAN_NETLIST) pattern appears after [0-9]* shifts" \
-	            "hold $(SCAN_FAULTS)/hold.v $(SCAN_FAULTS)/hold.v pattern appears after no shift count"; do \
+	            "hold $(SCAN_FAULTS)/hold.v $(SCAN_FAULTS)/hold.v pattern appears after no shift count" \
+	            "plain $(SCAN_FAULTS)/plain.v $(SCAN_FAULTS)/plain.v registers with loads on no chain"; do \
 	    set -- $$case; name=$$1; simulated=$$2; traced=$$3; shift 3; expected="$$*"; \
 	    log=$(SCAN_FAULTS)/$$name.log; \
 	    if $(MAKE) --no-print-directory -f $(SCAN_MAKEFILE) scan-flush SCAN_BUILD=$(SCAN_FAULTS)/$$name \
@@ -66,5 +70,5 @@ scan-flush-fault: $(SCAN_NETLIST) tests/faults/scan_broken_chain.py
 	        echo "scan-flush-fault: $$name failed without the expected message, see $$log"; \
 	    fi; \
 	done; \
-	echo "scan-flush-fault: $$caught of 3 deliberate bugs caught"; \
-	test $$caught -eq 3
+	echo "scan-flush-fault: $$caught of 4 deliberate bugs caught"; \
+	test $$caught -eq 4
