@@ -32,7 +32,7 @@ include tools/hold.mk
 
 .PHONY: synth units floorplan pdn place cts grt route final gds handoff checks equivalence early check-floorplan \
         picture layout-picture function ci signoff quick clean-flow \
-        scan-flush scan-flush-placed scan-flush-fault bench-four-state bench-verilator reset-x reset-x-fault \
+        scan-flush scan-flush-placed scan-flush-fault scan-flush-fault-placed bench-four-state bench-verilator reset-x reset-x-fault \
         eco eco-equivalence eco-checks eco-signoff eco-quick fix-signoff fix-quick grade-signoff grade-quick \
         lp-signoff lp-quick spare-signoff spare-quick metal-signoff metal-quick compact-signoff compact-quick
 
@@ -71,12 +71,15 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 scan-flush-placed: $(FLOW_BUILD)/3_place.v
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FLOW_BUILD)/3_place.v SCAN_BUILD=$(abspath build/scan_placed)
 
+scan-flush-fault-placed: $(FLOW_BUILD)/3_place.v
+	$(MAKE) --no-print-directory scan-flush-fault SCAN_NETLIST=$(FLOW_BUILD)/3_place.v
+
 # Each step runs even when an earlier one fails, so that one landing shows
 # every failure. The steps run in three lanes side by side, after the
 # patched sources that two lanes share are made once.
 CI_RTL    = function parity parity-fault engine-mutant-proof engine-mutant-proof-fault engine-mask-proof \
             cfg-reset cfg-reset-fault cfg-reset-fault-wait cfg-reset-mutants
-CI_LAYOUT = place check-floorplan equivalence early scan-flush-placed \
+CI_LAYOUT = place check-floorplan equivalence early scan-flush-placed scan-flush-fault-placed \
             grade-place grade-early compact-place compact-check-floorplan compact-early
 CI_MODEL  = flip-erratum fix-sync-short
 CI_STEPS  = $(CI_RTL) $(CI_LAYOUT) $(CI_MODEL)
@@ -134,42 +137,40 @@ layout-picture:
 SIGNOFF_CONFIG = signoff/isaba_xcs.toml
 
 # Every layout that the delivered revisions start from, the eight launch
-# hold revisions and their hand-off views, then each revision's sign-off
-# and own checks in three lanes side by side: the base, the fixed revision
-# and the speed grade with the cfg_sync reset sweep and the base's flip
-# erratum; the low-power stepping, the spares layout and the metal revision
-# with the direct-hold assertion; and the compact derivative and its metal
-# revision. Every layout and view is built first, one after another with
-# pinned threads, and no lane builds one. All of them run, and the target
-# fails if any failed. The checks of the page logic that the launch hold
-# leaves as it was (gating, read enable, stopped clock, port comparison,
-# parity and the compact metal revision's tests) run on the RTL of the
-# revisions that the launch hold revisions were made from.
+# hold revisions and their hand-off views, then the sign-off command on
+# each revision, one run at a time, and beside it in a second lane each
+# revision's own checks: the base, the fixed revision and the speed grade
+# with the cfg_sync reset sweep and the base's flip erratum, the low-power
+# stepping, the spares layout and the metal revision with the direct-hold
+# assertion, and the compact derivative and its metal revision. Every
+# layout and view is built first, one after another with pinned threads,
+# and neither lane builds one. All of them run, and the target fails if
+# any failed. The checks of the page logic that the launch hold leaves as
+# it was (gating, read enable, stopped clock, port comparison, parity and
+# the compact metal revision's tests) run on the RTL of the revisions that
+# the launch hold revisions were made from.
 HOLD_REVISIONS  = base fix grade lp spare metal compact compact_metal
 SIGNOFF_LAYOUTS = gds fix grade lp spare compact \
                   $(addprefix hold-,$(HOLD_REVISIONS)) $(addprefix handoff-hold-,$(HOLD_REVISIONS))
+SIGNOFF_CORES  ?= 12
+SIGNOFF_FLAGS  ?=
 
 signoff:
 	$(MAKE) $(SIGNOFF_LAYOUTS)
 	status=0; \
-	$(MAKE) -j3 --output-sync=recurse signoff-lane-base signoff-lane-lp signoff-lane-compact || status=1; \
+	$(MAKE) -j2 --output-sync=recurse signoff-runs signoff-own-checks || status=1; \
 	exit $$status
 
-.PHONY: signoff-lane-base signoff-lane-lp signoff-lane-compact
+.PHONY: signoff-runs signoff-own-checks
 
-signoff-lane-base:
+signoff-runs:
 	status=0; \
-	for revision in base fix grade; do $(MAKE) hold-signoff-$$revision || status=1; done; \
+	for revision in $(HOLD_REVISIONS); do $(MAKE) hold-signoff-$$revision || status=1; done; \
 	exit $$status
 
-signoff-lane-lp:
+signoff-own-checks:
 	status=0; \
-	for revision in lp spare metal; do $(MAKE) hold-signoff-$$revision || status=1; done; \
-	exit $$status
-
-signoff-lane-compact:
-	status=0; \
-	for revision in compact compact_metal; do $(MAKE) hold-signoff-$$revision || status=1; done; \
+	for revision in $(HOLD_REVISIONS); do $(MAKE) hold-own-checks-$$revision || status=1; done; \
 	exit $$status
 
 # Launch hold revisions: configuration and the runs after the own checks
@@ -198,8 +199,10 @@ HOLD_RUNS_compact_metal = hold-compact_metal-layers hold-compact_metal-reset-x h
                               compact-metal-read-enable-gate-routed,$(CM_RUNS))
 
 hold-signoff-%:
+	signoff run $(HOLD_CONFIG_$*) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/hold_$*
+
+hold-own-checks-%:
 	status=0; \
-	signoff run $(HOLD_CONFIG_$*) --out build/signoff/hold_$* || status=1; \
 	$(MAKE) -k hold-$*-checks || status=1; \
 	$(MAKE) hold-$*-scan-flush || status=1; \
 	for run in $(HOLD_RUNS_$*); do $(MAKE) $$run || status=1; done; \
