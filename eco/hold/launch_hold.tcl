@@ -311,22 +311,43 @@ proc leaf_with_room {leaves_name others_name x y} {
     return $net
 }
 
-proc new_register {master name clock reset data} {
-    set cell_master [$::db findMaster $master]
+# The new registers are scan flip-flops like every other, with their scan
+# enable from the register that they join in its chain
+proc new_register {name clock reset data scan_enable} {
+    set cell_master [$::db findMaster sg13g2_sdfrbpq_1]
     set inst [odb::dbInst_create $::block $cell_master $name]
     if {$inst eq "NULL"} { error "launch hold: instance $name exists" }
     [$inst findITerm CLK] connect $clock
     [$inst findITerm RESET_B] connect $reset
     [$inst findITerm D] connect $data
+    [$inst findITerm SCE] connect $scan_enable
     return $inst
 }
 
-proc register_outputs {inst name} {
+proc register_output {inst name} {
     set q [new_net $name]
-    set q_n [new_net ${name}_n]
     [$inst findITerm Q] connect $q
-    [$inst findITerm Q_N] connect $q_n
-    list $q $q_n
+    return $q
+}
+
+# The scan cell has no inverted output, so an inverter makes it
+proc complement {net name cell} {
+    new_cell sg13g2_inv_1 $cell [list A $net] Y [new_net $name]
+}
+
+# New registers join the chain just ahead of a register of their own
+# domain, in the given order, so that the chain keeps its ports and its
+# synchronizer pairs
+proc join_chain {registers ahead_of} {
+    set scan_input [$ahead_of findITerm SCD]
+    set net [$scan_input getNet]
+    if {$net eq "NULL"} { error "launch hold: [$ahead_of getName] is on no chain" }
+    foreach inst $registers {
+        [$inst findITerm SCD] connect $net
+        set net [pin_net $inst Q]
+    }
+    move_pin $scan_input $net
+    puts "scan: [llength $registers] flip-flops ahead of [$ahead_of getName]"
 }
 
 # Ring side: one cycle beyond the release
@@ -338,8 +359,10 @@ set ring_others [timely_leaves $ring_leaves [tree_leaves $ring_leaves] $request_
 set ring_clock [leaf_with_room ring_leaves ring_others $request_x $request_y]
 set ring_reset [pin_net $request RESET_B]
 set armed_tie [new_cell sg13g2_tiehi hold_tie_armed {} L_HI]
-set armed [new_register sg13g2_dfrbp_1 {u_cfg_sync.timeout_armed$_DFF_PP0_} $ring_clock $ring_reset $armed_tie]
-lassign [register_outputs $armed u_cfg_sync.timeout_armed] armed_q armed_n
+set armed [new_register {u_cfg_sync.timeout_armed$_DFF_PP0_} $ring_clock $ring_reset $armed_tie \
+    [pin_net $request SCE]]
+set armed_n [complement [register_output $armed u_cfg_sync.timeout_armed] u_cfg_sync.timeout_armed_n hold_armed_n]
+join_chain [list $armed] $request
 hold_term u_cfg_sync.u_timeout_ack_sync.q $armed_n u_cfg_sync.timeout_hold
 
 # Core side: a count of 32 cycles after the release
@@ -353,19 +376,22 @@ set core_reset [pin_net $request RESET_B]
 for {set bit 0} {$bit < 6} {incr bit} {
     set kind [expr {$bit < 5 ? {DFFE_PP0P} : {DFF_PP0}}]
     set next($bit) [new_net u_cfg_sync.status_wait_next_$bit]
-    set wait($bit) [new_register sg13g2_dfrbp_1 [format {u_cfg_sync.status_wait\[%d\]$_%s_} $bit $kind] \
-        [leaf_with_room core_leaves core_others $request_x $request_y] $core_reset $next($bit)]
-    lassign [register_outputs $wait($bit) [format {u_cfg_sync.status_wait\[%d\]} $bit]] q($bit) q_n($bit)
+    set wait($bit) [new_register [format {u_cfg_sync.status_wait\[%d\]$_%s_} $bit $kind] \
+        [leaf_with_room core_leaves core_others $request_x $request_y] $core_reset $next($bit) \
+        [pin_net $request SCE]]
+    set q($bit) [register_output $wait($bit) [format {u_cfg_sync.status_wait\[%d\]} $bit]]
 }
+set done_n [complement $q(5) {u_cfg_sync.status_wait\[5\]_n} hold_count_done_n]
+join_chain [lmap bit {0 1 2 3 4 5} { set wait($bit) }] $request
 
 # Count while bit 5 is low, then hold
-set carry $q_n(5)
+set carry $done_n
 for {set bit 0} {$bit < 5} {incr bit} {
     new_cell sg13g2_xor2_1 hold_count_sum_$bit [list A $q($bit) B $carry] X $next($bit)
     set carry [new_cell sg13g2_and2_1 hold_count_carry_$bit [list A $q($bit) B $carry] X]
 }
 new_cell sg13g2_or2_1 hold_count_done [list A $q(5) B $carry] X $next(5)
-hold_term u_cfg_sync.u_status_ack_sync.q $q_n(5) u_cfg_sync.status_hold
+hold_term u_cfg_sync.u_status_ack_sync.q $done_n u_cfg_sync.status_hold
 
 # ----------------------------------------------------------------------------
 # ID code
