@@ -1702,17 +1702,18 @@ the choice of fix and the cases that remain are given in the table below.
 |      | gives no codes for eight revisions made  |          | code. FH1 to CH1 share one code, as F1   |                                |
 |      | side by side.                            |          | to C6 do.                                |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| H7   | The seven flip-flops that the ECO adds   | low      | Kept, as for CM's spares. Faults on them | no run                         |
-|      | are not on a scan chain.                 |          | and on the hold terms are lost to the    |                                |
-|      |                                          |          | patterns, which must be generated on     |                                |
-|      |                                          |          | each new netlist (Isaba-XCS Integration  |                                |
-|      |                                          |          | Notes, section 16).                      |                                |
+| H7   | The seven flip-flops that the ECO adds   | low      | Kept in release 1.7. Fixed in release    | scan shift check on each       |
+|      | are not on a scan chain.                 |          | 1.8, where they are scan flip-flops on   | routed netlist (Verification   |
+|      |                                          |          | their domain's chains (runs RH2 to       | Plan, section 17)              |
+|      |                                          |          | CMH2).                                   |                                |
+|      |                                          |          |                                          |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 
 One case is a serious finding, H1, fixed in the launch hold revisions and
 covered by the reset sweep. H2 records the choice of fix, H3 is a gap in
-the tests, H4 and H5 are limits that remain, and H6 and H7 are costs of the
-change, each stated where its row says.
+the tests, H4 and H5 are limits that remain, H6 is a cost of the change,
+stated where its row says, and H7, the loss of scan on the new flip-flops,
+is fixed in release 1.8.
 
 11.1 Review of the launch hold
 ------------------------------
@@ -1749,14 +1750,14 @@ findings are given in the table below.
 |      | launch's window, and the new word is     |          | cells. That would also end the wait's    |                                |
 |      | acknowledged but not delivered.          |          | dependence on a 25 MHz ring clock.       |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| H10  | H7 is larger than stated. ``status_wait``| low      | Not fixed in this release. One gate,     | reasoned only                  |
-|      | is on no chain and loads no known count  |          | ``status_hold`` = ``status_ack_sync`` or |                                |
-|      | in scan, so combinational patterns can   |          | (not ``status_wait[5]`` and not          |                                |
-|      | never make ``status_hold`` low. The load |          | ``scan_mode``), or the seven flip-flops  |                                |
-|      | path of the 101 core-side launch         |          | stitched into a chain, would recover     |                                |
-|      | registers is then untestable, about 200  |          | them.                                    |                                |
+| H10  | H7 is larger than stated. ``status_wait``| low      | Fixed in release 1.8. The seven          | scan shift check on each       |
+|      | is on no chain and loads no known count  |          | flip-flops are scan flip-flops stitched  | routed netlist: every register |
+|      | in scan, so combinational patterns can   |          | into their domain's chains (runs RH2 to  | with loads on a chain          |
+|      | never make ``status_hold`` low. The load |          | CMH2), so patterns load ``status_wait``  | (Verification Plan, section    |
+|      | path of the 101 core-side launch         |          | and reach the hold terms and the load    | 17)                            |
+|      | registers is then untestable, about 200  |          | path.                                    |                                |
 |      | faults beyond the hold terms.            |          |                                          |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 
-H8 is closed in the documents. H9 and H10 remain open, with the fix for
-each given in its row.
+H8 is closed in the documents and H10 in release 1.8. H9 remains open,
+with the fix given in its row.

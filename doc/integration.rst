@@ -277,7 +277,8 @@ In functional operation ``scan_en`` and ``scan_mode`` must be held at 0. In
 scan mode the reset pins drive the domain resets directly, so the tester must
 hold them inactive while it shifts. The block has eight scan chains, six on
 ``core_clk``, one on ``fab_clk`` and one on ``ring_clk``. The SRAM macros are
-outside the chains. The chains are listed in the Isaba-XCS Interface
+outside the chains, and so are the spare flip-flops that a metal revision
+uses (section 16). The chains are listed in the Isaba-XCS Interface
 Specification, section 11. The compact metal revision adds two rules for
 its test patterns, given in section 15.4.
 
@@ -328,7 +329,7 @@ must read each revision's own abstract.
 
 The base revision and the ECO revision of release 1.0 share the errata
 below, which the fixed revision corrects, and so does the base with the
-launch hold (run RH1, section 16). Software can tell the steppings apart by
+launch hold (run RH2, section 16). Software can tell the steppings apart by
 the stepping field of the ID register (0 or 2 with the errata, 1 or 3
 without).
 
@@ -377,7 +378,7 @@ Result                                       Command                            
 every earlier layout and its views           ``make gds fix grade lp spare compact``      15 min
 launch hold revision, one of the six made    ``make hold-base`` (or ``fix``, ``grade``,   2 to 3 min
 by ECO                                       ``lp``, ``spare``, ``compact``)
-metal revision on SH1 or CH1                 ``make hold-metal``, ``make                  1 min
+metal revision on SH2 or CH2                 ``make hold-metal``, ``make                  1 min
                                              hold-compact_metal``
 one revision's views                         ``make handoff-hold-base`` (or another name) 1 to 2 min
 one revision signed off with its own checks  ``make hold-signoff-base`` (or another name) not timed
@@ -1010,7 +1011,7 @@ C6.
 The ID register's fields and the code of every revision are given in the
 Isaba-XCS Interface Specification, section 9.2. The revisions are given in
 the table below with their layouts. The eight launch hold revisions, from
-RH1 on, replace the nine earlier ones, which are no longer delivered.
+RH2 on, replace the nine earlier ones, which are no longer delivered.
 
 ============================================ ====== ===========================================
 Revision                                     Run    Layout
@@ -1024,15 +1025,15 @@ spares layout, release 1.4                   S3     LP2's logic with spare cells
 metal revision, release 1.4                  M6     S3 with the read enable fix in metal
 compact derivative, release 1.5              C6     both pages in three macros, compact L
 compact metal revision, release 1.6          CM     C6 with three fixes in metal
-base with the launch hold                    RH1    R11 with the launch hold, in place of R11
+base with the launch hold                    RH2    R11 with the launch hold, in place of R11
                                                     and E6
-fixed revision with the launch hold          FH1    F1 with the launch hold
-speed grade with the launch hold             GH1    G6 with the launch hold
-low-power stepping with the launch hold      LH1    LP2 with the launch hold
-spares layout with the launch hold           SH1    S3 with the launch hold
-metal revision with the launch hold          MH1    SH1 with M6's change in metal
-compact derivative with the launch hold      CH1    C6 with the launch hold
-compact metal revision with the launch hold  CMH1   CH1 with CM's change in metal
+fixed revision with the launch hold          FH2    F1 with the launch hold
+speed grade with the launch hold             GH2    G6 with the launch hold
+low-power stepping with the launch hold      LH2    LP2 with the launch hold
+spares layout with the launch hold           SH2    S3 with the launch hold
+metal revision with the launch hold          MH2    SH2 with M6's change in metal
+compact derivative with the launch hold      CH2    C6 with the launch hold
+compact metal revision with the launch hold  CMH2   CH2 with CM's change in metal
 ============================================ ====== ===========================================
 
 Revisions that share a code cannot be told apart over the ring, since none
@@ -1078,21 +1079,21 @@ In every earlier revision a reset of one domain alone could let the other
 domain capture a FLIP_TIMEOUT, STATUS or counter word while it changed, a
 value that nobody wrote. Each launch hold revision is an earlier
 revision's routed layout with the launch of that crossing fixed by a
-functional ECO, or for MH1 and CMH1 the metal change of M6 or CM made again
+functional ECO, or for MH2 and CMH2 the metal change of M6 or CM made again
 on such a layout (the Isaba-XCS Specification, section 18). Section 15.3
 lists them with the revisions that they replace. For the chip they differ
 from those revisions in the points below.
 
 * The pins, their order, the outline and the supply pins are those of the
-  revision replaced, so each takes its place in the chip's floorplan. RH1
+  revision replaced, so each takes its place in the chip's floorplan. RH2
   is repaired to the second stepping's hold and transition figures and
   signed off with them, so it takes the place of E6 as well as R11.
 * The layouts differ from those of the revisions replaced, and each
   revision has its own views, which the chip must read. ``make
   handoff-hold-NAME`` writes them into ``build/handoff_hold_NAME``, where
   NAME is base, fix, grade, lp, spare, metal, compact or compact_metal. The six layouts made by the functional
-  ECO need every mask new. MH1 and CMH1 share their base layers with SH1
-  and CH1.
+  ECO need every mask new. MH2 and CMH2 share their base layers with SH2
+  and CH2.
 * The ID register reads a new code (the Isaba-XCS Interface Specification,
   section 9.2).
 * After a core reset the ring reads STATUS and the counters as they were
@@ -1101,15 +1102,17 @@ from those revisions in the points below.
   (initialization done) after a core reset must allow for it. After a ring
   reset the core's FLIP_TIMEOUT returns to the reset value one ring cycle
   later than before, within the same bound.
-* The seven flip-flops that the ECO adds are on no scan chain, and the
-  launch registers stay on their chains with their reset pins tied. Scan
-  can neither load nor observe the new flip-flops, and the core side's
-  count never reaches its end in scan, so faults on them, on the hold terms
-  and on the load path of the 101 core-side launch registers, about 200
-  in all, are lost to the patterns (the Isaba-XCS Design Review, section
-  11.1, row H10). The coverage reported must note that loss. The patterns must be generated on each
-  revision's own netlist, and no pattern set of an earlier revision
-  applies.
+* The seven flip-flops that the ECO adds are scan flip-flops on their
+  domain's chain, just ahead of the request register of their direction,
+  and the launch registers stay on their chains with their reset pins
+  tied. The ring chain is one longer and one core chain six longer than in
+  the revision replaced (the Isaba-XCS Verification Plan, section 17).
+  MH2 and CMH2 keep the misses of their metal changes: the spare
+  flip-flops that those use are on no chain (1 in MH2, 3 in CMH2), and
+  faults on them are lost to the patterns (the Isaba-XCS Specification,
+  section 9). The coverage reported for those two must note that loss.
+  The patterns must be generated on each revision's own netlist, and no
+  pattern set of an earlier revision applies.
 
 The clocks, the resets and their minimum lengths are those of the revision
 replaced. The cases that the launch hold leaves, among them a ``ring_clk``

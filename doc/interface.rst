@@ -546,14 +546,14 @@ spares layout of release 1.4                 S3     0x49580101
 metal revision of release 1.4                M6     0x49580101
 compact derivative of release 1.5            C6     0x49580101
 compact metal revision of release 1.6        CM     0x49580201
-base with the launch hold                    RH1    0x49580102
-fixed revision with the launch hold          FH1    0x49580103
-speed grade with the launch hold             GH1    0x49580103
-low-power stepping with the launch hold      LH1    0x49580103
-spares layout with the launch hold           SH1    0x49580103
-metal revision with the launch hold          MH1    0x49580103
-compact derivative with the launch hold      CH1    0x49580103
-compact metal revision with the launch hold  CMH1   0x49580203
+base with the launch hold                    RH2    0x49580102
+fixed revision with the launch hold          FH2    0x49580103
+speed grade with the launch hold             GH2    0x49580103
+low-power stepping with the launch hold      LH2    0x49580103
+spares layout with the launch hold           SH2    0x49580103
+metal revision with the launch hold          MH2    0x49580103
+compact derivative with the launch hold      CH2    0x49580103
+compact metal revision with the launch hold  CMH2   0x49580203
 ============================================ ====== ============
 
 R11 and E6 share 0x49580100, and six revisions share each of 0x49580101
@@ -638,8 +638,10 @@ ring reset during a flip                     no effect on the flip. FLIP_TIMEOUT
 The block has eight scan chains, stitched after placement. Chains 0 to 5 are
 clocked by ``core_clk``, chain 6 by ``fab_clk`` and chain 7 by ``ring_clk``.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. In functional operation
-``scan_out`` is low. The SRAM macros are outside the chains. Clock gates pass
-the clock while ``scan_en`` is high.
+``scan_out`` is low. The SRAM macros are outside the chains, and so are
+the spare flip-flops that the metal revisions MH2 and CMH2 use (the
+Isaba-XCS Specification, section 9). Clock gates pass the clock while
+``scan_en`` is high.
 
 In the compact metal revision of release 1.6 ``scan_en`` also drives
 ``A_BIST_EN`` of the three page macros. While it is high, port A takes the

@@ -546,6 +546,28 @@ Chain      Clock       Ports
 7          ring_clk    ``scan_in[7]`` to ``scan_out[7]``
 ========== =========== ======================
 
+Registers added later by an ECO on a routed layout are scan flip-flops too,
+stitched into their clock's chain by the ECO script. The launch hold's
+seven registers join their chains just ahead of the request register of
+their direction (section 18.3). A metal-only change can only take the
+spare cells that the spares layout placed, and none of those is a scan
+flip-flop, so the spare flip-flops that the two metal revisions use are on
+no chain. This misses the full scan target, and the miss is listed in
+signoff/pending with the figures of the table below, from the scan shift
+check on the routed netlists of runs MH2 and CMH2 (the Isaba-XCS
+Verification Plan, section 17). Patterns can neither load nor read these
+registers, and the figure counts only the stuck-at faults on their pins and
+on the pins that their outputs reach.
+
+========== ======================================== ============================== ========== ===========
+Revision   Registers on no chain                    Spare cells                    Registers  Faults lost
+========== ======================================== ============================== ========== ===========
+MH2        ``u_page_flip.request_armed``            ``spare_00_dfrbpq_1_17``       1          10
+CMH2       ``fab_live`` and both stages of          ``spare_00_dfrbpq_1_17``,      3          32
+           ``u_live_sync``                          ``spare_06_dfrbpq_1_17``,
+                                                    ``spare_06_dfrbp_1_18``
+========== ======================================== ============================== ========== ===========
+
 The scan ports are declared in the RTL, with ``scan_out`` tied low until the
 chains are stitched. The SRAM macros are outside the chains. The reset
 synchronizers pass the reset pins straight through in scan mode, and the
@@ -778,7 +800,7 @@ signoff/ includes the specification's locked limits, with the modes ``func``
 and ``shift`` and the kit's slow, typical and fast corners.
 
 The base and its ECO (section 12.3) are no longer delivered. The base with
-the launch hold (run RH1, section 18), repaired to the next stepping's
+the launch hold (run RH2, section 18), repaired to the next stepping's
 figures, takes the place of both. ``make signoff`` rebuilds from a clean
 checkout every routed layout that the launch hold revisions start from,
 makes those revisions, and runs the sign-off command and the project's own
@@ -2246,18 +2268,18 @@ metal revisions are made again on two of those, as the table below shows.
 ============================================ ====== =========================================
 Revision                                     Run    Made from
 ============================================ ====== =========================================
-base with the launch hold                    RH1    R11's routed layout
-fixed revision with the launch hold          FH1    F1
-speed grade with the launch hold             GH1    G6
-low-power stepping with the launch hold      LH1    LP2
-spares layout with the launch hold           SH1    S3
-metal revision with the launch hold          MH1    SH1, by M6's metal change
-compact derivative with the launch hold      CH1    C6
-compact metal revision with the launch hold  CMH1   CH1, by CM's metal change
+base with the launch hold                    RH2    R11's routed layout
+fixed revision with the launch hold          FH2    F1
+speed grade with the launch hold             GH2    G6
+low-power stepping with the launch hold      LH2    LP2
+spares layout with the launch hold           SH2    S3
+metal revision with the launch hold          MH2    SH2, by M6's metal change
+compact derivative with the launch hold      CH2    C6
+compact metal revision with the launch hold  CMH2   CH2, by CM's metal change
 ============================================ ====== =========================================
 
 Each revision keeps the pins, their order and the outline of the revision
-that it was made from, with its clocks, locked limits and constraints. RH1
+that it was made from, with its clocks, locked limits and constraints. RH2
 is the exception for the figures: it takes the next stepping's hold
 uncertainty and transition limit (section 12.3), so it replaces both R11
 and E6. The logic changes only in the launch of ``cfg_sync`` and in the ID
@@ -2340,43 +2362,53 @@ functional ECO on its own routed layout, in the steps below.
    inverter at its data input and one before its loads, the scan chain
    excepted. The seven flip-flops and the terms of section 18.2 are added,
    and the loads of each synchronized acknowledge move to its hold term,
-   the scan data pins excepted. Six gates set the ID bit of section 18.4.
-   Reset buffers left without loads are removed.
+   the scan data pins excepted. The flip-flops are scan flip-flops
+   (``sg13g2_sdfrbpq_1``) with the scan enable of the request register of
+   their direction, and join that register's chain just ahead of it:
+   ``timeout_armed`` before ``timeout_request`` on the ring chain, and
+   ``status_wait[0]`` to ``[5]`` in order before ``status_request`` on a
+   core chain. The cell has no inverted output, so an inverter gives the
+   complement of ``timeout_armed`` and of ``status_wait[5]``. Six gates set
+   the ID bit of section 18.4. Reset buffers left without loads are
+   removed.
 2. The new cells are placed and routed by the flip fix's edit script.
 3. Two rounds of hold and transition repair follow.
 4. The launch registers are renamed as registers without reset, and the
    router's own check and the antenna check must find no violation before
    the layout is written.
 
-The edits add 162 cells in every revision: 134 tie cells (one for each
+The edits add 164 cells in every revision: 134 tie cells (one for each
 launch register's reset pin and one on the data input of
-``timeout_armed``), the 7 flip-flops, the 2 OR2 hold terms, the count's 11
-gates, the 2 inverters of the register that held its complement and the 6
-gates of the ID bit. In runs RH1 to CH1 each edit also removed 2 to 7
-reset buffers left without loads and renamed 133 registers, the largest
-legalization move of a new cell was 20 to 52 um, and every layout ended
-with no router and no antenna violation.
+``timeout_armed``), the 7 flip-flops, the 2 inverters of their
+complements, the 2 OR2 hold terms, the count's 11 gates, the 2 inverters
+of the register that held its complement and the 6 gates of the ID bit. In
+runs RH2 to CH2 each edit also removed 2 to 7 reset buffers left without
+loads and renamed 133 registers, the largest legalization move of a new
+cell was 13 to 58 um, and every layout ended with no router and no antenna
+violation. The chain that takes the six core flip-flops is six longer than
+the others of its clock, 736 against 730 or 731 flip-flops (701 against
+695 on CH2), and the ring chain holds 255.
 
 The metal revisions are made again by their own metal changes, M6's
-(section 15.8) on SH1 for MH1 and CM's (section 17.5) on CH1 for CMH1.
+(section 15.8) on SH2 for MH2 and CM's (section 17.5) on CH2 for CMH2.
 Each changes only the layers of its change against its start (sections
 15.7 and 17.6). The functional ECO adds cells, so the six layouts that it
-makes need every mask new. MH1 and CMH1 reuse the base layers of SH1 and
-CH1.
+makes need every mask new. MH2 and CMH2 reuse the base layers of SH2 and
+CH2.
 
 Each new flip-flop joins the leaf of its clock tree nearest the request
 register among the leaves of ``cfg_sync``'s registers with fewer than 8
 loads, the fanout limit. Where those are full, it takes another leaf of
 the tree that drives flip-flops alone, no later than theirs and within
 150 um, or else a new leaf buffer of the same cell beside the nearest of
-them, driven from the same net. On CH1, and so on CMH1, three of the six
-core flip-flops take such a new leaf, so those two add 163 cells. Without
+them, driven from the same net. On CH2, and so on CMH2, three of the six
+core flip-flops take such a new leaf, so those two add 165 cells. Without
 it the nearest leaf with room gave them 1.568 ns of insertion delay and
 the core clock 0.209 ns of skew, over the 0.2 ns target, where the new
-leaf keeps C6's 0.173 ns. The new flip-flops are not on a scan chain, as CM's spare flip-flops are not. The
-launch registers stay on their chains with their reset pins tied off, as
-every register without reset is (section 9). Test patterns must therefore
-be generated on each new netlist.
+leaf keeps the skew under it. The launch registers stay on their chains
+with their reset pins tied off, as every register without reset is
+(section 9). The chains differ between revisions, so test patterns must be
+generated on each new netlist.
 
 18.4 ID code
 ------------
@@ -2384,9 +2416,9 @@ be generated on each new netlist.
 The edit sets stepping bit 1 of the code of the revision that it starts
 from. It builds the ID term of section 17.2 again from the ring inputs and
 the ring node's position and release registers, and adds the term to the
-next state of ``read_word[1]``. On CH1, CM's metal change then sets the
+next state of ``read_word[1]``. On CH2, CM's metal change then sets the
 derivative field as it did on C6. The codes are given in the Interface
-Specification, section 9.2. The six revisions from FH1 to CH1 share one
+Specification, section 9.2. The six revisions from FH2 to CH2 share one
 code, as F1 to C6 did, so they cannot be told apart over the ring.
 
 18.5 Checks of the revisions
@@ -2395,7 +2427,7 @@ code, as F1 to C6 did, so they cannot be told apart over the ring.
 Each revision is signed off with its own configuration: the patched RTL
 and its synthesis, the limits and constraints of section 18.1, and the
 pins, pin order and outline held to the layout that it was made from, with
-the base layers too for MH1 and CMH1. The project's own checks are given in
+the base layers too for MH2 and CMH2. The project's own checks are given in
 the table below, with their sections in the Isaba-XCS Verification Plan
 where they have one.
 
@@ -2406,7 +2438,7 @@ reset sweep, 16                 no capture of a word that changed in the capture
                                 window or was never written, and no launch word   its two waits, and the two mutant patches
                                 changed under a high request, at both core
                                 clocks, with captures in every group of trials
-proof of the edits, 16.3        each of the six edited netlists equal to the      RH1's edited netlist with the core-side wait
+proof of the edits, 16.3        each of the six edited netlists equal to the      RH2's edited netlist with the core-side wait
                                 patched RTL's synthesis, registers paired by      taken out of its hold term
                                 name
 layout checks                   the checks of the revision made from: clock       as for that revision
@@ -2415,7 +2447,7 @@ layout checks                   the checks of the revision made from: clock     
 other checks                    the scan flush on each new netlist, and the       as for those checks
                                 four-state reset check and synchronizer model
                                 runs on each patched RTL, as in their sections
-mask comparison                 MH1 and CMH1 differ from SH1 and CH1 only on the  none of its own
+mask comparison                 MH2 and CMH2 differ from SH2 and CH2 only on the  none of its own
                                 layers of their metal changes
 =============================== ================================================= ==============================================
 
@@ -2423,7 +2455,7 @@ The checks of the page logic, which the launch hold leaves as it was (the
 gating, read enable and stopped-clock checks, the port comparisons, the
 parity test and the compact metal revision's tests), run on the RTL of the
 revisions that the launch hold revisions were made from. The read enable
-check also runs on the routed netlists of MH1, CH1 and CMH1, with their own
+check also runs on the routed netlists of MH2, CH2 and CMH2, with their own
 bench. The reset sweep
 fails without ``status_wait`` but cannot see the ring-side wait (the
 Verification Plan, section 16.4), which rests on the argument of section

@@ -1153,7 +1153,7 @@ seconds, and CI runs all four. A fault run counts only when it reached its
 summary with captures checked and failed on a monitor. A time-out or a
 crash never counts. ``make cfg-reset-mutants`` plants each patch of
 ``tests/cfg_reset/``, the two mutants of the patched launch that survived
-the sign-off command's bench on RH1: the TIMEOUTS launch loading on the
+the sign-off command's bench on RH2: the TIMEOUTS launch loading on the
 inverted condition, and the RECOLORS launch with ``status_hold`` stuck at
 0. The results of commit a4effc6 are given in the table below.
 
@@ -1186,7 +1186,7 @@ core cycles.
 Isaba-XCS Specification, section 18.3, to each of the six routed netlists
 alone, without placement or repair, and proves the result equal to the
 patched RTL's synthesis, with registers paired by name. All six proved
-equal. ``make hold-proof-fault`` takes the core-side wait out of RH1's
+equal. ``make hold-proof-fault`` takes the core-side wait out of RH2's
 edited netlist, and the proof must find it different, which it does. The
 proofs hold ``scan_en`` at 0 and ignore glitches on clocks and resets, so
 they say nothing of the reset fault itself, which the sweep covers. The
@@ -1219,3 +1219,60 @@ RTL by the sign-off command.
 * One seed gives one set of clock phases at each core clock.
 * No trial stops ``ring_clk``, whose stop across a core reset is a limit of
   the Specification, section 18.6.
+
+17 Scan shift check
+===================
+
+``make scan-flush`` traces the eight chains of a gate-level netlist from
+``scan_in[k]`` through the scan data input and Q of each scan flip-flop to
+``scan_out[k]``, and simulates a shift of a maximal-length pattern through
+every chain from an unknown state, without delays. A chain passes when its
+output follows the pattern after exactly its traced length of shifts, in
+the traced polarity, with no unknown bit. The trace fails on a break, a
+branch, a flip-flop reached twice, a chain on the wrong clock or a scan
+flip-flop on no chain.
+
+The check also lists every register (flip-flop or latch) that drives a
+load and lies on no traced chain, and fails on any. A register without
+loads carries no function, so an unused spare is left out. For each such
+register it counts the stuck-at faults, two for each pin, that no pattern
+can reach: the pins of the register, of the logic whose every input comes
+from such registers or from tie cells, of the logic whose every load is
+theirs, and the pins that their outputs reach beyond. The count is a lower
+bound, since faults that the register only masks are not counted.
+
+``make scan-flush-fault`` runs the check on four broken copies of a
+netlist, and each must fail with its own message. In the first, one
+flip-flop drops out of its chain and hangs off it. In the second, its scan
+enable is tied low. In the third, the first copy is simulated against the
+good netlist's trace. In the fourth, the flip-flop drops out of its chain
+and becomes a plain flip-flop that still drives its loads, as a register
+added without scan would. CI runs it on the placed netlist, where all four
+were caught in 19 s.
+
+The check's results on the routed netlists of the launch hold revisions
+are given in the table below. On the netlists of release 1.7, whose seven
+launch hold flip-flops were plain cells, it found 7 registers on no chain
+with 140 faults out of reach (144 on CH1), 8 and 150 on MH1 and 10 and
+176 on CMH1.
+
+========== ========================== ============ ================== ==============
+Revision   Chains 0 to 5              Chains 6, 7  Registers on no    Faults out of
+                                                   chain              reach
+========== ========================== ============ ================== ==============
+RH2        736, 730 (five)            115, 255     none               0
+FH2        736, 730 (five)            115, 255     none               0
+GH2        736, 730 (five)            115, 255     none               0
+LH2        731, 736, 731, 731, 730,   117, 255     none               0
+           731
+SH2        as LH2                     117, 255     none               0
+MH2        as LH2                     117, 255     1 (spare)          10
+CH2        701, 695 (five)            118, 255     none               0
+CMH2       701, 695 (five)            118, 255     3 (spares)         32
+========== ========================== ============ ================== ==============
+
+Every chain of the eight shifted through after exactly its length. The
+misses of MH2 and CMH2 are those of the Isaba-XCS Specification, section
+9, and stand in signoff/pending. The simulation has no delays and does not
+exercise capture, so the shift timing rests on the sign-off command's
+shift mode and the capture path is not simulated.
