@@ -136,8 +136,10 @@ $(HOLD_BUILD)/$(1)/reports/9_hold_summary.txt: $(HOLD_BUILD)/$(1)/9_hold_slow.sp
 	$(3) FLOW_THREADS=$(HOLD_THREADS) $(LAYOUT) -threads $(HOLD_THREADS) -exit eco/timing.tcl \
 	    > $(HOLD_BUILD)/$(1)/logs/9_timing.log 2>&1 || { tail -20 $(HOLD_BUILD)/$(1)/logs/9_timing.log; exit 1; }
 
+# The sign-off command reads the patched RTL's copy, its design.json and
+# its synthesis, so the revision's target makes them with the layout
 .PHONY: hold-$(1) hold-$(1)-proof
-hold-$(1): $(HOLD_BUILD)/$(1)/9_hold.gds $(HOLD_BUILD)/$(1)/reports/9_hold_summary.txt
+hold-$(1): $(HOLD_BUILD)/$(1)/9_hold.gds $(HOLD_BUILD)/$(1)/reports/9_hold_summary.txt $(HOLD_BUILD)/$(1)/synth/1_synth.v
 hold-$(1)-proof: $(HOLD_BUILD)/$(1)/proof/passed
 endef
 
