@@ -126,8 +126,9 @@ picture: $(PICTURE_DEF)
 	    QT_QPA_PLATFORM=offscreen openroad -threads 4 -exit flow/picture.tcl > $(FLOW_BUILD)/picture/picture.log 2>&1
 	@echo "picture: $(FLOW_BUILD)/picture/layout.png"
 
+# The README's picture is the delivered base revision's routed layout
 layout-picture:
-	$(MAKE) picture PICTURE_DEF=$(FLOW_BUILD)/6_final.def PICTURE_WIDTH=640
+	$(MAKE) picture PICTURE_DEF=$(HOLD_BUILD)/base/9_hold.def PICTURE_WIDTH=640
 	cp $(FLOW_BUILD)/picture/layout.png doc/layout.png
 
 # ----------------------------------------------------------------------------
