@@ -2444,9 +2444,12 @@ proof of the edits, 16.3        each of the six edited netlists equal to the    
 layout checks                   the checks of the revision made from: clock       as for that revision
                                 targets, hold cells, floorplan and the ECO's
                                 changes
-other checks                    the scan flush on each new netlist, and the       as for those checks
-                                four-state reset check and synchronizer model
-                                runs on each patched RTL, as in their sections
+scan shift, Verification Plan   every chain of each new netlist shifts through,   four broken copies of a netlist
+17                              and every register with a load is on a chain
+                                (MH2 and CMH2 excepted, section 9)
+other checks                    the four-state reset check and synchronizer       as for those checks
+                                model runs on each patched RTL, as in their
+                                sections
 mask comparison                 MH2 and CMH2 differ from SH2 and CH2 only on the  none of its own
                                 layers of their metal changes
 =============================== ================================================= ==============================================
