@@ -149,9 +149,11 @@ SIGNOFF_CONFIG = signoff/isaba_xcs.toml
 # any failed. The checks of the page logic that the launch hold leaves as
 # it was (gating, read enable, stopped clock, port comparison, parity and
 # the compact metal revision's tests) run on the RTL of the revisions that
-# the launch hold revisions were made from.
+# the launch hold revisions were made from, and the compact metal
+# revision's tests on its routed netlist too, so that layout is built as
+# well.
 HOLD_REVISIONS  = base fix grade lp spare metal compact compact_metal
-SIGNOFF_LAYOUTS = gds fix grade lp spare compact \
+SIGNOFF_LAYOUTS = gds fix grade lp spare compact compact-metal \
                   $(addprefix hold-,$(HOLD_REVISIONS)) $(addprefix handoff-hold-,$(HOLD_REVISIONS))
 SIGNOFF_CORES  ?= 12
 SIGNOFF_FLAGS  ?=
