@@ -1,12 +1,92 @@
 .. ----------------------------------------------------------------------------
-.. release_notes.rst    Releases 1.7 to 1.0 of the isaba_xcs block
+.. release_notes.rst    Releases 1.8 to 1.0 of the isaba_xcs block
 .. ----------------------------------------------------------------------------
 
 ==============================
 Isaba-XCS Release Notes
 ==============================
 
-1 Release 1.7
+1 Release 1.8
+=============
+
+Release 1.8 delivers the eight launch hold revisions of release 1.7 again,
+made by runs RH2 to CMH2, with full scan restored where a functional ECO
+can restore it. Their logic in function, their ID codes, outlines, pins
+and pin order are those of release 1.7, and each replaces the layout of
+the same revision in that release. Every figure below comes from one
+``make signoff`` run on a clean clone of commit 7e57a38
+(runs/launch-hold-scan.rst).
+
+1.1 What changed and why
+------------------------
+
+The launch hold edit of release 1.7 added ``timeout_armed`` and
+``status_wait[5:0]`` as plain flip-flops on no scan chain, so no revision
+had the full scan that the Isaba-XCS Specification, section 9, requires.
+Patterns could neither load nor observe them, and since ``status_wait``
+never reached its count in scan, the load path of the 101 core-side
+launch registers could not be tested either. The edit now makes the seven
+registers scan flip-flops and joins each to its domain's chain just ahead
+of the request register of its direction, with an inverter for each
+complement that the plain cell gave (the Isaba-XCS Specification, section
+18.3). The ring chain is one longer and one core chain six longer. The
+scan shift check now fails on any register that drives a load from
+outside the chains.
+
+The metal revisions MH2 and CMH2 are M6's and CM's metal changes made
+again on SH2 and CH2. A metal-only change can take only the spare cells of
+the spares layout, none of which is a scan flip-flop, so their spare
+flip-flops stay off the chains: ``request_armed`` in MH2 (1 register, 10
+stuck-at faults out of reach) and ``fab_live`` and both stages of
+``u_live_sync`` in CMH2 (3 registers, 32 faults). These misses stand in
+signoff/pending.
+
+For the chip the revisions differ from those of release 1.7 only in their
+layouts, their views and their scan chains. Test patterns must be
+generated on each revision's netlist of this release.
+
+1.2 Sign-off
+------------
+
+``make signoff`` on a clean clone of commit 7e57a38 built every layout from
+the RTL and ran the sign-off command whole on each of the eight, one run
+at a time, with ``--record``. Each ended with SIGNOFF PASS, 30 checks
+passed, with the figures below. The project's own checks passed on all
+eight but for the scan misses of MH2 and CMH2, which stand in
+signoff/pending, and the compact metal revision's page tests, which that
+run could not start for want of CM5's routed netlist. Commit 961498f
+builds that layout in ``make signoff``, and the tests then passed in the
+same clone.
+
+======== ============ ============ ============ ================ ================ ============
+Run      Setup        Hold         Power        Mutants, all     Lines and        Registers
+                                                and control      branches         off the
+                                                                                  chains
+======== ============ ============ ============ ================ ================ ============
+RH2      +0.960 ns    +0.082 ns    34.43 mW     90.0%, 90%       99.6%, 98.9%     none
+FH2      +0.959 ns    +0.081 ns    34.45 mW     86.7%, 90%       99.8%, 99.2%     none
+GH2      +0.441 ns    +0.089 ns    36.77 mW     90.0%, 90%       99.8%, 99.2%     none
+LH2      +0.846 ns    +0.082 ns    11.37 mW     90.0%, 85%       99.8%, 98.2%     none
+SH2      +0.879 ns    +0.100 ns    11.61 mW     90.0%, 85%       99.8%, 98.2%     none
+MH2      +0.879 ns    +0.100 ns    11.61 mW     86.7%, 85%       99.8%, 98.2%     1 spare
+CH2      +0.743 ns    +0.086 ns    10.75 mW     90.0%, 85%       99.8%, 98.5%     none
+CMH2     +0.743 ns    +0.078 ns    10.78 mW     90.0%, 85%       99.8%, 98.5%     3 spares
+======== ============ ============ ============ ================ ================ ============
+
+The six functional ECO revisions are signed off. MH2 and CMH2 have the
+sign-off command's verdict but miss full scan, so they are not signed off
+in full.
+
+1.3 Open items
+--------------
+
+The open items are listed in the README, section 5. The one new in this
+release is the full scan miss of MH2 and CMH2. The loss of the launch hold
+flip-flops to scan (the Isaba-XCS Design Review, section 11.1, rows H7 and
+H10) is closed. A part built from release 1.7's layouts reads the same ID
+code as one built from this release's.
+
+2 Release 1.7
 =============
 
 Release 1.7 delivers eight launch hold revisions, which replace every
@@ -16,7 +96,7 @@ and CM's metal changes made again on SH1 and CH1. Each keeps the outline,
 pins, pin order and clocks of the revision that it replaces. Every figure
 below comes from runs RH1 to CMH1 (runs/launch-hold.rst).
 
-1.1 What changed and why
+2.1 What changed and why
 ------------------------
 
 ``cfg_sync`` carries FLIP_TIMEOUT from the ring to the core, and STATUS
@@ -39,7 +119,7 @@ the release and one transfer, and after a ring reset the FLIP_TIMEOUT
 transfer is launched one ring cycle later than before (the Isaba-XCS
 Interface Specification, section 8.1).
 
-1.2 Layout
+2.2 Layout
 ----------
 
 One edit script serves every revision, finding registers and ports by name
@@ -54,7 +134,7 @@ routed netlists are proved equal to the patched RTL's synthesis. On CH1 the
 edit adds a clock leaf buffer, since the leaves of ``cfg_sync``'s core
 registers had room for only three of its six core flip-flops.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 The sign-off figures of the eight revisions are given in the table below,
@@ -75,7 +155,7 @@ CH1      +0.743 ns    +0.086 ns    10.76 mW     86.7%, 85%       99.8%, 98.5%
 CMH1     +0.743 ns    +0.078 ns    10.79 mW     90.0%, 85%       99.8%, 98.5%
 ======== ============ ============ ============ ================ ================
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The open items are listed in the README, section 5. Those new in this
@@ -87,7 +167,7 @@ the core-side launch path to scan patterns (H7, H10); and two mutants of
 the patched launch that survive the sign-off command's bench, which the
 reset sweep catches.
 
-2 Release 1.6
+3 Release 1.6
 =============
 
 Release 1.6 adds the compact metal revision (run CM5), the first metal-only
@@ -104,7 +184,7 @@ and clocks are C6's. R11, E6, F1, G6, LP2, S3, M6 and C6 are unchanged.
 Every figure below comes from runs CM1 to CM5 (runs/compact-metal.rst) and
 the run records in runs/.
 
-2.1 What changed and why
+3.1 What changed and why
 ------------------------
 
 The ID register's fields are now defined (the Isaba-XCS Specification,
@@ -140,7 +220,7 @@ fabric side was down, which missed a fabric reset of 12 cycles or more
 landing in a batch of commands, and its first layout put three nets over
 the fanout limit. Both were fixed before the release and each has a run.
 
-2.2 Layout
+3.2 Layout
 ----------
 
 The change takes 24 spares from five of C6's 29 groups and changes 56
@@ -154,7 +234,7 @@ took their wires back. The GDS comparison with C6 finds 4 of 34 layers
 changed, Metal2, Via1, Via2 and Metal3, and Metal1 and every layer from
 Via3 up unchanged (``make compact-metal-layers``).
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The revision was signed off by the sign-off command with its own
@@ -181,7 +261,7 @@ layouts byte for byte by their DEFs and ended with exit 0 after 175
 minutes, with SIGNOFF PASS for all eight signed-off revisions and every
 own check passed (runs/release-1.6.rst).
 
-2.4 Figures against the compact derivative
+3.4 Figures against the compact derivative
 ------------------------------------------
 
 The figures of CM5 against C6 are given in the table below.
@@ -201,7 +281,7 @@ Masks new                          all             Via1, Metal2, Via2, Metal3
 ID register                        0x49580101      0x49580201
 =================================  ==============  ==============
 
-2.5 Open items
+3.5 Open items
 --------------
 
 * After a fabric reset that page-valid showed, queued requests wait until
@@ -215,7 +295,7 @@ ID register                        0x49580101      0x49580201
 * The open items of release 1.5 stand for the revision, except C8 and C10,
   which it closes.
 
-3 Release 1.5
+4 Release 1.5
 =============
 
 Release 1.5 adds the compact derivative (run C6), the block's function pin
@@ -232,7 +312,7 @@ low-power stepping (LP2), the spares layout (S3) and the metal revision
 Every figure below comes from runs C1 to C6 (runs/compact.rst) and the run
 records in runs/.
 
-3.1 What changed and why
+4.1 What changed and why
 ------------------------
 
 The six page macros took 577,600 um2. Three RM_IHPSG13_2P_512x32 macros
@@ -276,7 +356,7 @@ global placement left in a macro's halo. On the smaller die the core
 clock's SRAM branch leads the flip-flops by about 0.8 ns, which covers the
 macros' write hold, and the derivative's lead target is set to it.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The derivative was signed off by the sign-off command with its own
@@ -306,7 +386,7 @@ the command counts each Via1 cut of the rerouted nets as a Metal1 change,
 while the merged Metal1 mask is unchanged. The item is listed in
 ``signoff/pending`` as a fault of the command.
 
-3.3 Figures against the spares layout and the metal revision
+4.3 Figures against the spares layout and the metal revision
 ------------------------------------------------------------
 
 The table below gives the derivative's figures against the spares layout's
@@ -344,7 +424,7 @@ square of its enable's duty, counts the derivative's page reads nearly in
 full and the metal revision's two half-time enables at about half. The
 difference in service is therefore smaller than the figures show.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The open items of release 1.4 stand for the derivative, except that its
@@ -374,7 +454,7 @@ read enable is built in, and these are added.
 * The sign-off command's power check reads the page macros' enable pins
   as independent signals, as for the earlier revisions.
 
-4 Release 1.4
+5 Release 1.4
 =============
 
 Release 1.4 adds two revisions of the low-power stepping for the chip's
@@ -390,7 +470,7 @@ low-power stepping (LP2) are unchanged.
 Every figure below comes from runs S1 to S3 and M1 to M6
 (runs/spare-metal.rst) and the run records in runs/.
 
-4.1 What changed and why
+5.1 What changed and why
 ------------------------
 
 A block that goes to masks carries spares, so that its first late fixes
@@ -421,7 +501,7 @@ clock once the core had seen the handshake idle, and that the spare
 flip-flops' clock pins were open. Both were fixed before the released
 layouts.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Each revision was signed off by the sign-off command with its own
@@ -447,7 +527,7 @@ check, which a race of its make rule under the parallel lanes stopped.
 The rule was fixed in commit 5e938c8, and the failed steps then passed in
 the same clone (runs/release-1.4.rst).
 
-4.3 Figures against the low-power stepping
+5.3 Figures against the low-power stepping
 ------------------------------------------
 
 The table below gives the figures of both revisions against the low-power
@@ -480,7 +560,7 @@ random run from 185 to 375 us, after its first flip, with an analysis
 configuration outside the sign-off (``make lp-service-power`` and
 ``make metal-service-power``).
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The open items of release 1.3 stand for both revisions, except the read
@@ -506,7 +586,7 @@ enable fault, which the metal revision closes. The items below are added.
   access's duty, and its power figures are likely low. No project check
   measures the difference.
 
-5 Release 1.3
+6 Release 1.3
 =============
 
 Release 1.3 adds a low-power stepping of the fixed revision at 137.5 MHz to
@@ -520,7 +600,7 @@ speed grade (run G6) are unchanged and still rebuild byte for byte.
 
 Every figure below comes from runs LP0 to LP2 and the run records in runs/.
 
-5.1 What changed and why
+6.1 What changed and why
 ------------------------
 
 The fixed revision's instance report (run LP0) put 15.1 mW in the SRAM
@@ -550,7 +630,7 @@ That took the core_clk skew from 0.390 to 0.167 ns and the clock buffers'
 power from 3.49 to 3.27 mW. The constraints are the second stepping's, and
 no timing exception was added. The bench and its vectors are unchanged.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The low-power stepping was signed off by the sign-off command with its own
@@ -571,7 +651,7 @@ against the low-power RTL ended without a verdict and is left out (section
 2.4). The sign-off command's rtl check proves the layout's 4,755 registers,
 166 outputs and 2,776 macro inputs equal to that RTL.
 
-5.3 Figures against the fixed revision
+6.3 Figures against the fixed revision
 --------------------------------------
 
 The table below gives the stepping's figures against the fixed revision's.
@@ -605,7 +685,7 @@ Lines and branches covered              90%, 90%             99.8%, 99.2%     99
 The power classes are the sign-off command's. The split by unit and clock
 branch is in runs/power-lp0.rst and runs/lp-layouts.rst.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The open items of release 1.2 stand, since the stepping has the fixed
@@ -631,7 +711,7 @@ revision's function. The items below are added or changed.
   (``make direct-hold``), which closes the missing check of release 1.2 on
   the bench's stimulus, though not as a proof.
 
-6 Release 1.2
+7 Release 1.2
 =============
 
 Release 1.2 adds a speed grade of the fixed revision at 155.52 MHz, the SDH
@@ -645,7 +725,7 @@ rebuild byte for byte.
 Every figure below comes from run G6 and the run records in runs/. The speed
 grade's whole sign-off ran on commit 13b4bee.
 
-6.1 What changed and why
+7.1 What changed and why
 ------------------------
 
 The fixed revision's routed layout, timed at 6.430 ns, misses setup by
@@ -674,12 +754,12 @@ The sign-off configuration ``signoff/isaba_xcs_155.toml`` includes the
 grade's locked limits and holds pins, pin order and outline to the fixed
 revision's layout.
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The speed grade was signed off by the sign-off command with its own
 configuration and the release bars, as the table below shows. The other
-revisions keep their release 1.1 sign-off (section 7.2).
+revisions keep their release 1.1 sign-off (section 8.2).
 
 ============ ============================== ============================ ==============
 Revision     Configuration                  Whole run                    Release bars
@@ -694,7 +774,7 @@ fix's proofs, the synchronizer model runs, the grade's proof and view
 comparison and the project's own checks passed there in 94 minutes, with
 the same figures and byte-identical layouts (runs/release-1.2.rst).
 
-6.3 Figures against the specification
+7.3 Figures against the specification
 -------------------------------------
 
 The speed grade's figures are given in the table below against the fixed
@@ -737,10 +817,10 @@ sign-off command proved the WRITE_LAST write-mask mutant equivalent in the
 grade's run while it left it a survivor in F1's, on the same RTL (the
 Isaba-XCS Verification Plan, section 9).
 
-6.4 Open items
+7.4 Open items
 --------------
 
-The open items of release 1.1 (section 7.4) stand for the speed grade too,
+The open items of release 1.1 (section 8.4) stand for the speed grade too,
 since it has the fixed revision's logic. The items below are added.
 
 * The fourth mutant survivor, the engine's write mask in WRITE_LAST, is
@@ -756,7 +836,7 @@ since it has the fixed revision's logic. The items below are added.
 * The bench runs at 137.5 MHz except the workload run that gives the
   grade's power.
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Release 1.1 delivers the ``isaba_xcs`` block, the middle-stage slot
@@ -772,7 +852,7 @@ target and configuration.
 Every figure below comes from runs R11 and F1 and the run records in runs/.
 The fixed revision's whole sign-off ran on commit c50d434.
 
-7.1 What changed and why
+8.1 What changed and why
 ------------------------
 
 The core of the released RTL returns the page-flip acknowledge, the echo
@@ -804,7 +884,7 @@ committed bench was corrected where the model runs showed it stricter than
 the specification (runs/sync-model.rst, run SM2), and the base's sign-off
 bench passes with it.
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 Each revision was signed off by the sign-off command with its own
@@ -825,12 +905,12 @@ synchronizer model runs and the project's own checks passed there in 76
 minutes, with the same figures and byte-identical layouts
 (runs/release-1.1.rst).
 
-7.3 Figures against the specification
+8.3 Figures against the specification
 -------------------------------------
 
 The specification's targets and the figures of the base and the fixed
 revision are given in the table below. Sign-off figures are from the whole
-runs of section 7.2, and the others from the project's own checks on the same
+runs of section 8.2, and the others from the project's own checks on the same
 layouts.
 
 ======================================= ==================== ================ ================
@@ -858,7 +938,7 @@ Lines and branches covered              90%, 90%             99.6%, 98.9%     99
 Synchronizer model runs                 every run passes     erratum shown    87 of 87 pass
 ======================================= ==================== ================ ================
 
-7.4 Open items
+8.4 Open items
 --------------
 
 The items below are known and not closed. None of them is a check that
@@ -880,12 +960,12 @@ failed.
 * The items of release 1.0 below stand, except the flip case found by
   reasoning, which is now shown and fixed.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 The notes of release 1.0 follow unchanged, apart from their numbering.
 
-8.1 Release
+9.1 Release
 -----------
 
 Release 1.0 delivers the ``isaba_xcs`` block, the middle-stage slot
@@ -904,7 +984,7 @@ records in runs/ give each figure.
 The hand-off views of both revisions and how to rebuild them are described
 in the Isaba-XCS Integration Notes.
 
-8.2 Sign-off
+9.2 Sign-off
 ------------
 
 Each revision was signed off by the sign-off command with its own
@@ -921,12 +1001,12 @@ base, R11    ``signoff/isaba_xcs.toml``     SIGNOFF PASS, 30 passed      PASS, n
 ECO, E6      ``signoff/isaba_xcs_eco.toml`` SIGNOFF PASS, 31 passed      PASS, nothing open
 ============ ============================== ============================ ==============
 
-8.3 Figures against the specification
+9.3 Figures against the specification
 -------------------------------------
 
 The specification's targets and the measured figures of both revisions
 are given in the table below. Sign-off figures are from the whole runs of
-section 8.2, and the others from the project's own checks on the same
+section 9.2, and the others from the project's own checks on the same
 layouts.
 
 ======================================= ==================== ================ ================
@@ -956,7 +1036,7 @@ The block has about 14,000 cells after synthesis and about 22,900 placed
 cells with scan, clock trees and repair, against the 30,000 first planned,
 which the specification's sizing allowed for.
 
-8.4 Changes since the first signed-off base
+9.4 Changes since the first signed-off base
 -------------------------------------------
 
 The first signed-off base, run R10, and its ECO, run E5, are replaced by
@@ -979,7 +1059,7 @@ reset phase; own parity test, proof of the
 engine's surviving mutant
 ============================================= ==============================================
 
-8.5 Open items
+9.5 Open items
 --------------
 
 The items below are known and not closed. None of them is a check that

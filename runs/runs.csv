@@ -66,3 +66,11 @@ SH1,aa33ffb,eco,0.650,0.000,0.092,,0,502485,launch hold by ECO on S3; 162 cells 
 MH1,aa33ffb,metal,0.650,0.000,0.092,,0,502485,M6 metal change on SH1; 7 spares, 22 nets; whole sign-off PASS 30
 CH1,aa33ffb,eco,0.577,0.000,0.076,,0,462668,launch hold by ECO on C6 with a new clock leaf; 163 cells added, 3 removed; whole sign-off PASS 30
 CMH1,aa33ffb,metal,0.577,0.000,0.076,,0,462668,CM metal change on CH1; 24 spares, 56 nets; whole sign-off PASS 30
+RH2,7e57a38,eco,0.760,0.000,0.072,,0,479700,launch hold by ECO on R11 with its 7 flip-flops on the scan chains; 164 cells added; whole sign-off PASS 30
+FH2,7e57a38,eco,0.761,0.000,0.071,,0,480081,as RH2 on F1; 164 cells added; whole sign-off PASS 30
+GH2,7e57a38,eco,0.230,0.000,0.076,,0,488707,as RH2 on G6; 164 cells added; whole sign-off PASS 30
+LH2,7e57a38,eco,0.630,0.000,0.075,,0,487074,as RH2 on LP2; 164 cells added; whole sign-off PASS 30
+SH2,7e57a38,eco,0.650,0.000,0.092,,0,502888,as RH2 on S3; 164 cells added; whole sign-off PASS 30
+MH2,7e57a38,metal,0.650,0.000,0.092,,0,502888,M6 metal change on SH2; whole sign-off PASS 30; request_armed spare on no scan chain
+CH2,7e57a38,eco,0.577,0.000,0.076,,0,462977,as RH2 on C6 with a new clock leaf; 165 cells added; whole sign-off PASS 30
+CMH2,7e57a38,metal,0.577,0.000,0.076,,0,462977,CM metal change on CH2; whole sign-off PASS 30; 3 spare flip-flops on no scan chain

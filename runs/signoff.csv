@@ -98,39 +98,39 @@ isaba_xcs-fix,wire_length_um,2.03166e+06
 isaba_xcs-hold-base,bench_commit_cycles,608
 isaba_xcs-hold-base,bench_reload_us,383.8
 isaba_xcs-hold-base,bench_request_cycles,33
-isaba_xcs-hold-base,cell_area_um2,479611
+isaba_xcs-hold-base,cell_area_um2,479700
 isaba_xcs-hold-base,core_area_um2,3.32334e+06
 isaba_xcs-hold-base,die_area_um2,3.37176e+06
 isaba_xcs-hold-base,excepted_endpoints,7616
 isaba_xcs-hold-base,exceptions,28
-isaba_xcs-hold-base,hold_slack_ns,0.081995
+isaba_xcs-hold-base,hold_slack_ns,0.081844
 isaba_xcs-hold-base,max_delays_ns,7.2
 isaba_xcs-hold-base,period_ns,7.2727
-isaba_xcs-hold-base,power_mw,34.4422
-isaba_xcs-hold-base,setup_slack_ns,0.961363
+isaba_xcs-hold-base,power_mw,34.4321
+isaba_xcs-hold-base,setup_slack_ns,0.959672
 isaba_xcs-hold-base,synth_cells,14032
-isaba_xcs-hold-base,timed_endpoints,28417
-isaba_xcs-hold-base,wire_length_um,2.0231e+06
+isaba_xcs-hold-base,timed_endpoints,28431
+isaba_xcs-hold-base,wire_length_um,2.02363e+06
 isaba_xcs-hold-compact,bench_commit_cycles,627
 isaba_xcs-hold-compact,bench_reload_us,383.8
 isaba_xcs-hold-compact,bench_request_cycles,33
-isaba_xcs-hold-compact,cell_area_um2,462881
+isaba_xcs-hold-compact,cell_area_um2,462977
 isaba_xcs-hold-compact,core_area_um2,2.96244e+06
 isaba_xcs-hold-compact,die_area_um2,3.00888e+06
 isaba_xcs-hold-compact,excepted_endpoints,7626
 isaba_xcs-hold-compact,exceptions,28
-isaba_xcs-hold-compact,hold_slack_ns,0.086394
+isaba_xcs-hold-compact,hold_slack_ns,0.086382
 isaba_xcs-hold-compact,max_delays_ns,7.2
 isaba_xcs-hold-compact,period_ns,7.2727
-isaba_xcs-hold-compact,power_mw,10.7558
-isaba_xcs-hold-compact,setup_slack_ns,0.743155
+isaba_xcs-hold-compact,power_mw,10.7498
+isaba_xcs-hold-compact,setup_slack_ns,0.743035
 isaba_xcs-hold-compact,synth_cells,13897
-isaba_xcs-hold-compact,timed_endpoints,27165
-isaba_xcs-hold-compact,wire_length_um,1.68093e+06
+isaba_xcs-hold-compact,timed_endpoints,27179
+isaba_xcs-hold-compact,wire_length_um,1.68147e+06
 isaba_xcs-hold-compact-metal,bench_commit_cycles,627
 isaba_xcs-hold-compact-metal,bench_reload_us,383.8
 isaba_xcs-hold-compact-metal,bench_request_cycles,33
-isaba_xcs-hold-compact-metal,cell_area_um2,462881
+isaba_xcs-hold-compact-metal,cell_area_um2,462977
 isaba_xcs-hold-compact-metal,core_area_um2,2.96244e+06
 isaba_xcs-hold-compact-metal,die_area_um2,3.00888e+06
 isaba_xcs-hold-compact-metal,excepted_endpoints,7636
@@ -138,31 +138,31 @@ isaba_xcs-hold-compact-metal,exceptions,28
 isaba_xcs-hold-compact-metal,hold_slack_ns,0.077741
 isaba_xcs-hold-compact-metal,max_delays_ns,7.2
 isaba_xcs-hold-compact-metal,period_ns,7.2727
-isaba_xcs-hold-compact-metal,power_mw,10.7902
-isaba_xcs-hold-compact-metal,setup_slack_ns,0.742993
+isaba_xcs-hold-compact-metal,power_mw,10.7842
+isaba_xcs-hold-compact-metal,setup_slack_ns,0.742926
 isaba_xcs-hold-compact-metal,synth_cells,13836
-isaba_xcs-hold-compact-metal,timed_endpoints,27175
-isaba_xcs-hold-compact-metal,wire_length_um,1.6854e+06
+isaba_xcs-hold-compact-metal,timed_endpoints,27189
+isaba_xcs-hold-compact-metal,wire_length_um,1.68593e+06
 isaba_xcs-hold-fix,bench_commit_cycles,627
 isaba_xcs-hold-fix,bench_reload_us,383.8
 isaba_xcs-hold-fix,bench_request_cycles,33
-isaba_xcs-hold-fix,cell_area_um2,479978
+isaba_xcs-hold-fix,cell_area_um2,480081
 isaba_xcs-hold-fix,core_area_um2,3.32334e+06
 isaba_xcs-hold-fix,die_area_um2,3.37176e+06
 isaba_xcs-hold-fix,excepted_endpoints,7616
 isaba_xcs-hold-fix,exceptions,28
-isaba_xcs-hold-fix,hold_slack_ns,0.08134
+isaba_xcs-hold-fix,hold_slack_ns,0.081388
 isaba_xcs-hold-fix,max_delays_ns,7.2
 isaba_xcs-hold-fix,period_ns,7.2727
-isaba_xcs-hold-fix,power_mw,34.4595
-isaba_xcs-hold-fix,setup_slack_ns,0.959016
+isaba_xcs-hold-fix,power_mw,34.4498
+isaba_xcs-hold-fix,setup_slack_ns,0.959131
 isaba_xcs-hold-fix,synth_cells,14033
-isaba_xcs-hold-fix,timed_endpoints,28417
-isaba_xcs-hold-fix,wire_length_um,2.03242e+06
+isaba_xcs-hold-fix,timed_endpoints,28431
+isaba_xcs-hold-fix,wire_length_um,2.0327e+06
 isaba_xcs-hold-grade,bench_commit_cycles,627
 isaba_xcs-hold-grade,bench_reload_us,383.8
 isaba_xcs-hold-grade,bench_request_cycles,33
-isaba_xcs-hold-grade,cell_area_um2,488611
+isaba_xcs-hold-grade,cell_area_um2,488707
 isaba_xcs-hold-grade,core_area_um2,3.32334e+06
 isaba_xcs-hold-grade,die_area_um2,3.37176e+06
 isaba_xcs-hold-grade,excepted_endpoints,7616
@@ -170,59 +170,59 @@ isaba_xcs-hold-grade,exceptions,28
 isaba_xcs-hold-grade,hold_slack_ns,0.088821
 isaba_xcs-hold-grade,max_delays_ns,6.4
 isaba_xcs-hold-grade,period_ns,6.43
-isaba_xcs-hold-grade,power_mw,36.779
+isaba_xcs-hold-grade,power_mw,36.7693
 isaba_xcs-hold-grade,setup_slack_ns,0.441315
 isaba_xcs-hold-grade,synth_cells,13994
-isaba_xcs-hold-grade,timed_endpoints,28417
-isaba_xcs-hold-grade,wire_length_um,1.99968e+06
+isaba_xcs-hold-grade,timed_endpoints,28431
+isaba_xcs-hold-grade,wire_length_um,1.99999e+06
 isaba_xcs-hold-lp,bench_commit_cycles,627
 isaba_xcs-hold-lp,bench_reload_us,383.8
 isaba_xcs-hold-lp,bench_request_cycles,33
-isaba_xcs-hold-lp,cell_area_um2,486970
+isaba_xcs-hold-lp,cell_area_um2,487074
 isaba_xcs-hold-lp,core_area_um2,3.32334e+06
 isaba_xcs-hold-lp,die_area_um2,3.37176e+06
 isaba_xcs-hold-lp,excepted_endpoints,7616
 isaba_xcs-hold-lp,exceptions,28
-isaba_xcs-hold-lp,hold_slack_ns,0.081655
+isaba_xcs-hold-lp,hold_slack_ns,0.081968
 isaba_xcs-hold-lp,max_delays_ns,7.2
 isaba_xcs-hold-lp,period_ns,7.2727
-isaba_xcs-hold-lp,power_mw,11.3778
+isaba_xcs-hold-lp,power_mw,11.3678
 isaba_xcs-hold-lp,setup_slack_ns,0.846478
 isaba_xcs-hold-lp,synth_cells,14075
-isaba_xcs-hold-lp,timed_endpoints,28509
-isaba_xcs-hold-lp,wire_length_um,1.9961e+06
+isaba_xcs-hold-lp,timed_endpoints,28523
+isaba_xcs-hold-lp,wire_length_um,1.99623e+06
 isaba_xcs-hold-metal,bench_commit_cycles,627
 isaba_xcs-hold-metal,bench_reload_us,383.8
 isaba_xcs-hold-metal,bench_request_cycles,33
-isaba_xcs-hold-metal,cell_area_um2,502785
+isaba_xcs-hold-metal,cell_area_um2,502888
 isaba_xcs-hold-metal,core_area_um2,3.32334e+06
 isaba_xcs-hold-metal,die_area_um2,3.37176e+06
 isaba_xcs-hold-metal,excepted_endpoints,7618
 isaba_xcs-hold-metal,exceptions,28
-isaba_xcs-hold-metal,hold_slack_ns,0.100361
+isaba_xcs-hold-metal,hold_slack_ns,0.100366
 isaba_xcs-hold-metal,max_delays_ns,7.2
 isaba_xcs-hold-metal,period_ns,7.2727
-isaba_xcs-hold-metal,power_mw,11.6197
-isaba_xcs-hold-metal,setup_slack_ns,0.878666
+isaba_xcs-hold-metal,power_mw,11.6115
+isaba_xcs-hold-metal,setup_slack_ns,0.87867
 isaba_xcs-hold-metal,synth_cells,14059
-isaba_xcs-hold-metal,timed_endpoints,28513
-isaba_xcs-hold-metal,wire_length_um,2.0343e+06
+isaba_xcs-hold-metal,timed_endpoints,28527
+isaba_xcs-hold-metal,wire_length_um,2.03458e+06
 isaba_xcs-hold-spare,bench_commit_cycles,627
 isaba_xcs-hold-spare,bench_reload_us,383.8
 isaba_xcs-hold-spare,bench_request_cycles,33
-isaba_xcs-hold-spare,cell_area_um2,502785
+isaba_xcs-hold-spare,cell_area_um2,502888
 isaba_xcs-hold-spare,core_area_um2,3.32334e+06
 isaba_xcs-hold-spare,die_area_um2,3.37176e+06
 isaba_xcs-hold-spare,excepted_endpoints,7616
 isaba_xcs-hold-spare,exceptions,28
-isaba_xcs-hold-spare,hold_slack_ns,0.100361
+isaba_xcs-hold-spare,hold_slack_ns,0.100366
 isaba_xcs-hold-spare,max_delays_ns,7.2
 isaba_xcs-hold-spare,period_ns,7.2727
-isaba_xcs-hold-spare,power_mw,11.6147
-isaba_xcs-hold-spare,setup_slack_ns,0.878666
+isaba_xcs-hold-spare,power_mw,11.6065
+isaba_xcs-hold-spare,setup_slack_ns,0.87867
 isaba_xcs-hold-spare,synth_cells,14075
-isaba_xcs-hold-spare,timed_endpoints,28509
-isaba_xcs-hold-spare,wire_length_um,2.03302e+06
+isaba_xcs-hold-spare,timed_endpoints,28523
+isaba_xcs-hold-spare,wire_length_um,2.0333e+06
 isaba_xcs-lp,bench_commit_cycles,627
 isaba_xcs-lp,bench_reload_us,383.8
 isaba_xcs-lp,bench_request_cycles,33
